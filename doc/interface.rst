@@ -489,8 +489,9 @@ Stop and restart
 #. The stop is granted when the crossbar output has no frame in transfer and
    no word waiting, transmit is between frames with its store empty, no
    received frame is open, and no register access is in progress in the core.
-   After a loss of sync the received frame is closed, and the other conditions
-   still apply.
+   A frame dropped at its SOF while the stop is pending is never open. After a
+   loss of sync the received frame is closed, and the other conditions still
+   apply.
 #. The link hold is asserted, ``link_up`` falls, the PCS transmit register
    switches to OLS, the gated core clock stops and ``stop_ack`` rises.
 
