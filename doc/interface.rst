@@ -268,7 +268,13 @@ A received frame is marked bad, and leaves on the crossbar with
   a loss of sync, an rx reset or a link reset (``RX_FORMAT_ERRORS``; a link
   reset discards the frame instead).
 
-A data word outside a frame is discarded and counted in ``RX_FORMAT_ERRORS``.
+A frame with several of these faults is counted once: as a format error when
+it has fewer than 7 stored words, else as a CRC error when its CRC fails, else
+as a format error. A frame that is cut at ``FRAME_WORDS`` ends with EOFa. A
+SOF followed by an EOF or a cut with no stored word between them stores
+nothing, returns its credit on the tag's channel and counts in
+``RX_FORMAT_ERRORS``. A data word outside a frame is discarded and counted in
+``RX_FORMAT_ERRORS``.
 
 A frame is dropped before its first word is stored when one of the rules
 below holds, in this order. A dropped frame returns its credit on the tag's
@@ -344,9 +350,11 @@ granted only when no fence is open (see Slow drain).
 
 A frame can start before its EOF is received (cut-through) once three of its
 words are stored. Its reader then follows the stored words, so
-``xbar_out_valid`` stays high within a frame while the crossbar is ready,
-unless the receive side falls three words behind. That happens only when the
-received frame is cut short, and the frame then ends with
+``xbar_out_valid`` stays high within a frame while the crossbar is ready. The
+lead absorbs one empty FIFO slot within a frame, which is the most that a
+frame of 537 words can meet with both clocks within 100 ppm of nominal. A
+second one, or a received frame that is cut short, lowers ``xbar_out_valid``
+until the writer is ahead again, and a frame cut short then ends with
 ``xbar_out_abort``.
 
 ``xbar_out_abort`` is set on the last word of a frame that was marked bad, and
@@ -694,7 +702,9 @@ Counters are 32 bits and wrap. A write sets a counter. Writes to
 refused while ``CONTROL.enable`` is set, and so is a write that would make a
 region pass word 8191, make ``FRAME_WORDS`` fall outside 7 to 535, or make the
 low-priority channel's credit and reserve together exceed 32. Regions must not
-overlap; the block does not check that.
+overlap; the block does not check that. Software changes a region only with
+``CONTROL.enable`` clear and every ``OCCUPANCY`` at zero, because frames still
+held would be read with the new layout.
 
 After a core reset the class map is cleared to zero (every entry not valid)
 in 256 cycles. ``STATUS`` bit 5 is set meanwhile, and class map accesses wait
@@ -706,9 +716,11 @@ Slow drain
 The scheduler times the frame that it is offering to the crossbar, counting
 the cycles in which ``xbar_out_valid`` is high and ``xbar_out_ready`` low.
 When the count reaches ``SD_THRESHOLD``, the frame's D_ID is entered in the
-table, unless the frame is from the low-priority channel, the table already
-holds that D_ID, or ``SD_CONTROL.enable`` is clear. A full table refuses it and
-counts ``SD_FULL``. The table holds ``SD_ENTRIES`` destinations.
+table, unless the frame is from the low-priority channel or
+``SD_CONTROL.enable`` is clear. ``SD_THRESHOLD`` of 0 enters nothing. If the
+table already holds that D_ID, the entry gets a new life and nothing else
+changes. A full table refuses a new D_ID and counts ``SD_FULL``. The table
+holds ``SD_ENTRIES`` destinations.
 
 An entry is given a life of ``SD_AGE`` units when entered. It is removed when
 its life has run out and none of its frames is queued on the low-priority

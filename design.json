@@ -1,0 +1,45 @@
+{
+  "top": "helena_vce",
+  "files": [
+    "rtl/vce_pkg.sv",
+    "rtl/vce_sync.sv",
+    "rtl/vce_reset_sync.sv",
+    "rtl/vce_clock_gate.sv",
+    "rtl/vce_sram_2p_1024x32.sv",
+    "rtl/vce_sram_2p_256x32.sv",
+    "rtl/vce_sram_1p_256x16.sv",
+    "rtl/vce_rx_frontend.sv",
+    "rtl/vce_rx_fifo.sv",
+    "rtl/vce_link_monitor.sv",
+    "rtl/vce_classifier.sv",
+    "rtl/vce_slow_drain.sv",
+    "rtl/vce_buf_write.sv",
+    "rtl/vce_buffer.sv",
+    "rtl/vce_desc_queue.sv",
+    "rtl/vce_scheduler.sv",
+    "rtl/vce_tx.sv",
+    "rtl/vce_csr.sv",
+    "rtl/vce_reg_port.sv",
+    "rtl/vce_clock_ctrl.sv",
+    "rtl/helena_vce.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 9.411, "target_ns": 9.411},
+    {"port": "rx_clk", "period_ns": 9.410, "target_ns": 9.410},
+    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rx_rst_n", "active": "low", "sync": false},
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/helena_vce.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

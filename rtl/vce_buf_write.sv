@@ -1,0 +1,231 @@
+module vce_buf_write (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             link_reset,
+  input  logic [9:0]       cfg_frame_words,
+  input  logic [7:0][12:0] cfg_region_base,
+  input  logic [7:0][5:0]  cfg_region_credit,
+  input  logic [2:0]       cfg_lp_channel,
+  input  logic [5:0]       cfg_lp_reserve,
+
+  input  logic             wr_word,
+  input  logic             wr_first,
+  input  logic [31:0]      wr_data,
+  input  logic [2:0]       wr_channel,
+  input  logic [2:0]       wr_vc,
+  input  logic [7:0]       wr_route,
+  input  logic [2:0]       wr_sof_code,
+  input  logic             wr_redirect,
+  input  logic             wr_close,
+  input  logic             wr_bad,
+  input  logic [1:0]       wr_eof_code,
+
+  output logic [7:0]       region_full,
+  output logic             reserve_full,
+  output logic [7:0][12:0] region_last,
+
+  output logic [7:0]       buf_write_en,
+  output logic [9:0]       buf_write_addr,
+  output logic [31:0]      buf_write_data,
+
+  output logic             open_valid,
+  output logic [2:0]       open_channel,
+  output logic [2:0]       open_vc,
+  output logic [7:0]       open_route,
+  output logic [2:0]       open_sof_code,
+  output logic [12:0]      open_start,
+  output logic [9:0]       open_words,
+
+  output logic             desc_write,
+  output logic [2:0]       desc_channel,
+  output logic [31:0]      desc_data,
+
+  input  logic             frame_done,
+  input  logic [2:0]       frame_done_channel,
+  input  logic             frame_done_redirect,
+
+  output logic [7:0][5:0]  occupancy,
+  output logic [7:0]       ev_rx_frame
+);
+
+  logic [7:0][12:0] write_pointer;
+  logic [12:0]      next_pointer;
+  logic [5:0]       redirect_held;
+
+  // last word of each region, refreshed one channel a cycle in three steps
+  logic [2:0]  size_channel;
+  logic [2:0]  product_channel;
+  logic [2:0]  end_channel;
+  logic [6:0]  size_buffers;
+  logic [9:0]  size_words;
+  logic [12:0] size_base;
+  logic [12:0] product_base;
+  logic [13:0] product;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      size_channel    <= '0;
+      product_channel <= '0;
+      end_channel     <= '0;
+      size_buffers    <= '0;
+      size_words      <= '0;
+      size_base       <= '0;
+      product_base    <= '0;
+      product         <= '0;
+      region_last     <= '0;
+    end else begin
+      size_channel    <= size_channel + 3'd1;
+      size_buffers    <= {1'b0, cfg_region_credit[size_channel]}
+                       + ((size_channel == cfg_lp_channel) ? {1'b0, cfg_lp_reserve} : 7'd0);
+      size_words      <= cfg_frame_words;
+      size_base       <= cfg_region_base[size_channel];
+      product_channel <= size_channel;
+      product         <= 14'(size_buffers * size_words);
+      product_base    <= size_base;
+      end_channel     <= product_channel;
+      region_last[end_channel] <= 13'({1'b0, product_base} + product - 14'd1);
+    end
+  end
+
+  // write address and region wrap
+  logic [2:0]  word_channel;
+  logic [12:0] word_address;
+  logic [12:0] address_next;
+
+  assign word_channel = wr_first ? wr_channel : open_channel;
+  assign word_address = wr_first ? write_pointer[wr_channel] : next_pointer;
+  assign address_next = (word_address == region_last[word_channel]) ? cfg_region_base[word_channel]
+                                                                    : word_address + 13'd1;
+
+  // the descriptor is written in the cycle after the close, while the open frame fields still hold
+  logic       close_bad;
+  logic [1:0] close_eof_code;
+
+  assign desc_data = {5'd0, close_bad, close_eof_code, open_sof_code, open_route, open_vc, open_words};
+
+  // open frame and write bus
+  logic word_write;
+  logic close_write;
+
+  assign word_write  = wr_word && (wr_first || open_valid);
+  assign close_write = wr_close && open_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      open_valid    <= 1'b0;
+      buf_write_en  <= '0;
+      desc_write    <= 1'b0;
+      ev_rx_frame   <= '0;
+    end else if (link_reset) begin
+      write_pointer <= cfg_region_base;
+      open_valid    <= 1'b0;
+      buf_write_en  <= '0;
+      desc_write    <= 1'b0;
+      ev_rx_frame   <= '0;
+    end else begin
+      buf_write_en <= word_write ? (8'd1 << word_address[12:10]) : 8'd0;
+      desc_write   <= close_write;
+      ev_rx_frame  <= close_write ? (8'd1 << open_vc) : 8'd0;
+      if (word_write && wr_first) begin
+        open_valid <= 1'b1;
+      end else if (close_write) begin
+        open_valid <= 1'b0;
+      end
+      if (close_write) begin
+        write_pointer[open_channel] <= next_pointer;
+      end
+    end
+  end
+
+  // fields of the open frame, which a link reset leaves as they are
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_pointer   <= '0;
+      open_channel   <= '0;
+      open_vc        <= '0;
+      open_route     <= '0;
+      open_sof_code  <= '0;
+      open_start     <= '0;
+      open_words     <= '0;
+      buf_write_addr <= '0;
+      buf_write_data <= '0;
+      desc_channel   <= '0;
+      close_bad      <= 1'b0;
+      close_eof_code <= '0;
+    end else begin
+      buf_write_data <= wr_data;
+      if (word_write) begin
+        buf_write_addr <= word_address[9:0];
+        next_pointer   <= address_next;
+        if (wr_first) begin
+          open_channel  <= wr_channel;
+          open_vc       <= wr_vc;
+          open_route    <= wr_route;
+          open_sof_code <= wr_sof_code;
+          open_start    <= word_address;
+          open_words    <= 10'd1;
+        end else begin
+          open_words <= open_words + 10'd1;
+        end
+      end
+      if (close_write) begin
+        desc_channel   <= open_channel;
+        close_bad      <= wr_bad;
+        close_eof_code <= wr_eof_code;
+      end
+    end
+  end
+
+  // frames held in each region
+  logic opened;
+
+  assign opened = wr_word && wr_first && !link_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      occupancy     <= '0;
+      redirect_held <= '0;
+    end else if (link_reset) begin
+      occupancy     <= '0;
+      redirect_held <= '0;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        if (opened && (wr_channel == 3'(c)) && !(frame_done && (frame_done_channel == 3'(c)))) begin
+          occupancy[c] <= occupancy[c] + 6'd1;
+        end else if (!(opened && (wr_channel == 3'(c))) && frame_done && (frame_done_channel == 3'(c))
+                     && (occupancy[c] != 6'd0)) begin
+          occupancy[c] <= occupancy[c] - 6'd1;
+        end
+      end
+      if (opened && wr_redirect && !(frame_done && frame_done_redirect)) begin
+        redirect_held <= redirect_held + 6'd1;
+      end else if (!(opened && wr_redirect) && frame_done && frame_done_redirect
+                   && (redirect_held != 6'd0)) begin
+        redirect_held <= redirect_held - 6'd1;
+      end
+    end
+  end
+
+  // free frame buffer flags
+  logic [5:0] lp_own;
+
+  assign lp_own = occupancy[cfg_lp_channel] - redirect_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      region_full  <= '1;
+      reserve_full <= 1'b1;
+    end else begin
+      for (int c = 0; c < 8; c++) begin
+        if (3'(c) == cfg_lp_channel) begin
+          region_full[c] <= (lp_own >= cfg_region_credit[c]);
+        end else begin
+          region_full[c] <= (occupancy[c] >= cfg_region_credit[c]);
+        end
+      end
+      reserve_full <= (redirect_held >= cfg_lp_reserve);
+    end
+  end
+
+endmodule

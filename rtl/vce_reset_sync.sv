@@ -1,0 +1,24 @@
+module vce_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic meta;
+  logic release_n;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      meta      <= 1'b0;
+      release_n <= 1'b0;
+    end else begin
+      meta      <= 1'b1;
+      release_n <= meta;
+    end
+  end
+
+  // scan shift takes the reset input directly
+  assign rst_n = test_mode ? rst_in_n : release_n;
+
+endmodule
