@@ -273,8 +273,8 @@ it has fewer than 7 stored words, else as a CRC error when its CRC fails, else
 as a format error. A frame that is cut at ``FRAME_WORDS`` ends with EOFa. A
 SOF followed by an EOF or a cut with no stored word between them stores
 nothing, returns its credit on the tag's channel and counts in
-``RX_FORMAT_ERRORS``. A data word outside a frame is discarded and counted in
-``RX_FORMAT_ERRORS``.
+``RX_FORMAT_ERRORS``. A data word, an unknown word or an EOF outside a frame
+is discarded and counted in ``RX_FORMAT_ERRORS``.
 
 A frame is dropped before its first word is stored when one of the rules
 below holds, in this order. A dropped frame returns its credit on the tag's
@@ -373,7 +373,10 @@ on ``pcs_tx_data`` as SOF, the words as given, and EOF. The SOF carries
 At the SOF word, transmit checks the credit of ``xbar_in_vc``. While it is
 zero, ``xbar_in_ready`` stays low. Otherwise the credit falls by one in the
 cycle that accepts the SOF, so two frames can never take one last credit.
-Transmit keeps ``xbar_in_ready`` high within a frame. It holds four words
+Transmit keeps ``xbar_in_ready`` high within a frame. Between frames
+``xbar_in_ready`` is low in the first cycle that a SOF is offered and rises in
+the next one only if the SOF's channel has credit, so at least one cycle
+without a transfer separates two frames. It holds four words
 before it sends the SOF on the link, so ``xbar_in_valid`` may be low for up to
 three cycles in all within one frame. If its store empties within a frame,
 transmit ends the link frame with EOFa, counts ``TX_UNDERRUNS``, and accepts
@@ -386,8 +389,12 @@ IDLE. With transmit idle, a VC_RDY leaves ``pcs_tx_data`` at most 6 cycles
 after the cycle in which the last word of the frame that owes it was read from
 the buffer.
 
-A received VC_RDY adds one to the credit of its channel, up to 63. A link
-reset reloads every credit from ``TX_CREDIT[c]`` and clears the owed returns.
+A received VC_RDY adds one to the credit of its channel, up to 63, in the
+active state only; outside it a VC_RDY is ignored, since the link reset that
+follows reloads the credit. A link reset reloads every credit from
+``TX_CREDIT[c]`` and clears the owed returns. On entering the active state
+transmit sends at least six IDLE before the first frame, so the neighbor
+leaves its own link reset states before a frame reaches it.
 
 Port states and link reset
 --------------------------
@@ -486,6 +493,11 @@ in each of 16 consecutive windows of 4 cycles, the rx domain is out of reset,
 and both FIFO pointers are zero. The port then runs the link reset exchange.
 An rx reset has the same effect as a loss of sync.
 
+The link's round trip, from ``pcs_tx_data`` through the neighbor back to
+``pcs_rx_data``, must stay below these 64 cycles (602 ns). A port that comes
+back sooner than its neighbor sees its NOS could take a stale LRR as the answer
+to its new LR, and the two ends would then finish different exchanges.
+
 Stop and restart
 ----------------
 
@@ -519,7 +531,9 @@ An access is a four-phase handshake on ``reg_clk``. The master raises
 The block raises ``reg_ack`` with ``reg_err`` and, for a read, ``reg_rdata``.
 The master lowers ``reg_req``, and the block lowers ``reg_ack`` after it. An
 access takes at most 12 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
-``reg_addr`` is a word address. ``reg_err`` is set, and nothing is changed,
+A class map access made during the clear after a core reset also waits for
+the end of the clear, up to 256 core cycles more. ``reg_addr`` is a word
+address. ``reg_err`` is set, and nothing is changed,
 for an address that the map does not hold, a write to a read-only register, a
 write that the map refuses, and any access while the core is in reset, the
 stop is pending or the clock is stopped. ``reg_rdata`` is 0 with ``reg_err``.
@@ -700,8 +714,9 @@ Reset values apply after a core reset. A reg reset changes no register.
 Counters are 32 bits and wrap. A write sets a counter. Writes to
 ``FRAME_WORDS``, ``LP_CONFIG``, ``REGION_BASE`` and ``REGION_CREDIT`` are
 refused while ``CONTROL.enable`` is set, and so is a write that would make a
-region pass word 8191, make ``FRAME_WORDS`` fall outside 7 to 535, or make the
-low-priority channel's credit and reserve together exceed 32. Regions must not
+region pass word 8191, make ``FRAME_WORDS`` fall outside 7 to 535, set a ``REGION_CREDIT`` or
+``TX_CREDIT`` above 32, or make the low-priority channel's credit and
+reserve together exceed 32. Regions must not
 overlap; the block does not check that. Software changes a region only with
 ``CONTROL.enable`` clear and every ``OCCUPANCY`` at zero, because frames still
 held would be read with the new layout.
@@ -759,8 +774,11 @@ Resets
        fall. Configuration and counters are kept.
 
 Each reset asserts at once and releases through a two-flop synchronizer on its
-own clock, so the first access after a reset ends can be made in the next
-cycle of its clock. A reset shorter than its minimum is not supported.
+own clock. A register access can be made in the first ``reg_clk`` cycle after
+``reg_rst_n`` rises. After ``core_rst_n`` rises, the availability of the core
+reaches the register port through its synchronizer, so a request raised in the
+first 4 ``reg_clk`` cycles may end with ``reg_err``; later ones are served. A
+reset shorter than its minimum is not supported.
 
 Simultaneous requests
 ---------------------
@@ -786,6 +804,10 @@ Simultaneous requests
      - the entry is kept with a new life
    * - two credit returns on one channel
      - both are owed
+   * - link reset and a credit return on one channel
+     - the return is lost with the discarded frame
+   * - a credit return and a VC_RDY sent on one channel
+     - both apply, and the owed count is unchanged
    * - register access and stop pending
      - an access seen by the core before the stop is pending completes; a
        later one ends with ``reg_err``
