@@ -1,7 +1,7 @@
 module helena_vce
   import vce_pkg::*;
 #(
-  parameter int SD_ENTRIES = 32
+  parameter int SD_ENTRIES = 24
 ) (
   input  logic        core_clk,
   input  logic        rx_clk,

@@ -1,0 +1,30 @@
+# make ci        what CI runs: lock, design, bench and mutant checks, the flow
+#                through global placement, equivalence, early sign-off and the
+#                floorplan check
+# make signoff   every stage to GDS, then the sign-off command and own scripts
+# make model     the protocol models, outside CI
+
+SHELL := /bin/bash
+
+include tools/tools.mk
+include flow/config.mk
+
+# layout flow: synthesis to placement
+include flow/flow.mk
+
+SIGNOFF_CONFIG := signoff/$(FLOW_TOP).toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: ci bench-check model
+
+# bench, coverage-free checks of the sources and the lock
+bench-check:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench \
+	  -j $(TOOL_THREADS) > $(SIGNOFF_OUT)/bench.log 2>&1; status=$$?; tail -15 $(SIGNOFF_OUT)/bench.log; exit $$status
+
+ci: bench-check ci-flow ci-equivalence ci-early check-floorplan
+
+# protocol models
+model:
+	$(MAKE) -C murphi BUILD=$(abspath build)/murphi

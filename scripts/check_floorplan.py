@@ -1,0 +1,350 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import sys
+
+SIDES = {
+    "west": ["pcs_rx_data", "pcs_rx_ctrl", "pcs_tx_data", "pcs_tx_ctrl", "rx_clk"],
+    "east": ["xbar_"],
+    "north": ["reg_", "core_rst_n", "rx_rst_n", "core_clk", "stop_req", "stop_ack", "link_up",
+              "test_mode", "scan_en", "scan_in", "scan_out"],
+}
+WEST_ORDER = ["pcs_tx_data", "pcs_tx_ctrl", "rx_clk", "pcs_rx_ctrl", "pcs_rx_data"]
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+CHAIN_CLOCKS = ["core_clk"] * 6 + ["rx_clk", "reg_clk"]
+BUFFER_MACRO = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+SPINE_MACROS = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"]
+
+CLOCK_THROUGH = {"sg13g2_slgcp_1": ("CLK", "GCLK"), "sg13g2_lgcp_1": ("CLK", "GCLK")}
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"export\s+(\w+)\s*:?=\s*(.*)", line)
+        if match:
+            settings[match.group(1)] = match.group(2).strip()
+    return settings
+
+
+def read_lef(paths):
+    sizes = {}
+    outputs = set()
+    for path in paths:
+        macro = pin = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                macro = words[1]
+            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = words[1]
+            elif pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                outputs.add((macro, pin))
+    return sizes, outputs
+
+
+def read_netlist_cells(path):
+    cells = {}
+    for line in open(path):
+        match = re.match(r"\s*((?:sg13g2|RM_IHPSG13)_\w+)\s+\S+\s*\(", line)
+        if match:
+            cells[match.group(1)] = cells.get(match.group(1), 0) + 1
+    return cells
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "special_layers": set()}
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x0, y0, x1, y1 = map(int, re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
+    design["die"] = (x0, y0, x1, y1)
+    rows = [tuple(map(int, m.groups())) for m in re.finditer(
+        r"ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text)]
+    design["rows"] = rows
+
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    for match in re.finditer(r"- (\S+) (\S+)(.*?);", section, re.S):
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", match.group(3))
+        design["components"][unescape(match.group(1))] = {
+            "master": match.group(2),
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) if place else None,
+            "y": int(place.group(3)) if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    section = text[text.index("\nPINS"):text.index("END PINS")]
+    for match in re.finditer(r"- (\S+) \+ NET (\S+)(.*?);", section, re.S):
+        body = match.group(3)
+        layers = re.findall(r"\+ LAYER (\S+)", body)
+        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", body)
+        direction = re.search(r"\+ DIRECTION (\S+)", body)
+        design["pins"][match.group(1)] = {
+            "direction": direction.group(1) if direction else None,
+            "layers": layers,
+            "x": int(place.group(1)) if place else None,
+            "y": int(place.group(2)) if place else None,
+            "special": "+ SPECIAL" in body,
+        }
+
+    if "\nBLOCKAGES" in text:
+        section = text[text.index("\nBLOCKAGES"):text.index("END BLOCKAGES")]
+        for match in re.finditer(r"- (LAYER (\S+)|PLACEMENT)[^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section):
+            design["blockages"].append((match.group(2) or "PLACEMENT",) + tuple(map(int, match.groups()[2:])))
+
+    section = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+    design["special_layers"] = set(re.findall(r"(?:ROUTED|NEW) (\S+) \d+", section))
+
+    section = text[text.index("\nNETS"):text.index("END NETS")]
+    for match in re.finditer(r"- (\S+)((?:\s*\( [^)]*\))*)", section):
+        connections = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        design["nets"][unescape(match.group(1))] = [(unescape(a), b) for a, b in connections]
+    return design
+
+
+class Checker:
+    def __init__(self):
+        self.faults = []
+
+    def expect(self, condition, message):
+        if not condition:
+            self.faults.append(message)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--lef", nargs="+", default=[
+        f"{os.environ.get('FLOW_HOME', '')}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+        f"{os.environ.get('FLOW_HOME', '')}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"] + [
+        f"{os.environ.get('PDK_ROOT', '')}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{name}.lef"
+        for name in [BUFFER_MACRO] + SPINE_MACROS])
+    args = parser.parse_args()
+
+    settings = read_settings(args.settings)
+    sizes, outputs = read_lef(args.lef)
+    design = read_def(args.def_file)
+    dbu = design["dbu"]
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    check = Checker()
+
+    # outline
+    margin = float(settings["FLOORPLAN_CORE_MARGIN"]) * dbu
+    core = (die_x0 + margin, die_y0 + margin, die_x1 - margin, die_y1 - margin)
+    row_box = (min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+               max(r[0] + r[2] * r[3] for r in design["rows"]),
+               max(r[1] for r in design["rows"]) + sizes["sg13g2_inv_1"][1] * dbu)
+    check.expect(all(abs(a - b) < 1 for a, b in zip(row_box, core)),
+                 f"outline: rows span {[v / dbu for v in row_box]}, not the core {[v / dbu for v in core]}")
+    aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
+    check.expect(abs(aspect - float(settings["FLOORPLAN_ASPECT"])) < 0.005, f"outline: die aspect {aspect:.4f}")
+
+    # starting utilization without the keep-out, from the synthesized cells
+    keepout = float(settings["FLOORPLAN_KEEPOUT"])
+    margin_um = margin / dbu
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
+    keepout_in_core = (keepout - margin_um) ** 2
+    cells = read_netlist_cells(args.netlist)
+    cell_area = sum(n * sizes[m][0] * sizes[m][1] for m, n in cells.items())
+    utilization = 100.0 * cell_area / (core_area - keepout_in_core)
+    target = float(settings["FLOORPLAN_UTILIZATION"])
+    check.expect(target == 53.0, f"settings: starting utilization {target}%, the plan's is 53%")
+    check.expect(abs(utilization - target) < 0.5,
+                 f"utilization: {utilization:.2f}% of the core without the keep-out, target {target}%")
+    placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values()
+                      if c["master"] in sizes and not c["master"].startswith("sg13g2_fill"))
+    placed = 100.0 * placed_area / (core_area - keepout_in_core)
+
+    # keep-out with its halo, at the die's southwest corner
+    edge = (keepout + float(settings["FLOORPLAN_KEEPOUT_HALO"])) * dbu
+    keepout_box = (die_x0, die_y0, die_x0 + edge, die_y0 + edge)
+    covered = {b[0] for b in design["blockages"] if tuple(b[1:]) == keepout_box}
+    for layer in ["PLACEMENT"] + SIGNAL_LAYERS + ["TopMetal1", "TopMetal2"]:
+        check.expect(layer in covered, f"keep-out: no {layer} blockage over the keep-out and its halo")
+    for name, component in design["components"].items():
+        if component["x"] is None or component["master"] not in sizes:
+            continue
+        width, height = sizes[component["master"]]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        if component["x"] < keepout_box[2] and component["y"] < keepout_box[3] and \
+                component["x"] + width * dbu > keepout_box[0] and component["y"] + height * dbu > keepout_box[1]:
+            check.faults.append(f"keep-out: {name} lies in it")
+    for row in design["rows"]:
+        check.expect(not (row[0] < keepout_box[2] and row[1] < keepout_box[3]),
+                     f"keep-out: a row starts in it at {row[0] / dbu} {row[1] / dbu}")
+
+    # macros
+    banks = sorted((c["y"], c["x"], c["orient"], n) for n, c in design["components"].items() if c["master"] == BUFFER_MACRO)
+    check.expect(len(banks) == 8, f"macros: {len(banks)} buffer macros")
+    bank_width, bank_height = [v * dbu for v in sizes[BUFFER_MACRO]]
+    north = [b for b in banks if abs(b[0] + bank_height - core[3]) < 1]
+    check.expect(len(north) == 4, f"macros: {len(north)} buffer macros flush with the north core edge")
+    check.expect(all(b[2] == "N" for b in north), "macros: a north row macro is not R0")
+    north_x = sorted(b[1] for b in north)
+    gaps = [north_x[i + 1] - north_x[i] - bank_width for i in range(len(north_x) - 1)]
+    check.expect(len(gaps) == 3 and max(gaps) - min(gaps) <= 10, f"macros: north row gaps {[g / dbu for g in gaps]}")
+    south = [b for b in banks if b not in north]
+    check.expect(all(b[2] == "FS" for b in south), "macros: a south row macro is not MX")
+    check.expect(sum(abs(b[0] - core[1]) < 1 for b in south) >= 3, "macros: fewer than three flush with the south core edge")
+    for b in south:
+        if abs(b[0] - core[1]) >= 1:
+            check.expect(b[0] >= keepout_box[3], f"macros: {b[3]} neither flush south nor clear of the keep-out")
+    for master in SPINE_MACROS:
+        found = [c for c in design["components"].values() if c["master"] == master]
+        check.expect(len(found) == 1 and found[0]["orient"] == "FS", f"macros: {master} is not placed once with pins north")
+    for name, component in design["components"].items():
+        if component["master"].startswith("RM_IHPSG13"):
+            check.expect(component["status"] == "FIXED", f"macros: {name} is {component['status']}")
+
+    # pins: sides and order
+    def side(pin):
+        if pin["x"] <= die_x0 + 5 * dbu:
+            return "west"
+        if pin["x"] >= die_x1 - 5 * dbu:
+            return "east"
+        if pin["y"] >= die_y1 - 5 * dbu:
+            return "north"
+        if pin["y"] <= die_y0 + 5 * dbu:
+            return "south"
+        return "inside"
+
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            check.expect(set(pin["layers"]) == {"TopMetal1"}, f"pins: supply {name} on {pin['layers']}")
+            continue
+        wanted = [s for s, prefixes in SIDES.items() if any(name.startswith(p) for p in prefixes)]
+        check.expect(pin["x"] is not None, f"pins: {name} is not placed")
+        if pin["x"] is None:
+            continue
+        check.expect(wanted == [side(pin)], f"pins: {name} on the {side(pin)} edge, wanted {wanted}")
+        check.expect(all(layer in SIGNAL_LAYERS for layer in pin["layers"]), f"pins: {name} on {pin['layers']}")
+    west = sorted((p["y"], n) for n, p in design["pins"].items() if p["x"] is not None and side(p) == "west")
+    groups = [next(i for i, g in enumerate(WEST_ORDER) if n.startswith(g)) for _, n in west
+              if any(n.startswith(g) for g in WEST_ORDER)]
+    check.expect(groups == sorted(groups), "pins: the west edge is out of its documented order")
+    clock = design["pins"].get("core_clk")
+    if clock and clock["x"] is not None:
+        check.expect(abs(clock["x"] - (die_x0 + die_x1) / 2) < 5 * dbu, "pins: core_clk is not at the north centre")
+
+    # routing layers and supply layers
+    low, high = settings["FLOW_SIGNAL_LAYERS"].split("-")
+    check.expect(low in SIGNAL_LAYERS and high in SIGNAL_LAYERS, f"settings: signal layers {low} to {high}")
+    check.expect("TopMetal2" not in design["special_layers"], "grid: TopMetal2 is the chip's")
+    check.expect({"Metal1", "Metal5", "TopMetal1"} <= design["special_layers"],
+                 f"grid: layers {sorted(design['special_layers'])}")
+
+    # scan chains
+    drivers = {}
+    loads = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                if design["pins"][pin]["direction"] == "INPUT":
+                    drivers[net] = ("PIN", pin)
+                else:
+                    loads.setdefault(net, []).append(("PIN", pin))
+            elif (design["components"][inst]["master"], re.sub(r"\[\d+\]$", "", pin)) in outputs:
+                drivers[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    net_of = {}
+    for net, connections in design["nets"].items():
+        for inst, pin in connections:
+            net_of[(inst, pin)] = net
+
+    def master(inst):
+        return design["components"][inst]["master"]
+
+    def clock_of(inst):
+        net = net_of.get((inst, "CLK"))
+        for _ in range(100):
+            driver = drivers.get(net)
+            if driver is None:
+                return None
+            if driver[0] == "PIN":
+                return driver[1]
+            cell = master(driver[0])
+            if cell in CLOCK_THROUGH:
+                net = net_of.get((driver[0], CLOCK_THROUGH[cell][0]))
+            elif re.match(r"sg13g2_(buf|inv)_", cell):
+                net = net_of.get((driver[0], "A"))
+            else:
+                return None
+        return None
+
+    # loads at a pin, past buffers and inverters, with the number of inversions
+    def through_buffers(net, wanted, inverted=0):
+        found = []
+        for inst, pin in loads.get(net, []):
+            if inst != "PIN" and pin == "A" and re.match(r"sg13g2_(buf|inv)_", master(inst)):
+                out = "X" if master(inst).startswith("sg13g2_buf") else "Y"
+                found += through_buffers(net_of.get((inst, out)), wanted, inverted ^ (out == "Y"))
+            elif pin == wanted:
+                found.append((inst, inverted))
+        return found
+
+    flops = {n for n, c in design["components"].items() if re.match(r"sg13g2_s?dfrbp", c["master"])}
+    plain = [n for n in flops if not master(n).startswith("sg13g2_sdf")]
+    check.expect(not plain, f"chains: {len(plain)} flops without scan, such as {plain[:3]}")
+    domain = {n: clock_of(n) for n in flops}
+    stitched = set()
+    for index, chain_clock in enumerate(CHAIN_CLOCKS):
+        net = net_of.get(("PIN", f"scan_in[{index}]"))
+        order = []
+        while net is not None:
+            nexts = through_buffers(net, "SCD")
+            if len(nexts) != 1 or nexts[0][1]:
+                break
+            inst = nexts[0][0]
+            if inst in stitched or inst in order:
+                check.faults.append(f"chains: {inst} is stitched twice")
+                break
+            order.append(inst)
+            net = net_of.get((inst, "Q"))
+        stitched.update(order)
+        clocks = {domain[i] for i in order}
+        check.expect(order and clocks == {chain_clock}, f"chains: chain {index} on {sorted(map(str, clocks))}, wanted {chain_clock}")
+        if order:
+            gates = [inst for inst, _ in through_buffers(net_of.get((order[-1], "Q")), "A")
+                     if master(inst).startswith("sg13g2_and2")]
+            reached = any(inst == "PIN" for gate in gates
+                          for inst, _ in through_buffers(net_of.get((gate, "X")), f"scan_out[{index}]"))
+            check.expect(reached, f"chains: chain {index} does not reach scan_out[{index}] through its test_mode gate")
+        if order:
+            last = order[-1]
+            d_net = net_of.get((last, "D"))
+            source = drivers.get(d_net)
+            foreign = source is None or source[0] == "PIN" or master(source[0]).startswith("sg13g2_tie") or \
+                (source[0] in domain and domain[source[0]] != domain[last])
+            prefix = last[:last.rfind(".") + 1]
+            stages = [i for i, inverted in through_buffers(net_of.get((last, "Q")), "D") if not inverted]
+            first_stage = foreign and len(stages) == 1 and stages[0].startswith(prefix) and \
+                len(loads.get(net_of.get((last, "Q")), [])) <= 2
+            check.expect(not first_stage, f"chains: chain {index} ends on {last}, a synchronizer's first stage")
+        print(f"check_floorplan: chain {index} on {chain_clock}: {len(order)} flops")
+    missing = flops - stitched
+    check.expect(not missing, f"chains: {len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
+
+    print(f"check_floorplan: die {(die_x1 - die_x0) / dbu:.2f} x {(die_y1 - die_y0) / dbu:.2f} um, "
+          f"starting utilization {utilization:.2f}%, placed {placed:.2f}% without the keep-out")
+    for fault in check.faults:
+        print(f"check_floorplan: FAIL {fault}")
+    if check.faults:
+        print(f"check_floorplan: {len(check.faults)} faults")
+        return 1
+    print("check_floorplan: pass")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
