@@ -812,7 +812,8 @@ Simultaneous requests
      - an access seen by the core before the stop is pending completes; a
        later one ends with ``reg_err``
    * - register access and core reset
-     - the access ends with ``reg_err``
+     - an access that the core has already acknowledged completes with its
+       data; any other ends with ``reg_err``
    * - stop and loss of sync
      - the stop is granted once the received frame is closed and the other
        conditions hold; the restart runs the link reset exchange

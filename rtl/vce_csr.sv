@@ -100,8 +100,6 @@ module vce_csr
       access_addr  <= 12'd0;
       access_wdata <= 32'd0;
       ack_level    <= 1'b0;
-      ack_err      <= 1'b0;
-      ack_rdata    <= 32'd0;
     end else begin
       access_go <= 1'b0;
       case (side_state)
@@ -115,8 +113,6 @@ module vce_csr
               side_state <= SIDE_EXEC;
             end else begin
               ack_level  <= 1'b1;
-              ack_err    <= 1'b1;
-              ack_rdata  <= 32'd0;
               side_state <= SIDE_ACK;
             end
           end
@@ -124,8 +120,6 @@ module vce_csr
         SIDE_EXEC: begin
           if (access_done) begin
             ack_level  <= 1'b1;
-            ack_err    <= result_err;
-            ack_rdata  <= result_err ? 32'd0 : result_rdata;
             side_state <= SIDE_ACK;
           end
         end
@@ -136,6 +130,18 @@ module vce_csr
           end
         end
       endcase
+    end
+  end
+
+  // the acknowledge's data have no reset, so that a core reset never changes
+  // them while the register port captures them
+  always_ff @(posedge clk_free) begin
+    if (side_state == SIDE_IDLE && req_sync && !core_available) begin
+      ack_err   <= 1'b1;
+      ack_rdata <= 32'd0;
+    end else if (side_state == SIDE_EXEC && access_done) begin
+      ack_err   <= result_err;
+      ack_rdata <= result_err ? 32'd0 : result_rdata;
     end
   end
 

@@ -53,11 +53,11 @@ module vce_rx_fifo
     end
   end
 
+  // storage has no reset, so that an rx reset never changes an entry that the
+  // read side may be taking in the cycle before its hold
   for (genvar i = 0; i < DEPTH; i++) begin : g_storage
-    always_ff @(posedge wr_clk or negedge wr_rst_n) begin
-      if (!wr_rst_n) begin
-        storage[i] <= '0;
-      end else if (wr_en && !full && (wr_bin[3:0] == i)) begin
+    always_ff @(posedge wr_clk) begin
+      if (wr_en && !full && (wr_bin[3:0] == i)) begin
         storage[i] <= wr_data;
       end
     end

@@ -154,6 +154,7 @@ module vce_scheduler
   // channels whose head can start
   logic [7:0] can_start;
   logic [7:0] eligible;
+  logic [7:0] start_popped;
 
   for (genvar c = 0; c < 8; c++) begin : g_start
     assign can_start[c] = head_valid[c]
@@ -198,7 +199,6 @@ module vce_scheduler
   frame_t      grant_frame;
   logic [7:0][3:0] weight_left;
   logic [7:0]  next_onehot_q;
-  logic [7:0]  start_popped;
 
   for (genvar c = 0; c < 8; c++) begin : g_weight
     assign weight_left[c] = (cfg_wrr_weight[c] == 4'd0) ? 4'd0 : cfg_wrr_weight[c] - 4'd1;
@@ -255,8 +255,6 @@ module vce_scheduler
     end
   end
 
-  assign head_pop = (start && !next.from_open) ? next_onehot_q : 8'd0;
-
   // start of the chosen frame and word issue, where cur_next holds the address after the last one
   logic        start;
   logic        issue_next;
@@ -267,6 +265,8 @@ module vce_scheduler
   logic [12:0] start_pointer;
   logic [12:0] issue_pointer;
   side_t       issue_side;
+
+  assign head_pop = (start && !next.from_open) ? next_onehot_q : 8'd0;
 
   assign start      = next_valid && !busy && !stop_pending && !abort_pending && space;
   assign issue_last = cur.closed && (cur_index_next == cur.length);
