@@ -53,6 +53,9 @@ endef
 comma := ,
 space := $(eval) $(eval)
 
+# four-state simulation of a file list: $(1) file list, $(2) top module, $(3) log
+sim_run = $(POPPY) sim -f $(1) --top $(2) -nospecify --threads $(TOOL_THREADS) > $(3) 2>&1
+
 # every tool that the flow and sign-off call, preinstalled on this kind of machine
 .PHONY: tools-check
 tools-check:
