@@ -12,6 +12,9 @@ include flow/config.mk
 # layout flow: synthesis to placement
 include flow/flow.mk
 
+# own checks: scan shift and four-state reset
+include scripts/checks.mk
+
 SIGNOFF_CONFIG := signoff/$(FLOW_TOP).toml
 SIGNOFF_OUT := build/signoff
 

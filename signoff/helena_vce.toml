@@ -107,11 +107,74 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops, stitches the chains and gates each chain's end with test_mode"
 
+# port disable request
 [[crossing]]
 scheme = "synchroniser"
 from = ["stop_req"]
 reason = "port disable request from outside, synchronized on the free-running core clock"
 
+# elastic fifo between rx_clk and the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.wr_gray"]
+reason = "write pointer in Gray code, so one bit changes for each write, and each bit has its own two-flop synchronizer on the core clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_fifo.rd_gray"]
+reason = "read pointer in Gray code, so one bit changes for each read, and each bit has its own two-flop synchronizer on rx_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_fifo.storage"]
+to = ["u_rx_fifo.fifo_data", "u_rx_fifo.fifo_type"]
+reason = "an entry is read only below the synchronized write pointer, two core cycles or more after rx_clk wrote it, and is not written again until the synchronized read pointer has passed it. An rx reset clears the entries at once, and the read side holds one core cycle later, so an entry read in that cycle is not steady"
+
+# rx activity and the reset bridges
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_frontend.activity"]
+reason = "activity toggle, inverted every second rx_clk cycle, for loss of clock detection in the link monitor"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rx_frontend.u_rx_reset.release_n"]
+reason = "rx in reset, bridged into the link monitor, which asserts at once and releases through two core_clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_clock_ctrl.link_hold"]
+reason = "link hold, bridged into the rx frame path, which asserts at once and releases through two rx_clk flops"
+
+# register request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level"]
+reason = "request level of the four-phase handshake, synchronized on the free-running core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.req_we", "u_reg_port.req_addr", "u_reg_port.req_wdata"]
+to = ["u_csr.access_we", "u_csr.access_addr", "u_csr.access_wdata"]
+reason = "request fields, loaded before the request level rises and held until the acknowledge has been seen, also through a reg reset. The core takes them when the synchronized request rises"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.ack_level"]
+reason = "acknowledge level of the four-phase handshake, synchronized on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.ack_rdata", "u_csr.ack_err"]
+to = ["u_reg_port.reg_rdata", "u_reg_port.reg_err"]
+reason = "read data and error, loaded before the acknowledge level rises and held until the request falls. The register port takes them when the synchronized acknowledge rises. A core reset clears them at once while that acknowledge may still be crossing, which the design does not handle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_ctrl.core_available", "u_clock_ctrl.core_running"]
+reason = "levels that tell the register port that the core takes accesses and that it is out of reset, each through its own two-flop synchronizer on reg_clk"
+
+# resets
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "reg_rst_n"]
