@@ -25,21 +25,89 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 9.411, "target_ns": 9.411},
-    {"port": "rx_clk", "period_ns": 9.410, "target_ns": 9.410},
-    {"port": "reg_clk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 9.411,
+      "target_ns": 9.411
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 9.41,
+      "target_ns": 9.41
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rx_rst_n", "active": "low", "sync": false},
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "rx_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "helena_vce_tb",
+    "files": [
+      "tb/model/vce_model_pkg.sv",
+      "tb/vce_tb_scoreboard.sv",
+      "tb/vce_tb_neighbor.sv",
+      "tb/vce_tb_xbar_sink.sv",
+      "tb/vce_tb_xbar_source.sv",
+      "tb/vce_tb_reg_driver.sv",
+      "tb/helena_vce_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 8,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=1",
+      "+test=stop_restart +seed=1",
+      "+test=resets +seed=1",
+      "+test=slow_drain +seed=1",
+      "+test=errors +seed=1",
+      "+test=collisions +seed=1",
+      "+test=regions +seed=1",
+      "+test=ppm +seed=1",
+      "+test=transmit +seed=1",
+      "+test=registers +seed=1"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"],
+  "model": "tb/model/vce_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_2P_1024x32_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/helena_vce.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/helena_vce.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -268,9 +268,10 @@ A received frame is marked bad, and leaves on the crossbar with
   a loss of sync, an rx reset or a link reset (``RX_FORMAT_ERRORS``; a link
   reset discards the frame instead).
 
-A frame with several of these faults is counted once: as a format error when
-it has fewer than 7 stored words, else as a CRC error when its CRC fails, else
-as a format error. A frame that is cut at ``FRAME_WORDS`` ends with EOFa. A
+A frame with several of these faults is counted once. A frame that is cut
+short, or cut at ``FRAME_WORDS``, is a format error and ends with EOFa. Any
+other bad frame is a format error when it has fewer than 7 stored words, else
+a CRC error when its CRC fails, else a format error. A
 SOF followed by an EOF or a cut with no stored word between them stores
 nothing, returns its credit on the tag's channel and counts in
 ``RX_FORMAT_ERRORS``. A data word, an unknown word or an EOF outside a frame
