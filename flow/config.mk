@@ -28,3 +28,37 @@ export SCAN_BAND := 60
 # placement
 export PLACE_DENSITY := 0.62
 export PLACE_SEED := 1
+export PLACE_PORT_REGISTERS := pcs_tx_* xbar_out_* xbar_in_ready
+
+# clock trees
+export CTS_ROOT_DEPTH := 20
+export CTS_DRIVER := sg13g2_buf_8
+export CTS_LEAF := sg13g2_buf_8
+export CTS_DELAY := sg13g2_buf_2
+export CTS_FREE_TOLERANCE := 0.05
+export CTS_MAX_SKEW := 0.15
+export CTS_SETUP_MARGIN := 0.05
+export CTS_HOLD_MARGIN := 0.1
+
+# routing
+export ROUTE_THREADS := 8
+export ROUTE_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_CONGESTION_ITERATIONS := 100
+export ROUTE_SETUP_MARGIN := 0.05
+export ROUTE_DIODE := sg13g2_antennanp
+export ROUTE_ANTENNA_MARGIN := 10
+export ROUTE_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# repairs on the routed layout
+export ECO_ROUNDS := 3
+export ECO_SETUP_MARGIN := 0.05
+export ECO_HOLD_MARGIN := 0.1
+
+# extraction and layout
+export FINISH_RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+
+# Supply feed points of the drop analysis, where the chip's TopMetal2 straps cross the TopMetal1
+# pins. The chip's straps are taken 400 um apart for each net, VDD and VSS 200 um apart, until
+# chip integration gives their places.
+POWER_CHIP_PITCH := 400
+POWER_CHIP_OFFSETS := --offset VDD 100 --offset VSS 300

@@ -85,18 +85,73 @@ $(FLOW_BUILD)/detail/detail.odb: $(FLOW_BUILD)/detail/inputs.sha
 	$(call pnr_run,flow/detail.tcl,$(FLOW_BUILD)/place/place.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
 	grep -E "^(detail|timing):" $(@D)/log.txt
 
+# clock trees, then timing repair with the trees built
+$(FLOW_BUILD)/cts/inputs.sha: FORCE $(FLOW_BUILD)/detail/detail.odb
+	$(call content_stamp,$(FLOW_BUILD)/detail/detail.odb flow/setup.tcl flow/cts.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% CTS_% TOOL_%))
+
+$(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha
+	FLOW_TREE_BUILT=0 $(call pnr_run,flow/cts.tcl,$(FLOW_BUILD)/detail/detail.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
+	grep -E "^(cts|timing):" $(@D)/log.txt
+
+# global and detailed routing, with repair, antenna diodes and fill cells
+$(FLOW_BUILD)/route/inputs.sha: FORCE $(FLOW_BUILD)/cts/cts.odb
+	$(call content_stamp,$(FLOW_BUILD)/cts/cts.odb flow/setup.tcl flow/route.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% CTS_HOLD_MARGIN ROUTE_% TOOL_%))
+
+$(FLOW_BUILD)/route/route.odb: private TOOL_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/route/inputs.sha
+	FLOW_TREE_BUILT=1 $(call pnr_run,flow/route.tcl,$(FLOW_BUILD)/cts/cts.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
+	grep -E "^(route|timing):" $(@D)/log.txt
+
+# ECO: the last repairs on the routed database, on extracted wires
+$(FLOW_BUILD)/eco/inputs.sha: FORCE $(FLOW_BUILD)/route/route.odb
+	$(call content_stamp,$(FLOW_BUILD)/route/route.odb flow/setup.tcl flow/eco.tcl $(SDC_FILES) $(KIT_FILES) $(FINISH_RC_RULES) tools/tools.mk,$(call settings_of,FLOW_% ECO_% FINISH_RC_RULES ROUTE_FILL_CELLS TOOL_%))
+
+$(FLOW_BUILD)/eco/eco.odb: private TOOL_THREADS = $(ROUTE_THREADS)
+$(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/eco/inputs.sha
+	FLOW_TREE_BUILT=1 $(call pnr_run,flow/eco.tcl,$(FLOW_BUILD)/route/route.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
+	grep -E "^eco:" $(@D)/log.txt
+
+# checks and timing of the routed layout on extracted wires
+$(FLOW_BUILD)/finish/inputs.sha: FORCE $(FLOW_BUILD)/eco/eco.odb
+	$(call content_stamp,$(FLOW_BUILD)/eco/eco.odb flow/setup.tcl flow/finish.tcl $(SDC_FILES) $(KIT_FILES) $(FINISH_RC_RULES) tools/tools.mk,$(call settings_of,FLOW_% FINISH_% TOOL_%))
+
+$(FLOW_BUILD)/finish/$(FLOW_TOP).def: $(FLOW_BUILD)/finish/inputs.sha
+	FLOW_TREE_BUILT=1 $(call pnr_run,flow/finish.tcl,$(FLOW_BUILD)/eco/eco.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
+	grep -E "^(finish|timing):" $(@D)/log.txt
+
+# GDS: the DEF with the kit's cell and SRAM layouts, merged by KLayout
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM)/gds/$(macro).gds)
+$(FLOW_BUILD)/gds/$(FLOW_TOP).gds: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/gds.py
+	mkdir -p $(@D)
+	klayout -zz -rd lyt=$(PLATFORM)/sg13g2.lyt -rd "lefs=$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS)" \
+	  -rd "cells=$(GDS_CELLS)" -rd design_def=$< -rd out=$(@D)/partial.gds -r flow/gds.py > $(@D)/log.txt 2>&1 || { tail $(@D)/log.txt; exit 1; }
+	mv $(@D)/partial.gds $@
+	grep "^gds:" $(@D)/log.txt
+
 # layout picture
 $(FLOW_BUILD)/detail/$(FLOW_TOP).png: $(FLOW_BUILD)/detail/detail.odb flow/image.tcl
 	FLOW_DEF=$(FLOW_BUILD)/detail/$(FLOW_TOP).def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(TOOL_THREADS) -no_init -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail $(@D)/image.log; exit 1; }
 
-.PHONY: synth floorplan pdn place detail image
+# picture of the routed layout
+$(FLOW_BUILD)/finish/$(FLOW_TOP).png: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/image.tcl
+	FLOW_DEF=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(TOOL_THREADS) -no_init -exit flow/image.tcl > $(@D)/image.log 2>&1 || { tail $(@D)/image.log; exit 1; }
+
+.PHONY: synth floorplan pdn place detail cts route eco finish gds image routed-image
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_BUILD)/floorplan/floorplan.odb
 pdn: $(FLOW_BUILD)/pdn/pdn.odb
 place: $(FLOW_BUILD)/place/place.odb
 detail: $(FLOW_BUILD)/detail/detail.odb
+cts: $(FLOW_BUILD)/cts/cts.odb
+route: $(FLOW_BUILD)/route/route.odb
+eco: $(FLOW_BUILD)/eco/eco.odb
+finish: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
+gds: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds
 image: $(FLOW_BUILD)/detail/$(FLOW_TOP).png
+routed-image: $(FLOW_BUILD)/finish/$(FLOW_TOP).png
 
 # equivalence of the placed netlist with the RTL
 EQ_LIBS := $(FLOW_SLOW_LIBS)
@@ -119,3 +174,29 @@ ci-early: place
 	  -j $(TOOL_THREADS) > $(FLOW_BUILD)/early.log 2>&1; status=$$?; tail -12 $(FLOW_BUILD)/early.log; exit $$status
 check-floorplan: place
 	$(call CHECK_FLOORPLAN,$(FLOW_BUILD)/place/$(FLOW_TOP).def)
+
+# clock skew, insertion, port register offsets and macro clock lead on the final layout, with the
+# sign-off's extracted parasitics
+CLOCK_SKEW_PARASITICS ?= $(SIGNOFF_OUT)/$(FLOW_TOP)/parasitics
+.PHONY: clock-skew signoff
+clock-skew: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
+	scripts/clock_skew --def $< --spef-dir $(CLOCK_SKEW_PARASITICS) --out $(FLOW_BUILD)/clock_skew \
+	  > $(FLOW_BUILD)/clock_skew.log 2>&1; status=$$?; cat $(FLOW_BUILD)/clock_skew.log; exit $$status
+
+# Every stage to GDS, the sign-off command on it, then the project's own checks on the final
+# netlist; each runs whatever the others give, and any failure fails the target.
+FINAL_NETLIST := $(FLOW_BUILD)/finish/$(FLOW_TOP).v
+signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(FLOW_TOP) -j $(TOOL_THREADS) > $(SIGNOFF_OUT)/$(FLOW_TOP).log 2>&1; \
+	  signoff_status=$$?; tail -40 $(SIGNOFF_OUT)/$(FLOW_TOP).log; checks=0; \
+	  $(MAKE) --no-print-directory clock-skew || checks=1; \
+	  $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) || checks=1; \
+	  $(MAKE) --no-print-directory reset-x-check CHECK_NETLIST=$(FINAL_NETLIST) || checks=1; \
+	  echo "signoff: command exit $$signoff_status, own checks $$([ $$checks -eq 0 ] && echo passed || echo failed)"; \
+	  test $$signoff_status -eq 0 && test $$checks -eq 0
+
+# supply feed points, written to a committed file of the sign-off configuration
+.PHONY: power-sources
+power-sources: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
+	scripts/power_sources --def $< --pitch $(POWER_CHIP_PITCH) $(POWER_CHIP_OFFSETS) > signoff/$(FLOW_TOP).power.toml

@@ -22,8 +22,14 @@ if {[file extension $::env(FLOW_IN)] eq ".odb"} {
 
 # the test inputs stay free so that the scan paths get hold repair; sign-off sets them by mode
 set ::flow_test_free 1
+
+# Behind the clock trees the port delays take their reference registers at the mean arrival.
+set ::clock_tree_built [expr {[info exists ::env(FLOW_TREE_BUILT)] && $::env(FLOW_TREE_BUILT)}]
 with_output_to_variable sdc_messages {read_sdc $::env(FLOW_SDC)}
 puts -nonewline $sdc_messages
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 source $::env(FLOW_RC)
 if {[ord::db_has_tech] && [[ord::get_db_block] getRows] ne ""} {

@@ -37,3 +37,39 @@ The record of each run is under ``runs/records``.
      - not routed
      - not routed
      - 595,696 (32 entries)
+   * - 03 clock trees
+     - ``21c775b``
+     - clock tree and repair
+     - +0.997
+     - 0
+     - +0.101
+     - not routed
+     - not routed
+     - 708,768
+   * - 04 first routed layout
+     - ``21c775b``
+     - GDS, sign-off of the layout groups
+     - +1.089
+     - 0
+     - +0.028
+     - 23 edges over the cut capacity, none over the full
+     - 0 router markers
+     - 713,123
+   * - 05 port registers at their pins, ECO stage
+     - ``21c775b``
+     - GDS, sign-off of the layout groups
+     - +1.089
+     - 0
+     - +0.099
+     - 44 edges over the cut capacity, none over the full
+     - 0 router markers
+     - 716,260
+   * - 06 first whole sign-off
+     - ``21c775b``
+     - sign-off of every check
+     - +1.089
+     - 0
+     - +0.099
+     - 44 edges over the cut capacity, none over the full
+     - 0 router markers, 0 DRC markers
+     - 716,260

@@ -1,0 +1,191 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+proc micron {value} {
+  return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc centre_of {box} {
+  return [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# root gate at the core_clk pin, as the first cell of the tree
+set clock_port [$block findBTerm core_clk]
+lassign [centre_of [[lindex [$clock_port getBPins] 0] getBBox]] pin_x pin_y
+set root_gate [$block findInst u_clock_ctrl.u_root_gate.u_cell]
+set root_x [expr {$pin_x - 10.0}]
+set root_y [expr {$pin_y - $::env(CTS_ROOT_DEPTH)}]
+$root_gate setLocation [expr {round($root_x * $dbu)}] [expr {round($root_y * $dbu)}]
+
+# The free-running sinks hang on a branch of their own beside the root gate, which the tree builder
+# builds as a separate tree; its root is delayed after the tree to meet the gated leaves.
+set free_sinks {}
+foreach iterm [[$clock_port getNet] getITerms] {
+  if {[$iterm getInst] ne $root_gate} {
+    lappend free_sinks [pin_of $iterm]
+  }
+}
+set free_root [insert_buffer -buffer_cell $::env(CTS_DRIVER) -load_pins $free_sinks \
+  -location [list [expr {$pin_x + 10.0}] $root_y] -buffer_name core_free_root -net_name core_free]
+puts "cts: [llength $free_sinks] free-running sinks on [get_full_name $free_root]"
+
+# capture flops: D from a macro output, straight or through buffers
+proc capture_flops {macro} {
+  set flops {}
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach load [$net getITerms] {
+      set inst [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
+        lappend flops $inst
+      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$load isInputSignal]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return [lsort -unique $flops]
+}
+
+# Each macro gets a driver beside its clock pins. It feeds the clock pins directly and the capture
+# flops through one leaf buffer for every eight of them, in order along the pin edge, so that the
+# macro's clock comes first.
+set local_nets {}
+set index 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  set clock_pins {}
+  foreach name {A_CLK B_CLK CLK} {
+    set iterm [$macro findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend clock_pins $iterm
+    }
+  }
+  set keyed [lmap flop [capture_flops $macro] {list [lindex [$flop getLocation] 0] $flop}]
+  set flops [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+
+  set loads [lmap iterm $clock_pins {pin_of $iterm}]
+  for {set i 0} {$i < [llength $flops]} {incr i 8} {
+    set group [lrange $flops $i [expr {$i + 7}]]
+    set x 0.0
+    set y 0.0
+    foreach flop $group {
+      lassign [$flop getLocation] flop_x flop_y
+      set x [expr {$x + [micron $flop_x] / [llength $group]}]
+      set y [expr {$y + [micron $flop_y] / [llength $group]}]
+    }
+    set leaf [insert_buffer -buffer_cell $::env(CTS_LEAF) -location [list $x $y] \
+      -load_pins [lmap flop $group {pin_of [$flop findITerm CLK]}] \
+      -buffer_name macro${index}_capture -net_name macro${index}_capture]
+    lappend loads [get_pins -of_objects $leaf -filter "direction == input"]
+  }
+  set driver [insert_buffer -buffer_cell $::env(CTS_DRIVER) -load_pins $loads \
+    -location [centre_of [[lindex $clock_pins 0] getBBox]] -buffer_name macro${index}_clock -net_name macro${index}_clock]
+  puts "cts: [$macro getName]: driver [get_full_name $driver], [llength $clock_pins] clock pins, [llength $flops] capture flops"
+  incr index
+}
+
+# the hand-built parts stay as built
+foreach inst [$block getInsts] {
+  if {[regexp {^(core_free_root|macro\d+_(clock|capture))} [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend local_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+}
+detailed_placement
+
+# Clock nets keep the kit's fanout limit of 8, and the port net holds only the root gate and the
+# free-running root.
+set_cts_config -skip_nets [concat core_clk [lsearch -all -inline -not -glob $local_nets core_free*]]
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# mean arrival of the gated and the free-running sinks at the slow corner
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene slow $pin}
+    regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+    set total [expr {$total + ($early + $late) / 2.0}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+set gated_sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {$pin ni $free_sinks} {
+    lappend gated_sinks $pin
+  }
+}
+
+# delay the free-running branch at its root, one buffer at a time, until it meets the gated leaves
+set gated_mean [mean_arrival $gated_sinks]
+set gap [expr {$gated_mean - [mean_arrival $free_sinks]}]
+puts [format "cts: free-running branch %.3f ns ahead of the gated leaves" $gap]
+set step 0
+while {$gap > $::env(CTS_FREE_TOLERANCE) && $step < 8} {
+  set input [get_pins -of_objects $free_root -filter "direction == input"]
+  set delay [insert_buffer -buffer_cell $::env(CTS_DELAY) -load_pins $input \
+    -location [list [expr {$pin_x + 10.0}] [expr {$root_y - 4.0 * ($step + 1)}]] \
+    -buffer_name core_free_delay -net_name core_free_delay]
+  set_dont_touch $delay
+  set free_root $delay
+  detailed_placement
+  estimate_parasitics -placement
+  set next [expr {$gated_mean - [mean_arrival $free_sinks]}]
+  puts [format "cts: delay buffer %d, free-running branch %.3f ns ahead" [incr step] $next]
+  if {$next < -$::env(CTS_FREE_TOLERANCE)} {
+    break
+  }
+  set gap $next
+}
+
+report_clock_latency -scenes slow
+report_clock_latency -scenes fast
+
+# Port budgets follow the tree: the constraints are read again with the tree built, which gives
+# the port delays their reference registers at the mean arrival.
+set ::clock_tree_built 1
+with_output_to_variable sdc_messages {read_sdc $::env(FLOW_SDC)}
+puts -nonewline $sdc_messages
+set_propagated_clock [all_clocks]
+
+# setup at the slow corner, hold at the fast one; the SRAM inputs need a margin for hold
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+detailed_placement
+global_connect
+check_placement
+
+estimate_parasitics -placement
+set reports $::env(FLOW_OUT)/timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} > $reports
+report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} >> $reports
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/electrical.rpt
+foreach {side check} {max "setup, slow corner" min "hold, fast corner"} {
+  with_output_to_variable wns {report_worst_slack -$side -digits 3}
+  with_output_to_variable tns {report_tns -$side -digits 3}
+  puts "timing: $check: [string trim $wns], [string trim $tns]"
+}
+report_design_area
+
+write_db $::env(FLOW_OUT)/cts.odb
+write_def $::env(FLOW_OUT)/$::env(FLOW_TOP).def
+write_verilog $::env(FLOW_OUT)/$::env(FLOW_TOP).v
+puts "cts: trees built and timing repaired"

@@ -1,0 +1,28 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# Last repairs on the routed layout, on extracted wires: each round is routed and extracted
+# again, and a round that loses is taken back. Fill cells give way to new cells and come back.
+set rules $::env(FINISH_RC_RULES)
+extract_parasitics -ext_model_file $rules -for_timing
+proc worst_slacks {when} {
+  foreach {side check} {max setup min hold} {
+    with_output_to_variable text {report_worst_slack -$side -digits 3}
+    regexp {worst slack \S+ (\S+)} $text -> slack
+    puts "eco: $when, worst $check slack $slack"
+  }
+}
+worst_slacks before
+repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap}
+worst_slacks after
+
+remove_fillers
+filler_placement $::env(ROUTE_FILL_CELLS)
+global_connect
+check_placement
+with_output_to_variable markers {detailed_route -check_only}
+regexp {Number of violations = (\d+)} $markers -> violations
+puts "eco: $violations router violations"
+
+write_db $::env(FLOW_OUT)/eco.odb
+puts "eco: saved"

@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# Global routing capacity is cut most on the lower layers, where the cells' pins crowd the tracks.
+foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
+global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file $::env(FLOW_OUT)/congestion.rpt
+
+# repair on the global routes: setup at the slow corner, hold at the fast one
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# antenna diodes on the global routes, then fill cells only, since decap cells break Metal1 spacing
+repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
+detailed_placement
+filler_placement $::env(ROUTE_FILL_CELLS)
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+foreach {side check} {max "setup, slow corner" min "hold, fast corner"} {
+  with_output_to_variable wns {report_worst_slack -$side -digits 3}
+  with_output_to_variable tns {report_tns -$side -digits 3}
+  puts "timing: global route, $check: [string trim $wns], [string trim $tns]"
+}
+
+detailed_route -output_drc $::env(FLOW_OUT)/drc.rpt -verbose 1
+set antennas [check_antennas -report_file $::env(FLOW_OUT)/antenna.rpt]
+puts "route: $antennas antenna violations"
+with_output_to_variable markers {detailed_route -check_only}
+puts $markers
+report_design_area
+
+write_db $::env(FLOW_OUT)/route.odb
+write_def $::env(FLOW_OUT)/$::env(FLOW_TOP).def
+write_verilog $::env(FLOW_OUT)/$::env(FLOW_TOP).v
+puts "route: routed and saved"
