@@ -85,7 +85,8 @@
       "+test=regions +seed=1",
       "+test=ppm +seed=1",
       "+test=transmit +seed=1",
-      "+test=registers +seed=1"
+      "+test=registers +seed=1",
+      "+test=sd_table +seed=1"
     ]
   },
   "spec": "doc/interface.rst",
