@@ -5,8 +5,11 @@ The plan of Helena-VCE was reviewed twice, the first time before design work
 from the requirements and the plan alone. Each row is a case that the plan
 failed, with its severity, the change that was made and what covers it. Rows
 DR1 to DR15 come from the first review and rows SR1 to SR4 from the second.
-The last column names the bench run, the sign-off check or the project's clock
-skew script.
+Rows RC1 and RC2 come from a later review of the clock-domain crossings, PM1
+to PM5 from the protocol models (*Helena-VCE protocol models*, section
+"Findings"), and CK1 from the clock tree stage. The last column names the
+bench run, the model variant, the sign-off check or the project's clock skew
+script, and a measured figure names its run.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +81,9 @@ skew script.
      - One ``core_clk`` tree from the pin, with the root gate as its first
        cell and the free-running sinks on a branch balanced to the gated
        leaves.
-     - clock skew script, sign-off clocks
+     - clock skew script, with a skew of 0.224 ns over all 5,273 sinks at
+       the slow corner and the free-running sinks 0.106 ns after the gated
+       leaves (run 05), and sign-off clocks (run 06)
    * - DR8
      - A link already down stood in for both crossbar conditions of the stop
        grant, so the gate could close with a crossbar frame half sent or an
@@ -124,7 +129,10 @@ skew script.
      - Each macro has a local subtree with its driver beside the clock pins.
        The macro's clock arrives up to 0.3 ns before its capture flops' clock
        and never after it.
-     - sign-off slack (DOUT paths, slow corner), clock skew script
+     - sign-off slack, whose worst setup path is a DOUT path at +1.089 ns
+       (run 06), and clock skew script, with each macro clocked 0.162 to
+       0.176 ns ahead of its capture flops at the slow corner and 0.064 to
+       0.074 ns at the fast one (run 05)
    * - DR13
      - Hold, not setup, binds at the macro inputs (about 1.03 ns at the slow
        corner), so a write bus from one central register missed hold at the
@@ -132,7 +140,9 @@ skew script.
      - medium
      - Hold is the stated binding check there. The macro clock's early
        arrival and about 600 hold buffers are in the size estimate.
-     - sign-off slack (hold, slow and fast corners)
+     - sign-off slack, with hold at +0.099 ns fast and +0.359 ns slow
+       (run 06) from 295 hold cells, 167 of them at the SRAM inputs in place
+       of the 600 planned (run 05)
    * - DR14
      - The 0.6 ns skew bound did not keep the port registers, which sit at
        the die's far edges, within the sign-off rule's distance of the mean
@@ -140,7 +150,8 @@ skew script.
      - medium
      - Every port register within 0.25 ns of its clock's mean arrival at
        every corner.
-     - clock skew script, sign-off clocks
+     - clock skew script, with the farthest port register 0.102 ns from
+       the mean (run 05), and sign-off clocks (run 06)
    * - DR15
      - The 8-entry elastic FIFO had 6 entries in flight nominally and 8 with
        a late synchronizer resolution, and the PCS cannot be stalled.
@@ -185,6 +196,78 @@ skew script.
      - The toggle inverts on every second ``rx_clk`` cycle, so the core sees
        a change at least every three cycles, and the limit of 8 cycles stays.
      - ppm (``rx_clk`` +/-100 ppm, random phase, no loss of sync reported)
+
+   * - RC1
+     - An rx reset cleared the FIFO storage at once, while the core's read
+       side, held only a cycle later, could still take an entry, so a
+       cleared word could enter the core as a frame word or a primitive.
+     - medium
+     - The storage has no reset. It holds data for the other domain and is
+       read only below the synchronized write pointer.
+     - resets
+   * - RC2
+     - A core reset cleared the register acknowledge's read data and error
+       flag under the register port's capture, so an acknowledged read could
+       return 0 without ``reg_err``.
+     - high
+     - The held data have no reset. The specification states that an access
+       already acknowledged by the core completes with its data.
+     - resets
+   * - PM1
+     - A VC_RDY received outside the active state was counted and raised the
+       credit above its programmed value after the link reset.
+     - high
+     - The specification now ignores a VC_RDY received outside the active
+       state, since the link reset reloads the credit.
+     - model variant ``vc_rdy_outside_active``, and directed case CL1, which
+       the testbench does not run yet
+   * - PM2
+     - A port entering the active state could send a frame ahead of any
+       IDLE, and the neighbour, still in LRR receive, dropped it without a
+       return.
+     - high
+     - The specification now has at least six IDLE sent before the first
+       frame after entering the active state.
+     - model variants ``frame_before_idle`` and ``table_as_written``, and
+       directed case CL2, which the testbench does not run yet
+   * - PM3
+     - On a link whose round trip exceeds the resync time, a port took a
+       stale LRR as the answer to its new LR, and the two ends finished
+       different exchanges with credit out of step.
+     - medium
+     - The specification now limits the link's round trip to below 64
+       cycles (602 ns), the resync time.
+     - model variant ``long_link``, and directed case CL3, which the
+       testbench does not run yet
+   * - PM4
+     - ``xbar_in_ready`` taken from the word and the credit register without
+       a stall let a SOF be accepted at zero credit after two one-word
+       frames.
+     - high
+     - The specification now holds ``xbar_in_ready`` low in the first cycle
+       that a SOF is offered between frames, and raises it only if the SOF's
+       channel then has credit.
+     - model variant ``ready_without_stall``, and directed case TX1, which
+       the testbench does not run yet
+   * - PM5
+     - A last-word read in the cycle of a link reset owed its return in the
+       new exchange, so a VC_RDY was sent for a discarded frame.
+     - medium
+     - The specification now loses a return that meets a link reset with
+       the discarded frame, and the scheduler owes no return for a read in
+       that cycle.
+     - model variant ``return_after_reset``, and directed case TX2, which
+       the testbench does not run yet
+   * - CK1
+     - The tree builder clocked the SRAMs 0.77 to 1.05 ns ahead of their
+       capture flops, a ``core_clk`` skew of 1.14 ns (run 03).
+     - high
+     - A driver built by hand at each SRAM's clock pins, with one
+       ``sg13g2_buf_8`` leaf for every eight capture flops, and these nets
+       kept out of the tree builder.
+     - clock skew script, seen to fail on a weakened capture leaf, with
+       each macro clocked 0.064 to 0.176 ns ahead of its capture flops
+       (run 05)
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.

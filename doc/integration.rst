@@ -3,64 +3,76 @@ Helena-VCE integration
 
 Helena-VCE is delivered as a hard block, one instance for each inter-switch
 port of the chip. The PCS and SerDes of its link lie to the west of the block
-and the crossbar to the east. Figures marked as an estimate are replaced by
-the measured ones when the outline is fixed at RTL freeze and the block is
-signed off.
+and the crossbar to the east. Figures below are those of the layout of runs 05
+and 06. The outline is computed from each synthesis until RTL freeze, when it
+is fixed, and the block is not yet signed off.
 
 Outline and pins
 ----------------
 
-The block is a 1.6:1 rectangle, 2,992.7 x 1,870.4 um by the current estimate
-(*Helena-VCE implementation*, section "Outline"). The LEF gives the final
-size. A 300 x 300 um notch at the southwest corner is left to the chip for its
-process monitor beside the SerDes. The block has no cell, wire or pin in the
-notch and keeps a 20 um halo around it inside its own outline. The LEF states
-the L-shaped outline on the technology's ``OVERLAP`` layer and has no
-obstruction in the notch.
+The block is a 1.6:1 rectangle of 2,959.04 x 1,849.52 um (*Helena-VCE
+implementation*, section "Outline"). A 300 x 300 um notch at the southwest
+corner is left to the chip for its process monitor beside the SerDes. With its
+20 um halo the block keeps a 320 x 320 um square at that corner free of cells,
+wires and pins on every layer up to TopMetal2. The block's density was not
+checked at this level, so the density inside that square is left to the chip,
+which places the process monitor and its fill there.
 
 The 277 signal pins are on three edges, and none is on the south edge. The
 order on each edge is given in *Helena-VCE implementation*, section "Pins".
+Distances below are from the die's southwest corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 14 72
+   :widths: 14 16 70
 
    * - Edge
      - Layer
      - Pins
    * - west
      - Metal3
-     - PCS receive and transmit, ``rx_clk``, above the notch, between the
-       southwest macro and the north row of macros
+     - PCS transmit, ``rx_clk`` and PCS receive, south to north, 73 pins at
+       about 10 um from 722 to 1,441 um, between the raised southwest macro
+       and the north row of macros
    * - east
      - Metal3
-     - both crossbar directions
+     - crossbar output, then crossbar input, south to north, 98 pins at
+       about 10.6 um from 412 to 1,440 um
    * - north
-     - Metal4
-     - resets, ``core_clk`` at the centre, port control, register port and
-       test, in the gaps between the north macros
+     - Metal4 and Metal2, alternating
+     - 106 pins in the three gaps between the north macros. The western gap
+       holds ``rx_rst_n`` and the test pins. The central gap holds the
+       register port's clock, reset, control and address, ``core_clk`` at
+       the centre (1,479 um), then ``core_rst_n`` and the port control pins.
+       The eastern gap holds the register port's write and read data.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` are the block's only supply pins. They are vertical
-TopMetal1 straps 4.0 um wide, 150 um apart for each net with ``VDD`` and
-``VSS`` 75 um apart, over the full height of the core. Straps above the notch
-start at its halo. The SRAMs' ``VDD!`` and ``VDDARRAY!`` are connected to
-``VDD`` inside the block. The block uses Metal1 to Metal5 and TopMetal1, and
-TopMetal2 over it belongs to the chip.
+TopMetal1 stripes 6 um wide, each net every 37.8 um with ``VDD`` and ``VSS``
+18.9 um apart, 77 of ``VDD`` and 78 of ``VSS``, over the full height of the
+core. Those above the notch start at its halo. The SRAMs' ``VDD!`` and
+``VDDARRAY!`` are connected to ``VDD`` inside the block. The block uses Metal1
+to Metal5 and TopMetal1, and TopMetal2 over it belongs to the chip.
 
-The chip feeds the pins from horizontal TopMetal2 straps of each net that
-cross the block at a pitch of at most 400 um, with TopVia2 cuts at each
-crossing. At that pitch the drop along a pin stays under 0.6 mV at the
-estimated current.
+The chip feeds the pins from horizontal TopMetal2 straps of each net, with
+TopVia2 cuts at each crossing. The block's drop analysis takes those straps
+400 um apart for each net, ``VDD`` straps at 100 um and ``VSS`` straps at
+300 um above the die's bottom edge, which gives 377 feed points on ``VDD`` and
+304 on ``VSS``. That pitch and those places are assumptions of the block until
+the chip gives its own. If the chip's straps lie farther apart, the block's
+drop must be checked again at their places.
 
-The block's static drop is at most 3% on each rail (36 mV at 1.2 V), counted
-from its TopMetal1 pins. The chip's drop up to the pins adds to it and belongs
-to the chip's budget. The block draws about 25.6 mA at 1.2 V and 106.25 MHz
-with both directions at full rate (estimate from the planned cell count and
-the PDK's typical views, replaced by the power figure of the sign-off run on
-the workload).
+The block's static drop is limited to 3% on each rail (36 mV at 1.2 V),
+counted from its TopMetal1 pins. The chip's drop up to the pins adds to it and
+belongs to the chip's budget. The sign-off's drop analysis on the workload has
+not yet run. At placement the block's estimate, at the fast corner with a
+default activity, is 3.32% on ``VDD`` and 2.37% on ``VSS`` (run 05), so the
+block's share is not yet shown to hold. The block draws about 28.5 mA at 1.2 V
+and 106.25 MHz with both directions at full rate, by an estimate from the
+synthesized cell counts and the PDK's typical views (*Helena-VCE
+implementation*, section "Power grid").
 
 Clocks and resets
 -----------------
@@ -73,25 +85,45 @@ Clocks and resets
      - Requirement
    * - ``core_clk``
      - 106.25 MHz from the chip reference. It runs whenever the block is in
-       use, during a stop too, since the block gates it inside. The
-       insertion delay inside the block is at most 3.0 ns and is given by the
-       Liberty views, against which the chip balances its tree.
+       use, during a stop too, since the block gates it inside. Inside the
+       block its mean arrival at the sinks is 1.500 ns at the slow corner,
+       0.940 ns at the typical and 0.620 ns at the fast one, and its largest
+       insertion 1.623 ns (limit 3.0 ns). The chip balances its tree against
+       these figures.
    * - ``rx_clk``
      - Recovered clock from the SerDes, 106.25 MHz +/-100 ppm, with no phase
        relation to ``core_clk``. It may stop or give a truncated pulse.
+       Largest insertion 0.632 ns at the slow corner.
    * - ``reg_clk``
      - 25 MHz from the management controller. It may stop only while
-       ``reg_req`` and ``reg_ack`` are both low.
+       ``reg_req`` and ``reg_ack`` are both low. Largest insertion 0.600 ns
+       at the slow corner.
    * - ``core_rst_n``, ``rx_rst_n``, ``reg_rst_n``
      - Active low, asserted and released at any time, with no order between
        them. Each is held for at least its minimum length while its clock runs:
        34 ``core_clk`` cycles (320 ns), 16 ``rx_clk`` cycles and 8 ``reg_clk``
        cycles (*Helena-VCE interface*, section "Resets").
 
+Clock figures are measured on the layout with extracted parasitics (runs 05
+and 06).
 The outside delays that the block allows are 3.8 ns on the PCS pins in both
-directions, 4.9 ns on the crossbar pins each way and 18 ns on the register
-port. They count from the mean clock arrival at the block's port registers,
-and the Liberty views carry the resulting arcs.
+directions, 4.9 ns on the crossbar pins, ``stop_ack`` and ``link_up``, and
+18 ns on the register port. They count from the mean clock arrival at the
+block's port registers. The block assumes that each input is driven by an
+``sg13g2_buf_4`` and that each output drives at most 20 fF, the input of such
+a buffer and about 95 um of wire. ``stop_req`` and the three resets are
+asynchronous, and the minimum outside delay is 0 on every port.
+
+Link
+----
+
+The link's round trip, from ``pcs_tx_data`` through the neighbouring port
+back to ``pcs_rx_data``, both ends' SerDes, PCS and receive pipelines
+included, must stay below 64 ``core_clk`` cycles (602 ns) (*Helena-VCE
+interface*, section "Loss of sync"). On a longer link a port that comes back
+in sync can take a stale LRR for the answer to its new LR, and the two ends'
+credits fall out of step. The chip must hold every link that it supports to
+this limit.
 
 Stop handshake
 --------------
@@ -100,47 +132,74 @@ Port disable stops the block's gated core clock by request and acknowledge
 (*Helena-VCE interface*, section "Stop and restart"). ``stop_req`` is
 asynchronous. The chip raises it and holds it until ``stop_ack`` rises, which
 takes at most 557 ``core_clk`` cycles with the crossbar accepting and offering
-at full rate. A pulse shorter than 3 cycles may be missed. While stopped the
-port sends OLS. When ``stop_req`` falls, the clock restarts, ``stop_ack``
-falls and the link comes back through the link reset exchange. ``core_clk``
-must keep running at the pin throughout.
+at full rate. The testbench measured at most 536 to 547 cycles in its runs so
+far. A pulse shorter than 3 cycles may be missed. While stopped the port sends
+OLS. When ``stop_req`` falls, the clock restarts, ``stop_ack`` falls and the
+link comes back through the link reset exchange. ``core_clk`` must keep
+running at the pin throughout.
 
 Scan
 ----
 
 In scan shift ``test_mode`` and ``scan_en`` are 1 and every clock runs at
-25 MHz. In functional mode both are 0 and ``scan_out`` is 0. The eight chains
-join ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 5 are on ``core_clk``,
-chain 6 on ``rx_clk`` and chain 7 on ``reg_clk``, so each chain is shifted by
-its own clock. The root gate and every clock gate pass the clock and the reset
-synchronizers pass their reset inputs in shift. The chains are stitched by
-location, so their order and lengths are those of the delivered netlist.
+25 MHz. In functional mode both are 0, and each chain's end is gated by
+``test_mode``, so ``scan_out`` is 0. The eight chains join ``scan_in[i]`` to
+``scan_out[i]``, each shifted by its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 5
+     - ``core_clk``
+     - 876, 876, 875, 876, 876, 875
+   * - 6
+     - ``rx_clk``
+     - 739
+   * - 7
+     - ``reg_clk``
+     - 91
+
+The root gate passes the clock and the reset synchronizers pass their reset
+inputs in shift. The chains are stitched by location, so their order and
+lengths are those of the delivered netlist.
 
 Views
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 14 16 70
 
    * - View
+     - State
      - Content
    * - GDS
-     - the block with the SRAM macros merged in
-   * - LEF
-     - abstract with the L-shaped outline, the signal pins, the TopMetal1
-       supply pins and obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - one view for each corner (``slow_1p08V_125C``, ``typ_1p20V_25C``,
-       ``fast_1p32V_m40C``) in each mode (``func``, ``shift``), six in all,
-       each written with only its own corner loaded
+     - built
+     - the block with the SRAM macros merged in (``make gds``)
    * - netlist
+     - built
      - the final Verilog netlist with the scan chains
    * - SPEF
-     - parasitics extracted from the final layout at maximum, nominal and
-       minimum RC
+     - built
+     - parasitics extracted from the final layout with the PDK's nominal
+       rules. The sign-off times the slow and fast corners with the
+       capacitance scaled by 1.12 and 0.88.
    * - SDC
+     - kept as source
      - the block's constraints for ``func`` and ``shift``
+   * - LEF
+     - not built yet
+     - abstract with the notched outline, the signal pins, the TopMetal1
+       supply pins and obstructions on Metal1 to TopMetal1
+   * - Liberty
+     - not built yet
+     - one view for each corner (``slow_1p08V_125C``, ``typ_1p20V_25C``,
+       ``fast_1p32V_m40C``) in each mode (``func``, ``shift``)
 
-The views are built by the project's make from the routed database. The fast
-corner uses the PDK's SRAM views at -55 C with the cell views at -40 C.
+The built views come from the project's make and the routed database, and
+the constraints are delivered as they stand in the repository. The
+fast corner uses the PDK's SRAM views at -55 C with the cell views at -40 C.

@@ -11,7 +11,8 @@ the ports and registers. Cycle counts are core cycles unless stated otherwise.
 Ports
 -----
 
-All outputs are registered. Inputs and outputs are timed against the clock in
+Every output comes from a register, through at most an inverter or, for
+``scan_out``, the gate that holds it at 0 in functional mode. Inputs and outputs are timed against the clock in
 the third column.
 
 .. list-table::
@@ -352,7 +353,7 @@ granted only when no fence is open (see Slow drain).
 A frame can start before its EOF is received (cut-through) once three of its
 words are stored. Its reader then follows the stored words, so
 ``xbar_out_valid`` stays high within a frame while the crossbar is ready. The
-lead absorbs one empty FIFO slot within a frame, which is the most that a
+head start absorbs one empty FIFO slot within a frame, which is the most that a
 frame of 537 words can meet with both clocks within 100 ppm of nominal. A
 second one, or a received frame that is cut short, lowers ``xbar_out_valid``
 until the writer is ahead again, and a frame cut short then ends with
@@ -387,8 +388,8 @@ Between frames transmit sends at least six ordered sets. Each owed credit
 return is sent as one VC_RDY on its channel, lowest channel first. While
 returns are owed, the gap grows until none is owed. The other ordered sets are
 IDLE. With transmit idle, a VC_RDY leaves ``pcs_tx_data`` at most 6 cycles
-after the cycle in which the last word of the frame that owes it was read from
-the buffer.
+after the cycle in which the read address of the last word of the frame that
+owes it is at the buffer macro.
 
 A received VC_RDY adds one to the credit of its channel, up to 63, in the
 active state only; outside it a VC_RDY is ignored, since the link reset that
@@ -487,7 +488,9 @@ Loss of sync
 
 The rx domain inverts an activity toggle every second ``rx_clk`` cycle. The
 core declares loss of sync after 8 cycles without a change of the synchronized
-toggle: ``link_up`` falls, the open received frame is closed as bad, the count
+toggle. At the pins, ``rx_clk`` held still across 8 or more core clock edges
+loses sync and across 7 or fewer never does, give or take the cycle of the
+synchronizer. On loss of sync ``link_up`` falls, the open received frame is closed as bad, the count
 ``LOSS_OF_SYNC`` rises, and the link hold keeps the rx frame path and the
 FIFO's write side in reset. The hold is released when the toggle has changed
 in each of 16 consecutive windows of 4 cycles, the rx domain is out of reset,
@@ -740,7 +743,11 @@ holds ``SD_ENTRIES`` destinations.
 
 An entry is given a life of ``SD_AGE`` units when entered. It is removed when
 its life has run out and none of its frames is queued on the low-priority
-channel. ``SD_ENTRY[i]`` shows the frames of an entry still queued there.
+channel. A life runs out between ``(SD_AGE - 1) x 64`` and ``(SD_AGE + 1) x
+64`` cycles after the entry was entered or renewed, and counts only while the
+gated core clock runs, so a stop does not age an entry. ``SD_ENTRY[i]`` shows
+the frames of an entry still queued there; a frame stops counting when its
+last word is read for the crossbar.
 
 Entering a destination opens a fence on its class channel, covering every frame
 of that channel already received at that moment. The low-priority channel is

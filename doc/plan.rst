@@ -2,16 +2,18 @@ Helena-VCE implementation
 =========================
 
 Helena-VCE is built flat, as the single level ``helena_vce``, in IHP SG13G2
-at 106.25 MHz. It holds about 31,000 standard cells and ten SRAM macros, and it
-runs on three clocks (``core_clk``, ``rx_clk`` and ``reg_clk``) in the modes
-``func`` and ``shift``. Ports, codes, registers and behaviour are specified in
-*Helena-VCE interface*, which takes precedence over this page where the two
-differ.
+at 106.25 MHz. Its synthesized netlist holds 34,539 standard cells, 31,670 of
+them logic cells without buffers and ties, with 6,084 flops and ten SRAM
+macros (run 06). It runs on three clocks (``core_clk``, ``rx_clk`` and
+``reg_clk``) in the modes ``func`` and ``shift``. Ports, codes, registers and
+behaviour are specified in *Helena-VCE interface*, which takes precedence over
+this page where the two differ.
 
-Figures read from the PDK name the view they come from. Figures marked as an
-estimate rest on the cell count expected before synthesis and are replaced by
-the measured figure of the named run once it exists. Cycle counts are
-``core_clk`` cycles unless stated otherwise.
+Figures read from the PDK name the view they come from. A measured figure
+names the run that made it, as listed in *Runs*. A figure that has no
+measurement yet is marked as an estimate. Cycle counts are ``core_clk`` cycles
+unless stated otherwise. Layout coordinates are in um from the core's
+southwest corner, which lies at (10.08, 11.34) in the layout's DEF.
 
 Units
 -----
@@ -33,8 +35,8 @@ by ``core_clk`` through one tree.
        word a cycle, VC_RDY and primitive sequence extraction, FIFO writer
    * - ``vce_rx_fifo``
      - rx and core
-     - elastic FIFO of 16 entries, storage and write pointer on ``rx_clk``,
-       read side on the gated core clock
+     - elastic FIFO of 16 entries, storage (without reset) and write pointer
+       on ``rx_clk``, read side on the gated core clock
    * - ``vce_link_monitor``
      - core
      - activity watch, loss of sync, port state, link reset exchange, credit
@@ -193,6 +195,69 @@ The PDK ships the SRAMs' fast view at -55 C and the standard cells' at
 -40 C (``sg13g2_stdcell_fast_1p32V_m40C``). The fast corner is timed with
 these two views together.
 
+Size
+----
+
+The first synthesis counted more logic than planned, so the slow-drain table
+was synthesized at three sizes with all else unchanged (run 01). Logic cells
+are counted without buffers and ties, which the layout flow removes and
+replaces.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - ``SD_ENTRIES``
+     - Logic cells
+     - Flops
+     - Standard-cell area (um2)
+   * - 16
+     - 28,854
+     - 5,668
+     - 516,586
+   * - 24
+     - 31,245
+     - 6,084
+     - 559,227
+   * - 32
+     - 33,215
+     - 6,500
+     - 595,696
+
+The table costs (33,215 - 28,854) / 16 = 273 logic cells an entry on average.
+Twenty-four entries come nearest the planned 31,000 logic cells, so
+``SD_ENTRIES`` is 24. Throughput is one word a cycle each way at any size.
+
+The plan's count of 31,000 cells and 5,000 flops was exceeded mostly by the
+registers' enables. The kit has no flop with an enable, so each enabled bit
+costs a multiplexer ahead of its flop. The excess was not removed by cutting
+function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Plan
+     - Measured
+   * - logic cells
+     - 31,000
+     - 31,245 at 24 entries (run 01); 31,670 in the netlist of runs 03 to
+       06, after later RTL changes (run 06)
+   * - flops
+     - 5,000
+     - 6,084 (runs 01 and 06)
+   * - standard cells after synthesis, buffers and ties included
+     - 0.63 mm2
+     - 34,539 cells of 562,174 um2 (run 06)
+   * - standard-cell area of the routed layout
+     -
+     - 716,260 um2, with scan flops, clock trees, repair and hold cells
+       (run 05)
+   * - hold cells
+     - 600
+     - 295, of which 167 serve the SRAM inputs (run 05)
+
 Outline
 -------
 
@@ -203,180 +268,231 @@ size follows from the starting utilization of 53%, defined as
 
    U = (A_cells + A_macros) / (A_core - A_keepout)
 
-where ``A_cells`` is the standard-cell area after synthesis and the keep-out
-counts 300 x 300 um = 0.090 mm2. The macro area from the LEF sizes is
-8 x 685.49 x 385.37 + 702.83 x 136.97 + 236.80 x 118.78 = 2,113,338 + 96,267 +
-28,127 = 2,237,732 um2, or 2.238 mm2.
+where ``A_cells`` is the standard-cell area of the synthesized netlist from
+the cells' LEF sizes, and ``A_macros`` the SRAMs' area from theirs,
+8 x 685.49 x 385.37 + 702.83 x 136.97 + 236.80 x 118.78 = 2,237,732 um2.
+``A_keepout`` is the part of the 300 x 300 um keep-out that lies inside the
+core, 290 x 290 = 84,100 um2. The floorplan stage reads the netlist's areas and
+solves
 
-The cell area is estimated at 0.63 mm2. The scan flops take 5,000 x 68.95 um2 =
-0.345 mm2 (area of ``sg13g2_sdfrbp_1`` in the PDK's cell Liberty), which leaves
-0.285 mm2 for 26,000 other cells, 11.0 um2 each on average. The core is then
-(0.63 + 2.238) / 0.53 + 0.090 = 5.501 mm2. With the die W = 1.6 H and the core
-(W - 20 um) x (H - 20 um), the die is 2,992.7 x 1,870.4 um and the core
-2,972.7 x 1,850.4 um.
+::
+
+   A_core = (A_cells + A_macros) / 0.53 + 84,100
+   (1.6 H - 20) x (H - 20) = A_core
+
+for the die height H. It then rounds the core height up to whole rows of
+3.78 um, sets the die width to 1.6 times the die height on whole sites of
+0.48 um, and prints each figure in lines that begin with ``floorplan:``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 28 24 24 24
 
    * - Figure
-     - Estimate
-     - Measured (first synthesis run)
-   * - standard-cell area after synthesis
-     - 0.63 mm2
-     - not yet run
-   * - macro area
-     - 2.238 mm2
-     - 2.238 mm2 (LEF)
-   * - core area
-     - 5.501 mm2
-     - not yet run
-   * - core, width x height
-     - 2,972.7 x 1,850.4 um
-     - not yet run
-   * - die, width x height
-     - 2,992.7 x 1,870.4 um
-     - not yet run
+     - Plan estimate
+     - Run 02, 32 entries
+     - Runs 03 to 06, 24 entries
+   * - ``A_cells`` (um2)
+     - 630,000
+     - 596,001
+     - 562,471
+   * - ``A_core`` from the formula (um2)
+     - 5,501,000, with the whole keep-out taken as 90,000
+     - 5,430,767
+     - 5,367,502
+   * - core (um)
+     - 2,972.7 x 1,850.4
+     - 2,957.28 x 1,840.86
+     - 2,939.04 x 1,829.52, 484 rows of 6,123 sites, 5,377,032 um2
+   * - die (um)
+     - 2,992.7 x 1,870.4
+     - 2,977.28 x 1,860.86
+     - 2,959.04 x 1,849.52
+   * - utilization at the start, without the keep-out
+     - 53%
+     - 52.87%
+     - 52.9%
 
-The outline is fixed from the measured cell area at RTL freeze, by the same
-formula, and does not change after that.
+The floorplan stage computes the outline from the netlist that it is given,
+so the outline follows each synthesis until RTL freeze, when it is fixed and
+joins the sign-off limits. Run 02 used the 32-entry netlist and runs 03 to 06
+the 24-entry one. The routed layout of run 05 reaches
+(716,260 + 2,237,732) / (5,377,032 - 84,100) = 55.8% without the keep-out.
+The sign-off reports 54.9% over the whole core (run 06).
 
 Floorplan
 ---------
 
-Coordinates below are in um, in the frame of the estimated core with its
-origin at the core's southwest corner. With the measured core the gaps and the
-spine change and the rules stay.
-
 Macros
 ~~~~~~
 
+The floorplan stage finds the SRAMs by master name and places them by the
+rules below. Positions are those of runs 03 to 06.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 15 65
+   :widths: 18 14 68
 
    * - Object
      - Orientation
      - Place
    * - keep-out
      -
-     - 300 x 300 um at the die's southwest corner (core x and y below 290),
-       placement and routing blockage on all layers of the block, with a
-       halo of 20 um inside the block
+     - 300 x 300 um at the die's southwest corner, with a 20 um halo inside
+       the block, so x and y below 310 in the core
    * - N1 to N4
      - R0, pins south
-     - flush with the north core edge (y from 1,465.1 to 1,850.4) at x = 0,
-       762.4, 1,524.8 and 2,287.2, three equal gaps of (2,972.7 - 4 x 685.49)
-       / 3 = 76.9 um
+     - flush with the north core edge (y from 1,444.15 to 1,829.52) at
+       x = 0, 751.185, 1,502.365 and 2,253.55, with three gaps of
+       (2,939.04 - 4 x 685.49) / 3 = 65.69 um
    * - S2 to S4
      - MX, pins north
-     - flush with the south core edge (y from 0 to 385.4), below N2 to N4
+     - flush with the south core edge (y from 0 to 385.37), below N2 to N4
    * - S1
      - MX, pins north
      - at the west end (x = 0), raised to y = 290 + 20 = 310 to clear the
-       keep-out and its halo, top edge at 695.4
+       keep-out and its halo, top edge at 695.37
    * - class map
-     - pins toward the classifier
-     - in the west part of the spine between the FIFO and the buffer writer,
-       clear of the logic along N1's and S1's pin edges
+     - MX, pins north
+     - centred on the S1 column at x = 224.345, 100 um above S1 on whole rows
+       (y = 797.58)
    * - descriptor macro
-     - pins toward the scheduler
-     - in the spine at the centre line x = 1,486.4
+     - MX, pins north
+     - centred on the core at x = 1,118.105, 100 um above the south row on
+       whole rows (y = 487.62)
 
-The spine is the channel between the rows from west to east, and the pin edges
-of all buffer macros face it. It is 1,465.1 - 385.4 = 1,079.7 um high between
-the rows and 1,465.1 - 695.4 = 769.7 um at the west end above S1. The pocket
-below S1 and east of the keep-out's halo (x from 310 to 685.5, y below 310) has
-no pins nearby and gets a placement blockage, so that no logic is placed where
-its only way to the spine is the gap between S1 and S2.
+Every macro has a 10 um halo in which no rows are left. The spine is the
+channel between the rows from west to east, and the pin edges of all buffer
+macros face it. It is 1,444.15 - 385.37 = 1,058.78 um high between the rows
+and 1,444.15 - 695.37 = 748.78 um at the west end above S1.
 
-If the measured core is wide enough, S1 joins the south row, flush with the
-south edge from x = 310. The row then needs 310 + 4 x 685.49 = 3,052.0 um plus
-the gaps between its macros, about 3.08 mm of core.
+S1 joins the south row only if the four macros fit east of the keep-out's halo
+with gaps of at least twice the macro halo. That needs a core of
+310 + 4 x 685.49 + 3 x 20 = 3,111.96 um, about 3.11 mm, and the core is
+2,939.04 um wide, so S1 stays raised. The pocket below S1 and east of the
+keep-out (x from 310 to 685.49, y below 310) keeps its rows without a
+blockage. In run 05 it holds fill cells only.
+
+The keep-out and its halo, a 320 x 320 um square at the die's corner, hold no
+row, no cell and no metal of the block. The floorplan stage removes the rows
+there and sets a placement blockage and a routing obstruction on every routing
+layer, Metal1 to TopMetal2. The kit's density rules were not checked at this
+level, since the sign-off's DRC reports that density was not checked (run 06).
+The density inside the keep-out is therefore left to the chip, which places
+the process monitor and its own fill there.
 
 Logic
 ~~~~~
 
-Logic is placed along the data flow.
+Placement is timing-driven, at a target density of 0.62, and only the output
+registers are fixed beforehand (see `Port registers`_). The units still fall
+along the data flow. The table gives the x range of each unit's cells and
+their centre in run 05.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 30 30
 
-   * - Area
-     - Logic
-   * - west end, between N1's and S1's pin edges
-     - rx front end, FIFO, link monitor, classifier beside the class map, and
-       the PCS transmit register beside the PCS pins
-   * - centre of the spine
-     - buffer writer, descriptor queue beside its macro, slow-drain table,
-       scheduler
-   * - along each buffer macro's pin edge
-     - the macro's branch of the write bus with its hold buffers, its 32 DOUT
-       capture flops and its local clock driver
-   * - east end
-     - read mux output, skid buffer and crossbar output registers, transmit
-       input with its store and credit counters
-   * - below the central north gaps
-     - register port, CSRs and counters
-   * - at the ``core_clk`` pin
-     - stop controller and root gate
+   * - Unit
+     - x range
+     - centre (x, y)
+   * - ``vce_rx_frontend``
+     - 481 to 849
+     - 621, 1,138
+   * - ``vce_rx_fifo``
+     - 685 to 1,082
+     - 857, 1,066
+   * - ``vce_classifier``
+     - 228 to 1,925
+     - 1,155, 918
+   * - ``vce_slow_drain``
+     - 1,046 to 2,091
+     - 1,443, 1,150
+   * - ``vce_desc_queue``
+     - 1,120 to 1,831
+     - 1,490, 668
+   * - ``vce_buf_write``
+     - 847 to 2,447
+     - 2,115, 811
+   * - ``vce_scheduler``
+     - 1,347 to 2,922
+     - 2,028, 715
+   * - ``vce_csr``
+     - 1,416 to 2,338
+     - 2,027, 1,147
+   * - ``vce_reg_port``
+     - 1,450 to 2,252
+     - 2,008, 1,469
+   * - ``vce_tx``
+     - 0 to 2,922
+     - 1,336, 934
 
-The write bus (data, address and enables) is registered once at the writer and
-buffered along the spine to the eight macros. The transmit words cross the
-spine from the east end to the PCS transmit register at the west end.
+``vce_tx`` spans the die because its PCS transmit register stands at the west
+edge and its crossbar input at the east. The write bus is registered once at
+the writer and buffered along the spine to the eight macros, and the 32 DOUT
+capture flops of each buffer macro lie along its pin edge.
 
 Pins
 ~~~~
 
 The block has 277 signal pins (the ports of *Helena-VCE interface*, section
-"Ports"), none on the south edge. West and east pins are on Metal3, north pins
-on Metal4.
+"Ports"), none on the south edge. West and east pins are on Metal3. North pins
+alternate between Metal4 and Metal2. Each group of ports is spread evenly over
+its span in the order given, each bus from bit 0 upwards.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 25 55
+   :widths: 20 28 52
 
    * - Edge
-     - Span (core y or gap)
+     - Span (core)
      - Pins in order
-   * - west, north to south
-     - y from 1,465.1 to 695.4, 73 pins at 10.5 um
-     - ``pcs_tx_data[31:0]``, ``pcs_tx_ctrl[3:0]``, ``pcs_rx_ctrl[3:0]``,
-       ``pcs_rx_data[31:16]``, ``rx_clk``, ``pcs_rx_data[15:0]``
-   * - east, north to south
-     - y from 1,465.1 to 385.4, 98 pins at 11.0 um
-     - ``xbar_out_data[31:0]``, ``xbar_out_route[7:0]``, ``xbar_out_vc[2:0]``,
-       ``xbar_out_sof_code[2:0]``, ``xbar_out_eof_code[1:0]``,
-       ``xbar_out_sof``, ``xbar_out_eof``, ``xbar_out_abort``,
-       ``xbar_out_valid``, ``xbar_out_ready``, ``xbar_in_ready``,
-       ``xbar_in_valid``, ``xbar_in_sof``, ``xbar_in_eof``, ``xbar_in_abort``,
-       ``xbar_in_vc[2:0]``, ``xbar_in_sof_code[2:0]``,
-       ``xbar_in_eof_code[1:0]``, ``xbar_in_data[31:0]``
+   * - west, south to north
+     - y from 705.37 to 1,434.15, 73 pins at 9.98 um
+     - ``pcs_tx_data``, ``pcs_tx_ctrl``, ``rx_clk``, ``pcs_rx_ctrl``,
+       ``pcs_rx_data``
+   * - east, south to north
+     - y from 395.37 to 1,434.15, 98 pins at 10.60 um
+     - ``xbar_out_valid``, ``xbar_out_ready``, ``xbar_out_sof``,
+       ``xbar_out_eof``, ``xbar_out_abort``, ``xbar_out_vc``,
+       ``xbar_out_route``, ``xbar_out_sof_code``, ``xbar_out_eof_code``,
+       ``xbar_out_data``, ``xbar_in_valid``, ``xbar_in_ready``,
+       ``xbar_in_sof``, ``xbar_in_eof``, ``xbar_in_abort``, ``xbar_in_vc``,
+       ``xbar_in_sof_code``, ``xbar_in_eof_code``, ``xbar_in_data``
    * - north, west to east
      - gap between N1 and N2, 19 pins
-     - ``rx_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``,
-       ``scan_out[7:0]``
+     - ``rx_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
    * - north, west to east
-     - gap between N2 and N3, 23 pins
-     - ``stop_req``, ``stop_ack``, ``link_up``, ``core_rst_n``, ``core_clk``
-       (at x = 1,486.4), ``reg_rst_n``, ``reg_clk``, ``reg_req``, ``reg_we``,
-       ``reg_ack``, ``reg_err``, ``reg_addr[11:0]``
+     - west half of the gap between N2 and N3, 18 pins
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_we``, ``reg_ack``,
+       ``reg_err``, ``reg_addr``
+   * - north
+     - centre of the die (x = 1,469.36)
+     - ``core_clk``
+   * - north, west to east
+     - east half of the gap between N2 and N3, 4 pins
+     - ``core_rst_n``, ``stop_req``, ``stop_ack``, ``link_up``
    * - north, west to east
      - gap between N3 and N4, 64 pins
-     - ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
+     - ``reg_wdata``, ``reg_rdata``
 
-``rx_clk`` sits in the middle of the receive pins so that its tree spreads
-north and south along the west edge.
+The west and east spans end 10 um short of the macros, and the north spans
+fill the gaps between them. The west pins lie between S1 and N1, and
+``rx_clk`` is the middle one, between the transmit and receive pins.
 
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signals are routed on Metal1 to Metal5. The PDK's technology LEF gives
-Metal1, Metal3 and Metal5 horizontal at a pitch of 0.42 um and Metal2 and
-Metal4 vertical at 0.48 um. Over a macro only Metal5 is free. The
-grid uses the Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
-straps, which are the block's supply pins. TopMetal2 belongs to the chip.
+Signals are routed on Metal2 to Metal5, and Metal1 carries only the cells'
+own shapes and the rails. The PDK's technology LEF gives Metal1, Metal3 and
+Metal5 horizontal at a pitch of 0.42 um and Metal2 and Metal4 vertical at
+0.48 um. The macros obstruct Metal1 to Metal4, so over a macro only Metal5 is
+free. Global routing takes 65% of the capacity off Metal2, 50% off Metal3 and
+15% off Metal4 and Metal5, where the cells' pins crowd the tracks. In run 05 it
+ended with 44 gcell edges over the reduced capacity and none over the full
+one, and the detailed route with no marker. The signal wire of run 06 is
+3.07 m long: 0.54 m on Metal2, 0.96 m on Metal3, 0.67 m on Metal4 and 0.89 m on
+Metal5.
 
 Power grid
 ~~~~~~~~~~
@@ -385,7 +501,7 @@ The grid is built from three layers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 36 16 16 16
+   :widths: 14 44 12 18 12
 
    * - Layer
      - Use
@@ -398,30 +514,87 @@ The grid is built from three layers.
      - 7.56
      - horizontal
    * - Metal5
-     - straps over each macro, crossing its Metal4 supply pins
+     - straps over the SRAMs only, crossing every ``VDD!``, ``VDDARRAY!``
+       and ``VSS!`` pin of each macro
      - 2.0
-     - 40, VDD and VSS 20 apart
+     - 30.24
      - horizontal
    * - TopMetal1
-     - straps over the whole core, block pins
-     - 4.0
-     - 150, VDD and VSS 75 apart
+     - block supply pins over the full core height, a pair in every gap
+       between macros
+     - 6.0
+     - 37.8, ``VDD`` and ``VSS`` 18.9 apart
      - vertical
 
-The rails join the TopMetal1 straps by a via stack at each crossing. Over the
-logic, Metal5 carries signals only. ``VDD!`` and ``VDDARRAY!`` of all macros
-are connected to ``VDD``. A 40 um pitch puts a ``VDD`` strap inside the 47.045
-um band next to each macro's pin edge, where 32 of its ``VDD!`` stripes end.
-TopMetal1 straps west of x = 310 stop at the keep-out's halo.
+The Metal1 rails join the TopMetal1 pins directly, by a via stack at each
+crossing, since Metal5 runs along the rails and cannot feed them. Over the
+logic, Metal5 carries signals only. Over each SRAM, the macro's Metal4 supply
+pins join the Metal5 straps, and the straps join the TopMetal1 pins above. The
+Metal5 pitch is below the shortest ``VDD!`` pin of the three SRAMs (38.83 um,
+on the class map), so every supply pin is crossed. ``VDD!`` and ``VDDARRAY!``
+are connected to ``VDD``. The layout of run 05 has 77 ``VDD`` and 78 ``VSS``
+pins. Those west of x = 310 start above the keep-out's halo. The pins cover
+30.6% of the die, above the kit's minimum global TopMetal1 density of 25%
+(rule TM1.c). That figure is computed from the pins' shapes, not checked by
+DRC.
 
-The static drop is limited to 3% on each rail, 0.03 x 1.2 V = 36 mV at the
-typical corner where it is judged. The current below is an estimate from the
-planned cell count and the PDK's typical Liberty views at 106.25 MHz, to be
-replaced by the power figure of the sign-off run on the workload.
+The pin pitch bounds the drop along the Metal1 rails, which is most of the
+static drop. With pins every 75.6 um the drop estimated at placement was 6.5%,
+so the pitch was halved to 37.8 um. That estimate was made before run 02 and
+has no run record. The placement stage estimates the drop at the fast corner
+(1.32 V) with the drop analysis's default activity, feeding each net along the
+whole length of its pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 22 22 20 18 18
+
+   * - Pin pitch
+     - Layout
+     - Power estimate
+     - ``VDD`` drop
+     - ``VSS`` drop
+   * - 75.6 um
+     - placement, before run 02
+     -
+     - 6.5%, net not recorded
+     -
+   * - 37.8 um
+     - placement, run 02
+     - 47.3 mW
+     - 2.21% (29.2 mV)
+     - 2.66% (35.1 mV)
+   * - 37.8 um
+     - placement, run 05
+     - 47.7 mW
+     - 3.32% (43.8 mV)
+     - 2.37% (31.3 mV)
+
+The ``VDD`` estimate of run 05 is above the limit of 3% on each rail. It
+stands as a miss until the sign-off's drop analysis measures the layout. That
+analysis
+runs at the typical corner on the workload's activity and feeds each net only
+where the chip's TopMetal2 straps cross the TopMetal1 pins. It did not run in
+run 06, because no testbench was configured then, so the drop of the layout is
+not yet measured. An earlier hand estimate, which spread the current evenly
+over the cells, gave 1.2 mV at a pitch of 150 um and fell far short of the
+analysis, so the pitch is set by the analysis.
+
+The feed points are listed in ``signoff/helena_vce.power.toml``, which
+``scripts/power_sources`` generates from the routed DEF (``make
+power-sources``). The chip's straps are taken 400 um apart for each net, with
+``VDD`` straps 100 um and ``VSS`` straps 300 um above the die's bottom edge.
+That pitch and those offsets are assumptions of the project until chip
+integration gives the straps' places. On the layout of run 05 they give 377
+feed points on ``VDD`` and 304 on ``VSS``.
+
+The current below is an estimate from the measured cell counts and the PDK's
+typical Liberty views at 106.25 MHz, to be replaced by the power figure of the
+sign-off run on the workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
 
    * - Part
      - Estimate at 1.2 V, 106.25 MHz
@@ -432,62 +605,22 @@ replaced by the power figure of the sign-off run on the workload.
      - (33.45 + 26.01) pJ / 15 x 106.25 MHz = 0.42 mW
    * - class map, one read a frame
      - 14.19 pJ / 15 x 106.25 MHz = 0.10 mW
-   * - clock pins of 5,000 flops, no gating
-     - 5,000 x 0.0218 pJ x 106.25 MHz = 11.55 mW
+   * - clock pins of 6,084 flops, the root gate open
+     - 6,084 x 0.0218 pJ x 106.25 MHz = 14.09 mW
    * - clock tree, twice the flops' clock pin load
-     - 2 x 5,000 x 2.94 fF x (1.2 V)^2 x 106.25 MHz = 4.50 mW
-   * - 26,000 other cells, 10% toggling a cycle, 3 fJ internal energy
-       (about that of ``sg13g2_nand2_1``) and 10 fF load
-     - 26,000 x 0.1 x 10.2 fJ x 106.25 MHz = 2.82 mW
+     - 2 x 6,084 x 2.94 fF x (1.2 V)^2 x 106.25 MHz = 5.47 mW
+   * - 25,586 other logic cells, 10% toggling a cycle, 3 fJ internal
+       energy (about that of ``sg13g2_nand2_1``) and 10 fF load
+     - 25,586 x 0.1 x 10.2 fJ x 106.25 MHz = 2.77 mW
    * - total
-     - 30.8 mW, 25.6 mA
+     - 34.2 mW, 28.5 mA
 
 The SRAM energies are the ``A_CLK`` internal power entries (write with
 ``A_MEN`` and ``A_WEN``, read with ``A_MEN`` and ``A_REN``) of the PDK's
 ``typ_1p20V_25C`` views, and the flop's figures are the ``CLK`` internal power
 and capacitance of ``sg13g2_sdfrbp_1`` in ``sg13g2_stdcell_typ_1p20V_25C``.
 The toggle rate and net load of the other cells are assumptions of the
-estimate. The cells draw 15.7 mA, which over 0.63 mm2 of cells is 2.50e-8
-A/um2 at full local density. The busiest buffer macro, written and read in the
-same cycle, draws 9.49 mA over 264,167 um2, 3.59e-8 A/um2.
-
-The drops at the estimated current follow from the sheet resistances of the
-technology LEF (Metal1 0.135, Metal5 0.103, TopMetal1 0.021 ohm per square)
-and 20 ohm for each cut of Via1 to Via4.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 45 25
-
-   * - Element
-     - Model
-     - Drop
-   * - Metal1 rail between TopMetal1 straps 150 um apart
-     - 2.50e-8 A/um2 x 7.56 um on 0.307 ohm/um, fed at both ends, P^2 / 8
-     - 0.16 mV
-   * - via stack at a crossing, ten cuts a level
-     - 28 uA through about 9 ohm
-     - 0.25 mV
-   * - Metal5 over the busiest macro, 9 straps of each net
-     - 1.05 mA a strap spread over 685 um on 0.052 ohm/um, 150 um between
-       TopMetal1 straps
-     - 0.22 mV
-   * - TopMetal1 between the chip's TopMetal2 straps 400 um apart
-     - 3.59e-8 A/um2 x 150 um on 0.0053 ohm/um, Q^2 / 8
-     - 0.57 mV
-   * - total
-     -
-     - 1.2 mV of 36 mV
-
-The drop does not set the pitch, since it stays under 3% for about 30 times
-the estimated current. The widths follow from the DC current limits of the
-technology LEF. A Metal5 strap over the busiest macro carries 1.05 mA against
-2 mA/um, so it needs 0.53 um and has 2.0. A TopMetal1 strap carries at most
-3.59e-8 x 150 x 1,850 = 10 mA against 15 mA/um, so it needs 0.7 um and has
-4.0, which also gives the chip's TopVia2 room at each crossing. The TopMetal1
-pitch of 150 um gives each buffer macro four crossings of each net
-(685.49 / 150 = 4.6), and keeps the via stacks to one column every 75 um on
-Metal2 to Metal4.
+estimate.
 
 Clocking
 --------
@@ -529,61 +662,140 @@ Clocking
 its fast end, 9.4118 / 1.0001 = 9.4108 ns, taken as 9.410 ns. The scan shift
 period is 40 ns (25 MHz) on all three clocks. Skew and insertion are measured
 over all sinks, macro clock pins included. Clock nets keep the PDK's fanout
-limit of 8 (``default_max_fanout`` of the cell Liberty), and the tree's
-leaves take at most 8 sinks.
+limit of 8 (``default_max_fanout`` of the cell Liberty).
+
+The trees of run 05, measured by ``scripts/clock_skew`` on the sign-off's
+extracted parasitics, are below in ns at the slow, typical and fast corners.
+Both modes give the same figures, and run 06 repeated them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 22 22 30
+
+   * - Clock
+     - Sinks
+     - Skew
+     - Insertion
+     - Farthest port register from the mean
+   * - ``core_clk``
+     - 5,273, with 19 macro clock pins
+     - 0.224, 0.140, 0.100
+     - 1.623, 1.018, 0.674
+     - -0.102, -0.089, -0.077 (330 registers)
+   * - ``rx_clk``
+     - 739
+     - 0.027, 0.022, 0.018
+     - 0.632, 0.414, 0.295
+     - +0.007, +0.004, +0.003 (36 registers)
+   * - ``reg_clk``
+     - 91
+     - 0.009, 0.008, 0.009
+     - 0.600, 0.394, 0.279
+     - -0.005, +0.004, +0.005 (83 registers)
+
+The sign-off's clocks check passed with a ``core_clk`` skew of 0.148 ns by
+its own count and a clock slew of at most 53 ps (run 06).
 
 core_clk tree
 ~~~~~~~~~~~~~
 
 ``core_clk`` is one tree from the pin at the north centre. The root gate
-(``vce_clock_gate`` in ``vce_clock_ctrl``) is the first cell of the gated part,
-placed at the pin. The free-running sinks (the stop controller with
-``stop_ack``, its reset synchronizer, and the PCS transmit register at the west
-edge) hang on a branch that starts at the pin and is balanced to the gated
-leaves (*Helena-VCE design review*, DR7). Skew and insertion are judged over
-both parts together.
+(``sg13g2_slgcp_1`` in ``vce_clock_ctrl``) is placed 10 um west of the pin and
+20 um into the core, and is the first cell on the port's net. The only other
+load of that net is a root buffer (``sg13g2_buf_8``) 10 um east of the pin,
+which drives the 135 free-running sinks: the PCS transmit register (36 flops),
+the core side of the register handshake (84), the stop controller (13) and
+the core reset synchronizer (2). The tree builder leaves the port's net alone
+and builds the gated part and the free-running part as two trees, with at most
+8 sinks to a cluster and a skew target of 0.15 ns.
 
-Each buffer macro has a local subtree whose driver sits beside its two clock
-pins. The driver feeds ``A_CLK`` and ``B_CLK`` directly and the 32 DOUT capture
-flops through one stage of four leaf buffers, so the macro's clock arrives
-before its capture flops' clock. That difference must stay between 0 and 0.3 ns
-at every corner, and the macro clock must never arrive later than its flops. A
-later macro clock would take time from the DOUT path and add to the hold
-requirement at the macro inputs (DR12). The descriptor macro and the class map
-are clocked in the same way from a driver beside their clock pins.
+The stage then compares the mean arrivals of the two parts at the slow corner
+and adds ``sg13g2_buf_2`` delay cells at the free-running root while that part
+arrives more than 0.05 ns early. In run 05 the free-running part came out
+0.106 ns after the gated leaves, so none was added, and skew and insertion are
+judged over both parts together (DR7).
 
-Each register on a port path is placed so that its clock arrives within 0.25 ns
-of the mean arrival of its clock at each corner (DR14). On ``core_clk`` these
-are the PCS transmit register at the west edge, the crossbar registers at the
-east edge, and the ``stop_ack`` and ``link_up`` registers. The same rule holds
-for the PCS input register on ``rx_clk`` and the register port's registers on
-``reg_clk``.
+SRAM clock drivers
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM has a driver (``sg13g2_buf_8``) placed at its clock pins. The driver
+feeds the macro's clock pins directly and its capture flops through one
+``sg13g2_buf_8`` leaf for every eight flops, taken in order along the pin
+edge and placed at their centre. A buffer macro's 32 capture flops take four
+leaves. Capture flops are found by tracing each DOUT through buffers. The
+descriptor macro and the class map have no capture flops, so their drivers
+feed only the clock pins. The drivers and leaves are kept from changes, and
+their nets are left out of the tree builder, which drives each driver's input
+as one sink.
+
+The tree builder alone clocked the SRAMs 0.77 to 1.05 ns ahead of their
+capture flops, a skew of 1.14 ns. Given the drivers' nets, it buffered them
+again so that the macro clock came 0.16 ns after its flops (run 03, CK1). With
+the nets left out, each buffer macro's clock arrives ahead of its 32 capture
+flops by the time below (run 05), inside the required 0 to 0.3 ns (DR12).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - slow
+     - typical
+     - fast
+   * - macro clock ahead of its capture flops (ns)
+     - 0.162 to 0.176
+     - 0.100 to 0.111
+     - 0.064 to 0.074
+
+The earliest ``core_clk`` sink is a macro clock pin, 0.18 ns ahead of the mean
+at the slow corner (run 05), so the macros are clocked about level with the
+writer's registers that launch their inputs.
+
+Port registers
+~~~~~~~~~~~~~~
+
+Each register on a port path is placed so that its clock arrives within 0.25
+ns of the mean arrival of its clock at each corner (DR14). The placement stage
+fixes every register that drives a ``pcs_tx_*``, ``xbar_out_*`` or
+``xbar_in_ready`` port in the row nearest its pin before the first placement,
+69 registers in all, so that the long wire lies ahead of the register (run
+05). The farthest from the mean is the PCS transmit register at the west edge,
+on the free-running root, at -0.102 ns (slow corner, run 05).
+
+Twenty PCS transmit bits (``pcs_tx_data`` and ``pcs_tx_ctrl[0]``) reset to
+one. The kit's flops reset only to zero, so such a bit is stored inverted and
+leaves its register through an inverter. The placement stage fixes only a
+register that drives its port directly, so these 20 registers are placed
+freely, 690 to 1,171 um from the west edge in run 05, with the long wire after
+the register. Their output paths meet the PCS budget (run 06), but they do not
+follow the placement rule of this section. This is a weakness of the
+placement stage, listed here.
 
 rx_clk and reg_clk trees
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``rx_clk`` tree starts at the west pin and serves only the west end: the
 rx front end, the FIFO's storage and write pointer, the rx reset synchronizer
-and the core-to-rx synchronizers. The ``reg_clk`` tree starts at its north pin
-and serves only the register port below the central gaps.
+and the core-to-rx synchronizers (739 flops). The ``reg_clk`` tree starts at
+its north pin and serves only the register port (91 flops). Both are built by
+the tree builder with the same settings as the ``core_clk`` tree.
 
 Resets
 ~~~~~~
 
 Each reset port asserts its domain at once and releases it through a two-flop
-synchronizer (``vce_reset_sync``) on its own clock. The last stage is clocked
-from a leaf at its tree's mean arrival and drives a balanced buffer tree to
-the reset pins of all flops of the domain. The core reset's synchronizer sits
-on the free-running branch at the ``core_clk`` pin, the rx reset's at the west
-end, and the reg reset's at the register port.
+synchronizer (``vce_reset_sync``) on its own clock. In shift mode the
+synchronizer passes its reset input directly. The reset nets are buffered by
+the design repair of the placement stage and timed as recovery and removal
+checks, and no tree is built for them by hand.
 
 A flop whose clock is up to one skew later than the synchronizer's passes
-removal at the fast corner when the tree's minimum delay, clock to Q included,
-is at least the skew plus removal plus the hold uncertainty. A flop whose clock
-is up to one skew earlier passes recovery at the slow corner when the tree's
-maximum delay is at most the period less the setup uncertainty, recovery and
-skew, which also makes the release reach all flops within one cycle. In the
-PDK's cell Liberty the removal of ``sg13g2_sdfrbp_1`` is at most 0.032 ns
+removal at the fast corner when the reset's minimum delay, clock to Q
+included, is at least the skew plus removal plus the hold uncertainty. A flop
+whose clock is up to one skew earlier passes recovery at the slow corner when
+the maximum delay is at most the period less the setup uncertainty, recovery
+and skew, which also makes the release reach all flops within one cycle. In
+the PDK's cell Liberty the removal of ``sg13g2_sdfrbp_1`` is at most 0.032 ns
 (``fast_1p32V_m40C``, largest entry) and its recovery at most 0.399 ns
 (``slow_1p08V_125C``, reset slew up to 0.516 ns).
 
@@ -604,8 +816,16 @@ PDK's cell Liberty the removal of ``sg13g2_sdfrbp_1`` is at most 0.032 ns
      - 0.8 + 0.032 + 0.05 = 0.88 ns
      - 40 - 1.0 - 0.399 - 0.8 = 37.80 ns
 
-The reset trees keep the slew at the flops' reset pins under 0.516 ns. In
-shift mode each synchronizer passes its reset input directly.
+Recovery and removal were met on every asynchronously reset flop at every
+corner (run 06). The least recovery slack was 3.916 ns, at the slow corner
+from the core reset into ``u_scheduler.out_word``, so each release reaches
+every flop well within the cycle. The least removal slack was 0.302 ns, at the
+fast corner from the rx reset into ``u_rx_frontend.activity``.
+
+Two groups of flops have no reset: the FIFO's storage, and the read data and
+error flag that the core side holds for the register port's acknowledge. Each
+holds data for another domain, and a reset there could change an entry or an
+acknowledge while the other side takes it (RC1, RC2).
 
 Timing budgets
 --------------
@@ -617,7 +837,7 @@ Buffer read path
 ~~~~~~~~~~~~~~~~
 
 The buffer macro's DOUT is captured by a register beside its pin edge, and the
-8:1 mux takes the next cycle. The DOUT path leaves
+8:1 mux takes the next cycle. The plan left
 
    9.411 - 0.3 - 1.05 x 7.548 - 0.352 = 0.83 ns
 
@@ -625,8 +845,17 @@ for the wire from DOUT to the capture flop and for clock variation on the
 part of the local subtree that the macro and its flops do not have in common.
 Here 7.548 ns is the largest clock to DOUT at a clock slew of 8 ps and 0.352
 ns is the setup of ``sg13g2_sdfrbp_1`` at 18.6 ps slews (fall, slow corner).
-At a macro clock slew of 0.192 ns the clock to DOUT is 7.608 ns and the margin
-0.77 ns. The capture flops' later clock (0 to 0.3 ns) adds to the margin.
+
+In the routed layout the worst setup path of the whole block is such a DOUT
+path, from buffer macro N4 into ``u_buffer.capture_data[127]`` (run 06). The
+macro's clock arrives at 1.391 ns with a slew of 0.154 ns, DOUT follows
+7.853 ns later with the derate, the capture flop's clock arrives at 1.414 ns
+in the early case, its setup is 0.323 ns, and the common part of the two clock
+paths returns 0.132 ns of pessimism. The slack is
+
+   9.411 - 0.3 - 7.853 - 0.323 + (1.414 - 1.391) + 0.132 = 1.09 ns
+
+(1.089 ns in the sign-off's report), against the planned margin of 0.83 ns.
 
 Hold at the macro inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -655,18 +884,26 @@ table gives it for a macro clock that is not early.
      - 0.251 + 0.05 = 0.30 ns
 
 The launching register's clock to Q is at least 0.270 ns at the slow corner and
-0.119 ns at the fast one (``sg13g2_sdfrbp_1``, light load). At the macro
-nearest the writer an ``A_DIN`` bit therefore misses by about 1.09 - 0.27 =
-0.82 ns at the slow corner and 0.44 - 0.12 = 0.32 ns at the fast one, which two
-``sg13g2_dlygate4sd3_1`` cover (0.538 to 0.570 ns at the slow corner, 0.240 to
-0.244 ns at the fast one, light load). An enable needs one. Farther macros get
-part of the delay from the spine's wire and buffers. The estimate of 600 hold
-buffers allows 1.14 cells for each of the 527 inputs that switch. Hold must be
-met at both corners, with no waiver at any macro input.
+0.119 ns at the fast one (``sg13g2_sdfrbp_1``, light load). With no wire, an
+``A_DIN`` bit would miss by 1.09 - 0.27 = 0.82 ns at the slow corner and
+0.44 - 0.12 = 0.32 ns at the fast one, which two ``sg13g2_dlygate4sd3_1``
+cover (0.538 to 0.570 ns at the slow corner, 0.240 to 0.244 ns at the fast
+one). On that basis the plan counted 600 hold buffers, 1.14 cells for each of
+the 527 inputs that switch.
+
+The layout needs far fewer. The macros are clocked about level with the
+writer's registers (see `SRAM clock drivers`_), and the write bus wires along
+the spine are long, so most inputs meet hold on their wire alone. The layout
+of run 05 holds 295 hold cells: 86 added after the clock trees, 51 on the
+global routes and 158 by the ECO stage on extracted wires. Of these, 167 lie
+only on paths into 95 SRAM input bits of the buffer and descriptor macros, and
+the rest serve register paths. Hold is met at both corners with no waiver,
++0.099 ns at the fast corner and +0.359 ns at the slow one (run 06).
 
 At the largest clock slew in the tables the requirement rises to 1.201 ns
-(``A_DIN``) and 1.380 ns (``A_ADDR``) at the slow corner, so the local driver
-beside the clock pins keeps the macro clock's slew small.
+(``A_DIN``) and 1.380 ns (``A_ADDR``) at the slow corner, so the driver beside
+the clock pins keeps the macro clock's slew small (0.154 ns at ``B_CLK`` of
+N4, run 06).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -701,7 +938,7 @@ insertion delay is not charged to it. The register's offset from the mean
      - input buffer, wire and the logic ahead of the first register
        (``xbar_out_ready`` into the skid buffer, ``xbar_in_valid`` into the
        store)
-   * - ``xbar_*`` outputs
+   * - ``xbar_*`` outputs, ``stop_ack``, ``link_up``
      - ``core_clk``
      - 4.9 ns out
      - 9.411 - 0.3 - 4.9 - 0.25 = 3.96 ns
@@ -716,13 +953,50 @@ insertion delay is not charged to it. The register's offset from the mean
      - 18 ns out
      - 40 - 1.0 - 18 - 0.25 = 20.75 ns
      - clock to Q, output buffer and wire
+   * - ``test_mode``, ``scan_en``
+     - ``core_clk``
+     - 1.9 ns in (func), 18 ns in (shift)
+     - held by case analysis in each mode
+     -
+   * - ``scan_in``, ``scan_out``
+     - the chain's clock
+     - 1.9 ns (func), 18 ns (shift)
+     - in shift on ``core_clk``, 40 - 0.3 - 18 - 0.25 - 0.352 = 21.10 ns in
+       and 40 - 0.3 - 18 - 0.25 = 21.45 ns out
+     - wire to and from the chain's end flops
 
-Each input enters a register through at most the logic named above. The
-minimum outside delay is 0 on all ports, so an input path needs at least
-0.05 + 0.25 = 0.30 ns beyond the register's hold, and an output path needs at
-least 0.30 ns from its register's clock, so that the output does not change
-before 0.05 ns after the mean arrival. The port buffers and, where needed, a
-delay cell give that.
+The specification leaves the ports' drivers and loads, and the budgets of the
+ports below, to the implementation. They are set as follows, in the
+constraints and in the sign-off configuration alike.
+
+- Every input is driven by ``sg13g2_buf_4``. The neighbouring blocks are
+  standard cells of this kit, and a drive of 4 is within the sign-off's
+  ceiling of drive 8.
+- Every output drives 20 fF. That covers the ``sg13g2_buf_4`` input of the
+  receiving block (3.5 fF at the slow corner, 4.0 fF at the fast one) and
+  about 16 fF of chip wire, some 95 um at 0.17 fF/um. A longer wire at chip
+  level is timed there.
+- ``stop_ack`` and ``link_up`` are registered outputs on ``core_clk``, read by
+  the chip's port logic near the crossbar, so they take the crossbar's 4.9 ns.
+- ``stop_req`` and the three reset ports are asynchronous and have no input
+  delay. Each is bounded by ``set_max_delay 9.4 -ignore_clock_latency`` from
+  the port, and its hold is a false path, since it enters a two-flop
+  synchronizer or asserts a reset at once.
+- ``test_mode`` and ``scan_en`` are static and held by case analysis in each
+  mode, so their budget serves only to constrain every port: 1.9 ns in func
+  (20% of the period) and 18 ns in shift.
+- ``scan_in`` and ``scan_out`` are timed on the clock of their chain (chains 0
+  to 5 ``core_clk``, chain 6 ``rx_clk``, chain 7 ``reg_clk``), with 18 ns in
+  shift like the register port, and 1.9 ns in func, where they carry nothing.
+- The minimum outside delay is 0 on all ports.
+
+With a minimum delay of 0, an input path needs at least 0.05 + 0.25 = 0.30 ns
+beyond the register's hold, and an output path needs at least 0.30 ns from its
+register's clock, so that the output does not change before 0.05 ns after the
+mean arrival. The port buffers and the hold repair give that. Every port path
+met its budget at every corner in both modes, and the sign-off's check of
+constrained endpoints passed with the four asynchronous inputs timed by
+``set_max_delay`` alone (run 06).
 
 Crossings
 ~~~~~~~~~
@@ -743,7 +1017,9 @@ Each crossing goes through a wrapper and is bounded by
      - The word is written no later than the write pointer that shows it,
        and the reader sees the pointer only after its two-flop synchronizer,
        at least one full core period after it changed, so a word that
-       settles within 9.4 ns is stable when it is read.
+       settles within 9.4 ns is stable when it is read. The storage has no
+       reset, so an rx reset never changes a word that the read side takes
+       in the cycle before its hold (RC1).
    * - rx to core, core to rx
      - Gray write and read pointers
      - One bit changes at a time, and a bound under one period of the
@@ -767,17 +1043,22 @@ Each crossing goes through a wrapper and is bounded by
      - acknowledge, core available, read data held
      - The read data are held until ``reg_req`` falls and are sampled only
        after the acknowledge has passed its synchronizer on ``reg_clk``, at
-       least 40 ns later.
+       least 40 ns later. They have no reset, so a core reset never changes
+       them under that capture (RC2).
    * - outside to each domain
      - ``stop_req`` (core free-running), the three reset ports
      - Asynchronous inputs into two-flop synchronizers. The bound counts from
        the port.
 
+The sign-off's crossings check passed in run 06, judging the design's
+structure alone. Gray coding, pulse widths and the stability of the held data
+are left to the testbench.
+
 Cycle budgets
 -------------
 
-The budgets below are design targets. Each is confirmed by the named bench
-run, and where the run prints a figure, the largest value seen counts.
+The budgets below are design targets. Each is checked by the named run of the
+testbench, and where the run prints a figure, the largest value seen counts.
 
 Cut-through
 ~~~~~~~~~~~
@@ -816,28 +1097,33 @@ channel empty, limit 20 (latency run, ``cut_through_cycles``).
      - grant, since the reader starts with three words stored
      - ``vce_scheduler``
    * - 14
-     - read address at the macro's B port
+     - frame start, first read address registered
      - ``vce_scheduler``
    * - 15
-     - DOUT capture
-     - ``vce_buffer``
+     - read address at the macro's B port
+     - ``vce_scheduler``
    * - 16
-     - 8:1 read mux
+     - DOUT captured beside the macro
      - ``vce_buffer``
    * - 17
-     - crossbar output register, the word is offered from cycle 18
+     - 8:1 read mux into the crossbar output register
+     - ``vce_buffer``, ``vce_scheduler``
+   * - 18
+     - first word offered
      - ``vce_scheduler``
 
 The phase of ``rx_clk`` against ``core_clk`` and a late resolution of the
 pointer synchronizer can delay the FIFO read by one cycle, so the target is
-cycle 19 at the latest, one cycle inside the limit.
+cycle 19 at the latest, one cycle inside the limit. The latency run, 24
+isolated frames of the shortest, the longest and random lengths on all eight
+channels with a random ``rx_clk`` phase, measured 18 cycles.
 
 Credit return
 ~~~~~~~~~~~~~
 
 From the cycle in which the last word's read address is at the macro to the
 cycle in which the VC_RDY is in the PCS transmit register, transmit idle,
-limit 6 (latency run, ``credit_return_cycles``).
+limit 6.
 
 .. list-table::
    :header-rows: 1
@@ -847,20 +1133,33 @@ limit 6 (latency run, ``credit_return_cycles``).
      - Step
      - Unit
    * - 0
-     - last word's read address at the macro
+     - last word's read address at the macro, return owed on the credit
+       channel (``ret_read``)
      - ``vce_scheduler``
    * - 1
-     - free event, return owed on the credit channel
-     - ``vce_scheduler``
-   * - 2
      - owed counter, VC_RDY selected
      - ``vce_tx``
-   * - 3
+   * - 2
      - PCS transmit register holds the VC_RDY
      - ``vce_tx``
 
-The target is cycle 3. Transmit may take until cycle 5, which keeps one cycle
-inside the limit.
+The plan's target was cycle 3, and the RTL reaches cycle 2, since the return
+is registered together with the read address.
+
+The testbench does not see the buffer read. Its latency run counts from the
+cycle in which the crossbar accepts the frame's last word to the cycle in
+which the VC_RDY is on ``pcs_tx_data``, and it reads -1 cycle over 24 frames.
+The last word's read precedes that acceptance by the read pipeline: DOUT
+captured in cycle 1, the mux into the crossbar output register in cycle 2,
+and the word offered in cycle 3, where a ready crossbar takes it. The latency
+of the specification is therefore the bench's figure plus the pipeline depth,
+-1 + 3 = 2 cycles when the crossbar takes the last word at once. A stalled
+last word makes the bench's figure smaller while the latency stays the same,
+so the bench's figure alone does not bound the latency, and the bound of 2
+cycles rests on the depth of 3 read from the RTL. The sign-off goal
+``bench_max_credit_return_cycles`` (at most 6) holds the bench's figure, so it
+would pass a latency of up to 9 cycles. That weakness of the testbench's
+measurement is listed here until the testbench times the read itself.
 
 Stop acknowledge
 ~~~~~~~~~~~~~~~~
@@ -907,57 +1206,57 @@ the stop is pending are dropped at the SOF and are never open. A crossbar
 input frame accepted before the stop is pending has at most 535 words and up
 to three cycles of pause, and it leaves the store well before cycle 552. A
 register access in progress completes within 12 ``reg_clk`` cycles (480 ns,
-51 core cycles).
+51 core cycles). The stop_restart runs, each with 34 stops, 34 losses of
+``rx_clk`` and 32 stops of ``reg_clk`` under traffic, measured a longest
+acknowledge of 536 to 547 cycles over the runs made so far.
 
-Size
-----
+Throughput
+~~~~~~~~~~
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Part
-     - Flops
-     - Cells
-   * - rx domain and FIFO
-     - 800
-     - 3,500
-   * - classifier, slow-drain table (32 entries)
-     - 1,400
-     - 9,000
-   * - buffer, writer, descriptors, scheduler
-     - 1,300
-     - 7,500
-   * - transmit
-     - 300
-     - 2,000
-   * - CSR, counters, register port, clock control
-     - 1,200
-     - 8,400
-   * - hold buffers at the macro inputs
-     -
-     - 600
-   * - total, estimate
-     - 5,000
-     - 31,000
-   * - total, measured (first synthesis run)
-     - not yet run
-     - not yet run
-
-``SD_ENTRIES`` (16 to 48, 32 planned) is set after the first synthesis to the
-value whose cell count comes nearest 31,000. The table size changes the area
-most, and throughput stays one word a cycle each way at any size.
+Each direction carries one word a cycle. The workload run measures, over a
+steady window of 14,000 cycles, the frame words carried against the words that
+a full-rate link carries with minimum gaps and the primitives that the reverse
+direction needs. It measured 100.00% received and 99.99% transmitted, against
+the sign-off goals of at least 99.5%.
 
 Scan
 ----
 
-Scan uses ``sg13g2_sdfrbp`` flops in eight chains, each on one clock: chains 0
-to 5 on ``core_clk``, chain 6 on ``rx_clk`` and chain 7 on ``reg_clk``
-(*Helena-VCE interface*, section "Test mode"). Since no chain mixes clocks,
-none needs a lockup latch. The flops are swapped after the floorplan and the
-chains are stitched by location after the first global placement, with the
-core flops divided into six chains of about equal length. No chain ends on the
-first stage of a synchronizer. Each clock gate takes its test enable from
-``scan_en``, ``test_mode`` holds the root gate open, and each reset
-synchronizer passes its reset input in shift mode. ``scan_en`` is driven
-through a buffer tree.
+Scan uses the kit's scan flops. The floorplan stage swaps each plain flop of
+the netlist (``sg13g2_dfrbpq_1`` and ``_2``) for its scan twin
+(``sg13g2_sdfrbpq_1`` and ``_2``) after it has computed the outline, with
+``scan_en`` on every scan enable. The chains are stitched
+after the first global placement. The flops of each clock are ordered along
+bands 60 um high across the die, in alternating directions, and the order is
+cut into chains of equal length, so that no chain mixes clocks and none needs
+a lockup latch. The stages of a synchronizer stay together in one chain, so no
+chain ends on a first stage. Each chain's end passes an ``sg13g2_and2_1`` with
+``test_mode`` before its ``scan_out`` pin, so ``scan_out`` is 0 in functional
+mode. The root gate, the design's only clock gate, takes its test enable from
+``scan_en`` or ``test_mode``, and each reset synchronizer passes its reset
+input in shift mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 5
+     - ``core_clk``
+     - 876, 876, 875, 876, 876, 875
+   * - 6
+     - ``rx_clk``
+     - 739
+   * - 7
+     - ``reg_clk``
+     - 91
+   * - all
+     -
+     - 6,084
+
+The scan shift simulation traced and shifted every chain on the final netlist
+with no error and no unknown value (run 06). Equivalence with the RTL is
+checked with ``scan_en`` at 0, so the chains themselves are covered only by
+that simulation.

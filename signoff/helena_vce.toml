@@ -129,7 +129,7 @@ reason = "read pointer in Gray code, so one bit changes for each read, and each 
 scheme = "qualified"
 from = ["u_rx_fifo.storage"]
 to = ["u_rx_fifo.fifo_data", "u_rx_fifo.fifo_type"]
-reason = "an entry is read only below the synchronized write pointer, two core cycles or more after rx_clk wrote it, and is not written again until the synchronized read pointer has passed it. An rx reset clears the entries at once, and the read side holds one core cycle later, so an entry read in that cycle is not steady"
+reason = "an entry is read only below the synchronized write pointer, two core cycles or more after rx_clk wrote it, and is not written again until the synchronized read pointer has passed it. The entries have no reset, so an rx reset never changes one that the read side is taking"
 
 # rx activity and the reset bridges
 [[crossing]]
@@ -168,7 +168,7 @@ reason = "acknowledge level of the four-phase handshake, synchronized on reg_clk
 scheme = "qualified"
 from = ["u_csr.ack_rdata", "u_csr.ack_err"]
 to = ["u_reg_port.reg_rdata", "u_reg_port.reg_err"]
-reason = "read data and error, loaded before the acknowledge level rises and held until the request falls. The register port takes them when the synchronized acknowledge rises. A core reset clears them at once while that acknowledge may still be crossing, which the design does not handle"
+reason = "read data and error, loaded before the acknowledge level rises and held until the request falls. The register port takes them when the synchronized acknowledge rises. They have no reset, so a core reset never changes them while that acknowledge is crossing"
 
 [[crossing]]
 scheme = "synchroniser"
