@@ -1,4 +1,4 @@
-# make ci        what CI runs: lock, design, bench and mutant checks, the flow
+# make ci        what CI runs: lock, design, bench, coverage and mutant checks, the flow
 #                through global placement, equivalence, early sign-off and the
 #                floorplan check
 # make signoff   every stage to GDS, then the sign-off command and own scripts
@@ -20,10 +20,10 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: ci bench-check model
 
-# bench, coverage-free checks of the sources and the lock
+# lock, sources, bench, coverage and mutants
 bench-check:
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench \
 	  -j $(TOOL_THREADS) > $(SIGNOFF_OUT)/bench.log 2>&1; status=$$?; tail -15 $(SIGNOFF_OUT)/bench.log; exit $$status
 
 ci: bench-check ci-flow ci-equivalence ci-early check-floorplan
