@@ -170,36 +170,179 @@ lengths are those of the delivered netlist.
 Views
 -----
 
+``make views`` builds the hand-off views from the final layout into
+``build/views`` and checks them. It redoes them only when the final layout, the
+constraints, the kit's views or the scripts change, takes about a minute, and
+is part of ``make signoff``. The figures in this section come from
+``make views`` on the layout of run 05.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 14 26 12 18 30
 
    * - View
-     - State
-     - Content
-   * - GDS
-     - built
-     - the block with the SRAM macros merged in (``make gds``)
+     - File
+     - Mode
+     - Corner
+     - Checked
+   * - abstract
+     - ``helena_vce.lef``
+     - any
+     - any
+     - size equal to the die, a pin for each port of the netlist, supply
+       pins on TopMetal1 only, obstructions on Metal1 to Metal5 over the die
+       less the keep-out, and no shape in the keep-out
+   * - timing model
+     - ``helena_vce_MODE_CORNER.lib``, six files
+     - ``func``, ``shift``
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``
+     - read by OpenSTA, ports and arcs against the netlist, clock-to-output
+       and minimum period falling from slow to typical to fast
    * - netlist
-     - built
-     - the final Verilog netlist with the scan chains
-   * - SPEF
-     - built
-     - parasitics extracted from the final layout with the PDK's nominal
-       rules. The sign-off times the slow and fast corners with the
-       capacitance scaled by 1.12 and 0.88.
-   * - SDC
-     - kept as source
-     - the block's constraints for ``func`` and ``shift``
-   * - LEF
-     - not built yet
-     - abstract with the notched outline, the signal pins, the TopMetal1
-       supply pins and obstructions on Metal1 to TopMetal1
-   * - Liberty
-     - not built yet
-     - one view for each corner (``slow_1p08V_125C``, ``typ_1p20V_25C``,
-       ``fast_1p32V_m40C``) in each mode (``func``, ``shift``)
+     - ``helena_vce.v``
+     - any
+     - any
+     - a copy of the final netlist, whose ports the other checks take
+   * - parasitics
+     - ``helena_vce_CORNER.spef``, three files
+     - any
+     - each of the three
+     - read by the sessions that write the timing models
+   * - constraints
+     - ``helena_vce.func.sdc`` and ``helena_vce.shift.sdc``, with
+       ``helena_vce.clocks.sdc`` and ``helena_vce.io.sdc`` that they source
+     - one each
+     - any
+     - copies of the block's constraints as the sign-off reads them
+   * - GDS
+     - ``build/flow/gds/helena_vce.gds`` (``make gds``)
+     - any
+     - any
+     - DRC and LVS of the sign-off
 
-The built views come from the project's make and the routed database, and
-the constraints are delivered as they stand in the repository. The
-fast corner uses the PDK's SRAM views at -55 C with the cell views at -40 C.
+The slow corner is 1.08 V and 125 C, the typical 1.2 V and 25 C, and the fast
+1.32 V and -40 C. The fast corner uses the PDK's SRAM views at -55 C with the
+cell views at -40 C.
+
+Abstract
+~~~~~~~~
+
+The abstract is the router's, with two changes. The die starts at
+(0.08, 1.34) um, and the router gives the die's upper right corner as the size.
+The abstract has the die's size, 2,959.04 x 1,849.52 um, and an ``ORIGIN`` of
+(-0.08, -1.34) um, so that its shapes stand in the coordinates of the layout
+and the GDS. The router also obstructs every layer in use over the whole die,
+keep-out and TopMetal2 included. Its obstructions are replaced by two
+rectangles on each of Metal1 to Metal5 that cover the die less the block's
+routing blockage of 320 x 320 um at the southwest corner. TopMetal1 holds only
+the ``VDD`` and ``VSS`` pins, and TopMetal2 is free. The 277 signal pins carry
+the router's antenna areas.
+
+The check reads the die and the keep-out from the final DEF and the ports from
+the final netlist. It passed with 279 pins (277 ports, ``VDD`` and ``VSS``).
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with only its corner's
+libraries loaded, from the final netlist, the corner's parasitics and the
+mode's constraints, because a model written with other corners loaded takes
+some of their values, and a fast model with slow values hides hold misses at
+the chip. The constraints are read without their
+``set_driving_cell`` line, since the model counts the driving cell into every
+arc, the clock ports' included. The chip's own drivers take its place, by the
+input transition on which the model's tables depend. The clock-to-output arcs
+include the clock insertion inside the block, which the models also give as
+clock tree path arcs.
+
+The crossing bounds between the block's clocks (``set_max_delay`` to a clock)
+are left out of the models. No path from or to a port crosses clocks in
+either mode, so no port loses a bound.
+
+The check times the final netlist in each mode. Every port that starts a
+timed path must have a setup arc, every port that starts an early path a hold
+arc, and every output that ends one a clock-to-output arc. Ports that the mode
+holds constant (``test_mode`` and ``scan_en``, and ``scan_out`` in ``func``)
+have none. The check then loads the three models of a mode as three corners,
+times them in a wrapper with propagated clocks and no load, and requires every
+clock-to-output time, late and early, and every minimum period to fall from
+slow to typical to fast. Each model has 277 ports, arcs on the 3 clocks, setup
+arcs on 139 inputs, hold arcs on 135 (the three resets and ``stop_req`` have
+none), and clock-to-output arcs on 125 outputs in ``func`` and 133 in
+``shift``.
+
+.. list-table:: Timing of the views' sessions and of their models (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS
+     - Hold WNS
+     - Latest clock-to-output
+     - Earliest clock-to-output
+     - ``core_clk`` minimum period
+   * - ``func``
+     - slow
+     - +1.088
+     - +0.368
+     - 2.876 (``link_up``)
+     - 1.125 (``reg_rdata[20]``)
+     - 8.323
+   * - ``func``
+     - typical
+     - +2.465
+     - +0.233
+     - 1.752
+     - 0.690
+     - 5.275
+   * - ``func``
+     - fast
+     - +3.075
+     - +0.109
+     - 1.116
+     - 0.453
+     - 3.515
+   * - ``shift``
+     - slow
+     - +4.412
+     - +0.368
+     - 4.731 (``scan_out[5]``)
+     - 1.125
+     - 8.323
+   * - ``shift``
+     - typical
+     - +6.330
+     - +0.233
+     - 2.793
+     - 0.690
+     - 5.275
+   * - ``shift``
+     - fast
+     - +7.425
+     - +0.109
+     - 1.731
+     - 0.453
+     - 3.515
+
+The sign-off of run 06 reads setup 2.402 ns at typical and 3.023 ns at fast,
+and hold 0.359 ns at slow and 0.099 ns at fast in ``func``. Its extraction sets
+the kit's via resistances, and the flow's does not, so the models are up to
+10 ps more optimistic on hold than the sign-off.
+
+Parasitics
+~~~~~~~~~~
+
+The kit gives one extraction model, at nominal. The parasitics of the final
+layout are extracted once with it, with couplings grounded, and each corner's
+file scales their capacitance by its ``C_UNIT``: 1.12 at slow, 1 at typical
+and 0.88 at fast, as the sign-off does.
+
+Checks of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+``make views-selftest`` runs the checks on three faulty sets of views, and
+each must fail: the router's abstract as written (its size, origin,
+obstructions on TopMetal1 and TopMetal2, and obstructions in the keep-out are
+found), a fast model that carries the slow corner's values (its
+clock-to-output times and minimum periods are found), and a model with a port
+renamed. Each failed as required.

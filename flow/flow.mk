@@ -175,6 +175,121 @@ ci-early: place
 check-floorplan: place
 	$(call CHECK_FLOORPLAN,$(FLOW_BUILD)/place/$(FLOW_TOP).def)
 
+# hand-off views: abstract, timing models of each mode and corner, netlist, parasitics and
+# constraints, from the final layout
+VIEWS_BUILD ?= build/views
+VIEWS_SCRATCH ?= build/views_scratch
+VIEWS_MODES := func shift
+VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEWS_LIBS_slow_1p08V_125C := $(FLOW_SLOW_LIBS)
+VIEWS_LIBS_typ_1p20V_25C := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
+VIEWS_LIBS_fast_1p32V_m40C := $(FLOW_FAST_LIBS)
+# The kit has one extraction model, at nominal. The slow and fast corners scale its capacitance
+# by 1.12 and 0.88, as the sign-off does.
+VIEWS_CAP_slow_1p08V_125C := 1.12
+VIEWS_CAP_typ_1p20V_25C := 1
+VIEWS_CAP_fast_1p32V_m40C := 0.88
+export VIEWS_OBSTRUCTION_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
+export VIEWS_SUPPLY_LAYER := TopMetal1
+
+FINAL := $(FLOW_BUILD)/finish/$(FLOW_TOP)
+VIEWS_SCRIPTS := flow/views_abstract.tcl flow/views_timing.tcl flow/views_ports.tcl flow/views_check_abstract.tcl \
+  flow/views_check_models.tcl
+VIEWS_SDC_NAMES := $(notdir $(SDC_FILES))
+VIEWS_LIBERTY := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/$(FLOW_TOP)_$(mode)_$(corner).lib))
+VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/$(FLOW_TOP)_$(corner).spef)
+VIEWS_FILES := $(VIEWS_BUILD)/$(FLOW_TOP).lef $(VIEWS_LIBERTY) $(VIEWS_BUILD)/$(FLOW_TOP).v $(VIEWS_SPEF) \
+  $(addprefix $(VIEWS_BUILD)/,$(VIEWS_SDC_NAMES))
+views_mode = $(firstword $(subst _, ,$(1)))
+views_corner = $(patsubst $(call views_mode,$(1))_%,%,$(1))
+
+$(VIEWS_SCRATCH)/inputs.sha: FORCE $(FINAL).def
+	$(call content_stamp,$(FINAL).def $(FINAL).v $(FINAL).spef $(VIEWS_SCRIPTS) $(SDC_FILES) $(KIT_FILES) \
+	  $(VIEWS_LIBS_typ_1p20V_25C) tools/tools.mk,$(call settings_of,FLOW_% VIEWS_% TOOL_%))
+
+# abstract
+$(VIEWS_BUILD)/$(FLOW_TOP).lef: $(VIEWS_SCRATCH)/inputs.sha
+	mkdir -p $(@D) $(VIEWS_SCRATCH)/abstract
+	$(call pnr_run,flow/views_abstract.tcl,$(FINAL).def,$(VIEWS_SCRATCH)/abstract) || { tail -20 $(VIEWS_SCRATCH)/abstract/log.txt; exit 1; }
+	grep "^views:" $(VIEWS_SCRATCH)/abstract/log.txt
+	cp $(VIEWS_SCRATCH)/abstract/$(FLOW_TOP).lef $@
+
+# parasitics of each corner
+$(VIEWS_BUILD)/$(FLOW_TOP)_%.spef: $(VIEWS_SCRATCH)/inputs.sha
+	mkdir -p $(@D)
+	test -n "$(VIEWS_CAP_$*)" || { echo "views: no capacitance scale for corner $*"; exit 1; }
+	grep -q '^\*C_UNIT 1 PF$$' $(FINAL).spef || { echo "views: $(FINAL).spef has no C_UNIT of 1 PF to scale"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAP_$*) PF/' $(FINAL).spef > $@.partial
+	mv $@.partial $@
+
+# Constraints of the timing models. The driving cell is left out, because the model would count
+# it into every arc, the clock ports' included.
+$(VIEWS_SCRATCH)/sdc/%.sdc: $(VIEWS_SCRATCH)/inputs.sha
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell ' constraints/$*.sdc > $@
+	! grep -n 'set_driving_cell' $@
+
+# timing model of one mode and corner, in a session of its own
+$(VIEWS_BUILD)/$(FLOW_TOP)_%.lib: $(VIEWS_SCRATCH)/inputs.sha $(addprefix $(VIEWS_SCRATCH)/sdc/,$(VIEWS_SDC_NAMES)) $(VIEWS_SPEF)
+	mkdir -p $(@D) $(VIEWS_SCRATCH)/$*
+	test -n "$(VIEWS_LIBS_$(call views_corner,$*))" || { echo "views: no libraries for corner $(call views_corner,$*)"; exit 1; }
+	VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) VIEWS_LIBS="$(VIEWS_LIBS_$(call views_corner,$*))" \
+	  VIEWS_SDC=$(VIEWS_SCRATCH)/sdc/$(FLOW_TOP).$(call views_mode,$*).sdc \
+	  VIEWS_SPEF=$(VIEWS_BUILD)/$(FLOW_TOP)_$(call views_corner,$*).spef VIEWS_LIBRARY=$(FLOW_TOP)_$* \
+	  $(call pnr_run,flow/views_timing.tcl,$(FINAL).v,$(VIEWS_SCRATCH)/$*) || { tail -20 $(VIEWS_SCRATCH)/$*/log.txt; exit 1; }
+	grep "^views:" $(VIEWS_SCRATCH)/$*/log.txt
+	cp $(VIEWS_SCRATCH)/$*/$(FLOW_TOP).lib $@
+
+# netlist and constraints as the layout and the sign-off read them
+$(VIEWS_BUILD)/$(FLOW_TOP).v: $(VIEWS_SCRATCH)/inputs.sha
+	mkdir -p $(@D)
+	cp $(FINAL).v $@
+
+$(VIEWS_BUILD)/%.sdc: $(VIEWS_SCRATCH)/inputs.sha
+	mkdir -p $(@D)
+	cp constraints/$*.sdc $@
+
+# ports of the final netlist in each mode, with the paths that they start or end
+$(VIEWS_SCRATCH)/ports_%.tsv: $(VIEWS_SCRATCH)/inputs.sha $(addprefix $(VIEWS_SCRATCH)/sdc/,$(VIEWS_SDC_NAMES))
+	VIEWS_MODE=$* VIEWS_LIBS="$(FLOW_SLOW_LIBS)" VIEWS_NETLIST=$(FINAL).v VIEWS_SDC=$(VIEWS_SCRATCH)/sdc/$(FLOW_TOP).$*.sdc \
+	  VIEWS_PORTS=$@.partial sta -no_init -exit flow/views_ports.tcl > $(VIEWS_SCRATCH)/ports_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_SCRATCH)/ports_$*.log; exit 1; }
+	grep "^views:" $(VIEWS_SCRATCH)/ports_$*.log
+	mv $@.partial $@
+
+# Checks of the views in a folder, $(1), with the log in $(2): the abstract against the die, the
+# keep-out and the netlist's ports, and the timing models of each mode against the netlist's
+# ports and timed paths and against each other.
+views_check = status=0; \
+  VIEWS_DIR=$(1) VIEWS_PORTS=$(VIEWS_SCRATCH)/ports_$(firstword $(VIEWS_MODES)).tsv VIEWS_DEF=$(FINAL).def \
+  tclsh flow/views_check_abstract.tcl > $(2) 2>&1 || status=1; \
+  for mode in $(VIEWS_MODES); do \
+    VIEWS_DIR=$(1) VIEWS_MODE=$$mode VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PORTS=$(VIEWS_SCRATCH)/ports_$$mode.tsv \
+    VIEWS_SCRATCH=$(VIEWS_SCRATCH) sta -no_init -exit flow/views_check_models.tcl >> $(2) 2>&1 || status=1; \
+  done; grep "^views:" $(2); test $$status -eq 0
+
+.PHONY: views views-selftest
+views: $(VIEWS_FILES) $(foreach mode,$(VIEWS_MODES),$(VIEWS_SCRATCH)/ports_$(mode).tsv)
+	$(call views_check,$(VIEWS_BUILD),$(VIEWS_SCRATCH)/check.log)
+
+# The checks on faulty views, each of which must fail: the router's abstract as written, a fast
+# model that carries the slow corner's values, and a model that has lost a port.
+VIEWS_FAULTS := $(VIEWS_SCRATCH)/faults
+views-selftest: views
+	rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)/abstract $(VIEWS_FAULTS)/corners $(VIEWS_FAULTS)/port
+	cp $(VIEWS_FILES) $(VIEWS_FAULTS)/abstract
+	cp $(VIEWS_SCRATCH)/abstract/abstract.lef $(VIEWS_FAULTS)/abstract/$(FLOW_TOP).lef
+	! { $(call views_check,$(VIEWS_FAULTS)/abstract,$(VIEWS_FAULTS)/abstract.log); }
+	cp $(VIEWS_FILES) $(VIEWS_FAULTS)/corners
+	sed 's/$(FLOW_TOP)_func_slow_1p08V_125C/$(FLOW_TOP)_func_fast_1p32V_m40C/' $(VIEWS_BUILD)/$(FLOW_TOP)_func_slow_1p08V_125C.lib \
+	  > $(VIEWS_FAULTS)/corners/$(FLOW_TOP)_func_fast_1p32V_m40C.lib
+	! { $(call views_check,$(VIEWS_FAULTS)/corners,$(VIEWS_FAULTS)/corners.log); }
+	cp $(VIEWS_FILES) $(VIEWS_FAULTS)/port
+	sed -i 's/pin("link_up")/pin("link_down")/' $(VIEWS_FAULTS)/port/$(FLOW_TOP)_shift_typ_1p20V_25C.lib
+	! { $(call views_check,$(VIEWS_FAULTS)/port,$(VIEWS_FAULTS)/port.log); }
+	@echo "views: each faulty set of views failed its checks"
+
 # clock skew, insertion, port register offsets and macro clock lead on the final layout, with the
 # sign-off's extracted parasitics
 CLOCK_SKEW_PARASITICS ?= $(SIGNOFF_OUT)/$(FLOW_TOP)/parasitics
@@ -183,10 +298,11 @@ clock-skew: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 	scripts/clock_skew --def $< --spef-dir $(CLOCK_SKEW_PARASITICS) --out $(FLOW_BUILD)/clock_skew \
 	  > $(FLOW_BUILD)/clock_skew.log 2>&1; status=$$?; cat $(FLOW_BUILD)/clock_skew.log; exit $$status
 
-# Every stage to GDS, the sign-off command on it, then the project's own checks on the final
-# netlist; each runs whatever the others give, and any failure fails the target.
+# Every stage to GDS and the checked hand-off views, the sign-off command on them, then the
+# project's own checks on the final netlist; each runs whatever the others give, and any failure
+# fails the target.
 FINAL_NETLIST := $(FLOW_BUILD)/finish/$(FLOW_TOP).v
-signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png
+signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png views
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(FLOW_TOP) -j $(TOOL_THREADS) > $(SIGNOFF_OUT)/$(FLOW_TOP).log 2>&1; \
 	  signoff_status=$$?; tail -40 $(SIGNOFF_OUT)/$(FLOW_TOP).log; checks=0; \
@@ -200,3 +316,9 @@ signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png
 .PHONY: power-sources
 power-sources: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 	scripts/power_sources --def $< --pitch $(POWER_CHIP_PITCH) $(POWER_CHIP_OFFSETS) > signoff/$(FLOW_TOP).power.toml
+
+# the README's small layout picture, committed and made by this rule
+.PHONY: picture
+picture: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/image.tcl
+	FLOW_DEF=$< FLOW_IMAGE=doc/images/$(FLOW_TOP).png FLOW_IMAGE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/image.tcl > $(FLOW_BUILD)/finish/picture.log 2>&1 || { tail $(FLOW_BUILD)/finish/picture.log; exit 1; }
