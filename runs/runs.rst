@@ -26,7 +26,6 @@ The record of each run is under ``runs/records``.
      -
      -
      -
-     -
      - 595,696 (32 entries)
    * - 02 first placement
      - ``20a001c``
@@ -72,4 +71,22 @@ The record of each run is under ``runs/records``.
      - +0.099
      - 44 edges over the cut capacity, none over the full
      - 0 router markers, 0 DRC markers
+     - 716,260
+   * - 07 make signoff from a clean checkout
+     - ``251b664``
+     - whole sign-off, FAIL on mutants and record
+     - +1.089
+     - 0
+     - +0.099
+     - 44 edges over the cut capacity, none over the full
+     - 0
+     - 716,260
+   * - 08 whole sign-off
+     - ``69df56c``
+     - whole sign-off, PASS
+     - +1.089
+     - 0
+     - +0.099
+     - as run 07
+     - 0
      - 716,260
