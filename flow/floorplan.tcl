@@ -23,21 +23,14 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 
-# outline from the starting utilization, with the keep-out left out of the core
+# Outline frozen at RTL freeze (53% starting utilization at 24 table entries), so that a change
+# of the netlist moves neither the die nor the macros, pins and grid.
 set margin $::env(FLOORPLAN_CORE_MARGIN)
 set keepout $::env(FLOORPLAN_KEEPOUT)
 set keepout_halo $::env(FLOORPLAN_KEEPOUT_HALO)
-set aspect $::env(FLOORPLAN_ASPECT)
-set utilization [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
+set rows $::env(FLOORPLAN_ROWS)
+set sites $::env(FLOORPLAN_SITES)
 set keepout_in_core [expr {($keepout - $margin) ** 2}]
-set core_target [expr {($cell_area + $macro_area) / $utilization + $keepout_in_core}]
-
-# (aspect * H - 2 margin) * (H - 2 margin) = core area, solved for the die height H
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set rows [expr {int(ceil(($die_height - 2 * $margin) / $row_height))}]
-set sites [expr {int(round(($aspect * ($rows * $row_height + 2 * $margin) - 2 * $margin) / $site_width))}]
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
@@ -45,12 +38,10 @@ set die_height [expr {$core_height + 2 * $margin}]
 set core_area [expr {$core_width * $core_height}]
 
 puts "floorplan: standard cells $cell_area um2, macros $macro_area um2"
-puts [format "floorplan: core = (%.0f + %.0f) / %.2f + %.0f (keep-out in the core) = %.0f um2" \
-  $cell_area $macro_area $utilization $keepout_in_core $core_target]
 puts [format "floorplan: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um = %.0f um2, rows of %.2f and sites of %.2f" \
   $die_width $die_height [expr {$die_width / $die_height}] $core_width $core_height $core_area $row_height $site_width]
-puts [format "floorplan: utilization without the keep-out %.1f%%" \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_in_core)}]]
+puts [format "floorplan: starting utilization without the keep-out %.1f%%, target %s%%" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_in_core)}] $::env(FLOORPLAN_UTILIZATION)]
 
 initialize_floorplan -site $::env(FLOW_SITE) -rows $rows -sites $sites -core_space $margin
 set die [$block getDieArea]

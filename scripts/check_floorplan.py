@@ -50,6 +50,20 @@ def read_lef(paths):
     return sizes, outputs
 
 
+def read_site(paths, name):
+    for path in paths:
+        inside = False
+        for line in open(path):
+            words = line.split()
+            if words[:2] == ["SITE", name] and len(words) == 2:
+                inside = True
+            elif inside and words[:1] == ["SIZE"]:
+                return float(words[1]), float(words[3])
+            elif words[:2] == ["END", name]:
+                inside = False
+    raise SystemExit(f"no size of site {name} in {paths}")
+
+
 def read_netlist_cells(path):
     cells = {}
     for line in open(path):
@@ -146,6 +160,12 @@ def main():
     check.expect(all(abs(a - b) < 1 for a, b in zip(row_box, core)),
                  f"outline: rows span {[v / dbu for v in row_box]}, not the core {[v / dbu for v in core]}")
     aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
+    site_width, row_height = read_site(args.lef, settings["FLOW_SITE"])
+    frozen = (int(settings["FLOORPLAN_SITES"]) * site_width + 2 * margin / dbu,
+              int(settings["FLOORPLAN_ROWS"]) * row_height + 2 * margin / dbu)
+    die_size = ((die_x1 - die_x0) / dbu, (die_y1 - die_y0) / dbu)
+    check.expect(all(abs(a - b) < 0.01 for a, b in zip(die_size, frozen)),
+                 f"outline: die {die_size[0]:.2f} x {die_size[1]:.2f} um, frozen {frozen[0]:.2f} x {frozen[1]:.2f} um")
     check.expect(abs(aspect - float(settings["FLOORPLAN_ASPECT"])) < 0.005, f"outline: die aspect {aspect:.4f}")
 
     # starting utilization without the keep-out, from the synthesized cells
