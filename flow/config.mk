@@ -30,7 +30,8 @@ export SCAN_BAND := 60
 # placement
 export PLACE_DENSITY := 0.62
 export PLACE_SEED := 1
-export PLACE_PORT_REGISTERS := pcs_tx_* xbar_out_* xbar_in_ready
+export PLACE_PORT_REGISTERS := pcs_tx_* xbar_out_* xbar_in_ready stop_ack link_up reg_ack reg_err reg_rdata*
+export PLACE_PORT_REGISTER_DISTANCE := 120
 
 # clock trees
 export CTS_ROOT_DEPTH := 20

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
-# Output registers stand beside their pins, in the row nearest each pin, so that the port's wire
-# is short and the long wire lies ahead of the register, inside the cycle.
+# Output registers stand beside their pins, at the free sites nearest each pin, so that the
+# port's wire is short and the long wire lies ahead of the register, inside the cycle. The rows
+# are cut around the macros and the keep-out, so each row is one free stretch.
 proc matches_any {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} {
@@ -12,43 +13,97 @@ proc matches_any {name patterns} {
   return 0
 }
 
-proc row_at_edge {y west} {
-  set core [[ord::get_db_block] getCoreArea]
-  set best NULL
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {$west ? [$box xMin] > [$core xMin] : [$box xMax] < [$core xMax]} {
-      continue
+# the register that drives a port, through buffers and pairs of inverters
+proc port_register {bterm} {
+  set net [$bterm getNet]
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return NULL
     }
-    if {$best eq "NULL" || abs([$box yCenter] - $y) < abs([[$best getBBox] yCenter] - $y)} {
-      set best $row
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isSequential]} {
+      return [expr {$inversions % 2 ? "NULL" : $inst}]
     }
+    if {[string match sg13g2_inv_* [$master getName]]} {
+      incr inversions
+    } elseif {![string match sg13g2_buf_* [$master getName]]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
   }
-  return $best
+  return NULL
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken [dict create]
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [matches_any [$bterm getName] $::env(PLACE_PORT_REGISTERS)]} {
+    lappend ports [list [$bterm getName] $bterm]
+  }
 }
 
 set placed 0
-foreach bterm [$block getBTerms] {
-  if {![matches_any [$bterm getName] $::env(PLACE_PORT_REGISTERS)]} {
-    continue
+foreach entry [lsort -dictionary -index 0 $ports] {
+  set bterm [lindex $entry 1]
+  set register [port_register $bterm]
+  if {$register eq "NULL"} {
+    error "place: [$bterm getName] is not driven by a register through buffers"
   }
-  set driver NULL
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+  set width [[$register getMaster] getWidth]
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_x [$pin xCenter]
+  set pin_y [$pin yCenter]
+
+  # the free place of least distance, over every row
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set dy [expr {abs([$box yCenter] - $pin_y)}]
+    if {[llength $best] && $dy >= [lindex $best 0]} {
+      continue
+    }
+    set free [list [list [$box xMin] [$box xMax]]]
+    foreach used [expr {[dict exists $taken $row] ? [dict get $taken $row] : {}}] {
+      set remaining {}
+      foreach span $free {
+        lassign $span from to
+        if {[lindex $used 0] > $from} {
+          lappend remaining [list $from [expr {min($to, [lindex $used 0])}]]
+        }
+        if {[lindex $used 1] < $to} {
+          lappend remaining [list [expr {max($from, [lindex $used 1])}] $to]
+        }
+      }
+      set free $remaining
+    }
+    foreach span $free {
+      lassign $span from to
+      set origin [$box xMin]
+      set low [expr {$origin + (($from - $origin + $site_width - 1) / $site_width) * $site_width}]
+      set high [expr {$origin + (($to - $width - $origin) / $site_width) * $site_width}]
+      if {$high < $low} {
+        continue
+      }
+      set wanted [expr {$origin + (($pin_x - $width / 2 - $origin) / $site_width) * $site_width}]
+      set x [expr {min(max($wanted, $low), $high)}]
+      set cost [expr {$dy + abs($x + $width / 2 - $pin_x)}]
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost $row $x]
+      }
     }
   }
-  if {$driver eq "NULL" || ![[$driver getMaster] isSequential]} {
-    continue
+  if {![llength $best]} {
+    error "place: no free site for the register of [$bterm getName]"
   }
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set west [expr {[$pin xMin] < [[$block getCoreArea] xMin]}]
-  set row [row_at_edge [$pin yCenter] $west]
-  set box [$row getBBox]
-  set x [expr {$west ? [$box xMin] : [$box xMax] - [[$driver getMaster] getWidth]}]
-  $driver setOrient [$row getOrient]
-  $driver setLocation $x [$box yMin]
-  $driver setPlacementStatus FIRM
+  lassign $best cost row x
+  dict lappend taken $row [list $x [expr {$x + $width}]]
+  $register setOrient [$row getOrient]
+  $register setLocation $x [[$row getBBox] yMin]
+  $register setPlacementStatus FIRM
   incr placed
 }
 puts "place: $placed output registers beside their pins"

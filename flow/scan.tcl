@@ -19,14 +19,89 @@ proc port_net {name} {
   return $net
 }
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The kit's only flop with a set pin is its set-and-clear scan flop, which synthesis does not map
+# to, so a register that resets to one is stored inverted in a clear flop. An output port
+# register stored so would drive its pin through an inverter. Each such register takes the
+# set-and-clear flop here and stores its own value: the inverter moves ahead of D, Q drives the
+# pin and Q_N keeps the complement for any other loads.
+proc port_register_polarity {} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set port_net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $port_net eq "NULL"} {
+      continue
+    }
+    set inverter_out [driver_of $port_net]
+    if {$inverter_out eq "NULL" || ![string match sg13g2_inv_* [[[$inverter_out getInst] getMaster] getName]]} {
+      continue
+    }
+    set inverter [$inverter_out getInst]
+    set stored [[$inverter findITerm A] getNet]
+    set flop_out [driver_of $stored]
+    if {$flop_out eq "NULL" || [$flop_out getInst] eq "NULL"} {
+      continue
+    }
+    set flop [$flop_out getInst]
+    if {![dict exists $::scan_twins [[$flop getMaster] getName]] || [[$flop_out getMTerm] getName] ne "Q"} {
+      continue
+    }
+    set name [$flop getName]
+    set d [[$flop findITerm D] getNet]
+    set clock [[$flop findITerm CLK] getNet]
+    set reset [[$flop findITerm RESET_B] getNet]
+    if {$reset eq "NULL"} {
+      continue
+    }
+    odb::dbInst_destroy $flop
+    odb::dbInst_destroy $inverter
+
+    set twin [odb::dbInst_create $block [$db findMaster sg13g2_sdfbbp_1] $name]
+    set d_true [odb::dbNet_create $block "${name}__d_true"]
+    set d_inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] "${name}__d_inverter"]
+    [$d_inverter findITerm A] connect $d
+    [$d_inverter findITerm Y] connect $d_true
+    set tie_net [odb::dbNet_create $block "${name}__clear_off"]
+    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${name}__clear_tie"]
+    [$tie findITerm L_HI] connect $tie_net
+    [$twin findITerm D] connect $d_true
+    [$twin findITerm CLK] connect $clock
+    [$twin findITerm SET_B] connect $reset
+    [$twin findITerm RESET_B] connect $tie_net
+    [$twin findITerm Q] connect $port_net
+    if {[llength [$stored getITerms]] || [llength [$stored getBTerms]]} {
+      [$twin findITerm Q_N] connect $stored
+    } else {
+      odb::dbNet_destroy $stored
+    }
+    incr count
+  }
+  puts "scan: $count inverted output registers given the set-and-clear flop"
+}
+
 # The kit's scan flops have more pins than the plain ones, so each flop is rebuilt
 # under its own name and its nets are moved across.
 proc scan_swap {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set scan_en [port_net scan_en]
+  port_register_polarity
   set count 0
   foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_sdfbbp_1"} {
+      [$inst findITerm SCE] connect $scan_en
+      continue
+    }
     set plain [[$inst getMaster] getName]
     if {![dict exists $::scan_twins $plain]} {
       continue
@@ -47,14 +122,6 @@ proc scan_swap {} {
   puts "scan: $count flops swapped for scan flops"
 }
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 # the port that clocks a pin, traced back through buffers, inverters and clock gates
 proc clock_source {iterm} {
@@ -81,7 +148,7 @@ proc clock_source {iterm} {
 }
 
 proc is_scan_flop {inst} {
-  return [string match sg13g2_sdfrbp* [[$inst getMaster] getName]]
+  return [string match sg13g2_sdf?bp* [[$inst getMaster] getName]]
 }
 
 # the scan flops that a net drives at D, and whether it drives anything else

@@ -313,7 +313,7 @@ def main():
                 found.append((inst, inverted))
         return found
 
-    flops = {n for n, c in design["components"].items() if re.match(r"sg13g2_s?dfrbp", c["master"])}
+    flops = {n for n, c in design["components"].items() if re.match(r"sg13g2_(s?dfrbp|sdfbbp)", c["master"])}
     plain = [n for n in flops if not master(n).startswith("sg13g2_sdf")]
     check.expect(not plain, f"chains: {len(plain)} flops without scan, such as {plain[:3]}")
     domain = {n: clock_of(n) for n in flops}
@@ -354,6 +354,33 @@ def main():
         print(f"check_floorplan: chain {index} on {chain_clock}: {len(order)} flops")
     missing = flops - stitched
     check.expect(not missing, f"chains: {len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
+
+    # output ports: each driven by its register through buffers alone, the register beside the pin
+    farthest = {}
+    for pin_name, pin in sorted(design["pins"].items()):
+        if pin["direction"] != "OUTPUT" or pin["special"] or pin_name.startswith("scan_out"):
+            continue
+        net = net_of.get(("PIN", pin_name))
+        driver = drivers.get(net)
+        inversions = 0
+        while driver and driver[0] != "PIN" and re.match(r"sg13g2_(buf|inv)_", master(driver[0])):
+            inversions += master(driver[0]).startswith("sg13g2_inv")
+            driver = drivers.get(net_of.get((driver[0], "A")))
+        registered = driver and driver[0] != "PIN" and driver[0] in flops and driver[1] == "Q" and inversions % 2 == 0
+        check.expect(registered, f"ports: {pin_name} is driven by {driver} after {inversions} inversions, "
+                     "not by a register's Q through buffers")
+        if not registered:
+            continue
+        register = design["components"][driver[0]]
+        distance = (abs(register["x"] - pin["x"]) + abs(register["y"] - pin["y"])) / dbu
+        edge = min([("west", pin["x"] - die_x0), ("east", die_x1 - pin["x"]),
+                    ("south", pin["y"] - die_y0), ("north", die_y1 - pin["y"])], key=lambda e: e[1])[0]
+        if distance > farthest.get(edge, (0.0, ""))[0]:
+            farthest[edge] = (distance, pin_name)
+        limit = float(settings["PLACE_PORT_REGISTER_DISTANCE"])
+        check.expect(distance <= limit, f"ports: register of {pin_name} is {distance:.1f} um from its pin, over {limit:.0f} um")
+    for edge, (distance, pin_name) in sorted(farthest.items()):
+        print(f"check_floorplan: port registers on the {edge} edge at most {distance:.1f} um from their pins ({pin_name})")
 
     print(f"check_floorplan: die {(die_x1 - die_x0) / dbu:.2f} x {(die_y1 - die_y0) / dbu:.2f} um, "
           f"starting utilization {utilization:.2f}%, placed {placed:.2f}% without the keep-out")

@@ -44,7 +44,7 @@ proc reset_prepare {arguments} {
       if {[dict get $settings fault] eq "reg_ack_reset"} {
         lassign [netlist::through_buffers [netlist::port_net reg_ack]] net
         lassign [netlist::driver $net] flop
-        if {$flop eq "" || ![string match sg13g2_*dfrbp* [netlist::cell $flop]]} {
+        if {$flop eq "" || ![string match sg13g2_*df?bp* [netlist::cell $flop]]} {
           error "reg_ack is not driven by a flop in $netlist"
         }
         set copy $out/[file rootname [file tail $netlist]]_fault.v

@@ -228,7 +228,7 @@ proc trace_chain {index} {
       return [list [lreverse $flops] [expr {$inversions % 2}] ""]
     }
     lassign [netlist::driver $net] flop pin
-    if {$flop eq "" || ![string match sg13g2_sdfrbp* [netlist::cell $flop]] || $pin ni {Q Q_N}} {
+    if {$flop eq "" || ![string match sg13g2_sdf?bp* [netlist::cell $flop]] || $pin ni {Q Q_N}} {
       set place [expr {[llength $flops] ? "SCD of [lindex $flops end]" : "the test_mode gate"}]
       return [list [lreverse $flops] 0 "$place is driven by '$net', not by a scan flop or scan_in\[$index\]"]
     }
@@ -272,7 +272,7 @@ proc shift_prepare {arguments} {
     set inverted [expr {$inverted | ($inversions << $index)}]
     lappend rows [list $index [lindex $chain_clocks $index] $length $inversions [expr {$fault eq "" ? "ok" : $fault}]]
   }
-  set scan_flops [llength [netlist::instances sg13g2_sdfrbp*]]
+  set scan_flops [llength [netlist::instances sg13g2_sdf?bp*]]
   lappend rows [list flops $scan_flops chained $chained]
 
   # fault case, a chain link tied low in a copy
