@@ -313,9 +313,14 @@ for the die height H. It then rounds the core height up to whole rows of
      - 52.87%
      - 52.9%
 
-The floorplan stage computes the outline from the netlist that it is given,
-so the outline follows each synthesis until RTL freeze, when it is fixed and
-joins the sign-off limits. Run 02 used the 32-entry netlist and runs 03 to 06
+Until RTL freeze the floorplan stage computed the outline from the netlist
+that it was given, so the outline followed each synthesis. At freeze the
+outline of the 24-entry netlist was fixed: the floorplan settings give 484 rows
+of 6,123 sites (``FLOORPLAN_ROWS``, ``FLOORPLAN_SITES``), and the sign-off
+limits hold the die area between 5,472,000 and 5,473,600 um2. A later netlist
+moves neither the die nor the macros, pins and grid. The floorplan stage still
+prints the starting utilization of the netlist that it is given, and the
+floorplan check holds the die to the frozen size. Run 02 used the 32-entry netlist and runs 03 to 06
 the 24-entry one. The routed layout of run 05 reaches
 (716,260 + 2,237,732) / (5,377,032 - 84,100) = 55.8% without the keep-out.
 The sign-off reports 54.9% over the whole core (run 06).
@@ -755,21 +760,19 @@ Port registers
 ~~~~~~~~~~~~~~
 
 Each register on a port path is placed so that its clock arrives within 0.25
-ns of the mean arrival of its clock at each corner (DR14). The placement stage
-fixes every register that drives a ``pcs_tx_*``, ``xbar_out_*`` or
-``xbar_in_ready`` port in the row nearest its pin before the first placement,
-69 registers in all, so that the long wire lies ahead of the register (run
-05). The farthest from the mean is the PCS transmit register at the west edge,
-on the free-running root, at -0.102 ns (slow corner, run 05).
-
-Twenty PCS transmit bits (``pcs_tx_data`` and ``pcs_tx_ctrl[0]``) reset to
-one. The kit's flops reset only to zero, so such a bit is stored inverted and
-leaves its register through an inverter. The placement stage fixes only a
-register that drives its port directly, so these 20 registers are placed
-freely, 690 to 1,171 um from the west edge in run 05, with the long wire after
-the register. Their output paths meet the PCS budget (run 06), but they do not
-follow the placement rule of this section. This is a weakness of the
-placement stage, listed here.
+ns of the mean arrival of its clock at each corner (DR14). Every functional
+output port is driven by its register through buffers alone (see `Scan`_ for
+the 20 PCS transmit bits that reset to one). Before the first placement the
+placement stage fixes the register of every ``pcs_tx_*``, ``xbar_out_*``,
+``xbar_in_ready``, ``stop_ack``, ``link_up``, ``reg_ack``, ``reg_err`` and
+``reg_rdata`` port at the free site nearest its pin, 125 registers in all, so
+that the long wire lies ahead of the register. The rows are cut around the
+macros, so the north registers stand in the channels between the north
+macros, under their pins. The floorplan check fails an output port that is
+not driven so, and a register more than 120 um from its pin, and prints the
+largest distance on each edge. The farthest from the mean clock arrival in
+run 05 was the PCS transmit register at the west edge, on the free-running
+root, at -0.102 ns (slow corner).
 
 rx_clk and reg_clk trees
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1224,8 +1227,18 @@ Scan
 
 Scan uses the kit's scan flops. The floorplan stage swaps each plain flop of
 the netlist (``sg13g2_dfrbpq_1`` and ``_2``) for its scan twin
-(``sg13g2_sdfrbpq_1`` and ``_2``) after it has computed the outline, with
-``scan_en`` on every scan enable. The chains are stitched
+(``sg13g2_sdfrbpq_1`` and ``_2``) after it has placed the macros and pins, with
+``scan_en`` on every scan enable.
+
+The kit's only flop with a set pin is the set-and-clear scan flop
+``sg13g2_sdfbbp_1``, which synthesis does not map to. A register that resets
+to one is therefore stored inverted in a clear flop, with an inverter behind
+it. Where such a register drives an output port, the scan stage gives it
+``sg13g2_sdfbbp_1`` instead: the reset drives ``SET_B``, ``RESET_B`` is tied
+high, the inverter moves ahead of ``D``, ``Q`` drives the port and ``Q_N``
+keeps the complement for any other load. This holds for 20 bits of the PCS
+transmit register, which resets to NOS, so every output port is driven
+straight by its register. The chains are stitched
 after the first global placement. The flops of each clock are ordered along
 bands 60 um high across the die, in alternating directions, and the order is
 cut into chains of equal length, so that no chain mixes clocks and none needs
