@@ -17,6 +17,8 @@ include scripts/checks.mk
 
 SIGNOFF_CONFIG := signoff/$(FLOW_TOP).toml
 SIGNOFF_OUT := build/signoff
+# --record or --release for the whole run of make signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: ci bench-check model
 

@@ -304,7 +304,7 @@ clock-skew: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 FINAL_NETLIST := $(FLOW_BUILD)/finish/$(FLOW_TOP).v
 signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png views
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(FLOW_TOP) -j $(TOOL_THREADS) > $(SIGNOFF_OUT)/$(FLOW_TOP).log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_TOP) -j $(TOOL_THREADS) > $(SIGNOFF_OUT)/$(FLOW_TOP).log 2>&1; \
 	  signoff_status=$$?; tail -40 $(SIGNOFF_OUT)/$(FLOW_TOP).log; checks=0; \
 	  $(MAKE) --no-print-directory clock-skew || checks=1; \
 	  $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) || checks=1; \
