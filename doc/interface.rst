@@ -810,6 +810,12 @@ Simultaneous requests
        by the fence
    * - insertion of a D_ID whose entry ages out in that cycle
      - the entry is kept with a new life
+   * - insertion of a new D_ID with every entry valid, and an entry removed
+       in that cycle
+     - the insertion is accepted, because an entry removed in a cycle counts
+       as free to an insertion in the same cycle. It takes a free entry, which
+       may be the one removed, its frames are redirected as for any other
+       insertion, and ``SD_FULL`` is not counted
    * - two credit returns on one channel
      - both are owed
    * - link reset and a credit return on one channel
