@@ -298,6 +298,11 @@ module vce_classifier
             do_inactive = 1'b1;
             do_return   = b_active;
             state_next  = FRAME_DISCARD;
+          end else if (b_data[7]) begin
+            // the front end flags a sof cut before its first word, a cut in FRAME_WAIT
+            do_return  = 1'b1;
+            do_format  = 1'b1;
+            state_next = FRAME_IDLE;
           end else begin
             state_next = FRAME_WAIT;
           end

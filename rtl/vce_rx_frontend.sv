@@ -269,8 +269,9 @@ module vce_rx_frontend
   // entry queue
   // A cut writes two entries for one word, so the second waits in the pending register until a
   // word without an entry. A second cut while it waits finds the pending entry in the frame being
-  // cut: a data word is dropped (the frame is bad anyway), and a start of frame is dropped with its
-  // cut, so the stream stays well formed.
+  // cut: a data word is dropped (the frame is bad anyway), and a start of frame carries the cut as
+  // a flag (bit 7) in its own entry, so the frame still returns its credit and a run of cuts never
+  // needs more than one entry a word.
   logic        pending_valid;
   logic [34:0] pending;
   logic        pending_is_sof;
@@ -279,12 +280,14 @@ module vce_rx_frontend
   logic        pending_valid_next;
   logic [34:0] pending_next;
   logic [34:0] cut_entry;
+  logic [34:0] pending_cut;
   logic [34:0] first_entry;
   logic        first_valid;
   logic        second_valid;
   logic        word_cut;
 
-  assign cut_entry = {ENTRY_CUT, 32'd0};
+  assign cut_entry   = {ENTRY_CUT, 32'd0};
+  assign pending_cut = pending_is_sof ? {pending[34:8], 1'b1, pending[6:0]} : cut_entry;
 
   assign word_cut     = in_valid && cut;
   assign first_valid  = in_valid && (cut || entry_valid);
@@ -310,16 +313,13 @@ module vce_rx_frontend
         pending_valid_next = 1'b1;
         pending_next       = first_entry;
       end
-    end else if (!pending_is_sof) begin
+    end else begin
       write_next      = 1'b1;
-      write_data_next = cut_entry;
+      write_data_next = pending_cut;
       if (entry_valid) begin
         pending_valid_next = 1'b1;
         pending_next       = entry;
       end
-    end else begin
-      write_next      = entry_valid;
-      write_data_next = entry;
     end
   end
 
