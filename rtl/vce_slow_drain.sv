@@ -126,6 +126,17 @@ module vce_slow_drain #(
     end
   end
 
+  // removal, which waits while a lookup compares and while a key operation compares or holds a
+  // match on the entry
+  logic [N-1:0] removing;
+
+  for (genvar k = 0; k < N; k++) begin : g_removal
+    assign removing[k] = entry_valid[k] && entry_expired[k] && (entry_count[k] == 6'd0) && !sd_lookup
+                       && !((key_start != KEY_IDLE) && key_compare[k])
+                       && !((lookup_stage_b || lookup_stage_c) && lookup_match[k])
+                       && !((key_op != KEY_IDLE) && key_match[k]);
+  end
+
   // insertion result
   logic         insert_step;
   logic         insert_renew;
@@ -135,20 +146,20 @@ module vce_slow_drain #(
   logic [N-1:0] free_lowest;
 
   // lowest free entry, a cycle old, which holds because only insertions fill entries and they
-  // are two cycles apart
+  // are two cycles apart. An entry removed in the cycle of the compare counts as free.
   logic [N-1:0] free_below;
 
   always_comb begin
     free_below = '0;
     for (int k = 1; k < N; k++) begin
-      free_below[k] = !entry_valid[k-1];
+      free_below[k] = !entry_valid[k-1] || removing[k-1];
     end
     for (int step = 1; step < N; step = step * 2) begin
       for (int k = N - 1; k >= step; k--) begin
         free_below[k] = free_below[k] || free_below[k-step];
       end
     end
-    free_lowest = ~entry_valid & ~free_below;
+    free_lowest = (~entry_valid | removing) & ~free_below;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -219,11 +230,7 @@ module vce_slow_drain #(
 
   assign write_life_vector = insert_new ? free_slot : (insert_renew ? key_match : '0);
 
-  // entries, whose removal waits while a lookup or key operation holds a match on them
-  logic removal_hold;
-
-  assign removal_hold = sd_lookup || (key_start != KEY_IDLE);
-
+  // entries
   for (genvar k = 0; k < N; k++) begin : g_entry
     logic write_new;
     logic write_life;
@@ -238,9 +245,7 @@ module vce_slow_drain #(
     assign expire     = check_hit && (check_slot == 6'(k)) && !life_fresh;
     assign count_up   = sd_count_up && lookup_match[k];
     assign count_down = (key_op == KEY_RELEASE) && key_match[k] && (entry_count[k] != 6'd0);
-    assign remove     = entry_valid[k] && entry_expired[k] && (entry_count[k] == 6'd0) && !removal_hold
-                      && !((lookup_stage_b || lookup_stage_c) && lookup_match[k])
-                      && !((key_op != KEY_IDLE) && key_match[k]);
+    assign remove     = removing[k];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
