@@ -14,8 +14,10 @@ sdc = ["constraints/helena_vce.func.sdc"]
 name = "shift"
 sdc = ["constraints/helena_vce.shift.sdc"]
 
+# the buffer macro's own model notes each read for the credit return measurement
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/model/vce_sram_read_pkg.sv", "tb/model/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
