@@ -1,6 +1,6 @@
-# make ci        what CI runs: lock, design, bench, coverage and mutant checks, the flow
-#                through global placement, equivalence, early sign-off and the
-#                floorplan check
+# make ci        what CI runs: lock, design, bench, coverage and mutant checks, the buffer
+#                SRAM model check, the flow through global placement, equivalence, early
+#                sign-off and the floorplan check
 # make signoff   every stage to GDS, then the sign-off command and own scripts
 # make model     the protocol models, outside CI
 
@@ -26,7 +26,7 @@ bench-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench \
 	  -j $(TOOL_THREADS) > $(SIGNOFF_OUT)/bench.log 2>&1; status=$$?; tail -15 $(SIGNOFF_OUT)/bench.log; exit $$status
 
-ci: bench-check ci-flow ci-equivalence ci-early check-floorplan
+ci: bench-check check-sram-model ci-flow ci-equivalence ci-early check-floorplan
 
 # protocol models
 model:

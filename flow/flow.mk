@@ -309,6 +309,7 @@ signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png 
 	  $(MAKE) --no-print-directory clock-skew || checks=1; \
 	  $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) || checks=1; \
 	  $(MAKE) --no-print-directory reset-x-check CHECK_NETLIST=$(FINAL_NETLIST) || checks=1; \
+	  $(MAKE) --no-print-directory check-sram-model || checks=1; \
 	  echo "signoff: command exit $$signoff_status, own checks $$([ $$checks -eq 0 ] && echo passed || echo failed)"; \
 	  test $$signoff_status -eq 0 && test $$checks -eq 0
 

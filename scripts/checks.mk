@@ -18,6 +18,7 @@ define check_simulate
 endef
 
 .PHONY: scan-shift scan-shift-selftest reset-x-check reset-x-check-selftest checks-selftest
+.PHONY: check-sram-model check-sram-model-selftest
 
 scan-shift:
 	$(require_simulator)
@@ -49,4 +50,47 @@ reset-x-check-selftest:
 	$(call check_simulate,$(CHECKS_BUILD)/reset_x_fault,reset_x_tb)
 	tclsh scripts/reset_x_check.tcl judge --out $(CHECKS_BUILD)/reset_x_fault --expect-fault 1
 
-checks-selftest: scan-shift-selftest reset-x-check-selftest
+# the buffer macro's own model beside the kit's, each from its own library
+SRAM_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SRAM_KIT_FILES := $(SRAM_KIT_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(SRAM_KIT_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
+SRAM_OWN_MODEL := tb/model/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv
+
+# $(1) folder, $(2) own model
+define sram_model_files
+	rm -rf $(1) && mkdir -p $(1)
+	for file in $(SRAM_KIT_FILES); do test -r $$file || { echo "check-sram-model: kit model $$file not found"; exit 1; }; done
+	printf '%s\n' --timescale 1ns/1ps +define+FUNCTIONAL tb/model/vce_sram_read_pkg.sv tests/sram_model_tb.sv \
+	  -work kit $(SRAM_KIT_FILES) -work own $(2) > $(1)/files.f
+endef
+
+check-sram-model:
+	$(require_simulator)
+	$(call sram_model_files,$(CHECKS_BUILD)/sram_model,$(SRAM_OWN_MODEL))
+	$(call check_simulate,$(CHECKS_BUILD)/sram_model,sram_model_config)
+	grep "^sram model:" $(CHECKS_BUILD)/sram_model/sim.log
+	grep -q "^sram model: pass" $(CHECKS_BUILD)/sram_model/sim.log
+
+# fault cases: a copy of the own model with its read data one cycle late, or with the port A
+# writes to address 3 dropped
+sram_fault_late_read := s/assign B_DOUT = b_out;/logic [31:0] b_late; always @(posedge b_clock) b_late <= b_out; assign B_DOUT = b_late;/
+sram_fault_dropped_write := s/memory\[a_address\] <= a_word;/if (a_address != 3) memory[a_address] <= a_word;/
+
+define sram_model_fault
+	$(call sram_model_files,$(CHECKS_BUILD)/sram_model_$(1),$(CHECKS_BUILD)/sram_model_$(1)/model.sv)
+	sed '$(sram_fault_$(1))' $(SRAM_OWN_MODEL) > $(CHECKS_BUILD)/sram_model_$(1)/model.sv
+	! cmp -s $(SRAM_OWN_MODEL) $(CHECKS_BUILD)/sram_model_$(1)/model.sv || { echo "check-sram-model: the $(1) fault did not apply"; exit 1; }
+	if $(call sim_run,$(CHECKS_BUILD)/sram_model_$(1)/files.f,sram_model_config,$(CHECKS_BUILD)/sram_model_$(1)/sim.log); then \
+	  echo "check-sram-model: self-test fail: the $(1) model passed"; exit 1; fi
+	grep -E "^sram model: [0-9]+ mismatches" $(CHECKS_BUILD)/sram_model_$(1)/sim.log
+	grep -q -E "sram model: fail: [1-9][0-9]* mismatches" $(CHECKS_BUILD)/sram_model_$(1)/sim.log \
+	  || { echo "check-sram-model: self-test fail: the $(1) model was not found unequal"; exit 1; }
+	echo "check-sram-model: self-test pass: the $(1) model was found unequal"
+endef
+
+check-sram-model-selftest:
+	$(require_simulator)
+	$(call sram_model_fault,late_read)
+	$(call sram_model_fault,dropped_write)
+
+checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-selftest
