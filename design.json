@@ -67,6 +67,7 @@
       "tb/vce_tb_xbar_sink.sv",
       "tb/vce_tb_xbar_source.sv",
       "tb/vce_tb_reg_driver.sv",
+      "tb/vce_tb_buffer_reads.sv",
       "tb/helena_vce_tb.sv"
     ],
     "inc": [

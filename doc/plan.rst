@@ -1146,20 +1146,16 @@ limit 6.
 The plan's target was cycle 3, and the RTL reaches cycle 2, since the return
 is registered together with the read address.
 
-The testbench does not see the buffer read. Its latency run counts from the
-cycle in which the crossbar accepts the frame's last word to the cycle in
-which the VC_RDY is on ``pcs_tx_data``, and it reads -1 cycle over 24 frames.
-The last word's read precedes that acceptance by the read pipeline: DOUT
-captured in cycle 1, the mux into the crossbar output register in cycle 2,
-and the word offered in cycle 3, where a ready crossbar takes it. The latency
-of the specification is therefore the bench's figure plus the pipeline depth,
--1 + 3 = 2 cycles when the crossbar takes the last word at once. A stalled
-last word makes the bench's figure smaller while the latency stays the same,
-so the bench's figure alone does not bound the latency, and the bound of 2
-cycles rests on the depth of 3 read from the RTL. The sign-off goal
-``bench_max_credit_return_cycles`` (at most 6) holds the bench's figure, so it
-would pass a latency of up to 9 cycles. That weakness of the testbench's
-measurement is listed here until the testbench times the read itself.
+The testbench times the interval itself. The buffer macros are simulated with
+the project's own model, which has the kit model's function at the pins and
+notes every read with its time, instance and address. The latency run takes
+the edge of the last port B read of the frame's last buffer word, so cycle 0
+is the cycle before that edge, and counts to the cycle in which the neighbor
+model takes the VC_RDY from ``pcs_tx_data``. Its regions are placed so that
+frames end in all eight macros, both rows, and the run fails when a channel or
+a macro goes untimed, when transmit is not idle, or when a return takes more
+than 6 cycles. The bench's latency run on the RTL measured 2 cycles on every
+channel over 24 frames.
 
 Stop acknowledge
 ~~~~~~~~~~~~~~~~
