@@ -1202,9 +1202,31 @@ the stop is pending are dropped at the SOF and are never open. A crossbar
 input frame accepted before the stop is pending has at most 535 words and up
 to three cycles of pause, and it leaves the store well before cycle 552. A
 register access in progress completes within 12 ``reg_clk`` cycles (480 ns,
-51 core cycles). The stop_restart runs, each with 34 stops, 34 losses of
-``rx_clk`` and 32 stops of ``reg_clk`` under traffic, measured a longest
-acknowledge of 536 to 547 cycles over the runs made so far.
+51 core cycles). The stop_restart run holds 100 events under traffic in both directions,
+with transmit frames up to the longest, since a transmit frame in progress
+also holds the grant. It makes 15 stops (4 with ``rx_clk`` lost while
+stopped, 3 after ``rx_clk`` was lost inside a frame), 15 losses of ``rx_clk``
+inside a frame (8 as a truncated pulse) and 70 stops of ``reg_clk``, and takes
+about 45,000 of the 50,000 cycles allowed.
+
+Each stop and loss ends in a link reset. The neighbor model then holds the
+link reset exchange short of the active state, so that no frame moves and no
+VC_RDY counts, and the testbench reads ``TX_CREDIT_NOW`` and ``OCCUPANCY``
+of all eight channels. Every transmit credit must equal ``TX_CREDIT`` and
+every region must be empty, so that its ``REGION_CREDIT`` buffers are free.
+Owed returns cleared by the reset are checked without registers, because a
+VC_RDY left over would lift the neighbor's credit above ``REGION_CREDIT``
+before any frame of the new link could be returned. The 16 reads cost about
+700 cycles for each link reset, which is why the run has fewer stops and
+losses of ``rx_clk`` than stops of ``reg_clk``. A frame cut short by a loss of
+``rx_clk`` must leave the crossbar with ``xbar_out_abort``, if it leaves at
+all. A queued frame that has not started on the crossbar is discarded by the
+link reset and never leaves.
+
+The stop_restart run on the RTL measured a longest acknowledge of 545 cycles,
+with 33 link resets seen at the pins in the 30 events that reset the link, 30
+credit checks, and 18 frames cut short, of which 17 left ended as aborted and
+1 was discarded before it left.
 
 Throughput
 ~~~~~~~~~~
