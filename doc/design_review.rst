@@ -219,8 +219,8 @@ script, and a measured figure names its run.
      - high
      - The specification now ignores a VC_RDY received outside the active
        state, since the link reset reloads the credit.
-     - model variant ``vc_rdy_outside_active``, and directed case CL1, which
-       the testbench does not run yet
+     - model variant ``vc_rdy_outside_active``, and directed case CL1 of
+       the transmit run
    * - PM2
      - A port entering the active state could send a frame ahead of any
        IDLE, and the neighbour, still in LRR receive, dropped it without a
@@ -229,7 +229,7 @@ script, and a measured figure names its run.
      - The specification now has at least six IDLE sent before the first
        frame after entering the active state.
      - model variants ``frame_before_idle`` and ``table_as_written``, and
-       directed case CL2, which the testbench does not run yet
+       directed case CL2 of the transmit run
    * - PM3
      - On a link whose round trip exceeds the resync time, a port took a
        stale LRR as the answer to its new LR, and the two ends finished
@@ -237,8 +237,8 @@ script, and a measured figure names its run.
      - medium
      - The specification now limits the link's round trip to below 64
        cycles (602 ns), the resync time.
-     - model variant ``long_link``, and directed case CL3, which the
-       testbench does not run yet
+     - model variant ``long_link``, and directed case CL3 of the
+       transmit run
    * - PM4
      - ``xbar_in_ready`` taken from the word and the credit register without
        a stall let a SOF be accepted at zero credit after two one-word
@@ -247,8 +247,8 @@ script, and a measured figure names its run.
      - The specification now holds ``xbar_in_ready`` low in the first cycle
        that a SOF is offered between frames, and raises it only if the SOF's
        channel then has credit.
-     - model variant ``ready_without_stall``, and directed case TX1, which
-       the testbench does not run yet
+     - model variant ``ready_without_stall``, and directed case TX1 of
+       the transmit run
    * - PM5
      - A last-word read in the cycle of a link reset owed its return in the
        new exchange, so a VC_RDY was sent for a discarded frame.
@@ -256,8 +256,8 @@ script, and a measured figure names its run.
      - The specification now loses a return that meets a link reset with
        the discarded frame, and the scheduler owes no return for a read in
        that cycle.
-     - model variant ``return_after_reset``, and directed case TX2, which
-       the testbench does not run yet
+     - model variant ``return_after_reset``, and directed case TX2 of
+       the transmit run
    * - CK1
      - The tree builder clocked the SRAMs 0.77 to 1.05 ns ahead of their
        capture flops, a ``core_clk`` skew of 1.14 ns (run 03).

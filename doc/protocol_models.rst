@@ -341,9 +341,9 @@ model's two ports.
 
 No deadlock was found: with rules 1 and 2 and the link length of finding 3,
 the link always comes back active with all credit once the faults end. The
-specification now states rules 1 and 2 and the stall of rule 4 (Helena-VCE
-interface, section Crossbar input and transmit). Rule 5, the link length of
-finding 3, and the two model rows of the same-cycle table are not yet in it.
+specification states rules 1, 2 and 5, the stall of rule 4 and the link
+length of finding 3 (*Helena-VCE interface*, sections Crossbar input and
+transmit, and Loss of sync), and the two model rows of the same-cycle table.
 
 Directed tests
 --------------
@@ -397,6 +397,17 @@ values. The expected values are those of the corrected rules.
 With the delay of CL3 beyond the limit, the model's counterexample shows the
 peer's credit of channel 1 ending at 3. That run is not a pass criterion and
 shows the limit.
+
+The bench replays the five cases at the end of its transmit run, each with
+the expectations above, and prints one line per case (``case CL1 pass``).
+The bench's neighbour model takes the peer's part, with a link delay for CL3.
+Two expectations of TX1 are checked in a form that the pins allow. The RTL
+raises ``xbar_in_ready`` only after the previous link frame, its gap and any
+owed returns, so back-to-back offers are not accepted in cycles 2 and 4. The
+bench offers each SOF with transmit idle and checks each step against its
+own offer. The VC_RDY of the third SOF is timed to arrive in the SOF's first
+cycle, and also one cycle earlier and later. Each case was seen to fail on a
+copy of the RTL with its rule broken.
 
 Variants
 --------
