@@ -14,27 +14,9 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $::env(FLOW_OUT)/grid_$net.rpt
 }
 
-# The platform's RC script gives the cut layers a tenth of the kit's resistance. Extraction takes
-# each cut's resistance from the technology LEF instead, as the sign-off's extraction does.
-set file [open $::env(FLOW_TECH_LEF)]
-set layer ""
-set cuts {}
-foreach line [split [read $file] \n] {
-  regexp {^LAYER (\S+)} $line -> layer
-  if {[regexp {^END } $line]} {
-    set layer ""
-  }
-  if {$layer ne "" && [regexp {^\s*RESISTANCE ([0-9.]+) ;} $line -> ohms] && [[$tech findLayer $layer] getType] eq "CUT"} {
-    [$tech findLayer $layer] setResistance $ohms
-    dict set cuts $layer $ohms
-  }
-}
-close $file
-foreach cut [$tech getLayers] {
-  if {[$cut getType] eq "CUT" && ![dict exists $cuts [$cut getName]]} {
-    error "finish: no resistance for [$cut getName] in $::env(FLOW_TECH_LEF)"
-  }
-}
+# cut resistances of the kit
+source [file join [file dirname [info script]] cuts.tcl]
+set cuts [set_cut_resistances $tech $::env(FLOW_TECH_LEF)]
 puts "finish: cut resistances (ohm) $cuts"
 
 # timing on extracted wires: setup at the slow corner, hold at the fast one

@@ -113,7 +113,7 @@ $(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/eco/inputs.sha
 
 # checks and timing of the routed layout on extracted wires
 $(FLOW_BUILD)/finish/inputs.sha: FORCE $(FLOW_BUILD)/eco/eco.odb
-	$(call content_stamp,$(FLOW_BUILD)/eco/eco.odb flow/setup.tcl flow/finish.tcl $(SDC_FILES) $(KIT_FILES) $(FINISH_RC_RULES) tools/tools.mk,$(call settings_of,FLOW_% FINISH_% TOOL_%))
+	$(call content_stamp,$(FLOW_BUILD)/eco/eco.odb flow/setup.tcl flow/finish.tcl flow/cuts.tcl $(SDC_FILES) $(KIT_FILES) $(FINISH_RC_RULES) tools/tools.mk,$(call settings_of,FLOW_% FINISH_% TOOL_%))
 
 $(FLOW_BUILD)/finish/$(FLOW_TOP).def: $(FLOW_BUILD)/finish/inputs.sha
 	FLOW_TREE_BUILT=1 $(call pnr_run,flow/finish.tcl,$(FLOW_BUILD)/eco/eco.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
@@ -194,19 +194,22 @@ export VIEWS_OBSTRUCTION_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
 export VIEWS_SUPPLY_LAYER := TopMetal1
 
 FINAL := $(FLOW_BUILD)/finish/$(FLOW_TOP)
-VIEWS_SCRIPTS := flow/views_abstract.tcl flow/views_timing.tcl flow/views_ports.tcl flow/views_check_abstract.tcl \
-  flow/views_check_models.tcl
+VIEWS_SCRIPTS := flow/views_abstract.tcl flow/views_extract.tcl flow/cuts.tcl flow/views_timing.tcl flow/views_ports.tcl \
+  flow/views_reference.tcl flow/views_check_arcs.tcl flow/views_wrapper.tcl flow/views_pad.tcl \
+  flow/views_check_abstract.tcl flow/views_check_models.tcl
 VIEWS_SDC_NAMES := $(notdir $(SDC_FILES))
-VIEWS_LIBERTY := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/$(FLOW_TOP)_$(mode)_$(corner).lib))
+VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+VIEWS_LIBERTY := $(foreach model,$(VIEWS_MODELS),$(VIEWS_BUILD)/$(FLOW_TOP)_$(model).lib)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/$(FLOW_TOP)_$(corner).spef)
+VIEWS_PORTS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_SCRATCH)/ports_$(mode).tsv)
 VIEWS_FILES := $(VIEWS_BUILD)/$(FLOW_TOP).lef $(VIEWS_LIBERTY) $(VIEWS_BUILD)/$(FLOW_TOP).v $(VIEWS_SPEF) \
   $(addprefix $(VIEWS_BUILD)/,$(VIEWS_SDC_NAMES))
 views_mode = $(firstword $(subst _, ,$(1)))
 views_corner = $(patsubst $(call views_mode,$(1))_%,%,$(1))
 
 $(VIEWS_SCRATCH)/inputs.sha: FORCE $(FINAL).def
-	$(call content_stamp,$(FINAL).def $(FINAL).v $(FINAL).spef $(VIEWS_SCRIPTS) $(SDC_FILES) $(KIT_FILES) \
-	  $(VIEWS_LIBS_typ_1p20V_25C) tools/tools.mk,$(call settings_of,FLOW_% VIEWS_% TOOL_%))
+	$(call content_stamp,$(FINAL).def $(FINAL).v $(VIEWS_SCRIPTS) $(SDC_FILES) $(KIT_FILES) $(FINISH_RC_RULES) \
+	  $(VIEWS_LIBS_typ_1p20V_25C) tools/tools.mk,$(call settings_of,FLOW_% VIEWS_% FINISH_RC_RULES TOOL_%))
 
 # abstract
 $(VIEWS_BUILD)/$(FLOW_TOP).lef: $(VIEWS_SCRATCH)/inputs.sha
@@ -215,12 +218,23 @@ $(VIEWS_BUILD)/$(FLOW_TOP).lef: $(VIEWS_SCRATCH)/inputs.sha
 	grep "^views:" $(VIEWS_SCRATCH)/abstract/log.txt
 	cp $(VIEWS_SCRATCH)/abstract/$(FLOW_TOP).lef $@
 
+# The parasitics are extracted from the final DEF by OpenROAD, with the kit's rules and cut
+# resistances, as the sign-off extracts them. The router's own extraction gives one net in a
+# hundred over 47% more capacitance than the sign-off's on the layout of run 08.
+VIEWS_PARASITICS := $(VIEWS_SCRATCH)/parasitics/$(FLOW_TOP).spef
+$(VIEWS_PARASITICS): $(VIEWS_SCRATCH)/inputs.sha
+	mkdir -p $(@D)
+	VIEWS_DEF=$(FINAL).def VIEWS_SPEF=$@.partial openroad -no_init -threads $(TOOL_THREADS) -exit flow/views_extract.tcl \
+	  > $(@D)/log.txt 2>&1 || { tail -20 $(@D)/log.txt; exit 1; }
+	grep "^views:" $(@D)/log.txt
+	mv $@.partial $@
+
 # parasitics of each corner
-$(VIEWS_BUILD)/$(FLOW_TOP)_%.spef: $(VIEWS_SCRATCH)/inputs.sha
+$(VIEWS_BUILD)/$(FLOW_TOP)_%.spef: $(VIEWS_PARASITICS)
 	mkdir -p $(@D)
 	test -n "$(VIEWS_CAP_$*)" || { echo "views: no capacitance scale for corner $*"; exit 1; }
-	grep -q '^\*C_UNIT 1 PF$$' $(FINAL).spef || { echo "views: $(FINAL).spef has no C_UNIT of 1 PF to scale"; exit 1; }
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAP_$*) PF/' $(FINAL).spef > $@.partial
+	grep -q '^\*C_UNIT 1 PF$$' $< || { echo "views: $< has no C_UNIT of 1 PF to scale"; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT $(VIEWS_CAP_$*) PF/' $< > $@.partial
 	mv $@.partial $@
 
 # Constraints of the timing models. The driving cell is left out, because the model would count
@@ -230,16 +244,44 @@ $(VIEWS_SCRATCH)/sdc/%.sdc: $(VIEWS_SCRATCH)/inputs.sha
 	grep -v '^set_driving_cell ' constraints/$*.sdc > $@
 	! grep -n 'set_driving_cell' $@
 
-# timing model of one mode and corner, in a session of its own
-$(VIEWS_BUILD)/$(FLOW_TOP)_%.lib: $(VIEWS_SCRATCH)/inputs.sha $(addprefix $(VIEWS_SCRATCH)/sdc/,$(VIEWS_SDC_NAMES)) $(VIEWS_SPEF)
-	mkdir -p $(@D) $(VIEWS_SCRATCH)/$*
+# timing model of one mode and corner as the router writes it, in a session of its own
+$(VIEWS_SCRATCH)/%/$(FLOW_TOP).lib: $(VIEWS_SCRATCH)/inputs.sha $(addprefix $(VIEWS_SCRATCH)/sdc/,$(VIEWS_SDC_NAMES)) $(VIEWS_SPEF)
+	mkdir -p $(@D)
 	test -n "$(VIEWS_LIBS_$(call views_corner,$*))" || { echo "views: no libraries for corner $(call views_corner,$*)"; exit 1; }
 	VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) VIEWS_LIBS="$(VIEWS_LIBS_$(call views_corner,$*))" \
 	  VIEWS_SDC=$(VIEWS_SCRATCH)/sdc/$(FLOW_TOP).$(call views_mode,$*).sdc \
 	  VIEWS_SPEF=$(VIEWS_BUILD)/$(FLOW_TOP)_$(call views_corner,$*).spef VIEWS_LIBRARY=$(FLOW_TOP)_$* \
-	  $(call pnr_run,flow/views_timing.tcl,$(FINAL).v,$(VIEWS_SCRATCH)/$*) || { tail -20 $(VIEWS_SCRATCH)/$*/log.txt; exit 1; }
-	grep "^views:" $(VIEWS_SCRATCH)/$*/log.txt
-	cp $(VIEWS_SCRATCH)/$*/$(FLOW_TOP).lib $@
+	  $(call pnr_run,flow/views_timing.tcl,$(FINAL).v,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
+	grep "^views:" $(@D)/log.txt
+
+# flat timing of the final netlist at one mode and corner, as the sign-off times it
+$(VIEWS_SCRATCH)/%/reference.tsv: $(VIEWS_SCRATCH)/inputs.sha $(VIEWS_SPEF)
+	mkdir -p $(@D)
+	VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) VIEWS_LIBS="$(VIEWS_LIBS_$(call views_corner,$*))" \
+	  VIEWS_NETLIST=$(FINAL).v VIEWS_SDC=constraints/$(FLOW_TOP).$(call views_mode,$*).sdc \
+	  VIEWS_SPEF=$(VIEWS_BUILD)/$(FLOW_TOP)_$(call views_corner,$*).spef VIEWS_REFERENCE=$@.partial \
+	  sta -no_init -exit flow/views_reference.tcl > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
+	grep "^views:" $(@D)/reference.log
+	mv $@.partial $@
+
+# The port arcs of a model against the flat timing, in a wrapper under the mode's constraints:
+# $(1) model, $(2) mode and corner, $(3) figures written, $(4) 1 to fail where the model is kinder.
+views_arcs = VIEWS_MODEL=$(1) VIEWS_MODE=$(call views_mode,$(2)) VIEWS_CORNER=$(call views_corner,$(2)) \
+  VIEWS_LIBS="$(VIEWS_LIBS_$(call views_corner,$(2)))" VIEWS_PORTS=$(VIEWS_SCRATCH)/ports_$(call views_mode,$(2)).tsv \
+  VIEWS_SDC=constraints/$(FLOW_TOP).$(call views_mode,$(2)).sdc VIEWS_REFERENCE=$(VIEWS_SCRATCH)/$(2)/reference.tsv \
+  VIEWS_ARCS=$(3) VIEWS_ARCS_STRICT=$(4) VIEWS_SCRATCH=$(VIEWS_SCRATCH) sta -no_init -exit flow/views_check_arcs.tcl
+
+# The router's model leaves out the block's derates and gives one clock-to-output table for late
+# and early, so it is moved arc by arc by what the flat timing shows.
+$(VIEWS_SCRATCH)/%/arcs.tsv: $(VIEWS_SCRATCH)/%/$(FLOW_TOP).lib $(VIEWS_SCRATCH)/%/reference.tsv $(VIEWS_PORTS)
+	$(call views_arcs,$<,$*,$@.partial,0) > $(@D)/arcs.log 2>&1 || { tail -20 $(@D)/arcs.log; exit 1; }
+	grep "^views:" $(@D)/arcs.log
+	mv $@.partial $@
+
+$(VIEWS_BUILD)/$(FLOW_TOP)_%.lib: $(VIEWS_SCRATCH)/%/arcs.tsv
+	mkdir -p $(@D)
+	VIEWS_MODEL=$(VIEWS_SCRATCH)/$*/$(FLOW_TOP).lib VIEWS_ARCS=$< VIEWS_PADDED=$@.partial tclsh flow/views_pad.tcl
+	mv $@.partial $@
 
 # netlist and constraints as the layout and the sign-off read them
 $(VIEWS_BUILD)/$(FLOW_TOP).v: $(VIEWS_SCRATCH)/inputs.sha
@@ -259,36 +301,47 @@ $(VIEWS_SCRATCH)/ports_%.tsv: $(VIEWS_SCRATCH)/inputs.sha $(addprefix $(VIEWS_SC
 	mv $@.partial $@
 
 # Checks of the views in a folder, $(1), with the log in $(2): the abstract against the die, the
-# keep-out and the netlist's ports, and the timing models of each mode against the netlist's
-# ports and timed paths and against each other.
+# keep-out and the netlist's ports, the timing models of each mode against the netlist's ports
+# and timed paths and against each other, and each model's port arcs against the flat timing.
 views_check = status=0; \
   VIEWS_DIR=$(1) VIEWS_PORTS=$(VIEWS_SCRATCH)/ports_$(firstword $(VIEWS_MODES)).tsv VIEWS_DEF=$(FINAL).def \
   tclsh flow/views_check_abstract.tcl > $(2) 2>&1 || status=1; \
   for mode in $(VIEWS_MODES); do \
     VIEWS_DIR=$(1) VIEWS_MODE=$$mode VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_PORTS=$(VIEWS_SCRATCH)/ports_$$mode.tsv \
     VIEWS_SCRATCH=$(VIEWS_SCRATCH) sta -no_init -exit flow/views_check_models.tcl >> $(2) 2>&1 || status=1; \
-  done; grep "^views:" $(2); test $$status -eq 0
+  done; \
+  $(foreach model,$(VIEWS_MODELS),$(call views_arcs,$(1)/$(FLOW_TOP)_$(model).lib,$(model),$(basename $(2))_$(model).tsv,1) \
+    >> $(2) 2>&1 || status=1;) \
+  grep "^views:" $(2); test $$status -eq 0
 
 .PHONY: views views-selftest
-views: $(VIEWS_FILES) $(foreach mode,$(VIEWS_MODES),$(VIEWS_SCRATCH)/ports_$(mode).tsv)
+views: $(VIEWS_FILES) $(VIEWS_PORTS) $(foreach model,$(VIEWS_MODELS),$(VIEWS_SCRATCH)/$(model)/reference.tsv)
 	$(call views_check,$(VIEWS_BUILD),$(VIEWS_SCRATCH)/check.log)
 
 # The checks on faulty views, each of which must fail: the router's abstract as written, a fast
-# model that carries the slow corner's values, and a model that has lost a port.
+# model that carries the slow corner's values, a model that has lost a port, the router's timing
+# models as written, which are kinder than the flat timing.
 VIEWS_FAULTS := $(VIEWS_SCRATCH)/faults
 views-selftest: views
-	rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)/abstract $(VIEWS_FAULTS)/corners $(VIEWS_FAULTS)/port
-	cp $(VIEWS_FILES) $(VIEWS_FAULTS)/abstract
+	rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)/abstract $(VIEWS_FAULTS)/corners $(VIEWS_FAULTS)/port $(VIEWS_FAULTS)/unmoved
+	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/abstract
 	cp $(VIEWS_SCRATCH)/abstract/abstract.lef $(VIEWS_FAULTS)/abstract/$(FLOW_TOP).lef
 	! { $(call views_check,$(VIEWS_FAULTS)/abstract,$(VIEWS_FAULTS)/abstract.log); }
-	cp $(VIEWS_FILES) $(VIEWS_FAULTS)/corners
+	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/corners
 	sed 's/$(FLOW_TOP)_func_slow_1p08V_125C/$(FLOW_TOP)_func_fast_1p32V_m40C/' $(VIEWS_BUILD)/$(FLOW_TOP)_func_slow_1p08V_125C.lib \
 	  > $(VIEWS_FAULTS)/corners/$(FLOW_TOP)_func_fast_1p32V_m40C.lib
 	! { $(call views_check,$(VIEWS_FAULTS)/corners,$(VIEWS_FAULTS)/corners.log); }
-	cp $(VIEWS_FILES) $(VIEWS_FAULTS)/port
+	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/port
 	sed -i 's/pin("link_up")/pin("link_down")/' $(VIEWS_FAULTS)/port/$(FLOW_TOP)_shift_typ_1p20V_25C.lib
 	! { $(call views_check,$(VIEWS_FAULTS)/port,$(VIEWS_FAULTS)/port.log); }
+	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/unmoved
+	for model in $(VIEWS_MODELS); do cp $(VIEWS_SCRATCH)/$$model/$(FLOW_TOP).lib $(VIEWS_FAULTS)/unmoved/$(FLOW_TOP)_$$model.lib; done
+	! { $(call views_check,$(VIEWS_FAULTS)/unmoved,$(VIEWS_FAULTS)/unmoved.log); }
+	grep -q "FAIL .*the model is kinder than the flat timing" $(VIEWS_FAULTS)/unmoved.log
 	@echo "views: each faulty set of views failed its checks"
+
+# The router's timing models and their figures stay for views-selftest and the notes.
+.SECONDARY: $(foreach model,$(VIEWS_MODELS),$(VIEWS_SCRATCH)/$(model)/$(FLOW_TOP).lib $(VIEWS_SCRATCH)/$(model)/arcs.tsv)
 
 # clock skew, insertion, port register offsets and macro clock lead on the final layout, with the
 # sign-off's extracted parasitics

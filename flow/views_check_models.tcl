@@ -124,27 +124,9 @@ if {[dict size $cells] != [llength $corners]} {
 
 # The models are timed as the chip would, in a wrapper with propagated clocks and no load.
 # Clock-to-output, late and early, and the minimum period must fall from each corner to the next.
+source [file join [file dirname [info script]] views_wrapper.tcl]
 set wrapper $::env(VIEWS_SCRATCH)/${top}_${mode}_wrapper.v
-set buses {}
-set directions {}
-dict for {name fields} $ports {
-  if {[regexp {^(.*)\[(\d+)\]$} $name -> bus bit]} {
-    dict lappend buses $bus $bit
-  } else {
-    set bus $name
-    dict set buses $bus {}
-  }
-  dict set directions $bus [dict get $fields direction]
-}
-set file [open $wrapper w]
-puts $file "module ${top}_wrapper ([join [dict keys $buses] {, }]);"
-dict for {bus bits} $buses {
-  set range [expr {[llength $bits] ? "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] " : ""}]
-  puts $file "  [dict get $directions $bus] $range$bus;"
-}
-puts $file "  $top block ([join [lmap bus [dict keys $buses] { string cat . $bus ( $bus ) }] {, }]);"
-puts $file "endmodule"
-close $file
+write_wrapper $top $::env(VIEWS_PORTS) $wrapper
 read_verilog $wrapper
 link_design ${top}_wrapper
 
