@@ -46,6 +46,292 @@ Distances below are from the die's southwest corner.
        the centre (1,479 um), then ``core_rst_n`` and the port control pins.
        The eastern gap holds the register port's write and read data.
 
+.. pin order table, written by make pin-order from build/views/helena_vce.pins.tsv
+
+====================== ========= ========== ======= ======== ========== ========== ==========
+Pin                    Direction Clock      Edge    Layer    x (um)     y (um)     Width (um)
+====================== ========= ========== ======= ======== ========== ========== ==========
+``pcs_tx_data[0]``     output    core_clk   west    Metal3   0.440      721.640    0.200
+``pcs_tx_data[1]``     output    core_clk   west    Metal3   0.440      731.720    0.200
+``pcs_tx_data[2]``     output    core_clk   west    Metal3   0.440      741.800    0.200
+``pcs_tx_data[3]``     output    core_clk   west    Metal3   0.440      751.460    0.200
+``pcs_tx_data[4]``     output    core_clk   west    Metal3   0.440      761.540    0.200
+``pcs_tx_data[5]``     output    core_clk   west    Metal3   0.440      771.620    0.200
+``pcs_tx_data[6]``     output    core_clk   west    Metal3   0.440      781.700    0.200
+``pcs_tx_data[7]``     output    core_clk   west    Metal3   0.440      791.780    0.200
+``pcs_tx_data[8]``     output    core_clk   west    Metal3   0.440      801.440    0.200
+``pcs_tx_data[9]``     output    core_clk   west    Metal3   0.440      811.520    0.200
+``pcs_tx_data[10]``    output    core_clk   west    Metal3   0.440      821.600    0.200
+``pcs_tx_data[11]``    output    core_clk   west    Metal3   0.440      831.680    0.200
+``pcs_tx_data[12]``    output    core_clk   west    Metal3   0.440      841.340    0.200
+``pcs_tx_data[13]``    output    core_clk   west    Metal3   0.440      851.420    0.200
+``pcs_tx_data[14]``    output    core_clk   west    Metal3   0.440      861.500    0.200
+``pcs_tx_data[15]``    output    core_clk   west    Metal3   0.440      871.580    0.200
+``pcs_tx_data[16]``    output    core_clk   west    Metal3   0.440      881.240    0.200
+``pcs_tx_data[17]``    output    core_clk   west    Metal3   0.440      891.320    0.200
+``pcs_tx_data[18]``    output    core_clk   west    Metal3   0.440      901.400    0.200
+``pcs_tx_data[19]``    output    core_clk   west    Metal3   0.440      911.480    0.200
+``pcs_tx_data[20]``    output    core_clk   west    Metal3   0.440      921.560    0.200
+``pcs_tx_data[21]``    output    core_clk   west    Metal3   0.440      931.220    0.200
+``pcs_tx_data[22]``    output    core_clk   west    Metal3   0.440      941.300    0.200
+``pcs_tx_data[23]``    output    core_clk   west    Metal3   0.440      951.380    0.200
+``pcs_tx_data[24]``    output    core_clk   west    Metal3   0.440      961.460    0.200
+``pcs_tx_data[25]``    output    core_clk   west    Metal3   0.440      971.120    0.200
+``pcs_tx_data[26]``    output    core_clk   west    Metal3   0.440      981.200    0.200
+``pcs_tx_data[27]``    output    core_clk   west    Metal3   0.440      991.280    0.200
+``pcs_tx_data[28]``    output    core_clk   west    Metal3   0.440      1001.360   0.200
+``pcs_tx_data[29]``    output    core_clk   west    Metal3   0.440      1011.020   0.200
+``pcs_tx_data[30]``    output    core_clk   west    Metal3   0.440      1021.100   0.200
+``pcs_tx_data[31]``    output    core_clk   west    Metal3   0.440      1031.180   0.200
+``pcs_tx_ctrl[0]``     output    core_clk   west    Metal3   0.440      1041.260   0.200
+``pcs_tx_ctrl[1]``     output    core_clk   west    Metal3   0.440      1051.340   0.200
+``pcs_tx_ctrl[2]``     output    core_clk   west    Metal3   0.440      1061.000   0.200
+``pcs_tx_ctrl[3]``     output    core_clk   west    Metal3   0.440      1071.080   0.200
+``rx_clk``             input     clock      west    Metal3   0.440      1081.160   0.200
+``pcs_rx_ctrl[0]``     input     rx_clk     west    Metal3   0.440      1091.240   0.200
+``pcs_rx_ctrl[1]``     input     rx_clk     west    Metal3   0.440      1100.900   0.200
+``pcs_rx_ctrl[2]``     input     rx_clk     west    Metal3   0.440      1110.980   0.200
+``pcs_rx_ctrl[3]``     input     rx_clk     west    Metal3   0.440      1121.060   0.200
+``pcs_rx_data[0]``     input     rx_clk     west    Metal3   0.440      1131.140   0.200
+``pcs_rx_data[1]``     input     rx_clk     west    Metal3   0.440      1140.800   0.200
+``pcs_rx_data[2]``     input     rx_clk     west    Metal3   0.440      1150.880   0.200
+``pcs_rx_data[3]``     input     rx_clk     west    Metal3   0.440      1160.960   0.200
+``pcs_rx_data[4]``     input     rx_clk     west    Metal3   0.440      1171.040   0.200
+``pcs_rx_data[5]``     input     rx_clk     west    Metal3   0.440      1181.120   0.200
+``pcs_rx_data[6]``     input     rx_clk     west    Metal3   0.440      1190.780   0.200
+``pcs_rx_data[7]``     input     rx_clk     west    Metal3   0.440      1200.860   0.200
+``pcs_rx_data[8]``     input     rx_clk     west    Metal3   0.440      1210.940   0.200
+``pcs_rx_data[9]``     input     rx_clk     west    Metal3   0.440      1221.020   0.200
+``pcs_rx_data[10]``    input     rx_clk     west    Metal3   0.440      1230.680   0.200
+``pcs_rx_data[11]``    input     rx_clk     west    Metal3   0.440      1240.760   0.200
+``pcs_rx_data[12]``    input     rx_clk     west    Metal3   0.440      1250.840   0.200
+``pcs_rx_data[13]``    input     rx_clk     west    Metal3   0.440      1260.920   0.200
+``pcs_rx_data[14]``    input     rx_clk     west    Metal3   0.440      1270.580   0.200
+``pcs_rx_data[15]``    input     rx_clk     west    Metal3   0.440      1280.660   0.200
+``pcs_rx_data[16]``    input     rx_clk     west    Metal3   0.440      1290.740   0.200
+``pcs_rx_data[17]``    input     rx_clk     west    Metal3   0.440      1300.820   0.200
+``pcs_rx_data[18]``    input     rx_clk     west    Metal3   0.440      1310.900   0.200
+``pcs_rx_data[19]``    input     rx_clk     west    Metal3   0.440      1320.560   0.200
+``pcs_rx_data[20]``    input     rx_clk     west    Metal3   0.440      1330.640   0.200
+``pcs_rx_data[21]``    input     rx_clk     west    Metal3   0.440      1340.720   0.200
+``pcs_rx_data[22]``    input     rx_clk     west    Metal3   0.440      1350.800   0.200
+``pcs_rx_data[23]``    input     rx_clk     west    Metal3   0.440      1360.460   0.200
+``pcs_rx_data[24]``    input     rx_clk     west    Metal3   0.440      1370.540   0.200
+``pcs_rx_data[25]``    input     rx_clk     west    Metal3   0.440      1380.620   0.200
+``pcs_rx_data[26]``    input     rx_clk     west    Metal3   0.440      1390.700   0.200
+``pcs_rx_data[27]``    input     rx_clk     west    Metal3   0.440      1400.360   0.200
+``pcs_rx_data[28]``    input     rx_clk     west    Metal3   0.440      1410.440   0.200
+``pcs_rx_data[29]``    input     rx_clk     west    Metal3   0.440      1420.520   0.200
+``pcs_rx_data[30]``    input     rx_clk     west    Metal3   0.440      1430.600   0.200
+``pcs_rx_data[31]``    input     rx_clk     west    Metal3   0.440      1440.680   0.200
+``rx_rst_n``           input     async      north   Metal4   697.520    1850.500   0.200
+``test_mode``          input     static     north   Metal2   700.880    1850.500   0.200
+``scan_en``            input     static     north   Metal4   704.240    1850.500   0.200
+``scan_in[0]``         input     core_clk   north   Metal2   707.600    1850.500   0.200
+``scan_in[1]``         input     core_clk   north   Metal4   710.960    1850.500   0.200
+``scan_in[2]``         input     core_clk   north   Metal2   714.800    1850.500   0.200
+``scan_in[3]``         input     core_clk   north   Metal4   718.160    1850.500   0.200
+``scan_in[4]``         input     core_clk   north   Metal2   721.520    1850.500   0.200
+``scan_in[5]``         input     core_clk   north   Metal4   724.880    1850.500   0.200
+``scan_in[6]``         input     rx_clk     north   Metal2   728.240    1850.500   0.200
+``scan_in[7]``         input     reg_clk    north   Metal4   732.080    1850.500   0.200
+``scan_out[0]``        output    core_clk   north   Metal2   735.440    1850.500   0.200
+``scan_out[1]``        output    core_clk   north   Metal4   738.800    1850.500   0.200
+``scan_out[2]``        output    core_clk   north   Metal2   742.160    1850.500   0.200
+``scan_out[3]``        output    core_clk   north   Metal4   745.520    1850.500   0.200
+``scan_out[4]``        output    core_clk   north   Metal2   749.360    1850.500   0.200
+``scan_out[5]``        output    core_clk   north   Metal4   752.720    1850.500   0.200
+``scan_out[6]``        output    rx_clk     north   Metal2   756.080    1850.500   0.200
+``scan_out[7]``        output    reg_clk    north   Metal4   759.440    1850.500   0.200
+``reg_clk``            input     clock      north   Metal4   1447.760   1850.500   0.200
+``reg_rst_n``          input     async      north   Metal2   1449.200   1850.500   0.200
+``reg_req``            input     reg_clk    north   Metal4   1451.120   1850.500   0.200
+``reg_we``             input     reg_clk    north   Metal2   1453.040   1850.500   0.200
+``reg_ack``            output    reg_clk    north   Metal4   1454.480   1850.500   0.200
+``reg_err``            output    reg_clk    north   Metal2   1456.400   1850.500   0.200
+``reg_addr[0]``        input     reg_clk    north   Metal4   1458.320   1850.500   0.200
+``reg_addr[1]``        input     reg_clk    north   Metal2   1460.240   1850.500   0.200
+``reg_addr[2]``        input     reg_clk    north   Metal4   1461.680   1850.500   0.200
+``reg_addr[3]``        input     reg_clk    north   Metal2   1463.600   1850.500   0.200
+``reg_addr[4]``        input     reg_clk    north   Metal4   1465.520   1850.500   0.200
+``reg_addr[5]``        input     reg_clk    north   Metal2   1466.960   1850.500   0.200
+``reg_addr[6]``        input     reg_clk    north   Metal4   1468.880   1850.500   0.200
+``reg_addr[7]``        input     reg_clk    north   Metal2   1470.800   1850.500   0.200
+``reg_addr[8]``        input     reg_clk    north   Metal4   1472.240   1850.500   0.200
+``reg_addr[9]``        input     reg_clk    north   Metal2   1474.160   1850.500   0.200
+``reg_addr[10]``       input     reg_clk    north   Metal4   1476.080   1850.500   0.200
+``reg_addr[11]``       input     reg_clk    north   Metal2   1477.520   1850.500   0.200
+``core_clk``           input     clock      north   Metal4   1479.440   1850.500   0.200
+``core_rst_n``         input     async      north   Metal4   1484.720   1850.500   0.200
+``stop_req``           input     async      north   Metal2   1492.400   1850.500   0.200
+``stop_ack``           output    core_clk   north   Metal4   1500.560   1850.500   0.200
+``link_up``            output    core_clk   north   Metal2   1508.240   1850.500   0.200
+``reg_wdata[0]``       input     reg_clk    north   Metal4   2198.480   1850.500   0.200
+``reg_wdata[1]``       input     reg_clk    north   Metal2   2199.440   1850.500   0.200
+``reg_wdata[2]``       input     reg_clk    north   Metal4   2200.400   1850.500   0.200
+``reg_wdata[3]``       input     reg_clk    north   Metal2   2201.360   1850.500   0.200
+``reg_wdata[4]``       input     reg_clk    north   Metal4   2202.320   1850.500   0.200
+``reg_wdata[5]``       input     reg_clk    north   Metal2   2203.760   1850.500   0.200
+``reg_wdata[6]``       input     reg_clk    north   Metal4   2204.720   1850.500   0.200
+``reg_wdata[7]``       input     reg_clk    north   Metal2   2205.680   1850.500   0.200
+``reg_wdata[8]``       input     reg_clk    north   Metal4   2206.640   1850.500   0.200
+``reg_wdata[9]``       input     reg_clk    north   Metal2   2207.600   1850.500   0.200
+``reg_wdata[10]``      input     reg_clk    north   Metal4   2208.560   1850.500   0.200
+``reg_wdata[11]``      input     reg_clk    north   Metal2   2209.520   1850.500   0.200
+``reg_wdata[12]``      input     reg_clk    north   Metal4   2210.960   1850.500   0.200
+``reg_wdata[13]``      input     reg_clk    north   Metal2   2211.920   1850.500   0.200
+``reg_wdata[14]``      input     reg_clk    north   Metal4   2212.880   1850.500   0.200
+``reg_wdata[15]``      input     reg_clk    north   Metal2   2213.840   1850.500   0.200
+``reg_wdata[16]``      input     reg_clk    north   Metal4   2214.800   1850.500   0.200
+``reg_wdata[17]``      input     reg_clk    north   Metal2   2215.760   1850.500   0.200
+``reg_wdata[18]``      input     reg_clk    north   Metal4   2216.720   1850.500   0.200
+``reg_wdata[19]``      input     reg_clk    north   Metal2   2218.160   1850.500   0.200
+``reg_wdata[20]``      input     reg_clk    north   Metal4   2219.120   1850.500   0.200
+``reg_wdata[21]``      input     reg_clk    north   Metal2   2220.080   1850.500   0.200
+``reg_wdata[22]``      input     reg_clk    north   Metal4   2221.040   1850.500   0.200
+``reg_wdata[23]``      input     reg_clk    north   Metal2   2222.000   1850.500   0.200
+``reg_wdata[24]``      input     reg_clk    north   Metal4   2222.960   1850.500   0.200
+``reg_wdata[25]``      input     reg_clk    north   Metal2   2223.920   1850.500   0.200
+``reg_wdata[26]``      input     reg_clk    north   Metal4   2225.360   1850.500   0.200
+``reg_wdata[27]``      input     reg_clk    north   Metal2   2226.320   1850.500   0.200
+``reg_wdata[28]``      input     reg_clk    north   Metal4   2227.280   1850.500   0.200
+``reg_wdata[29]``      input     reg_clk    north   Metal2   2228.240   1850.500   0.200
+``reg_wdata[30]``      input     reg_clk    north   Metal4   2229.200   1850.500   0.200
+``reg_wdata[31]``      input     reg_clk    north   Metal2   2230.160   1850.500   0.200
+``reg_rdata[0]``       output    reg_clk    north   Metal4   2231.120   1850.500   0.200
+``reg_rdata[1]``       output    reg_clk    north   Metal2   2232.560   1850.500   0.200
+``reg_rdata[2]``       output    reg_clk    north   Metal4   2233.520   1850.500   0.200
+``reg_rdata[3]``       output    reg_clk    north   Metal2   2234.480   1850.500   0.200
+``reg_rdata[4]``       output    reg_clk    north   Metal4   2235.440   1850.500   0.200
+``reg_rdata[5]``       output    reg_clk    north   Metal2   2236.400   1850.500   0.200
+``reg_rdata[6]``       output    reg_clk    north   Metal4   2237.360   1850.500   0.200
+``reg_rdata[7]``       output    reg_clk    north   Metal2   2238.320   1850.500   0.200
+``reg_rdata[8]``       output    reg_clk    north   Metal4   2239.280   1850.500   0.200
+``reg_rdata[9]``       output    reg_clk    north   Metal2   2240.720   1850.500   0.200
+``reg_rdata[10]``      output    reg_clk    north   Metal4   2241.680   1850.500   0.200
+``reg_rdata[11]``      output    reg_clk    north   Metal2   2242.640   1850.500   0.200
+``reg_rdata[12]``      output    reg_clk    north   Metal4   2243.600   1850.500   0.200
+``reg_rdata[13]``      output    reg_clk    north   Metal2   2244.560   1850.500   0.200
+``reg_rdata[14]``      output    reg_clk    north   Metal4   2245.520   1850.500   0.200
+``reg_rdata[15]``      output    reg_clk    north   Metal2   2246.480   1850.500   0.200
+``reg_rdata[16]``      output    reg_clk    north   Metal4   2247.920   1850.500   0.200
+``reg_rdata[17]``      output    reg_clk    north   Metal2   2248.880   1850.500   0.200
+``reg_rdata[18]``      output    reg_clk    north   Metal4   2249.840   1850.500   0.200
+``reg_rdata[19]``      output    reg_clk    north   Metal2   2250.800   1850.500   0.200
+``reg_rdata[20]``      output    reg_clk    north   Metal4   2251.760   1850.500   0.200
+``reg_rdata[21]``      output    reg_clk    north   Metal2   2252.720   1850.500   0.200
+``reg_rdata[22]``      output    reg_clk    north   Metal4   2253.680   1850.500   0.200
+``reg_rdata[23]``      output    reg_clk    north   Metal2   2255.120   1850.500   0.200
+``reg_rdata[24]``      output    reg_clk    north   Metal4   2256.080   1850.500   0.200
+``reg_rdata[25]``      output    reg_clk    north   Metal2   2257.040   1850.500   0.200
+``reg_rdata[26]``      output    reg_clk    north   Metal4   2258.000   1850.500   0.200
+``reg_rdata[27]``      output    reg_clk    north   Metal2   2258.960   1850.500   0.200
+``reg_rdata[28]``      output    reg_clk    north   Metal4   2259.920   1850.500   0.200
+``reg_rdata[29]``      output    reg_clk    north   Metal2   2260.880   1850.500   0.200
+``reg_rdata[30]``      output    reg_clk    north   Metal4   2262.320   1850.500   0.200
+``reg_rdata[31]``      output    reg_clk    north   Metal2   2263.280   1850.500   0.200
+``xbar_out_valid``     output    core_clk   east    Metal3   2958.760   412.100    0.200
+``xbar_out_ready``     input     core_clk   east    Metal3   2958.760   422.600    0.200
+``xbar_out_sof``       output    core_clk   east    Metal3   2958.760   433.100    0.200
+``xbar_out_eof``       output    core_clk   east    Metal3   2958.760   443.600    0.200
+``xbar_out_abort``     output    core_clk   east    Metal3   2958.760   454.520    0.200
+``xbar_out_vc[0]``     output    core_clk   east    Metal3   2958.760   465.020    0.200
+``xbar_out_vc[1]``     output    core_clk   east    Metal3   2958.760   475.520    0.200
+``xbar_out_vc[2]``     output    core_clk   east    Metal3   2958.760   486.020    0.200
+``xbar_out_route[0]``  output    core_clk   east    Metal3   2958.760   496.940    0.200
+``xbar_out_route[1]``  output    core_clk   east    Metal3   2958.760   507.440    0.200
+``xbar_out_route[2]``  output    core_clk   east    Metal3   2958.760   517.940    0.200
+``xbar_out_route[3]``  output    core_clk   east    Metal3   2958.760   528.440    0.200
+``xbar_out_route[4]``  output    core_clk   east    Metal3   2958.760   539.360    0.200
+``xbar_out_route[5]``  output    core_clk   east    Metal3   2958.760   549.860    0.200
+``xbar_out_route[6]``  output    core_clk   east    Metal3   2958.760   560.360    0.200
+``xbar_out_route[7]``  output    core_clk   east    Metal3   2958.760   570.860    0.200
+``xbar_out_sof_code[0]`` output    core_clk   east    Metal3   2958.760   581.780    0.200
+``xbar_out_sof_code[1]`` output    core_clk   east    Metal3   2958.760   592.280    0.200
+``xbar_out_sof_code[2]`` output    core_clk   east    Metal3   2958.760   602.780    0.200
+``xbar_out_eof_code[0]`` output    core_clk   east    Metal3   2958.760   613.280    0.200
+``xbar_out_eof_code[1]`` output    core_clk   east    Metal3   2958.760   624.200    0.200
+``xbar_out_data[0]``   output    core_clk   east    Metal3   2958.760   634.700    0.200
+``xbar_out_data[1]``   output    core_clk   east    Metal3   2958.760   645.200    0.200
+``xbar_out_data[2]``   output    core_clk   east    Metal3   2958.760   655.700    0.200
+``xbar_out_data[3]``   output    core_clk   east    Metal3   2958.760   666.200    0.200
+``xbar_out_data[4]``   output    core_clk   east    Metal3   2958.760   677.120    0.200
+``xbar_out_data[5]``   output    core_clk   east    Metal3   2958.760   687.620    0.200
+``xbar_out_data[6]``   output    core_clk   east    Metal3   2958.760   698.120    0.200
+``xbar_out_data[7]``   output    core_clk   east    Metal3   2958.760   708.620    0.200
+``xbar_out_data[8]``   output    core_clk   east    Metal3   2958.760   719.540    0.200
+``xbar_out_data[9]``   output    core_clk   east    Metal3   2958.760   730.040    0.200
+``xbar_out_data[10]``  output    core_clk   east    Metal3   2958.760   740.540    0.200
+``xbar_out_data[11]``  output    core_clk   east    Metal3   2958.760   751.040    0.200
+``xbar_out_data[12]``  output    core_clk   east    Metal3   2958.760   761.960    0.200
+``xbar_out_data[13]``  output    core_clk   east    Metal3   2958.760   772.460    0.200
+``xbar_out_data[14]``  output    core_clk   east    Metal3   2958.760   782.960    0.200
+``xbar_out_data[15]``  output    core_clk   east    Metal3   2958.760   793.460    0.200
+``xbar_out_data[16]``  output    core_clk   east    Metal3   2958.760   804.380    0.200
+``xbar_out_data[17]``  output    core_clk   east    Metal3   2958.760   814.880    0.200
+``xbar_out_data[18]``  output    core_clk   east    Metal3   2958.760   825.380    0.200
+``xbar_out_data[19]``  output    core_clk   east    Metal3   2958.760   835.880    0.200
+``xbar_out_data[20]``  output    core_clk   east    Metal3   2958.760   846.800    0.200
+``xbar_out_data[21]``  output    core_clk   east    Metal3   2958.760   857.300    0.200
+``xbar_out_data[22]``  output    core_clk   east    Metal3   2958.760   867.800    0.200
+``xbar_out_data[23]``  output    core_clk   east    Metal3   2958.760   878.300    0.200
+``xbar_out_data[24]``  output    core_clk   east    Metal3   2958.760   888.800    0.200
+``xbar_out_data[25]``  output    core_clk   east    Metal3   2958.760   899.720    0.200
+``xbar_out_data[26]``  output    core_clk   east    Metal3   2958.760   910.220    0.200
+``xbar_out_data[27]``  output    core_clk   east    Metal3   2958.760   920.720    0.200
+``xbar_out_data[28]``  output    core_clk   east    Metal3   2958.760   931.220    0.200
+``xbar_out_data[29]``  output    core_clk   east    Metal3   2958.760   942.140    0.200
+``xbar_out_data[30]``  output    core_clk   east    Metal3   2958.760   952.640    0.200
+``xbar_out_data[31]``  output    core_clk   east    Metal3   2958.760   963.140    0.200
+``xbar_in_valid``      input     core_clk   east    Metal3   2958.760   973.640    0.200
+``xbar_in_ready``      output    core_clk   east    Metal3   2958.760   984.560    0.200
+``xbar_in_sof``        input     core_clk   east    Metal3   2958.760   995.060    0.200
+``xbar_in_eof``        input     core_clk   east    Metal3   2958.760   1005.560   0.200
+``xbar_in_abort``      input     core_clk   east    Metal3   2958.760   1016.060   0.200
+``xbar_in_vc[0]``      input     core_clk   east    Metal3   2958.760   1026.980   0.200
+``xbar_in_vc[1]``      input     core_clk   east    Metal3   2958.760   1037.480   0.200
+``xbar_in_vc[2]``      input     core_clk   east    Metal3   2958.760   1047.980   0.200
+``xbar_in_sof_code[0]`` input     core_clk   east    Metal3   2958.760   1058.480   0.200
+``xbar_in_sof_code[1]`` input     core_clk   east    Metal3   2958.760   1069.400   0.200
+``xbar_in_sof_code[2]`` input     core_clk   east    Metal3   2958.760   1079.900   0.200
+``xbar_in_eof_code[0]`` input     core_clk   east    Metal3   2958.760   1090.400   0.200
+``xbar_in_eof_code[1]`` input     core_clk   east    Metal3   2958.760   1100.900   0.200
+``xbar_in_data[0]``    input     core_clk   east    Metal3   2958.760   1111.400   0.200
+``xbar_in_data[1]``    input     core_clk   east    Metal3   2958.760   1122.320   0.200
+``xbar_in_data[2]``    input     core_clk   east    Metal3   2958.760   1132.820   0.200
+``xbar_in_data[3]``    input     core_clk   east    Metal3   2958.760   1143.320   0.200
+``xbar_in_data[4]``    input     core_clk   east    Metal3   2958.760   1153.820   0.200
+``xbar_in_data[5]``    input     core_clk   east    Metal3   2958.760   1164.740   0.200
+``xbar_in_data[6]``    input     core_clk   east    Metal3   2958.760   1175.240   0.200
+``xbar_in_data[7]``    input     core_clk   east    Metal3   2958.760   1185.740   0.200
+``xbar_in_data[8]``    input     core_clk   east    Metal3   2958.760   1196.240   0.200
+``xbar_in_data[9]``    input     core_clk   east    Metal3   2958.760   1207.160   0.200
+``xbar_in_data[10]``   input     core_clk   east    Metal3   2958.760   1217.660   0.200
+``xbar_in_data[11]``   input     core_clk   east    Metal3   2958.760   1228.160   0.200
+``xbar_in_data[12]``   input     core_clk   east    Metal3   2958.760   1238.660   0.200
+``xbar_in_data[13]``   input     core_clk   east    Metal3   2958.760   1249.580   0.200
+``xbar_in_data[14]``   input     core_clk   east    Metal3   2958.760   1260.080   0.200
+``xbar_in_data[15]``   input     core_clk   east    Metal3   2958.760   1270.580   0.200
+``xbar_in_data[16]``   input     core_clk   east    Metal3   2958.760   1281.080   0.200
+``xbar_in_data[17]``   input     core_clk   east    Metal3   2958.760   1292.000   0.200
+``xbar_in_data[18]``   input     core_clk   east    Metal3   2958.760   1302.500   0.200
+``xbar_in_data[19]``   input     core_clk   east    Metal3   2958.760   1313.000   0.200
+``xbar_in_data[20]``   input     core_clk   east    Metal3   2958.760   1323.500   0.200
+``xbar_in_data[21]``   input     core_clk   east    Metal3   2958.760   1334.000   0.200
+``xbar_in_data[22]``   input     core_clk   east    Metal3   2958.760   1344.920   0.200
+``xbar_in_data[23]``   input     core_clk   east    Metal3   2958.760   1355.420   0.200
+``xbar_in_data[24]``   input     core_clk   east    Metal3   2958.760   1365.920   0.200
+``xbar_in_data[25]``   input     core_clk   east    Metal3   2958.760   1376.420   0.200
+``xbar_in_data[26]``   input     core_clk   east    Metal3   2958.760   1387.340   0.200
+``xbar_in_data[27]``   input     core_clk   east    Metal3   2958.760   1397.840   0.200
+``xbar_in_data[28]``   input     core_clk   east    Metal3   2958.760   1408.340   0.200
+``xbar_in_data[29]``   input     core_clk   east    Metal3   2958.760   1418.840   0.200
+``xbar_in_data[30]``   input     core_clk   east    Metal3   2958.760   1429.760   0.200
+``xbar_in_data[31]``   input     core_clk   east    Metal3   2958.760   1440.260   0.200
+====================== ========= ========== ======= ======== ========== ========== ==========
+
+.. end of the pin order table
+
 Supply
 ------
 

@@ -175,8 +175,8 @@ ci-early: place
 check-floorplan: place
 	$(call CHECK_FLOORPLAN,$(FLOW_BUILD)/place/$(FLOW_TOP).def)
 
-# hand-off views: abstract, timing models of each mode and corner, netlist, parasitics and
-# constraints, from the final layout
+# hand-off views: abstract, timing models of each mode and corner, netlist, parasitics,
+# constraints and pin order, from the final layout
 VIEWS_BUILD ?= build/views
 VIEWS_SCRATCH ?= build/views_scratch
 VIEWS_MODES := func shift
@@ -195,15 +195,15 @@ export VIEWS_SUPPLY_LAYER := TopMetal1
 
 FINAL := $(FLOW_BUILD)/finish/$(FLOW_TOP)
 VIEWS_SCRIPTS := flow/views_abstract.tcl flow/views_extract.tcl flow/cuts.tcl flow/views_timing.tcl flow/views_ports.tcl \
-  flow/views_reference.tcl flow/views_check_arcs.tcl flow/views_wrapper.tcl flow/views_pad.tcl \
-  flow/views_check_abstract.tcl flow/views_check_models.tcl
+  flow/views_reference.tcl flow/views_check_arcs.tcl flow/views_wrapper.tcl flow/views_pad.tcl flow/views_pins.tcl \
+  flow/views_pin_doc.tcl flow/views_check_abstract.tcl flow/views_check_models.tcl
 VIEWS_SDC_NAMES := $(notdir $(SDC_FILES))
 VIEWS_MODELS := $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
 VIEWS_LIBERTY := $(foreach model,$(VIEWS_MODELS),$(VIEWS_BUILD)/$(FLOW_TOP)_$(model).lib)
 VIEWS_SPEF := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_BUILD)/$(FLOW_TOP)_$(corner).spef)
 VIEWS_PORTS := $(foreach mode,$(VIEWS_MODES),$(VIEWS_SCRATCH)/ports_$(mode).tsv)
 VIEWS_FILES := $(VIEWS_BUILD)/$(FLOW_TOP).lef $(VIEWS_LIBERTY) $(VIEWS_BUILD)/$(FLOW_TOP).v $(VIEWS_SPEF) \
-  $(addprefix $(VIEWS_BUILD)/,$(VIEWS_SDC_NAMES))
+  $(addprefix $(VIEWS_BUILD)/,$(VIEWS_SDC_NAMES)) $(VIEWS_BUILD)/$(FLOW_TOP).pins.tsv
 views_mode = $(firstword $(subst _, ,$(1)))
 views_corner = $(patsubst $(call views_mode,$(1))_%,%,$(1))
 
@@ -300,9 +300,16 @@ $(VIEWS_SCRATCH)/ports_%.tsv: $(VIEWS_SCRATCH)/inputs.sha $(addprefix $(VIEWS_SC
 	grep "^views:" $(VIEWS_SCRATCH)/ports_$*.log
 	mv $@.partial $@
 
+# pin order of the final layout, edge by edge
+$(VIEWS_BUILD)/$(FLOW_TOP).pins.tsv: $(VIEWS_SCRATCH)/inputs.sha $(VIEWS_PORTS)
+	mkdir -p $(@D)
+	VIEWS_DEF=$(FINAL).def VIEWS_PORTS="$(VIEWS_PORTS)" VIEWS_PINS=$@.partial tclsh flow/views_pins.tcl
+	mv $@.partial $@
+
 # Checks of the views in a folder, $(1), with the log in $(2): the abstract against the die, the
 # keep-out and the netlist's ports, the timing models of each mode against the netlist's ports
-# and timed paths and against each other, and each model's port arcs against the flat timing.
+# and timed paths and against each other, each model's port arcs against the flat timing, and
+# the pin order table of the integration notes $(3) against the pin order view.
 views_check = status=0; \
   VIEWS_DIR=$(1) VIEWS_PORTS=$(VIEWS_SCRATCH)/ports_$(firstword $(VIEWS_MODES)).tsv VIEWS_DEF=$(FINAL).def \
   tclsh flow/views_check_abstract.tcl > $(2) 2>&1 || status=1; \
@@ -312,33 +319,43 @@ views_check = status=0; \
   done; \
   $(foreach model,$(VIEWS_MODELS),$(call views_arcs,$(1)/$(FLOW_TOP)_$(model).lib,$(model),$(basename $(2))_$(model).tsv,1) \
     >> $(2) 2>&1 || status=1;) \
+  VIEWS_PINS=$(1)/$(FLOW_TOP).pins.tsv VIEWS_DOC=$(3) VIEWS_DOC_CHECK=1 tclsh flow/views_pin_doc.tcl >> $(2) 2>&1 || status=1; \
   grep "^views:" $(2); test $$status -eq 0
 
-.PHONY: views views-selftest
+.PHONY: views views-selftest pin-order
 views: $(VIEWS_FILES) $(VIEWS_PORTS) $(foreach model,$(VIEWS_MODELS),$(VIEWS_SCRATCH)/$(model)/reference.tsv)
-	$(call views_check,$(VIEWS_BUILD),$(VIEWS_SCRATCH)/check.log)
+	$(call views_check,$(VIEWS_BUILD),$(VIEWS_SCRATCH)/check.log,doc/integration.rst)
 
 # The checks on faulty views, each of which must fail: the router's abstract as written, a fast
 # model that carries the slow corner's values, a model that has lost a port, the router's timing
-# models as written, which are kinder than the flat timing.
+# models as written, which are kinder than the flat timing, and notes that have lost a pin.
 VIEWS_FAULTS := $(VIEWS_SCRATCH)/faults
 views-selftest: views
 	rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)/abstract $(VIEWS_FAULTS)/corners $(VIEWS_FAULTS)/port $(VIEWS_FAULTS)/unmoved
 	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/abstract
 	cp $(VIEWS_SCRATCH)/abstract/abstract.lef $(VIEWS_FAULTS)/abstract/$(FLOW_TOP).lef
-	! { $(call views_check,$(VIEWS_FAULTS)/abstract,$(VIEWS_FAULTS)/abstract.log); }
+	! { $(call views_check,$(VIEWS_FAULTS)/abstract,$(VIEWS_FAULTS)/abstract.log,doc/integration.rst); }
 	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/corners
 	sed 's/$(FLOW_TOP)_func_slow_1p08V_125C/$(FLOW_TOP)_func_fast_1p32V_m40C/' $(VIEWS_BUILD)/$(FLOW_TOP)_func_slow_1p08V_125C.lib \
 	  > $(VIEWS_FAULTS)/corners/$(FLOW_TOP)_func_fast_1p32V_m40C.lib
-	! { $(call views_check,$(VIEWS_FAULTS)/corners,$(VIEWS_FAULTS)/corners.log); }
+	! { $(call views_check,$(VIEWS_FAULTS)/corners,$(VIEWS_FAULTS)/corners.log,doc/integration.rst); }
 	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/port
 	sed -i 's/pin("link_up")/pin("link_down")/' $(VIEWS_FAULTS)/port/$(FLOW_TOP)_shift_typ_1p20V_25C.lib
-	! { $(call views_check,$(VIEWS_FAULTS)/port,$(VIEWS_FAULTS)/port.log); }
+	! { $(call views_check,$(VIEWS_FAULTS)/port,$(VIEWS_FAULTS)/port.log,doc/integration.rst); }
 	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/unmoved
 	for model in $(VIEWS_MODELS); do cp $(VIEWS_SCRATCH)/$$model/$(FLOW_TOP).lib $(VIEWS_FAULTS)/unmoved/$(FLOW_TOP)_$$model.lib; done
-	! { $(call views_check,$(VIEWS_FAULTS)/unmoved,$(VIEWS_FAULTS)/unmoved.log); }
+	! { $(call views_check,$(VIEWS_FAULTS)/unmoved,$(VIEWS_FAULTS)/unmoved.log,doc/integration.rst); }
 	grep -q "FAIL .*the model is kinder than the flat timing" $(VIEWS_FAULTS)/unmoved.log
+	mkdir -p $(VIEWS_FAULTS)/notes
+	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/notes
+	grep -v '^``scan_in\[6\]`` ' doc/integration.rst > $(VIEWS_FAULTS)/notes/integration.rst
+	! { $(call views_check,$(VIEWS_FAULTS)/notes,$(VIEWS_FAULTS)/notes.log,$(VIEWS_FAULTS)/notes/integration.rst); }
+	grep -q "FAIL the pin order table" $(VIEWS_FAULTS)/notes.log
 	@echo "views: each faulty set of views failed its checks"
+
+# the pin order table of the integration notes, written from the pin order view
+pin-order: $(VIEWS_BUILD)/$(FLOW_TOP).pins.tsv
+	VIEWS_PINS=$< VIEWS_DOC=doc/integration.rst tclsh flow/views_pin_doc.tcl
 
 # The router's timing models and their figures stay for views-selftest and the notes.
 .SECONDARY: $(foreach model,$(VIEWS_MODELS),$(VIEWS_SCRATCH)/$(model)/$(FLOW_TOP).lib $(VIEWS_SCRATCH)/$(model)/arcs.tsv)
