@@ -63,6 +63,9 @@ foreach row [split [string trim [read $file]] \n] {
   lappend rows [list $name $kind $transition $clock $reference]
 }
 close $file
+if {![llength $rows]} {
+  fail "$mode $corner: no port timings in [file tail $::env(VIEWS_REFERENCE)]"
+}
 
 set values {}
 foreach row $rows {

@@ -1,9 +1,3 @@
-# Moves the port arcs of the router's timing model by the differences that the arc check found
-# against the flat timing, so that the model is nowhere kinder at the sign-off's drivers and loads.
-# A setup or hold table rises by its difference. Each output has two clock-to-output arcs, of
-# which the timer takes the shorter for the early time and the longer for the late time: the
-# shorter is moved down by the early difference and the longer up by the late one, each divided
-# by the share of the chip's derate in that time.
 set margin 0.0002
 
 set shifts {}
@@ -14,6 +8,12 @@ foreach row [split [string trim [read $file]] \n] {
 }
 close $file
 
+# Each port arc of the router's model moves by the difference found against the flat timing, plus
+# the margin, so that the model is nowhere kinder at the drivers and loads of the constraints.
+# A setup or hold table rises by its difference. Each output has two clock-to-output arcs, of
+# which the timer takes the shorter for the early time and the longer for the late time: the
+# shorter is moved down by the early difference and the longer up by the late one, each divided
+# by the share of the chip's derate in that time.
 dict for {key fields} $found {
   lassign [split $key ,] name transition kind
   lassign $fields clock value nominal kindness

@@ -1,5 +1,4 @@
-# The pin order table of the integration notes, as text between two comment lines, from the pin
-# order view. With VIEWS_DOC_CHECK set to 1, the table in the notes is compared with it instead.
+# comment lines around the table in the notes
 set begin ".. pin order table, written by make pin-order from build/views/helena_vce.pins.tsv"
 set end ".. end of the pin order table"
 
@@ -8,11 +7,15 @@ set rows [lrange [split [string trim [read $file]] \n] 1 end]
 close $file
 
 set headings {Pin Direction Clock Edge Layer {x (um)} {y (um)} {Width (um)}}
+set cells [lmap row $rows {
+  lassign [split $row \t] pin direction clock edge layer x y width
+  list "``$pin``" $direction $clock $edge $layer $x $y $width
+}]
 set widths [lmap heading $headings { string length $heading }]
-foreach row $rows {
+foreach fields $cells {
   set index 0
-  foreach field [split $row \t] {
-    lset widths $index [expr {max([lindex $widths $index], [string length $field] + 2)}]
+  foreach field $fields {
+    lset widths $index [expr {max([lindex $widths $index], [string length $field])}]
     incr index
   }
 }
@@ -25,9 +28,8 @@ proc line {fields} {
 }
 set rule [line [lmap width $widths { string repeat = $width }]]
 set table [list $begin "" $rule [line $headings] $rule]
-foreach row $rows {
-  lassign [split $row \t] pin direction clock edge layer x y width
-  lappend table [line [list "``$pin``" $direction $clock $edge $layer $x $y $width]]
+foreach fields $cells {
+  lappend table [line $fields]
 }
 lappend table $rule "" $end
 
@@ -41,6 +43,7 @@ if {$first < 0 || $last < $first} {
 }
 set written [string range $text $first [expr {$last + [string length $end] - 1}]]
 
+# compared with the notes, or written into them
 if {[info exists ::env(VIEWS_DOC_CHECK)] && $::env(VIEWS_DOC_CHECK)} {
   if {$written ne [join $table \n]} {
     puts "views: FAIL the pin order table of $::env(VIEWS_DOC) differs from $::env(VIEWS_PINS); run make pin-order"

@@ -1,5 +1,4 @@
-# A module that holds the block once, with its ports in the order of a ports table (name,
-# direction, ...), so that a timing model can be linked and timed alone.
+# a module holding the block once, its ports in the order of a ports table
 proc write_wrapper {top ports_table wrapper} {
   set buses {}
   set directions {}
