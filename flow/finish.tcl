@@ -14,6 +14,11 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $::env(FLOW_OUT)/grid_$net.rpt
 }
 
+# cut resistances of the kit
+source [file join [file dirname [info script]] cuts.tcl]
+set cuts [set_cut_resistances $tech $::env(FLOW_TECH_LEF)]
+puts "finish: cut resistances (ohm) $cuts"
+
 # timing on extracted wires: setup at the slow corner, hold at the fast one
 extract_parasitics -ext_model_file $::env(FINISH_RC_RULES) -for_timing
 write_spef $::env(FLOW_OUT)/$::env(FLOW_TOP).spef
