@@ -3,6 +3,9 @@ source [file join [file dirname [info script]] setup.tcl]
 # Last repairs on the routed layout, on extracted wires: each round is routed and extracted
 # again, and a round that loses is taken back. Fill cells give way to new cells and come back.
 set rules $::env(FINISH_RC_RULES)
+source [file join [file dirname [info script]] cuts.tcl]
+set cuts [set_cut_resistances $tech $::env(FLOW_TECH_LEF)]
+puts "eco: cut resistances (ohm) $cuts"
 extract_parasitics -ext_model_file $rules -for_timing
 proc worst_slacks {when} {
   foreach {side check} {max setup min hold} {

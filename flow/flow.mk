@@ -104,7 +104,7 @@ $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/route/inputs.sha
 
 # ECO: the last repairs on the routed database, on extracted wires
 $(FLOW_BUILD)/eco/inputs.sha: FORCE $(FLOW_BUILD)/route/route.odb
-	$(call content_stamp,$(FLOW_BUILD)/route/route.odb flow/setup.tcl flow/eco.tcl $(SDC_FILES) $(KIT_FILES) $(FINISH_RC_RULES) tools/tools.mk,$(call settings_of,FLOW_% ECO_% FINISH_RC_RULES ROUTE_FILL_CELLS TOOL_%))
+	$(call content_stamp,$(FLOW_BUILD)/route/route.odb flow/setup.tcl flow/eco.tcl flow/cuts.tcl $(SDC_FILES) $(KIT_FILES) $(FINISH_RC_RULES) tools/tools.mk,$(call settings_of,FLOW_% ECO_% FINISH_RC_RULES ROUTE_FILL_CELLS TOOL_%))
 
 $(FLOW_BUILD)/eco/eco.odb: private TOOL_THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/eco/inputs.sha
