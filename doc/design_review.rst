@@ -7,7 +7,8 @@ failed, with its severity, the change that was made and what covers it. Rows
 DR1 to DR15 come from the first review and rows SR1 to SR4 from the second.
 Rows RC1 and RC2 come from a later review of the clock-domain crossings, PM1
 to PM5 from the protocol models (*Helena-VCE protocol models*, section
-"Findings"), and CK1 from the clock tree stage. The last column names the
+"Findings"), CK1 from the clock tree stage, and CR1 to CR6 from the closure of the frozen
+design. The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
 
@@ -268,6 +269,72 @@ script, and a measured figure names its run.
      - clock skew script, seen to fail on a weakened capture leaf, with
        each macro clocked 0.064 to 0.176 ns ahead of its capture flops
        (run 05)
+   * - CR1
+     - A SOF cut by another SOF, with no word between, waited in the front
+       end for its second FIFO entry. A second cut in a row dropped it with
+       its cut, so its credit return was lost until the next link reset.
+     - high
+     - The waiting SOF is written with the cut as a flag in its own FIFO
+       entry, and the classifier returns its credit on the tag's channel
+       and counts a format error. Each word still makes at most one FIFO
+       write. A data word waiting when a second cut arrives is still
+       dropped, so such a frame leaves one word short before its abort.
+     - errors run, case ``cuts_in_a_row`` (two and three cuts in a row on
+       different channels, link busy), failing on the frozen RTL
+   * - CR2
+     - With every slow-drain entry valid, an insertion in the cycle in which
+       an entry aged out was refused and counted in ``SD_FULL``, because
+       removals were held during the key compare.
+     - low
+     - The specification makes an entry removed in a cycle free to that
+       cycle's insertion. Removal is held only for the entry that matches
+       the key, and the free-entry register counts entries removed in that
+       cycle as free.
+     - sd_table run, case ``full_table_removal`` (one cycle before,
+       exactly at and one cycle after the ageing cycle), failing on the
+       frozen RTL
+   * - CR3
+     - The bench measured credit return from the crossbar's acceptance of
+       the last word, -1 cycle, because it could not see the buffer read
+       that the specification names.
+     - medium
+     - The buffer SRAM has a simulation model of the project's own, equal
+       to the kit's at its pins (``make check-sram-model``), which notes
+       each read for the bench. The latency run times every channel and
+       macros of both rows from the last read and fails above 6 cycles.
+     - latency run, 2 cycles on every channel, on the RTL and both
+       netlists
+   * - CR4
+     - The stop and restart run checked credit after every sixteenth
+       event, kept transmit frames short, and took a frame cut short as
+       passed if it left whole.
+     - medium
+     - Every link reset is followed by a check of every channel's transmit
+       credit and occupancy, transmit frames range up to the longest, and
+       each frame cut short must leave on the crossbar ended as aborted.
+       The run prints the counts of each event kind.
+     - stop_restart run, on the RTL and both netlists
+   * - CR5
+     - Twenty PCS transmit register bits reset to one, so synthesis stored
+       them inverted in clear flops, and an inverter stood between each and
+       its pin. These registers were placed freely, up to 1,171 um from the
+       west edge, and the north port registers 490 to 660 um from their
+       pins.
+     - medium
+     - The scan stage gives each such register the kit's set-and-clear
+       flop, so it stores its own value and drives its pin straight. Every
+       functional output register is fixed at the free site nearest its
+       pin, and the floorplan check fails an output that is not.
+     - floorplan check (largest distance per edge), sign-off clocks check
+   * - CR6
+     - A second and third mutant draw left survivors in the fences of the
+       low-priority channel, the expiry of the last table entry, the stop
+       controller, the FIFO pointer synchronizer, the class map read gate,
+       the FIFO full flag and the core-side acknowledge error.
+     - medium
+     - Directed checks in the existing runs, each of a behaviour that the
+       specification states.
+     - mutant draws 1, 2 and 3
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.
