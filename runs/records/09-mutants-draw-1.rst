@@ -1,0 +1,74 @@
+09 mutants, first draw
+======================
+
+The mutants check alone with the first draw, which is the sign-off's default,
+on commit ``e940bb9``: the RTL as frozen for run 08 and the bench with the
+cases of run 10. The same draw on commit ``cc1a525``, with the bench of run 08,
+gives the figures before. Run 08 recorded 29 of 30 for the default draw with
+the same RTL and bench, and the run on ``cc1a525`` caught 24 of 30, which
+points to a different draw. The cause was not looked into. Each run took under
+six minutes on 4 threads::
+
+   signoff run signoff/helena_vce.toml --only mutants --seed 1 -j 4 --out build/signoff/mut-seed1
+
+Before, on ``cc1a525``::
+
+   FAIL  mutants      1 of 2 items passed, 310 s
+         fail all: 80 % (at least 85), 24 of 30 caught (3 others proved equivalent, 1 set aside)
+
+After, on ``e940bb9``::
+
+   PASS  mutants      2 of 2 items passed, 245 s
+         all: 93.333 % (at least 85), 28 of 30 caught (3 others proved equivalent, 1 set aside)
+         control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+         note: all: set aside by rule, without proof, and redrawn: 18. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+.. list-table::
+   :header-rows: 1
+
+   * - First draw
+     - ``cc1a525``
+     - ``e940bb9``
+   * - caught, all modules
+     - 24 of 30
+     - 28 of 30
+   * - caught, control logic
+     - 19 of 20
+     - 19 of 20
+
+The cases added for the second draw caught four survivors of this one. A
+region credit of 16 or more never carried traffic, so bit 4 of the credit
+lost from the region size went unseen (mutant 4). The slow_drain run now fills
+a region of 20 frame buffers twice while the next region holds frames. No
+entry of the slow-drain table outlived its life with frames queued, and every
+destination of the table runs had bit 7 clear (mutants 3 and 33). The sd_table
+run now holds a frame of every entry past its life, with destinations that
+take both values in every bit. An access that is executed again while its
+request is still high (mutant 1) hangs when the stop request of the registers
+run meets it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 13
+     - ``vce_rx_fifo.sv:60``, FIFO storage written when full
+     - The FIFO never fills. The core takes one entry every cycle and the
+       clocks differ by 200 ppm at most, so the write side sees at most 5 of
+       16 entries in use (a probe of every run, not part of the bench).
+   * - 17
+     - ``vce_sync.sv:10``, bit 1 of the read pointer synchronized into
+       ``rx_clk`` not reset
+     - The flop takes its input, held at 0, in the first ``rx_clk`` cycle of a
+       write side reset, and the pointer feeds only the full flag, which the
+       FIFO never needs.
+   * - 91
+     - ``vce_tx.sv:192``, ``discard`` set on an underrun outside a crossbar
+       frame
+     - An underrun needs a link frame whose store has emptied before its EOF.
+       Once the crossbar frame's EOF is accepted, that word is in the store or
+       has set the EOF to come, so an underrun with ``in_frame`` low cannot
+       occur and the change is equivalent.
