@@ -458,7 +458,7 @@ Port states and link reset
    * - any but offline and link failure
      - NOS received
      - NOS received
-   * - NOS received, active, LRR receive
+   * - NOS received, LR receive, LRR receive, active
      - OLS received
      - LR transmit
    * - any but offline, link failure, LR receive
@@ -474,6 +474,10 @@ Port states and link reset
      - IDLE received
      - active
 
+Because only a change of the recognized sequence reaches the core, OLS in LR
+receive starts a new exchange. A neighbor that goes offline and comes back
+while this port answers its LR would otherwise wait in LR transmit for an LRR
+that it has already seen, while this port waits for IDLE.
 Any other received sequence leaves the state unchanged. Entering LR transmit or
 LR receive is a link reset, counted in ``LINK_RESETS``: a frame in transfer on
 the crossbar output ends with ``xbar_out_abort``, the open received frame and
