@@ -150,7 +150,7 @@ module vce_link_monitor
       state_next = PORT_LR_TRANSMIT;
     end else if (!offline_or_failure && got_nos) begin
       state_next = PORT_NOS_RECEIVED;
-    end else if (got_ols && ((state == PORT_NOS_RECEIVED) || (state == PORT_ACTIVE) || (state == PORT_LRR_RECEIVE))) begin
+    end else if (got_ols && ((state == PORT_NOS_RECEIVED) || (state == PORT_LR_RECEIVE) || (state == PORT_LRR_RECEIVE) || (state == PORT_ACTIVE))) begin
       state_next = PORT_LR_TRANSMIT;
     end else if (!offline_or_failure && got_lr && (state != PORT_LR_RECEIVE)) begin
       state_next = PORT_LR_RECEIVE;
