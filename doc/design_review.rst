@@ -7,7 +7,7 @@ failed, with its severity, the change that was made and what covers it. Rows
 DR1 to DR15 come from the first review and rows SR1 to SR4 from the second.
 Rows RC1 and RC2 come from a later review of the clock-domain crossings, PM1
 to PM5 from the protocol models (*Helena-VCE protocol models*, section
-"Findings"), CK1 from the clock tree stage, and CR1 to CR6 from the closure of the frozen
+"Findings"), CK1 from the clock tree stage, and CR1 to CR7 from the closure of the frozen
 design. The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
@@ -326,6 +326,19 @@ script, and a measured figure names its run.
        functional output register is fixed at the free site nearest its
        pin, and the floorplan check fails an output that is not.
      - floorplan check (largest distance per edge), sign-off clocks check
+   * - CR7
+     - A neighbor that went offline while this port was in LR receive, and
+       came back to LR transmit, waited for an LRR that it had already
+       recognized, while this port sent LRR and waited for IDLE, for ever.
+       The protocol model took a port offline only by a stop, which also
+       resynchronizes its receiver, so it did not reach this case.
+     - high
+     - The specification takes OLS received in LR receive to LR transmit,
+       and the RTL follows. The protocol model now also takes a port
+       offline by ``CONTROL.enable`` with its receiver in sync.
+     - collisions run, case ``offline_in_lr_receive`` (link up within 192
+       cycles, credit of every channel restored), failing on the previous
+       RTL, and the model variant ``ols_ignored_in_lr_receive``
    * - CR6
      - A second and third mutant draw left survivors in the fences of the
        low-priority channel, the expiry of the last table entry, the stop
