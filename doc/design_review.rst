@@ -326,6 +326,15 @@ script, and a measured figure names its run.
        functional output register is fixed at the free site nearest its
        pin, and the floorplan check fails an output that is not.
      - floorplan check (largest distance per edge), sign-off clocks check
+   * - CR6
+     - A second and third mutant draw left survivors in the fences of the
+       low-priority channel, the expiry of the last table entry, the stop
+       controller, the FIFO pointer synchronizer, the class map read gate,
+       the FIFO full flag and the core-side acknowledge error.
+     - medium
+     - Directed checks in the existing runs, each of a behaviour that the
+       specification states.
+     - mutant draws 1, 2 and 3
    * - CR7
      - A neighbor that went offline while this port was in LR receive, and
        came back to LR transmit, waited for an LRR that it had already
@@ -339,15 +348,6 @@ script, and a measured figure names its run.
      - collisions run, case ``offline_in_lr_receive`` (link up within 192
        cycles, credit of every channel restored), failing on the previous
        RTL, and the model variant ``ols_ignored_in_lr_receive``
-   * - CR6
-     - A second and third mutant draw left survivors in the fences of the
-       low-priority channel, the expiry of the last table entry, the stop
-       controller, the FIFO pointer synchronizer, the class map read gate,
-       the FIFO full flag and the core-side acknowledge error.
-     - medium
-     - Directed checks in the existing runs, each of a behaviour that the
-       specification states.
-     - mutant draws 1, 2 and 3
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.
