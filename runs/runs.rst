@@ -90,3 +90,30 @@ The record of each run is under ``runs/records``.
      - as run 07
      - 0
      - 716,260
+   * - 09 mutants, first draw
+     - ``89d4dd0``
+     - mutants check, PASS, 26 of 30 and 19 of 20
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - 10 mutants, second draw
+     - ``89d4dd0``
+     - mutants check, PASS, 26 of 30 and 18 of 20
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - 11 mutants, third draw
+     - ``89d4dd0``
+     - mutants check, FAIL, 25 of 30 and 20 of 20
+     - not timed
+     -
+     -
+     -
+     -
+     -

@@ -72,3 +72,37 @@ run meets it.
        Once the crossbar frame's EOF is accepted, that word is in the store or
        has set the EOF to come, so an underrun with ``in_frame`` low cannot
        occur and the change is equivalent.
+
+On the release candidate
+------------------------
+
+The draw was run again on commit ``89d4dd0``, with the RTL fixes of the
+closure (the receive front end, the slow-drain table and the link monitor,
+run 12) and the bench of that commit::
+
+   signoff run signoff/helena_vce.toml --only mutants --seed 1 -j 4 --out build/signoff/mut-final-1
+
+   PASS  mutants      2 of 2 items passed
+         all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+         control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+
+Mutants 13, 17 and 91 survive for the reasons above. The changed RTL and
+bench moved the draw, and two new survivors change no output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Reason
+   * - 7
+     - ``vce_slow_drain.sv:296``, bit 0 of the channel in the second fence
+       stage cleared by a link reset
+     - A link reset also clears every fence step, and a stage's channel is
+       read only where its step is set. The stage takes the next channel
+       from the first stage before a step can reach it.
+   * - 27
+     - ``vce_csr.sv:211``, decode flag of ``SD_THRESHOLD`` without reset
+     - The flag is loaded from the access address in every core cycle, and
+       no access reaches the decode in the first cycle after a core reset.

@@ -98,3 +98,19 @@ to 167,839). In the bench check of ``e940bb9`` the twelve runs took 4.3 s
 together, sd_table 1.3 s of it. The gate-level simulation check passed all 24
 runs with this bench, on the synthesized and the final netlist of the frozen
 RTL, from three random starts and from all ones (193 s on 4 threads).
+
+On the release candidate
+------------------------
+
+The draw was run again on commit ``89d4dd0``, with the RTL fixes of the
+closure (the receive front end, the slow-drain table and the link monitor,
+run 12) and the bench of that commit::
+
+   signoff run signoff/helena_vce.toml --only mutants --seed 2 -j 4 --out build/signoff/mut-final-2
+
+   PASS  mutants      2 of 2 items passed
+         all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+         control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+The survivors are the six of the table above (mutants 11, 14, 18, 32, 99 and
+100), for the same reasons.

@@ -47,9 +47,13 @@ draw:
   caught by the collisions run, which sends runs of short frames on every
   channel with four credits, so that returns land on the SOFs. The earlier
   case had two credits, and transmit then waited for each return.
-- A port that goes active on any sequence in LR receive (mutant 8) is caught by
-  taking the neighbor offline while the port is in LR receive. The port must
-  stay there, since OLS and a repeated LR are no transition from that state.
+- A port that goes active on any sequence in LR receive (mutant 8) was caught
+  by taking the neighbor offline while the port is in LR receive, with the
+  port required to stay there. Since the specification now takes OLS in LR
+  receive to LR transmit (review row CR7), the case on the release candidate
+  holds the neighbor in LR transmit and breaks one LR word on the line, so
+  that the LR which follows is received again and must leave the port in LR
+  receive.
 - A hold released after 16 cycles instead of 16 windows (control mutant 97) is
   caught by the check that no LR leaves within 60 cycles of ``rx_clk``
   returning. It measured 67 to 71 cycles over seven seeds.
@@ -113,3 +117,27 @@ Mutants 101 and 102 could be caught by a case that arranges the cycle named in
 the table. The other five change no output that the specification defines in
 functional mode, so the draw stays at 25 of 30 unless the test-mode behaviour of
 the root gate is brought into the bench.
+
+On the release candidate
+------------------------
+
+The draw was run again on commit ``89d4dd0``, with the RTL fixes of the
+closure (the receive front end, the slow-drain table and the link monitor,
+run 12) and the bench of that commit::
+
+   signoff run signoff/helena_vce.toml --only mutants --seed 3 -j 4 --out build/signoff/mut-final-3
+
+   FAIL  mutants      1 of 2 items passed
+         fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+         control: 100 % (at least 70), 20 of 20 caught (2 others proved equivalent)
+
+The survivors over all modules are the five of the table above, now numbered
+5 (request fields), 6 (owed saturation), 7 (FIFO storage written without an
+enable), 18 (test enable of the root gate) and 24 (pending insertion without
+reset). Control mutants 101 and 102 are caught by two cases of the errors
+run: a link reset while a frame's last word waits for the crossbar, with the
+next frames of that channel stored from the region base behind two held
+frames of another channel, and on every channel an OCCUPANCY read after a
+frame opens in the cycle in which another of its channel is read out. The
+draw stays at 25 of 30 over all modules, one short of the bar, and stays in
+the pending list with these five reasons.
