@@ -140,9 +140,11 @@ puts [format "cts: free-running branch %.3f ns ahead of the gated leaves" $gap]
 set step 0
 while {$gap > $::env(CTS_FREE_TOLERANCE) && $step < 8} {
   set input [get_pins -of_objects $free_root -filter "direction == input"]
+  unset_dont_touch $free_root
   set delay [insert_buffer -buffer_cell $::env(CTS_DELAY) -load_pins $input \
     -location [list [expr {$pin_x + 10.0}] [expr {$root_y - 4.0 * ($step + 1)}]] \
     -buffer_name core_free_delay -net_name core_free_delay]
+  set_dont_touch $free_root
   set_dont_touch $delay
   set free_root $delay
   detailed_placement
