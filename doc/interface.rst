@@ -474,6 +474,11 @@ Port states and link reset
      - IDLE received
      - active
 
+While ``CONTROL.enable`` is clear the link hold is asserted, as during a stop,
+and ``LOSS_OF_SYNC`` does not count. Once it is set again the port stays
+offline, sending OLS, until the hold is released by the loss of sync rule, so
+it never takes a reply to an LR that it sent before it went offline.
+
 Because only a change of the recognized sequence reaches the core, OLS in LR
 receive starts a new exchange. A neighbor that goes offline and comes back
 while this port answers its LR would otherwise wait in LR transmit for an LRR
