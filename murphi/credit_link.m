@@ -5,9 +5,13 @@ const
   -- corrected rules; the variants clear them to replay the specification as written
   FIX_VC_RDY : true;
   FIX_IDLE_FIRST : true;
+  FIX_OLS_IN_LR_RECEIVE : true;
 
   -- round trip of the link shorter than the resync time
   SHORT_LINK : true;
+
+  -- a disabled port stays offline for longer than the round trip of the link
+  ENABLE_HOLD : true;
 
 type
   Port : scalarset(2);
@@ -15,8 +19,8 @@ type
   Bit : 0..1;
   Count : 0..CREDIT;
   CreditRange : 0..2 * CREDIT;
-  Fill : 0..DEPTH;
-  Slot : 0..DEPTH - 1;
+  Fill : 0..DEPTH + 1;
+  Slot : 0..DEPTH;
 
   State : enum { OFFLINE, LINK_FAILURE, NOS_RECEIVED, LR_TRANSMIT, LR_RECEIVE, LRR_RECEIVE, ACTIVE };
   Kind : enum { FRAME, VC_RDY, IDLE, LR, LRR, NOS, OLS };
@@ -36,9 +40,15 @@ type
   PortEnd : record
     state : State;
     in_sync : boolean;
+    enabled : boolean;
     stop_pending : boolean;
     stopped : boolean;
     idle_due : boolean;
+
+    -- while disabled, messages on the way in that the far end sent before it
+    -- could have seen the OLS
+    stale : Fill;
+
     credit : array [Channel] of CreditRange;
     held : array [Channel] of Count;
     owed : array [Channel] of Count;
@@ -101,7 +111,7 @@ begin
       return NOS_RECEIVED;
     endif;
   case OLS:
-    if s = NOS_RECEIVED | s = ACTIVE | s = LRR_RECEIVE then
+    if s = NOS_RECEIVED | (s = LR_RECEIVE & FIX_OLS_IN_LR_RECEIVE) | s = LRR_RECEIVE | s = ACTIVE then
       return LR_TRANSMIT;
     endif;
   case LR:
@@ -134,13 +144,20 @@ begin
   return link[sender].count < DEPTH;
 end;
 
+-- an answer to a received ordered set may take one slot more, so the two ends
+-- never wait for each other with both queues full
+function AnswerRoom(sender : Port) : boolean;
+begin
+  return link[sender].count <= DEPTH;
+end;
+
 function NothingOwed(p : Port) : boolean;
 begin
   return forall c : Channel do port[p].owed[c] = 0 endforall;
 end;
 
-function InFlight(sender : Port; k : Kind; c : Channel) : 0..DEPTH;
-var n : 0..DEPTH;
+function InFlight(sender : Port; k : Kind; c : Channel) : Fill;
+var n : Fill;
 begin
   n := 0;
   for i : Slot do
@@ -166,12 +183,25 @@ end;
 
 procedure Flush(sender : Port);
 begin
+  if !port[Other(sender)].enabled then
+    port[Other(sender)].stale := 0;
+  endif;
   link[sender].count := 0;
   undefine link[sender].slot;
 end;
 
+procedure TakeStale(sender : Port; at : Slot);
+begin
+  if !port[Other(sender)].enabled then
+    if at < port[Other(sender)].stale then
+      port[Other(sender)].stale := port[Other(sender)].stale - 1;
+    endif;
+  endif;
+end;
+
 procedure RemoveAt(sender : Port; at : Slot);
 begin
+  TakeStale(sender, at);
   for i : Slot do
     if i >= at & i + 1 < link[sender].count then
       link[sender].slot[i] := link[sender].slot[i + 1];
@@ -185,6 +215,7 @@ begin
     if IsSequence(link[sender].slot[at].kind)
        & link[sender].slot[at].kind = link[sender].slot[at - 1].kind then
       link[sender].slot[at - 1].lasting := link[sender].slot[at - 1].lasting | link[sender].slot[at].lasting;
+      TakeStale(sender, at);
       for i : Slot do
         if i >= at & i + 1 < link[sender].count then
           link[sender].slot[i] := link[sender].slot[i + 1];
@@ -199,7 +230,10 @@ end;
 procedure Append(sender : Port; m : Message);
 begin
   if port[Other(sender)].in_sync then
-    assert Room(sender) "message sent into a full queue";
+    if !port[Other(sender)].enabled & link[Other(sender)].count > 0 then
+      port[Other(sender)].stale := port[Other(sender)].stale + 1;
+    endif;
+    assert Room(sender) | (IsSequence(m.kind) & AnswerRoom(sender)) "message sent into a full queue";
     link[sender].slot[link[sender].count] := m;
     link[sender].count := link[sender].count + 1;
   endif;
@@ -279,10 +313,12 @@ end;
 -- the table as written handles or ignores every message
 function Expected(s : State; k : Kind) : boolean;
 begin
-  if !(FIX_VC_RDY & FIX_IDLE_FIRST & SHORT_LINK) then
+  if !(FIX_VC_RDY & FIX_IDLE_FIRST & SHORT_LINK & ENABLE_HOLD) then
     return true;
   endif;
   switch s
+  case OFFLINE:
+    return true;
   case NOS_RECEIVED:
     return k = LR | k = OLS;
   case LR_TRANSMIT:
@@ -360,10 +396,14 @@ begin
   for p : Port do
     port[p].state := OFFLINE;
     port[p].in_sync := false;
+    port[p].enabled := true;
     port[p].stop_pending := false;
     port[p].stopped := false;
     port[p].idle_due := false;
+    undefine port[p].stale;
     Forget(p);
+  endfor;
+  for p : Port do
     Flush(p);
   endfor;
   faults := true;
@@ -375,10 +415,14 @@ begin
   for p : Port do
     port[p].state := ACTIVE;
     port[p].in_sync := true;
+    port[p].enabled := true;
     port[p].stop_pending := false;
     port[p].stopped := false;
     port[p].idle_due := false;
+    undefine port[p].stale;
     Reload(p);
+  endfor;
+  for p : Port do
     Flush(p);
   endfor;
   faults := true;
@@ -427,7 +471,7 @@ end;
 
 ruleset p : Port do
   rule "receive"
-    link[Other(p)].count > 0 & (Room(p) | !ReceiveSends(p))
+    link[Other(p)].count > 0 & (AnswerRoom(p) | !ReceiveSends(p))
   ==>
   var m : Message;
   begin
@@ -456,11 +500,27 @@ ruleset p : Port do
     endif;
   end;
 
+  -- a disabled port is not stopped, and no port is disabled from active, to keep
+  -- the run within its time
   rule "stop requested"
-    faults & !port[p].stop_pending & !port[p].stopped
+    faults & !port[p].stop_pending & !port[p].stopped & port[p].enabled
   ==>
   begin
     port[p].stop_pending := true;
+  end;
+
+  -- register accesses are refused while a stop is pending; with no frame in
+  -- progress the OLS lasts, as two register writes are more than three words apart
+  rule "port disabled"
+    faults & port[p].enabled & port[p].state != ACTIVE
+    & !port[p].stop_pending & !port[p].stopped & Room(p)
+  ==>
+  begin
+    port[p].enabled := false;
+    port[p].stale := link[Other(p)].count;
+    if port[p].state != OFFLINE then
+      SetState(p, OFFLINE, true);
+    endif;
   end;
 
   rule "link reset requested"
@@ -489,6 +549,19 @@ ruleset p : Port do
     port[p].stopped := false;
   end;
 
+  -- the receiver held after a loss of sync or a stop gives the same wait at resync
+  rule "port enabled"
+    !port[p].enabled & Room(p)
+    & (!ENABLE_HOLD | !port[p].in_sync | (link[p].count = 0 & port[p].stale = 0))
+  ==>
+  begin
+    port[p].enabled := true;
+    undefine port[p].stale;
+    if port[p].in_sync then
+      SetState(p, LR_TRANSMIT, false);
+    endif;
+  end;
+
   -- on a short link the far end has taken all that this port sent before it resyncs
   rule "receiver back in sync"
     !port[p].in_sync & !port[p].stopped & Room(p)
@@ -497,11 +570,13 @@ ruleset p : Port do
   begin
     port[p].in_sync := true;
     SendSequence(Other(p), Line(Other(p)), true);
-    SetState(p, LR_TRANSMIT, true);
+    if port[p].enabled then
+      SetState(p, LR_TRANSMIT, true);
+    endif;
   end;
 
   -- a state left within three words may never be recognized at the far end
-  ruleset i : 0..DEPTH - 2 do
+  ruleset i : 0..DEPTH - 1 do
     rule "sequence too short to be seen"
       i + 1 < link[p].count
       & IsSequence(link[p].slot[i].kind) & IsSequence(link[p].slot[i + 1].kind)
@@ -529,8 +604,14 @@ invariant "receiver out of sync only while offline or in link failure"
     !port[p].in_sync -> port[p].state = OFFLINE | port[p].state = LINK_FAILURE
   endforall;
 
-invariant "offline only with the receiver held"
-  forall p : Port do port[p].state = OFFLINE -> !port[p].in_sync endforall;
+invariant "offline by stop holds the receiver"
+  forall p : Port do port[p].stopped -> port[p].state = OFFLINE & !port[p].in_sync endforall;
+
+invariant "disabled port offline"
+  forall p : Port do !port[p].enabled -> port[p].state = OFFLINE endforall;
+
+invariant "offline with the receiver in sync only while disabled"
+  forall p : Port do port[p].state = OFFLINE & port[p].in_sync -> !port[p].enabled endforall;
 
 liveness "link comes back with all credit once the faults end"
   !faults & LinkUp();
