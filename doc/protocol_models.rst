@@ -32,33 +32,43 @@ Generated C, binaries and logs go to ``build/murphi``. Each run is limited to
      - Run time
      - Result
    * - credit_link
-     - 2 ends, 2 channels, credit 2, 2 messages in flight each way, 108-bit
-       state
-     - 2,597,986
-     - 16,187,330
-     - 114 s
+     - 2 ends, 2 channels, credit 2, 2 messages in flight each way and one
+       more for an answer, 138-bit state
+     - 2,804,608
+     - 17,472,104
+     - 212 s
      - no error found
    * - tx_credit
      - 2 channels, credit 2, region credit 2, 44-bit state
      - 24,648
      - 1,115,316
-     - 34 s
+     - 39 s
      - no error found
 
-About a quarter of the link model's time is the search and the rest is the
-liveness proof, which runs on one thread. The whole target, with the 21
-variants below, took 6 min 39 s. The machine is shared, and an earlier run of
-the same target took 148 s for the link model and 7 min 33 s in all.
+About a fifth of the link model's time is the search and the rest is the
+liveness proof, which runs on one thread. The whole target, with the 25
+variants below, took 10 min 19 s. The machine is shared, and the run time of
+one model varies by half with the machine's load.
+
+The link model is cut down to keep within the limit. A port is disabled only
+outside the active state and never while a stop is pending or granted, and a
+disabled port is not stopped. With the disable allowed in every state and
+combined with a stop, the model had 3,616,790 states and took 169 s to 328 s in
+five runs, past the limit in two. The cut leaves out the disable of a working
+link, which the far end sees as OLS after the frame in progress, and the stop
+of a disabled port. Such a stop holds the receiver as a loss of sync does, and
+the model keeps the loss of sync of a disabled port.
 
 Link model
 ----------
 
 Each end has a port state as in the specification (Helena-VCE interface,
 section Port states and link reset), per-channel transmit credit, a receive
-region holding up to the credit in frames, the returns it owes, and a receiver
-that is in sync or not. Each direction of the link is an in-order queue of two
-messages. A message is a frame with its credit channel, a VC_RDY with its
-channel, or one of IDLE, LR, LRR, NOS and OLS.
+region holding up to the credit in frames, the returns it owes, a receiver that
+is in sync or not, and ``CONTROL.enable``. Each direction of the link is an
+in-order queue of two messages, with room for one more when a port answers a
+received ordered set. A message is a frame with its credit channel, a VC_RDY
+with its channel, or one of IDLE, LR, LRR, NOS and OLS.
 
 .. list-table:: Events
    :header-rows: 1
@@ -85,11 +95,18 @@ channel, or one of IDLE, LR, LRR, NOS and OLS.
        failure and sends NOS
    * - stop requested (fault)
      - stop pending, then granted at any time: offline, OLS, receiver held
+   * - port disabled (fault)
+     - ``CONTROL.enable`` cleared: offline, OLS, receiver still in sync
    * - link reset requested (fault)
      - ``CONTROL.link_reset`` in the active state: LR transmit
    * - restart, receiver back in sync
      - ``stop_req`` falls; the hold is released, the first message is the
-       far end's present ordered set, and the port enters LR transmit
+       far end's present ordered set, and the port enters LR transmit, or
+       stays offline while disabled
+   * - port enabled
+     - ``CONTROL.enable`` set: with the receiver in sync, LR transmit once
+       the far end has taken the OLS and this port all that the far end sent
+       before it (finding 7), otherwise at resync
    * - faults end
      - no further fault event
 
@@ -115,9 +132,13 @@ The model checks the following.
    * - message that the state does not expect
      - the table below
    * - receiver out of sync only while offline or in link failure, offline
-       only with the receiver held
+       by stop holds the receiver
      - port state and receiver agree, so a frame is stored only in the active
        state
+   * - disabled port offline, offline with the receiver in sync only while
+       disabled
+     - ``CONTROL.enable`` clear keeps the port offline, and an enabled port
+       leaves offline as soon as its receiver is in sync
    * - link comes back with all credit once the faults end
      - Murphi liveness: from every reachable state a state is reachable in
        which faults have ended, both ends are active, no stop is pending,
@@ -126,7 +147,7 @@ The model checks the following.
 
 The liveness property is the deadlock check. Because faults can be ended in
 any state and the goal requires them ended, a path to the goal uses only
-frames, returns, ordered sets, stop grant, restart and resync. Deadlock
+frames, returns, ordered sets, stop grant, restart, resync and enable. Deadlock
 detection of the generated verifier is left on as well.
 
 .. list-table:: Messages each state can receive (corrected table)
@@ -139,8 +160,8 @@ detection of the generated verifier is left on as well.
      - Cannot occur
    * - offline
      -
-     -
-     - all (receiver held)
+     - all, after a disable
+     - all, with the receiver held
    * - link failure
      -
      -
@@ -154,8 +175,8 @@ detection of the generated verifier is left on as well.
      - OLS, frame (dropped), VC_RDY
      - IDLE
    * - LR receive
-     - IDLE, LRR, NOS
-     - LR, OLS
+     - IDLE, LRR, NOS, OLS
+     - LR
      - frame, VC_RDY
    * - LRR receive
      - IDLE, LR, NOS, OLS
@@ -172,9 +193,11 @@ the active state is never produced by the model, which passes each ordered set
 once, but a receive path may report IDLE again after a frame, so it is listed
 as ignored. The last two columns were found by a probe run outside the make
 target, which asserted on each ignored pair of the corrected model in turn.
-The model is run with the last column as errors, and variant
-``ols_not_expected`` shows that a reached pair missing from the table fails. The specification as written handles or ignores every message, so the
-variants that replay it accept every pair.
+Run again with the disable added, the probe reached every message in the
+offline state and no other new pair. The model is run with the last column as
+errors, and variant ``ols_not_expected`` shows that a reached pair missing
+from the table fails. The specification as written handles or ignores every
+message, so the variants that replay it accept every pair.
 
 Decisions
 ~~~~~~~~~
@@ -186,12 +209,17 @@ follows.
    the state changes, and the receive path passes only changes.
 #. A state left within three words may never be recognized at the far end.
    Any ordered set followed in the queue by another may therefore be dropped,
-   except those that last long enough: the OLS of a stop, the NOS of a link
-   failure with no frame in progress, the LR sent on resync, and the far end's
-   ordered set seen at resync. A link failure entered from active can be
-   hidden by a frame of up to 537 words, so its NOS may be dropped.
-#. A port whose outgoing queue is full waits before its next state change or
-   message, which stands for a longer flight time.
+   except those that last long enough: the OLS of a stop or a disable, the
+   NOS of a link failure with no frame in progress, the LR sent on resync, and
+   the far end's ordered set seen at resync. A link failure entered from
+   active can be hidden by a frame of up to 537 words, so its NOS may be
+   dropped. The OLS of a disable lasts because no frame is in progress outside
+   active and two register writes are more than three words apart.
+#. A port whose outgoing queue holds two messages waits before its next frame,
+   return or fault, which stands for a longer flight time. A port that answers
+   a received ordered set may add a third. Without that place, two ends that
+   both hold two messages and both must answer would wait for each other,
+   which no real link does.
 #. A frame is one message and leaves ahead of the ordered set of any later
    state, as transmit finishes the frame in progress.
 #. A frame waits while any return is owed, as the gap grows until none is
@@ -204,10 +232,18 @@ follows.
 #. A port's receiver comes back in sync only after the far end has taken all
    that the port sent before. This holds when the round trip of the link is
    shorter than the resync time (finding 3).
+#. ``CONTROL.enable`` is not written while a stop is pending, because new
+   register accesses are refused then. A write already in progress when the
+   stop is requested is left out.
+#. A disabled port leaves offline only after the far end has taken its OLS
+   and the port has received all that the far end sent before then. This
+   holds when the port sends OLS for longer than the round trip of the link
+   (finding 7).
 
-The model leaves out the core reset, ``CONTROL.enable``, the tag check and the
-link reset it starts, CRC and format errors, frame contents and lengths, the
-crossbar side, the saturation of credit at 63 and channels beyond two.
+The model leaves out the core reset, the disable of a working link and the
+stop of a disabled port (see above), the tag check and the link reset it
+starts, CRC and format errors, frame contents and lengths, the crossbar side,
+the saturation of credit at 63 and channels beyond two.
 
 Transmit pipeline model
 -----------------------
@@ -338,20 +374,53 @@ model's two ports.
    pipeline model with that rule in place of rule 5 (returns counted in every
    state, none for a read in the link reset cycle) found no error in 18,816
    states; it is not part of the make target.
+6. **OLS ignored in LR receive (link model).** B starts a link reset and A
+   answers LRR. B is disabled, sends OLS and takes A's LRR while offline. A,
+   in LR receive, ignores the OLS as the table then stated. Once enabled, B
+   enters LR transmit and sends LR, which A in LR receive ignores as well. A
+   keeps sending LRR, which B has already recognized, so B sees no change on
+   the line. A waits for IDLE and B for LRR, and the verifier's deadlock
+   detection stops the run ("deadlock"). The rule that passes: OLS received
+   in LR receive leads to LR transmit, as in the other states of the
+   exchange. The testbench found this deadlock first. The model missed it
+   because it took a port offline only by a stop, which also takes the
+   receiver out of sync, so the far end's LRR was presented again at resync
+   and ended the wait. The disable was added to the model, and the
+   specification's row was changed to the rule above.
+7. **Port enabled within the round trip (link model).** B starts a link reset
+   and A answers LRR. B is disabled, and A takes the OLS in LR receive and
+   starts a new link reset. B is enabled before A's LRR reaches it, takes
+   that LRR, which answered its first LR, as the answer to its new LR, and
+   sends IDLE. A takes B's new LR and the IDLE and goes active, while B runs a
+   second exchange for A's LR and goes active too. A sends a frame on channel
+   1 and then starts a link reset, which the LRR of B's second exchange
+   answers at once. Both ends are active with A's reloaded credit of 2 and
+   the frame in flight adding up to 3 on channel 1 ("credit conserved while
+   both ends are active"). As in finding 3, no row of the table can tell a
+   stale LRR from a new one, and the table before finding 6 fails in the same
+   way, with A taking the OLS in LRR receive. The model passes when a disabled
+   port leaves offline only after the far end has taken its OLS and the port
+   has received all that the far end sent before then. A port that sends OLS
+   for longer than the round trip of the link meets this, for example for the
+   64 cycles (602 ns) of the resync hold, counted from its first OLS. The
+   specification states no such time, and the port enters LR transmit as soon
+   as ``CONTROL.enable`` is set again. It must state one.
 
-No deadlock was found: with rules 1 and 2 and the link length of finding 3,
-the link always comes back active with all credit once the faults end. The
-specification states rules 1, 2 and 5, the stall of rule 4 and the link
-length of finding 3 (*Helena-VCE interface*, sections Crossbar input and
-transmit, and Loss of sync), and the two model rows of the same-cycle table.
+With rules 1, 2 and 6, the link length of finding 3 and the offline time of
+finding 7, the link always comes back active with all credit once the faults
+end. The specification states rules 1, 2, 5 and 6, the stall of rule 4 and
+the link length of finding 3 (*Helena-VCE interface*, sections Crossbar input
+and transmit, Loss of sync, and Port states and link reset), and the two model
+rows of the same-cycle table. It does not state the offline time of
+finding 7.
 
 Directed tests
 --------------
 
-Each counterexample is a bench test. The counterexample table
-(``tests/cases/protocol_counterexamples.txt``) lists them one row per step
-with its actor (``bench``, ``dut``, or ``peer``, the bench's link partner that
-follows the corrected table), event, channel or ordered set, and expected
+Each counterexample of findings 1 to 6 is a bench test. The counterexample
+table (``tests/cases/protocol_counterexamples.txt``) lists them one row per
+step with its actor (``bench``, ``dut``, or ``peer``, the bench's link partner
+that follows the corrected table), event, channel or ordered set, and expected
 values. The expected values are those of the corrected rules.
 
 .. list-table::
@@ -382,6 +451,12 @@ values. The expected values are those of the corrected rules.
        sends a frame on channel 1
      - the DUT's first ordered set after resync is OLS, one exchange follows,
        and both ends end with credit 2 and nothing held
+   * - CL4
+     - as CL1
+     - the peer starts a link reset, the DUT answers LRR, the peer recognizes
+       the LRR, is disabled for more than 64 cycles and comes back with LR
+     - the DUT enters LR transmit on the OLS and answers the peer's LR with
+       LRR, and both ends come back active with credit 2 on both channels
    * - TX1
      - transmit active, credit 2 on channel 0
      - one-word frames on channel 0 offered back to back, then a SOF on
@@ -398,24 +473,29 @@ With the delay of CL3 beyond the limit, the model's counterexample shows the
 peer's credit of channel 1 ending at 3. That run is not a pass criterion and
 shows the limit.
 
-The bench replays the five cases at the end of its transmit run, each with
-the expectations above, and prints one line per case (``case CL1 pass``).
+The bench replays CL1 to CL3, TX1 and TX2 at the end of its transmit run, each
+with the expectations above, and prints one line per case (``case CL1 pass``).
 The bench's neighbour model takes the peer's part, with a link delay for CL3.
 Two expectations of TX1 are checked in a form that the pins allow. The RTL
 raises ``xbar_in_ready`` only after the previous link frame, its gap and any
 owed returns, so back-to-back offers are not accepted in cycles 2 and 4. The
-bench offers each SOF with transmit idle and checks each step against its
-own offer. The VC_RDY of the third SOF is timed to arrive in the SOF's first
-cycle, and also one cycle earlier and later. Each case was seen to fail on a
-copy of the RTL with its rule broken.
+bench offers each SOF with transmit idle and checks each step against its own
+offer. The VC_RDY of the third SOF is timed to arrive in the SOF's first cycle,
+and also one cycle earlier and later. Each case was seen to fail on a copy of
+the RTL with its rule broken.
+
+CL4 is the case ``offline_in_lr_receive`` of the collisions run, which runs it
+with traffic both ways and the neighbor offline for 100 cycles. Finding 7 has
+no bench test, since the specification does not yet give the offline time
+that the test would check.
 
 Variants
 --------
 
 Each variant is an edit of one model, listed in ``murphi/variants.txt``, that
-must fail with the named property. The first six replay the specification as
-written or the long link. The others break the model so that each remaining
-check is seen to fail once.
+must fail with the named property. The first eight replay the specification
+as written, the long link or the early enable. The others break the model so
+that each remaining check is seen to fail once.
 
 .. list-table:: Variants, ``make -C murphi``, one thread each
    :header-rows: 1
@@ -428,19 +508,27 @@ check is seen to fail once.
    * - vc_rdy_outside_active
      - credit_link
      - link reset ends with credit restored
-     - 23,165
+     - 26,166
    * - frame_before_idle
      - credit_link
      - credit conserved while both ends are active
-     - 7,560
+     - 8,920
    * - table_as_written
      - credit_link
      - credit conserved while both ends are active
-     - 7,650
+     - 9,013
    * - long_link
      - credit_link
      - credit conserved while both ends are active
-     - 245,307
+     - 192,974
+   * - ols_ignored_in_lr_receive
+     - credit_link
+     - deadlock
+     - 15,403
+   * - enable_within_round_trip
+     - credit_link
+     - credit conserved while both ends are active
+     - 203,947
    * - ready_without_stall
      - tx_credit
      - SOF accepted without credit
@@ -452,39 +540,47 @@ check is seen to fail once.
    * - queue_bound_ignored
      - credit_link
      - message sent into a full queue
-     - 75
+     - 98
    * - frame_sequence_not_advanced
      - credit_link
      - frames in order on the channel
-     - 191
+     - 251
    * - vc_rdy_counted_twice
      - credit_link
      - receive region overflow
-     - 36,035
+     - 40,223
    * - read_out_keeps_frame
      - credit_link
      - receiver owes more than the credit
-     - 288
+     - 354
    * - lr_receive_without_reload
      - credit_link
      - link reset ends with the region empty
-     - 1,914
+     - 2,376
    * - ols_not_expected
      - credit_link
      - message that the state does not expect
-     - 1,960
+     - 1,217
    * - sync_loss_stays_active
      - credit_link
      - receiver out of sync only while offline or in link failure
-     - 6
+     - 7
    * - stop_keeps_receiver
      - credit_link
-     - offline only with the receiver held
-     - 11
+     - offline by stop holds the receiver
+     - 13
+   * - resync_ignores_disable
+     - credit_link
+     - disabled port offline
+     - 18
+   * - enable_stays_offline
+     - credit_link
+     - offline with the receiver in sync only while disabled
+     - 73
    * - faults_never_end
      - credit_link
      - liveness: link comes back with all credit once the faults end
-     - 1,298,993
+     - 1,402,304
    * - credit_check_removed
      - tx_credit
      - credit below zero
