@@ -7,7 +7,7 @@ failed, with its severity, the change that was made and what covers it. Rows
 DR1 to DR15 come from the first review and rows SR1 to SR4 from the second.
 Rows RC1 and RC2 come from a later review of the clock-domain crossings, PM1
 to PM5 from the protocol models (*Helena-VCE protocol models*, section
-"Findings"), CK1 from the clock tree stage, and CR1 to CR7 from the closure of the frozen
+"Findings"), CK1 from the clock tree stage, and CR1 to CR8 from the closure of the frozen
 design. The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
@@ -348,6 +348,17 @@ script, and a measured figure names its run.
      - collisions run, case ``offline_in_lr_receive`` (link up within 192
        cycles, credit of every channel restored), failing on the previous
        RTL, and the model variant ``ols_ignored_in_lr_receive``
+   * - CR8
+     - A port disabled and enabled again within a link round trip took the
+       neighbor's LRR to its earlier LR as the answer to its new LR. The two
+       ends finished different exchanges and a channel's credit ended one
+       high (protocol model, finding 7).
+     - high
+     - ``CONTROL.enable`` clear asserts the link hold, as a stop does, so the
+       port stays offline sending OLS until the hold is released after at
+       least 64 cycles, longer than the round trip.
+     - the model variant ``enable_within_round_trip``, and a directed case
+       of the bench that failed on the previous RTL
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.

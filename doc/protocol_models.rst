@@ -403,16 +403,18 @@ model's two ports.
    has received all that the far end sent before then. A port that sends OLS
    for longer than the round trip of the link meets this, for example for the
    64 cycles (602 ns) of the resync hold, counted from its first OLS. The
-   specification states no such time, and the port enters LR transmit as soon
-   as ``CONTROL.enable`` is set again. It must state one.
+   specification now asserts the link hold while ``CONTROL.enable`` is clear,
+   as during a stop, so a port enabled again stays offline, sending OLS,
+   until the hold is released after at least 64 cycles, longer than the
+   round trip that finding 3 allows.
 
 With rules 1, 2 and 6, the link length of finding 3 and the offline time of
 finding 7, the link always comes back active with all credit once the faults
 end. The specification states rules 1, 2, 5 and 6, the stall of rule 4 and
 the link length of finding 3 (*Helena-VCE interface*, sections Crossbar input
 and transmit, Loss of sync, and Port states and link reset), and the two model
-rows of the same-cycle table. It does not state the offline time of
-finding 7.
+rows of the same-cycle table. The link hold while ``CONTROL.enable`` is
+clear gives the offline time of finding 7.
 
 Directed tests
 --------------
@@ -486,8 +488,9 @@ the RTL with its rule broken.
 
 CL4 is the case ``offline_in_lr_receive`` of the collisions run, which runs it
 with traffic both ways and the neighbor offline for 100 cycles. Finding 7 has
-no bench test, since the specification does not yet give the offline time
-that the test would check.
+its case in the bench too: the port starts a link reset and is disabled and
+enabled again while the neighbor's LRR is in flight, and it must stay offline
+until the hold releases and come back with every credit restored.
 
 Variants
 --------
