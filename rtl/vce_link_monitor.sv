@@ -67,8 +67,8 @@ module vce_link_monitor
   assign quiet       = quiet_count == 4'd8;
   assign window_end  = window_count == 2'd3;
   assign window_good = window_change || change;
-  assign loss        = quiet || !rx_up || stop_hold;
-  assign regain      = (good_windows == 5'd16) && rx_up && ptrs_zero && !stop_hold;
+  assign loss        = quiet || !rx_up || stop_hold || !cfg_enable;
+  assign regain      = (good_windows == 5'd16) && rx_up && ptrs_zero && !stop_hold && cfg_enable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -96,7 +96,7 @@ module vce_link_monitor
         window_change <= window_good;
       end
 
-      if (!rx_up || stop_hold || (window_end && !window_good)) begin
+      if (!rx_up || stop_hold || !cfg_enable || (window_end && !window_good)) begin
         good_windows <= 5'd0;
       end else if (window_end && (good_windows != 5'd16)) begin
         good_windows <= good_windows + 5'd1;
@@ -105,7 +105,7 @@ module vce_link_monitor
       ev_loss_of_sync <= 1'b0;
       if (rx_in_sync && loss) begin
         rx_in_sync      <= 1'b0;
-        ev_loss_of_sync <= !stop_hold;
+        ev_loss_of_sync <= !stop_hold && cfg_enable;
       end else if (!rx_in_sync && regain) begin
         rx_in_sync <= 1'b1;
       end
