@@ -3,10 +3,10 @@ Helena-VCE integration
 
 Helena-VCE is delivered as a hard block, one instance for each inter-switch
 port of the chip. The PCS and SerDes of its link lie to the west of the block
-and the crossbar to the east. The figures below are those of run 08, the
-sign-off of commit ``69df56c`` on the layout that run 07 built, which passed
-every check of the sign-off command. They will be replaced by those of the
-release run. The items still open are listed in ``signoff/pending``.
+and the crossbar to the east. The figures below are those of run 12, the
+sign-off of commit ``8d2fe45`` that ``make signoff`` ran from a clean
+checkout, unless another run is named. The items still open are listed in
+``signoff/pending``.
 
 Outline and keep-out
 --------------------
@@ -59,6 +59,14 @@ order is given in section "Pin order".
        (``xbar_out_*`` with ``xbar_out_ready``), then the crossbar input
        (``xbar_in_*`` with ``xbar_in_ready``)
 
+Each of the 125 functional outputs is driven by a register through buffers
+alone, with no logic after the register, and the register is placed at the
+free site nearest its pin. In the placed layout the farthest of them lies
+13.1 um from its pin on the west edge (``pcs_tx_data[0]``), 109.6 um on the
+north edge (``reg_rdata[31]``) and 29.9 um on the east edge
+(``xbar_out_data[0]``). The timing models have no arc from an input to an
+output.
+
 Supply
 ------
 
@@ -66,26 +74,31 @@ Supply
 TopMetal1 stripes 6 um wide over the full height of the core, 77 of ``VDD``
 and 78 of ``VSS``, each net every 37.8 um with ``VDD`` and ``VSS`` 18.9 um
 apart. Those above the keep-out start at its halo. The SRAMs' ``VDD!`` and
-``VDDARRAY!`` are connected to ``VDD`` inside the block. On the workload of
-run 08 the block draws 43.6 mW, about 36 mA at 1.2 V.
+``VDDARRAY!`` are connected to ``VDD`` inside the block. On the workload the
+block draws 44.0 mW, about 37 mA at 1.2 V.
 
 The chip feeds the stripes from horizontal TopMetal2 straps of each net, with
-TopVia2 cuts at every crossing of a stripe of the same net. The block's static
-drop was analysed with the straps of each net 400 um apart, ``VDD`` straps at
-100 um and ``VSS`` straps at 300 um above the die's bottom edge, which gives
-377 feed points on ``VDD`` and 304 on ``VSS`` (``signoff/helena_vce.power.toml``,
-written by ``make power-sources``). With them the sign-off's drop inside the
-block is 0.02% (0.23 mV) in run 08, against the limit of 3% per rail.
+TopVia2 cuts at every crossing of a stripe of the same net. The sign-off's
+static drop analysis, at the typical corner on the workload's activity, fed
+the block at the crossings of straps 400 um apart for each net, ``VDD`` straps
+at 100 um and ``VSS`` straps at 300 um above the die's bottom edge, so that
+the two nets' straps are 200 um apart. That gives 377 feed points on ``VDD``
+and 304 on ``VSS`` (``signoff/helena_vce.power.toml``, written by ``make
+power-sources``). So fed, the drop inside the block is 0.019% (0.23 mV) on
+``VDD`` and 0.023% (0.28 mV) on ``VSS``, against the limit of 3% per rail.
 
-The chip must keep to that: straps of each net at most 400 um apart, each
-crossing every stripe of its net with a via. The drop figure does not hold for
-a block fed only at the ends of its stripes, at the top and bottom of the
-core: so fed, the flow's estimate at placement read 3.32% on ``VDD`` and
-2.37% on ``VSS`` at the fast corner with a default activity (run 05), over the
-limit. Where the chip's straps lie elsewhere, ``make power-sources`` with the
-chip's pitch and offsets and the sign-off's drop analysis give the block's
-drop again. The chip's own drop up to the pins adds to the block's and
-belongs to the chip's budget.
+The block needs the chip's straps. The chip must run straps of each net at
+most 400 um apart across the block, each crossing every stripe of its net with
+a TopVia2 cut. The sign-off's analysis was not run on the block fed at its
+TopMetal1 pins alone, without straps. For that case there is only the flow's
+estimate at placement, at the fast corner with the analysis's default
+activity, which read 3.32% on ``VDD`` and 2.37% on ``VSS`` in run 05 and
+3.50% on ``VDD`` and 2.16% on ``VSS`` in run 12. These figures are estimates,
+and both ``VDD`` figures are over the limit of 3%. Where the chip's straps lie
+elsewhere, ``make power-sources`` with the chip's pitch and offsets and the
+sign-off's drop analysis give the block's drop again. The chip's own drop up
+to the straps adds to the block's and must be budgeted so that the two
+together stay within the chip's limit.
 
 Metal density
 -------------
@@ -119,15 +132,13 @@ Clocks
 
 In scan shift every clock runs at 25 MHz. The arrivals of each clock at the
 block's sinks are given below, counted from the clock pin driven by an
-``sg13g2_buf_4``, on the sign-off's parasitics of run 08
-(``scripts/clock_skew``). A sink's arrival is taken midway between its early
-and late arrival, and the insertion is the latest late arrival. The earliest
-``core_clk`` sinks are the buffer SRAMs, whose clock leads their capture flops
-by design. The chip balances its tree against the mean, which is also the
-reference of the port budgets. The timing models give the same insertion as
-their clock tree path arcs. Both modes have the same arrivals.
+``sg13g2_buf_4``, on the sign-off's parasitics (``make clock-skew``). A sink's
+arrival is taken midway between its early and late arrival. The skew is the
+latest less the earliest sink, and the insertion is the latest late arrival.
+The last column gives the port register farthest from the mean. Both modes
+have the same arrivals.
 
-.. list-table:: Clock arrivals inside the block, run 08 (ns)
+.. list-table:: Clock arrivals inside the block, run 12 (ns)
    :header-rows: 1
 
    * - Clock
@@ -135,71 +146,105 @@ their clock tree path arcs. Both modes have the same arrivals.
      - Earliest sink
      - Mean
      - Latest sink
+     - Skew
      - Insertion
+     - Port registers from the mean
    * - ``core_clk``
      - slow
-     - 1.322
-     - 1.500
-     - 1.546
-     - 1.623
+     - 1.302
+     - 1.537
+     - 1.608
+     - 0.306
+     - 1.688
+     - -0.235
    * - ``core_clk``
      - typical
-     - 0.830
-     - 0.939
-     - 0.970
-     - 1.018
+     - 0.799
+     - 0.971
+     - 1.011
+     - 0.212
+     - 1.061
+     - -0.172
    * - ``core_clk``
      - fast
-     - 0.542
-     - 0.620
-     - 0.642
-     - 0.674
+     - 0.513
+     - 0.641
+     - 0.676
+     - 0.163
+     - 0.710
+     - -0.128
    * - ``rx_clk``
      - slow
-     - 0.574
-     - 0.588
+     - 0.584
+     - 0.595
      - 0.602
+     - 0.018
      - 0.632
+     - -0.006
    * - ``rx_clk``
      - typical
-     - 0.373
-     - 0.383
-     - 0.395
-     - 0.414
+     - 0.385
+     - 0.394
+     - 0.399
+     - 0.014
+     - 0.419
+     - -0.003
    * - ``rx_clk``
      - fast
-     - 0.264
-     - 0.271
-     - 0.281
-     - 0.295
+     - 0.276
+     - 0.283
+     - 0.290
+     - 0.014
+     - 0.304
+     - +0.003
    * - ``reg_clk``
      - slow
-     - 0.562
-     - 0.567
-     - 0.571
-     - 0.600
+     - 0.598
+     - 0.614
+     - 0.641
+     - 0.043
+     - 0.673
+     - +0.027
    * - ``reg_clk``
      - typical
-     - 0.367
-     - 0.371
-     - 0.375
-     - 0.394
+     - 0.404
+     - 0.418
+     - 0.439
+     - 0.035
+     - 0.461
+     - +0.021
    * - ``reg_clk``
      - fast
-     - 0.256
-     - 0.261
-     - 0.266
-     - 0.279
+     - 0.295
+     - 0.306
+     - 0.322
+     - 0.027
+     - 0.338
+     - +0.016
+
+The earliest ``core_clk`` sinks are the flops of the free-running branch,
+which is taken ahead of the root gate for the PCS transmit register and the
+stop control, since they run while the gated clock is stopped. The PCS
+transmit register (``u_tx.pcs_word``) is therefore the port register farthest
+from the mean. The clock of each buffer SRAM leads its capture flops by
+design, by 0.159 to 0.176 ns at the slow corner. The chip balances its tree
+against the mean, which is also the reference of the port budgets. The timing
+models carry the insertion as their clock tree path arcs, as a function of the
+transition at the clock pin.
 
 Port budgets
 ------------
 
 The outside delays that the block allows count from the mean arrival of the
-port's clock at the block's registers, that is from the clock's edge at the
-pin plus the mean of the table above, at each corner. The block assumes that
-each input is driven by an ``sg13g2_buf_4`` and that each output drives at
-most 20 fF, the input of such a buffer and about 95 um of wire. The minimum
-outside delay is 0 on every port.
+port's clock at the block's registers, at each corner. The constraints
+(``constraints/helena_vce.io.sdc``) take as reference, at each corner, the
+register of the clock whose arrival lies nearest the mean of its registers.
+The mean of the table above, which also counts the SRAM clock pins, lies
+within 1 ps of that mean. The block assumes that each input is driven by an
+``sg13g2_buf_4`` and that each output drives at most 20 fF, the input of such
+a buffer and about 95 um of wire. The minimum outside delay is 0 on every
+port. The sign-off holds the budgets of the PCS, crossbar and register ports
+to the specification's limits in ``signoff/helena_vce.limits.toml``.
 
 .. list-table:: Largest outside delay (ns)
    :header-rows: 1
@@ -286,7 +331,46 @@ length while its clock runs (*Helena-VCE interface*, section "Resets").
 
 A register access can be made in the first ``reg_clk`` cycle after
 ``reg_rst_n`` rises. After ``core_rst_n`` rises, a request raised in the first
-4 ``reg_clk`` cycles may end with ``reg_err``.
+4 ``reg_clk`` cycles may end with ``reg_err``. The project's four-state
+simulation of the resets (``make reset-x-check``) found no control output
+unknown after the three resets were released, on the RTL and on the final
+netlist.
+
+Recovery and removal are timed by the sign-off at every asynchronously reset
+flop, 5,446 endpoints for recovery and 5,436 for removal in ``func``. The
+table gives the least slack of each mode and corner with its endpoint. The
+ten flops of the five reset synchronizers, reset from the pins or from
+another clock's synchronizer, have recovery within the delay limit of 9.4 ns
+and no removal check, since the constraints do not check hold on those
+paths. In ``shift`` each synchronizer passes its reset pin straight to its
+flops, so removal is not timed in that mode for the same reason.
+
+.. list-table:: Recovery and removal, run 12 (ns)
+   :header-rows: 1
+   :widths: 10 10 40 40
+
+   * - Mode
+     - Corner
+     - Recovery
+     - Removal
+   * - ``func``
+     - slow
+     - 1.829 at ``u_buffer.capture_data[127]``, from the ``core_clk``
+       synchronizer
+     - 0.805 at ``u_rx_fifo.wr_bin[2]``, from the rx path synchronizer
+   * - ``func``
+     - fast
+     - 6.214 at ``u_buffer.capture_data[127]``, from the ``core_clk``
+       synchronizer
+     - 0.291 at ``u_rx_fifo.wr_bin[2]``, from the rx path synchronizer
+   * - ``shift``
+     - slow
+     - 3.709 at ``u_buffer.capture_data[127]``, from ``core_rst_n``
+     - not timed
+   * - ``shift``
+     - fast
+     - 7.058 at ``u_buffer.capture_data[127]``, from ``core_rst_n``
+     - not timed
 
 Stop handshake
 --------------
@@ -300,13 +384,52 @@ takes at most 557 ``core_clk`` cycles (the longest frame of 537 words plus
 falls, the clock restarts, ``stop_ack`` falls and the link comes back through
 the link reset exchange. ``core_clk`` must keep running at the pin throughout.
 
-In run 08 the testbench's stop and restart run measured an acknowledge of at
-most 546 cycles, against the 557.
+The testbench's stop and restart run (``+test=stop_restart``) gives 100 events
+under traffic in both directions, with transmit frames up to the longest
+length, and requires them to end within 50,000 ``core_clk`` cycles. It passed
+on the RTL and, in the sign-off's gate-level runs, on the synthesized and the
+final netlists, each from three random initial states and from all ones. The
+gate-level runs have no cell delays. All nine runs gave the figures below. The
+run uses one seed.
+
+.. list-table:: Stop and restart run, run 12
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Measured
+   * - core clock stops by handshake
+     - 15, of which 4 with ``rx_clk`` lost while stopped and 3 after
+       ``rx_clk`` was lost mid-frame
+   * - ``rx_clk`` lost mid-frame
+     - 15, of which 8 as a truncated pulse
+   * - ``reg_clk`` stops
+     - 70
+   * - cycles used
+     - 44,371 of 50,000
+   * - largest stop acknowledge
+     - 545 cycles, against 557
+   * - frames cut short at the pins
+     - 18, of which 17 left on the crossbar and each ended with
+       ``xbar_out_abort``, and 1 was discarded before leaving. None left
+       whole.
+   * - link resets seen at the pins
+     - 33
+   * - credit checks
+     - 30, one in the link reset exchange after each of the 30 stops and
+       losses, every one of them with the programmed credit on all eight
+       channels in both directions
+
+Each entry into LR transmit or LR receive counts as a link reset, and one stop
+or loss can give more than one, as the 33 link resets against 30 stops and
+losses show. Each credit check is made while the neighbor holds the exchange
+short of the active state. It reads ``TX_CREDIT_NOW`` and ``OCCUPANCY`` of
+every channel and the neighbor's credit and free buffers.
 
 Link
 ----
 
-The link's round trip, from ``pcs_tx_data`` through the neighbouring port
+The link's round trip, from ``pcs_tx_data`` through the neighboring port
 back to ``pcs_rx_data``, both ends' SerDes, PCS and receive pipelines
 included, must stay below 64 ``core_clk`` cycles (602 ns) (*Helena-VCE
 interface*, section "Loss of sync"). On a longer link a port that comes back
@@ -323,33 +446,44 @@ In scan shift ``test_mode`` and ``scan_en`` are 1 and every clock runs at
 ``scan_out[i]``, each shifted by its own clock. The root gate passes the clock
 and the reset synchronizers pass their reset inputs in shift. The chains are
 stitched by location, so their order and lengths are those of the delivered
-netlist.
+netlist. Every one of the 6,084 flops is on a chain.
 
-.. list-table:: Scan chains of the netlist of run 08
+The project's scan shift simulation (``make scan-shift``) shifted a pattern
+through every chain of the final netlist and compared the bits that came out.
+
+.. list-table:: Scan chains of the final netlist, run 12
    :header-rows: 1
 
    * - Chain
      - Clock
      - Flops
+     - Bits compared
+     - Errors and unknowns
    * - 0 to 5
      - ``core_clk``
      - 876, 876, 875, 876, 876, 875
+     - 512 or 513 each
+     - 0
    * - 6
      - ``rx_clk``
      - 739
+     - 649
+     - 0
    * - 7
      - ``reg_clk``
      - 91
+     - 1,297
+     - 0
 
 Views
 -----
 
 ``make views`` builds the hand-off views from the final layout into
-``build/views`` and checks them. It is part of ``make signoff``, redoes the
+``build/views`` and checks them. It is part of ``make signoff`` and redoes the
 views only when the final layout, the constraints, the kit's views or the
-scripts change, and takes about 8 minutes, most of it in the flat timing
-sessions. ``make views-selftest`` runs the checks on five faulty sets of
-views, each of which must fail, and each did. No view is committed.
+scripts change. ``make views-selftest`` runs the checks on five faulty sets of
+views, each of which must fail. It is not part of ``make signoff`` and was
+not run in run 12. No view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -360,9 +494,9 @@ views, each of which must fail, and each did. No view is committed.
      - Checked
    * - abstract
      - ``helena_vce.lef``
-     - size equal to the die, a pin for each port of the netlist, supply
-       pins on TopMetal1 only, obstructions on Metal1 to Metal5 over the die
-       less the keep-out, and no shape in the keep-out
+     - size equal to the die, a pin for each of the 277 ports of the netlist,
+       supply pins on TopMetal1 only, obstructions on Metal1 to Metal5 over
+       the die less the keep-out, and no shape in the keep-out
    * - timing models
      - ``helena_vce_MODE_CORNER.lib``, for ``func`` and ``shift`` at
        ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
@@ -375,8 +509,7 @@ views, each of which must fail, and each did. No view is committed.
      - a copy of the final netlist, whose ports the other checks take
    * - parasitics
      - ``helena_vce_CORNER.spef``, three files
-     - extracted as the sign-off extracts them, and equal to the sign-off's
-       of run 08 net for net
+     - extracted as the sign-off extracts them
    * - constraints
      - ``helena_vce.func.sdc`` and ``helena_vce.shift.sdc``, with
        ``helena_vce.clocks.sdc`` and ``helena_vce.io.sdc`` that they source
@@ -413,12 +546,10 @@ The parasitics are extracted from the final DEF by OpenROAD with the kit's
 extraction rules and the cut resistances of the kit's technology LEF, as the
 sign-off extracts them. The kit gives one extraction model, at nominal, and
 each corner's file scales its capacitance by its ``C_UNIT``: 1.12 at slow, 1
-at typical and 0.88 at fast, as the sign-off does. Compared once with the
-sign-off's parasitics of run 08, every net has the same resistance and
-capacitance. The router's own extraction, which the flow's finish stage uses,
-differs: with the kit's cut resistances its total resistance is within 0.5%
-of the sign-off's, but one net in a hundred has over 47% more capacitance, and
-the port timings on it lie up to 22 ps from the sign-off's at the fast corner.
+at typical and 0.88 at fast, as the sign-off does. In run 12 each of the three
+files is the same as the sign-off's of its corner line for line, apart from
+the date in its header. That comparison was made once on the files of run 12,
+and ``make views`` does not repeat it.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -437,56 +568,72 @@ constraints set, and takes the shorter of each output's two clock-to-output
 arcs for its early time and the longer for its late time.
 
 The check times the final netlist flat at each mode and corner, on the views'
-parasitics and with the mode's constraints, as the sign-off does. This timing
-reproduces the sign-off's slack at every output port of run 08 within 0.6 ps
-(the difference lies in the latency of the reference register, which the
-figures below do not use). It then times the model in a wrapper under the same
-constraints, with the same drivers and loads, and compares at each port the
-latest and the earliest arrival that still meet setup and hold, and the late
-and the early clock-to-output. As the router writes them, the models were
-kinder than the flat timing by up to 27 ps in setup, 2 ps in hold and 30 ps in
-early clock-to-output. Each arc is therefore moved by the difference measured
-at its port and transition, plus 0.2 ps: the setup and hold tables up, the
-shorter clock-to-output arc down and the longer up. ``make views`` fails where
-a model is still kinder anywhere.
+parasitics and with the mode's constraints, as the sign-off does. Compared
+once with the sign-off of run 12, this timing gives the same slack at every
+output port within 0.7 ps. The check then times the model in a wrapper under
+the same constraints, with the same drivers and loads, and compares at each
+port the latest and the earliest arrival that still meet setup and hold, and
+the late and the early clock-to-output. As the router writes them, the models
+of run 12 were kinder than the flat timing by up to 24.1 ps in setup, 6.7 ps
+in hold and 26.6 ps in early clock-to-output. Each arc is therefore moved by
+the difference measured at its port and transition, plus 0.2 ps: the setup and
+hold tables up, the shorter clock-to-output arc down and the longer up. ``make
+views`` fails where a model is still kinder anywhere. The router's sessions
+that write the models read the worst hold at the fast corner as 0.065 ns,
+against the sign-off's 0.066 ns, and the worst setup at the slow corner as
+0.929 ns, the sign-off's figure.
 
-The table gives how far the delivered models lie from the flat timing of run
-08 in both modes, as the smallest and the largest difference at any port. A
-negative figure means that the model is the more pessimistic. The three resets
-and ``stop_req`` are left out, because their bound is a delay limit inside the
+The table gives how far the delivered models lie from the flat timing of
+run 12, as the smallest and the largest difference at any port. A negative
+figure means that the model is the more pessimistic. The three resets and
+``stop_req`` are left out, because their bound is a delay limit inside the
 block, which the model gives as a setup arc to the clock.
 
-.. list-table:: Timing models against the flat timing of run 08 (ps)
+.. list-table:: Timing models against the flat timing of run 12 (ps)
    :header-rows: 1
 
-   * - Corner
+   * - Mode
+     - Corner
      - Setup
      - Hold
      - Late clock-to-output
      - Early clock-to-output
-   * - slow
-     - -10.2 to -0.2
-     - -36.9 to -0.2
-     - -33.2 to -3.7
+   * - ``func``
+     - slow
+     - -14.5 to -0.1
+     - -27.9 to -0.2
+     - -29.3 to -3.5
      - -0.3 to -0.1
-   * - typical
-     - -7.6 to -0.1
-     - -28.9 to -0.2
-     - -30.2 to -2.5
+   * - ``func``
+     - typical
+     - -11.5 to -0.1
+     - -21.5 to -0.2
+     - -24.1 to -2.2
      - -0.3 to -0.1
-   * - fast
-     - -6.0 to -0.2
-     - -22.4 to -0.2
-     - -26.6 to -1.3
+   * - ``func``
+     - fast
+     - -11.3 to -0.1
+     - -18.4 to -0.2
+     - -19.7 to -1.7
      - -0.3 to -0.1
-
-The models of run 08 before the views took the sign-off's parasitics, written
-from the router's extraction with a tenth of the kit's cut resistance, were
-kinder than this flat timing by up to 23 ps in setup, 66 ps in hold, 66 ps in
-late and 35 ps in early clock-to-output. Their sessions read hold 10 ps better
-than the sign-off at the fast corner (0.109 against 0.099 ns). The views'
-sessions now read 0.100 ns there, the 1 ps left coming from the drivers that
-the models' constraints leave out.
+   * - ``shift``
+     - slow
+     - -14.5 to -0.1
+     - -27.9 to -0.2
+     - -30.0 to -3.0
+     - -0.3 to -0.1
+   * - ``shift``
+     - typical
+     - -11.5 to -0.1
+     - -21.5 to -0.2
+     - -24.1 to -1.8
+     - -0.2 to -0.1
+   * - ``shift``
+     - fast
+     - -11.3 to -0.2
+     - -18.4 to -0.2
+     - -19.7 to -1.7
+     - -0.3 to -0.1
 
 The figures hold at the drivers and loads of the block's constraints. At other
 input transitions and loads the tables are moved by the same amounts, and the
@@ -496,7 +643,7 @@ Pin order
 ---------
 
 The table below is generated by ``make pin-order`` from the pin order view of
-the layout of run 08, and ``make views`` fails when the two differ. Positions
+the layout of run 12, and ``make views`` fails when the two differ. Positions
 are the centres of the pins.
 
 .. pin order table, written by make pin-order from build/views/helena_vce.pins.tsv
