@@ -243,17 +243,19 @@ function.
    * - logic cells
      - 31,000
      - 31,245 at 24 entries (run 01); 31,670 in the netlist of runs 03 to
-       06, after later RTL changes (run 06)
+       08, after later RTL changes; 31,337 after the fixes of the closure
+       (run 13)
    * - flops
      - 5,000
      - 6,084 (runs 01 and 06)
    * - standard cells after synthesis, buffers and ties included
      - 0.63 mm2
-     - 34,539 cells of 562,174 um2 (run 06)
+     - 34,539 cells of 562,174 um2 (run 06); 34,033 of 557,409 um2
+       (run 13)
    * - standard-cell area of the routed layout
      -
      - 716,260 um2, with scan flops, clock trees, repair and hold cells
-       (run 05)
+       (run 05); 720,480 um2 (run 13)
    * - hold cells
      - 600
      - 295, of which 167 serve the SRAM inputs (run 05)

@@ -4,9 +4,11 @@
 The mutants check alone with the first draw, which is the sign-off's default,
 on commit ``e940bb9``: the RTL as frozen for run 08 and the bench with the
 cases of run 10. The same draw on commit ``cc1a525``, with the bench of run 08,
-gives the figures before. Run 08 recorded 29 of 30 for the default draw with
-the same RTL and bench, and the run on ``cc1a525`` caught 24 of 30, which
-points to a different draw. The cause was not looked into. Each run took under
+gives the figures before. Run 08 recorded 29 of 30 for its draw with the same
+RTL and bench, and the run on ``cc1a525`` caught 24 of 30. The draw of a
+whole sign-off without ``--seed`` is not the draw of ``--seed 1``: in run 13,
+on ``da262f5``, the whole sign-off's draw caught 30 of 30 and 19 of 20, and
+``--seed 1`` the figures below. Both are recorded. Each run took under
 six minutes on 4 threads::
 
    signoff run signoff/helena_vce.toml --only mutants --seed 1 -j 4 --out build/signoff/mut-seed1
@@ -77,10 +79,11 @@ On the release candidate
 ------------------------
 
 The draw was run again on commit ``89d4dd0``, with the RTL fixes of the
-closure (the receive front end, the slow-drain table and the link monitor,
-run 12) and the bench of that commit::
+receive front end, the slow-drain table and the link monitor's OLS row, and
+once more on ``da262f5``, the design of run 13 with the link hold while
+disabled. On ``89d4dd0``::
 
-   signoff run signoff/helena_vce.toml --only mutants --seed 1 -j 4 --out build/signoff/mut-final-1
+   signoff run signoff/helena_vce.toml --only mutants --seed 1 -j 4 --out build/signoff/mut-y-1
 
    PASS  mutants      2 of 2 items passed
          all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
@@ -106,3 +109,17 @@ bench moved the draw, and two new survivors change no output:
      - ``vce_csr.sv:211``, decode flag of ``SD_THRESHOLD`` without reset
      - The flag is loaded from the access address in every core cycle, and
        no access reaches the decode in the first cycle after a core reset.
+
+On ``da262f5`` the draw catches 26 of 30 and 18 of 20, with the five survivors
+above and one more of control logic::
+
+   PASS  mutants      2 of 2 items passed, 314 s
+         all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+         control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+         note: survivor 98 (control): rtl/vce_rx_frontend.sv:210: 'repeat_count_next == 2'd3' stuck at 0 in 'recognized_valid_next = 1'b1;'
+
+Mutant 98 leaves a newly recognized sequence unmarked, so the front end
+reports it again with each further word of it instead of once. No run was
+written for it, and the reason no output shows it was not established. The
+likely one is that every row of the transition table that a sequence leads
+to ignores a second report of that same sequence.

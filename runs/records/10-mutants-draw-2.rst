@@ -103,10 +103,11 @@ On the release candidate
 ------------------------
 
 The draw was run again on commit ``89d4dd0``, with the RTL fixes of the
-closure (the receive front end, the slow-drain table and the link monitor,
-run 12) and the bench of that commit::
+receive front end, the slow-drain table and the link monitor's OLS row, and
+once more on ``da262f5``, the design of run 13 with the link hold while
+disabled, with the same result::
 
-   signoff run signoff/helena_vce.toml --only mutants --seed 2 -j 4 --out build/signoff/mut-final-2
+   signoff run signoff/helena_vce.toml --only mutants --seed 2 -j 4 --out build/signoff/mut-y-2
 
    PASS  mutants      2 of 2 items passed
          all: 86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
