@@ -3,8 +3,8 @@ Helena-VCE integration
 
 Helena-VCE is delivered as a hard block, one instance for each inter-switch
 port of the chip. The PCS and SerDes of its link lie to the west of the block
-and the crossbar to the east. The figures below are those of run 12, the
-sign-off of commit ``8d2fe45`` that ``make signoff`` ran from a clean
+and the crossbar to the east. The figures below are those of run 13, the
+sign-off of commit ``da262f5`` that ``make signoff`` ran from a clean
 checkout, unless another run is named. The items still open are listed in
 ``signoff/pending``.
 
@@ -75,7 +75,7 @@ TopMetal1 stripes 6 um wide over the full height of the core, 77 of ``VDD``
 and 78 of ``VSS``, each net every 37.8 um with ``VDD`` and ``VSS`` 18.9 um
 apart. Those above the keep-out start at its halo. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` are connected to ``VDD`` inside the block. On the workload the
-block draws 44.0 mW, about 37 mA at 1.2 V.
+block draws 43.8 mW, about 36 mA at 1.2 V.
 
 The chip feeds the stripes from horizontal TopMetal2 straps of each net, with
 TopVia2 cuts at every crossing of a stripe of the same net. The sign-off's
@@ -84,8 +84,8 @@ the block at the crossings of straps 400 um apart for each net, ``VDD`` straps
 at 100 um and ``VSS`` straps at 300 um above the die's bottom edge, so that
 the two nets' straps are 200 um apart. That gives 377 feed points on ``VDD``
 and 304 on ``VSS`` (``signoff/helena_vce.power.toml``, written by ``make
-power-sources``). So fed, the drop inside the block is 0.019% (0.23 mV) on
-``VDD`` and 0.023% (0.28 mV) on ``VSS``, against the limit of 3% per rail.
+power-sources``). So fed, the drop inside the block is 0.018% (0.22 mV) on
+``VDD`` and 0.023% (0.27 mV) on ``VSS``, against the limit of 3% per rail.
 
 The block needs the chip's straps. The chip must run straps of each net at
 most 400 um apart across the block, each crossing every stripe of its net with
@@ -93,10 +93,11 @@ a TopVia2 cut. The sign-off's analysis was not run on the block fed at its
 TopMetal1 pins alone, without straps. For that case there is only the flow's
 estimate at placement, at the fast corner with the analysis's default
 activity, which read 3.32% on ``VDD`` and 2.37% on ``VSS`` in run 05 and
-3.50% on ``VDD`` and 2.16% on ``VSS`` in run 12. These figures are estimates,
-and both ``VDD`` figures are over the limit of 3%. Where the chip's straps lie
-elsewhere, ``make power-sources`` with the chip's pitch and offsets and the
-sign-off's drop analysis give the block's drop again. The chip's own drop up
+2.09% on ``VDD`` and 3.15% on ``VSS`` in run 13. These figures are estimates,
+and the ``VDD`` figure of run 05 and the ``VSS`` figure of run 13 are over the
+limit of 3%. Where the chip's straps lie elsewhere, ``make power-sources``
+with the chip's pitch and offsets and the sign-off's drop analysis give the
+block's drop again. The chip's own drop up
 to the straps adds to the block's and must be budgeted so that the two
 together stay within the chip's limit.
 
@@ -136,9 +137,10 @@ block's sinks are given below, counted from the clock pin driven by an
 arrival is taken midway between its early and late arrival. The skew is the
 latest less the earliest sink, and the insertion is the latest late arrival.
 The last column gives the port register farthest from the mean. Both modes
-have the same arrivals.
+have the same arrivals. They were measured in run 14, which rebuilt commit
+``da262f5`` to a DEF and netlist identical to those of run 13.
 
-.. list-table:: Clock arrivals inside the block, run 12 (ns)
+.. list-table:: Clock arrivals inside the block, run 14 (ns)
    :header-rows: 1
 
    * - Clock
@@ -151,86 +153,87 @@ have the same arrivals.
      - Port registers from the mean
    * - ``core_clk``
      - slow
-     - 1.302
-     - 1.537
-     - 1.608
-     - 0.306
-     - 1.688
-     - -0.235
+     - 1.253
+     - 1.411
+     - 1.613
+     - 0.360
+     - 1.694
+     - -0.058
    * - ``core_clk``
      - typical
-     - 0.799
-     - 0.971
-     - 1.011
-     - 0.212
-     - 1.061
-     - -0.172
+     - 0.803
+     - 0.894
+     - 0.967
+     - 0.164
+     - 1.015
+     - -0.077
    * - ``core_clk``
      - fast
-     - 0.513
-     - 0.641
-     - 0.676
-     - 0.163
-     - 0.710
-     - -0.128
+     - 0.511
+     - 0.599
+     - 0.649
+     - 0.138
+     - 0.681
+     - -0.088
    * - ``rx_clk``
      - slow
-     - 0.584
-     - 0.595
-     - 0.602
-     - 0.018
-     - 0.632
-     - -0.006
+     - 0.713
+     - 0.723
+     - 0.735
+     - 0.022
+     - 0.772
+     - -0.005
    * - ``rx_clk``
      - typical
-     - 0.385
-     - 0.394
-     - 0.399
-     - 0.014
-     - 0.419
-     - -0.003
+     - 0.446
+     - 0.454
+     - 0.463
+     - 0.017
+     - 0.486
+     - -0.004
    * - ``rx_clk``
      - fast
-     - 0.276
-     - 0.283
-     - 0.290
-     - 0.014
-     - 0.304
-     - +0.003
+     - 0.300
+     - 0.308
+     - 0.316
+     - 0.015
+     - 0.331
+     - -0.004
    * - ``reg_clk``
      - slow
-     - 0.598
-     - 0.614
-     - 0.641
-     - 0.043
-     - 0.673
-     - +0.027
-   * - ``reg_clk``
-     - typical
-     - 0.404
-     - 0.418
-     - 0.439
-     - 0.035
-     - 0.461
-     - +0.021
-   * - ``reg_clk``
-     - fast
-     - 0.295
-     - 0.306
-     - 0.322
+     - 0.627
+     - 0.639
+     - 0.655
      - 0.027
-     - 0.338
+     - 0.688
      - +0.016
+   * - ``reg_clk``
+     - typical
+     - 0.412
+     - 0.423
+     - 0.437
+     - 0.025
+     - 0.459
+     - +0.015
+   * - ``reg_clk``
+     - fast
+     - 0.292
+     - 0.302
+     - 0.314
+     - 0.022
+     - 0.330
+     - +0.013
 
-The earliest ``core_clk`` sinks are the flops of the free-running branch,
-which is taken ahead of the root gate for the PCS transmit register and the
-stop control, since they run while the gated clock is stopped. The PCS
-transmit register (``u_tx.pcs_word``) is therefore the port register farthest
-from the mean. The clock of each buffer SRAM leads its capture flops by
-design, by 0.159 to 0.176 ns at the slow corner. The chip balances its tree
-against the mean, which is also the reference of the port budgets. The timing
-models carry the insertion as their clock tree path arcs, as a function of the
-transition at the clock pin.
+The free-running branch of ``core_clk`` is taken ahead of the root gate for
+the PCS transmit register and the stop control, since they run while the gated
+clock is stopped. Its flops arrive early, so the PCS transmit register
+(``u_tx.pcs_word``) is the port register farthest from the mean at every
+corner, and at the fast corner it holds the earliest sink. At the slow and
+typical corners the earliest sink is the clock pin of a buffer SRAM. The clock
+of each buffer SRAM leads its capture flops by design, by 0.155 to 0.179 ns at
+the slow corner. The chip balances its tree against the mean, which is also
+the reference of the port budgets. The timing models carry the insertion as
+their clock tree path arcs, as a function of the transition at the clock pin.
 
 Port budgets
 ------------
@@ -334,7 +337,7 @@ A register access can be made in the first ``reg_clk`` cycle after
 4 ``reg_clk`` cycles may end with ``reg_err``. The project's four-state
 simulation of the resets (``make reset-x-check``) found no control output
 unknown after the three resets were released, on the RTL and on the final
-netlist.
+netlist, in run 14.
 
 Recovery and removal are timed by the sign-off at every asynchronously reset
 flop, 5,446 endpoints for recovery and 5,436 for removal in ``func``. The
@@ -345,7 +348,7 @@ and no removal check, since the constraints do not check hold on those
 paths. In ``shift`` each synchronizer passes its reset pin straight to its
 flops, so removal is not timed in that mode for the same reason.
 
-.. list-table:: Recovery and removal, run 12 (ns)
+.. list-table:: Recovery and removal, run 13 (ns)
    :header-rows: 1
    :widths: 10 10 40 40
 
@@ -355,21 +358,20 @@ flops, so removal is not timed in that mode for the same reason.
      - Removal
    * - ``func``
      - slow
-     - 1.829 at ``u_buffer.capture_data[127]``, from the ``core_clk``
+     - 3.292 at ``u_buffer.read_select[7]``, from the ``core_clk``
        synchronizer
-     - 0.805 at ``u_rx_fifo.wr_bin[2]``, from the rx path synchronizer
+     - 0.794 at ``u_rx_frontend.phase``, from the ``rx_clk`` synchronizer
    * - ``func``
      - fast
-     - 6.214 at ``u_buffer.capture_data[127]``, from the ``core_clk``
-       synchronizer
-     - 0.291 at ``u_rx_fifo.wr_bin[2]``, from the rx path synchronizer
+     - 6.810 at ``u_tx.pcs_word[15]``, from the ``core_clk`` synchronizer
+     - 0.281 at ``u_rx_frontend.phase``, from the ``rx_clk`` synchronizer
    * - ``shift``
      - slow
-     - 3.709 at ``u_buffer.capture_data[127]``, from ``core_rst_n``
+     - 4.138 at ``u_buffer.capture_data[146]``, from ``core_rst_n``
      - not timed
    * - ``shift``
      - fast
-     - 7.058 at ``u_buffer.capture_data[127]``, from ``core_rst_n``
+     - 7.267 at ``u_buffer.capture_data[146]``, from ``core_rst_n``
      - not timed
 
 Stop handshake
@@ -392,7 +394,7 @@ final netlists, each from three random initial states and from all ones. The
 gate-level runs have no cell delays. All nine runs gave the figures below. The
 run uses one seed.
 
-.. list-table:: Stop and restart run, run 12
+.. list-table:: Stop and restart run, run 13
    :header-rows: 1
    :widths: 40 60
 
@@ -406,13 +408,13 @@ run uses one seed.
    * - ``reg_clk`` stops
      - 70
    * - cycles used
-     - 44,371 of 50,000
+     - 43,055 of 50,000
    * - largest stop acknowledge
      - 545 cycles, against 557
    * - frames cut short at the pins
-     - 18, of which 17 left on the crossbar and each ended with
-       ``xbar_out_abort``, and 1 was discarded before leaving. None left
-       whole.
+     - 18, every one of which left on the crossbar and ended with
+       ``xbar_out_abort``. None left whole and none was discarded before
+       leaving.
    * - link resets seen at the pins
      - 33
    * - credit checks
@@ -428,6 +430,13 @@ every channel and the neighbor's credit and free buffers.
 
 Link
 ----
+
+A port whose ``CONTROL.enable`` is cleared holds its receiver as during a
+stop. Once enabled again, it stays offline and sends OLS until the hold is
+released, which takes at least 64 ``core_clk`` cycles, and only then starts
+the link reset exchange (*Helena-VCE interface*, section "Port states and link
+reset"). The port therefore never takes a reply to an LR that it sent before
+it was disabled.
 
 The link's round trip, from ``pcs_tx_data`` through the neighboring port
 back to ``pcs_rx_data``, both ends' SerDes, PCS and receive pipelines
@@ -450,8 +459,9 @@ netlist. Every one of the 6,084 flops is on a chain.
 
 The project's scan shift simulation (``make scan-shift``) shifted a pattern
 through every chain of the final netlist and compared the bits that came out.
+It was run in run 14, on the same netlist as that of run 13.
 
-.. list-table:: Scan chains of the final netlist, run 12
+.. list-table:: Scan chains of the final netlist, run 14
    :header-rows: 1
 
    * - Chain
@@ -483,7 +493,7 @@ Views
 views only when the final layout, the constraints, the kit's views or the
 scripts change. ``make views-selftest`` runs the checks on five faulty sets of
 views, each of which must fail. It is not part of ``make signoff`` and was
-not run in run 12. No view is committed.
+not run in run 13. No view is committed.
 
 .. list-table::
    :header-rows: 1
@@ -546,10 +556,10 @@ The parasitics are extracted from the final DEF by OpenROAD with the kit's
 extraction rules and the cut resistances of the kit's technology LEF, as the
 sign-off extracts them. The kit gives one extraction model, at nominal, and
 each corner's file scales its capacitance by its ``C_UNIT``: 1.12 at slow, 1
-at typical and 0.88 at fast, as the sign-off does. In run 12 each of the three
-files is the same as the sign-off's of its corner line for line, apart from
-the date in its header. That comparison was made once on the files of run 12,
-and ``make views`` does not repeat it.
+at typical and 0.88 at fast, as the sign-off does. In runs 12 and 13 each of
+the three files is the same as the sign-off's of its corner line for line,
+apart from the date in its header. That comparison was made separately on the
+files of those two runs, and ``make views`` does not repeat it.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -574,22 +584,22 @@ output port within 0.7 ps. The check then times the model in a wrapper under
 the same constraints, with the same drivers and loads, and compares at each
 port the latest and the earliest arrival that still meet setup and hold, and
 the late and the early clock-to-output. As the router writes them, the models
-of run 12 were kinder than the flat timing by up to 24.1 ps in setup, 6.7 ps
-in hold and 26.6 ps in early clock-to-output. Each arc is therefore moved by
-the difference measured at its port and transition, plus 0.2 ps: the setup and
-hold tables up, the shorter clock-to-output arc down and the longer up. ``make
-views`` fails where a model is still kinder anywhere. The router's sessions
-that write the models read the worst hold at the fast corner as 0.065 ns,
-against the sign-off's 0.066 ns, and the worst setup at the slow corner as
-0.929 ns, the sign-off's figure.
+of run 13 were kinder than the flat timing by up to 34.4 ps in setup, 1.8 ps
+in hold, 0.4 ps in late and 35.2 ps in early clock-to-output. Each arc is
+therefore moved by the difference measured at its port and transition, plus
+0.2 ps: the setup and hold tables up, the shorter clock-to-output arc down and
+the longer up. ``make views`` fails where a model is still kinder anywhere.
+The router's sessions that write the models read the worst hold at the fast
+corner as 0.125 ns, the sign-off's figure, and the worst setup at the slow
+corner as 0.936 ns, against the sign-off's 0.937 ns.
 
 The table gives how far the delivered models lie from the flat timing of
-run 12, as the smallest and the largest difference at any port. A negative
+run 13, as the smallest and the largest difference at any port. A negative
 figure means that the model is the more pessimistic. The three resets and
 ``stop_req`` are left out, because their bound is a delay limit inside the
 block, which the model gives as a setup arc to the clock.
 
-.. list-table:: Timing models against the flat timing of run 12 (ps)
+.. list-table:: Timing models against the flat timing of run 13 (ps)
    :header-rows: 1
 
    * - Mode
@@ -600,40 +610,40 @@ block, which the model gives as a setup arc to the clock.
      - Early clock-to-output
    * - ``func``
      - slow
-     - -14.5 to -0.1
-     - -27.9 to -0.2
-     - -29.3 to -3.5
+     - -14.4 to -0.1
+     - -65.3 to -0.2
+     - -41.2 to -1.9
      - -0.3 to -0.1
    * - ``func``
      - typical
-     - -11.5 to -0.1
-     - -21.5 to -0.2
-     - -24.1 to -2.2
+     - -11.8 to -0.1
+     - -47.5 to -0.2
+     - -37.0 to -1.4
      - -0.3 to -0.1
    * - ``func``
      - fast
-     - -11.3 to -0.1
-     - -18.4 to -0.2
-     - -19.7 to -1.7
+     - -5.9 to -0.2
+     - -37.4 to -0.3
+     - -32.8 to -1.2
      - -0.3 to -0.1
    * - ``shift``
      - slow
-     - -14.5 to -0.1
-     - -27.9 to -0.2
-     - -30.0 to -3.0
+     - -14.4 to -0.1
+     - -65.3 to -0.2
+     - -41.1 to -0.7
      - -0.3 to -0.1
    * - ``shift``
      - typical
-     - -11.5 to -0.1
-     - -21.5 to -0.2
-     - -24.1 to -1.8
-     - -0.2 to -0.1
+     - -11.8 to -0.1
+     - -47.5 to -0.2
+     - -37.1 to -0.2
+     - -0.6 to -0.1
    * - ``shift``
      - fast
-     - -11.3 to -0.2
-     - -18.4 to -0.2
-     - -19.7 to -1.7
-     - -0.3 to -0.1
+     - -5.9 to -0.1
+     - -37.4 to -0.3
+     - -32.8 to -0.2
+     - -0.7 to -0.1
 
 The figures hold at the drivers and loads of the block's constraints. At other
 input transitions and loads the tables are moved by the same amounts, and the
@@ -643,7 +653,7 @@ Pin order
 ---------
 
 The table below is generated by ``make pin-order`` from the pin order view of
-the layout of run 12, and ``make views`` fails when the two differ. Positions
+the layout of run 13, and ``make views`` fails when the two differ. Positions
 are the centres of the pins.
 
 .. pin order table, written by make pin-order from build/views/helena_vce.pins.tsv
