@@ -137,10 +137,9 @@ block's sinks are given below, counted from the clock pin driven by an
 arrival is taken midway between its early and late arrival. The skew is the
 latest less the earliest sink, and the insertion is the latest late arrival.
 The last column gives the port register farthest from the mean. Both modes
-have the same arrivals. They were measured in run 14, which rebuilt commit
-``da262f5`` to a DEF and netlist identical to those of run 13.
+have the same arrivals. They were measured in run 13.
 
-.. list-table:: Clock arrivals inside the block, run 14 (ns)
+.. list-table:: Clock arrivals inside the block, run 13 (ns)
    :header-rows: 1
 
    * - Clock
@@ -337,7 +336,7 @@ A register access can be made in the first ``reg_clk`` cycle after
 4 ``reg_clk`` cycles may end with ``reg_err``. The project's four-state
 simulation of the resets (``make reset-x-check``) found no control output
 unknown after the three resets were released, on the RTL and on the final
-netlist, in run 14.
+netlist, in run 13.
 
 Recovery and removal are timed by the sign-off at every asynchronously reset
 flop, 5,446 endpoints for recovery and 5,436 for removal in ``func``. The
@@ -459,9 +458,9 @@ netlist. Every one of the 6,084 flops is on a chain.
 
 The project's scan shift simulation (``make scan-shift``) shifted a pattern
 through every chain of the final netlist and compared the bits that came out.
-It was run in run 14, on the same netlist as that of run 13.
+It was run in run 13.
 
-.. list-table:: Scan chains of the final netlist, run 14
+.. list-table:: Scan chains of the final netlist, run 13
    :header-rows: 1
 
    * - Chain

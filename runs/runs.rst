@@ -117,3 +117,30 @@ The record of each run is under ``runs/records``.
      -
      -
      -
+   * - 12 whole sign-off of the first closure candidate
+     - ``8d2fe45``
+     - whole sign-off, PASS (first attempt on 89d4dd0 stopped in the clock tree stage)
+     - +0.929
+     - 0
+     - +0.066
+     - 48 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 727,569
+   * - 13 closure of the changed design
+     - ``da262f5``
+     - whole sign-off with --record, PASS
+     - +0.937
+     - 0
+     - +0.125
+     - 45 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 720,480
+   * - 14 release bars on the closure commit
+     - ``da262f5``
+     - whole sign-off with --release, FAIL on record alone
+     - +0.937
+     - 0
+     - +0.125
+     - as run 13
+     - 0
+     - 720,480
