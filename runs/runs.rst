@@ -144,3 +144,12 @@ The record of each run is under ``runs/records``.
      - as run 13
      - 0
      - 720,480
+   * - 15 release
+     - ``8763911``
+     - whole sign-off with --release, PASS
+     - +0.937
+     - 0
+     - +0.125
+     - as run 13
+     - 0
+     - 720,480
