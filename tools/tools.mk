@@ -11,7 +11,7 @@ synth_run = SYNTH_OUT=$(1) SYNTH_THREADS=$(TOOL_THREADS) $(GATESYN) $(SYNTH_SCRI
   || { tail -20 $(1)/log.txt; exit 1; }; grep -E "FLOW-040|PROOF-001" $(1)/log.txt
 
 # placement and routing: a stage script of flow/ with its input database or netlist
-pnr_run = FLOW_THREADS=$(TOOL_THREADS) FLOW_IN=$(2) FLOW_OUT=$(3) $(LAYPNR) -exit $(1) > $(3)/log.txt 2>&1
+pnr_run = FLOW_THREADS=$(LAYOUT_THREADS) FLOW_IN=$(2) FLOW_OUT=$(3) $(LAYPNR) -exit $(1) > $(3)/log.txt 2>&1
 
 # Equivalence of a layout netlist with the RTL, in the real folder $(1), inputs one below it:
 # $(2) netlist, $(3) synthesis stages, $(4) RTL files, $(5) Liberty files. The scan outputs
