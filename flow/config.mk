@@ -1,5 +1,8 @@
 # setup
 export FLOW_TOP := helena_vce
+# The placer, tree builder and router give another layout at another thread count, so every
+# stage that changes the layout runs at this one.
+export LAYOUT_THREADS := 6
 export FLOW_SITE := CoreSite
 export FLOW_SIGNAL_LAYERS := Metal2-Metal5
 export FLOW_PIN_LAYER_HORIZONTAL := Metal3
@@ -44,7 +47,6 @@ export CTS_SETUP_MARGIN := 0.05
 export CTS_HOLD_MARGIN := 0.1
 
 # routing
-export ROUTE_THREADS := 8
 export ROUTE_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export ROUTE_CONGESTION_ITERATIONS := 100
 export ROUTE_SETUP_MARGIN := 0.05

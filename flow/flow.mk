@@ -46,7 +46,7 @@ FORCE:
 # synthesis
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(RTL_FILES) $(call settings_of,SYNTH_% TOOL_%))
+	$(call content_stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(RTL_FILES) $(call settings_of,SYNTH_%))
 
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages $@
@@ -55,7 +55,7 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha
 
 # floorplan, with the scan flops swapped in
 $(FLOW_BUILD)/floorplan/inputs.sha: FORCE $(SYNTH_NETLIST)
-	$(call content_stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% FLOORPLAN_% TOOL_%))
+	$(call content_stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% FLOORPLAN_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/floorplan/inputs.sha
 	$(call pnr_run,flow/floorplan.tcl,$(SYNTH_NETLIST),$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
@@ -63,7 +63,7 @@ $(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/floorplan/inputs.sha
 
 # power grid
 $(FLOW_BUILD)/pdn/inputs.sha: FORCE $(FLOW_BUILD)/floorplan/floorplan.odb
-	$(call content_stamp,$(FLOW_BUILD)/floorplan/floorplan.odb flow/setup.tcl flow/pdn.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% PDN_% TOOL_%))
+	$(call content_stamp,$(FLOW_BUILD)/floorplan/floorplan.odb flow/setup.tcl flow/pdn.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% PDN_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/pdn/inputs.sha
 	$(call pnr_run,flow/pdn.tcl,$(FLOW_BUILD)/floorplan/floorplan.odb,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
@@ -71,7 +71,7 @@ $(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/pdn/inputs.sha
 
 # global placement and scan chains
 $(FLOW_BUILD)/place/inputs.sha: FORCE $(FLOW_BUILD)/pdn/pdn.odb
-	$(call content_stamp,$(FLOW_BUILD)/pdn/pdn.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/checks.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% PLACE_% SCAN_% TOOL_%))
+	$(call content_stamp,$(FLOW_BUILD)/pdn/pdn.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/checks.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% PLACE_% SCAN_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha
 	$(call pnr_run,flow/place.tcl,$(FLOW_BUILD)/pdn/pdn.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
@@ -79,7 +79,7 @@ $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha
 
 # repair, detailed placement and timing
 $(FLOW_BUILD)/detail/inputs.sha: FORCE $(FLOW_BUILD)/place/place.odb
-	$(call content_stamp,$(FLOW_BUILD)/place/place.odb flow/setup.tcl flow/detail.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% DETAIL_% TOOL_%))
+	$(call content_stamp,$(FLOW_BUILD)/place/place.odb flow/setup.tcl flow/detail.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% DETAIL_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/detail/detail.odb: $(FLOW_BUILD)/detail/inputs.sha
 	$(call pnr_run,flow/detail.tcl,$(FLOW_BUILD)/place/place.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
@@ -87,7 +87,7 @@ $(FLOW_BUILD)/detail/detail.odb: $(FLOW_BUILD)/detail/inputs.sha
 
 # clock trees, then timing repair with the trees built
 $(FLOW_BUILD)/cts/inputs.sha: FORCE $(FLOW_BUILD)/detail/detail.odb
-	$(call content_stamp,$(FLOW_BUILD)/detail/detail.odb flow/setup.tcl flow/cts.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% CTS_% TOOL_%))
+	$(call content_stamp,$(FLOW_BUILD)/detail/detail.odb flow/setup.tcl flow/cts.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% CTS_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha
 	FLOW_TREE_BUILT=0 $(call pnr_run,flow/cts.tcl,$(FLOW_BUILD)/detail/detail.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
@@ -95,25 +95,23 @@ $(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha
 
 # global and detailed routing, with repair, antenna diodes and fill cells
 $(FLOW_BUILD)/route/inputs.sha: FORCE $(FLOW_BUILD)/cts/cts.odb
-	$(call content_stamp,$(FLOW_BUILD)/cts/cts.odb flow/setup.tcl flow/route.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% CTS_HOLD_MARGIN ROUTE_% TOOL_%))
+	$(call content_stamp,$(FLOW_BUILD)/cts/cts.odb flow/setup.tcl flow/route.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% CTS_HOLD_MARGIN ROUTE_% LAYOUT_THREADS))
 
-$(FLOW_BUILD)/route/route.odb: private TOOL_THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/route/inputs.sha
 	FLOW_TREE_BUILT=1 $(call pnr_run,flow/route.tcl,$(FLOW_BUILD)/cts/cts.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
 	grep -E "^(route|timing):" $(@D)/log.txt
 
 # ECO: the last repairs on the routed database, on extracted wires
 $(FLOW_BUILD)/eco/inputs.sha: FORCE $(FLOW_BUILD)/route/route.odb
-	$(call content_stamp,$(FLOW_BUILD)/route/route.odb flow/setup.tcl flow/eco.tcl flow/cuts.tcl $(SDC_FILES) $(KIT_FILES) $(FINISH_RC_RULES) tools/tools.mk,$(call settings_of,FLOW_% ECO_% FINISH_RC_RULES ROUTE_FILL_CELLS TOOL_%))
+	$(call content_stamp,$(FLOW_BUILD)/route/route.odb flow/setup.tcl flow/eco.tcl flow/cuts.tcl $(SDC_FILES) $(KIT_FILES) $(FINISH_RC_RULES) tools/tools.mk,$(call settings_of,FLOW_% ECO_% FINISH_RC_RULES ROUTE_FILL_CELLS LAYOUT_THREADS))
 
-$(FLOW_BUILD)/eco/eco.odb: private TOOL_THREADS = $(ROUTE_THREADS)
 $(FLOW_BUILD)/eco/eco.odb: $(FLOW_BUILD)/eco/inputs.sha
 	FLOW_TREE_BUILT=1 $(call pnr_run,flow/eco.tcl,$(FLOW_BUILD)/route/route.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
 	grep -E "^eco:" $(@D)/log.txt
 
 # checks and timing of the routed layout on extracted wires
 $(FLOW_BUILD)/finish/inputs.sha: FORCE $(FLOW_BUILD)/eco/eco.odb
-	$(call content_stamp,$(FLOW_BUILD)/eco/eco.odb flow/setup.tcl flow/finish.tcl flow/cuts.tcl $(SDC_FILES) $(KIT_FILES) $(FINISH_RC_RULES) tools/tools.mk,$(call settings_of,FLOW_% FINISH_% TOOL_%))
+	$(call content_stamp,$(FLOW_BUILD)/eco/eco.odb flow/setup.tcl flow/finish.tcl flow/cuts.tcl $(SDC_FILES) $(KIT_FILES) $(FINISH_RC_RULES) tools/tools.mk,$(call settings_of,FLOW_% FINISH_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/finish/$(FLOW_TOP).def: $(FLOW_BUILD)/finish/inputs.sha
 	FLOW_TREE_BUILT=1 $(call pnr_run,flow/finish.tcl,$(FLOW_BUILD)/eco/eco.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
@@ -156,7 +154,7 @@ routed-image: $(FLOW_BUILD)/finish/$(FLOW_TOP).png
 # equivalence of the placed netlist with the RTL
 EQ_LIBS := $(FLOW_SLOW_LIBS)
 $(FLOW_BUILD)/equivalence/inputs.sha: FORCE $(FLOW_BUILD)/place/place.odb
-	$(call content_stamp,$(FLOW_BUILD)/place/$(FLOW_TOP).v $(RTL_FILES) $(EQ_LIBS) tools/tools.mk,$(RTL_FILES) $(call settings_of,EQ_% TOOL_%))
+	$(call content_stamp,$(FLOW_BUILD)/place/$(FLOW_TOP).v $(RTL_FILES) $(EQ_LIBS) tools/tools.mk,$(RTL_FILES) $(call settings_of,EQ_%))
 
 $(FLOW_BUILD)/equivalence/passed: $(FLOW_BUILD)/equivalence/inputs.sha
 	$(call eq_check,$(FLOW_BUILD)/equivalence/run,$(FLOW_BUILD)/place/$(FLOW_TOP).v,$(FLOW_BUILD)/synth/stages,$(RTL_FILES),$(EQ_LIBS))
@@ -209,7 +207,7 @@ views_corner = $(patsubst $(call views_mode,$(1))_%,%,$(1))
 
 $(VIEWS_SCRATCH)/inputs.sha: FORCE $(FINAL).def
 	$(call content_stamp,$(FINAL).def $(FINAL).v $(VIEWS_SCRIPTS) $(SDC_FILES) $(KIT_FILES) $(FINISH_RC_RULES) \
-	  $(VIEWS_LIBS_typ_1p20V_25C) tools/tools.mk,$(call settings_of,FLOW_% VIEWS_% FINISH_RC_RULES TOOL_%))
+	  $(VIEWS_LIBS_typ_1p20V_25C) tools/tools.mk,$(call settings_of,FLOW_% VIEWS_% FINISH_RC_RULES LAYOUT_THREADS))
 
 # abstract
 $(VIEWS_BUILD)/$(FLOW_TOP).lef: $(VIEWS_SCRATCH)/inputs.sha
