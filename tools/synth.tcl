@@ -25,9 +25,14 @@ set_design_rules -same_polarity
 
 read_rtl -top $env(SYNTH_TOP) {*}$env(SYNTH_FILES)
 
-# the test inputs stay free here, as in layout
+# The test inputs stay free here, as in layout. The reset ports are timed as inputs, because
+# registers whose clear lies on an exception path keep their enable multiplexers.
 set flow_test_free 1
+set synthesis_resets_timed 1
 read_sdc -read_dir $env(SYNTH_SDC_DIR) $env(SYNTH_SDC)
+
+# registers that share an enable share a clock gate
+set_clock_gating -except [split $env(SYNTH_CLOCK_GATE_EXCEPT)] -cells $env(SYNTH_CLOCK_GATE) -min_bits $env(SYNTH_CLOCK_GATE_MIN_BITS) -max_bits $env(SYNTH_CLOCK_GATE_MAX_BITS)
 
 # root gate and module clock gates stay as instantiated
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
@@ -40,8 +45,8 @@ report_checks -path_count 20 > $out/paths.txt
 write_netlist $out/$env(SYNTH_TOP).v
 
 # counts: logic cells leave out buffers and ties
-set count [dict create all 0 logic 0 flops 0 macros 0]
-set area [dict create all 0.0 logic 0.0 flops 0.0 macros 0.0]
+set count [dict create all 0 logic 0 flops 0 gates 0 macros 0]
+set area [dict create all 0.0 logic 0.0 flops 0.0 gates 0.0 macros 0.0]
 foreach cell [get_cells *] {
   set ref [get_property $cell ref_name]
   set kinds [expr {[string match RM_* $ref] ? {macros} : {all}}]
@@ -51,14 +56,18 @@ foreach cell [get_cells *] {
   if {[regexp {^sg13g2_s?dfrbp} $ref]} {
     lappend kinds flops
   }
+  if {$ref eq "sg13g2_slgcp_1"} {
+    lappend kinds gates
+  }
   foreach kind $kinds {
     dict incr count $kind
     dict set area $kind [expr {[dict get $area $kind] + [get_property $cell area]}]
   }
 }
-set summary [format "cells: %d standard cells of %.0f um2, %d logic cells without buffers and ties of %.0f um2, %d flops of %.0f um2, %d macros of %.0f um2" \
+set summary [format "cells: %d standard cells of %.0f um2, %d logic cells without buffers and ties of %.0f um2, %d flops of %.0f um2, %d clock gates of %.0f um2, %d macros of %.0f um2" \
   [dict get $count all] [dict get $area all] [dict get $count logic] [dict get $area logic] \
-  [dict get $count flops] [dict get $area flops] [dict get $count macros] [dict get $area macros]]
+  [dict get $count flops] [dict get $area flops] [dict get $count gates] [dict get $area gates] \
+  [dict get $count macros] [dict get $area macros]]
 puts $summary
 set file [open $out/counts.txt w]
 puts $file $summary
