@@ -69,10 +69,18 @@ set_max_delay 9.4 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 # core to reg: synchronized or held, so hold is not checked
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
 
-# resets assert asynchronously and release through a synchronizer on their own clock
-set_max_delay 9.4 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n reg_rst_n}]
-# resets: asynchronous, so hold is not checked
-set_false_path -hold -from [get_ports {core_rst_n rx_rst_n reg_rst_n}]
+# Synthesis sets synthesis_resets_timed and times each reset port as an input of its clock,
+# with the same 9.4 ns, because registers whose clear is on an exception path get no clock gate.
+if {[info exists synthesis_resets_timed] && $synthesis_resets_timed} {
+  set_input_delay {*}$core_outside -max 0.0 [get_ports core_rst_n]
+  set_input_delay {*}$rx_outside -max 0.0 [get_ports rx_rst_n]
+  set_input_delay {*}$reg_outside -max 0.0 [get_ports reg_rst_n]
+} else {
+  # resets assert asynchronously and release through a synchronizer on their own clock
+  set_max_delay 9.4 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n reg_rst_n}]
+  # resets: asynchronous, so hold is not checked
+  set_false_path -hold -from [get_ports {core_rst_n rx_rst_n reg_rst_n}]
+}
 
 # stop_req is asynchronous and passes a two-flop synchronizer on the free-running core clock
 set_max_delay 9.4 -ignore_clock_latency -from [get_ports stop_req]

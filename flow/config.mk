@@ -8,6 +8,18 @@ export FLOW_SIGNAL_LAYERS := Metal2-Metal5
 export FLOW_PIN_LAYER_HORIZONTAL := Metal3
 export FLOW_PIN_LAYERS_VERTICAL := Metal4 Metal2
 
+# synthesis: registers that share an enable share a clock gate, at most eight of them so that
+# the gate drives them without a tree under the kit's fanout limit of 8
+export SYNTH_CLOCK_GATE := sg13g2_slgcp_1
+export SYNTH_CLOCK_GATE_MIN_BITS := 3
+export SYNTH_CLOCK_GATE_MAX_BITS := 8
+# Registers that load from an SRAM's output keep their enable multiplexers, because behind a gate
+# their clock would come before the macro's, which must lead them by 0 to 0.3 ns. So do the
+# registers on port paths, whose clock must stay within 0.25 ns of the mean arrival.
+export SYNTH_CLOCK_GATE_EXCEPT := u_classifier.cmap_rdata u_classifier.wr_route u_classifier.wr_vc \
+  u_desc_queue.head_desc u_scheduler.out_word u_scheduler.stall_count u_tx.credit u_tx.frame_sof_code \
+  u_tx.frame_vc u_tx.store
+
 # floorplan
 export FLOORPLAN_UTILIZATION := 53
 export FLOORPLAN_ASPECT := 1.6
@@ -37,7 +49,9 @@ export PLACE_PORT_REGISTERS := pcs_tx_* xbar_out_* xbar_in_ready stop_ack link_u
 export PLACE_PORT_REGISTER_DISTANCE := 120
 
 # clock trees
-export CTS_ROOT_DEPTH := 20
+# The roots stand below the north macro row, 384 um under the clock pin, because the channel
+# between the north macros is full of port registers and a buffer put there is legalized far away.
+export CTS_ROOT_DEPTH := 400
 export CTS_DRIVER := sg13g2_buf_8
 export CTS_LEAF := sg13g2_buf_8
 export CTS_DELAY := sg13g2_buf_2

@@ -72,7 +72,23 @@ foreach macro [$block getInsts] {
       lappend clock_pins $iterm
     }
   }
-  set keyed [lmap flop [capture_flops $macro] {list [lindex [$flop getLocation] 0] $flop}]
+  # Capture flops behind a clock gate of synthesis are left to the tree builder, which balances
+  # the gate's branch against the rest of the tree, so they come about level with the mean.
+  set macro_net [[lindex $clock_pins 0] getNet]
+  set keyed {}
+  set gated 0
+  foreach flop [capture_flops $macro] {
+    set clock_net [[$flop findITerm CLK] getNet]
+    if {$clock_net eq $macro_net} {
+      lappend keyed [list [lindex [$flop getLocation] 0] $flop]
+      continue
+    }
+    set gate_out [$clock_net getFirstOutput]
+    if {$gate_out eq "NULL" || [[[$gate_out getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
+      error "cts: capture flop [$flop getName] of [$macro getName] is clocked apart from the macro"
+    }
+    incr gated
+  }
   set flops [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
 
   set loads [lmap iterm $clock_pins {pin_of $iterm}]
@@ -92,7 +108,7 @@ foreach macro [$block getInsts] {
   }
   set driver [insert_buffer -buffer_cell $::env(CTS_DRIVER) -load_pins $loads \
     -location [centre_of [[lindex $clock_pins 0] getBBox]] -buffer_name macro${index}_clock -net_name macro${index}_clock]
-  puts "cts: [$macro getName]: driver [get_full_name $driver], [llength $clock_pins] clock pins, [llength $flops] capture flops"
+  puts "cts: [$macro getName]: driver [get_full_name $driver], [llength $clock_pins] clock pins, [llength $flops] capture flops on leaves, $gated behind clock gates"
   incr index
 }
 
@@ -126,32 +142,62 @@ proc mean_arrival {pins} {
   }
   return [expr {$total / [llength $pins]}]
 }
+
+# core registers behind the root gate, and the free-running ones with those behind their own gates
+proc behind_root_gate {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {$inst eq $::root_gate} {
+      return 1
+    }
+    set input [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]
+    if {[$inst findITerm $input] eq "NULL"} {
+      return 0
+    }
+    set net [[$inst findITerm $input] getNet]
+  }
+  return 0
+}
 set gated_sinks {}
-foreach pin [all_registers -clock_pins] {
-  if {$pin ni $free_sinks} {
+set free_registers {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  if {[behind_root_gate $pin]} {
     lappend gated_sinks $pin
+  } else {
+    lappend free_registers $pin
   }
 }
 
-# delay the free-running branch at its root, one buffer at a time, until it meets the gated leaves
-set gated_mean [mean_arrival $gated_sinks]
-set gap [expr {$gated_mean - [mean_arrival $free_sinks]}]
-puts [format "cts: free-running branch %.3f ns ahead of the gated leaves" $gap]
+# Delay the branch that comes first at its root, one buffer at a time, until the free-running
+# registers meet those behind the root gate: the free root, or the root gate's clock pin.
+set gap [expr {[mean_arrival $gated_sinks] - [mean_arrival $free_registers]}]
+puts [format "cts: free-running registers %.3f ns ahead of the gated ones" $gap]
 set step 0
-while {$gap > $::env(CTS_FREE_TOLERANCE) && $step < 8} {
-  set input [get_pins -of_objects $free_root -filter "direction == input"]
-  unset_dont_touch $free_root
-  set delay [insert_buffer -buffer_cell $::env(CTS_DELAY) -load_pins $input \
-    -location [list [expr {$pin_x + 10.0}] [expr {$root_y - 4.0 * ($step + 1)}]] \
-    -buffer_name core_free_delay -net_name core_free_delay]
-  set_dont_touch $free_root
+while {abs($gap) > $::env(CTS_FREE_TOLERANCE) && $step < 8} {
+  if {$gap > 0} {
+    set input [get_pins -of_objects $free_root -filter "direction == input"]
+    unset_dont_touch $free_root
+    set delay [insert_buffer -buffer_cell $::env(CTS_DELAY) -load_pins $input \
+      -location [list [expr {$pin_x + 10.0}] [expr {$root_y - 4.0 * ($step + 1)}]] \
+      -buffer_name core_free_delay -net_name core_free_delay]
+    set_dont_touch $free_root
+    set free_root $delay
+  } else {
+    lassign [$root_gate getLocation] gate_x gate_y
+    set delay [insert_buffer -buffer_cell $::env(CTS_DELAY) -load_pins [get_pins -of_objects [get_cells [$root_gate getName]] -filter "name == CLK"] \
+      -location [list [micron $gate_x] [expr {[micron $gate_y] - 4.0}]] -buffer_name core_gated_delay -net_name core_gated_delay]
+  }
   set_dont_touch $delay
-  set free_root $delay
   detailed_placement
   estimate_parasitics -placement
-  set next [expr {$gated_mean - [mean_arrival $free_sinks]}]
-  puts [format "cts: delay buffer %d, free-running branch %.3f ns ahead" [incr step] $next]
-  if {$next < -$::env(CTS_FREE_TOLERANCE)} {
+  set next [expr {[mean_arrival $gated_sinks] - [mean_arrival $free_registers]}]
+  puts [format "cts: delay buffer %d, free-running registers %.3f ns ahead" [incr step] $next]
+  if {$next * $gap < 0 && abs($next) > $::env(CTS_FREE_TOLERANCE)} {
     break
   }
   set gap $next

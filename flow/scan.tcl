@@ -120,6 +120,26 @@ proc scan_swap {} {
     incr count
   }
   puts "scan: $count flops swapped for scan flops"
+
+  # Synthesis ties the test enable of its clock gates low. Each takes scan_en, so that every
+  # register behind a gate is clocked while the chains shift.
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+      continue
+    }
+    set test_enable [$inst findITerm SCE]
+    set net [$test_enable getNet]
+    if {$net ne "NULL"} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_tielo"} {
+        continue
+      }
+    }
+    $test_enable connect $scan_en
+    incr gates
+  }
+  puts "scan: $gates clock gates take scan_en as test enable"
 }
 
 

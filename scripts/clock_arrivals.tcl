@@ -99,11 +99,55 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# the clock gate of synthesis ahead of a clock pin, through buffers and inverters; the root gate
+# comes from the RTL and gates every core register, so it is passed
+proc gate_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master eq "sg13g2_slgcp_1" && ![string match *u_root_gate* [$inst getName]]} {
+      return [plain [$inst getName]]
+    }
+    if {$master eq "sg13g2_slgcp_1"} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # arrivals exist once the timer has run
 report_worst_slack -max
 
+# setup and hold of each clock gate's enable, and the worst enable paths
+set gate_pins {}
+set gates [open [file rootname $arrival_file].gates.tsv w]
+puts $gates "gate\tpin\tsetup\thold"
+foreach inst [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+  set slacks {}
+  foreach side {max min} {
+    set paths [find_timing_paths -to [get_pins -of_objects $inst -filter "name == GATE"] -path_delay $side]
+    lappend slacks [expr {[llength $paths] ? [[lindex $paths 0] slack] * 1e9 : "none"}]
+  }
+  lappend gate_pins [get_pins -of_objects $inst -filter "name == GATE"]
+  puts $gates "[name_of $inst]\tGATE\t[join $slacks \t]"
+}
+close $gates
+if {[llength $gate_pins]} {
+  report_checks -to $gate_pins -path_delay max -format full_clock_expanded -digits 3 > [file rootname $arrival_file].gates_setup.rpt
+  report_checks -to $gate_pins -path_delay min -format full_clock_expanded -digits 3 > [file rootname $arrival_file].gates_hold.rpt
+}
+
 set out [open $arrival_file w]
-puts $out "clock\tkind\tsink\towner\tearly\tlate"
+puts $out "clock\tkind\tsink\towner\tgate\tearly\tlate"
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set name [name_of $cell]
@@ -124,7 +168,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   foreach arrival [arrival_of $pin] {
     lassign $arrival clock early late
-    puts $out "$clock\t$kind\t[name_of $pin]\t$owner\t$early\t$late"
+    puts $out "$clock\t$kind\t[name_of $pin]\t$owner\t[gate_of $pin]\t$early\t$late"
   }
 }
 close $out
