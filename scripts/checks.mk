@@ -18,7 +18,7 @@ define check_simulate
 endef
 
 .PHONY: scan-shift scan-shift-selftest reset-x-check reset-x-check-selftest checks-selftest
-.PHONY: check-sram-model check-sram-model-selftest
+.PHONY: check-sram-model check-sram-model-selftest power-breakdown power-breakdown-selftest
 
 scan-shift:
 	$(require_simulator)
@@ -93,4 +93,68 @@ check-sram-model-selftest:
 	$(call sram_model_fault,late_read)
 	$(call sram_model_fault,dropped_write)
 
-checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-selftest
+# power by group and unit of a sign-off run, against another run with POWER_BEFORE
+POWER_RUN ?= build/signoff/helena_vce
+POWER_BEFORE ?=
+POWER_BUILD ?= build/power
+POWER_FAULTS := $(POWER_BUILD)/faults
+
+power-breakdown:
+	scripts/power_breakdown $(POWER_RUN) $(if $(POWER_BEFORE),--before $(POWER_BEFORE)) \
+	  --out $(POWER_BUILD)/breakdown.rst --json $(POWER_BUILD)/breakdown.json
+
+# $(1) case: a folder of links to the run's three inputs, of which the case then replaces one
+define power_case
+	rm -rf $(POWER_FAULTS)/$(1) && mkdir -p $(POWER_FAULTS)/$(1)/power $(POWER_FAULTS)/$(1)/layout
+	for file in power/instances.tsv report.json layout/final.v; do \
+	  test -r $(POWER_RUN)/$$file || { echo "power-breakdown: $(POWER_RUN)/$$file not found"; exit 1; }; \
+	  ln -s $(abspath $(POWER_RUN))/$$file $(POWER_FAULTS)/$(1)/$$file; done
+endef
+
+# $(1) case, $(2) file in the case, $(3) command from the original on stdin to the damaged copy on stdout
+define power_damage
+	$(call power_case,$(1))
+	rm $(POWER_FAULTS)/$(1)/$(2)
+	$(3) < $(POWER_RUN)/$(2) > $(POWER_FAULTS)/$(1)/$(2)
+	! cmp -s $(POWER_RUN)/$(2) $(POWER_FAULTS)/$(1)/$(2) || { echo "power-breakdown: the $(1) damage did not apply"; exit 1; }
+endef
+
+# report.json with power_mw times $(1)
+power_scale = python3 -c 'import json, sys; report = json.load(sys.stdin); report["figures"]["power_mw"] *= $(1); json.dump(report, sys.stdout)'
+
+# $(1) case, $(2) the message it must fail with
+define power_expect_fail
+	if scripts/power_breakdown $(POWER_FAULTS)/$(1) > $(POWER_FAULTS)/$(1).log 2>&1; then \
+	  echo "power-breakdown: self-test fail: the $(1) case passed"; exit 1; fi
+	grep -q -e '$(2)' $(POWER_FAULTS)/$(1).log && ! grep -q Traceback $(POWER_FAULTS)/$(1).log \
+	  || { tail -5 $(POWER_FAULTS)/$(1).log; echo "power-breakdown: self-test fail: the $(1) case did not fail with '$(2)'"; exit 1; }
+	echo "power-breakdown: self-test pass: $(1): $$(tail -1 $(POWER_FAULTS)/$(1).log)"
+endef
+
+power-breakdown-selftest:
+	$(call power_case,intact)
+	scripts/power_breakdown $(POWER_FAULTS)/intact > $(POWER_FAULTS)/intact.log 2>&1 \
+	  || { tail -5 $(POWER_FAULTS)/intact.log; echo "power-breakdown: self-test fail: the undamaged copy failed"; exit 1; }
+	$(call power_damage,truncated,power/instances.tsv,head -c 6000000)
+	$(call power_expect_fail,truncated,no row for instance)
+	$(call power_damage,not_a_number,power/instances.tsv,sed '5000s/\t[^\t]*$$/\tnan/')
+	$(call power_expect_fail,not_a_number,line 5000 does not parse)
+	$(call power_damage,no_column,power/instances.tsv,sed 1s/leakage_w/leakage/)
+	$(call power_expect_fail,no_column,no column leakage_w)
+	$(call power_damage,extra_row,power/instances.tsv,sed '$$a extra_inverter\tsg13g2_inv_1\t0.0\t0.0\t1e-12\t1e-12')
+	$(call power_expect_fail,extra_row,row extra_inverter (sg13g2_inv_1) names no instance)
+	$(call power_damage,extra_instance,layout/final.v,sed 's/^endmodule/ sg13g2_inv_1 extra_inverter (.A(_00001_), .Y(extra_net));\n&/')
+	$(call power_expect_fail,extra_instance,no row for instance extra_inverter)
+	$(call power_damage,power_off,report.json,$(call power_scale,1.002))
+	$(call power_expect_fail,power_off,report.json gives power_mw)
+	$(call power_damage,power_near,report.json,$(call power_scale,1.0008))
+	scripts/power_breakdown $(POWER_FAULTS)/power_near > $(POWER_FAULTS)/power_near.log 2>&1 \
+	  || { tail -5 $(POWER_FAULTS)/power_near.log; echo "power-breakdown: self-test fail: power_mw 0.08 % off failed"; exit 1; }
+	$(call power_damage,no_clock_port,layout/final.v,sed 's/\<reg_clk\>/reg_clock/g')
+	$(call power_expect_fail,no_clock_port,clock port reg_clk is not an input)
+	$(call power_case,no_netlist)
+	rm $(POWER_FAULTS)/no_netlist/layout/final.v
+	$(call power_expect_fail,no_netlist,final.v not found)
+	echo "power-breakdown: self-test pass: 8 damaged copies failed, each with its message"
+
+checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-selftest power-breakdown-selftest
