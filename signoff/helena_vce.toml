@@ -205,3 +205,8 @@ build = '''python3 -c "import re; p = 'build/flow/finish/helena_vce.def'; t = op
 command = "scripts/clock_skew --def build/flow/finish/helena_vce.def --out build/faults/clock_skew --corners slow"
 says = "clock leads its capture flops"
 needs = ["build/flow/finish/helena_vce.def"]
+
+# power at the bench workload, with the registers' clocks gated
+[[goal]]
+figure = "power_mw"
+max = 28.0
