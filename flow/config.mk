@@ -36,6 +36,14 @@ export PLACE_SEED := 1
 export PLACE_PORT_REGISTERS := pcs_tx_* xbar_out_* xbar_in_ready stop_ack link_up reg_ack reg_err reg_rdata*
 export PLACE_PORT_REGISTER_DISTANCE := 120
 
+# reset trees
+export RESET_TREE_FANOUT := 8
+# Each buffer with the largest load in pF at which its output transition stays within 0.2 ns at
+# the slow corner, from an input transition of 0.2 ns (the kit's Liberty tables). At 0.3 ns the
+# router's estimate still had long tree nets that switching neighbours could flip after the ECO.
+export RESET_TREE_BUFFERS := sg13g2_buf_1 0.03 sg13g2_buf_2 0.059 sg13g2_buf_4 0.115 sg13g2_buf_8 0.235 sg13g2_buf_16 0.47
+export RESET_TREE_ROOT_DELAY :=
+
 # clock trees
 export CTS_ROOT_DEPTH := 20
 export CTS_DRIVER := sg13g2_buf_8

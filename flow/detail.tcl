@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 buffer_ports -inputs -outputs
+source [file join [file dirname [info script]] reset_tree.tcl]
 estimate_parasitics -placement
 repair_design
 detailed_placement
