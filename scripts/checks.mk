@@ -93,4 +93,43 @@ check-sram-model-selftest:
 	$(call sram_model_fault,late_read)
 	$(call sram_model_fault,dropped_write)
 
-checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-selftest
+checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-selftest reset-arrivals-selftest
+
+# arrival, spread, buffer chain, recovery and removal of each reset domain on the final layout,
+# with the sign-off's extracted parasitics
+RESET_ARRIVALS_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def
+RESET_ARRIVALS_OUT ?= $(CHECKS_BUILD)/reset_arrivals
+reset_arrivals = scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) --def $(1) --out $(2)
+
+.PHONY: reset-arrivals reset-arrivals-selftest
+reset-arrivals: $(RESET_ARRIVALS_DEF)
+	mkdir -p $(RESET_ARRIVALS_OUT)
+	$(call reset_arrivals,$<,$(RESET_ARRIVALS_OUT)) --spef-dir $(CLOCK_SKEW_PARASITICS) > $(RESET_ARRIVALS_OUT)/log.txt 2>&1; \
+	  status=$$?; cat $(RESET_ARRIVALS_OUT)/log.txt; exit $$status
+
+# Copies of the final DEF with buffers spliced ahead of one flop's clear pin and with that pin cut
+# off its net. Each must fail on that flop, which the copy as it is must not, all on placement
+# estimates at the slow corner.
+RESET_ARRIVALS_FAULT_SINK ?= u_buffer.read_select[7]$$_DFF_PP0_
+RESET_ARRIVALS_SPLICE ?= 3
+RESET_ARRIVALS_FAULTS := $(CHECKS_BUILD)/reset_arrivals_faults
+
+define reset_arrivals_fault
+	$(call reset_arrivals,$(RESET_ARRIVALS_FAULTS)/$(1).def,$(RESET_ARRIVALS_FAULTS)/$(1)) --corners slow \
+	  > $(RESET_ARRIVALS_FAULTS)/$(1).log 2>&1 && { echo 'reset-arrivals: self-test fail: the $(1) copy passed'; exit 1; }; \
+	  grep '^FAIL' $(RESET_ARRIVALS_FAULTS)/$(1).log | grep -F '$(RESET_ARRIVALS_FAULT_SINK)' \
+	  || { echo 'reset-arrivals: self-test fail: the $(1) copy did not fail on $(RESET_ARRIVALS_FAULT_SINK)'; exit 1; }
+	@echo 'reset-arrivals: self-test pass: the $(1) copy failed on $(RESET_ARRIVALS_FAULT_SINK)'
+endef
+
+reset-arrivals-selftest: $(RESET_ARRIVALS_DEF)
+	rm -rf $(RESET_ARRIVALS_FAULTS) && mkdir -p $(RESET_ARRIVALS_FAULTS)
+	$(call reset_arrivals,$<,$(RESET_ARRIVALS_FAULTS)/intact) --corners slow > $(RESET_ARRIVALS_FAULTS)/intact.log 2>&1; \
+	  tail -1 $(RESET_ARRIVALS_FAULTS)/intact.log; \
+	  ! grep '^FAIL' $(RESET_ARRIVALS_FAULTS)/intact.log | grep -F '$(RESET_ARRIVALS_FAULT_SINK)' \
+	  || { echo 'reset-arrivals: self-test fail: the intact copy fails on $(RESET_ARRIVALS_FAULT_SINK) already'; exit 1; }
+	scripts/reset_def_fault --def $< --out $(RESET_ARRIVALS_FAULTS)/splice.def --sink '$(RESET_ARRIVALS_FAULT_SINK)' \
+	  --splice $(RESET_ARRIVALS_SPLICE)
+	$(call reset_arrivals_fault,splice)
+	scripts/reset_def_fault --def $< --out $(RESET_ARRIVALS_FAULTS)/cut.def --sink '$(RESET_ARRIVALS_FAULT_SINK)'
+	$(call reset_arrivals_fault,cut)

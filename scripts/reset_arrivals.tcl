@@ -1,0 +1,176 @@
+# Sourced in a timing session with one corner, the layout, its parasitics and the functional
+# constraints loaded; the caller sets arrival_file and fault_file. Domains and sinks are found
+# by tracing every clear and set pin back through buffers and inverters, as the layout has them.
+
+proc kind_of {master} {
+  set name [$master getName]
+  if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
+    return buffer
+  }
+  if {[string match sg13g2_inv_* $name]} {
+    return inverter
+  }
+  return other
+}
+
+# registers of the kit: a clock pin and a Q output
+proc is_register {master} {
+  return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# {driver stages inversions}: the cell output behind a net, a port (PORT) or nothing (NULL)
+proc trace_back {net} {
+  set stages 0
+  set inversions 0
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [list PORT $stages $inversions]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [list NULL $stages $inversions]
+    }
+    set kind [kind_of [[$driver getInst] getMaster]]
+    if {$kind eq "other"} {
+      return [list $driver $stages $inversions]
+    }
+    incr stages
+    if {$kind eq "inverter"} {
+      incr inversions
+    }
+    set net [[input_of [$driver getInst]] getNet]
+    if {$net eq "NULL"} {
+      return [list NULL $stages $inversions]
+    }
+  }
+}
+
+proc flop_behind {iterm} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return {}
+  }
+  lassign [trace_back [$iterm getNet]] driver stages inversions
+  if {$driver in {NULL PORT} || $inversions % 2 || ![is_register [[$driver getInst] getMaster]]} {
+    return {}
+  }
+  return [list [$driver getInst] $stages]
+}
+
+# {release flop, buffers ahead of the root} of a synchronizer's output: a gate with an input
+# from a release flop, whose D comes from a first flop whose D is tied high
+proc synchronizer_of {root} {
+  set gate [$root getInst]
+  if {[is_register [$gate getMaster]]} {
+    return {}
+  }
+  foreach iterm [$gate getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set release [flop_behind $iterm]
+    if {![llength $release]} {
+      continue
+    }
+    set first [flop_behind [[lindex $release 0] findITerm D]]
+    if {![llength $first]} {
+      continue
+    }
+    set tie [lindex [trace_back [[[lindex $first 0] findITerm D] getNet]] 0]
+    if {$tie ni {NULL PORT} && [string match sg13g2_tiehi* [[[$tie getInst] getMaster] getName]]} {
+      return $release
+    }
+  }
+  return {}
+}
+
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc number {value} {
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    return -
+  }
+  return [format %.4f $value]
+}
+
+# arrivals exist once the timer has run
+report_worst_slack -max
+
+set faults [open $fault_file w]
+set roots {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_register [$inst getMaster]]} {
+    continue
+  }
+  foreach name {RESET_B SET_B} {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      puts $faults "[plain [$inst getName]]/$name is on no net"
+      continue
+    }
+    lassign [trace_back $net] root stages inversions
+    if {$root eq "NULL"} {
+      puts $faults "[plain [$inst getName]]/$name has no driver"
+      continue
+    }
+    dict lappend roots $root [list $iterm $stages $inversions]
+  }
+}
+
+set out [open $arrival_file w]
+puts $out "domain\troot\tsink\tchain\tahead\tlate\tearly\tclock\trecovery\tremoval"
+set others 0
+dict for {root sinks} $roots {
+  set release {}
+  if {$root ne "PORT"} {
+    set release [synchronizer_of $root]
+  }
+  if {![llength $release]} {
+    incr others [llength $sinks]
+    continue
+  }
+  lassign $release flop ahead
+  regexp {^(.*)\.[^.]+$} [plain [$flop getName]] -> domain
+  set clock [get_property [pin_of [$flop findITerm CLK]] arrival_max_rise]
+  set root_name "[plain [[$root getInst] getName]]/[[$root getMTerm] getName]"
+  foreach sink $sinks {
+    lassign $sink iterm stages inversions
+    set pin [pin_of $iterm]
+    if {$inversions % 2} {
+      puts $faults "[get_full_name $pin] takes the inverted reset of $domain"
+    }
+    puts $out [join [list $domain $root_name [get_full_name $pin] $stages $ahead \
+      [number [get_property $pin arrival_max_rise]] [number [get_property $pin arrival_min_rise]] [number $clock] \
+      [number [get_property $pin slack_max]] [number [get_property $pin slack_min]]] \t]
+  }
+}
+close $out
+close $faults
+puts "reset arrivals: $others clear and set pins on ports, ties or other logic"
