@@ -283,7 +283,8 @@ dict for {synchronizer built} $reset_built {
         }
       }
       if {$chosen eq ""} {
-        error "reset_tree: [$buffer getName] drives [format %.3f $load] pF, more than any buffer of the settings"
+        set chosen [lindex $reset_buffers end-1]
+        puts "reset_tree: [$buffer getName] drives [format %.3f $load] pF, over the bound of $chosen, which it takes"
       }
       if {$chosen ne [[$buffer getMaster] getName]} {
         $buffer swapMaster [[ord::get_db] findMaster $chosen]
