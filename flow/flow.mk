@@ -375,6 +375,8 @@ signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png 
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_TOP) -j $(TOOL_THREADS) > $(SIGNOFF_OUT)/$(FLOW_TOP).log 2>&1; \
 	  signoff_status=$$?; tail -40 $(SIGNOFF_OUT)/$(FLOW_TOP).log; checks=0; \
 	  $(MAKE) --no-print-directory clock-skew || checks=1; \
+	  $(MAKE) --no-print-directory reset-arrivals || checks=1; \
+	  $(MAKE) --no-print-directory power-breakdown POWER_RUN=$(SIGNOFF_OUT)/$(FLOW_TOP) || checks=1; \
 	  $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) || checks=1; \
 	  $(MAKE) --no-print-directory reset-x-check CHECK_NETLIST=$(FINAL_NETLIST) || checks=1; \
 	  $(MAKE) --no-print-directory check-sram-model || checks=1; \
