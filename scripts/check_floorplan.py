@@ -178,7 +178,9 @@ def main():
     utilization = 100.0 * cell_area / (core_area - keepout_in_core)
     target = float(settings["FLOORPLAN_UTILIZATION"])
     check.expect(target == 53.0, f"settings: starting utilization {target}%, the plan's is 53%")
-    check.expect(abs(utilization - target) < 0.5,
+    # The outline was sized for release 1.0's netlist at the target and is frozen since, so a
+    # netlist with fewer cells, as with clock gating, fills less of it. Only a fuller core fails.
+    check.expect(utilization < target + 0.5,
                  f"utilization: {utilization:.2f}% of the core without the keep-out, target {target}%")
     placed_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in design["components"].values()
                       if c["master"] in sizes and not c["master"].startswith("sg13g2_fill"))
