@@ -3,9 +3,10 @@ Helena-VCE integration
 
 Helena-VCE is delivered as a hard block, one instance for each inter-switch
 port of the chip. The PCS and SerDes of its link lie to the west of the block
-and the crossbar to the east. The figures below are those of run 13, the
-sign-off of commit ``da262f5`` that ``make signoff`` ran from a clean
-checkout, unless another run is named. The items still open are listed in
+and the crossbar to the east. The figures below are those of run 16, the
+sign-off of release 1.1 (commit ``517de95``) that ``make signoff`` ran from a
+clean checkout, unless another run is named. A section that names run 13
+gives release 1.0's figures, which were not measured again for release 1.1. The items still open are listed in
 ``signoff/pending``.
 
 Outline and keep-out
@@ -137,9 +138,9 @@ block's sinks are given below, counted from the clock pin driven by an
 arrival is taken midway between its early and late arrival. The skew is the
 latest less the earliest sink, and the insertion is the latest late arrival.
 The last column gives the port register farthest from the mean. Both modes
-have the same arrivals. They were measured in run 13.
+have the same arrivals. They were measured in run 16.
 
-.. list-table:: Clock arrivals inside the block, run 13 (ns)
+.. list-table:: Clock arrivals inside the block, run 16 (ns)
    :header-rows: 1
 
    * - Clock
@@ -152,85 +153,92 @@ have the same arrivals. They were measured in run 13.
      - Port registers from the mean
    * - ``core_clk``
      - slow
-     - 1.253
-     - 1.411
-     - 1.613
-     - 0.360
-     - 1.694
+     - 1.400
+     - 1.628
+     - 1.720
+     - 0.320
+     - 1.806
+     - +0.075
+   * - ``core_clk``
+     - typical
+     - 0.887
+     - 1.033
+     - 1.101
+     - 0.214
+     - 1.156
+     - -0.069
+   * - ``core_clk``
+     - fast
+     - 0.588
+     - 0.685
+     - 0.734
+     - 0.146
+     - 0.771
      - -0.058
-   * - ``core_clk``
-     - typical
-     - 0.803
-     - 0.894
-     - 0.967
-     - 0.164
-     - 1.015
-     - -0.077
-   * - ``core_clk``
-     - fast
-     - 0.511
-     - 0.599
-     - 0.649
-     - 0.138
-     - 0.681
-     - -0.088
    * - ``rx_clk``
      - slow
-     - 0.713
-     - 0.723
-     - 0.735
-     - 0.022
-     - 0.772
-     - -0.005
-   * - ``rx_clk``
-     - typical
-     - 0.446
-     - 0.454
-     - 0.463
-     - 0.017
-     - 0.486
-     - -0.004
-   * - ``rx_clk``
-     - fast
-     - 0.300
-     - 0.308
-     - 0.316
+     - 0.824
+     - 0.831
+     - 0.839
      - 0.015
-     - 0.331
+     - 0.881
+     - +0.006
+   * - ``rx_clk``
+     - typical
+     - 0.522
+     - 0.528
+     - 0.533
+     - 0.010
+     - 0.559
      - -0.004
+   * - ``rx_clk``
+     - fast
+     - 0.353
+     - 0.357
+     - 0.362
+     - 0.009
+     - 0.380
+     - -0.003
    * - ``reg_clk``
      - slow
-     - 0.627
-     - 0.639
-     - 0.655
-     - 0.027
-     - 0.688
-     - +0.016
+     - 0.678
+     - 0.708
+     - 0.725
+     - 0.047
+     - 0.761
+     - -0.030
    * - ``reg_clk``
      - typical
-     - 0.412
-     - 0.423
-     - 0.437
-     - 0.025
-     - 0.459
-     - +0.015
+     - 0.449
+     - 0.466
+     - 0.478
+     - 0.028
+     - 0.501
+     - -0.017
    * - ``reg_clk``
      - fast
-     - 0.292
-     - 0.302
-     - 0.314
-     - 0.022
-     - 0.330
-     - +0.013
+     - 0.318
+     - 0.327
+     - 0.334
+     - 0.016
+     - 0.351
+     - -0.008
 
 The free-running branch of ``core_clk`` is taken ahead of the root gate for
 the PCS transmit register and the stop control, since they run while the gated
-clock is stopped. Its flops arrive early, so the PCS transmit register
-(``u_tx.pcs_word``) is the port register farthest from the mean at every
-corner, and at the fast corner it holds the earliest sink. At the slow and
-typical corners the earliest sink is the clock pin of a buffer SRAM. The clock
-of each buffer SRAM leads its capture flops by design, by 0.155 to 0.179 ns at
-the slow corner. The chip balances its tree against the mean, which is also
+clock is stopped. It is evened with the branch behind the root gate at its
+root. Behind the root gate, 515 clock gates of up to eight registers each
+(``sg13g2_slgcp_1``) stand beside their registers in the tree, 3,753 of the
+5,254 ``core_clk`` flops behind them, and their branches are balanced against
+the ungated sinks. At the slow corner the gated flops arrive between 1.534 and
+1.720 ns (mean 1.627) and the ungated flops between 1.550 and 1.709 ns (mean
+1.634). ``rx_clk`` and ``reg_clk`` have no clock gates. The earliest sink is
+the clock pin of a buffer SRAM at every corner. The clock of each buffer SRAM
+leads its capture flops by design. Each gate's enable is timed by the
+sign-off as a clock-gating check. The least enable setup slack is 1.561 ns at
+the slow corner and the least enable hold slack 0.292 ns at the fast corner
+(run 16).
+The chip balances its tree against the mean, which is also
 the reference of the port budgets. The timing models carry the insertion as
 their clock tree path arcs, as a function of the transition at the clock pin.
 
@@ -336,7 +344,7 @@ A register access can be made in the first ``reg_clk`` cycle after
 4 ``reg_clk`` cycles may end with ``reg_err``. The project's four-state
 simulation of the resets (``make reset-x-check``) found no control output
 unknown after the three resets were released, on the RTL and on the final
-netlist, in run 13.
+netlist with the clock gates' latches starting unknown, in run 16.
 
 Recovery and removal are timed by the sign-off at every asynchronously reset
 flop, 5,446 endpoints for recovery and 5,436 for removal in ``func``. The
@@ -347,7 +355,7 @@ and no removal check, since the constraints do not check hold on those
 paths. In ``shift`` each synchronizer passes its reset pin straight to its
 flops, so removal is not timed in that mode for the same reason.
 
-.. list-table:: Recovery and removal, run 13 (ns)
+.. list-table:: Recovery and removal, run 16 (ns)
    :header-rows: 1
    :widths: 10 10 40 40
 
@@ -357,21 +365,29 @@ flops, so removal is not timed in that mode for the same reason.
      - Removal
    * - ``func``
      - slow
-     - 3.292 at ``u_buffer.read_select[7]``, from the ``core_clk``
+     - 6.278 at ``u_classifier.wr_data[17]``, from the ``core_clk``
        synchronizer
-     - 0.794 at ``u_rx_frontend.phase``, from the ``rx_clk`` synchronizer
+     - 0.849 at ``u_rx_frontend.phase``, from the ``rx_clk`` synchronizer
    * - ``func``
      - fast
-     - 6.810 at ``u_tx.pcs_word[15]``, from the ``core_clk`` synchronizer
-     - 0.281 at ``u_rx_frontend.phase``, from the ``rx_clk`` synchronizer
+     - 7.922 at ``u_buffer.read_select[5]``, from the ``core_clk``
+       synchronizer
+     - 0.307 at ``u_rx_frontend.phase``, from the ``rx_clk`` synchronizer
    * - ``shift``
      - slow
-     - 4.138 at ``u_buffer.capture_data[146]``, from ``core_rst_n``
+     - 6.633 at ``u_slow_drain.entry_did[153]``, from ``core_rst_n``
      - not timed
    * - ``shift``
      - fast
-     - 7.267 at ``u_buffer.capture_data[146]``, from ``core_rst_n``
+     - 8.212 at ``u_buffer.capture_data[158]``, from ``core_rst_n``
      - not timed
+
+From release 1.1 each domain's reset reaches its flops through a planned
+buffer tree of at most eight loads a buffer, built from the synchronizer's
+output (*Helena-VCE implementation*, section "Resets"). The core reset arrives
+at its 5,217 flops at most 2.452 ns after the synchronizer's clock edge at the
+slow corner, within a spread of 0.214 ns (run 16). In release 1.0 it passed
+29 buffers in series on its longest branch.
 
 Stop handshake
 --------------
@@ -452,15 +468,17 @@ In scan shift ``test_mode`` and ``scan_en`` are 1 and every clock runs at
 25 MHz. In functional mode both are 0, and each chain's end is gated by
 ``test_mode``, so ``scan_out`` is 0. The eight chains join ``scan_in[i]`` to
 ``scan_out[i]``, each shifted by its own clock. The root gate passes the clock
-and the reset synchronizers pass their reset inputs in shift. The chains are
+and the reset synchronizers pass their reset inputs in shift. Every other
+clock gate has its test enable on ``scan_en``, so it passes the clock while
+the chains shift and follows its enable in capture. The chains are
 stitched by location, so their order and lengths are those of the delivered
 netlist. Every one of the 6,084 flops is on a chain.
 
 The project's scan shift simulation (``make scan-shift``) shifted a pattern
 through every chain of the final netlist and compared the bits that came out.
-It was run in run 13.
+It was run in run 16.
 
-.. list-table:: Scan chains of the final netlist, run 13
+.. list-table:: Scan chains of the final netlist, run 16
    :header-rows: 1
 
    * - Chain

@@ -776,6 +776,108 @@ largest distance on each edge. The farthest from the mean clock arrival in
 run 05 was the PCS transmit register at the west edge, on the free-running
 root, at -0.102 ns (slow corner).
 
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1, registers that share an enable share a clock gate
+(``sg13g2_slgcp_1``), which synthesis puts in place of the enable
+multiplexers. The PDK has no flop with an enable pin, so a register that holds
+its value otherwise takes a multiplexer on D and is clocked every cycle. In
+release 1.0 the flops took 27.2 mW of the 43.8 mW at the bench workload,
+almost all of it at their clock pins, and the clock tree 10.9 mW (run 15).
+
+A gate serves three to eight bits of one enable. Eight is the PDK's fanout
+limit, so a gate drives its registers with no tree of its own beyond the pair
+of inverters that the tree builder puts under it to balance its branch. Sets
+of one or two bits keep their multiplexers, because a gate costs about as
+much area and clock power as two flops' clock pins (159 bits). A wider enable
+is split over several gates, each beside its own registers. Each gate's test
+enable is tied to ``scan_en`` at scan insertion, so that every register is
+clocked while the chains shift. The root gate keeps its role and its test
+enable (``scan_en`` or ``test_mode``).
+
+Some registers stay ungated on purpose. Registers that load from an SRAM's
+output (the class map's read data, route and channel, and the descriptor
+queue's head descriptors) keep their multiplexers, because behind a gate their
+clock would come before the macro's, which must lead its capture flops by 0 to
+0.3 ns (DR12). The registers on port paths of the transmit and crossbar
+interfaces stay ungated too, so that their clocks stay within 0.25 ns of the
+mean arrival (DR14). Registers that load every cycle at full throughput have
+no enable to gate: the buffer read capture, the transmit word pipeline, the
+front end and the synchronizers. The rx FIFO's storage is
+written on ``rx_clk`` by the rx write pointer, whose registers are reset
+through the link hold bridge, a crossing on an exception path. Synthesis gives
+no gate to an enable behind such a clear, so the storage keeps its
+multiplexers. Synthesis also gives no gate to a register whose clear lies on
+an exception path, which would have left every reset register ungated: it
+times the reset ports as inputs of their clocks, with the same 9.4 ns as the
+sign-off's maximum delay, and the sign-off keeps the exception.
+
+The gated bits by unit, in the netlist of run 16, are below. The saving was
+not estimated from the enables' activity at the bench workload before the
+first layout. The power by unit that was measured before and after is in the
+run record of run 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 16
+
+   * - Unit
+     - Flops
+     - Gated
+     - Gates
+   * - slow-drain table (``u_slow_drain``)
+     - 1,413
+     - 1,276
+     - 169
+   * - register file and counters (``u_csr``)
+     - 1,386
+     - 1,344
+     - 180
+   * - scheduler (``u_scheduler``)
+     - 768
+     - 634
+     - 88
+   * - receive FIFO (``u_rx_fifo``)
+     - 637
+     - 45
+     - 7
+   * - buffer write (``u_buf_write``)
+     - 455
+     - 331
+     - 51
+   * - descriptor queue (``u_desc_queue``)
+     - 344
+     - 96
+     - 16
+   * - classifier (``u_classifier``)
+     - 205
+     - 23
+     - 4
+   * - link monitor (``u_link_monitor``)
+     - 29
+     - 4
+     - 1
+   * - other units
+     - 847
+     - 0
+     - 0
+   * - all
+     - 6,084
+     - 3,753
+     - 516
+
+The tree builder balances each gate's branch against the ungated sinks. The
+hand-built parts stay as in release 1.0. A capture flop of a buffer macro that
+sits behind a gate is left to the tree builder, since the gate stands where a
+leaf would. The free-running branch and the branch behind the root gate are
+evened at the root from either side, by a delay buffer ahead of the free root
+or ahead of the root gate's clock pin, whichever branch comes first. The
+roots stand below the north macro row, 400 um under the ``core_clk`` pin,
+because the channel between the north macros is full of port registers. The
+clock skew script reports the gated and ungated sinks apart and each gate's
+enable setup and hold (see *Runs*, run 16).
+
 rx_clk and reg_clk trees
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -790,9 +892,62 @@ Resets
 
 Each reset port asserts its domain at once and releases it through a two-flop
 synchronizer (``vce_reset_sync``) on its own clock. In shift mode the
-synchronizer passes its reset input directly. The reset nets are buffered by
-the design repair of the placement stage and timed as recovery and removal
-checks, and no tree is built for them by hand.
+synchronizer passes its reset input directly. From release 1.1 each domain's
+reset is a planned buffer tree, built in the detail stage ahead of the design
+repair (``flow/reset_tree.tcl``). Until then the repair buffered the reset
+nets, and the core reset reached ``u_buffer.read_select[7]`` through about
+forty buffers in series, 6.92 ns after the clock edge at the slow corner.
+
+The tree starts at the cell output that drives the clear and set pins (the
+synchronizer's test-mode multiplexer). The sinks are split by place into
+groups of at most eight, the PDK's fanout limit, and each group gets one
+buffer at its centre. The buffers are grouped again in the same way, level by
+level, up to one root beside the driver. Each buffer is then the smallest
+``sg13g2_buf_*`` whose output transition stays within 0.2 ns at the slow
+corner for its estimated load. The tree's cells and nets are kept from the
+later repairs, so that no chain can grow on it again. The figures below are
+from the reset arrival report (``scripts/reset_arrivals``) on the layout of
+run 16, with the sign-off's extracted parasitics. Arrival is counted from the
+synchronizer's clock edge to each clear or set pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 12 23 23
+
+   * - Domain
+     - Sinks
+     - Levels
+     - Buffers
+     - Largest arrival, spread (slow, fast)
+     - Least recovery, removal (slow, fast)
+   * - core (``u_core_reset``)
+     - 5,217
+     - 5
+     - 749
+     - 2.452 / 0.214, 1.065 / 0.106 ns
+     - 6.278 / 1.898, 7.922 / 0.742 ns
+   * - rx path (``u_rx_frontend.u_path_reset``)
+     - 173
+     - 3
+     - 26
+     - 1.235 / 0.048, 0.496 / 0.018 ns
+     - 7.577 / 1.176, 8.495 / 0.437 ns
+   * - rx (``u_rx_frontend.u_rx_reset``)
+     - 4
+     - 1
+     - 1
+     - 0.817 / 0.005, 0.337 / 0.004 ns
+     - 8.010 / 0.849, 8.667 / 0.307 ns
+   * - reg (``u_reg_reset``)
+     - 44
+     - 2
+     - 7
+     - 1.203 / 0.072, 0.553 / 0.091 ns
+     - 37.517 / 1.126, 38.324 / 0.428 ns
+
+One node of the core tree drives 0.49 pF, over the 0.47 pF bound of the
+largest buffer, and takes ``sg13g2_buf_16``. The report fails where a sink
+has no arrival, or where a chain is longer than the tree's levels plus two.
 
 A flop whose clock is up to one skew later than the synchronizer's passes
 removal at the fast corner when the reset's minimum delay, clock to Q
@@ -822,10 +977,7 @@ the PDK's cell Liberty the removal of ``sg13g2_sdfrbp_1`` is at most 0.032 ns
      - 40 - 1.0 - 0.399 - 0.8 = 37.80 ns
 
 Recovery and removal were met on every asynchronously reset flop at every
-corner (run 06). The least recovery slack was 3.916 ns, at the slow corner
-from the core reset into ``u_scheduler.out_word``, so each release reaches
-every flop well within the cycle. The least removal slack was 0.302 ns, at the
-fast corner from the rx reset into ``u_rx_frontend.activity``.
+corner (run 06, and run 16 with the planned trees in the table above).
 
 Two groups of flops have no reset: the FIFO's storage, and the read data and
 error flag that the core side holds for the register port's acknowledge. Each
