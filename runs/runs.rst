@@ -153,3 +153,12 @@ The record of each run is under ``runs/records``.
      - as run 13
      - 0
      - 720,480
+   * - 16 release 1.1, clock gating and reset trees
+     - ``517de95``
+     - whole sign-off with --record, FAIL on faults alone
+     - +1.047
+     - 0
+     - +0.129
+     - 10 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 681,088
