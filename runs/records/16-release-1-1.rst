@@ -266,9 +266,9 @@ Clock gates named at the top level that drive registers of several units, each c
    * - global route, gcell edges over the adjusted capacity
      - 45, all with free tracks
      - 10, all with free tracks
-   * - static drop on ``VSS``, workload power
-     - 0.023%
-     - 0.027%
+   * - static drop on ``VDD`` and ``VSS``, workload power
+     - 0.018%, 0.023%
+     - 0.027%, 0.017%
 
 The release 1.0 reset figures are from ``scripts/reset_arrivals`` on run 15's
 layout, whose core reset fails the script's chain rule (29 buffers against 5
