@@ -270,6 +270,21 @@ Clock gates named at the top level that drive registers of several units, each c
      - 0.018%, 0.023%
      - 0.027%, 0.017%
 
+The clock skew script times every gate's enable in both modes at the three
+corners. In ``func`` the least enable setup slack is 1.561 ns at the slow
+corner, at ``clockgate$_93`` from ``u_scheduler.next_onehot_q[7]``, and the
+least enable hold slack 0.292 ns at the fast corner, at ``clockgate$_433``
+from ``u_csr.access_go``. The worst setup path, from the script's report::
+
+   0.164    1.556 ^ clockgate$_63/GCLK (sg13g2_slgcp_1)
+   0.004    1.732 ^ u_scheduler.next_onehot_q[7]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+   0.506    2.238 v u_scheduler.next_onehot_q[7]$_DFFE_PP0P_/Q (sg13g2_sdfrbpq_1)
+   0.806    8.538 ^ _23049_/Y (sg13g2_o21ai_1)
+   0.005    8.543 ^ clockgate$_93/GATE (sg13g2_slgcp_1)
+   0.004   10.673 ^ clockgate$_93/CLK (sg13g2_slgcp_1)
+  -0.361   10.105   library setup time
+            1.561   slack (MET)
+
 The release 1.0 reset figures are from ``scripts/reset_arrivals`` on run 15's
 layout, whose core reset fails the script's chain rule (29 buffers against 5
 levels plus two).
