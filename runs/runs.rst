@@ -162,3 +162,21 @@ The record of each run is under ``runs/records``.
      - 10 edges over the adjusted capacity, all with free tracks
      - 0
      - 681,088
+   * - 17 release 1.1 sign-off with the record
+     - ``9c228f5``
+     - whole sign-off with --record, PASS
+     - +1.047
+     - 0
+     - +0.129
+     - as run 16
+     - 0
+     - 681,088
+   * - 18 release 1.1 under the release bars
+     - ``9c55ced``
+     - whole sign-off with --release, PASS
+     - +1.047
+     - 0
+     - +0.129
+     - as run 16
+     - 0
+     - 681,088
