@@ -95,8 +95,9 @@ a TopVia2 cut. The sign-off's analysis was not run on the block fed at its
 TopMetal1 pins alone, without straps. For that case there is only the flow's
 estimate at placement, at the fast corner with the analysis's default
 activity, which read 3.32% on ``VDD`` and 2.37% on ``VSS`` in run 05 and
-2.09% on ``VDD`` and 3.15% on ``VSS`` in run 13. These figures are estimates,
-and the ``VDD`` figure of run 05 and the ``VSS`` figure of run 13 are over the
+2.09% on ``VDD`` and 3.15% on ``VSS`` in run 13, and 2.67% and 3.04% in run
+17. These figures are estimates, and the ``VDD`` figure of run 05 and the
+``VSS`` figures of runs 13 and 17 are over the
 limit of 3%. Where the chip's straps lie elsewhere, ``make power-sources``
 with the chip's pitch and offsets and the sign-off's drop analysis give the
 block's drop again. The chip's own drop up
