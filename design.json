@@ -5,6 +5,7 @@
     "rtl/vce_sync.sv",
     "rtl/vce_reset_sync.sv",
     "rtl/vce_clock_gate.sv",
+    "rtl/vce_tie_bit.sv",
     "rtl/vce_sram_2p_1024x32.sv",
     "rtl/vce_sram_2p_256x32.sv",
     "rtl/vce_sram_1p_256x16.sv",

@@ -612,6 +612,13 @@ Reset values apply after a core reset. A reg reset changes no register.
      - RW
      - ``11111111``
      - four bits for each channel, channel 0 in bits 3:0
+   * - ``009``
+     - ``REVISION``
+     - RO
+     - ``00001200``
+     - bits 3:0 metal revision, 0 in the base layout and stepped by each
+       metal-only change; bits 15:8 base revision, ``12`` for release 1.2
+       (major revision in bits 15:12, minor in bits 11:8)
    * - ``010`` + c
      - ``REGION_BASE[c]``
      - RW

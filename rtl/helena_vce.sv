@@ -1,7 +1,8 @@
 module helena_vce
   import vce_pkg::*;
 #(
-  parameter int SD_ENTRIES = 24
+  parameter int SD_ENTRIES = 24,
+  parameter logic [3:0] METAL_REVISION = 4'd0
 ) (
   input  logic        core_clk,
   input  logic        rx_clk,
@@ -546,7 +547,8 @@ module helena_vce
   );
 
   vce_csr #(
-    .SD_ENTRIES (SD_ENTRIES)
+    .SD_ENTRIES     (SD_ENTRIES),
+    .METAL_REVISION (METAL_REVISION)
   ) u_csr (
     .clk               (core_gclk),
     .clk_free          (core_clk),

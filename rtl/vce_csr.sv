@@ -1,7 +1,8 @@
 module vce_csr
   import vce_pkg::*;
 #(
-  parameter int SD_ENTRIES = 32
+  parameter int SD_ENTRIES = 32,
+  parameter logic [3:0] METAL_REVISION = 4'd0
 ) (
   input  logic             clk,
   input  logic             clk_free,
@@ -150,6 +151,7 @@ module vce_csr
   // address decode
   logic [2:0] channel;
   logic       at_id;
+  logic       at_revision;
   logic       at_control;
   logic       at_status;
   logic       at_frame_words;
@@ -175,6 +177,7 @@ module vce_csr
   logic       hit_sd_age;
   logic       hit_sd_control;
   logic       hit_wrr_weight;
+  logic       hit_revision;
   logic       hit_region_base;
   logic       hit_region_credit;
   logic       hit_tx_credit;
@@ -198,6 +201,7 @@ module vce_csr
   assign hit_sd_age        = access_addr == 12'h006;
   assign hit_sd_control    = access_addr == 12'h007;
   assign hit_wrr_weight    = access_addr == 12'h008;
+  assign hit_revision      = access_addr == 12'h009;
   assign hit_region_base   = access_addr[11:3] == 9'h002;
   assign hit_region_credit = access_addr[11:3] == 9'h003;
   assign hit_tx_credit     = access_addr[11:3] == 9'h004;
@@ -211,6 +215,7 @@ module vce_csr
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       at_id            <= 1'b0;
+      at_revision      <= 1'b0;
       at_control       <= 1'b0;
       at_status        <= 1'b0;
       at_frame_words   <= 1'b0;
@@ -229,6 +234,7 @@ module vce_csr
       at_class_map     <= 1'b0;
     end else if (access_go) begin
       at_id            <= hit_id;
+      at_revision      <= hit_revision;
       at_control       <= hit_control;
       at_status        <= hit_status;
       at_frame_words   <= hit_frame_words;
@@ -248,7 +254,7 @@ module vce_csr
     end
   end
 
-  assign at_read_only = at_id || at_status || at_tx_credit_now || at_occupancy || at_sd_entry;
+  assign at_read_only = at_id || at_revision || at_status || at_tx_credit_now || at_occupancy || at_sd_entry;
   assign at_valid     = at_read_only || at_control || at_frame_words || at_lp_config || at_sd_threshold ||
                         at_sd_age || at_sd_control || at_wrr_weight || at_region_base || at_region_credit ||
                         at_tx_credit || at_counter || at_class_map;
@@ -555,6 +561,18 @@ module vce_csr
     end
   end
 
+  // Release 1.2: the metal revision comes from one tie cell a bit, so that a metal-only change
+  // can step it by moving one connection
+  logic [3:0] metal_revision;
+
+  for (genvar b = 0; b < 4; b++) begin : g_metal_revision
+    vce_tie_bit #(
+      .VALUE (METAL_REVISION[b])
+    ) u_bit (
+      .value (metal_revision[b])
+    );
+  end
+
   // read data, the address decodes being exclusive
   logic [31:0] counter_read;
 
@@ -562,6 +580,7 @@ module vce_csr
 
   always_comb begin
     read_data = ({32{at_id}} & BLOCK_ID) |
+                ({32{at_revision}} & {16'd0, BASE_REVISION, 4'd0, metal_revision}) |
                 ({32{at_control}} & {31'd0, enable}) |
                 ({32{at_status}} & {26'd0, cmap_busy, rx_in_sync, link_up, port_state}) |
                 ({32{at_frame_words}} & {22'd0, frame_words}) |
