@@ -37,6 +37,9 @@ set_clock_gating -except [split $env(SYNTH_CLOCK_GATE_EXCEPT)] -cells $env(SYNTH
 # root gate and module clock gates stay as instantiated
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# the metal revision ties stay one a bit, for a metal-only change to move
+set_dont_touch [get_cells -hierarchical u_csr.g_metal_revision*]
+
 synthesize -stages $out/stages -removed $out/removed.txt
 
 report_results > $out/results.txt
