@@ -7,8 +7,8 @@ failed, with its severity, the change that was made and what covers it. Rows
 DR1 to DR15 come from the first review and rows SR1 to SR4 from the second.
 Rows RC1 and RC2 come from a later review of the clock-domain crossings, PM1
 to PM5 from the protocol models (*Helena-VCE protocol models*, section
-"Findings"), CK1 from the clock tree stage, and CR1 to CR8 from the closure of the frozen
-design. The last column names the
+"Findings"), CK1 from the clock tree stage, CR1 to CR8 from the closure of the frozen
+design, and RV1 and RV2 from the review of release 1.1. The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
 
@@ -359,6 +359,29 @@ script, and a measured figure names its run.
        least 64 cycles, longer than the round trip.
      - the model variant ``enable_within_round_trip``, and a directed case
        of the bench that failed on the previous RTL
+   * - RV1
+     - The third mutant draw caught 25 of 30 over all modules, under the bar
+       of 85%. One survivor, the root gate's test enable stuck at 0, shows
+       only in test mode, which no run entered.
+     - medium
+     - The sd_table run stops the port with ``test_mode`` at 1 and requires
+       a slow-drain entry to age while stopped, since the root gate passes
+       the clock in test mode. The other four survivors change no output
+       that the bench can tell apart, for the reasons of run 19.
+     - sd_table run, case ``entry life across a stop in test mode``,
+       failing with the test enable tied to 0; third draw 26 of 30 (run 19)
+   * - RV2
+     - The sign-off's own draw left ``link_reset`` of the link monitor
+       without its reset alive (survivor 107), and no run placed a core
+       reset in the cycle of a link reset.
+     - low
+     - The resets run lands a core reset in each of the first four cycles
+       of a written link reset and checks the first reads and the offline
+       state. The survivor changes no output, because the gated clock clears
+       the flop in the first cycle of the reset while every flop that reads
+       it is held in reset (run 19).
+     - resets run, case ``core reset during a link reset``; sign-off's draw
+       30 of 30 and 19 of 20 (run 19)
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.

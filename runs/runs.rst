@@ -180,3 +180,39 @@ The record of each run is under ``runs/records``.
      - as run 16
      - 0
      - 681,088
+   * - 19 mutants of release 1.2, sign-off's own draw
+     - ``a7c88ab``
+     - mutants check, PASS, 30 of 30 and 19 of 20
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - 19 mutants of release 1.2, first draw
+     - ``a7c88ab``
+     - mutants check, PASS, 26 of 30 and 18 of 20
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - 19 mutants of release 1.2, second draw
+     - ``a7c88ab``
+     - mutants check, PASS, 26 of 30 and 18 of 20
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - 19 mutants of release 1.2, third draw
+     - ``a7c88ab``
+     - mutants check, PASS, 26 of 30 and 20 of 20
+     - not timed
+     -
+     -
+     -
+     -
+     -
