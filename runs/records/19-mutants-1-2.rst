@@ -153,11 +153,17 @@ draw, and 11, 14, 18, 32, 99 and 100 of the second.
 Not checked
 -----------
 
-The gate-level simulation check was not run with this bench, since this branch
-has no netlist of the 1.2 RTL. The test-mode case drives ``test_mode`` to 1 in
-mid-run on the final netlist too, where ``scan_out`` then shows the chain ends
-and the receive path's hold is bypassed. The reasons above marked "no output
-can change" are arguments, not proofs, and the trial rx reset sweep first
+The gate-level simulation check passed all 24 runs with this bench, on the
+synthesized and final netlists of a trial layout of the 1.2 RTL with spare
+cells, not on a flow run of this commit. The test-mode case there sets
+``test_mode`` in mid-run on the stitched netlist::
+
+   signoff run signoff/helena_vce.toml --only gatesim -j 4 --out build/so-gates
+
+   PASS  gatesim      24 of 24 items passed, 252 s
+
+The reasons above marked "no output can change" are arguments, not proofs,
+and the trial rx reset sweep first
 failed on the unchanged RTL, because the scoreboard matched a cut frame of a
 single header word to an earlier frame of the same destination. It passed
 when every cut held two words or more.
