@@ -66,8 +66,9 @@ opens every register clock gate. The specification says that the root gate
 passes the clock in scan shift, with both inputs at 1 (*Helena-VCE
 interface*, "Test mode"), and does not describe ``test_mode`` at 1 alone. The
 case rests on the RTL, which holds the gate open on either input. The run's
-check that ``scan_out`` is 0 now applies only while ``test_mode`` is 0. The case failed on a copy of the RTL with the gate's test
-enable tied to 0 before the draw was run.
+check that ``scan_out`` is 0 now applies only while ``test_mode`` is 0. The
+case failed on a copy of the RTL with the gate's test enable tied to 0 before
+the draw was run.
 
 The resets run lands a core reset 0, 1, 2 and 3 cycles after ``link_up`` falls
 for a written ``CONTROL.link_reset``, so that at 0 the reset meets the cycle of
