@@ -859,3 +859,8 @@ MHz. The root gate and every clock gate pass the clock, and each reset
 synchronizer passes its reset input directly. Eight chains join ``scan_in[i]``
 to ``scan_out[i]``: chains 0 to 5 on ``core_clk``, chain 6 on ``rx_clk`` and
 chain 7 on ``reg_clk``.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 (capture), the root gate passes
+the core clock also while a stop holds the port, each reset synchronizer still
+passes its reset input directly, and the link hold no longer holds the receive
+path. The clock gates of the registers then follow their enables.
