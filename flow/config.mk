@@ -7,6 +7,12 @@ export FLOW_SITE := CoreSite
 export FLOW_SIGNAL_LAYERS := Metal2-Metal5
 export FLOW_PIN_LAYER_HORIZONTAL := Metal3
 export FLOW_PIN_LAYERS_VERTICAL := Metal4 Metal2
+# The clock trunks and the upper reset tree levels are routed on a rule of their own, wider and
+# farther from their neighbours, since a neighbour's edge coupled onto a long reset net can clear
+# a domain.
+export FLOW_NDR_NAME := guarded
+export FLOW_NDR_WIDTH := *2
+export FLOW_NDR_SPACING := *2
 
 # synthesis: registers that share an enable share a clock gate, at most eight of them so that
 # the gate drives them without a tree under the kit's fanout limit of 8
@@ -54,7 +60,12 @@ export RESET_TREE_FANOUT := 8
 # the slow corner, from an input transition of 0.2 ns (the kit's Liberty tables). At 0.3 ns the
 # router's estimate still had long tree nets that switching neighbours could flip after the ECO.
 export RESET_TREE_BUFFERS := sg13g2_buf_1 0.03 sg13g2_buf_2 0.059 sg13g2_buf_4 0.115 sg13g2_buf_8 0.235 sg13g2_buf_16 0.47
-export RESET_TREE_ROOT_DELAY :=
+export RESET_TREE_NDR_LEVELS := 3
+# Delay cells ahead of a root, by domain, so that the least reset delay at the fast corner meets
+# the minimum-delay budget of its domain.
+export RESET_TREE_ROOT_DELAY_reg := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
+export RESET_TREE_ROOT_DELAY_path := sg13g2_dlygate4sd3_1
+export RESET_TREE_ROOT_DELAY_rx := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 
 # clock trees
 # The roots stand below the north macro row, 384 um under the clock pin, because the channel
@@ -67,6 +78,8 @@ export CTS_FREE_TOLERANCE := 0.05
 export CTS_MAX_SKEW := 0.15
 export CTS_SETUP_MARGIN := 0.05
 export CTS_HOLD_MARGIN := 0.1
+# clock nets up to this many cells below their port take the wider rule
+export CTS_NDR_LEVELS := 3
 
 # routing
 export ROUTE_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

@@ -203,6 +203,37 @@ while {abs($gap) > $::env(CTS_FREE_TOLERANCE) && $step < 8} {
   set gap $next
 }
 
+# trunks and upper tree levels of each clock on the wider rule
+if {[$block findNonDefaultRule $::env(FLOW_NDR_NAME)] eq "NULL"} {
+  create_ndr -name $::env(FLOW_NDR_NAME) -width $::env(FLOW_NDR_WIDTH) -spacing $::env(FLOW_NDR_SPACING)
+}
+foreach clock [all_clocks] {
+  set nets {}
+  foreach source [get_property $clock sources] {
+    lappend nets [[$block findBTerm [get_full_name $source]] getNet]
+  }
+  for {set depth 0} {$depth <= $::env(CTS_NDR_LEVELS) && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      assign_ndr -ndr $::env(FLOW_NDR_NAME) -net [$net getName]
+      foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] || [$master isBlock] || ([$master isSequential] && [$master findMTerm GCLK] eq "NULL")} {
+          continue
+        }
+        foreach output [$master getMTerms] {
+          set pin [[$iterm getInst] findITerm [$output getName]]
+          if {[$output getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} {
+            lappend next [$pin getNet]
+          }
+        }
+      }
+    }
+    puts "cts: [get_name $clock], [llength $nets] nets $depth cells below the port on rule $::env(FLOW_NDR_NAME)"
+    set nets $next
+  }
+}
+
 report_clock_latency -scenes slow
 report_clock_latency -scenes fast
 

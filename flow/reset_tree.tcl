@@ -1,6 +1,7 @@
 set reset_fanout $::env(RESET_TREE_FANOUT)
 set reset_buffers $::env(RESET_TREE_BUFFERS)
-set reset_root_delay $::env(RESET_TREE_ROOT_DELAY)
+set reset_bound [lindex $reset_buffers end]
+set reset_wire_cap [expr {[rsz::wire_signal_capacitance [sta::cmd_scene]] * 1e6 / $dbu}]
 
 proc reset_master_kind {master} {
   set name [$master getName]
@@ -93,10 +94,26 @@ proc reset_synchronizer {root} {
   return NULL
 }
 
-# groups of at most $size points {x y item}, by recursive bisection across the wider side
+# Load of a group of points {x y item pin_cap} as a star of wires from its centre, which is never
+# less than the tree that the estimates will route.
+proc reset_load {points} {
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set load 0.0
+  foreach point $points {
+    lassign $point px py item cap
+    set load [expr {$load + $cap + (abs($px - $x) + abs($py - $y)) * $::reset_wire_cap}]
+  }
+  return $load
+}
+
+# groups of at most $size points and at most the bound's load, by recursive bisection across the
+# wider side
 proc reset_bisect {points size} {
   set count [llength $points]
-  if {$count <= $size} {
+  if {$count <= $size && ($count == 1 || [reset_load $points] <= $::reset_bound)} {
     return [list $points]
   }
   set xs [lmap point $points {lindex $point 0}]
@@ -104,10 +121,14 @@ proc reset_bisect {points size} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-  set groups [expr {($count + $size - 1) / $size}]
-  set low_groups [expr {$groups / 2}]
-  set low [expr {round(double($count) * $low_groups / $groups)}]
-  set low [expr {max($count - $size * ($groups - $low_groups), min($size * $low_groups, $low))}]
+  if {$count <= $size} {
+    set low [expr {$count / 2}]
+  } else {
+    set groups [expr {($count + $size - 1) / $size}]
+    set low_groups [expr {$groups / 2}]
+    set low [expr {round(double($count) * $low_groups / $groups)}]
+    set low [expr {max($count - $size * ($groups - $low_groups), min($size * $low_groups, $low))}]
+  }
   return [concat [reset_bisect [lrange $sorted 0 [expr {$low - 1}]] $size] \
     [reset_bisect [lrange $sorted $low end] $size]]
 }
@@ -223,12 +244,18 @@ foreach domain [lsort -dictionary -index 1 [lmap pair $reset_domains {list [lind
     odb::dbNet_destroy $net
   }
 
-  # levels of groups, from the sinks up
+  # Levels of groups, from the sinks up. A buffer's input is taken at the largest buffer's
+  # capacitance, since its size is chosen later.
   set provisional [[ord::get_db] findMaster [lindex $reset_buffers 0]]
-  set nodes [lmap iterm $sinks {list {*}[reset_centre [$iterm getInst]] $iterm}]
+  set nodes {}
+  foreach iterm $sinks {
+    set port [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] liberty_port]
+    lappend nodes [list {*}[reset_centre [$iterm getInst]] $iterm [get_property $port capacitance]]
+  }
+  set buffer_cap [get_property [lindex [get_lib_pins */[lindex $reset_buffers end-1]/A] 0] capacitance]
   set levels {}
   set level 0
-  while {[llength $nodes] > $reset_fanout} {
+  while {[llength $nodes] > $reset_fanout || [reset_load $nodes] > $reset_bound} {
     incr level
     set made {}
     set index 0
@@ -242,7 +269,7 @@ foreach domain [lsort -dictionary -index 1 [lmap pair $reset_domains {list [lind
       foreach node $group {
         [lindex $node 2] connect $net
       }
-      lappend made [list $x $y [$buffer findITerm A]]
+      lappend made [list $x $y [$buffer findITerm A] $buffer_cap]
     }
     lappend levels [lmap node $made {[lindex $node 2] getInst}]
     set nodes $made
@@ -257,7 +284,8 @@ foreach domain [lsort -dictionary -index 1 [lmap pair $reset_domains {list [lind
   lappend levels [list $buffer]
   set input [$buffer findITerm A]
   set delays {}
-  foreach cell $reset_root_delay {
+  set root_delay [expr {[info exists ::env(RESET_TREE_ROOT_DELAY_$tag)] ? $::env(RESET_TREE_ROOT_DELAY_$tag) : ""}]
+  foreach cell $root_delay {
     set delay [reset_make_buffer reset_${tag}_delay[llength $delays] [[ord::get_db] findMaster $cell] $x $y]
     $input connect [[$delay findITerm X] getNet]
     set input [$delay findITerm A]
@@ -283,8 +311,7 @@ dict for {synchronizer built} $reset_built {
         }
       }
       if {$chosen eq ""} {
-        set chosen [lindex $reset_buffers end-1]
-        puts "reset_tree: [$buffer getName] drives [format %.3f $load] pF, over the bound of $chosen, which it takes"
+        error "reset_tree: [$buffer getName] drives [format %.3f $load] pF, over the bound of [lindex $reset_buffers end-1]"
       }
       if {$chosen ne [[$buffer getMaster] getName]} {
         $buffer swapMaster [[ord::get_db] findMaster $chosen]
@@ -294,10 +321,36 @@ dict for {synchronizer built} $reset_built {
 }
 detailed_placement
 
-# Tree cells and nets are dont_touch, so that the later repairs can neither rebuild the tree nor
-# string buffers along it.
+# The upper levels take the wider rule, and the tree cells and nets are dont_touch, so that the
+# later repairs can neither rebuild the tree nor string buffers along it.
+if {[$block findNonDefaultRule $::env(FLOW_NDR_NAME)] eq "NULL"} {
+  create_ndr -name $::env(FLOW_NDR_NAME) -width $::env(FLOW_NDR_WIDTH) -spacing $::env(FLOW_NDR_SPACING)
+}
+estimate_parasitics -placement
 dict for {synchronizer built} $reset_built {
   lassign $built root_net levels delays sinks gate
+  set guarded [list $root_net]
+  foreach inst [concat {*}[lrange $levels end-[expr {$::env(RESET_TREE_NDR_LEVELS) - 1}] end] $delays] {
+    lappend guarded [[$inst findITerm X] getNet]
+  }
+  foreach net $guarded {
+    assign_ndr -ndr $::env(FLOW_NDR_NAME) -net [$net getName]
+  }
+
+  set largest {"" 0.0}
+  foreach inst [concat {*}$levels] {
+    set load [get_property [get_nets [[[$inst findITerm X] getNet] getName]] capacitance]
+    if {$load > [lindex $largest 1]} {
+      set largest [list $inst $load]
+    }
+  }
+  lassign $largest node load
+  puts [format "reset_tree: %s: largest node load %.3f pF at %s (%s), bound %.3f pF; %d nets on rule %s" \
+    $synchronizer $load [$node getName] [[$node getMaster] getName] $reset_bound [llength $guarded] $::env(FLOW_NDR_NAME)]
+  if {$load > $reset_bound} {
+    error "reset_tree: [$node getName] drives [format %.3f $load] pF after legalization, over the bound of $reset_bound pF"
+  }
+
   set_dont_touch [get_nets [$root_net getName]]
   set counts {}
   set total 0
