@@ -151,6 +151,16 @@ gds: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds
 image: $(FLOW_BUILD)/detail/$(FLOW_TOP).png
 routed-image: $(FLOW_BUILD)/finish/$(FLOW_TOP).png
 
+# The router's crosstalk estimate on the clock and reset tree nets of the routed layout, read in
+# a session of its own from the database that the finish stage reads.
+$(FLOW_BUILD)/crosstalk/crosstalk.tsv: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/crosstalk.tcl
+	mkdir -p $(@D)
+	FLOW_TREE_BUILT=1 $(call pnr_run,flow/crosstalk.tcl,$(FLOW_BUILD)/eco/eco.odb,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
+	grep "^crosstalk:" $(@D)/log.txt
+
+.PHONY: crosstalk
+crosstalk: $(FLOW_BUILD)/crosstalk/crosstalk.tsv
+
 # equivalence of the placed netlist with the RTL
 EQ_LIBS := $(FLOW_SLOW_LIBS)
 $(FLOW_BUILD)/equivalence/inputs.sha: FORCE $(FLOW_BUILD)/place/place.odb
