@@ -164,7 +164,11 @@ checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-sel
 # with the sign-off's extracted parasitics
 RESET_ARRIVALS_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 RESET_ARRIVALS_OUT ?= $(CHECKS_BUILD)/reset_arrivals
-reset_arrivals = scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) --def $(1) --out $(2)
+# minimum-delay budgets of the domains at the fast corner, and the largest load of a tree node
+RESET_ARRIVALS_MIN_DELAY ?= u_core_reset=0.68 u_rx_frontend.u_path_reset=0.58 u_rx_frontend.u_rx_reset=0.58 u_reg_reset=0.88
+RESET_ARRIVALS_BOUND ?= $(lastword $(RESET_TREE_BUFFERS))
+reset_arrivals = scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) --bound $(RESET_ARRIVALS_BOUND) \
+  --min-delay $(RESET_ARRIVALS_MIN_DELAY) --def $(1) --out $(2)
 
 .PHONY: reset-arrivals reset-arrivals-selftest
 reset-arrivals: $(RESET_ARRIVALS_DEF)
@@ -178,6 +182,19 @@ reset-arrivals: $(RESET_ARRIVALS_DEF)
 RESET_ARRIVALS_FAULT_SINK ?= u_buffer.read_select[7]$$_DFF_PP0_
 RESET_ARRIVALS_SPLICE ?= 3
 RESET_ARRIVALS_FAULTS := $(CHECKS_BUILD)/reset_arrivals_faults
+
+# The intact copy under a bound below the load of the core reset's root and under a minimum-delay
+# budget above its least delay, each of which must fail for that domain.
+RESET_ARRIVALS_FAULT_BOUND ?= 0.2
+RESET_ARRIVALS_FAULT_BUDGET ?= 3.0
+
+define reset_arrivals_limit
+	scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) $(2) --def $< --out $(RESET_ARRIVALS_FAULTS)/$(1) \
+	  > $(RESET_ARRIVALS_FAULTS)/$(1).log 2>&1 && { echo 'reset-arrivals: self-test fail: the $(1) case passed'; exit 1; }; \
+	  grep '^FAIL .*u_core_reset.*$(3)' $(RESET_ARRIVALS_FAULTS)/$(1).log \
+	  || { echo 'reset-arrivals: self-test fail: the $(1) case did not fail $(3)'; exit 1; }
+	@echo 'reset-arrivals: self-test pass: the $(1) case failed $(3)'
+endef
 
 define reset_arrivals_fault
 	$(call reset_arrivals,$(RESET_ARRIVALS_FAULTS)/$(1).def,$(RESET_ARRIVALS_FAULTS)/$(1)) --corners slow \
@@ -198,3 +215,5 @@ reset-arrivals-selftest: $(RESET_ARRIVALS_DEF)
 	$(call reset_arrivals_fault,splice)
 	scripts/reset_def_fault --def $< --out $(RESET_ARRIVALS_FAULTS)/cut.def --sink '$(RESET_ARRIVALS_FAULT_SINK)'
 	$(call reset_arrivals_fault,cut)
+	$(call reset_arrivals_limit,bound,--bound $(RESET_ARRIVALS_FAULT_BOUND) --corners slow,over the bound)
+	$(call reset_arrivals_limit,budget,--min-delay u_core_reset=$(RESET_ARRIVALS_FAULT_BUDGET) --corners fast,under the minimum-delay budget)

@@ -144,7 +144,45 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# Tree nodes: every buffer and inverter below a synchronizer's output, with the load that it drives.
+proc tree_nodes {root} {
+  set nodes {}
+  set nets [list [$root getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[kind_of [$inst getMaster]] eq "other"} {
+        continue
+      }
+      set output [driver_of_inst $inst]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      set load [expr {[[get_nets -of_objects [pin_of $output]] capacitance [sta::cmd_scene] max] * 1e12}]
+      lappend nodes [list [plain [$inst getName]] [[$inst getMaster] getName] [number $load]]
+      lappend nets [$output getNet]
+    }
+  }
+  return $nodes
+}
+
+proc driver_of_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 set out [open $arrival_file w]
+set node_out [open $node_file w]
+puts $node_out "domain\tnode\tcell\tload"
 puts $out "domain\troot\tsink\tchain\tahead\tlate\tearly\tclock\trecovery\tremoval"
 set others 0
 dict for {root sinks} $roots {
@@ -160,6 +198,9 @@ dict for {root sinks} $roots {
   regexp {^(.*)\.[^.]+$} [plain [$flop getName]] -> domain
   set clock [get_property [pin_of [$flop findITerm CLK]] arrival_max_rise]
   set root_name "[plain [[$root getInst] getName]]/[[$root getMTerm] getName]"
+  foreach node [tree_nodes $root] {
+    puts $node_out [join [list $domain {*}$node] \t]
+  }
   foreach sink $sinks {
     lassign $sink iterm stages inversions
     set pin [pin_of $iterm]
@@ -172,5 +213,6 @@ dict for {root sinks} $roots {
   }
 }
 close $out
+close $node_out
 close $faults
 puts "reset arrivals: $others clear and set pins on ports, ties or other logic"
