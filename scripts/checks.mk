@@ -167,8 +167,10 @@ RESET_ARRIVALS_OUT ?= $(CHECKS_BUILD)/reset_arrivals
 # minimum-delay budgets of the domains at the fast corner, and the largest load of a tree node
 RESET_ARRIVALS_MIN_DELAY ?= u_core_reset=0.68 u_rx_frontend.u_path_reset=0.58 u_rx_frontend.u_rx_reset=0.58 u_reg_reset=0.88
 RESET_ARRIVALS_BOUND ?= $(lastword $(RESET_TREE_BUFFERS))
+RESET_ARRIVALS_ROOT_DELAY := u_reg_reset=$(words $(RESET_TREE_ROOT_DELAY_reg)) \
+  u_rx_frontend.u_path_reset=$(words $(RESET_TREE_ROOT_DELAY_path)) u_rx_frontend.u_rx_reset=$(words $(RESET_TREE_ROOT_DELAY_rx))
 reset_arrivals = scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) --bound $(RESET_ARRIVALS_BOUND) \
-  --min-delay $(RESET_ARRIVALS_MIN_DELAY) --def $(1) --out $(2)
+  --min-delay $(RESET_ARRIVALS_MIN_DELAY) --root-delay $(RESET_ARRIVALS_ROOT_DELAY) --def $(1) --out $(2)
 
 .PHONY: reset-arrivals reset-arrivals-selftest
 reset-arrivals: $(RESET_ARRIVALS_DEF)
