@@ -887,6 +887,83 @@ and the core-to-rx synchronizers (739 flops). The ``reg_clk`` tree starts at
 its north pin and serves only the register port (91 flops). Both are built by
 the tree builder with the same settings as the ``core_clk`` tree.
 
+Routing rule of the trunks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock trunks and the upper levels of the reset trees are routed on a
+non-default rule, ``guarded``, of twice the PDK's width and twice its spacing
+on Metal1 to Metal5 (``FLOW_NDR_WIDTH``, ``FLOW_NDR_SPACING``). A coupled edge
+on these nets moves every register behind them, and a glitch on a reset net
+clears its domain. The clock tree stage gives the rule to each clock net from
+the port down to three cells below it (``CTS_NDR_LEVELS``), once the trees and
+the delay buffers at the root are in place. For ``core_clk`` these are the
+port net, the root gate's output, the free-running root's net and the upper
+levels of both trees (9 nets), for ``rx_clk`` and ``reg_clk`` the port net and
+the upper levels of the tree (5 and 9 nets). The reset tree stage gives it to
+the nets that are listed under `Resets`_. Global and detailed routing follow
+the rule, and the layout of run 19 routed without router markers.
+
+The router's repair estimates for every net ahead of a clear or set pin, or
+into a macro, how far switching neighbours could move it, as a share of the
+supply. It names only the worst net that it cannot mend, and the reset trees
+are kept from it, so ``make crosstalk`` reads the figure net by net. It
+extracts the routed layout with its couplings, lists every clock and reset
+tree net with its wire capacitance, the part coupled to other signal nets and
+that share of the net's whole load, and runs the repair in a session that is
+never saved, moving each named net's loads aside so that the next call names
+the next net. The make target fails where a figure cannot be read. The
+coupled share is the move of a net whose driver does not hold it, and the
+router's figure, which also weighs the driver and the wire's resistance, is
+the one that decides. The two layouts of run 19 compare as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before the rule
+     - With the rule
+   * - clock nets, reset tree nets
+     - 1,606, 787
+     - 1,589, 806
+   * - nets that the router names
+     - 1
+     - 2
+   * - worst estimate (share of the supply)
+     - 0.63, core reset root
+     - 0.73, core reset root
+   * - next estimate
+     - none
+     - 0.70, reg reset first level (``reset_reg_1_3_net``)
+   * - largest coupled share, clock nets
+     - 0.725
+     - 0.674
+   * - largest coupled share, reset tree nets
+     - 0.562
+     - 0.656
+   * - nets over a coupled share of 0.5 (clock, reset)
+     - 21, 10
+     - 17, 9
+
+The rule takes the coupled share of the trunks down (``reg_clk`` root from
+0.644 to 0.456), but not the router's estimate of the two nets that it still
+names. The core root's net runs 2 mm from the north edge to the two top
+buffers, and the reg net 1.6 mm along the register port's read data
+registers, which stand at their pins on the north edge. Both lie mostly on
+Metal5, where crossing wires of the layer below couple to them whatever the
+spacing, and the estimate grows with the wire's resistance. Letting the repair buffer
+the upper reset nets cleared the estimate, but the repair then strung 20
+buffers ahead of one core flop, and holding the first level's sinks within
+150 um of their buffer moved the reg tree's long net up one level and left
+three nets named (run 19). Both were taken back. The cure that is left is a
+planned repeater on each long upper net, counted as a level of the tree.
+
+The sign-off has no crosstalk check. Its timing reads the extracted
+capacitance of every net, couplings included, as capacitance to ground, so it
+judges neither the delay that a switching neighbour adds or takes away nor a
+glitch on a quiet net. The router's estimate above is the only figure for
+either, and no limit of the specification applies to it.
+
 Resets
 ~~~~~~
 
@@ -901,13 +978,21 @@ forty buffers in series, 6.92 ns after the clock edge at the slow corner.
 The tree starts at the cell output that drives the clear and set pins (the
 synchronizer's test-mode multiplexer). The sinks are split by place into
 groups of at most eight, the PDK's fanout limit, and each group gets one
-buffer at its centre. The buffers are grouped again in the same way, level by
-level, up to one root beside the driver. Each buffer is then the smallest
-``sg13g2_buf_*`` whose output transition stays within 0.2 ns at the slow
-corner for its estimated load. The tree's cells and nets are kept from the
-later repairs, so that no chain can grow on it again. The figures below are
-from the reset arrival report (``scripts/reset_arrivals``) on the layout of
-run 16, with the sign-off's extracted parasitics. Arrival is counted from the
+buffer at its centre. A group is split further while its load, taken as the
+pins plus a star of wires from its centre at the placement's wire capacitance,
+is over 0.47 pF, the bound of ``sg13g2_buf_16``, the largest buffer. The
+buffers are grouped again in the same way, level by level, and a level is
+added while the top buffers' load is over that bound, up to one root beside
+the driver. Each buffer is then the smallest ``sg13g2_buf_*`` whose output
+transition stays within 0.2 ns at the slow corner for its estimated load, and
+the stage fails where a node is over the bound of the largest buffer, before
+or after legalization. Delay cells stand between the driver and the root of
+some domains (see below). The nets of the top three levels, the delay cells'
+nets and the driver's net take the routing rule of the trunks
+(``RESET_TREE_NDR_LEVELS``). The tree's cells and nets are kept from the later
+repairs, so that no chain can grow on it again. The figures below are from the
+reset arrival report (``scripts/reset_arrivals``) on the layout of run 19,
+with the sign-off's extracted parasitics. Arrival is counted from the
 synchronizer's clock edge to each clear or set pin.
 
 .. list-table::
@@ -921,33 +1006,39 @@ synchronizer's clock edge to each clear or set pin.
      - Largest arrival, spread (slow, fast)
      - Least recovery, removal (slow, fast)
    * - core (``u_core_reset``)
-     - 5,217
-     - 5
-     - 749
-     - 2.452 / 0.214, 1.065 / 0.106 ns
-     - 6.278 / 1.898, 7.922 / 0.742 ns
+     - 5,218
+     - 6
+     - 760
+     - 2.590 / 0.454, 1.182 / 0.232 ns
+     - 6.102 / 1.881, 7.808 / 0.757 ns
    * - rx path (``u_rx_frontend.u_path_reset``)
      - 173
      - 3
-     - 26
-     - 1.235 / 0.048, 0.496 / 0.018 ns
-     - 7.577 / 1.176, 8.495 / 0.437 ns
+     - 26 and 1 delay cell
+     - 2.023 / 0.059, 0.834 / 0.023 ns
+     - 6.768 / 1.873, 8.160 / 0.732 ns
    * - rx (``u_rx_frontend.u_rx_reset``)
      - 4
      - 1
-     - 1
-     - 0.817 / 0.005, 0.337 / 0.004 ns
-     - 8.010 / 0.849, 8.667 / 0.307 ns
+     - 1 and 2 delay cells
+     - 1.875 / 0.001, 0.796 / 0.001 ns
+     - 6.989 / 1.827, 8.222 / 0.734 ns
    * - reg (``u_reg_reset``)
      - 44
-     - 2
-     - 7
-     - 1.203 / 0.072, 0.553 / 0.091 ns
-     - 37.517 / 1.126, 38.324 / 0.428 ns
+     - 3
+     - 10 and 2 delay cells
+     - 2.721 / 0.174, 1.180 / 0.133 ns
+     - 35.912 / 2.432, 37.678 / 0.962 ns
 
-One node of the core tree drives 0.49 pF, over the 0.47 pF bound of the
-largest buffer, and takes ``sg13g2_buf_16``. The report fails where a sink
-has no arrival, or where a chain is longer than the tree's levels plus two.
+The load split gave the core tree a sixth level and the reg tree a third. The
+largest node loads on the extracted layout at the slow corner are 0.287 pF
+(core root), 0.213 pF (reg, ``reset_reg_1_3``), 0.079 pF (rx path) and
+0.029 pF (rx), against the bound of 0.47 pF. Until release 1.1 one node of the
+core tree drove 0.49 pF and took ``sg13g2_buf_16`` regardless. The report
+fails where a sink has no arrival, where a chain is longer than the tree's
+levels plus the domain's delay cells plus two, where a tree node drives more
+than the bound at either corner, and where the least delay at the fast corner
+is under the domain's minimum-delay budget below.
 
 A flop whose clock is up to one skew later than the synchronizer's passes
 removal at the fast corner when the reset's minimum delay, clock to Q
@@ -976,8 +1067,51 @@ the PDK's cell Liberty the removal of ``sg13g2_sdfrbp_1`` is at most 0.032 ns
      - 0.8 + 0.032 + 0.05 = 0.88 ns
      - 40 - 1.0 - 0.399 - 0.8 = 37.80 ns
 
+The budgets are met with delay cells (``sg13g2_dlygate4sd3_1``, about 0.27 ns
+at the fast corner and 0.7 ns at the slow one) between the synchronizer's
+output and the tree's root, set by domain in ``RESET_TREE_ROOT_DELAY_reg``,
+``_path`` and ``_rx``. The least delays of release 1.1's trees were under the
+budgets in the reg, rx path and rx domains while removal was met, and the
+budgets were kept, since the skew of the synchronizer's clock against its
+sinks is a margin that the trees do not measure. Each delay cell costs its
+slow-corner delay of recovery slack, which is over 6 ns in every domain. The
+least delay at the fast corner, from the synchronizer's clock edge, is below
+for the first build of this release's netlist without the cells and for run
+19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 20 20 24
+
+   * - Domain
+     - Budget
+     - Without delay cells
+     - Run 19
+     - Delay cells
+   * - core
+     - 0.68 ns
+     - 0.704 ns
+     - 0.798 ns
+     - none
+   * - rx path
+     - 0.58 ns
+     - 0.469 ns
+     - 0.696 ns
+     - 1
+   * - rx
+     - 0.58 ns
+     - 0.228 ns
+     - 0.682 ns
+     - 2
+   * - reg
+     - 0.88 ns
+     - 0.377 ns
+     - 0.909 ns
+     - 2
+
 Recovery and removal were met on every asynchronously reset flop at every
-corner (run 06, and run 16 with the planned trees in the table above).
+corner (run 06, run 16 with the planned trees, and run 19 with the table
+above).
 
 Two groups of flops have no reset: the FIFO's storage, and the read data and
 error flag that the core side holds for the register port's acknowledge. Each

@@ -180,3 +180,12 @@ The record of each run is under ``runs/records``.
      - as run 16
      - 0
      - 681,088
+   * - 19 clock and reset nets against crosstalk, reset tree bound and budgets
+     - ``ef1a4f4``
+     - finish, sign-off of the slack, clocks, electrical and power groups
+     - +1.018
+     - 0
+     - +0.106
+     - 29 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 676,964
