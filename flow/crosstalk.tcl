@@ -109,6 +109,10 @@ dict for {name fields} $nets {
   if {$net eq ""} {
     error "crosstalk: the timer has no net $name"
   }
+  set wired [$block findNet $name]
+  if {[$wired getWire] eq "NULL" && [llength [$wired getITerms]] > 1} {
+    error "crosstalk: $name has no routed wire"
+  }
   with_output_to_variable text {report_net_couplings -digits 3 $name}
   if {![regexp {Net \S+: ([0-9.]+) fF, coupled ([0-9.]+), unnamed ([0-9.]+)} $text -> wire coupled unnamed]} {
     error "crosstalk: no coupling figures for $name: [string trim $text]"
