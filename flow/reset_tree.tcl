@@ -271,6 +271,9 @@ foreach domain [lsort -dictionary -index 1 [lmap pair $reset_domains {list [lind
       }
       lappend made [list $x $y [$buffer findITerm A] $buffer_cap]
     }
+    if {[llength $made] >= [llength $nodes]} {
+      error "reset_tree: the $synchronizer tree cannot group [llength $nodes] nodes within the bound of $reset_bound pF"
+    }
     lappend levels [lmap node $made {[lindex $node 2] getInst}]
     set nodes $made
   }
