@@ -181,7 +181,7 @@ The record of each run is under ``runs/records``.
      - 0
      - 681,088
    * - 19 clock and reset nets against crosstalk, reset tree bound and budgets
-     - ``ef1a4f4``
+     - ``806a13a``
      - finish, sign-off of the slack, clocks, electrical and power groups
      - +1.018
      - 0

@@ -1,13 +1,15 @@
 19 clock and reset nets against crosstalk, reset tree bound and budgets
 =======================================================================
 
-``make finish crosstalk TOOL_THREADS=4`` on commit ``ef1a4f4``, then
+``make finish crosstalk TOOL_THREADS=4`` on commit ``806a13a``, then
 ``signoff run signoff/helena_vce.toml --only slack,clocks,electrical,power``
 and ``make clock-skew reset-arrivals reset-arrivals-selftest`` on the sign-off's
 parasitics. The same steps ran first on ``4804208``, the release 1.2 netlist
 with the flow of release 1.1, which is the "before" column below. Only these
 sign-off groups ran; DRC, LVS, antennas, the drop, the bench and equivalence
-were not run on this layout.
+were not run on this layout. The layout was first built on ``ef1a4f4``, and
+the commit named above, which adds only a guard to the reset tree stage, gave
+the same DEF byte for byte.
 
 The router's repair estimates how far switching neighbours could move each
 net ahead of a clear or set pin, and on the flow of release 1.1 it named the
