@@ -216,3 +216,12 @@ The record of each run is under ``runs/records``.
      -
      -
      -
+   * - 20 clock and reset nets against crosstalk, reset tree bound and budgets
+     - ``806a13a``
+     - finish, sign-off of the slack, clocks, electrical and power groups
+     - +1.018
+     - 0
+     - +0.106
+     - 29 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 676,964
