@@ -1445,3 +1445,195 @@ The scan shift simulation traced and shifted every chain on the final netlist
 with no error and no unknown value (run 06). Equivalence with the RTL is
 checked with ``scan_en`` at 0, so the chains themselves are covered only by
 that simulation.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 the base layers are meant to stay final, so that a later
+fix needs new metal masks only. The layout therefore carries spare cells with
+their inputs tied, decoupling cells in the free sites, and a metal revision
+whose four bits each come from a tie cell with a tie cell of the other value
+beside it. A metal-only change reconnects these cells and routes the touched
+nets, and adds, removes, moves or resizes no instance.
+
+Spare mix
+~~~~~~~~~
+
+The spares are grouped in clusters. Every cluster holds one base kit, and the
+clusters that serve most logic hold extra kits as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Cell
+     - Base kit
+     - Extra kit
+     - Use in a late fix
+   * - ``sg13g2_nand2_1``
+     - 1
+     - 1
+     - a qualifying term, a missing condition in a decode
+   * - ``sg13g2_nor2_1``
+     - 1
+     - 1
+     - the same with active-low terms
+   * - ``sg13g2_inv_1``
+     - 1
+     - 1
+     - a wrong polarity, or a NAND or NOR turned into AND or OR
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 1
+     - a hold or select term ahead of a register, a bypass
+   * - ``sg13g2_a21o_1``
+     - 1
+     -
+     - an extra set or load term (AND-OR)
+   * - ``sg13g2_o21ai_1``
+     -
+     - 1
+     - an extra clear term (OR-AND, inverted)
+   * - ``sg13g2_xor2_1``
+     - 1
+     -
+     - a parity or compare bit, a conditional inversion
+   * - ``sg13g2_buf_8``
+     - 1
+     -
+     - a long wire from a spare to a far load
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - 1
+     - a state bit, a pipeline stage or a sticky flag, with asynchronous clear
+   * - cells
+     - 8
+     - 6
+     -
+
+Most fixes of a state machine need one state bit and a few gates around it,
+so every kit has a flop. The flop is the kit's scan flop with clear, the same
+cell as the design's own registers, so that a spare register can join a reset
+tree.
+
+Count and sharing
+~~~~~~~~~~~~~~~~~
+
+The spares are about 2% of the 25,509 logic cells of release 1.1, 510 cells
+(``SPARE_CELLS``), tie cells not counted. Each cluster takes a base kit, and
+the rest, ``(510 - 8 N) / 6`` extra kits for N clusters, rounded down, is
+shared out in proportion to the logic cells of each cluster's tile by the
+largest remainder. A cluster's tile is the part of the standard-cell area that
+lies nearer to it than to any other cluster. Its logic cells are counted on
+the placed design when the spares are inserted, all cells except buffers,
+inverters of the trees, tie cells and fill. This gives the units' regions
+spares in proportion to their cells without naming a unit: the slow-drain
+table and the register file, which fill the middle of the spine, get most of
+the extra kits, and the pockets beside the macros get a base kit only.
+
+Place
+~~~~~
+
+The clusters stand on a square grid of 330 um pitch (``SPARE_PITCH``) laid
+centred over the core, 9 columns by 6 rows. A grid point that falls on a
+macro, its halo or the keep-out is moved to the nearest point of a row, so
+that the channels between the north macros, the pocket east of the keep-out
+and the spine's west and east ends each get a cluster. A moved point that
+lands within half a pitch of another cluster is dropped. The placed design of
+release 1.1 gives 44 clusters this way (an estimate until the first layout).
+
+The cells of a cluster are laid out around its point in rows of about 40 um,
+each tie beside the pin that it feeds, and the detailed placement legalizes
+them there. Their places are then fixed, so that no later stage moves them.
+The largest distance, along x and y, from any point of the standard-cell
+area to the nearest cluster must be at most 340 um (``SPARE_DISTANCE``). The
+standard-cell area is the core's rows, which leave out the macros with their
+halos and the keep-out.
+
+Inputs, outputs and ties
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each input of a spare has its own tie cell in the cluster (``sg13g2_tielo``,
+``sg13g2_tiehi`` for the clear pin), so that a change lifts one input by
+moving one connection and leaves the other inputs tied. Outputs are left
+open. The spares are inserted after the tie cells of the design have been
+split per load, so that merging never sees them, and the combinational spares
+and every spare tie are marked ``dont_touch``, so that no repair resizes,
+buffers or removes them.
+
+Spare flops
+~~~~~~~~~~~
+
+The clock pin of a spare flop is tied low in its cluster, its clear pin is
+tied high (inactive), and ``D``, ``SCD`` and ``SCE`` are tied low. A change
+that uses the flop moves its clock pin to a leaf of the wanted clock tree and
+its clear pin to a node of that domain's reset tree. The distance from each
+cluster to the nearest leaf buffer of ``core_clk``, ``rx_clk`` and ``reg_clk``
+is measured on the layout and given in the results below.
+
+The spare flops stand outside the scan chains. A flop with a dead clock in a
+chain would stop the shift at that flop and break every pattern behind it.
+The chains, their lengths and the scan shift check stay as in release 1.1. The
+check counts the spare flops apart, by their prefix, and fails if one of them
+has a clock that is not tied or if any other scan flop is on no chain.
+
+The tree builder was seen on another kit to stop on a ``dont_touch`` flop
+(ODB-0370). The first layout tries the flops with ``dont_touch``, and the
+results below say what was kept. A spare flop without the mark has no timing
+path, so no repair sees it, and its fixed place keeps it where it is.
+
+Revision ties
+~~~~~~~~~~~~~
+
+The four tie cells of the metal revision
+(``u_csr.g_metal_revision[b].u_bit.g_low.u_cell``, ``sg13g2_tielo`` for
+revision 0) are marked ``dont_touch`` before the flow splits and merges tie
+cells, so that each keeps its own net to its AND input. Each gets a partner of
+the other value (``spare_revision_<b>_tiehi``) placed beside it, with its
+output open and ``dont_touch``. A change of bit b moves the AND input from
+the revision tie's net to the partner's output.
+
+Names
+~~~~~
+
+Spares are named ``spare_<cluster>_<cell>_<n>`` and their ties
+``spare_<cluster>_tie_<cell>_<n>_<pin>``, where ``<cluster>`` is ``c<column>r<row>``
+of the grid point, ``<cell>`` the cell name without the ``sg13g2_`` prefix and
+``<n>`` the kit. The revision partners are ``spare_revision_<b>_tiehi`` (or
+``_tielo`` where the bit's parameter is 1).
+
+Decoupling fill
+~~~~~~~~~~~~~~~
+
+The free sites take ``sg13g2_decap_8`` and ``sg13g2_decap_4`` wherever they
+fit, and fill cells in the rest. The decaps are placed with the fill before
+detailed routing, since decaps placed after routing broke the PDK's Metal1
+spacing rule M1.b on another block. The repairs on the routed layout do not
+remove them: the gaps that those repairs leave are filled with fill cells
+only.
+
+How the checks see them
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - What it sees
+   * - equivalence
+     - spares drive no output, so their cones are unobservable, and the
+       spare flops are registers with no load and a constant clock
+   * - LVS
+     - every spare and tie is a device group of the netlist, with open
+       outputs as single-pin nets
+   * - electrical
+     - tie nets have one load each, outputs carry no load
+   * - gate-level runs
+     - spare outputs never switch, the spare flops hold their reset value
+       from the tied clear and clock
+   * - power
+     - leakage of the spares, ties and decaps only
+   * - scan
+     - spare flops are off the chains and counted apart by the scan shift
+       check
