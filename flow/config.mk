@@ -56,6 +56,16 @@ export RESET_TREE_FANOUT := 8
 export RESET_TREE_BUFFERS := sg13g2_buf_1 0.03 sg13g2_buf_2 0.059 sg13g2_buf_4 0.115 sg13g2_buf_8 0.235 sg13g2_buf_16 0.47
 export RESET_TREE_ROOT_DELAY :=
 
+# spare cells, about 2% of the 25,509 logic cells of release 1.1, in clusters on a square grid
+export SPARE_CELLS := 510
+export SPARE_PITCH := 330
+export SPARE_DISTANCE := 340
+export SPARE_CLUSTER_WIDTH := 40
+export SPARE_BASE_KIT := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21o_1 sg13g2_xor2_1 \
+  sg13g2_buf_8 sg13g2_sdfrbp_1
+export SPARE_EXTRA_KIT := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_o21ai_1 sg13g2_sdfrbp_1
+export SPARE_FLOP_DONT_TOUCH := 1
+
 # clock trees
 # The roots stand below the north macro row, 384 um under the clock pin, because the channel
 # between the north macros is full of port registers and a buffer put there is legalized far away.
@@ -74,12 +84,14 @@ export ROUTE_CONGESTION_ITERATIONS := 100
 export ROUTE_SETUP_MARGIN := 0.05
 export ROUTE_DIODE := sg13g2_antennanp
 export ROUTE_ANTENNA_MARGIN := 10
-export ROUTE_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# The fill cells as wide as a decap or wider are left out, since the widest cell that fits is taken.
+export ROUTE_FILL_CELLS := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 
 # repairs on the routed layout
 export ECO_ROUNDS := 3
 export ECO_SETUP_MARGIN := 0.05
 export ECO_HOLD_MARGIN := 0.1
+export ECO_FILL_CELLS := sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # extraction and layout
 export FINISH_RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -1,13 +1,34 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# The metal revision's tie cells keep their own nets, so that a metal change can move each bit
+# alone; tie splitting and merging would give them new names and share them between bits.
+foreach inst [$block getInsts] {
+  if {[string match {u_csr.g_metal_revision*.u_bit.g_*.u_cell} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+}
+
 # repair and legalization
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI
 buffer_ports -inputs -outputs
 source [file join [file dirname [info script]] reset_tree.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# spares and revision ties stay where they were legalized
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || [string match {u_csr.g_metal_revision*.u_cell} [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 global_connect
 check_placement
 foreach net {VDD VSS} {

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Last repairs on the routed layout, on extracted wires: each round is routed and extracted
-# again, and a round that loses is taken back. Fill cells give way to new cells and come back.
+# again, and a round that loses is taken back. Fill cells give way to new cells.
 set rules $::env(FINISH_RC_RULES)
 source [file join [file dirname [info script]] cuts.tcl]
 set cuts [set_cut_resistances $tech $::env(FLOW_TECH_LEF)]
@@ -15,12 +15,27 @@ proc worst_slacks {when} {
   }
 }
 worst_slacks before
+set routed_decaps [dict create]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+    dict set routed_decaps [$inst getName] 1
+  }
+}
 repair_routed_timing -rounds $::env(ECO_ROUNDS) -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $rules] -repair_args {-skip_pin_swap}
 worst_slacks after
 
-remove_fillers
-filler_placement $::env(ROUTE_FILL_CELLS)
+# The repairs fill their gaps again after the route, decaps too. Those decaps give way to fill
+# cells, and the decaps that were routed with the layout stay.
+set late_decaps 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_decap_* [[$inst getMaster] getName]] && ![dict exists $routed_decaps [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr late_decaps
+  }
+}
+filler_placement $::env(ECO_FILL_CELLS)
+puts "eco: $late_decaps decaps placed by the repairs replaced by fill, [dict size $routed_decaps] decaps before the repairs"
 global_connect
 check_placement
 with_output_to_variable markers {detailed_route -check_only}

@@ -14,6 +14,18 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $::env(FLOW_OUT)/grid_$net.rpt
 }
 
+# spares, their ties and the revision ties as they stand, with their dont_touch marks
+set kept [open $::env(FLOW_OUT)/spares_kept.tsv w]
+puts $kept "name\tmaster\tx\ty\torient\tstatus\tdont_touch"
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || [string match {u_csr.g_metal_revision*.u_cell} [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    puts $kept [join [list [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [$inst getOrient] [$inst getPlacementStatus] [$inst isDoNotTouch]] \t]
+  }
+}
+close $kept
+
 # cut resistances of the kit
 source [file join [file dirname [info script]] cuts.tcl]
 set cuts [set_cut_resistances $tech $::env(FLOW_TECH_LEF)]

@@ -79,11 +79,11 @@ $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha
 
 # repair, detailed placement and timing
 $(FLOW_BUILD)/detail/inputs.sha: FORCE $(FLOW_BUILD)/place/place.odb
-	$(call content_stamp,$(FLOW_BUILD)/place/place.odb flow/setup.tcl flow/detail.tcl flow/reset_tree.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% DETAIL_% RESET_TREE_% LAYOUT_THREADS))
+	$(call content_stamp,$(FLOW_BUILD)/place/place.odb flow/setup.tcl flow/detail.tcl flow/reset_tree.tcl flow/spares.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% DETAIL_% RESET_TREE_% SPARE_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/detail/detail.odb: $(FLOW_BUILD)/detail/inputs.sha
 	$(call pnr_run,flow/detail.tcl,$(FLOW_BUILD)/place/place.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
-	grep -E "^(reset_tree|detail|timing):" $(@D)/log.txt
+	grep -E "^(reset_tree|spares|detail|timing):" $(@D)/log.txt
 
 # clock trees, then timing repair with the trees built
 $(FLOW_BUILD)/cts/inputs.sha: FORCE $(FLOW_BUILD)/detail/detail.odb

@@ -16,7 +16,8 @@ detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
-# antenna diodes on the global routes, then fill cells only, since decap cells break Metal1 spacing
+# Antenna diodes on the global routes, then decap cells and fill. The decaps go in ahead of the
+# detailed route, because placed after it they broke the kit's Metal1 spacing (M1.b).
 repair_antennas $::env(ROUTE_DIODE) -ratio_margin $::env(ROUTE_ANTENNA_MARGIN)
 detailed_placement
 filler_placement $::env(ROUTE_FILL_CELLS)
