@@ -158,6 +158,7 @@ power-breakdown-selftest:
 	echo "power-breakdown: self-test pass: 8 damaged copies failed, each with its message"
 
 checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-selftest power-breakdown-selftest \
+  spare-cells-selftest \
   reset-arrivals-selftest
 
 # arrival, spread, buffer chain, recovery and removal of each reset domain on the final layout,
@@ -198,3 +199,50 @@ reset-arrivals-selftest: $(RESET_ARRIVALS_DEF)
 	$(call reset_arrivals_fault,splice)
 	scripts/reset_def_fault --def $< --out $(RESET_ARRIVALS_FAULTS)/cut.def --sink '$(RESET_ARRIVALS_FAULT_SINK)'
 	$(call reset_arrivals_fault,cut)
+
+# spare cells, revision partners, decaps and area of the final layout
+CHECK_SPARES_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def
+CHECK_SPARES_OUT ?= $(CHECKS_BUILD)/spare_cells
+spare_cells = scripts/spare_cells --def $(1) --settings flow/config.mk --plan $(FLOW_BUILD)/detail/spares.tsv \
+  --kept $(FLOW_BUILD)/finish/spares_kept.tsv --placed $(FLOW_BUILD)/detail/$(FLOW_TOP).def \
+  --lef $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --cdl $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+  --models $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models/sg13g2_moslv_parm.lib
+
+.PHONY: spare-cells spare-cells-selftest
+spare-cells: $(CHECK_SPARES_DEF)
+	mkdir -p $(CHECK_SPARES_OUT)
+	$(call spare_cells,$<) --json $(CHECK_SPARES_OUT)/spare_cells.json > $(CHECK_SPARES_OUT)/log.txt 2>&1; \
+	  status=$$?; cat $(CHECK_SPARES_OUT)/log.txt; exit $$status
+
+# Copies of the final DEF with one spare removed, one cluster moved 600 um east and one revision
+# partner removed. Each must fail with its own message, and the copy as it is must pass.
+CHECK_SPARES_FAULTS := $(CHECKS_BUILD)/spare_cells_faults
+CHECK_SPARES_FAULT_CELL ?= spare_c4r3_nand2_1_0
+CHECK_SPARES_FAULT_CLUSTER ?= c4r3
+CHECK_SPARES_FAULT_PARTNER ?= spare_revision_2_tiehi
+spare_fault_removed = sed '/^ *- $(CHECK_SPARES_FAULT_CELL) /d'
+spare_fault_moved = python3 -c 'import re, sys; \
+  shift = lambda m: m.group(1) + str(int(m.group(2)) + 600000) + m.group(3); \
+  sys.stdout.write(re.sub(r"^( *- spare_$(CHECK_SPARES_FAULT_CLUSTER)_\S+ \S+ \+ \w+ \( )(\d+)( )", shift, sys.stdin.read(), flags=re.M))'
+spare_fault_partner = sed '/^ *- $(CHECK_SPARES_FAULT_PARTNER) /d'
+
+# $(1) case, $(2) damage command from the DEF on stdin, $(3) the message it must fail with
+define spare_cells_fault
+	$(2) < $(CHECK_SPARES_DEF) > $(CHECK_SPARES_FAULTS)/$(1).def
+	! cmp -s $(CHECK_SPARES_DEF) $(CHECK_SPARES_FAULTS)/$(1).def || { echo "spare-cells: the $(1) damage did not apply"; exit 1; }
+	if $(call spare_cells,$(CHECK_SPARES_FAULTS)/$(1).def) > $(CHECK_SPARES_FAULTS)/$(1).log 2>&1; then \
+	  echo "spare-cells: self-test fail: the $(1) copy passed"; exit 1; fi
+	grep -q -e '$(3)' $(CHECK_SPARES_FAULTS)/$(1).log && ! grep -q Traceback $(CHECK_SPARES_FAULTS)/$(1).log \
+	  || { tail -5 $(CHECK_SPARES_FAULTS)/$(1).log; echo "spare-cells: self-test fail: the $(1) copy did not fail with '$(3)'"; exit 1; }
+	echo "spare-cells: self-test pass: $(1): $$(grep -m1 -e '$(3)' $(CHECK_SPARES_FAULTS)/$(1).log)"
+endef
+
+spare-cells-selftest: $(CHECK_SPARES_DEF)
+	rm -rf $(CHECK_SPARES_FAULTS) && mkdir -p $(CHECK_SPARES_FAULTS)
+	$(call spare_cells,$<) > $(CHECK_SPARES_FAULTS)/intact.log 2>&1 \
+	  || { tail -5 $(CHECK_SPARES_FAULTS)/intact.log; echo "spare-cells: self-test fail: the intact copy failed"; exit 1; }
+	$(call spare_cells_fault,removed,$(spare_fault_removed),^FAIL $(CHECK_SPARES_FAULT_CELL): planned sg13g2_nand2_1, found no instance)
+	$(call spare_cells_fault,moved,$(spare_fault_moved),^FAIL cluster $(CHECK_SPARES_FAULT_CLUSTER): a cell stands)
+	$(call spare_cells_fault,partner,$(spare_fault_partner),^FAIL revision bit 2: no partner tie)
+	echo "spare-cells: self-test pass: 3 damaged copies failed, each with its message"
