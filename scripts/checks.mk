@@ -4,6 +4,7 @@ CHECK_NETLIST ?= $(FLOW_BUILD)/place/$(FLOW_TOP).v
 
 # fault cases of the checks' self-tests
 SCAN_CUT_CHAIN ?= 3
+SCAN_CLOCKED_SPARE ?= spare_c4r3_sdfrbp_1_0
 RESET_X_FAULT ?= reg_ack_reset
 
 # The simulator's command line is kept with the tool settings as
@@ -32,6 +33,11 @@ scan-shift-selftest:
 	  --cut-chain $(SCAN_CUT_CHAIN)
 	$(call check_simulate,$(CHECKS_BUILD)/scan_shift_cut,scan_shift_tb)
 	tclsh scripts/scan_shift.tcl judge --out $(CHECKS_BUILD)/scan_shift_cut --expect-cut 1
+	tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_spare --pdk-root $(PDK_ROOT) \
+	  --clock-spare $(SCAN_CLOCKED_SPARE)
+	$(call check_simulate,$(CHECKS_BUILD)/scan_shift_spare,scan_shift_tb)
+	! tclsh scripts/scan_shift.tcl judge --out $(CHECKS_BUILD)/scan_shift_spare > $(CHECKS_BUILD)/scan_shift_spare/judge.log
+	grep "^scan_shift: fail: 1 scan flops are on no chain" $(CHECKS_BUILD)/scan_shift_spare/judge.log
 
 reset-x-check:
 	$(require_simulator)

@@ -247,7 +247,7 @@ proc trace_chain {index} {
 
 proc shift_prepare {arguments} {
   global chain_clocks compare_window script_folder
-  set settings [options $arguments [dict create netlist "" out "" pdk-root [pdk_root] cut-chain ""]]
+  set settings [options $arguments [dict create netlist "" out "" pdk-root [pdk_root] cut-chain "" clock-spare ""]]
   set netlist [dict get $settings netlist]
   set out [dict get $settings out]
   file mkdir $out
@@ -257,6 +257,16 @@ proc shift_prepare {arguments} {
 
   puts "scan_shift: reading $netlist"
   netlist::read $netlist
+
+  # fault case, a spare flop given the core clock in a copy
+  set spare [dict get $settings clock-spare]
+  if {$spare ne ""} {
+    set clocked $out/[file rootname [file tail $netlist]]_spare.v
+    netlist::write_text $clocked [netlist::tie_pin $spare CLK [netlist::port_net core_clk]]
+    puts "scan_shift: $spare clocked by core_clk in $clocked"
+    set netlist $clocked
+    netlist::read $netlist
+  }
 
   set rows {}
   set chained 0
@@ -272,8 +282,19 @@ proc shift_prepare {arguments} {
     set inverted [expr {$inverted | ($inversions << $index)}]
     lappend rows [list $index [lindex $chain_clocks $index] $length $inversions [expr {$fault eq "" ? "ok" : $fault}]]
   }
-  set scan_flops [llength [netlist::instances sg13g2_sdf?bp*]]
-  lappend rows [list flops $scan_flops chained $chained]
+  # Spare flops stay off the chains with their clock tied low, and are counted apart. A spare
+  # whose clock is not on a tie cell counts as a scan flop, which must then be on a chain.
+  set scan_flops 0
+  set spares 0
+  foreach flop [netlist::instances sg13g2_sdf?bp*] {
+    set clock_driver [netlist::driver [lindex [netlist::through_buffers [netlist::pin $flop CLK]] 0]]
+    if {[string match spare_* $flop] && $clock_driver ne "" && [string match sg13g2_tielo [netlist::cell [lindex $clock_driver 0]]]} {
+      incr spares
+    } else {
+      incr scan_flops
+    }
+  }
+  lappend rows [list flops $scan_flops chained $chained spares $spares]
 
   # fault case, a chain link tied low in a copy
   set simulated $netlist
@@ -306,7 +327,7 @@ proc shift_prepare {arguments} {
   set files [kit_models [dict get $settings pdk-root] $macros]
   lappend files $out/scan_shift_setup.sv [file join [file dirname $script_folder] tests scan_shift_tb.sv] $simulated
   write_lines $out/files.f $files
-  puts "scan_shift: $scan_flops scan flops, $chained on the chains, $cycles shift cycles"
+  puts "scan_shift: $scan_flops scan flops, $chained on the chains, $spares spare flops with a tied clock apart, $cycles shift cycles"
 }
 
 proc shift_judge {arguments} {
@@ -322,7 +343,7 @@ proc shift_judge {arguments} {
     set fields [split $line "\t"]
     switch -- [lindex $fields 0] {
       flops {
-        lassign $fields - scan_flops - chained
+        lassign $fields - scan_flops - chained - spares
       }
       cut {
         set cut [lindex $fields 1]
@@ -381,7 +402,7 @@ proc shift_judge {arguments} {
     puts [format "%-6s %-9s %-7s %-9s %-9s %-7s %-8s %s" {*}$row]
   }
   write_lines $out/result.txt [lmap row $rows {join $row "\t"}]
-  puts "scan_shift: $scan_flops scan flops, $chained on the chains"
+  puts "scan_shift: $scan_flops scan flops, $chained on the chains, $spares spare flops with a tied clock apart"
 
   set problems {}
   if {!$finished} {
