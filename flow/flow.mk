@@ -394,3 +394,12 @@ power-sources: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 picture: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/image.tcl
 	FLOW_DEF=$< FLOW_IMAGE=doc/images/$(FLOW_TOP).png FLOW_IMAGE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/image.tcl > $(FLOW_BUILD)/finish/picture.log 2>&1 || { tail $(FLOW_BUILD)/finish/picture.log; exit 1; }
+
+# the picture that marks the spare clusters and revision ties on the routed layout, committed and
+# made by this rule
+.PHONY: spares-picture
+spares-picture: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/spares_image.py
+	klayout -zz -rd gds=$< -rd design_def=$(FLOW_BUILD)/finish/$(FLOW_TOP).def -rd cell_lef=$(FLOW_CELL_LEF) \
+	  -rd lyp=$(PLATFORM)/sg13g2.lyp -rd out=doc/images/$(FLOW_TOP)_spares.png -rd width_px=1600 \
+	  -r flow/spares_image.py > $(FLOW_BUILD)/finish/spares_picture.log 2>&1 || { tail $(FLOW_BUILD)/finish/spares_picture.log; exit 1; }
+	grep "^spares image:" $(FLOW_BUILD)/finish/spares_picture.log
