@@ -1539,8 +1539,11 @@ centred over the core, 9 columns by 6 rows. A grid point that falls on a
 macro, its halo or the keep-out is moved to the nearest point of a row, so
 that the channels between the north macros, the pocket east of the keep-out
 and the spine's west and east ends each get a cluster. A moved point that
-lands within half a pitch of another cluster is dropped. The placed design of
-release 1.1 gives 44 clusters this way (an estimate until the first layout).
+lands within half a pitch of another cluster is dropped. Of the 54 grid
+points, 37 lie on rows and 7 are moved: three into the pocket east of the
+keep-out, and two into each row of channels between the macros, where the
+third channel of each row already holds a grid point. The other 10 are
+dropped, which leaves 44 clusters.
 
 The cells of a cluster are laid out around its point in rows of about 40 um,
 each tie beside the pin that it feeds, and the detailed placement legalizes
@@ -1578,9 +1581,9 @@ check counts the spare flops apart, by their prefix, and fails if one of them
 has a clock that is not tied or if any other scan flop is on no chain.
 
 The tree builder was seen on another kit to stop on a ``dont_touch`` flop
-(ODB-0370). The first layout tries the flops with ``dont_touch``, and the
-results below say what was kept. A spare flop without the mark has no timing
-path, so no repair sees it, and its fixed place keeps it where it is.
+(ODB-0370). Here the clock pin of a spare flop is on a tie net, which no tree
+reaches, and the tree builder ran through with the spare flops marked, so
+they keep ``dont_touch`` like the other spares (``SPARE_FLOP_DONT_TOUCH``).
 
 Revision ties
 ~~~~~~~~~~~~~
@@ -1606,11 +1609,14 @@ Decoupling fill
 ~~~~~~~~~~~~~~~
 
 The free sites take ``sg13g2_decap_8`` and ``sg13g2_decap_4`` wherever they
-fit, and fill cells in the rest. The decaps are placed with the fill before
-detailed routing, since decaps placed after routing broke the PDK's Metal1
-spacing rule M1.b on another block. The repairs on the routed layout do not
-remove them: the gaps that those repairs leave are filled with fill cells
-only.
+fit, and fill cells in the rest (``sg13g2_fill_2`` and ``sg13g2_fill_1``,
+since the wider fill cells would be taken ahead of the decaps). The decaps are
+placed with the fill before detailed routing, since decaps placed after
+routing broke the PDK's Metal1 spacing rule M1.b on another block. The repairs
+on the routed layout move decaps aside where they insert a cell and fill the
+gaps again, decaps included. The decaps that they place are taken out after
+the repairs and their gaps get fill cells only (``ECO_FILL_CELLS``), so every
+decap of the final layout was there before the detailed route.
 
 How the checks see them
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1637,3 +1643,208 @@ How the checks see them
    * - scan
      - spare flops are off the chains and counted apart by the scan shift
        check
+
+Results
+~~~~~~~
+
+The figures below are from the layout of commit ``2f0e5bf``, built by ``make
+finish``, with ``scripts/spare_cells`` (``make spare-cells``) and the sign-off
+groups named. ``doc/images/helena_vce_spares.png`` marks the clusters and the
+revision ties on that layout (``make spares-picture``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Plan
+     - Measured
+   * - spare cells
+     - about 510
+     - 508, 1.99% of 25,509: 70 each of ``nand2_1``, ``nor2_1``,
+       ``inv_1``, ``mux2_1`` and ``sdfrbp_1``, 44 each of ``a21o_1``,
+       ``xor2_1`` and ``buf_8``, 26 ``o21ai_1``
+   * - clusters
+     - 44
+     - 44: 29 with the base kit, 7 with one extra kit, 5 with two, 3 with
+       three
+   * - spare tie cells
+     - one a spare input
+     - 1,252, and 4 revision partners
+   * - largest distance to a cluster
+     - at most 340 um
+     - 329.2 um, at (1303.4, 914.8) in the spine
+   * - farthest spare cell from its cluster's point
+     - at most 80 um
+     - 38.8 um
+   * - spares changed after the detail stage
+     - none
+     - none, every one ``dont_touch`` and fixed in the final stage
+   * - decaps
+     -
+     - 165,861 ``sg13g2_decap_8`` and 6,838 ``sg13g2_decap_4``, 8.13 nF
+   * - fill cells
+     -
+     - 15,670
+   * - leakage of the decaps at the workload
+     -
+     - 0.134 mW (sign-off's power group)
+   * - power at the workload
+     - at most 28.0 mW
+     - 26.35 mW
+   * - setup, hold (flow's extracted timing)
+     - met
+     - +1.076 ns, +0.133 ns
+   * - setup, hold (sign-off, all modes and corners)
+     - met
+     - +1.050 ns, +0.112 ns
+   * - static drop, ``VDD`` and ``VSS``
+     - at most 3%
+     - 0.035% (0.42 mV), 0.027% (0.33 mV)
+
+The capacitance of a decap is its gate oxide capacitance. The PDK's Liberty
+marks the decaps (``is_decap_cell``) but gives no capacitance, so it is
+derived from the cell's transistors in the PDK's CDL netlist
+(``sg13g2_decap_8``: an NMOS of 0.84/1 um and a PMOS of 2/1 um) and the
+oxide of the low-voltage MOS model cards (``toxo`` 2.24 nm for NMOS and
+1.97 nm for PMOS, relative permittivity 3.9), 15.4 and 17.5 fF/um2. That
+gives 48.0 fF for ``sg13g2_decap_8`` and 24.0 fF for ``sg13g2_decap_4``. It is
+an upper bound, since the depletion of the channel and the gate is left out.
+The drop analysis is static, so the decaps only add their leakage to it, and
+their effect on the dynamic drop is not judged by the sign-off.
+
+The standard-cell area, from the PDK's Liberty areas, is below. It counts
+logic, clock, tie and spare cells, with decap and fill apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group
+     - Cells
+     - Area (um2)
+   * - logic, without buffers, ties and clock cells
+     - 27,307
+     - 584,195
+   * - buffers and delay cells
+     - 4,898
+     - 43,036
+   * - clock trees and clock gates
+     - 1,700
+     - 38,643
+   * - tie cells of the design
+     - 2,396
+     - 17,389
+   * - antenna diodes
+     - 12
+     - 65
+   * - spare cells
+     - 508
+     - 9,965
+   * - spare tie cells and revision partners
+     - 1,256
+     - 9,116
+   * - standard-cell area, limit 720,480
+     - 38,077
+     - 702,409
+   * - decaps, apart
+     - 172,699
+     - 2,156,195
+   * - fill, apart
+     - 15,670
+     - 42,310
+
+The distance from each cluster to the nearest leaf buffer of each clock tree
+(the buffer that drives flop clock pins) is below, along x and y. A spare flop
+is best taken from a cluster near the leaves of its domain: ``rx_clk`` serves
+only the west end and ``reg_clk`` only the register port under the north
+macros, so most clusters are far from their leaves.
+
+   =======  ======  ================  ========  ======  =======
+   Cluster  Spares  Centre (um)       core_clk  rx_clk  reg_clk
+   =======  ======  ================  ========  ======  =======
+   c0r0          8  (318.6, 90.1)          737    1297     2568
+   c0r1          8  (321.7, 292.7)         538    1091     2362
+   c0r2          8  (148.5, 751.7)          94     805     2076
+   c0r3          8  (148.5, 1080.6)        186     476     1748
+   c0r4          8  (148.5, 1409.4)         73     682     1419
+   c1r0          8  (478.7, 90.2)          630    1136     2408
+   c1r1          8  (478.6, 294.8)         426     932     2203
+   c1r2          8  (478.7, 751.7)          39     475     1746
+   c1r3          8  (478.7, 1080.6)        350     146     1417
+   c1r4          8  (478.7, 1409.4)         21     352     1088
+   c2r0          8  (732.7, 90.1)          400     973     2154
+   c2r1          8  (808.5, 422.9)          25     564     1745
+   c2r2          8  (808.5, 751.7)         221     236     1416
+   c2r3         20  (808.1, 1080.3)        308      31     1088
+   c2r4          8  (808.5, 1409.4)         28     232      759
+   c2r5          8  (732.7, 1742.0)        394     560      794
+   c3r1          8  (1138.7, 422.9)        109     597     1415
+   c3r2         14  (1137.7, 750.7)         25     268     1088
+   c3r3         20  (1139.3, 1079.9)        48      32      757
+   c3r4          8  (1138.7, 1409.4)       113     234      428
+   c4r0          8  (1468.5, 90.2)         411    1259     1418
+   c4r1          8  (1468.5, 422.9)        111     927     1085
+   c4r2         20  (1468.6, 750.7)         22     599      757
+   c4r3         26  (1469.1, 1080.5)        18     361      427
+   c4r4         14  (1467.7, 1408.5)        84     562      100
+   c4r5          8  (1468.5, 1742.1)        39     896       75
+   c5r1          8  (1798.8, 422.9)         69    1257     1368
+   c5r2         20  (1798.9, 751.3)         33     929     1040
+   c5r3         26  (1799.7, 1079.8)        31     692      710
+   c5r4         20  (1798.3, 1408.7)        34     893      383
+   c6r0          8  (2206.4, 90.1)         396    1997     1358
+   c6r1          8  (2128.5, 422.9)         19    1587     1038
+   c6r2         14  (2128.0, 749.6)         34    1259      712
+   c6r3         26  (2129.4, 1079.6)        38    1022      381
+   c6r4         14  (2127.5, 1409.2)        16    1223       53
+   c6r5          8  (2206.4, 1741.9)       320    1634       40
+   c7r1          8  (2458.7, 422.9)         17    1917     1251
+   c7r2         14  (2458.2, 750.9)         28    1588      922
+   c7r3         14  (2458.0, 1079.7)        80    1351      593
+   c7r4          8  (2458.7, 1409.4)        80    1554      264
+   c8r1          8  (2788.5, 422.9)         71    2247     1581
+   c8r2         14  (2787.7, 750.7)         26    1918     1252
+   c8r3          8  (2788.5, 1080.6)       272    1680      923
+   c8r4          8  (2788.5, 1409.4)        34    1884      594
+   =======  ======  ================  ========  ======  =======
+
+The revision ties and their partners stand as below (cell centres). The
+partner of bit 1 stands beside the tie of bit 2, because the two revision ties
+are neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Bit
+     - Revision tie (``sg13g2_tielo``)
+     - Partner (``sg13g2_tiehi``)
+   * - 0
+     - (1880.6, 909.1)
+     - (1882.6, 909.1), ``spare_revision_0_tiehi``
+   * - 1
+     - (1633.4, 1011.1)
+     - (1637.3, 1011.1), ``spare_revision_1_tiehi``
+   * - 2
+     - (1635.4, 1011.1)
+     - (1639.2, 1011.1), ``spare_revision_2_tiehi``
+   * - 3
+     - (1830.2, 901.5)
+     - (1832.2, 901.5), ``spare_revision_3_tiehi``
+
+Without these marks the tie splitting of the detail stage replaced the four
+revision ties under new names, and the design repair then left bits 1 and 2
+on one tie cell, so the marks are set ahead of both.
+
+The scan shift check passed on the final netlist with 6,085 flops on the
+eight chains and the 70 spare flops counted apart, and the four-state reset
+check, the reset arrival report and the clock skew script passed on that
+layout (``core_clk`` skew 0.352 ns at the slow corner). The sign-off's size
+group counts the synthesized netlist, 25,533 logic cells of 62,000, so the
+spares and decaps, which the layout adds, do not enter it. Its structure,
+placement and antenna groups passed on the layout. The equivalence of the
+final netlist with the spares in it (the sign-off's equiv and rtl groups) and
+the gate-level runs were not run on this layout. The flow's own equivalence
+check proves the placed netlist, which is written before the spares are
+inserted.

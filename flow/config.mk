@@ -64,6 +64,8 @@ export SPARE_CLUSTER_WIDTH := 40
 export SPARE_BASE_KIT := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21o_1 sg13g2_xor2_1 \
   sg13g2_buf_8 sg13g2_sdfrbp_1
 export SPARE_EXTRA_KIT := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_o21ai_1 sg13g2_sdfrbp_1
+# The tree builder stopped on a dont_touch flop on another kit. It runs through here, where the
+# spare flops' clock pins are tied.
 export SPARE_FLOP_DONT_TOUCH := 1
 
 # clock trees
