@@ -1,5 +1,5 @@
 set db [ord::get_db]
-set row_height [expr {round(3.78 * $dbu)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set base_kit $::env(SPARE_BASE_KIT)
 set extra_kit $::env(SPARE_EXTRA_KIT)
