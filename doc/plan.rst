@@ -1746,7 +1746,7 @@ logic, clock, tie and spare cells, with decap and fill apart.
      - 9,116
    * - standard-cell area, limit 720,480
      - 38,077
-     - 702,409
+     - 702,409 (701,830 by the sign-off's routing group)
    * - decaps, apart
      - 172,699
      - 2,156,195

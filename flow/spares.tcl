@@ -1,4 +1,3 @@
-set db [ord::get_db]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set base_kit $::env(SPARE_BASE_KIT)
