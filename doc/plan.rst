@@ -1579,3 +1579,406 @@ The scan shift simulation traced and shifted every chain on the final netlist
 with no error and no unknown value (run 06). Equivalence with the RTL is
 checked with ``scan_en`` at 0, so the chains themselves are covered only by
 that simulation.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 the base layers are meant to stay final, so that a later
+fix needs new metal masks only. The layout therefore carries spare cells with
+their inputs tied, decoupling cells in the free sites, and a metal revision
+whose four bits each come from a tie cell with a tie cell of the other value
+beside it. A metal-only change reconnects these cells and routes the touched
+nets, and adds, removes, moves or resizes no instance.
+
+Spare mix
+~~~~~~~~~
+
+The spares are grouped in clusters. Every cluster holds one base kit, and the
+clusters that serve most logic hold extra kits as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
+
+   * - Cell
+     - Base kit
+     - Extra kit
+     - Use in a late fix
+   * - ``sg13g2_nand2_1``
+     - 1
+     - 1
+     - a qualifying term, a missing condition in a decode
+   * - ``sg13g2_nor2_1``
+     - 1
+     - 1
+     - the same with active-low terms
+   * - ``sg13g2_inv_1``
+     - 1
+     - 1
+     - a wrong polarity, or a NAND or NOR turned into AND or OR
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 1
+     - a hold or select term ahead of a register, a bypass
+   * - ``sg13g2_a21o_1``
+     - 1
+     -
+     - an extra set or load term (AND-OR)
+   * - ``sg13g2_o21ai_1``
+     -
+     - 1
+     - an extra clear term (OR-AND, inverted)
+   * - ``sg13g2_xor2_1``
+     - 1
+     -
+     - a parity or compare bit, a conditional inversion
+   * - ``sg13g2_buf_8``
+     - 1
+     -
+     - a long wire from a spare to a far load
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - 1
+     - a state bit, a pipeline stage or a sticky flag, with asynchronous clear
+   * - cells
+     - 8
+     - 6
+     -
+
+Most fixes of a state machine need one state bit and a few gates around it,
+so every kit has a flop. The flop is the kit's scan flop with clear, the same
+cell as the design's own registers, so that a spare register can join a reset
+tree.
+
+Count and sharing
+~~~~~~~~~~~~~~~~~
+
+The spares are about 2% of the 25,509 logic cells of release 1.1, 510 cells
+(``SPARE_CELLS``), tie cells not counted. Each cluster takes a base kit, and
+the rest, ``(510 - 8 N) / 6`` extra kits for N clusters, rounded down, is
+shared out in proportion to the logic cells of each cluster's tile by the
+largest remainder. A cluster's tile is the part of the standard-cell area that
+lies nearer to it than to any other cluster. Its logic cells are counted on
+the placed design when the spares are inserted, all cells except buffers,
+inverters of the trees, tie cells and fill. This gives the units' regions
+spares in proportion to their cells without naming a unit: the slow-drain
+table and the register file, which fill the middle of the spine, get most of
+the extra kits, and the pockets beside the macros get a base kit only.
+
+Place
+~~~~~
+
+The clusters stand on a square grid of 330 um pitch (``SPARE_PITCH``) laid
+centred over the core, 9 columns by 6 rows. A grid point that falls on a
+macro, its halo or the keep-out is moved to the nearest point of a row, so
+that the channels between the north macros, the pocket east of the keep-out
+and the spine's west and east ends each get a cluster. A moved point that
+lands within half a pitch of another cluster is dropped. Of the 54 grid
+points, 37 lie on rows and 7 are moved: three into the pocket east of the
+keep-out, and two into each row of channels between the macros, where the
+third channel of each row already holds a grid point. The other 10 are
+dropped, which leaves 44 clusters.
+
+The cells of a cluster are laid out around its point in rows of about 40 um,
+each tie beside the pin that it feeds, and the detailed placement legalizes
+them there. Their places are then fixed, so that no later stage moves them.
+The largest distance, along x and y, from any point of the standard-cell
+area to the nearest cluster must be at most 340 um (``SPARE_DISTANCE``). The
+standard-cell area is the core's rows, which leave out the macros with their
+halos and the keep-out.
+
+Inputs, outputs and ties
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each input of a spare has its own tie cell in the cluster (``sg13g2_tielo``,
+``sg13g2_tiehi`` for the clear pin), so that a change lifts one input by
+moving one connection and leaves the other inputs tied. Outputs are left
+open. The spares are inserted after the tie cells of the design have been
+split per load, so that merging never sees them, and the combinational spares
+and every spare tie are marked ``dont_touch``, so that no repair resizes,
+buffers or removes them.
+
+Spare flops
+~~~~~~~~~~~
+
+The clock pin of a spare flop is tied low in its cluster, its clear pin is
+tied high (inactive), and ``D``, ``SCD`` and ``SCE`` are tied low. A change
+that uses the flop moves its clock pin to a leaf of the wanted clock tree and
+its clear pin to a node of that domain's reset tree. The distance from each
+cluster to the nearest leaf buffer of ``core_clk``, ``rx_clk`` and ``reg_clk``
+is measured on the layout and given in the results below.
+
+The spare flops stand outside the scan chains. A flop with a dead clock in a
+chain would stop the shift at that flop and break every pattern behind it.
+The chains, their lengths and the scan shift check stay as in release 1.1. The
+check counts the spare flops apart, by their prefix, and fails if one of them
+has a clock that is not tied or if any other scan flop is on no chain.
+
+The tree builder was seen on another kit to stop on a ``dont_touch`` flop
+(ODB-0370). Here the clock pin of a spare flop is on a tie net, which no tree
+reaches, and the tree builder ran through with the spare flops marked, so
+they keep ``dont_touch`` like the other spares (``SPARE_FLOP_DONT_TOUCH``).
+
+Revision ties
+~~~~~~~~~~~~~
+
+The four tie cells of the metal revision
+(``u_csr.g_metal_revision[b].u_bit.g_low.u_cell``, ``sg13g2_tielo`` for
+revision 0) are marked ``dont_touch`` before the flow splits and merges tie
+cells, so that each keeps its own net to its AND input. Each gets a partner of
+the other value (``spare_revision_<b>_tiehi``) placed beside it, with its
+output open and ``dont_touch``. A change of bit b moves the AND input from
+the revision tie's net to the partner's output.
+
+Names
+~~~~~
+
+Spares are named ``spare_<cluster>_<cell>_<n>`` and their ties
+``spare_<cluster>_tie_<cell>_<n>_<pin>``, where ``<cluster>`` is ``c<column>r<row>``
+of the grid point, ``<cell>`` the cell name without the ``sg13g2_`` prefix and
+``<n>`` the kit. The revision partners are ``spare_revision_<b>_tiehi`` (or
+``_tielo`` where the bit's parameter is 1).
+
+Decoupling fill
+~~~~~~~~~~~~~~~
+
+The free sites take ``sg13g2_decap_8`` and ``sg13g2_decap_4`` wherever they
+fit, and fill cells in the rest (``sg13g2_fill_2`` and ``sg13g2_fill_1``,
+since the wider fill cells would be taken ahead of the decaps). The decaps are
+placed with the fill before detailed routing, since decaps placed after
+routing broke the PDK's Metal1 spacing rule M1.b on another block. The repairs
+on the routed layout move decaps aside where they insert a cell and fill the
+gaps again, decaps included. The decaps that they place are taken out after
+the repairs and their gaps get fill cells only (``ECO_FILL_CELLS``), so every
+decap of the final layout was there before the detailed route.
+
+How the checks see them
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - What it sees
+   * - equivalence
+     - spares drive no output, so their cones are unobservable, and the
+       spare flops are registers with no load and a constant clock
+   * - LVS
+     - every spare and tie is a device group of the netlist, with open
+       outputs as single-pin nets
+   * - electrical
+     - tie nets have one load each, outputs carry no load
+   * - gate-level runs
+     - spare outputs never switch, the spare flops hold their reset value
+       from the tied clear and clock
+   * - power
+     - leakage of the spares, ties and decaps only
+   * - scan
+     - spare flops are off the chains and counted apart by the scan shift
+       check
+
+Results
+~~~~~~~
+
+The figures below are from the layout of commit ``2f0e5bf``, built by ``make
+finish``, with ``scripts/spare_cells`` (``make spare-cells``) and the sign-off
+groups named. ``doc/images/helena_vce_spares.png`` marks the clusters and the
+revision ties on that layout (``make spares-picture``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Plan
+     - Measured
+   * - spare cells
+     - about 510
+     - 508, 1.99% of 25,509: 70 each of ``nand2_1``, ``nor2_1``,
+       ``inv_1``, ``mux2_1`` and ``sdfrbp_1``, 44 each of ``a21o_1``,
+       ``xor2_1`` and ``buf_8``, 26 ``o21ai_1``
+   * - clusters
+     - 44
+     - 44: 29 with the base kit, 7 with one extra kit, 5 with two, 3 with
+       three
+   * - spare tie cells
+     - one a spare input
+     - 1,252, and 4 revision partners
+   * - largest distance to a cluster
+     - at most 340 um
+     - 329.2 um, at (1303.4, 914.8) in the spine
+   * - farthest spare cell from its cluster's point
+     - at most 80 um
+     - 38.8 um
+   * - spares changed after the detail stage
+     - none
+     - none, every one ``dont_touch`` and fixed in the final stage
+   * - decaps
+     -
+     - 165,861 ``sg13g2_decap_8`` and 6,838 ``sg13g2_decap_4``, 8.13 nF
+   * - fill cells
+     -
+     - 15,670
+   * - leakage of the decaps at the workload
+     -
+     - 0.134 mW (sign-off's power group)
+   * - power at the workload
+     - at most 28.0 mW
+     - 26.35 mW
+   * - setup, hold (flow's extracted timing)
+     - met
+     - +1.076 ns, +0.133 ns
+   * - setup, hold (sign-off, all modes and corners)
+     - met
+     - +1.050 ns, +0.112 ns
+   * - static drop, ``VDD`` and ``VSS``
+     - at most 3%
+     - 0.035% (0.42 mV), 0.027% (0.33 mV)
+
+The capacitance of a decap is its gate oxide capacitance. The PDK's Liberty
+marks the decaps (``is_decap_cell``) but gives no capacitance, so it is
+derived from the cell's transistors in the PDK's CDL netlist
+(``sg13g2_decap_8``: an NMOS of 0.84/1 um and a PMOS of 2/1 um) and the
+oxide of the low-voltage MOS model cards (``toxo`` 2.24 nm for NMOS and
+1.97 nm for PMOS, relative permittivity 3.9), 15.4 and 17.5 fF/um2. That
+gives 48.0 fF for ``sg13g2_decap_8`` and 24.0 fF for ``sg13g2_decap_4``. It is
+an upper bound, since the depletion of the channel and the gate is left out.
+The drop analysis is static, so the decaps only add their leakage to it, and
+their effect on the dynamic drop is not judged by the sign-off.
+
+The standard-cell area, from the PDK's Liberty areas, is below. It counts
+logic, clock, tie and spare cells, with decap and fill apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Group
+     - Cells
+     - Area (um2)
+   * - logic, without buffers, ties and clock cells
+     - 27,307
+     - 584,195
+   * - buffers and delay cells
+     - 4,898
+     - 43,036
+   * - clock trees and clock gates
+     - 1,700
+     - 38,643
+   * - tie cells of the design
+     - 2,396
+     - 17,389
+   * - antenna diodes
+     - 12
+     - 65
+   * - spare cells
+     - 508
+     - 9,965
+   * - spare tie cells and revision partners
+     - 1,256
+     - 9,116
+   * - standard-cell area, limit 720,480
+     - 38,077
+     - 702,409 (701,830 by the sign-off's routing group)
+   * - decaps, apart
+     - 172,699
+     - 2,156,195
+   * - fill, apart
+     - 15,670
+     - 42,310
+
+The distance from each cluster to the nearest leaf buffer of each clock tree
+(the buffer that drives flop clock pins) is below, along x and y. A spare flop
+is best taken from a cluster near the leaves of its domain: ``rx_clk`` serves
+only the west end and ``reg_clk`` only the register port under the north
+macros, so most clusters are far from their leaves.
+
+   =======  ======  ================  ========  ======  =======
+   Cluster  Spares  Centre (um)       core_clk  rx_clk  reg_clk
+   =======  ======  ================  ========  ======  =======
+   c0r0          8  (318.6, 90.1)          737    1297     2568
+   c0r1          8  (321.7, 292.7)         538    1091     2362
+   c0r2          8  (148.5, 751.7)          94     805     2076
+   c0r3          8  (148.5, 1080.6)        186     476     1748
+   c0r4          8  (148.5, 1409.4)         73     682     1419
+   c1r0          8  (478.7, 90.2)          630    1136     2408
+   c1r1          8  (478.6, 294.8)         426     932     2203
+   c1r2          8  (478.7, 751.7)          39     475     1746
+   c1r3          8  (478.7, 1080.6)        350     146     1417
+   c1r4          8  (478.7, 1409.4)         21     352     1088
+   c2r0          8  (732.7, 90.1)          400     973     2154
+   c2r1          8  (808.5, 422.9)          25     564     1745
+   c2r2          8  (808.5, 751.7)         221     236     1416
+   c2r3         20  (808.1, 1080.3)        308      31     1088
+   c2r4          8  (808.5, 1409.4)         28     232      759
+   c2r5          8  (732.7, 1742.0)        394     560      794
+   c3r1          8  (1138.7, 422.9)        109     597     1415
+   c3r2         14  (1137.7, 750.7)         25     268     1088
+   c3r3         20  (1139.3, 1079.9)        48      32      757
+   c3r4          8  (1138.7, 1409.4)       113     234      428
+   c4r0          8  (1468.5, 90.2)         411    1259     1418
+   c4r1          8  (1468.5, 422.9)        111     927     1085
+   c4r2         20  (1468.6, 750.7)         22     599      757
+   c4r3         26  (1469.1, 1080.5)        18     361      427
+   c4r4         14  (1467.7, 1408.5)        84     562      100
+   c4r5          8  (1468.5, 1742.1)        39     896       75
+   c5r1          8  (1798.8, 422.9)         69    1257     1368
+   c5r2         20  (1798.9, 751.3)         33     929     1040
+   c5r3         26  (1799.7, 1079.8)        31     692      710
+   c5r4         20  (1798.3, 1408.7)        34     893      383
+   c6r0          8  (2206.4, 90.1)         396    1997     1358
+   c6r1          8  (2128.5, 422.9)         19    1587     1038
+   c6r2         14  (2128.0, 749.6)         34    1259      712
+   c6r3         26  (2129.4, 1079.6)        38    1022      381
+   c6r4         14  (2127.5, 1409.2)        16    1223       53
+   c6r5          8  (2206.4, 1741.9)       320    1634       40
+   c7r1          8  (2458.7, 422.9)         17    1917     1251
+   c7r2         14  (2458.2, 750.9)         28    1588      922
+   c7r3         14  (2458.0, 1079.7)        80    1351      593
+   c7r4          8  (2458.7, 1409.4)        80    1554      264
+   c8r1          8  (2788.5, 422.9)         71    2247     1581
+   c8r2         14  (2787.7, 750.7)         26    1918     1252
+   c8r3          8  (2788.5, 1080.6)       272    1680      923
+   c8r4          8  (2788.5, 1409.4)        34    1884      594
+   =======  ======  ================  ========  ======  =======
+
+The revision ties and their partners stand as below (cell centres). The
+partner of bit 1 stands beside the tie of bit 2, because the two revision ties
+are neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Bit
+     - Revision tie (``sg13g2_tielo``)
+     - Partner (``sg13g2_tiehi``)
+   * - 0
+     - (1880.6, 909.1)
+     - (1882.6, 909.1), ``spare_revision_0_tiehi``
+   * - 1
+     - (1633.4, 1011.1)
+     - (1637.3, 1011.1), ``spare_revision_1_tiehi``
+   * - 2
+     - (1635.4, 1011.1)
+     - (1639.2, 1011.1), ``spare_revision_2_tiehi``
+   * - 3
+     - (1830.2, 901.5)
+     - (1832.2, 901.5), ``spare_revision_3_tiehi``
+
+Without these marks the tie splitting of the detail stage replaced the four
+revision ties under new names, and the design repair then left bits 1 and 2
+on one tie cell, so the marks are set ahead of both.
+
+The scan shift check passed on the final netlist with 6,085 flops on the
+eight chains and the 70 spare flops counted apart, and the four-state reset
+check, the reset arrival report and the clock skew script passed on that
+layout (``core_clk`` skew 0.352 ns at the slow corner). The sign-off's size
+group counts the synthesized netlist, 25,533 logic cells of 62,000, so the
+spares and decaps, which the layout adds, do not enter it. Its structure,
+placement and antenna groups passed on the layout. The equivalence of the
+final netlist with the spares in it (the sign-off's equiv and rtl groups) and
+the gate-level runs were not run on this layout. The flow's own equivalence
+check proves the placed netlist, which is written before the spares are
+inserted.

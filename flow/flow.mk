@@ -79,11 +79,11 @@ $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha
 
 # repair, detailed placement and timing
 $(FLOW_BUILD)/detail/inputs.sha: FORCE $(FLOW_BUILD)/place/place.odb
-	$(call content_stamp,$(FLOW_BUILD)/place/place.odb flow/setup.tcl flow/detail.tcl flow/reset_tree.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% DETAIL_% RESET_TREE_% LAYOUT_THREADS))
+	$(call content_stamp,$(FLOW_BUILD)/place/place.odb flow/setup.tcl flow/detail.tcl flow/reset_tree.tcl flow/spares.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% DETAIL_% RESET_TREE_% SPARE_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/detail/detail.odb: $(FLOW_BUILD)/detail/inputs.sha
 	$(call pnr_run,flow/detail.tcl,$(FLOW_BUILD)/place/place.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
-	grep -E "^(reset_tree|detail|timing):" $(@D)/log.txt
+	grep -E "^(reset_tree|spares|detail|timing):" $(@D)/log.txt
 
 # clock trees, then timing repair with the trees built
 $(FLOW_BUILD)/cts/inputs.sha: FORCE $(FLOW_BUILD)/detail/detail.odb
@@ -386,6 +386,7 @@ signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png 
 	  signoff_status=$$?; tail -40 $(SIGNOFF_OUT)/$(FLOW_TOP).log; checks=0; \
 	  $(MAKE) --no-print-directory clock-skew || checks=1; \
 	  $(MAKE) --no-print-directory reset-arrivals || checks=1; \
+	  $(MAKE) --no-print-directory spare-cells || checks=1; \
 	  $(MAKE) --no-print-directory power-breakdown POWER_RUN=$(SIGNOFF_OUT)/$(FLOW_TOP) || checks=1; \
 	  $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) || checks=1; \
 	  $(MAKE) --no-print-directory reset-x-check CHECK_NETLIST=$(FINAL_NETLIST) || checks=1; \
@@ -403,3 +404,12 @@ power-sources: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 picture: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/image.tcl
 	FLOW_DEF=$< FLOW_IMAGE=doc/images/$(FLOW_TOP).png FLOW_IMAGE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/image.tcl > $(FLOW_BUILD)/finish/picture.log 2>&1 || { tail $(FLOW_BUILD)/finish/picture.log; exit 1; }
+
+# the picture that marks the spare clusters and revision ties on the routed layout, committed and
+# made by this rule
+.PHONY: spares-picture
+spares-picture: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/spares_image.py
+	klayout -zz -rd gds=$< -rd design_def=$(FLOW_BUILD)/finish/$(FLOW_TOP).def -rd cell_lef=$(FLOW_CELL_LEF) \
+	  -rd lyp=$(PLATFORM)/sg13g2.lyp -rd out=doc/images/$(FLOW_TOP)_spares.png -rd width_px=1600 \
+	  -r flow/spares_image.py > $(FLOW_BUILD)/finish/spares_picture.log 2>&1 || { tail $(FLOW_BUILD)/finish/spares_picture.log; exit 1; }
+	grep "^spares image:" $(FLOW_BUILD)/finish/spares_picture.log
