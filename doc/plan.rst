@@ -1842,9 +1842,28 @@ eight chains and the 70 spare flops counted apart, and the four-state reset
 check, the reset arrival report and the clock skew script passed on that
 layout (``core_clk`` skew 0.352 ns at the slow corner). The sign-off's size
 group counts the synthesized netlist, 25,533 logic cells of 62,000, so the
-spares and decaps, which the layout adds, do not enter it. Its structure,
-placement and antenna groups passed on the layout. The equivalence of the
-final netlist with the spares in it (the sign-off's equiv and rtl groups) and
-the gate-level runs were not run on this layout. The flow's own equivalence
-check proves the placed netlist, which is written before the spares are
-inserted.
+spares and decaps, which the layout adds, do not enter it. On the same layout
+the sign-off's groups below passed, each run alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Group
+     - Result with the spares, ties and decaps in
+   * - slack, clocks, electrical, power
+     - passed, figures in the first table
+   * - drc
+     - 0 markers of the PDK's 862 rules, M1.b included (density not checked)
+   * - lvs
+     - 12 of 12 items passed
+   * - equiv, rtl
+     - passed, with the spare flops and their open outputs in the final
+       netlist
+   * - gatesim
+     - 24 of 24 runs passed, with the testbench that reads ``REVISION``
+   * - structure, placement, routing, antenna, ir, size
+     - passed
+
+The flow's own equivalence check proves the placed netlist, which is written
+before the spares are inserted, so it does not see them.
