@@ -120,10 +120,13 @@ $(FLOW_BUILD)/finish/$(FLOW_TOP).def: $(FLOW_BUILD)/finish/inputs.sha
 # GDS: the DEF with the kit's cell and SRAM layouts, merged by KLayout
 GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(SRAM_MACROS),$(SRAM)/gds/$(macro).gds)
+# $(1) DEF, $(2) GDS written, $(3) log
+gds_merge = klayout -zz -rd lyt=$(PLATFORM)/sg13g2.lyt -rd "lefs=$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS)" \
+  -rd "cells=$(GDS_CELLS)" -rd design_def=$(1) -rd out=$(2) -r flow/gds.py > $(3) 2>&1 || { tail $(3); exit 1; }
+
 $(FLOW_BUILD)/gds/$(FLOW_TOP).gds: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/gds.py
 	mkdir -p $(@D)
-	klayout -zz -rd lyt=$(PLATFORM)/sg13g2.lyt -rd "lefs=$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS)" \
-	  -rd "cells=$(GDS_CELLS)" -rd design_def=$< -rd out=$(@D)/partial.gds -r flow/gds.py > $(@D)/log.txt 2>&1 || { tail $(@D)/log.txt; exit 1; }
+	$(call gds_merge,$<,$(@D)/partial.gds,$(@D)/log.txt)
 	mv $(@D)/partial.gds $@
 	grep "^gds:" $(@D)/log.txt
 

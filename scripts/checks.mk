@@ -158,7 +158,7 @@ power-breakdown-selftest:
 	echo "power-breakdown: self-test pass: 8 damaged copies failed, each with its message"
 
 checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-selftest power-breakdown-selftest \
-  reset-arrivals-selftest
+  reset-arrivals-selftest base-layers-selftest
 
 # arrival, spread, buffer chain, recovery and removal of each reset domain on the final layout,
 # with the sign-off's extracted parasitics
@@ -198,3 +198,56 @@ reset-arrivals-selftest: $(RESET_ARRIVALS_DEF)
 	$(call reset_arrivals_fault,splice)
 	scripts/reset_def_fault --def $< --out $(RESET_ARRIVALS_FAULTS)/cut.def --sink '$(RESET_ARRIVALS_FAULT_SINK)'
 	$(call reset_arrivals_fault,cut)
+
+# an ECO layout against its base: every component, and every layer below Metal1 by XOR
+BASE_LAYERS_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def
+BASE_LAYERS_GDS ?= $(FLOW_BUILD)/gds/$(FLOW_TOP).gds
+BASE_LAYERS_ECO ?= build/metal_eco/trial_revision
+BASE_LAYERS_FAULTS := $(CHECKS_BUILD)/base_layers_faults
+base_layers = scripts/base_layers --base-def $(BASE_LAYERS_DEF) --base-gds $(BASE_LAYERS_GDS) --def $(1) --gds $(2) \
+  --threads $(TOOL_THREADS)
+
+.PHONY: base-layers base-layers-selftest
+base-layers:
+	mkdir -p $(BASE_LAYERS_ECO)
+	$(call base_layers,$(BASE_LAYERS_ECO)/$(FLOW_TOP).def,$(BASE_LAYERS_ECO)/$(FLOW_TOP).gds) > $(BASE_LAYERS_ECO)/base_layers.log 2>&1; \
+	  status=$$?; cat $(BASE_LAYERS_ECO)/base_layers.log; exit $$status
+
+# Damaged copies of the base DEF, each merged to GDS as the flow merges it: one spare inverter
+# (or the first inverter, on a layout without spares) resized to sg13g2_inv_2, and one buffer
+# added over the first fill cell.
+base_layers_resize = import re, sys; text = open(sys.argv[1]).read(); \
+  pattern = r'^(\s*- spare\S* )sg13g2_inv_1 ' if re.search(r'^\s*- spare\S* sg13g2_inv_1 ', text, re.M) else r'^(\s*- \S+ )sg13g2_inv_1 '; \
+  text, count = re.subn(pattern, r'\1sg13g2_inv_2 ', text, count=1, flags=re.M); \
+  count == 1 or sys.exit('no sg13g2_inv_1 to resize'); open(sys.argv[2], 'w').write(text)
+base_layers_buffer = import re, sys; text = open(sys.argv[1]).read(); \
+  fill = re.search(r'^\s*- \S+ sg13g2_fill_\d+ .*?(PLACED|FIXED) \( (\d+) (\d+) \) (\S+) ;', text, re.M) or sys.exit('no fill cell'); \
+  line = f'    - base_layers_extra_buffer sg13g2_buf_1 + PLACED ( {fill.group(2)} {fill.group(3)} ) {fill.group(4)} ;'; \
+  head = re.search(r'^COMPONENTS (\d+) ;\n', text, re.M); \
+  text = text[:head.start()] + f'COMPONENTS {int(head.group(1)) + 1} ;\n' + line + '\n' + text[head.end():]; \
+  open(sys.argv[2], 'w').write(text)
+
+# $(1) case: the check on its copy must fail, on a component and on a front-end layer
+define base_layers_fault
+	python3 -c "$(base_layers_$(1))" $(BASE_LAYERS_DEF) $(BASE_LAYERS_FAULTS)/$(1).def
+	$(call gds_merge,$(BASE_LAYERS_FAULTS)/$(1).def,$(BASE_LAYERS_FAULTS)/$(1).gds,$(BASE_LAYERS_FAULTS)/$(1).gds.log)
+	if $(call base_layers,$(BASE_LAYERS_FAULTS)/$(1).def,$(BASE_LAYERS_FAULTS)/$(1).gds) > $(BASE_LAYERS_FAULTS)/$(1).log 2>&1; then \
+	  cat $(BASE_LAYERS_FAULTS)/$(1).log; echo "base-layers: self-test fail: the $(1) copy passed"; exit 1; fi
+	grep -E "^base_layers: component .*($(2))" $(BASE_LAYERS_FAULTS)/$(1).log \
+	  || { cat $(BASE_LAYERS_FAULTS)/$(1).log; echo "base-layers: self-test fail: the $(1) copy did not fail on its component"; exit 1; }
+	grep -E "^base_layers: GDS Activ.drawing .* XOR [1-9]" $(BASE_LAYERS_FAULTS)/$(1).log \
+	  || { cat $(BASE_LAYERS_FAULTS)/$(1).log; echo "base-layers: self-test fail: the $(1) copy did not fail on Activ"; exit 1; }
+	! grep -q Traceback $(BASE_LAYERS_FAULTS)/$(1).log
+	echo "base-layers: self-test pass: $(1): $$(tail -1 $(BASE_LAYERS_FAULTS)/$(1).log)"
+endef
+
+# The base's DEF merged again must pass first, since the damaged copies are merged the same way.
+base-layers-selftest:
+	rm -rf $(BASE_LAYERS_FAULTS) && mkdir -p $(BASE_LAYERS_FAULTS)
+	cp $(BASE_LAYERS_DEF) $(BASE_LAYERS_FAULTS)/intact.def
+	$(call gds_merge,$(BASE_LAYERS_FAULTS)/intact.def,$(BASE_LAYERS_FAULTS)/intact.gds,$(BASE_LAYERS_FAULTS)/intact.gds.log)
+	$(call base_layers,$(BASE_LAYERS_FAULTS)/intact.def,$(BASE_LAYERS_FAULTS)/intact.gds) > $(BASE_LAYERS_FAULTS)/intact.log 2>&1 \
+	  || { cat $(BASE_LAYERS_FAULTS)/intact.log; echo "base-layers: self-test fail: the intact copy failed"; exit 1; }
+	$(call base_layers_fault,resize,master sg13g2_inv_1 -> sg13g2_inv_2)
+	$(call base_layers_fault,buffer,base_layers_extra_buffer \(sg13g2_buf_1\) added)
+	echo "base-layers: self-test pass: the intact copy passed and both damaged copies failed"
