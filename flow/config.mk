@@ -89,3 +89,6 @@ export FINISH_RC_RULES := $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 # chip integration gives their places.
 POWER_CHIP_PITCH := 400
 POWER_CHIP_OFFSETS := --offset VDD 100 --offset VSS 300
+
+# metal-only changes: the only cells whose connections a change may rewire
+export ECO_CELLS := spare_* u_csr.g_metal_revision*.u_bit.g_*.u_cell

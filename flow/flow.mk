@@ -130,6 +130,88 @@ $(FLOW_BUILD)/gds/$(FLOW_TOP).gds: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/gds
 	mv $(@D)/partial.gds $@
 	grep "^gds:" $(@D)/log.txt
 
+# Metal-only change on the released routed database, in a folder of its own: ECO_CHANGE=eco/NAME
+# takes the connections of eco/NAME.edits into the layout and eco/NAME.patch into a copy of
+# the RTL and bench, which stay as they are in the repository.
+ECO_CHANGE ?= eco/trial_revision
+METAL_ECO_BUILD = build/metal_eco/$(notdir $(ECO_CHANGE))
+METAL_ECO_ODB ?= $(FLOW_BUILD)/eco/eco.odb
+METAL_ECO_BASE_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def
+METAL_ECO_BASE_GDS ?= $(FLOW_BUILD)/gds/$(FLOW_TOP).gds
+METAL_ECO_BASE_NETLIST ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).v
+METAL_ECO_SOURCE = $(METAL_ECO_BUILD)/source
+METAL_ECO_RTL = $(addprefix $(METAL_ECO_SOURCE)/,$(RTL_FILES))
+METAL_ECO_NETLIST ?= $(METAL_ECO_BUILD)/$(FLOW_TOP).v
+
+.PHONY: metal-eco metal-eco-source metal-eco-equivalence
+metal-eco:
+	test -r $(ECO_CHANGE).edits || { echo "metal-eco: $(ECO_CHANGE).edits not found"; exit 1; }
+	rm -rf $(METAL_ECO_BUILD) && mkdir -p $(METAL_ECO_BUILD)/base
+	cp $(METAL_ECO_ODB) $(METAL_ECO_BUILD)/base/eco.odb
+	cp $(METAL_ECO_BASE_DEF) $(METAL_ECO_BUILD)/base/$(FLOW_TOP).def
+	cp $(METAL_ECO_BASE_GDS) $(METAL_ECO_BUILD)/base/$(FLOW_TOP).gds
+	cp $(METAL_ECO_BASE_NETLIST) $(METAL_ECO_BUILD)/base/$(FLOW_TOP).v
+	FLOW_TREE_BUILT=1 ECO_CHANGE=$(ECO_CHANGE).edits $(call pnr_run,flow/metal_eco.tcl,$(METAL_ECO_BUILD)/base/eco.odb,$(METAL_ECO_BUILD)) \
+	  || { grep -E "^metal_eco:" $(METAL_ECO_BUILD)/log.txt; tail -20 $(METAL_ECO_BUILD)/log.txt; exit 1; }
+	grep -E "^(metal_eco|timing):" $(METAL_ECO_BUILD)/log.txt
+	$(call gds_merge,$(METAL_ECO_BUILD)/$(FLOW_TOP).def,$(METAL_ECO_BUILD)/partial.gds,$(METAL_ECO_BUILD)/gds.log)
+	mv $(METAL_ECO_BUILD)/partial.gds $(METAL_ECO_BUILD)/$(FLOW_TOP).gds
+	grep "^gds:" $(METAL_ECO_BUILD)/gds.log
+	$(MAKE) --no-print-directory metal-eco-source ECO_CHANGE=$(ECO_CHANGE)
+	$(MAKE) --no-print-directory base-layers BASE_LAYERS_DEF=$(METAL_ECO_BUILD)/base/$(FLOW_TOP).def \
+	  BASE_LAYERS_GDS=$(METAL_ECO_BUILD)/base/$(FLOW_TOP).gds BASE_LAYERS_ECO=$(METAL_ECO_BUILD)
+
+# the patched copy of the RTL and bench, its file list and its synthesis
+metal-eco-source:
+	rm -rf $(METAL_ECO_SOURCE) $(METAL_ECO_BUILD)/synth && mkdir -p $(METAL_ECO_SOURCE) $(METAL_ECO_BUILD)/synth
+	cp -r rtl tb $(METAL_ECO_SOURCE)
+	if test -r $(ECO_CHANGE).patch; then patch -p1 -d $(METAL_ECO_SOURCE) < $(ECO_CHANGE).patch; fi
+	python3 -c "import json, sys; design = json.load(open('design.json')); source = sys.argv[1]; \
+	  local = lambda path: f'{source}/{path}' if path.split('/')[0] in ('rtl', 'tb') else path; \
+	  design['files'] = [local(path) for path in design['files']]; \
+	  design['bench']['files'] = [local(path) for path in design['bench']['files']]; \
+	  design['bench']['inc'] = [local(path) for path in design['bench']['inc']]; \
+	  design['model'] = local(design['model']); \
+	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(METAL_ECO_SOURCE) $(METAL_ECO_BUILD)/design.json
+	SYNTH_FILES="$(METAL_ECO_RTL)" $(call synth_run,$(METAL_ECO_BUILD)/synth)
+
+# The layout's netlist against the patched RTL. The base's synthesis stages guide the proof,
+# since the change renames no register.
+METAL_ECO_EQUIVALENCE ?= $(METAL_ECO_BUILD)/equivalence
+metal-eco-equivalence:
+	$(call eq_check,$(METAL_ECO_EQUIVALENCE),$(METAL_ECO_NETLIST),$(FLOW_BUILD)/synth/stages,$(METAL_ECO_RTL),$(EQ_LIBS))
+
+# The base's netlist must fail the same proof, or the proof shows nothing of the change.
+.PHONY: metal-eco-equivalence-control
+metal-eco-equivalence-control:
+	if $(MAKE) --no-print-directory metal-eco-equivalence METAL_ECO_NETLIST=$(METAL_ECO_BUILD)/base/$(FLOW_TOP).v \
+	  METAL_ECO_EQUIVALENCE=$(METAL_ECO_BUILD)/equivalence_base > $(METAL_ECO_BUILD)/equivalence_base.log 2>&1; then \
+	  echo "metal-eco: the base's netlist passed the proof against the patched RTL"; exit 1; fi
+	grep -x "equivalence: exit 1" $(METAL_ECO_BUILD)/equivalence_base.log \
+	  || { tail $(METAL_ECO_BUILD)/equivalence_base.log; echo "metal-eco: the proof on the base's netlist failed undecided"; exit 1; }
+	@echo "metal-eco: the base's netlist differs from the patched RTL, as it must"
+
+# Changes that the stage must refuse before it routes: one logic inverter's input moved onto
+# another's output, and a pin that the layout does not have.
+METAL_ECO_FAULTS := build/metal_eco_faults
+metal_eco_logic_load = import re, sys; text = open(sys.argv[1]).read(); \
+  names = [name.replace(chr(92), '') for name in re.findall(r'^\s*- (\S+) sg13g2_inv_1 ', text, re.M) if not name.startswith('spare')]; \
+  len(names) > 1 or sys.exit('no two inverters'); print(f'move {names[0]}/A {names[1]}/Y')
+
+.PHONY: metal-eco-selftest
+metal-eco-selftest:
+	rm -rf $(METAL_ECO_FAULTS) && mkdir -p $(METAL_ECO_FAULTS)
+	python3 -c "$(metal_eco_logic_load)" $(METAL_ECO_BASE_DEF) > $(METAL_ECO_FAULTS)/logic_load.edits
+	sed 's|/L_HI$$|/NO_PIN|' eco/trial_revision.edits > $(METAL_ECO_FAULTS)/no_pin.edits
+	for fault in logic_load no_pin; do \
+	  grep -v "^#" $(METAL_ECO_FAULTS)/$$fault.edits; \
+	  if $(MAKE) --no-print-directory metal-eco ECO_CHANGE=$(METAL_ECO_FAULTS)/$$fault > $(METAL_ECO_FAULTS)/$$fault.log 2>&1; then \
+	    echo "metal-eco: self-test fail: the $$fault change was made"; exit 1; fi; \
+	  grep "^metal_eco: ERROR" $(METAL_ECO_FAULTS)/$$fault.log \
+	    || { tail $(METAL_ECO_FAULTS)/$$fault.log; echo "metal-eco: self-test fail: the $$fault change failed without its error"; exit 1; }; \
+	done
+	@echo "metal-eco: self-test pass: both changes were refused"
+
 # layout picture
 $(FLOW_BUILD)/detail/$(FLOW_TOP).png: $(FLOW_BUILD)/detail/detail.odb flow/image.tcl
 	FLOW_DEF=$(FLOW_BUILD)/detail/$(FLOW_TOP).def FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
