@@ -59,7 +59,12 @@ proc target_net {iterm} {
   if {$net eq "NULL"} {
     set name "[eco_name]_[incr ::eco_nets]"
     set net [odb::dbNet_create $::block $name]
+    set marked [lift_dont_touch [list [$iterm getInst]]]
     $iterm connect $net
+    foreach object $marked {
+      $object setDoNotTouch 1
+      $net setDoNotTouch 1
+    }
   }
   return $net
 }
@@ -120,6 +125,19 @@ if {![llength $edits]} {
   eco_error "$::env(ECO_CHANGE) holds no change"
 }
 
+# The spares, ties and their nets are dont_touch, which also stops a reconnection: the mark is
+# lifted for each edit and put back after it.
+proc lift_dont_touch {objects} {
+  set marked {}
+  foreach object $objects {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend marked $object
+    }
+  }
+  return $marked
+}
+
 # the connections, with the router's global routes held open for the touched nets
 global_route -start_incremental
 set eco_nets 0
@@ -149,8 +167,12 @@ foreach edit $edits {
     dict set touched [$old_net getName] $old_net
   }
   foreach iterm $loads {
+    set marked [lift_dont_touch [list [$iterm getInst] $old_net $new_net]]
     $iterm disconnect
     $iterm connect $new_net
+    foreach object $marked {
+      $object setDoNotTouch 1
+    }
     puts "metal_eco: line $line: [pin_name $iterm] from [expr {$old_net eq "NULL" ? "open" : [$old_net getName]}] to [$new_net getName]"
   }
 }
