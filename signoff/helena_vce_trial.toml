@@ -1,17 +1,21 @@
 include = ["signoff/helena_vce.limits.toml", "signoff/helena_vce.power.toml"]
 name = "helena_vce_trial"
-design = "build/metal_eco/trial_revision/design.json"
+design = "build/metal_eco/$change/design.json"
 
-# The trial metal revision, made by the metal-only stage on a scratch copy of the routed layout
-# with the RTL patched to match. Modes, macros, ports and crossings are those of the block's own
+# A metal-only change, by default the trial metal revision, made by the metal-only stage on a
+# scratch copy of the routed layout with the RTL patched to match (-D change=NAME for another
+# change of eco/). Modes, macros, ports and crossings are those of the block's own
 # configuration, whose files cannot be included beside these.
+[vars]
+change = "trial_revision"
+
 [files]
-synth = "build/metal_eco/trial_revision/synth/helena_vce.v"
-def = "build/metal_eco/trial_revision/helena_vce.def"
-gds = "build/metal_eco/trial_revision/helena_vce.gds"
+synth = "build/metal_eco/$change/synth/helena_vce.v"
+def = "build/metal_eco/$change/helena_vce.def"
+gds = "build/metal_eco/$change/helena_vce.gds"
 
 [frozen]
-start = "build/metal_eco/trial_revision/base/helena_vce.def"
+start = "build/metal_eco/$change/base/helena_vce.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 reason = "a metal-only change reconnects spare and tie cells and reroutes the touched nets, with every cell, fill and decap in place"
 
