@@ -3,6 +3,8 @@
 #                sign-off and the floorplan check
 # make signoff   every stage to GDS, then the sign-off command and own scripts
 # make model     the protocol models, outside CI
+# make metal-eco-signoff ECO_CHANGE=eco/NAME
+#                a metal-only change on the routed layout, its proofs and its sign-off
 
 SHELL := /bin/bash
 

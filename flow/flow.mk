@@ -191,6 +191,17 @@ metal-eco-equivalence-control:
 	  || { tail $(METAL_ECO_BUILD)/equivalence_base.log; echo "metal-eco: the proof on the base's netlist failed undecided"; exit 1; }
 	@echo "metal-eco: the base's netlist differs from the patched RTL, as it must"
 
+# The change's layout judged by the sign-off under its own configuration, after the stage and
+# both proofs. The DRC alone takes about 45 minutes.
+METAL_ECO_CHECKS ?= slack,clocks,electrical,lvs,drc,antenna,frozen,routing
+.PHONY: metal-eco-signoff
+metal-eco-signoff: metal-eco
+	$(MAKE) --no-print-directory metal-eco-equivalence ECO_CHANGE=$(ECO_CHANGE)
+	$(MAKE) --no-print-directory metal-eco-equivalence-control ECO_CHANGE=$(ECO_CHANGE)
+	signoff run signoff/$(FLOW_TOP)_trial.toml -D change=$(notdir $(ECO_CHANGE)) --only $(METAL_ECO_CHECKS) \
+	  --out $(METAL_ECO_BUILD)/signoff -j $(TOOL_THREADS) > $(METAL_ECO_BUILD)/signoff.log 2>&1; \
+	  status=$$?; tail -15 $(METAL_ECO_BUILD)/signoff.log; exit $$status
+
 # Changes that the stage must refuse before it routes: one logic inverter's input moved onto
 # another's output, and a pin that the layout does not have.
 METAL_ECO_FAULTS := build/metal_eco_faults
