@@ -504,6 +504,130 @@ It was run in run 16.
      - 1,297
      - 0
 
+Metal-only changes
+------------------
+
+From release 1.2 the base layers of the block are meant to stay as they are
+when a fault is fixed, so that only metal masks are made again. A change is
+made from cells that the layout already holds (*Helena-VCE implementation*,
+section "Spare cells and metal-only changes"):
+
+- 508 spare cells in 44 clusters over the standard-cell area, each input
+  tied low (the flops' clear pin high) through its own tie cell in the
+  cluster and each output open. The names are ``spare_<cluster>_<cell>_<n>``
+  for the cells and ``spare_<cluster>_tie_<cell>_<n>_<pin>`` for their ties.
+- The four bits of the metal revision field of ``REVISION``, each driven by
+  its own tie cell ``u_csr.g_metal_revision[b].u_bit.g_low.u_cell``
+  (``sg13g2_tielo``), with a tie of the other value,
+  ``spare_revision_<b>_tiehi``, placed beside it with its output open.
+
+A change reconnects pins of these cells and reroutes the nets that it
+touches. It never adds, removes, moves, resizes or swaps an instance, and the
+fill and decap cells stay where they are.
+
+Stage
+~~~~~
+
+``make metal-eco ECO_CHANGE=eco/NAME`` makes the change in
+``build/metal_eco/NAME``. Its inputs are the routed database of the release
+(``build/flow/eco/eco.odb``), its final DEF, netlist and GDS, which are
+copied to ``base/`` in that folder, and two files of ``eco/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - File
+     - Content
+   * - ``NAME.edits``
+     - the connections, one a line, each pin written as ``INSTANCE/PIN``
+   * - ``NAME.patch``
+     - the matching change of the RTL (and of the testbench, where it needs
+       one), applied with ``patch -p1`` to a copy of ``rtl/`` and ``tb/`` in
+       ``build/metal_eco/NAME/source``. The repository's RTL stays as
+       released, so that the release's database can always be rebuilt.
+
+.. list-table:: Commands of a change
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Command
+     - Effect
+   * - ``move_loads FROM TO``
+     - every load of the net driven by output ``FROM`` moves to the net of
+       output ``TO``. Both outputs must belong to spare or tie cells.
+   * - ``move LOAD TO``
+     - input ``LOAD`` moves to the net of output ``TO``. Either ``LOAD`` is
+       an input of a spare, or ``TO`` is an output of a spare or tie cell.
+
+The cells that a change may rewire are those of ``ECO_CELLS`` in the flow
+settings. Any other rewiring, an unknown pin or a wrong pin direction stops
+the stage before the database is changed. The stage then lifts the
+``dont_touch`` mark of the cells and nets that it reconnects and restores it,
+removes the wires of the touched nets only, routes them with the router's
+incremental global route and the detailed router, and compares every
+instance with the base. The detailed router may move wires of neighbouring
+nets, which is still a change in metal. The stage writes
+``helena_vce.def``, ``helena_vce.v``, ``helena_vce.spef`` (extracted at
+nominal, as the final stage does), ``metal_eco.odb`` and ``helena_vce.gds``,
+merged from the DEF as the flow merges the release.
+
+The trial change, ``eco/trial_revision``, sets the metal revision from 0 to 1.
+It moves the load of bit 0 (one input of the read multiplexer) from
+``u_csr.g_metal_revision[0].u_bit.g_low.u_cell`` to
+``spare_revision_0_tiehi``, and its patch sets the default of
+``METAL_REVISION`` in ``helena_vce`` to 1. Any other value of the field is
+made the same way, one bit at a time.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Check
+   * - ``make metal-eco``
+     - ends with ``make base-layers``: every DEF component of the change has
+       the master, place, orientation and status of the base, none is added
+       or removed, and every layer of the GDS outside the interconnect is
+       equal to the base by XOR. The interconnect is the run of the PDK's
+       layer table (``sg13g2.lyp``) from Metal1 to TopMetal2, vias and MIM
+       included, so Activ, GatPoly, Cont, pSD, nSD, NWell, ThickGateOx and
+       every other front-end and marker layer are compared.
+   * - ``make metal-eco-equivalence``
+     - proves the change's netlist equal to the patched RTL, with the base's
+       synthesis as hints
+   * - ``make metal-eco-equivalence-control``
+     - the base's netlist must fail the same proof, so that the proof is
+       known to see the change
+   * - ``make metal-eco-signoff``
+     - the three above, then the sign-off's timing, electrical, LVS, DRC,
+       antenna, routing and ``frozen`` checks under
+       ``signoff/helena_vce_trial.toml`` (``-D change=NAME``), which has the
+       block's limits, modes and ports, the change's files and a
+       ``[frozen]`` table that holds the base layers, clock tree, ports,
+       pins, pin order and outline against the base DEF
+   * - ``make base-layers-selftest``
+     - the base-layer check on the base merged again from its own DEF
+       (must pass) and on two damaged copies, one spare ``sg13g2_inv_1``
+       resized to ``sg13g2_inv_2`` and one buffer added (each must fail,
+       on the component and on Activ)
+   * - ``make metal-eco-selftest``
+     - the stage on a change that moves a logic inverter's input onto
+       another inverter's output and on one that names a missing pin (each
+       must be refused)
+
+The trial change was made and judged in run 20. Its netlist was proved equal
+to the patched RTL, the base's netlist failed that proof at ``reg_rdata[0]``,
+the base-layer check found no difference, and the sign-off passed every check
+run on it. The trial is not released, and no output of the stage is
+committed. The trial's configuration copies the modes, macros, ports and
+crossings of ``signoff/helena_vce.toml``, because the sign-off does not let
+one configuration include another that sets other files, so a change to
+those sections must be made in both.
+
 Views
 -----
 

@@ -180,3 +180,12 @@ The record of each run is under ``runs/records``.
      - as run 16
      - 0
      - 681,088
+   * - 20 trial metal revision, metal-only stage
+     - ``df4a5df``
+     - metal-only change to GDS, eight sign-off groups, not released
+     - +1.050
+     - 0
+     - +0.112
+     - 2 nets rerouted incrementally
+     - 0
+     - as the base layout
