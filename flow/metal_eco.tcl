@@ -224,6 +224,9 @@ with_output_to_variable markers {detailed_route -check_only -output_drc $::env(F
 regexp {Number of violations = (\d+)} $markers -> violations
 puts "metal_eco: $antennas antenna violations, $violations router violations"
 check_placement
+if {$antennas || $violations} {
+  eco_error "the rerouted layout is not clean"
+}
 
 # timing on extracted wires: setup at the slow corner, hold at the fast one
 source [file join [file dirname [info script]] cuts.tcl]
