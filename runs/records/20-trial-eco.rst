@@ -24,9 +24,10 @@ and its patch sets the default of ``METAL_REVISION`` in ``helena_vce`` to
 The first attempt stopped at the connection with ODB-0369, because the
 spares' ``dont_touch`` mark on the partner tie also forbids a reconnection.
 The stage now lifts the mark on the cells and nets of each reconnection and
-puts it back (commit ``0ec6004``). Run again on the final commit
-``e3d44dc`` with the partner's name as the layout gives it (``df4a5df``), the
-stage wrote the same DEF, netlist and parasitics byte for byte.
+puts it back (commit ``0ec6004``). Run again with the partner's name as the
+layout gives it (``df4a5df``), and again after the spares' last commit
+(``9c3263f``) was merged, which left the final DEF unchanged byte for byte,
+the stage wrote the same DEF, netlist and parasitics each time.
 
 Equivalence
 -----------
