@@ -225,3 +225,12 @@ The record of each run is under ``runs/records``.
      - 29 edges over the adjusted capacity, all with free tracks
      - 0
      - 676,964
+   * - 21 trial metal revision, metal-only stage
+     - ``df4a5df``
+     - metal-only change to GDS, eight sign-off groups, not released
+     - +1.050
+     - 0
+     - +0.112
+     - 2 nets rerouted incrementally
+     - 0
+     - as the base layout
