@@ -483,6 +483,7 @@ signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png 
 	  $(MAKE) --no-print-directory clock-skew || checks=1; \
 	  $(MAKE) --no-print-directory reset-arrivals || checks=1; \
 	  $(MAKE) --no-print-directory spare-cells || checks=1; \
+	  $(MAKE) --no-print-directory crosstalk || checks=1; \
 	  $(MAKE) --no-print-directory power-breakdown POWER_RUN=$(SIGNOFF_OUT)/$(FLOW_TOP) || checks=1; \
 	  $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) || checks=1; \
 	  $(MAKE) --no-print-directory reset-x-check CHECK_NETLIST=$(FINAL_NETLIST) || checks=1; \

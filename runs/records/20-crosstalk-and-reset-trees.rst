@@ -102,3 +102,17 @@ The router's estimate was not brought under the figure of release 1.1, and
 the two nets stay named. The sign-off has no crosstalk check, so neither the
 glitches nor the delay that neighbours add are judged by it. The area is the
 router's design area less the macros.
+
+With the spare cells and decaps merged (commit ``5b735a5``), ``make crosstalk``
+names one net, ``reset_core_root_net`` at 0.73 of the supply; the reg tree's
+net is no longer named. Four further layouts on a branch that was not merged
+tried to cure it. A ``sg13g2_buf_16`` repeater at 0.6 of the way to each
+child of a reset root more than 1 mm away, with groups split while they span
+more than 800 um, took the core root net from 285 to 158 fF of wire and off
+the list, but named ``reset_reg_2_2_net`` at 0.68 instead and doubled the
+global route overflow to 58 and 65 edges (route, ECO stage). Triple spacing on
+the long nets left two nets named at 0.67 and 0.63, since the wires that
+cross them on the layer below couple to them whatever the spacing. Splitting
+at every level made the core tree eight levels deep, one more than the reset
+arrival report allows. The estimate moved between 0.63 and 0.70 on nearly
+equal layouts. The release keeps the layout above, with the one net named.
