@@ -382,6 +382,33 @@ script, and a measured figure names its run.
        it is held in reset (run 19).
      - resets run, case ``core reset during a link reset``; sign-off's draw
        30 of 30 and 19 of 20 (run 19)
+   * - RV3
+     - The least reset delay at the fast corner was below the implementation
+       page's minimum-delay budget in the reg, rx path and rx domains (0.35,
+       0.42 and 0.27 ns against 0.88 and 0.58 ns), while removal was met.
+     - medium
+     - Delay cells ahead of the reg, rx path and rx roots meet each budget,
+       which stays as planned. The reset arrival report fails a domain under
+       its budget.
+     - reset arrival report: least delays 0.790, 0.696, 0.683 and 0.895 ns
+       (core, rx path, rx, reg; run 22)
+   * - RV4
+     - One node of the core reset tree drove 0.49 pF, over the 0.47 pF
+       bound of the largest buffer.
+     - low
+     - The tree builder splits a group while its load is over the bound and
+       fails the stage otherwise; the reset arrival report fails a node over
+       its bound.
+     - reset arrival report: largest node 0.294 pF at the core root (run 22)
+   * - RV5
+     - The router's crosstalk estimate named the core reset's root net, an
+       asynchronous net on which a glitch resets the block.
+     - medium
+     - The clock trunks and the upper three levels of each reset tree are
+       routed with double width and spacing. The estimate still names the
+       core root net (0.73 of the supply); repeaters cured it but named a
+       reg tree net and doubled the overflow, and were not taken (run 20).
+     - crosstalk report of run 22; open
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.
