@@ -991,9 +991,10 @@ some domains (see below). The nets of the top three levels, the delay cells'
 nets and the driver's net take the routing rule of the trunks
 (``RESET_TREE_NDR_LEVELS``). The tree's cells and nets are kept from the later
 repairs, so that no chain can grow on it again. The figures below are from the
-reset arrival report (``scripts/reset_arrivals``) on the layout of run 20,
-with the sign-off's extracted parasitics. Arrival is counted from the
-synchronizer's clock edge to each clear or set pin.
+reset arrival report (``scripts/reset_arrivals``) on the final layout of
+release 1.2, run 22 (commit ``1fcb542``), with the sign-off's extracted
+parasitics. Arrival is counted from the synchronizer's clock edge to each
+clear or set pin.
 
 .. list-table::
    :header-rows: 1
@@ -1009,32 +1010,36 @@ synchronizer's clock edge to each clear or set pin.
      - 5,218
      - 6
      - 760
-     - 2.590 / 0.454, 1.182 / 0.232 ns
-     - 6.102 / 1.881, 7.808 / 0.757 ns
+     - 2.571 / 0.431, 1.156 / 0.208 ns
+     - 6.132 / 1.793, 7.814 / 0.773 ns
    * - rx path (``u_rx_frontend.u_path_reset``)
      - 173
      - 3
      - 26 and 1 delay cell
-     - 2.023 / 0.059, 0.834 / 0.023 ns
-     - 6.768 / 1.873, 8.160 / 0.732 ns
+     - 2.020 / 0.055, 0.832 / 0.023 ns
+     - 6.789 / 1.868, 8.160 / 0.736 ns
    * - rx (``u_rx_frontend.u_rx_reset``)
      - 4
      - 1
      - 1 and 2 delay cells
-     - 1.875 / 0.001, 0.796 / 0.001 ns
-     - 6.989 / 1.827, 8.222 / 0.734 ns
+     - 1.880 / 0.002, 0.798 / 0.003 ns
+     - 6.988 / 1.826, 8.225 / 0.730 ns
    * - reg (``u_reg_reset``)
      - 44
      - 3
      - 10 and 2 delay cells
-     - 2.721 / 0.174, 1.180 / 0.133 ns
-     - 35.912 / 2.432, 37.678 / 0.962 ns
+     - 2.651 / 0.154, 1.098 / 0.068 ns
+     - 36.058 / 2.378, 37.804 / 0.942 ns
 
 The load split gave the core tree a sixth level and the reg tree a third. The
-largest node loads on the extracted layout at the slow corner are 0.287 pF
-(core root), 0.213 pF (reg, ``reset_reg_1_3``), 0.079 pF (rx path) and
-0.029 pF (rx), against the bound of 0.47 pF. Until release 1.1 one node of the
-core tree drove 0.49 pF and took ``sg13g2_buf_16`` regardless. The report
+sixth level widened the core tree's spread at the slow corner to 0.431 ns,
+against 0.214 ns in release 1.1 (run 16). The spread is still well inside the
+domain's slack, which is 6.132 ns for recovery and 1.793 ns for removal at
+the slow corner and 0.773 ns for removal at the fast corner. The largest node
+loads on the extracted layout at the slow corner are 0.294 pF (core root),
+0.189 pF (reg, ``reset_reg_1_3``), 0.074 pF (rx path) and 0.029 pF (rx),
+against the bound of 0.47 pF. Until release 1.1 one node of the core tree
+drove 0.49 pF and took ``sg13g2_buf_16`` regardless. The report
 fails where a sink has no arrival, where a chain is longer than the tree's
 levels plus the domain's delay cells plus two, where a tree node drives more
 than the bound at either corner, and where the least delay at the fast corner
@@ -1076,8 +1081,8 @@ budgets were kept, since the skew of the synchronizer's clock against its
 sinks is a margin that the trees do not measure. Each delay cell costs its
 slow-corner delay of recovery slack, which is over 6 ns in every domain. The
 least delay at the fast corner, from the synchronizer's clock edge, is below
-for the first build of this release's netlist without the cells and for run
-19.
+for the first build of this release's netlist without the cells and for the
+final layout (run 22).
 
 .. list-table::
    :header-rows: 1
@@ -1086,12 +1091,12 @@ for the first build of this release's netlist without the cells and for run
    * - Domain
      - Budget
      - Without delay cells
-     - Run 20
+     - Run 22
      - Delay cells
    * - core
      - 0.68 ns
      - 0.704 ns
-     - 0.798 ns
+     - 0.790 ns
      - none
    * - rx path
      - 0.58 ns
@@ -1101,17 +1106,17 @@ for the first build of this release's netlist without the cells and for run
    * - rx
      - 0.58 ns
      - 0.228 ns
-     - 0.682 ns
+     - 0.683 ns
      - 2
    * - reg
      - 0.88 ns
      - 0.377 ns
-     - 0.909 ns
+     - 0.895 ns
      - 2
 
 Recovery and removal were met on every asynchronously reset flop at every
-corner (run 06, run 16 with the planned trees, and run 20 with the table
-above).
+corner (run 06, run 16 with the planned trees, run 20, and run 22 with the
+tables above).
 
 Two groups of flops have no reset: the FIFO's storage, and the read data and
 error flag that the core side holds for the register port's acknowledge. Each
@@ -1770,8 +1775,9 @@ How the checks see them
    * - electrical
      - tie nets have one load each, outputs carry no load
    * - gate-level runs
-     - spare outputs never switch, the spare flops hold their reset value
-       from the tied clear and clock
+     - spare outputs never switch. A spare flop's clock is tied low and its
+       clear tied high (inactive), so it never takes a reset value. It stays
+       unknown in four-state simulation and drives nothing.
    * - power
      - leakage of the spares, ties and decaps only
    * - scan
@@ -1781,10 +1787,11 @@ How the checks see them
 Results
 ~~~~~~~
 
-The figures below are from the layout of commit ``2f0e5bf``, built by ``make
-finish``, with ``scripts/spare_cells`` (``make spare-cells``) and the sign-off
-groups named. ``doc/images/helena_vce_spares.png`` marks the clusters and the
-revision ties on that layout (``make spares-picture``).
+The figures below are from the final layout of release 1.2, run 22 (``make
+signoff`` with ``--record`` from a clean checkout of commit ``1fcb542``), with
+``scripts/spare_cells`` (``make spare-cells``) and the sign-off's groups.
+``doc/images/helena_vce_spares.png`` marks the clusters and the revision ties
+on that layout (``make spares-picture``).
 
 .. list-table::
    :header-rows: 1
@@ -1792,12 +1799,13 @@ revision ties on that layout (``make spares-picture``).
 
    * - Figure
      - Plan
-     - Measured
+     - Run 22
    * - spare cells
      - about 510
-     - 508, 1.99% of 25,509: 70 each of ``nand2_1``, ``nor2_1``,
-       ``inv_1``, ``mux2_1`` and ``sdfrbp_1``, 44 each of ``a21o_1``,
-       ``xor2_1`` and ``buf_8``, 26 ``o21ai_1``
+     - 508, 1.99% of 25,509 (1.86% of the layout's 27,309 logic cells): 70
+       each of ``nand2_1``, ``nor2_1``, ``inv_1``, ``mux2_1`` and
+       ``sdfrbp_1``, 44 each of ``a21o_1``, ``xor2_1`` and ``buf_8``, 26
+       ``o21ai_1``
    * - clusters
      - 44
      - 44: 29 with the base kit, 7 with one extra kit, 5 with two, 3 with
@@ -1807,34 +1815,36 @@ revision ties on that layout (``make spares-picture``).
      - 1,252, and 4 revision partners
    * - largest distance to a cluster
      - at most 340 um
-     - 329.2 um, at (1303.4, 914.8) in the spine
+     - 329.2 um, in the spine midway between ``c2r3``, ``c3r3``, ``c2r4``
+       and ``c3r4``
    * - farthest spare cell from its cluster's point
      - at most 80 um
-     - 38.8 um
+     - 47.2 um
    * - spares changed after the detail stage
      - none
      - none, every one ``dont_touch`` and fixed in the final stage
    * - decaps
      -
-     - 165,861 ``sg13g2_decap_8`` and 6,838 ``sg13g2_decap_4``, 8.13 nF
+     - 166,188 ``sg13g2_decap_8`` and 6,959 ``sg13g2_decap_4``, 173,147 in
+       all, 8.14 nF
    * - fill cells
      -
-     - 15,670
-   * - leakage of the decaps at the workload
+     - 15,793
+   * - leakage of the decaps
      -
-     - 0.134 mW (sign-off's power group)
+     - 0.134 mW, from the typical Liberty
    * - power at the workload
      - at most 28.0 mW
-     - 26.35 mW
+     - 26.36 mW
    * - setup, hold (flow's extracted timing)
      - met
-     - +1.076 ns, +0.133 ns
+     - +1.058 ns, +0.137 ns
    * - setup, hold (sign-off, all modes and corners)
      - met
-     - +1.050 ns, +0.112 ns
+     - +1.054 ns, +0.107 ns
    * - static drop, ``VDD`` and ``VSS``
      - at most 3%
-     - 0.035% (0.42 mV), 0.027% (0.33 mV)
+     - 0.047% (0.56 mV), 0.020% (0.24 mV)
 
 The capacitance of a decap is its gate oxide capacitance. The PDK's Liberty
 marks the decaps (``is_decap_cell``) but gives no capacitance, so it is
@@ -1847,8 +1857,8 @@ an upper bound, since the depletion of the channel and the gate is left out.
 The drop analysis is static, so the decaps only add their leakage to it, and
 their effect on the dynamic drop is not judged by the sign-off.
 
-The standard-cell area, from the PDK's Liberty areas, is below. It counts
-logic, clock, tie and spare cells, with decap and fill apart.
+The standard-cell area of run 22, from the PDK's Liberty areas, is below. It
+counts logic, clock, tie and spare cells, with decap and fill apart.
 
 .. list-table::
    :header-rows: 1
@@ -1858,20 +1868,20 @@ logic, clock, tie and spare cells, with decap and fill apart.
      - Cells
      - Area (um2)
    * - logic, without buffers, ties and clock cells
-     - 27,307
-     - 584,195
+     - 27,309
+     - 582,422
    * - buffers and delay cells
-     - 4,898
-     - 43,036
+     - 4,830
+     - 41,279
    * - clock trees and clock gates
-     - 1,700
-     - 38,643
+     - 1,590
+     - 36,402
    * - tie cells of the design
      - 2,396
      - 17,389
    * - antenna diodes
-     - 12
-     - 65
+     - 10
+     - 54
    * - spare cells
      - 508
      - 9,965
@@ -1879,68 +1889,70 @@ logic, clock, tie and spare cells, with decap and fill apart.
      - 1,256
      - 9,116
    * - standard-cell area, limit 720,480
-     - 38,077
-     - 702,409 (701,830 by the sign-off's routing group)
+     - 37,899
+     - 696,628 (696,463 by the sign-off's placement group)
    * - decaps, apart
-     - 172,699
-     - 2,156,195
+     - 173,147
+     - 2,161,226
    * - fill, apart
-     - 15,670
-     - 42,310
+     - 15,793
+     - 42,646
 
 The distance from each cluster to the nearest leaf buffer of each clock tree
 (the buffer that drives flop clock pins) is below, along x and y. A spare flop
 is best taken from a cluster near the leaves of its domain: ``rx_clk`` serves
 only the west end and ``reg_clk`` only the register port under the north
-macros, so most clusters are far from their leaves.
+macros, so most clusters are far from their leaves. Places in this table and
+the next are given from the core's southwest corner, which lies at
+(10.08, 11.34) um in the layout's coordinates.
 
    =======  ======  ================  ========  ======  =======
    Cluster  Spares  Centre (um)       core_clk  rx_clk  reg_clk
    =======  ======  ================  ========  ======  =======
-   c0r0          8  (318.6, 90.1)          737    1297     2568
-   c0r1          8  (321.7, 292.7)         538    1091     2362
-   c0r2          8  (148.5, 751.7)          94     805     2076
-   c0r3          8  (148.5, 1080.6)        186     476     1748
-   c0r4          8  (148.5, 1409.4)         73     682     1419
-   c1r0          8  (478.7, 90.2)          630    1136     2408
-   c1r1          8  (478.6, 294.8)         426     932     2203
+   c0r0          8  (318.2, 89.8)          737    1297     2569
+   c0r1          8  (320.4, 292.7)         536    1092     2364
+   c0r2          8  (148.5, 751.7)          95     805     2076
+   c0r3          8  (148.5, 1080.6)        182     476     1748
+   c0r4          8  (148.5, 1409.4)         73     683     1419
+   c1r0          8  (478.7, 90.2)          630    1137     2408
+   c1r1          8  (478.8, 294.9)         425     932     2203
    c1r2          8  (478.7, 751.7)          39     475     1746
-   c1r3          8  (478.7, 1080.6)        350     146     1417
-   c1r4          8  (478.7, 1409.4)         21     352     1088
-   c2r0          8  (732.7, 90.1)          400     973     2154
-   c2r1          8  (808.5, 422.9)          25     564     1745
+   c1r3          8  (478.7, 1080.6)        353     146     1417
+   c1r4          8  (478.7, 1409.4)         24     352     1089
+   c2r0          8  (732.8, 90.1)          400     973     2154
+   c2r1          8  (808.5, 422.9)          24     565     1745
    c2r2          8  (808.5, 751.7)         221     236     1416
-   c2r3         20  (808.1, 1080.3)        308      31     1088
-   c2r4          8  (808.5, 1409.4)         28     232      759
-   c2r5          8  (732.7, 1742.0)        394     560      794
-   c3r1          8  (1138.7, 422.9)        109     597     1415
-   c3r2         14  (1137.7, 750.7)         25     268     1088
-   c3r3         20  (1139.3, 1079.9)        48      32      757
-   c3r4          8  (1138.7, 1409.4)       113     234      428
-   c4r0          8  (1468.5, 90.2)         411    1259     1418
-   c4r1          8  (1468.5, 422.9)        111     927     1085
-   c4r2         20  (1468.6, 750.7)         22     599      757
-   c4r3         26  (1469.1, 1080.5)        18     361      427
-   c4r4         14  (1467.7, 1408.5)        84     562      100
-   c4r5          8  (1468.5, 1742.1)        39     896       75
-   c5r1          8  (1798.8, 422.9)         69    1257     1368
-   c5r2         20  (1798.9, 751.3)         33     929     1040
-   c5r3         26  (1799.7, 1079.8)        31     692      710
-   c5r4         20  (1798.3, 1408.7)        34     893      383
-   c6r0          8  (2206.4, 90.1)         396    1997     1358
-   c6r1          8  (2128.5, 422.9)         19    1587     1038
-   c6r2         14  (2128.0, 749.6)         34    1259      712
-   c6r3         26  (2129.4, 1079.6)        38    1022      381
-   c6r4         14  (2127.5, 1409.2)        16    1223       53
-   c6r5          8  (2206.4, 1741.9)       320    1634       40
-   c7r1          8  (2458.7, 422.9)         17    1917     1251
-   c7r2         14  (2458.2, 750.9)         28    1588      922
-   c7r3         14  (2458.0, 1079.7)        80    1351      593
-   c7r4          8  (2458.7, 1409.4)        80    1554      264
-   c8r1          8  (2788.5, 422.9)         71    2247     1581
-   c8r2         14  (2787.7, 750.7)         26    1918     1252
-   c8r3          8  (2788.5, 1080.6)       272    1680      923
-   c8r4          8  (2788.5, 1409.4)        34    1884      594
+   c2r3         20  (808.0, 1080.0)        308      19     1089
+   c2r4          8  (808.5, 1409.4)         28     222      759
+   c2r5          8  (732.8, 1742.0)        393     574      803
+   c3r1          8  (1138.7, 422.9)        109     607     1415
+   c3r2         14  (1137.8, 750.7)         30     279     1088
+   c3r3         20  (1139.4, 1079.9)        47      43      757
+   c3r4          8  (1138.7, 1409.4)       106     239      429
+   c4r0          8  (1468.5, 90.2)         411    1270     1418
+   c4r1          8  (1468.5, 422.9)        111     937     1085
+   c4r2         20  (1467.9, 750.6)         26     609      758
+   c4r3         26  (1468.8, 1080.1)        32     373      428
+   c4r4         14  (1467.7, 1408.5)        45     567      100
+   c4r5          8  (1468.5, 1742.1)       310     901       74
+   c5r1          8  (1798.8, 422.9)         86    1267     1368
+   c5r2         20  (1798.9, 751.3)         38     939     1040
+   c5r3         26  (1799.8, 1079.8)        38     704      710
+   c5r4         20  (1798.3, 1408.7)        39     898      383
+   c6r0          8  (2206.0, 89.8)         396    2008     1358
+   c6r1          8  (2128.5, 422.9)         19    1597     1038
+   c6r2         14  (2128.0, 749.6)         34    1270      712
+   c6r3         26  (2129.4, 1079.6)        37    1033      381
+   c6r4         14  (2127.5, 1409.2)        16    1227       53
+   c6r5          8  (2206.0, 1741.7)       322    1638       42
+   c7r1          8  (2458.7, 422.9)         17    1927     1251
+   c7r2         14  (2458.0, 750.8)         29    1599      922
+   c7r3         14  (2458.0, 1079.7)        80    1362      593
+   c7r4          8  (2458.7, 1409.4)        80    1559      264
+   c8r1          8  (2788.5, 422.9)         71    2257     1581
+   c8r2         14  (2787.7, 750.7)         26    1929     1252
+   c8r3          8  (2788.5, 1080.6)       290    1693      923
+   c8r4          8  (2788.5, 1409.4)        34    1889      594
    =======  ======  ================  ========  ======  =======
 
 The revision ties and their partners stand as below (cell centres). The
