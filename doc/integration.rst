@@ -3,11 +3,12 @@ Helena-VCE integration
 
 Helena-VCE is delivered as a hard block, one instance for each inter-switch
 port of the chip. The PCS and SerDes of its link lie to the west of the block
-and the crossbar to the east. The figures below are those of run 16, the
-sign-off of release 1.1 (commit ``517de95``) that ``make signoff`` ran from a
-clean checkout, unless another run is named. A section that names run 13
-gives release 1.0's figures, which were not measured again for release 1.1. The items still open are listed in
-``signoff/pending``.
+and the crossbar to the east. The figures below are those of run 22, the
+sign-off of release 1.2 (commit ``1fcb542``) that ``make signoff`` ran from a
+clean checkout, unless another run is named. The sections "Stop handshake",
+"Views", "Parasitics" and "Timing models" name runs 12 and 13 and give
+release 1.0's figures, which were not measured again for releases 1.1 and
+1.2. The items still open are listed in ``signoff/pending``.
 
 Outline and keep-out
 --------------------
@@ -76,7 +77,8 @@ TopMetal1 stripes 6 um wide over the full height of the core, 77 of ``VDD``
 and 78 of ``VSS``, each net every 37.8 um with ``VDD`` and ``VSS`` 18.9 um
 apart. Those above the keep-out start at its halo. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` are connected to ``VDD`` inside the block. On the workload the
-block draws 26.5 mW, about 22 mA at 1.2 V (43.8 mW in release 1.0).
+block draws 26.36 mW, about 22 mA at 1.2 V (26.53 mW in release 1.1 and
+43.8 mW in release 1.0).
 
 The chip feeds the stripes from horizontal TopMetal2 straps of each net, with
 TopVia2 cuts at every crossing of a stripe of the same net. The sign-off's
@@ -85,24 +87,34 @@ the block at the crossings of straps 400 um apart for each net, ``VDD`` straps
 at 100 um and ``VSS`` straps at 300 um above the die's bottom edge, so that
 the two nets' straps are 200 um apart. That gives 377 feed points on ``VDD``
 and 304 on ``VSS`` (``signoff/helena_vce.power.toml``, written by ``make
-power-sources``). So fed, the drop inside the block is 0.027% (0.33 mV) on
-``VDD`` and 0.017% (0.21 mV) on ``VSS``, against the limit of 3% per rail
-(run 16).
+power-sources``). So fed, the drop inside the block is 0.047% (0.56 mV) on
+``VDD`` and 0.020% (0.24 mV) on ``VSS``, against the limit of 3% per rail
+(run 22). In release 1.1 it was 0.027% and 0.017% (run 16).
 
 The block needs the chip's straps. The chip must run straps of each net at
 most 400 um apart across the block, each crossing every stripe of its net with
 a TopVia2 cut. The sign-off's analysis was not run on the block fed at its
 TopMetal1 pins alone, without straps. For that case there is only the flow's
 estimate at placement, at the fast corner with the analysis's default
-activity, which read 3.32% on ``VDD`` and 2.37% on ``VSS`` in run 05 and
-2.09% on ``VDD`` and 3.15% on ``VSS`` in run 13, and 2.67% and 3.04% in run
-17. These figures are estimates, and the ``VDD`` figure of run 05 and the
-``VSS`` figures of runs 13 and 17 are over the
+activity, which read 3.32% on ``VDD`` and 2.37% on ``VSS`` in run 05,
+2.09% on ``VDD`` and 3.15% on ``VSS`` in run 13, 2.67% and 3.04% in run 17,
+and 2.03% and 3.31% in run 22. These figures are estimates, and the ``VDD``
+figure of run 05 and the ``VSS`` figures of runs 13, 17 and 22 are over the
 limit of 3%. Where the chip's straps lie elsewhere, ``make power-sources``
 with the chip's pitch and offsets and the sign-off's drop analysis give the
 block's drop again. The chip's own drop up
 to the straps adds to the block's and must be budgeted so that the two
 together stay within the chip's limit.
+
+From release 1.2 the free sites of the block hold decoupling cells between
+``VDD`` and ``VSS``: 166,188 ``sg13g2_decap_8`` and 6,959
+``sg13g2_decap_4``, 173,147 in all. Their gate oxide gives at most 8.14 nF,
+derived from the kit's transistor sizes and oxide thickness, since the kit's
+Liberty gives no capacitance for them (*Helena-VCE implementation*, section
+"Spare cells and metal-only changes"). Their leakage, 0.134 mW by the typical
+Liberty, is counted in the power above. The chip may count this capacitance
+in its own decoupling budget. The sign-off's drop analysis is static, so the
+effect of the decaps on the dynamic drop was not judged.
 
 Metal density
 -------------
@@ -140,9 +152,9 @@ block's sinks are given below, counted from the clock pin driven by an
 arrival is taken midway between its early and late arrival. The skew is the
 latest less the earliest sink, and the insertion is the latest late arrival.
 The last column gives the port register farthest from the mean. Both modes
-have the same arrivals. They were measured in run 16.
+have the same arrivals. They were measured in run 22.
 
-.. list-table:: Clock arrivals inside the block, run 16 (ns)
+.. list-table:: Clock arrivals inside the block, run 22 (ns)
    :header-rows: 1
 
    * - Clock
@@ -155,91 +167,94 @@ have the same arrivals. They were measured in run 16.
      - Port registers from the mean
    * - ``core_clk``
      - slow
-     - 1.400
-     - 1.628
-     - 1.720
-     - 0.320
-     - 1.806
-     - +0.075
+     - 1.441
+     - 1.658
+     - 1.731
+     - 0.291
+     - 1.818
+     - -0.121
    * - ``core_clk``
      - typical
-     - 0.887
-     - 1.033
-     - 1.101
-     - 0.214
-     - 1.156
-     - -0.069
+     - 0.919
+     - 1.055
+     - 1.108
+     - 0.189
+     - 1.164
+     - -0.101
    * - ``core_clk``
      - fast
-     - 0.588
-     - 0.685
-     - 0.734
-     - 0.146
-     - 0.771
-     - -0.058
+     - 0.617
+     - 0.703
+     - 0.740
+     - 0.124
+     - 0.777
+     - -0.083
    * - ``rx_clk``
      - slow
-     - 0.824
-     - 0.831
-     - 0.839
-     - 0.015
-     - 0.881
-     - +0.006
+     - 0.766
+     - 0.778
+     - 0.787
+     - 0.021
+     - 0.827
+     - +0.008
    * - ``rx_clk``
      - typical
-     - 0.522
-     - 0.528
-     - 0.533
-     - 0.010
-     - 0.559
-     - -0.004
+     - 0.490
+     - 0.499
+     - 0.506
+     - 0.017
+     - 0.532
+     - +0.004
    * - ``rx_clk``
      - fast
-     - 0.353
-     - 0.357
-     - 0.362
-     - 0.009
-     - 0.380
+     - 0.335
+     - 0.343
+     - 0.350
+     - 0.015
+     - 0.367
      - -0.003
    * - ``reg_clk``
      - slow
-     - 0.678
-     - 0.708
-     - 0.725
-     - 0.047
-     - 0.761
-     - -0.030
+     - 0.836
+     - 0.852
+     - 0.879
+     - 0.043
+     - 0.922
+     - +0.026
    * - ``reg_clk``
      - typical
-     - 0.449
-     - 0.466
-     - 0.478
-     - 0.028
-     - 0.501
-     - -0.017
+     - 0.531
+     - 0.548
+     - 0.562
+     - 0.031
+     - 0.590
+     - -0.016
    * - ``reg_clk``
      - fast
-     - 0.318
-     - 0.327
-     - 0.334
-     - 0.016
-     - 0.351
-     - -0.008
+     - 0.361
+     - 0.375
+     - 0.381
+     - 0.020
+     - 0.400
+     - -0.014
 
 The free-running branch of ``core_clk`` is taken ahead of the root gate for
 the PCS transmit register and the stop control, since they run while the gated
 clock is stopped. It is evened with the branch behind the root gate at its
-root. Behind the root gate, 515 clock gates of up to eight registers each
-(``sg13g2_slgcp_1``) stand beside their registers in the tree, 3,753 of the
-5,254 ``core_clk`` flops behind them, and their branches are balanced against
-the ungated sinks. At the slow corner the gated flops arrive between 1.534 and
-1.720 ns (mean 1.627) and the ungated flops between 1.550 and 1.709 ns (mean
-1.634). ``rx_clk`` and ``reg_clk`` have no clock gates. The earliest sink is
-the clock pin of a buffer SRAM at every corner. The clock of each buffer SRAM
-leads its capture flops by design. Each gate's enable is timed by the
-sign-off as a clock-gating check. The least enable setup slack is 1.561 ns at
-the slow corner and the least enable hold slack 0.292 ns at the fast corner
-(run 16).
+root. Behind the root gate, 516 clock gates of up to eight registers each
+(``sg13g2_slgcp_1``) stand beside their registers in the tree, 3,762 of the
+5,255 ``core_clk`` flops behind them, and their branches are balanced against
+the ungated sinks. At the slow corner the gated flops arrive between 1.575 and
+1.728 ns (mean 1.657) and the ungated flops between 1.538 and 1.731 ns (mean
+1.664). From release 1.2, 6 clock gates of the register port serve 45 of the
+91 ``reg_clk`` flops, which arrive between 0.853 and 0.879 ns at the slow
+corner, against 0.836 to 0.850 ns for the ungated ones. ``rx_clk`` has no
+clock gates. The earliest ``core_clk`` sink is the clock pin of a buffer SRAM
+at every corner. The clock of each buffer SRAM leads its capture flops by
+design, by 0.161 to 0.210 ns at the slow corner. Each gate's enable is timed
+by the sign-off as a clock-gating check. Over the 523 gates, the root gate
+included, the least enable setup slack is 2.152 ns at the slow corner and the
+least enable hold slack 0.292 ns at the fast corner (run 22).
 The chip balances its tree against the mean, which is also
 the reference of the port budgets. The timing models carry the insertion as
 their clock tree path arcs, as a function of the transition at the clock pin.
@@ -346,18 +361,19 @@ A register access can be made in the first ``reg_clk`` cycle after
 4 ``reg_clk`` cycles may end with ``reg_err``. The project's four-state
 simulation of the resets (``make reset-x-check``) found no control output
 unknown after the three resets were released, on the RTL and on the final
-netlist with the clock gates' latches starting unknown, in run 16.
+netlist with the clock gates' latches starting unknown, in run 22.
 
 Recovery and removal are timed by the sign-off at every asynchronously reset
-flop, 5,446 endpoints for recovery and 5,436 for removal in ``func``. The
+flop, 5,447 endpoints for recovery and 5,437 for removal in ``func``. The
 table gives the least slack of each mode and corner with its endpoint. The
 ten flops of the five reset synchronizers, reset from the pins or from
 another clock's synchronizer, have recovery within the delay limit of 9.4 ns
 and no removal check, since the constraints do not check hold on those
 paths. In ``shift`` each synchronizer passes its reset pin straight to its
-flops, so removal is not timed in that mode for the same reason.
+flops, so removal is not timed in that mode for the same reason. The spare
+flops have their clear pins tied high and no such check.
 
-.. list-table:: Recovery and removal, run 16 (ns)
+.. list-table:: Recovery and removal, run 22 (ns)
    :header-rows: 1
    :widths: 10 10 40 40
 
@@ -367,28 +383,71 @@ flops, so removal is not timed in that mode for the same reason.
      - Removal
    * - ``func``
      - slow
-     - 6.278 at ``u_classifier.wr_data[17]``, from the ``core_clk``
+     - 6.132 at ``u_scheduler.skid[205]``, from the ``core_clk``
        synchronizer
-     - 0.849 at ``u_rx_frontend.phase``, from the ``rx_clk`` synchronizer
+     - 1.793 at ``u_tx.pcs_word[32]``, from the ``core_clk`` synchronizer
    * - ``func``
      - fast
-     - 7.922 at ``u_buffer.read_select[5]``, from the ``core_clk``
+     - 7.814 at ``u_scheduler.next[39]``, from the ``core_clk``
        synchronizer
-     - 0.307 at ``u_rx_frontend.phase``, from the ``rx_clk`` synchronizer
+     - 0.730 at ``u_rx_frontend.activity``, from the ``rx_clk``
+       synchronizer
    * - ``shift``
      - slow
-     - 6.633 at ``u_slow_drain.entry_did[153]``, from ``core_rst_n``
+     - 6.022 at ``u_rx_frontend.wr_data[12]``, from ``rx_rst_n``
      - not timed
    * - ``shift``
      - fast
-     - 8.212 at ``u_buffer.capture_data[158]``, from ``core_rst_n``
+     - 8.031 at ``u_rx_frontend.wr_data[12]``, from ``rx_rst_n``
      - not timed
 
 From release 1.1 each domain's reset reaches its flops through a planned
 buffer tree of at most eight loads a buffer, built from the synchronizer's
-output (*Helena-VCE implementation*, section "Resets"). The core reset arrives
-at its 5,217 flops at most 2.452 ns after the synchronizer's clock edge at the
-slow corner, within a spread of 0.214 ns (run 16). In release 1.0 it passed
+output (*Helena-VCE implementation*, section "Resets"). In release 1.2 the
+trees are split further by load, the upper levels are routed on a wider rule,
+and delay cells stand ahead of the roots of the reg, rx path and rx trees, so
+that each reset's least delay at the fast corner meets the budget that the
+implementation derives from the clock skew.
+
+.. list-table:: Reset trees, run 22 (ns)
+   :header-rows: 1
+   :widths: 28 9 9 18 18 18
+
+   * - Domain
+     - Sinks
+     - Delay cells
+     - Largest arrival, spread (slow)
+     - Largest arrival, spread (fast)
+     - Least delay (fast), budget
+   * - core (``u_core_reset``)
+     - 5,218
+     - none
+     - 2.571, 0.431
+     - 1.156, 0.208
+     - 0.790, 0.68
+   * - rx path (``u_rx_frontend.u_path_reset``)
+     - 173
+     - 1
+     - 2.020, 0.055
+     - 0.832, 0.023
+     - 0.696, 0.58
+   * - rx (``u_rx_frontend.u_rx_reset``)
+     - 4
+     - 2
+     - 1.880, 0.002
+     - 0.798, 0.003
+     - 0.683, 0.58
+   * - reg (``u_reg_reset``)
+     - 44
+     - 2
+     - 2.651, 0.154
+     - 1.098, 0.068
+     - 0.895, 0.88
+
+Arrivals are counted from the synchronizer's clock edge to each clear or set
+pin. The core tree gained a sixth level in release 1.2, which widened its
+spread at the slow corner from 0.214 ns (run 16) to 0.431 ns, well inside
+the recovery and removal slack above. In release 1.0 the core reset passed
 29 buffers in series on its longest branch.
 
 Stop handshake
@@ -474,13 +533,18 @@ and the reset synchronizers pass their reset inputs in shift. Every other
 clock gate has its test enable on ``scan_en``, so it passes the clock while
 the chains shift and follows its enable in capture. The chains are
 stitched by location, so their order and lengths are those of the delivered
-netlist. Every one of the 6,084 flops is on a chain.
+netlist. Every one of the 6,085 flops of the design is on a chain.
+
+The 70 spare flops (``sg13g2_sdfrbp_1``) stand outside the chains. Their
+clock pins are tied low and their scan inputs, scan enables and data inputs
+tied low, so a spare flop in a chain would stop the shift there. Their
+outputs drive nothing, and each holds whatever value it took at power-up.
 
 The project's scan shift simulation (``make scan-shift``) shifted a pattern
-through every chain of the final netlist and compared the bits that came out.
-It was run in run 16.
+through every chain of the final netlist and compared the bits that came out,
+and counted the spare flops apart. It was run in run 22.
 
-.. list-table:: Scan chains of the final netlist, run 16
+.. list-table:: Scan chains of the final netlist, run 22
    :header-rows: 1
 
    * - Chain
@@ -504,6 +568,19 @@ It was run in run 16.
      - 1,297
      - 0
 
+Revision
+--------
+
+Software tells the block's layout apart by the read-only register
+``REVISION`` at address ``009`` (*Helena-VCE interface*, section "Register
+map"). Bits 15:8 hold the base revision, ``12`` for the base layers of
+release 1.2, and bits 3:0 the metal revision, 0 on the layout of release 1.2.
+The other bits read 0, so the block of release 1.2 reads ``00001200``. Each
+metal-only change steps the metal revision, so that a part made with new
+metal masks reads a new value while the base revision stays, up to metal
+revision 15 on these base layers. ``ID`` reads ``56434531`` in every
+revision. A write to ``REVISION`` ends with ``reg_err``.
+
 Metal-only changes
 ------------------
 
@@ -520,6 +597,57 @@ section "Spare cells and metal-only changes"):
   its own tie cell ``u_csr.g_metal_revision[b].u_bit.g_low.u_cell``
   (``sg13g2_tielo``), with a tie of the other value,
   ``spare_revision_<b>_tiehi``, placed beside it with its output open.
+
+The clusters stand on a grid of 330 um pitch over the standard-cell area,
+outside the macros, their halos and the keep-out. Grid points that fall on a
+macro are moved into the channels between the north macros, the pocket east
+of the keep-out and the ends of the spine, so that every point of the
+standard-cell area lies within 329.2 um of a cluster, measured along x and y
+(run 22). Every cluster holds a base kit of eight cells, and the 15 clusters
+whose regions hold the most logic hold one to three extra kits of six.
+
+.. list-table:: Spare cells, run 22
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Cell
+     - Count
+     - Use in a change
+   * - ``sg13g2_nand2_1``
+     - 70
+     - a qualifying term, a missing condition in a decode
+   * - ``sg13g2_nor2_1``
+     - 70
+     - the same with active-low terms
+   * - ``sg13g2_inv_1``
+     - 70
+     - a wrong polarity, or a NAND or NOR turned into AND or OR
+   * - ``sg13g2_mux2_1``
+     - 70
+     - a hold or select term ahead of a register, a bypass
+   * - ``sg13g2_a21o_1``
+     - 44
+     - an extra set or load term
+   * - ``sg13g2_o21ai_1``
+     - 26
+     - an extra clear term
+   * - ``sg13g2_xor2_1``
+     - 44
+     - a parity or compare bit, a conditional inversion
+   * - ``sg13g2_buf_8``
+     - 44
+     - a long wire from a spare to a far load
+   * - ``sg13g2_sdfrbp_1``
+     - 70
+     - a state bit with asynchronous clear, outside the scan chains
+
+A spare flop takes its clock from a leaf buffer of the wanted clock tree and
+its clear from a node of that domain's reset tree. Of the 44 clusters, 26
+have a ``core_clk`` leaf within 100 um. ``rx_clk`` serves only the west end
+and ``reg_clk`` only the register port under the north macros, so a flop of
+those domains is best taken from a cluster near them. The distance
+from every cluster to the nearest leaf of each clock is tabled in the
+implementation's section "Spare cells and metal-only changes".
 
 A change reconnects pins of these cells and reroutes the nets that it
 touches. It never adds, removes, moves, resizes or swaps an instance, and the
@@ -796,8 +924,8 @@ Pin order
 ---------
 
 The table below is generated by ``make pin-order`` from the pin order view of
-the layout of run 13, and ``make views`` fails when the two differ. Positions
-are the centres of the pins.
+the layout of run 13, and ``make views`` fails when the two differ. The view
+of run 22 is equal to it. Positions are the centres of the pins.
 
 .. pin order table, written by make pin-order from build/views/helena_vce.pins.tsv
 
