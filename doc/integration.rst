@@ -554,7 +554,7 @@ and counted the spare flops apart. It was run in run 22.
      - Errors and unknowns
    * - 0 to 5
      - ``core_clk``
-     - 876, 876, 875, 876, 876, 875
+     - 876, 876, 876, 876, 876, 875
      - 512 or 513 each
      - 0
    * - 6

@@ -958,6 +958,11 @@ buffers ahead of one core flop, and holding the first level's sinks within
 three nets named (run 20). Both were taken back. The cure that is left is a
 planned repeater on each long upper net, counted as a level of the tree.
 
+On the final layout (run 22) ``make crosstalk`` lists 1,593 clock nets and 806
+reset tree nets. The largest coupled share is 0.703, on a ``reg_clk`` leaf
+net, and the router names one net, the core reset root, at 0.73 of the
+supply. The reg tree's first-level net is no longer named.
+
 The sign-off has no crosstalk check. Its timing reads the extracted
 capacitance of every net, couplings included, as capacitance to ground, so it
 judges neither the delay that a switching neighbour adds or takes away nor a
@@ -1715,9 +1720,10 @@ is measured on the layout and given in the results below.
 
 The spare flops stand outside the scan chains. A flop with a dead clock in a
 chain would stop the shift at that flop and break every pattern behind it.
-The chains, their lengths and the scan shift check stay as in release 1.1. The
-check counts the spare flops apart, by their prefix, and fails if one of them
-has a clock that is not tied or if any other scan flop is on no chain.
+The chains are stitched as in release 1.1, and the spare flops do not enter
+them. The scan shift check counts the spare flops apart, by their prefix, and
+fails if one of them has a clock that is not tied or if any other scan flop is
+on no chain.
 
 The tree builder was seen on another kit to stop on a ``dont_touch`` flop
 (ODB-0370). Here the clock pin of a spare flop is on a tie net, which no tree
@@ -1983,21 +1989,23 @@ Without these marks the tie splitting of the detail stage replaced the four
 revision ties under new names, and the design repair then left bits 1 and 2
 on one tie cell, so the marks are set ahead of both.
 
-The scan shift check passed on the final netlist with 6,085 flops on the
-eight chains and the 70 spare flops counted apart, and the four-state reset
-check, the reset arrival report and the clock skew script passed on that
-layout (``core_clk`` skew 0.352 ns at the slow corner). The sign-off's size
-group counts the synthesized netlist, 25,533 logic cells of 62,000, so the
-spares and decaps, which the layout adds, do not enter it. On the same layout
-the sign-off's groups below passed, each run alone.
+The project's checks that ``make signoff`` runs after the sign-off passed on
+the layout of run 22: the scan shift check, with the 6,085 flops of the design
+on the eight chains (876, 876, 876, 876, 876 and 875 on ``core_clk``, 739 and
+91) and the 70 spare flops counted apart, the four-state reset check, the
+reset arrival report, the clock skew script (``core_clk`` skew 0.291 ns at
+the slow corner) and the spare cell script. The sign-off's size group counts
+the synthesized netlist, 25,533 logic cells of 62,000, so the spares and
+decaps, which the layout adds, do not enter it. The sign-off of run 22 ended
+in SIGNOFF PASS, with every group below passed.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 78
 
    * - Group
-     - Result with the spares, ties and decaps in
-   * - slack, clocks, electrical, power
+     - Result with the spares, ties and decaps in, run 22
+   * - slack, clocks, electrical, power, ir
      - passed, figures in the first table
    * - drc
      - 0 markers of the PDK's 862 rules, M1.b included (density not checked)
@@ -2008,7 +2016,7 @@ the sign-off's groups below passed, each run alone.
        netlist
    * - gatesim
      - 24 of 24 runs passed, with the testbench that reads ``REVISION``
-   * - structure, placement, routing, antenna, ir, size
+   * - structure, placement, routing, antenna, size, mutants, faults
      - passed
 
 The flow's own equivalence check proves the placed netlist, which is written
