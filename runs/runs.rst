@@ -234,3 +234,12 @@ The record of each run is under ``runs/records``.
      - 2 nets rerouted incrementally
      - 0
      - as the base layout
+   * - 22 release 1.2 sign-off with the record
+     - ``1fcb542``
+     - whole sign-off from a clean checkout, SIGNOFF PASS, own checks passed
+     - +1.054
+     - 0
+     - +0.107
+     - 41 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 696,628

@@ -5,16 +5,16 @@ helena_vce,bench_cycles,27182
 helena_vce,bench_rx_throughput_pct,100
 helena_vce,bench_stop_ack_max_cycles,545
 helena_vce,bench_tx_throughput_pct,99.99
-helena_vce,cell_area_um2,681088
+helena_vce,cell_area_um2,696463
 helena_vce,core_area_um2,5.37703e+06
 helena_vce,die_area_um2,5.4728e+06
-helena_vce,excepted_endpoints,11456
+helena_vce,excepted_endpoints,11458
 helena_vce,exceptions,16
-helena_vce,hold_slack_ns,0.129146
+helena_vce,hold_slack_ns,0.106511
 helena_vce,max_delays_ns,9.4
 helena_vce,period_ns,9.411
-helena_vce,power_mw,26.527
-helena_vce,setup_slack_ns,1.04716
-helena_vce,synth_cells,27338
-helena_vce,timed_endpoints,37545
-helena_vce,wire_length_um,2.8706e+06
+helena_vce,power_mw,26.3555
+helena_vce,setup_slack_ns,1.05389
+helena_vce,synth_cells,27402
+helena_vce,timed_endpoints,37565
+helena_vce,wire_length_um,2.9609e+06
