@@ -764,7 +764,14 @@ Views
 views only when the final layout, the constraints, the kit's views or the
 scripts change. ``make views-selftest`` runs the checks on five faulty sets of
 views, each of which must fail. It is not part of ``make signoff`` and was
-not run in run 13. No view is committed.
+not run in runs 13 or 22. No view is committed. In run 22 ``make views``
+rebuilt every view from the release 1.2 layout and its checks passed: the
+models of both modes at the three corners, and the pin order table below
+against the pin order view. The distances of the models from the flat timing
+given in "Timing models" are run 13's; in run 22 the models as the router
+wrote them were kinder than the flat timing by up to 44.3 ps in setup and
+45.0 ps in early clock-to-output at the slow corner before the same
+correction.
 
 .. list-table::
    :header-rows: 1
