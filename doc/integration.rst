@@ -6,9 +6,10 @@ port of the chip. The PCS and SerDes of its link lie to the west of the block
 and the crossbar to the east. The figures below are those of run 22, the
 sign-off of release 1.2 (commit ``1fcb542``) that ``make signoff`` ran from a
 clean checkout, unless another run is named. The sections "Stop handshake",
-"Views", "Parasitics" and "Timing models" name runs 12 and 13 and give
-release 1.0's figures, which were not measured again for releases 1.1 and
-1.2. The items still open are listed in ``signoff/pending``.
+"Parasitics" and "Timing models" give release 1.0's figures of runs 12 and
+13, which were not measured again for releases 1.1 and 1.2, and "Views" and
+"Pin order" say what run 22 repeated. The items still open are listed in
+``signoff/pending``.
 
 Outline and keep-out
 --------------------
