@@ -572,7 +572,7 @@ and counted the spare flops apart. It was run in run 22.
 Revision
 --------
 
-Software tells the block's layout apart by the read-only register
+Software identifies the block's layout by the read-only register
 ``REVISION`` at address ``009`` (*Helena-VCE interface*, section "Register
 map"). Bits 15:8 hold the base revision, ``12`` for the base layers of
 release 1.2, and bits 3:0 the metal revision, 0 on the layout of release 1.2.
@@ -642,13 +642,14 @@ whose regions hold the most logic hold one to three extra kits of six.
      - 70
      - a state bit with asynchronous clear, outside the scan chains
 
-A spare flop takes its clock from a leaf buffer of the wanted clock tree and
-its clear from a node of that domain's reset tree. Of the 44 clusters, 26
-have a ``core_clk`` leaf within 100 um. ``rx_clk`` serves only the west end
-and ``reg_clk`` only the register port under the north macros, so a flop of
-those domains is best taken from a cluster near them. The distance
-from every cluster to the nearest leaf of each clock is tabled in the
-implementation's section "Spare cells and metal-only changes".
+A change that uses a spare flop connects its clock pin to a leaf buffer of
+the wanted clock tree and its clear pin to a node of that domain's reset
+tree. Of the 44 clusters, 26 have a ``core_clk`` leaf within 100 um.
+``rx_clk`` serves only the west end and ``reg_clk`` only the register port
+under the north macros, so a flop of those domains is best taken from a
+cluster near them. The distance from every cluster to the nearest leaf of
+each clock is given in the implementation's section "Spare cells and
+metal-only changes".
 
 A change reconnects pins of these cells and reroutes the nets that it
 touches. It never adds, removes, moves, resizes or swaps an instance, and the
