@@ -749,13 +749,13 @@ Checks
        another inverter's output and on one that names a missing pin (each
        must be refused)
 
-The trial change was first made in run 21, on a layout of the spare cells
-before they were merged, and was made again on the layout of run 22 with the
-same edit and patch. There the stage touched two nets and left all 226,849
+The trial change was first made in run 21, on the layout of the spare cells'
+branch, and was made again on the layout of run 22 with the same edit and
+patch. There the stage touched two nets and left all 226,849
 instances as in the base. The change's netlist was proved equal to the
 patched RTL, the base's netlist failed that proof at ``reg_rdata[0]``, and the
 base-layer check found no difference in the DEF components or on the ten
-layers outside the interconnect that carry shapes. The sign-off's slack,
+layers outside the interconnect that it compares. The sign-off's slack,
 clocks, electrical, LVS, DRC, antenna, routing and ``frozen`` groups passed on
 it, with setup and hold slack of +1.054 and +0.107 ns as on the base. The
 ``frozen`` group counts the partner tie as one cell added, since it had no
