@@ -6,9 +6,10 @@ port of the chip. The PCS and SerDes of its link lie to the west of the block
 and the crossbar to the east. The figures below are those of run 22, the
 sign-off of release 1.2 (commit ``1fcb542``) that ``make signoff`` ran from a
 clean checkout, unless another run is named. The sections "Stop handshake",
-"Views", "Parasitics" and "Timing models" name runs 12 and 13 and give
-release 1.0's figures, which were not measured again for releases 1.1 and
-1.2. The items still open are listed in ``signoff/pending``.
+"Parasitics" and "Timing models" give release 1.0's figures of runs 12 and
+13, which were not measured again for releases 1.1 and 1.2, and "Views" and
+"Pin order" say what run 22 repeated. The items still open are listed in
+``signoff/pending``.
 
 Outline and keep-out
 --------------------
@@ -554,7 +555,7 @@ and counted the spare flops apart. It was run in run 22.
      - Errors and unknowns
    * - 0 to 5
      - ``core_clk``
-     - 876, 876, 875, 876, 876, 875
+     - 876, 876, 876, 876, 876, 875
      - 512 or 513 each
      - 0
    * - 6
@@ -571,7 +572,7 @@ and counted the spare flops apart. It was run in run 22.
 Revision
 --------
 
-Software tells the block's layout apart by the read-only register
+Software identifies the block's layout by the read-only register
 ``REVISION`` at address ``009`` (*Helena-VCE interface*, section "Register
 map"). Bits 15:8 hold the base revision, ``12`` for the base layers of
 release 1.2, and bits 3:0 the metal revision, 0 on the layout of release 1.2.
@@ -641,13 +642,14 @@ whose regions hold the most logic hold one to three extra kits of six.
      - 70
      - a state bit with asynchronous clear, outside the scan chains
 
-A spare flop takes its clock from a leaf buffer of the wanted clock tree and
-its clear from a node of that domain's reset tree. Of the 44 clusters, 26
-have a ``core_clk`` leaf within 100 um. ``rx_clk`` serves only the west end
-and ``reg_clk`` only the register port under the north macros, so a flop of
-those domains is best taken from a cluster near them. The distance
-from every cluster to the nearest leaf of each clock is tabled in the
-implementation's section "Spare cells and metal-only changes".
+A change that uses a spare flop connects its clock pin to a leaf buffer of
+the wanted clock tree and its clear pin to a node of that domain's reset
+tree. Of the 44 clusters, 26 have a ``core_clk`` leaf within 100 um.
+``rx_clk`` serves only the west end and ``reg_clk`` only the register port
+under the north macros, so a flop of those domains is best taken from a
+cluster near them. The distance from every cluster to the nearest leaf of
+each clock is given in the implementation's section "Spare cells and
+metal-only changes".
 
 A change reconnects pins of these cells and reroutes the nets that it
 touches. It never adds, removes, moves, resizes or swaps an instance, and the
@@ -747,10 +749,21 @@ Checks
        another inverter's output and on one that names a missing pin (each
        must be refused)
 
-The trial change was made and judged in run 21. Its netlist was proved equal
-to the patched RTL, the base's netlist failed that proof at ``reg_rdata[0]``,
-the base-layer check found no difference, and the sign-off passed every check
-run on it. The trial is not released, and no output of the stage is
+The trial change was first made in run 21, on the layout of the spare cells'
+branch, and was made again on the layout of run 22 with the same edit and
+patch. There the stage touched two nets and left all 226,849
+instances as in the base. The change's netlist was proved equal to the
+patched RTL, the base's netlist failed that proof at ``reg_rdata[0]``, and the
+base-layer check found no difference in the DEF components or on the ten
+layers outside the interconnect that it compares. The sign-off's slack,
+clocks, electrical, LVS, DRC, antenna, routing and ``frozen`` groups passed on
+it, with setup and hold slack of +1.054 and +0.107 ns as on the base. The
+``frozen`` group counts the partner tie as one cell added, since it had no
+connection in the base netlist, and three nets rerouted, the two that the
+change touched and one whose wire the detailed router moved. On the same base
+``make base-layers-selftest`` passed the intact copy and failed the resized
+and the added cell, and ``make metal-eco-selftest`` refused both of its
+changes. The trial is not released, and no output of the stage is
 committed. The trial's configuration copies the modes, macros, ports and
 crossings of ``signoff/helena_vce.toml``, because the sign-off does not let
 one configuration include another that sets other files, so a change to
