@@ -243,3 +243,12 @@ The record of each run is under ``runs/records``.
      - 41 edges over the adjusted capacity, all with free tracks
      - 0
      - 696,628
+   * - 21 trial metal revision on the release layout
+     - ``1fcb542``
+     - metal-only change on run 22's layout, eight sign-off groups, not released
+     - +1.054
+     - 0
+     - +0.107
+     - 2 nets rerouted incrementally
+     - 0
+     - as run 22

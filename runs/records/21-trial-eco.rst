@@ -155,3 +155,42 @@ power and drop, the crossings, structure and
 ``equiv`` checks of the sign-off, and the project's scan and reset checks. The
 metal density was not checked, as for the release. The trial is not released,
 and none of its outputs is committed.
+
+On the release layout
+---------------------
+
+The trial was made again on the layout of run 22 (commit ``1fcb542``), in
+the build of that run, with ``make metal-eco-signoff TOOL_THREADS=4``, and
+``make base-layers-selftest metal-eco-selftest`` after it::
+
+   metal_eco: line 2: _36005_/A2 from u_csr.g_metal_revision\[0\].u_bit.value to eco_trial_revision_1
+   metal_eco: every instance as in the base
+   metal_eco: 0 antenna violations, 0 router violations
+   timing: extracted, setup: worst slack max 1.058, tns max 0.000
+   timing: extracted, hold: worst slack min 0.137, tns min 0.000
+   base_layers: DEF components: base 226849, ECO 226849, 0 added, 0 removed, 0 changed or other
+   base_layers: PASS every component and every layer below Metal1 as in the base
+   equivalence: exit 0
+   equivalence: exit 1
+   metal-eco: the base's netlist differs from the patched RTL, as it must
+   PASS  antenna      1 of 1 items passed, 55 s
+   PASS  electrical   19 of 19 items passed, 132 s
+   PASS  slack        39 of 39 items passed, 140 s
+   PASS  frozen       6 of 6 items passed, 167 s
+   PASS  lvs          12 of 12 items passed, 878 s
+   PASS  clocks       22 of 22 items passed, 2393 s
+   PASS  drc          3 of 3 items passed, 3103 s
+   PASS  routing      6 of 6 items passed, 3227 s
+   base-layers: self-test pass: resize: base_layers: FAIL 4 differences from the base
+   base-layers: self-test pass: buffer: base_layers: FAIL 6 differences from the base
+   metal-eco: self-test pass: both changes were refused
+
+The first ``equivalence`` line is the trial's netlist against the RTL with
+the metal revision at 1, the second the base's netlist against the same RTL,
+which must fail. The sign-off's setup and hold on the trial are +1.054 and
++0.107 ns, as on the base. The ten layers below Metal1 that the GDS holds
+(Activ, GatPoly, Cont, pSD, NWell, the SRAM and digital boundary marks, the
+diode mark, texts and the cell boundaries) are equal by XOR; the resized
+inverter shows on Activ, GatPoly and Cont and the added buffer on Activ. The
+DRC ran the kit's main deck and its extra rules. The checks named above as not
+run on the first trial were not run on this one either.
