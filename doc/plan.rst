@@ -878,6 +878,11 @@ because the channel between the north macros is full of port registers. The
 clock skew script reports the gated and ungated sinks apart and each gate's
 enable setup and hold (see *Runs*, run 16).
 
+The RTL of release 1.2 synthesizes to 523 gates with the root gate (516 in
+release 1.1): the table above stays that of run 16, and six of the new gates
+serve 45 of the 91 ``reg_clk`` flops in the register port. Their enables meet
+setup by 2.152 ns and hold by 0.292 ns at worst over all gates (run 22).
+
 rx_clk and reg_clk trees
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
