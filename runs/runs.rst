@@ -252,3 +252,12 @@ The record of each run is under ``runs/records``.
      - 2 nets rerouted incrementally
      - 0
      - as run 22
+   * - 23 release 1.2 under the release bars
+     - ``be398e9``
+     - whole sign-off from a clean checkout with ``--release``, SIGNOFF PASS, own checks passed
+     - +1.054
+     - 0
+     - +0.107
+     - 41 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 696,628
