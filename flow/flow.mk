@@ -131,8 +131,8 @@ $(FLOW_BUILD)/gds/$(FLOW_TOP).gds: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/gds
 	grep "^gds:" $(@D)/log.txt
 
 # Metal-only change on the released routed database, in a folder of its own: ECO_CHANGE=eco/NAME
-# takes the connections of eco/NAME.edits into the layout and eco/NAME.patch into a copy of
-# the RTL and bench, which stay as they are in the repository.
+# takes the connections of eco/NAME.edits into the layout, and eco/NAME.patch (RTL) and
+# eco/NAME.bench.patch into a copy of the RTL and bench, which stay as they are in the repository.
 ECO_CHANGE ?= eco/trial_revision
 METAL_ECO_BUILD = build/metal_eco/$(notdir $(ECO_CHANGE))
 METAL_ECO_ODB ?= $(FLOW_BUILD)/eco/eco.odb
@@ -166,6 +166,7 @@ metal-eco-source:
 	rm -rf $(METAL_ECO_SOURCE) $(METAL_ECO_BUILD)/synth && mkdir -p $(METAL_ECO_SOURCE) $(METAL_ECO_BUILD)/synth
 	cp -r rtl tb $(METAL_ECO_SOURCE)
 	if test -r $(ECO_CHANGE).patch; then patch -p1 -d $(METAL_ECO_SOURCE) < $(ECO_CHANGE).patch; fi
+	if test -r $(ECO_CHANGE).bench.patch; then patch -p1 -d $(METAL_ECO_SOURCE) < $(ECO_CHANGE).bench.patch; fi
 	python3 -c "import json, sys; design = json.load(open('design.json')); source = sys.argv[1]; \
 	  local = lambda path: f'{source}/{path}' if path.split('/')[0] in ('rtl', 'tb') else path; \
 	  design['files'] = [local(path) for path in design['files']]; \
