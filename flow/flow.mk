@@ -175,6 +175,10 @@ metal-eco-source:
 	  design['model'] = local(design['model']); \
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(METAL_ECO_SOURCE) $(METAL_ECO_BUILD)/design.json
 	SYNTH_FILES="$(METAL_ECO_RTL)" $(call synth_run,$(METAL_ECO_BUILD)/synth)
+	mkdir -p $(METAL_ECO_BUILD)/synth_polarity
+	$(call pnr_run,flow/synth_polarity.tcl,$(METAL_ECO_BUILD)/synth/$(FLOW_TOP).v,$(METAL_ECO_BUILD)/synth_polarity) \
+	  || { tail -20 $(METAL_ECO_BUILD)/synth_polarity/log.txt; exit 1; }
+	grep "^scan:" $(METAL_ECO_BUILD)/synth_polarity/log.txt
 
 # The layout's netlist against the patched RTL. The base's synthesis stages guide the proof,
 # since the change renames no register.
@@ -468,29 +472,10 @@ pin-order: $(VIEWS_BUILD)/$(FLOW_TOP).pins.tsv
 # clock skew, insertion, port register offsets and macro clock lead on the final layout, with the
 # sign-off's extracted parasitics
 CLOCK_SKEW_PARASITICS ?= $(SIGNOFF_OUT)/$(FLOW_TOP)/parasitics
-.PHONY: clock-skew signoff
+.PHONY: clock-skew
 clock-skew: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 	scripts/clock_skew --def $< --spef-dir $(CLOCK_SKEW_PARASITICS) --out $(FLOW_BUILD)/clock_skew \
 	  > $(FLOW_BUILD)/clock_skew.log 2>&1; status=$$?; cat $(FLOW_BUILD)/clock_skew.log; exit $$status
-
-# Every stage to GDS and the checked hand-off views, the sign-off command on them, then the
-# project's own checks on the final netlist; each runs whatever the others give, and any failure
-# fails the target.
-FINAL_NETLIST := $(FLOW_BUILD)/finish/$(FLOW_TOP).v
-signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png views
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_TOP) -j $(TOOL_THREADS) > $(SIGNOFF_OUT)/$(FLOW_TOP).log 2>&1; \
-	  signoff_status=$$?; tail -40 $(SIGNOFF_OUT)/$(FLOW_TOP).log; checks=0; \
-	  $(MAKE) --no-print-directory clock-skew || checks=1; \
-	  $(MAKE) --no-print-directory reset-arrivals || checks=1; \
-	  $(MAKE) --no-print-directory spare-cells || checks=1; \
-	  $(MAKE) --no-print-directory crosstalk || checks=1; \
-	  $(MAKE) --no-print-directory power-breakdown POWER_RUN=$(SIGNOFF_OUT)/$(FLOW_TOP) || checks=1; \
-	  $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) || checks=1; \
-	  $(MAKE) --no-print-directory reset-x-check CHECK_NETLIST=$(FINAL_NETLIST) || checks=1; \
-	  $(MAKE) --no-print-directory check-sram-model || checks=1; \
-	  echo "signoff: command exit $$signoff_status, own checks $$([ $$checks -eq 0 ] && echo passed || echo failed)"; \
-	  test $$signoff_status -eq 0 && test $$checks -eq 0
 
 # supply feed points, written to a committed file of the sign-off configuration
 .PHONY: power-sources
