@@ -142,6 +142,11 @@ METAL_ECO_BASE_NETLIST ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).v
 METAL_ECO_SOURCE = $(METAL_ECO_BUILD)/source
 METAL_ECO_RTL = $(addprefix $(METAL_ECO_SOURCE)/,$(RTL_FILES))
 METAL_ECO_NETLIST ?= $(METAL_ECO_BUILD)/$(FLOW_TOP).v
+# A spare flop's clock may join a leaf that leads up to one of these root gates, or to a clock
+# port, with no register clock gate between. Nets that a change loads keep to the kit's fanout
+# limit.
+METAL_ECO_CLOCK_ROOTS := u_clock_ctrl.u_root_gate.u_cell
+METAL_ECO_MAX_FANOUT := 8
 
 .PHONY: metal-eco metal-eco-source metal-eco-equivalence
 metal-eco:
@@ -151,7 +156,8 @@ metal-eco:
 	cp $(METAL_ECO_BASE_DEF) $(METAL_ECO_BUILD)/base/$(FLOW_TOP).def
 	cp $(METAL_ECO_BASE_GDS) $(METAL_ECO_BUILD)/base/$(FLOW_TOP).gds
 	cp $(METAL_ECO_BASE_NETLIST) $(METAL_ECO_BUILD)/base/$(FLOW_TOP).v
-	FLOW_TREE_BUILT=1 ECO_CHANGE=$(ECO_CHANGE).edits $(call pnr_run,flow/metal_eco.tcl,$(METAL_ECO_BUILD)/base/eco.odb,$(METAL_ECO_BUILD)) \
+	FLOW_TREE_BUILT=1 ECO_CHANGE=$(ECO_CHANGE).edits ECO_CLOCK_ROOTS="$(METAL_ECO_CLOCK_ROOTS)" ECO_MAX_FANOUT=$(METAL_ECO_MAX_FANOUT) \
+	  $(call pnr_run,flow/metal_eco.tcl,$(METAL_ECO_BUILD)/base/eco.odb,$(METAL_ECO_BUILD)) \
 	  || { grep -E "^metal_eco:" $(METAL_ECO_BUILD)/log.txt; tail -20 $(METAL_ECO_BUILD)/log.txt; exit 1; }
 	grep -E "^(metal_eco|timing):" $(METAL_ECO_BUILD)/log.txt
 	$(call gds_merge,$(METAL_ECO_BUILD)/$(FLOW_TOP).def,$(METAL_ECO_BUILD)/partial.gds,$(METAL_ECO_BUILD)/gds.log)

@@ -2,8 +2,12 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # A metal-only change on the released routed database. The change file lists connections, one a
 # line, each pin given as INSTANCE/PIN:
-#   move_loads FROM TO   every load on the net of output FROM moves to the net of output TO
-#   move LOAD TO         input LOAD moves to the net of output TO
+#   move_loads FROM TO      every load on the net of output FROM moves to the net of output TO
+#   move LOAD TO            input LOAD moves to the net of output TO
+#   tap INPUT DRIVER        a spare input joins the data net of design output DRIVER
+#   drive LOAD OUTPUT       design input LOAD moves onto spare output OUTPUT
+#   clock CLOCK LEAF        a spare flop's clock joins the net of clock tree leaf buffer LEAF
+#   clear CLEAR NODE DOMAIN a spare flop's clear joins reset tree node NODE of DOMAIN
 # A change may only rewire the cells of ECO_CELLS (spares, their ties, the revision ties and
 # their partners). A load of another cell may move only onto an output of one of them, and no
 # instance is added, removed, moved, resized or swapped.
@@ -13,8 +17,7 @@ proc eco_error {message} {
 }
 
 proc eco_cell {inst} {
-  set name [$inst getName]
-  regsub -all {\\} $name {} name
+  set name [plain_name $inst]
   foreach pattern $::env(ECO_CELLS) {
     if {[string match $pattern $name]} {
       return 1
@@ -69,6 +72,121 @@ proc target_net {iterm} {
   return $net
 }
 
+proc plain_name {inst} {
+  return [regsub -all {\\} [$inst getName] {}]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc input_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc clock_pin {iterm} {
+  return [expr {[[$iterm getMTerm] getSigType] eq "CLOCK"}]
+}
+
+proc clear_pin {iterm} {
+  return [expr {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] in {RESET_B SET_B}}]
+}
+
+proc buffer_cell {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+# what the loads of a net are: clock if any is a clock pin, reset if any is a clear or set pin
+proc net_kind {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [clock_pin $iterm]} {
+      return clock
+    }
+    if {[$iterm isInputSignal] && [clear_pin $iterm]} {
+      return reset
+    }
+  }
+  return data
+}
+
+# Up from a leaf buffer through the tree's buffers to the clock's root gate or port. A register
+# clock gate on the way means the leaf is gated, and the spare flop would stop with its registers.
+proc clock_root {iterm line} {
+  set inst [$iterm getInst]
+  while {[buffer_cell $inst]} {
+    set input [input_of $inst]
+    if {$input eq "NULL"} {
+      eco_error "line $line: [plain_name $inst] on the way up from [pin_name $iterm] has an open input"
+    }
+    set net [$input getNet]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] ni $::clock_ports} {
+        eco_error "line $line: [pin_name $iterm] leads up to port [$bterm getName], which is no clock source"
+      }
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      eco_error "line $line: [pin_name $iterm] leads up to the undriven net [$net getName]"
+    }
+    set inst [$driver getInst]
+  }
+  set name [plain_name $inst]
+  if {$name in $::env(ECO_CLOCK_ROOTS)} {
+    return $name
+  }
+  if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    eco_error "line $line: [pin_name $iterm] is behind the register clock gate $name, not on an ungated leaf"
+  }
+  eco_error "line $line: [pin_name $iterm] is behind $name ([[$inst getMaster] getName]), which is neither a clock tree buffer nor a clock root"
+}
+
+# A reset tree node is a buffer reset_<domain>_<level>_<n> or the root, and leads up through the
+# domain's buffers to that root.
+proc reset_node {iterm domain line} {
+  set inst [$iterm getInst]
+  set root reset_${domain}_root
+  if {[$::block findInst $root] eq "NULL"} {
+    eco_error "line $line: there is no reset tree of domain $domain ($root)"
+  }
+  if {![regexp "^reset_${domain}_(\\d+_\\d+|root)\$" [plain_name $inst]] || [[$iterm getMTerm] getName] ne "X"} {
+    eco_error "line $line: [pin_name $iterm] is not a node of the $domain reset tree"
+  }
+  while {[plain_name $inst] ne $root} {
+    set input [input_of $inst]
+    set driver [expr {$input eq "NULL" ? "NULL" : [driver_of [$input getNet]]}]
+    if {$driver eq "NULL" || ![string match reset_${domain}_* [plain_name [$driver getInst]]]} {
+      eco_error "line $line: [pin_name $iterm] does not lead up to $root"
+    }
+    set inst [$driver getInst]
+  }
+}
+
 proc eco_name {} {
   return "eco_[file rootname [file tail $::env(ECO_CHANGE)]]"
 }
@@ -81,8 +199,16 @@ foreach inst [$block getInsts] {
 puts "metal_eco: [dict size $released] instances in the base"
 
 # the change, checked in full before anything is changed
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set forms {move_loads {FROM TO} move {LOAD TO} tap {INPUT DRIVER} drive {LOAD OUTPUT} clock {CLOCK LEAF} clear {CLEAR NODE DOMAIN}}
 set stream [open $::env(ECO_CHANGE)]
 set edits {}
+set loads_after [dict create]
 set line 0
 while {[gets $stream text] >= 0} {
   incr line
@@ -90,39 +216,123 @@ while {[gets $stream text] >= 0} {
   if {$text eq ""} {
     continue
   }
-  if {[llength $text] != 3} {
-    eco_error "line $line: '$text' is not COMMAND PIN PIN"
+  set command [lindex $text 0]
+  if {![dict exists $forms $command]} {
+    eco_error "line $line: unknown command $command"
   }
-  lassign $text command from to
+  if {[llength $text] != [llength [dict get $forms $command]] + 1} {
+    eco_error "line $line: '$text' is not $command [dict get $forms $command]"
+  }
+  lassign $text command from to domain
   set source [find_pin $from $line]
   set target [find_pin $to $line]
   require_direction $target OUTPUT $line
-  set target_ok [eco_cell [$target getInst]]
-  switch -- $command {
-    move_loads {
-      require_direction $source OUTPUT $line
-      if {![eco_cell [$source getInst]] || !$target_ok} {
-        eco_error "line $line: move_loads joins outputs of cells that a metal-only change may not rewire"
-      }
-      if {[$source getNet] eq "NULL"} {
-        eco_error "line $line: [pin_name $source] drives no net"
-      }
+  set source_spare [eco_cell [$source getInst]]
+  set target_spare [eco_cell [$target getInst]]
+  set note ""
+  if {$command eq "move_loads"} {
+    require_direction $source OUTPUT $line
+    if {!$source_spare || !$target_spare} {
+      eco_error "line $line: move_loads joins outputs of cells that a metal-only change may not rewire"
     }
+    if {[$source getNet] eq "NULL"} {
+      eco_error "line $line: [pin_name $source] drives no net"
+    }
+    if {[llength [[$source getNet] getBTerms]]} {
+      eco_error "line $line: the net of [pin_name $source] reaches a port"
+    }
+    set moved [load_count [$source getNet]]
+    if {!$moved} {
+      eco_error "line $line: the net of [pin_name $source] has no load to move"
+    }
+  } else {
+    require_direction $source INPUT $line
+    set moved 1
+  }
+  switch -- $command {
     move {
-      require_direction $source INPUT $line
-      if {![eco_cell [$source getInst]] && !$target_ok} {
+      if {!$source_spare && !$target_spare} {
         eco_error "line $line: [pin_name $source] may move only onto a spare or tie output"
       }
     }
-    default {
-      eco_error "line $line: unknown command $command"
+    tap {
+      if {!$source_spare} {
+        eco_error "line $line: tap takes an input of a spare, not [pin_name $source]"
+      }
+      if {[clock_pin $source] || [clear_pin $source]} {
+        eco_error "line $line: [pin_name $source] is a clock, clear or set pin, which clock or clear connects"
+      }
+      if {$target_spare} {
+        eco_error "line $line: tap takes a design output, not [pin_name $target]"
+      }
+      set net [$target getNet]
+      if {$net eq "NULL"} {
+        eco_error "line $line: [pin_name $target] drives no net"
+      }
+      if {[llength [$net getBTerms]]} {
+        eco_error "line $line: the net of [pin_name $target] reaches a port, whose load the specification sets"
+      }
+      if {[net_kind $net] ne "data"} {
+        eco_error "line $line: the net of [pin_name $target] is a [net_kind $net] net, which clock or clear connects"
+      }
+    }
+    drive {
+      if {$source_spare} {
+        eco_error "line $line: drive takes an input of a design cell, not [pin_name $source]"
+      }
+      if {[clock_pin $source] || [clear_pin $source]} {
+        eco_error "line $line: [pin_name $source] is a clock, clear or set pin, which a spare output may not drive"
+      }
+      if {!$target_spare} {
+        eco_error "line $line: [pin_name $source] may be driven only by a spare or tie output, not [pin_name $target]"
+      }
+    }
+    clock {
+      if {!$source_spare || ![[[$source getInst] getMaster] isSequential] || ![clock_pin $source]} {
+        eco_error "line $line: [pin_name $source] is not the clock pin of a spare flop"
+      }
+      if {![buffer_cell [$target getInst]]} {
+        eco_error "line $line: [pin_name $target] is not the output of a clock tree buffer"
+      }
+      set net [$target getNet]
+      if {$net eq "NULL" || [net_kind $net] ne "clock"} {
+        eco_error "line $line: [pin_name $target] drives no register clock pin, so it is no clock tree leaf"
+      }
+      set note ", a leaf of [clock_root $target $line]"
+    }
+    clear {
+      if {!$source_spare || [[$source getMTerm] getName] ne "RESET_B" || ![clear_pin $source]} {
+        eco_error "line $line: [pin_name $source] is not the clear pin of a spare flop"
+      }
+      reset_node $target $domain $line
+      set note ", a node of the $domain reset tree"
     }
   }
-  lappend edits [list $command $source $target $line]
+
+  # loads of each net once the whole change is made
+  set key [expr {[$target getNet] eq "NULL" ? [pin_name $target] : [[$target getNet] getName]}]
+  if {![dict exists $loads_after $key]} {
+    dict set loads_after $key [expr {[$target getNet] eq "NULL" ? 0 : [load_count [$target getNet]]}]
+  }
+  dict incr loads_after $key $moved
+  if {[$source getNet] ne "NULL" && $command ne "move_loads"} {
+    set old [[$source getNet] getName]
+    if {![dict exists $loads_after $old]} {
+      dict set loads_after $old [load_count [$source getNet]]
+    }
+    dict incr loads_after $old -1
+  }
+  lappend edits [list $command $source $target $line $key $note]
 }
 close $stream
 if {![llength $edits]} {
   eco_error "$::env(ECO_CHANGE) holds no change"
+}
+foreach edit $edits {
+  lassign $edit command source target line key
+  if {$command in {tap drive clock clear} && [dict get $loads_after $key] > $::env(ECO_MAX_FANOUT)} {
+    eco_error "line $line: $key would drive [dict get $loads_after $key] loads, over the fanout limit of $::env(ECO_MAX_FANOUT)"
+  }
 }
 
 # The spares, ties and their nets are dont_touch, which also stops a reconnection: the mark is
@@ -143,7 +353,7 @@ global_route -start_incremental
 set eco_nets 0
 set touched [dict create]
 foreach edit $edits {
-  lassign $edit command source target line
+  lassign $edit command source target line key note
   set old_net [$source getNet]
   set new_net [target_net $target]
   dict set touched [$new_net getName] $new_net
@@ -153,12 +363,6 @@ foreach edit $edits {
       if {$iterm ne $source} {
         lappend loads $iterm
       }
-    }
-    if {[llength [$old_net getBTerms]]} {
-      eco_error "line $line: the net of [pin_name $source] reaches a port"
-    }
-    if {![llength $loads]} {
-      eco_error "line $line: the net of [pin_name $source] has no load to move"
     }
   } else {
     set loads [list $source]
@@ -173,7 +377,7 @@ foreach edit $edits {
     foreach object $marked {
       $object setDoNotTouch 1
     }
-    puts "metal_eco: line $line: [pin_name $iterm] from [expr {$old_net eq "NULL" ? "open" : [$old_net getName]}] to [$new_net getName]"
+    puts "metal_eco: line $line: [pin_name $iterm] from [expr {$old_net eq "NULL" ? "open" : [$old_net getName]}] to [$new_net getName]$note"
   }
 }
 
