@@ -348,6 +348,23 @@ proc lift_dont_touch {objects} {
   return $marked
 }
 
+# each net's wire as released, to find the nets that the router moves beyond the touched ones
+proc wire_record {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {0 {}}
+  }
+  set data {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return [list [$wire getLength] $data]
+}
+set released_wires [dict create]
+foreach net [$block getNets] {
+  dict set released_wires [$net getName] [wire_record $net]
+}
+
 # the connections, with the router's global routes held open for the touched nets
 global_route -start_incremental
 set eco_nets 0
@@ -391,6 +408,38 @@ dict for {name net} $touched {
 puts "metal_eco: [dict size $touched] nets touched: [dict keys $touched]"
 global_route -end_incremental
 detailed_route -output_drc $::env(FLOW_OUT)/drc.rpt -verbose 1
+
+# nets rerouted beyond the touched ones, largest change of length first
+set rerouted {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $touched $name]} {
+    continue
+  }
+  set before [expr {[dict exists $released_wires $name] ? [dict get $released_wires $name] : {0 {}}}]
+  set after [wire_record $net]
+  if {[lindex $before 1] ne [lindex $after 1]} {
+    set length_before [expr {[lindex $before 0] / double($dbu)}]
+    set length_after [expr {[lindex $after 0] / double($dbu)}]
+    set change [expr {$length_after - $length_before}]
+    lappend rerouted [list $name $length_before $length_after $change [expr {abs($change)}]]
+  }
+}
+set rerouted [lsort -real -decreasing -index 4 $rerouted]
+set stream [open $::env(FLOW_OUT)/rerouted.tsv w]
+puts $stream "net\tbefore_um\tafter_um\tchange_um"
+set total_before 0.0
+set total_after 0.0
+foreach net $rerouted {
+  lassign $net name length_before length_after change
+  puts $stream [format "%s\t%.2f\t%.2f\t%+.2f" $name $length_before $length_after $change]
+  set total_before [expr {$total_before + $length_before}]
+  set total_after [expr {$total_after + $length_after}]
+}
+close $stream
+set largest [expr {[llength $rerouted] ? [format ", largest change %+.2f um on %s" [lindex $rerouted 0 3] [lindex $rerouted 0 0]] : ""}]
+puts [format "metal_eco: %d nets rerouted beyond the %d touched, %.2f um of wire before and %.2f um after%s (rerouted.tsv)" \
+  [llength $rerouted] [dict size $touched] $total_before $total_after $largest]
 
 # no instance added, removed, moved, resized or swapped
 set faults 0
