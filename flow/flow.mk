@@ -157,6 +157,7 @@ metal-eco:
 	cp $(METAL_ECO_BASE_GDS) $(METAL_ECO_BUILD)/base/$(FLOW_TOP).gds
 	cp $(METAL_ECO_BASE_NETLIST) $(METAL_ECO_BUILD)/base/$(FLOW_TOP).v
 	FLOW_TREE_BUILT=1 ECO_CHANGE=$(ECO_CHANGE).edits ECO_CLOCK_ROOTS="$(METAL_ECO_CLOCK_ROOTS)" ECO_MAX_FANOUT=$(METAL_ECO_MAX_FANOUT) \
+	  ECO_CAP_SCALES="slow $(VIEWS_CAP_slow_1p08V_125C) fast $(VIEWS_CAP_fast_1p32V_m40C)" \
 	  $(call pnr_run,flow/metal_eco.tcl,$(METAL_ECO_BUILD)/base/eco.odb,$(METAL_ECO_BUILD)) \
 	  || { grep -E "^metal_eco:" $(METAL_ECO_BUILD)/log.txt; tail -20 $(METAL_ECO_BUILD)/log.txt; exit 1; }
 	grep -E "^(metal_eco|timing):" $(METAL_ECO_BUILD)/log.txt

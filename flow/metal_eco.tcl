@@ -481,18 +481,42 @@ if {$antennas || $violations} {
   eco_error "the rerouted layout is not clean"
 }
 
-# timing on extracted wires: setup at the slow corner, hold at the fast one
+# One extraction at nominal, written for each corner with its capacitance scaled as the sign-off
+# scales it. Setup is timed at the slow corner and hold at the fast one, on those files.
 source [file join [file dirname [info script]] cuts.tcl]
 set cuts [set_cut_resistances $tech $::env(FLOW_TECH_LEF)]
-extract_parasitics -ext_model_file $::env(FINISH_RC_RULES) -for_timing
-write_spef $::env(FLOW_OUT)/$::env(FLOW_TOP).spef
+extract_parasitics -ext_model_file $::env(FINISH_RC_RULES)
+set parasitics $::env(FLOW_OUT)/parasitics
+file mkdir $parasitics
+write_spef $parasitics/nominal.spef
+set stream [open $parasitics/nominal.spef]
+set nominal [read $stream]
+close $stream
+file delete $parasitics/nominal.spef
+foreach {corner scale} $::env(ECO_CAP_SCALES) {
+  if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" scaled]} {
+    eco_error "the extracted SPEF has no C_UNIT of 1 PF to scale"
+  }
+  set stream [open $parasitics/$corner.spef w]
+  puts -nonewline $stream $scaled
+  close $stream
+  read_spef -corner $corner $parasitics/$corner.spef
+  puts "metal_eco: parasitics/$corner.spef, capacitance scaled by $scale"
+}
 set reports $::env(FLOW_OUT)/timing.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} > $reports
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} >> $reports
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(FLOW_OUT)/electrical.rpt
-foreach {side check} {max setup min hold} {
-  with_output_to_variable wns {report_worst_slack -$side -digits 3}
-  with_output_to_variable tns {report_tns -$side -digits 3}
-  puts "timing: extracted, $check: [string trim $wns], [string trim $tns]"
+foreach {side check corner} {max setup slow min hold fast} {
+  set worst ""
+  set negative 0.0
+  foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+    set negative [expr {$negative + min($slack, 0.0)}]
+  }
+  puts [format "timing: %s at %s, worst slack %.3f, total negative %.3f" $check $corner $worst $negative]
 }
 puts "metal_eco: extracted and saved"
