@@ -689,18 +689,45 @@ copied to ``base/`` in that folder, and two files of ``eco/``:
    * - ``move LOAD TO``
      - input ``LOAD`` moves to the net of output ``TO``. Either ``LOAD`` is
        an input of a spare, or ``TO`` is an output of a spare or tie cell.
+   * - ``tap INPUT DRIVER``
+     - spare input ``INPUT`` joins the net of design output ``DRIVER``. The
+       net must be a data net: one that reaches a port, or drives a clock,
+       clear or set pin, is refused.
+   * - ``drive LOAD OUTPUT``
+     - design input ``LOAD`` moves onto spare or tie output ``OUTPUT``.
+       ``LOAD`` may not be a clock, clear or set pin.
+   * - ``clock CLOCK LEAF``
+     - the clock pin of a spare flop joins the net of clock tree buffer
+       ``LEAF``, which must drive register clock pins and lead up through
+       buffers to a clock port or to the core clock's root gate
+       (``u_clock_ctrl.u_root_gate.u_cell``). A leaf behind a register
+       clock gate is refused, since the flop would stop with that gate's
+       registers.
+   * - ``clear CLEAR NODE DOMAIN``
+     - the clear pin (``RESET_B``) of a spare flop joins the net of node
+       ``NODE`` of the reset tree of ``DOMAIN`` (``core``, ``path``, ``reg``
+       or ``rx``). The node must be a buffer ``reset_DOMAIN_LEVEL_N`` or the
+       root, and lead up to ``reset_DOMAIN_root``.
 
-The cells that a change may rewire are those of ``ECO_CELLS`` in the flow
-settings. Any other rewiring, an unknown pin or a wrong pin direction stops
-the stage before the database is changed. The stage then lifts the
+Every net that ``tap``, ``drive``, ``clock`` or ``clear`` loads may drive at
+most 8 pins once the whole change is made, the kit's fanout limit. A change
+that uses ``move`` for these connections is made the same way, without their
+checks. The cells that a change may rewire are those of ``ECO_CELLS`` in the
+flow settings. Any other rewiring, an unknown pin or a wrong pin direction
+stops the stage before the database is changed. The stage then lifts the
 ``dont_touch`` mark of the cells and nets that it reconnects and restores it,
 removes the wires of the touched nets only, routes them with the router's
 incremental global route and the detailed router, and compares every
 instance with the base. The detailed router may move wires of neighbouring
-nets, which is still a change in metal. The stage writes
-``helena_vce.def``, ``helena_vce.v``, ``helena_vce.spef`` (extracted at
-nominal, as the final stage does), ``metal_eco.odb`` and ``helena_vce.gds``,
-merged from the DEF as the flow merges the release.
+nets, which is still a change in metal. Each net whose wire differs from the
+base's and that the change did not touch is listed in ``rerouted.tsv`` with
+its wire length before and after. The stage writes ``helena_vce.def``,
+``helena_vce.v``, ``metal_eco.odb``, ``helena_vce.gds`` (merged from the DEF
+as the flow merges the release) and the parasitics of each corner,
+``parasitics/slow.spef`` and ``parasitics/fast.spef``. These come from one
+extraction at nominal, with the capacitance scaled by 1.12 and 0.88 as for
+the hand-off views, and the stage times setup at the slow corner and hold at
+the fast one on them.
 
 The trial change, ``eco/trial_revision``, sets the metal revision from 0 to 1.
 It moves the load of bit 0 (one input of the read multiplexer) from
@@ -745,9 +772,12 @@ Checks
        resized to ``sg13g2_inv_2`` and one buffer added (each must fail,
        on the component and on Activ)
    * - ``make metal-eco-selftest``
-     - the stage on a change that moves a logic inverter's input onto
-       another inverter's output and on one that names a missing pin (each
-       must be refused)
+     - the stage on ten changes that it must refuse, each with its own
+       error: a logic inverter's input moved onto another inverter's output,
+       a missing pin, a spare flop's clock on a gated leaf and on a leaf that
+       drives eight pins, its clear on a full core reset node, on a logic net
+       and on a node of the path reset tree, a spare input tapping a port net
+       and a clock net, and a design load driven from a design output
 
 The trial change was first made in run 21, on the layout of the spare cells'
 branch, and was made again on the layout of run 22 with the same edit and
