@@ -2,12 +2,12 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # A metal-only change on the released routed database. The change file lists connections, one a
 # line, each pin given as INSTANCE/PIN:
-#   move_loads FROM TO      every load on the net of output FROM moves to the net of output TO
-#   move LOAD TO            input LOAD moves to the net of output TO
-#   tap INPUT DRIVER        a spare input joins the data net of design output DRIVER
-#   drive LOAD OUTPUT       design input LOAD moves onto spare output OUTPUT
-#   clock CLOCK LEAF        a spare flop's clock joins the net of clock tree leaf buffer LEAF
-#   clear CLEAR NODE DOMAIN a spare flop's clear joins reset tree node NODE of DOMAIN
+#   move_loads FROM TO        every load on the net of output FROM moves to the net of output TO
+#   move LOAD TO              input LOAD moves to the net of output TO
+#   tap INPUT DRIVER          a spare input joins the data net of design output DRIVER
+#   drive LOAD OUTPUT         design input LOAD moves onto spare output OUTPUT
+#   clock CLOCK LEAF          a spare flop's clock joins the net of clock tree leaf buffer LEAF
+#   clear CLEAR NODE DOMAIN   a spare flop's clear joins node NODE of the reset tree of DOMAIN
 # A change may only rewire the cells of ECO_CELLS (spares, their ties, the revision ties and
 # their partners). A load of another cell may move only onto an output of one of them, and no
 # instance is added, removed, moved, resized or swapped.
