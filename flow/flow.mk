@@ -468,10 +468,27 @@ pin-order: $(VIEWS_BUILD)/$(FLOW_TOP).pins.tsv
 # clock skew, insertion, port register offsets and macro clock lead on the final layout, with the
 # sign-off's extracted parasitics
 CLOCK_SKEW_PARASITICS ?= $(SIGNOFF_OUT)/$(FLOW_TOP)/parasitics
+CLOCK_SKEW_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def
+CLOCK_SKEW_OUT ?= $(FLOW_BUILD)/clock_skew
 .PHONY: clock-skew signoff
-clock-skew: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
-	scripts/clock_skew --def $< --spef-dir $(CLOCK_SKEW_PARASITICS) --out $(FLOW_BUILD)/clock_skew \
-	  > $(FLOW_BUILD)/clock_skew.log 2>&1; status=$$?; cat $(FLOW_BUILD)/clock_skew.log; exit $$status
+clock-skew: $(CLOCK_SKEW_DEF)
+	mkdir -p $(CLOCK_SKEW_OUT)
+	scripts/clock_skew --def $< --spef-dir $(CLOCK_SKEW_PARASITICS) --out $(CLOCK_SKEW_OUT) --threads $(TOOL_THREADS) \
+	  $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) > $(CLOCK_SKEW_OUT).log 2>&1; status=$$?; cat $(CLOCK_SKEW_OUT).log; exit $$status
+
+# A change that clocks a spare flop whose clock the layout leaves on its tie must fail on that
+# flop, at the fast corner alone.
+CLOCK_SKEW_FAULT_SPARE ?= spare_c4r3_sdfrbp_1_0
+.PHONY: clock-skew-selftest
+clock-skew-selftest: $(CLOCK_SKEW_DEF)
+	mkdir -p $(CLOCK_SKEW_OUT)_fault
+	echo 'move $(CLOCK_SKEW_FAULT_SPARE)/CLK clkbuf_leaf_203__00739_/X' > $(CLOCK_SKEW_OUT)_fault/unmade.edits
+	if scripts/clock_skew --def $< --spef-dir $(CLOCK_SKEW_PARASITICS) --out $(CLOCK_SKEW_OUT)_fault --corners fast \
+	  --threads $(TOOL_THREADS) --change $(CLOCK_SKEW_OUT)_fault/unmade.edits > $(CLOCK_SKEW_OUT)_fault.log 2>&1; then \
+	  echo "clock-skew: self-test fail: the unmade change passed"; exit 1; fi
+	grep "^FAIL .*$(CLOCK_SKEW_FAULT_SPARE)/CLK, which the change clocks, has no clock arrival" $(CLOCK_SKEW_OUT)_fault.log \
+	  || { tail $(CLOCK_SKEW_OUT)_fault.log; echo "clock-skew: self-test fail: the unmade change did not fail on its flop"; exit 1; }
+	@echo "clock-skew: self-test pass: the unmade change failed on $(CLOCK_SKEW_FAULT_SPARE)/CLK"
 
 # Every stage to GDS and the checked hand-off views, the sign-off command on them, then the
 # project's own checks on the final netlist; each runs whatever the others give, and any failure

@@ -1,6 +1,9 @@
 # scan shift and reset checks of a netlist
 CHECKS_BUILD ?= build/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/place/$(FLOW_TOP).v
+# A metal-only change's file (eco/NAME.edits), given with its layout's DEF, netlist and
+# parasitics, names the spares that the change uses. None on the base layout.
+CHECK_CHANGE ?=
 
 # fault cases of the checks' self-tests
 SCAN_CUT_CHAIN ?= 3
@@ -165,7 +168,7 @@ power-breakdown-selftest:
 
 checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-selftest power-breakdown-selftest \
   spare-cells-selftest \
-  reset-arrivals-selftest base-layers-selftest
+  reset-arrivals-selftest base-layers-selftest clock-skew-selftest
 
 # arrival, spread, buffer chain, recovery and removal of each reset domain on the final layout,
 # with the sign-off's extracted parasitics
@@ -182,7 +185,8 @@ reset_arrivals = scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) --bound $(
 .PHONY: reset-arrivals reset-arrivals-selftest
 reset-arrivals: $(RESET_ARRIVALS_DEF)
 	mkdir -p $(RESET_ARRIVALS_OUT)
-	$(call reset_arrivals,$<,$(RESET_ARRIVALS_OUT)) --spef-dir $(CLOCK_SKEW_PARASITICS) > $(RESET_ARRIVALS_OUT)/log.txt 2>&1; \
+	$(call reset_arrivals,$<,$(RESET_ARRIVALS_OUT)) --spef-dir $(CLOCK_SKEW_PARASITICS) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) \
+	  > $(RESET_ARRIVALS_OUT)/log.txt 2>&1; \
 	  status=$$?; cat $(RESET_ARRIVALS_OUT)/log.txt; exit $$status
 
 # Copies of the final DEF with buffers spliced ahead of one flop's clear pin and with that pin cut
@@ -193,9 +197,11 @@ RESET_ARRIVALS_SPLICE ?= 3
 RESET_ARRIVALS_FAULTS := $(CHECKS_BUILD)/reset_arrivals_faults
 
 # The intact copy under a bound below the load of the core reset's root and under a minimum-delay
-# budget above its least delay, each of which must fail for that domain.
+# budget above its least delay, each of which must fail for that domain, and under a change whose
+# flop clear the layout leaves on its tie, which must fail on that pin.
 RESET_ARRIVALS_FAULT_BOUND ?= 0.2
 RESET_ARRIVALS_FAULT_BUDGET ?= 3.0
+RESET_ARRIVALS_FAULT_SPARE ?= spare_c4r3_sdfrbp_1_0
 
 define reset_arrivals_limit
 	scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) $(2) --def $< --out $(RESET_ARRIVALS_FAULTS)/$(1) \
@@ -226,6 +232,12 @@ reset-arrivals-selftest: $(RESET_ARRIVALS_DEF)
 	$(call reset_arrivals_fault,cut)
 	$(call reset_arrivals_limit,bound,--bound $(RESET_ARRIVALS_FAULT_BOUND) --corners slow,over the bound)
 	$(call reset_arrivals_limit,budget,--min-delay u_core_reset=$(RESET_ARRIVALS_FAULT_BUDGET) --corners fast,under the minimum-delay budget)
+	echo 'move $(RESET_ARRIVALS_FAULT_SPARE)/RESET_B reset_core_1_244/X' > $(RESET_ARRIVALS_FAULTS)/unmade.edits
+	$(call reset_arrivals,$<,$(RESET_ARRIVALS_FAULTS)/unmade) --corners slow --change $(RESET_ARRIVALS_FAULTS)/unmade.edits \
+	  > $(RESET_ARRIVALS_FAULTS)/unmade.log 2>&1 && { echo 'reset-arrivals: self-test fail: the unmade change passed'; exit 1; }; \
+	  grep '^FAIL slow: $(RESET_ARRIVALS_FAULT_SPARE)/RESET_B, which the change connects, is in no reset domain' \
+	  $(RESET_ARRIVALS_FAULTS)/unmade.log || { echo 'reset-arrivals: self-test fail: the unmade change did not fail on its pin'; exit 1; }
+	@echo 'reset-arrivals: self-test pass: the unmade change failed on $(RESET_ARRIVALS_FAULT_SPARE)/RESET_B'
 
 # an ECO layout against its base: every component, and every layer below Metal1 by XOR
 BASE_LAYERS_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def

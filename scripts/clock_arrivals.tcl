@@ -147,7 +147,7 @@ if {[llength $gate_pins]} {
 }
 
 set out [open $arrival_file w]
-puts $out "clock\tkind\tsink\towner\tgate\tearly\tlate"
+puts $out "clock\tkind\tsink\towner\tgate\tearly\tlate\tnet"
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set cell [get_cells -of_objects $pin]
   set name [name_of $cell]
@@ -168,7 +168,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   foreach arrival [arrival_of $pin] {
     lassign $arrival clock early late
-    puts $out "$clock\t$kind\t[name_of $pin]\t$owner\t[gate_of $pin]\t$early\t$late"
+    puts $out "$clock\t$kind\t[name_of $pin]\t$owner\t[gate_of $pin]\t$early\t$late\t[plain [[[sta::sta_to_db_pin $pin] getNet] getName]]"
   }
 }
 close $out

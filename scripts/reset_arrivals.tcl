@@ -1,6 +1,7 @@
 # Sourced in a timing session with one corner, the layout, its parasitics and the functional
-# constraints loaded; the caller sets arrival_file and fault_file. Domains and sinks are found
-# by tracing every clear and set pin back through buffers and inverters, as the layout has them.
+# constraints loaded; the caller sets arrival_file, fault_file and node_file. Domains and sinks
+# are found by tracing every clear and set pin back through buffers and inverters, as the layout
+# has them.
 
 proc kind_of {master} {
   set name [$master getName]
@@ -144,7 +145,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# Tree nodes: every buffer and inverter below a synchronizer's output, with the load that it drives.
+# Tree nodes: every buffer and inverter below a synchronizer's output, with the load that it drives,
+# its output net, the pins on that net and the earliest release at its output.
 proc tree_nodes {root} {
   set nodes {}
   set nets [list [$root getNet]]
@@ -164,7 +166,14 @@ proc tree_nodes {root} {
         continue
       }
       set load [expr {[[get_nets -of_objects [pin_of $output]] capacitance [sta::cmd_scene] max] * 1e12}]
-      lappend nodes [list [plain [$inst getName]] [[$inst getMaster] getName] [number $load]]
+      set loads 0
+      foreach other [[$output getNet] getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      lappend nodes [list [plain [$inst getName]] [[$inst getMaster] getName] [number $load] \
+        [plain [[$output getNet] getName]] $loads [number [get_property [pin_of $output] arrival_min_rise]]]
       lappend nets [$output getNet]
     }
   }
@@ -182,8 +191,8 @@ proc driver_of_inst {inst} {
 
 set out [open $arrival_file w]
 set node_out [open $node_file w]
-puts $node_out "domain\tnode\tcell\tload"
-puts $out "domain\troot\tsink\tchain\tahead\tlate\tearly\tclock\trecovery\tremoval"
+puts $node_out "domain\tnode\tcell\tload\tnet\tloads\tearly\tclock"
+puts $out "domain\troot\tsink\tnet\tchain\tahead\tlate\tearly\tclock\trecovery\tremoval"
 set others 0
 dict for {root sinks} $roots {
   set release {}
@@ -199,7 +208,7 @@ dict for {root sinks} $roots {
   set clock [get_property [pin_of [$flop findITerm CLK]] arrival_max_rise]
   set root_name "[plain [[$root getInst] getName]]/[[$root getMTerm] getName]"
   foreach node [tree_nodes $root] {
-    puts $node_out [join [list $domain {*}$node] \t]
+    puts $node_out [join [list $domain {*}$node [number $clock]] \t]
   }
   foreach sink $sinks {
     lassign $sink iterm stages inversions
@@ -207,7 +216,7 @@ dict for {root sinks} $roots {
     if {$inversions % 2} {
       puts $faults "[get_full_name $pin] takes the inverted reset of $domain"
     }
-    puts $out [join [list $domain $root_name [get_full_name $pin] $stages $ahead \
+    puts $out [join [list $domain $root_name [get_full_name $pin] [plain [[$iterm getNet] getName]] $stages $ahead \
       [number [get_property $pin arrival_max_rise]] [number [get_property $pin arrival_min_rise]] [number $clock] \
       [number [get_property $pin slack_max]] [number [get_property $pin slack_min]]] \t]
   }
