@@ -8,6 +8,7 @@ CHECK_CHANGE ?=
 # fault cases of the checks' self-tests
 SCAN_CUT_CHAIN ?= 3
 SCAN_CLOCKED_SPARE ?= spare_c4r3_sdfrbp_1_0
+SCAN_UNMADE_SPARE ?= spare_c4r3_sdfrbp_1_1
 RESET_X_FAULT ?= reg_ack_reset
 
 # The simulator's command line is kept with the tool settings as
@@ -24,23 +25,30 @@ endef
 .PHONY: scan-shift scan-shift-selftest reset-x-check reset-x-check-selftest checks-selftest
 .PHONY: check-sram-model check-sram-model-selftest power-breakdown power-breakdown-selftest
 
+scan_change = $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE))
+
 scan-shift:
 	$(require_simulator)
-	tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift --pdk-root $(PDK_ROOT)
+	tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift --pdk-root $(PDK_ROOT) \
+	  $(scan_change)
 	$(call check_simulate,$(CHECKS_BUILD)/scan_shift,scan_shift_tb)
 	tclsh scripts/scan_shift.tcl judge --out $(CHECKS_BUILD)/scan_shift
 
 scan-shift-selftest:
 	$(require_simulator)
 	tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_cut --pdk-root $(PDK_ROOT) \
-	  --cut-chain $(SCAN_CUT_CHAIN)
+	  --cut-chain $(SCAN_CUT_CHAIN) $(scan_change)
 	$(call check_simulate,$(CHECKS_BUILD)/scan_shift_cut,scan_shift_tb)
 	tclsh scripts/scan_shift.tcl judge --out $(CHECKS_BUILD)/scan_shift_cut --expect-cut 1
 	tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_spare --pdk-root $(PDK_ROOT) \
-	  --clock-spare $(SCAN_CLOCKED_SPARE)
+	  --clock-spare $(SCAN_CLOCKED_SPARE) $(scan_change)
 	$(call check_simulate,$(CHECKS_BUILD)/scan_shift_spare,scan_shift_tb)
 	! tclsh scripts/scan_shift.tcl judge --out $(CHECKS_BUILD)/scan_shift_spare > $(CHECKS_BUILD)/scan_shift_spare/judge.log
 	grep "^scan_shift: fail: 1 scan flops are on no chain" $(CHECKS_BUILD)/scan_shift_spare/judge.log
+	echo 'move $(SCAN_UNMADE_SPARE)/CLK clkbuf_leaf_203__00739_/X' > $(CHECKS_BUILD)/scan_shift_unmade.edits
+	! tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_unmade --pdk-root $(PDK_ROOT) \
+	  --change $(CHECKS_BUILD)/scan_shift_unmade.edits > $(CHECKS_BUILD)/scan_shift_unmade.log
+	grep "^scan_shift: fail: the change clocks $(SCAN_UNMADE_SPARE), whose clock is still on a tie" $(CHECKS_BUILD)/scan_shift_unmade.log
 
 reset-x-check:
 	$(require_simulator)

@@ -194,6 +194,28 @@ proc read_lines {path} {
   return $lines
 }
 
+# Flops whose CLK a change file (eco/NAME.edits) connects with a "move" line.
+proc change_clocked {path} {
+  set flops {}
+  set number 0
+  foreach line [read_lines $path] {
+    incr number
+    set fields [regexp -all -inline {\S+} [lindex [split $line "#"] 0]]
+    if {![llength $fields]} {
+      continue
+    }
+    if {[llength $fields] != 3 || [lindex $fields 0] ni {move move_loads}} {
+      error "$path:$number: line does not parse: $line"
+    }
+    set moved [lindex $fields 1]
+    set slash [string last / $moved]
+    if {[lindex $fields 0] eq "move" && [string range $moved [expr {$slash + 1}] end] eq "CLK"} {
+      lappend flops [string range $moved 0 [expr {$slash - 1}]]
+    }
+  }
+  return $flops
+}
+
 proc options {arguments defaults} {
   set result $defaults
   foreach {name value} $arguments {
@@ -245,9 +267,17 @@ proc trace_chain {index} {
   }
 }
 
+proc apart_text {spares clocked} {
+  set text "$spares spare flops with a tied clock"
+  if {$clocked > 0} {
+    append text " and $clocked that the change clocks"
+  }
+  return "$text apart"
+}
+
 proc shift_prepare {arguments} {
   global chain_clocks compare_window script_folder
-  set settings [options $arguments [dict create netlist "" out "" pdk-root [pdk_root] cut-chain "" clock-spare ""]]
+  set settings [options $arguments [dict create netlist "" out "" pdk-root [pdk_root] cut-chain "" clock-spare "" change ""]]
   set netlist [dict get $settings netlist]
   set out [dict get $settings out]
   file mkdir $out
@@ -283,18 +313,37 @@ proc shift_prepare {arguments} {
     lappend rows [list $index [lindex $chain_clocks $index] $length $inversions [expr {$fault eq "" ? "ok" : $fault}]]
   }
   # Spare flops stay off the chains with their clock tied low, and are counted apart. A spare
-  # whose clock is not on a tie cell counts as a scan flop, which must then be on a chain.
+  # whose clock is not on a tie cell counts as a scan flop, which must then be on a chain, unless
+  # a change file names it: a metal-only change clocks a spare flop but cannot stitch it.
+  set changed {}
+  if {[dict get $settings change] ne ""} {
+    foreach name [change_clocked [dict get $settings change]] {
+      set flop [expr {[info exists netlist::cells($name)] ? $name : "\\$name"}]
+      if {![info exists netlist::cells($flop)] || ![string match spare_* $name] || ![string match sg13g2_sdf?bp* [netlist::cell $flop]]} {
+        error "the change clocks $name, which is no spare flop of the netlist"
+      }
+      dict set changed $flop 1
+    }
+    puts "scan_shift: the change [dict get $settings change] clocks [expr {[dict size $changed] ? [dict keys $changed] : "no flop"}]"
+  }
   set scan_flops 0
   set spares 0
+  set clocked 0
   foreach flop [netlist::instances sg13g2_sdf?bp*] {
     set clock_driver [netlist::driver [lindex [netlist::through_buffers [netlist::pin $flop CLK]] 0]]
-    if {[string match spare_* $flop] && $clock_driver ne "" && [string match sg13g2_tielo [netlist::cell [lindex $clock_driver 0]]]} {
+    set tied [expr {$clock_driver ne "" && [string match sg13g2_tielo [netlist::cell [lindex $clock_driver 0]]]}]
+    if {[dict exists $changed $flop]} {
+      if {$tied} {
+        error "the change clocks $flop, whose clock is still on a tie in the netlist"
+      }
+      incr clocked
+    } elseif {[string match spare_* $flop] && $tied} {
       incr spares
     } else {
       incr scan_flops
     }
   }
-  lappend rows [list flops $scan_flops chained $chained spares $spares]
+  lappend rows [list flops $scan_flops chained $chained spares $spares changed $clocked]
 
   # fault case, a chain link tied low in a copy
   set simulated $netlist
@@ -327,7 +376,7 @@ proc shift_prepare {arguments} {
   set files [kit_models [dict get $settings pdk-root] $macros]
   lappend files $out/scan_shift_setup.sv [file join [file dirname $script_folder] tests scan_shift_tb.sv] $simulated
   write_lines $out/files.f $files
-  puts "scan_shift: $scan_flops scan flops, $chained on the chains, $spares spare flops with a tied clock apart, $cycles shift cycles"
+  puts "scan_shift: $scan_flops scan flops, $chained on the chains, [apart_text $spares $clocked], $cycles shift cycles"
 }
 
 proc shift_judge {arguments} {
@@ -343,7 +392,7 @@ proc shift_judge {arguments} {
     set fields [split $line "\t"]
     switch -- [lindex $fields 0] {
       flops {
-        lassign $fields - scan_flops - chained - spares
+        lassign $fields - scan_flops - chained - spares - clocked
       }
       cut {
         set cut [lindex $fields 1]
@@ -402,7 +451,7 @@ proc shift_judge {arguments} {
     puts [format "%-6s %-9s %-7s %-9s %-9s %-7s %-8s %s" {*}$row]
   }
   write_lines $out/result.txt [lmap row $rows {join $row "\t"}]
-  puts "scan_shift: $scan_flops scan flops, $chained on the chains, $spares spare flops with a tied clock apart"
+  puts "scan_shift: $scan_flops scan flops, $chained on the chains, [apart_text $spares $clocked]"
 
   set problems {}
   if {!$finished} {
