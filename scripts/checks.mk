@@ -10,6 +10,14 @@ SCAN_CUT_CHAIN ?= 3
 SCAN_CLOCKED_SPARE ?= spare_c4r3_sdfrbp_1_0
 SCAN_UNMADE_SPARE ?= spare_c4r3_sdfrbp_1_1
 RESET_X_FAULT ?= reg_ack_reset
+# registers that must be known after the core reset, by their names under the top: in the RTL of
+# RESET_X_DESIGN and, as a flop's Q, in the netlist
+RESET_X_DESIGN ?= design.json
+RESET_X_RTL_REGISTERS ?=
+RESET_X_NETLIST_REGISTERS ?=
+# A spare flop of the base is never clocked nor reset, so it stays unknown like a named register
+# whose reset is tied off.
+RESET_X_FAULT_REGISTER ?= $(or $(firstword $(RESET_X_NETLIST_REGISTERS)),spare_c5r3_sdfrbp_1_0.Q)
 
 # The simulator's command line is kept with the tool settings as
 # $(call sim_run,FILE_LIST,TOP,LOG), four-state and without timing checks.
@@ -52,10 +60,11 @@ scan-shift-selftest:
 
 reset-x-check:
 	$(require_simulator)
-	tclsh scripts/reset_x_check.tcl prepare --design rtl --out $(CHECKS_BUILD)/reset_x_rtl --pdk-root $(PDK_ROOT)
+	tclsh scripts/reset_x_check.tcl prepare --design rtl --design-list $(RESET_X_DESIGN) --out $(CHECKS_BUILD)/reset_x_rtl \
+	  --pdk-root $(PDK_ROOT) --registers '$(RESET_X_RTL_REGISTERS)'
 	$(call check_simulate,$(CHECKS_BUILD)/reset_x_rtl,reset_x_tb)
 	tclsh scripts/reset_x_check.tcl prepare --design netlist --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/reset_x_netlist \
-	  --pdk-root $(PDK_ROOT)
+	  --pdk-root $(PDK_ROOT) --registers '$(RESET_X_NETLIST_REGISTERS)'
 	$(call check_simulate,$(CHECKS_BUILD)/reset_x_netlist,reset_x_tb)
 	tclsh scripts/reset_x_check.tcl judge --out $(CHECKS_BUILD)/reset_x_rtl; rtl=$$?; \
 	  tclsh scripts/reset_x_check.tcl judge --out $(CHECKS_BUILD)/reset_x_netlist && test $$rtl -eq 0
@@ -63,9 +72,14 @@ reset-x-check:
 reset-x-check-selftest:
 	$(require_simulator)
 	tclsh scripts/reset_x_check.tcl prepare --design netlist --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/reset_x_fault \
-	  --pdk-root $(PDK_ROOT) --fault $(RESET_X_FAULT)
+	  --pdk-root $(PDK_ROOT) --fault $(RESET_X_FAULT) --registers '$(RESET_X_NETLIST_REGISTERS)'
 	$(call check_simulate,$(CHECKS_BUILD)/reset_x_fault,reset_x_tb)
 	tclsh scripts/reset_x_check.tcl judge --out $(CHECKS_BUILD)/reset_x_fault --expect-fault 1
+	tclsh scripts/reset_x_check.tcl prepare --design netlist --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/reset_x_register \
+	  --pdk-root $(PDK_ROOT) --fault register_reset \
+	  --registers '$(RESET_X_FAULT_REGISTER) $(filter-out $(RESET_X_FAULT_REGISTER),$(RESET_X_NETLIST_REGISTERS))'
+	$(call check_simulate,$(CHECKS_BUILD)/reset_x_register,reset_x_tb)
+	tclsh scripts/reset_x_check.tcl judge --out $(CHECKS_BUILD)/reset_x_register --expect-fault 1
 
 # the buffer macro's own model beside the kit's, each from its own library
 SRAM_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -152,12 +152,16 @@ module reset_x_tb;
     end
   end
 
+  // registers named by the check, sampled on core_clk from the core reset's release
+  reset_x_registers registers ();
+
   initial begin
     wait (resets_done == 3);
     repeat (WATCH_CYCLES) @(posedge core_clk);
     for (int index = 0; index < OUTPUTS; index++) begin
       $display("output %s samples %0d unknown %0d", NAMES[index], samples[index], unknown[index]);
     end
+    registers.report();
     $display("reset x done");
     $finish;
   end
