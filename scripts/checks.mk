@@ -317,46 +317,67 @@ base-layers-selftest:
 # spare cells, revision partners, decaps and area of the final layout
 CHECK_SPARES_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 CHECK_SPARES_OUT ?= $(CHECKS_BUILD)/spare_cells
+# the release of each core reset tree node at the fast corner, from make reset-arrivals on the same layout
+CHECK_SPARES_RESET_NODES ?= $(RESET_ARRIVALS_OUT)/func_fast.tsv.nodes
+CHECK_SPARES_RESET_BUDGET := $(patsubst u_core_reset=%,%,$(filter u_core_reset=%,$(RESET_ARRIVALS_MIN_DELAY)))
 spare_cells = scripts/spare_cells --def $(1) --settings flow/config.mk --plan $(FLOW_BUILD)/detail/spares.tsv \
   --kept $(FLOW_BUILD)/finish/spares_kept.tsv --placed $(FLOW_BUILD)/detail/$(FLOW_TOP).def \
   --lef $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   --cdl $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
-  --models $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models/sg13g2_moslv_parm.lib
+  --models $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models/sg13g2_moslv_parm.lib \
+  --reset-nodes $(CHECK_SPARES_RESET_NODES) --reset-budget $(CHECK_SPARES_RESET_BUDGET) --fanout $(RESET_TREE_FANOUT)
 
 .PHONY: spare-cells spare-cells-selftest
 spare-cells: $(CHECK_SPARES_DEF)
 	mkdir -p $(CHECK_SPARES_OUT)
-	$(call spare_cells,$<) --json $(CHECK_SPARES_OUT)/spare_cells.json > $(CHECK_SPARES_OUT)/log.txt 2>&1; \
+	$(call spare_cells,$<) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) --json $(CHECK_SPARES_OUT)/spare_cells.json > $(CHECK_SPARES_OUT)/log.txt 2>&1; \
 	  status=$$?; cat $(CHECK_SPARES_OUT)/log.txt; exit $$status
 
 # Copies of the final DEF with one spare removed, one cluster moved 600 um east and one revision
-# partner removed. Each must fail with its own message, and the copy as it is must pass.
+# partner removed. Each must fail with its own message, and the copy as it is must pass. So must
+# the change with one more line, which names a spare that the layout leaves unused, and a node
+# table that has one load less at a node than the layout.
 CHECK_SPARES_FAULTS := $(CHECKS_BUILD)/spare_cells_faults
 CHECK_SPARES_FAULT_CELL ?= spare_c4r3_nand2_1_0
 CHECK_SPARES_FAULT_CLUSTER ?= c4r3
 CHECK_SPARES_FAULT_PARTNER ?= spare_revision_2_tiehi
+CHECK_SPARES_FAULT_UNUSED ?= spare_c4r3_inv_1_0
+CHECK_SPARES_FAULT_NODE ?= reset_core_2_30
 spare_fault_removed = sed '/^ *- $(CHECK_SPARES_FAULT_CELL) /d'
 spare_fault_moved = python3 -c 'import re, sys; \
   shift = lambda m: m.group(1) + str(int(m.group(2)) + 600000) + m.group(3); \
   sys.stdout.write(re.sub(r"^( *- spare_$(CHECK_SPARES_FAULT_CLUSTER)_\S+ \S+ \+ \w+ \( )(\d+)( )", shift, sys.stdin.read(), flags=re.M))'
 spare_fault_partner = sed '/^ *- $(CHECK_SPARES_FAULT_PARTNER) /d'
 
-# $(1) case, $(2) damage command from the DEF on stdin, $(3) the message it must fail with
-define spare_cells_fault
-	$(2) < $(CHECK_SPARES_DEF) > $(CHECK_SPARES_FAULTS)/$(1).def
-	! cmp -s $(CHECK_SPARES_DEF) $(CHECK_SPARES_FAULTS)/$(1).def || { echo "spare-cells: the $(1) damage did not apply"; exit 1; }
-	if $(call spare_cells,$(CHECK_SPARES_FAULTS)/$(1).def) > $(CHECK_SPARES_FAULTS)/$(1).log 2>&1; then \
+# $(1) case, $(2) the check's command, $(3) the message it must fail with
+define spare_cells_expect_fail
+	if $(2) > $(CHECK_SPARES_FAULTS)/$(1).log 2>&1; then \
 	  echo "spare-cells: self-test fail: the $(1) copy passed"; exit 1; fi
 	grep -q -e '$(3)' $(CHECK_SPARES_FAULTS)/$(1).log && ! grep -q Traceback $(CHECK_SPARES_FAULTS)/$(1).log \
 	  || { tail -5 $(CHECK_SPARES_FAULTS)/$(1).log; echo "spare-cells: self-test fail: the $(1) copy did not fail with '$(3)'"; exit 1; }
 	echo "spare-cells: self-test pass: $(1): $$(grep -m1 -e '$(3)' $(CHECK_SPARES_FAULTS)/$(1).log)"
 endef
 
+# $(1) case, $(2) damage command from the DEF on stdin, $(3) the message it must fail with
+define spare_cells_fault
+	$(2) < $(CHECK_SPARES_DEF) > $(CHECK_SPARES_FAULTS)/$(1).def
+	! cmp -s $(CHECK_SPARES_DEF) $(CHECK_SPARES_FAULTS)/$(1).def || { echo "spare-cells: the $(1) damage did not apply"; exit 1; }
+	$(call spare_cells_expect_fail,$(1),$(call spare_cells,$(CHECK_SPARES_FAULTS)/$(1).def) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)),$(3))
+endef
+
 spare-cells-selftest: $(CHECK_SPARES_DEF)
 	rm -rf $(CHECK_SPARES_FAULTS) && mkdir -p $(CHECK_SPARES_FAULTS)
-	$(call spare_cells,$<) > $(CHECK_SPARES_FAULTS)/intact.log 2>&1 \
+	$(call spare_cells,$<) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) > $(CHECK_SPARES_FAULTS)/intact.log 2>&1 \
 	  || { tail -5 $(CHECK_SPARES_FAULTS)/intact.log; echo "spare-cells: self-test fail: the intact copy failed"; exit 1; }
 	$(call spare_cells_fault,removed,$(spare_fault_removed),^FAIL $(CHECK_SPARES_FAULT_CELL): planned sg13g2_nand2_1, found no instance)
 	$(call spare_cells_fault,moved,$(spare_fault_moved),^FAIL cluster $(CHECK_SPARES_FAULT_CLUSTER): a cell stands)
 	$(call spare_cells_fault,partner,$(spare_fault_partner),^FAIL revision bit 2: no partner tie)
-	echo "spare-cells: self-test pass: 3 damaged copies failed, each with its message"
+	{ $(if $(CHECK_CHANGE),cat $(CHECK_CHANGE);) echo 'move $(CHECK_SPARES_FAULT_UNUSED)/A spare_c4r3_nand2_1_1/Y'; } \
+	  > $(CHECK_SPARES_FAULTS)/unused.edits
+	$(call spare_cells_expect_fail,unused,$(call spare_cells,$<) --change $(CHECK_SPARES_FAULTS)/unused.edits,^FAIL $(CHECK_SPARES_FAULT_UNUSED): the change uses it$(comma) but the layout has it unused)
+	awk -F '\t' -v OFS='\t' '$$2 == "$(CHECK_SPARES_FAULT_NODE)" { $$6 = $$6 - 1 } { print }' $(CHECK_SPARES_RESET_NODES) \
+	  > $(CHECK_SPARES_FAULTS)/nodes.tsv
+	! cmp -s $(CHECK_SPARES_RESET_NODES) $(CHECK_SPARES_FAULTS)/nodes.tsv || { echo "spare-cells: the node damage did not apply"; exit 1; }
+	$(call spare_cells_expect_fail,nodes,$(call spare_cells,$<) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) \
+	  --reset-nodes $(CHECK_SPARES_FAULTS)/nodes.tsv,node $(CHECK_SPARES_FAULT_NODE) has .* loads there and .* in this layout)
+	echo "spare-cells: self-test pass: 3 damaged copies, a change that names an unused spare and a node table of another layout failed, each with its message"
