@@ -249,14 +249,45 @@ image: $(FLOW_BUILD)/detail/$(FLOW_TOP).png
 routed-image: $(FLOW_BUILD)/finish/$(FLOW_TOP).png
 
 # The router's crosstalk estimate on the clock and reset tree nets of the routed layout, read in
-# a session of its own from the database that the finish stage reads.
-$(FLOW_BUILD)/crosstalk/crosstalk.tsv: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/crosstalk.tcl
+# a session of its own from the database that the finish stage reads, or from a metal-only
+# change's (CROSSTALK_ODB=build/metal_eco/NAME/metal_eco.odb). Given the table of another layout
+# (CROSSTALK_BASE), the report names the nets that the router names here and not there.
+CROSSTALK_ODB ?= $(FLOW_BUILD)/eco/eco.odb
+CROSSTALK_OUT ?= $(FLOW_BUILD)/crosstalk
+CROSSTALK_BASE ?=
+$(CROSSTALK_OUT)/crosstalk.tsv: $(CROSSTALK_ODB) flow/crosstalk.tcl
 	mkdir -p $(@D)
-	FLOW_TREE_BUILT=1 $(call pnr_run,flow/crosstalk.tcl,$(FLOW_BUILD)/eco/eco.odb,$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
+	FLOW_TREE_BUILT=1 $(call pnr_run,flow/crosstalk.tcl,$(CROSSTALK_ODB),$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
 	grep "^crosstalk:" $(@D)/log.txt
 
-.PHONY: crosstalk
-crosstalk: $(FLOW_BUILD)/crosstalk/crosstalk.tsv
+# $(1) base table, $(2) table: the nets with a router figure in each, and those new in the second
+crosstalk_compare = python3 -c "import csv, sys; \
+  named = lambda path: {row['net']: row['router_move'] for row in csv.DictReader(open(path), delimiter='\t') \
+    if row['router_move'] not in ('-', '')} if 'router_move' in open(path).readline().split() \
+    else sys.exit(f'crosstalk: {path} has no router_move column'); \
+  base, here = named(sys.argv[1]), named(sys.argv[2]); new = sorted(set(here) - set(base)); \
+  print(f'crosstalk: against {sys.argv[1]}: {len(here)} nets named here, {len(base)} there; newly named: ' \
+    + (', '.join(f'{net} at {here[net]} of the supply' for net in new) or 'none')); \
+  print('crosstalk: no longer named: ' + (', '.join(sorted(set(base) - set(here))) or 'none'))" $(1) $(2)
+
+.PHONY: crosstalk crosstalk-selftest
+crosstalk: $(CROSSTALK_OUT)/crosstalk.tsv
+	$(if $(CROSSTALK_BASE),$(call crosstalk_compare,$(CROSSTALK_BASE),$<))
+
+# The comparison against a copy of the table with every router figure taken out must name every
+# net that the router names, and a table without the router's column must fail.
+crosstalk-selftest: $(CROSSTALK_OUT)/crosstalk.tsv
+	awk -F '\t' -v OFS='\t' 'NR > 1 { $$13 = "-" } { print }' $< > $(CROSSTALK_OUT)/unnamed.tsv
+	awk -F '\t' 'NR > 1 && $$13 != "-" { print $$1 }' $< | sort > $(CROSSTALK_OUT)/named.txt
+	test -s $(CROSSTALK_OUT)/named.txt || { echo "crosstalk: self-test fail: the router names no net here to compare"; exit 1; }
+	$(call crosstalk_compare,$(CROSSTALK_OUT)/unnamed.tsv,$<) > $(CROSSTALK_OUT)/unnamed.log
+	cat $(CROSSTALK_OUT)/unnamed.log
+	for net in $$(cat $(CROSSTALK_OUT)/named.txt); do grep -q -F " $$net at " $(CROSSTALK_OUT)/unnamed.log \
+	  || { echo "crosstalk: self-test fail: $$net was not reported newly named"; exit 1; }; done
+	cut -f 1-12 $< > $(CROSSTALK_OUT)/no_column.tsv
+	! $(call crosstalk_compare,$(CROSSTALK_OUT)/no_column.tsv,$<) > $(CROSSTALK_OUT)/no_column.log 2>&1
+	grep "has no router_move column" $(CROSSTALK_OUT)/no_column.log
+	@echo "crosstalk: self-test pass: every named net was reported new against the copy, and the table without the column failed"
 
 # equivalence of the placed netlist with the RTL
 EQ_LIBS := $(FLOW_SLOW_LIBS)

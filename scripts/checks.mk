@@ -190,7 +190,7 @@ power-breakdown-selftest:
 
 checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-selftest power-breakdown-selftest \
   spare-cells-selftest \
-  reset-arrivals-selftest base-layers-selftest clock-skew-selftest
+  reset-arrivals-selftest base-layers-selftest clock-skew-selftest crosstalk-selftest
 
 # arrival, spread, buffer chain, recovery and removal of each reset domain on the final layout,
 # with the sign-off's extracted parasitics
