@@ -1,11 +1,23 @@
 # scan shift and reset checks of a netlist
 CHECKS_BUILD ?= build/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/place/$(FLOW_TOP).v
+# A metal-only change's file (eco/NAME.edits), given with its layout's DEF, netlist and
+# parasitics, names the spares that the change uses. None on the base layout.
+CHECK_CHANGE ?=
 
 # fault cases of the checks' self-tests
 SCAN_CUT_CHAIN ?= 3
 SCAN_CLOCKED_SPARE ?= spare_c4r3_sdfrbp_1_0
+CHECK_SCAN_UNMADE_SPARE ?= spare_c4r3_sdfrbp_1_1
 RESET_X_FAULT ?= reg_ack_reset
+# registers that must be known after the core reset, by their names under the top: in the RTL of
+# RESET_X_DESIGN and, as a flop's Q, in the netlist
+RESET_X_DESIGN ?= design.json
+RESET_X_RTL_REGISTERS ?=
+RESET_X_NETLIST_REGISTERS ?=
+# A spare flop of the base is never clocked nor reset, so it stays unknown like a named register
+# whose reset is tied off.
+RESET_X_FAULT_REGISTER ?= $(or $(firstword $(RESET_X_NETLIST_REGISTERS)),spare_c5r3_sdfrbp_1_0.Q)
 
 # The simulator's command line is kept with the tool settings as
 # $(call sim_run,FILE_LIST,TOP,LOG), four-state and without timing checks.
@@ -21,30 +33,38 @@ endef
 .PHONY: scan-shift scan-shift-selftest reset-x-check reset-x-check-selftest checks-selftest
 .PHONY: check-sram-model check-sram-model-selftest power-breakdown power-breakdown-selftest
 
+scan_change = $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE))
+
 scan-shift:
 	$(require_simulator)
-	tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift --pdk-root $(PDK_ROOT)
+	tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift --pdk-root $(PDK_ROOT) \
+	  $(scan_change)
 	$(call check_simulate,$(CHECKS_BUILD)/scan_shift,scan_shift_tb)
 	tclsh scripts/scan_shift.tcl judge --out $(CHECKS_BUILD)/scan_shift
 
 scan-shift-selftest:
 	$(require_simulator)
 	tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_cut --pdk-root $(PDK_ROOT) \
-	  --cut-chain $(SCAN_CUT_CHAIN)
+	  --cut-chain $(SCAN_CUT_CHAIN) $(scan_change)
 	$(call check_simulate,$(CHECKS_BUILD)/scan_shift_cut,scan_shift_tb)
 	tclsh scripts/scan_shift.tcl judge --out $(CHECKS_BUILD)/scan_shift_cut --expect-cut 1
 	tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_spare --pdk-root $(PDK_ROOT) \
-	  --clock-spare $(SCAN_CLOCKED_SPARE)
+	  --clock-spare $(SCAN_CLOCKED_SPARE) $(scan_change)
 	$(call check_simulate,$(CHECKS_BUILD)/scan_shift_spare,scan_shift_tb)
 	! tclsh scripts/scan_shift.tcl judge --out $(CHECKS_BUILD)/scan_shift_spare > $(CHECKS_BUILD)/scan_shift_spare/judge.log
 	grep "^scan_shift: fail: 1 scan flops are on no chain" $(CHECKS_BUILD)/scan_shift_spare/judge.log
+	echo 'move $(CHECK_SCAN_UNMADE_SPARE)/CLK clkbuf_leaf_203__00739_/X' > $(CHECKS_BUILD)/scan_shift_unmade.edits
+	! tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_unmade --pdk-root $(PDK_ROOT) \
+	  --change $(CHECKS_BUILD)/scan_shift_unmade.edits > $(CHECKS_BUILD)/scan_shift_unmade.log
+	grep "^scan_shift: fail: the change clocks $(CHECK_SCAN_UNMADE_SPARE), whose clock is still on a tie" $(CHECKS_BUILD)/scan_shift_unmade.log
 
 reset-x-check:
 	$(require_simulator)
-	tclsh scripts/reset_x_check.tcl prepare --design rtl --out $(CHECKS_BUILD)/reset_x_rtl --pdk-root $(PDK_ROOT)
+	tclsh scripts/reset_x_check.tcl prepare --design rtl --design-list $(RESET_X_DESIGN) --out $(CHECKS_BUILD)/reset_x_rtl \
+	  --pdk-root $(PDK_ROOT) --registers '$(RESET_X_RTL_REGISTERS)'
 	$(call check_simulate,$(CHECKS_BUILD)/reset_x_rtl,reset_x_tb)
 	tclsh scripts/reset_x_check.tcl prepare --design netlist --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/reset_x_netlist \
-	  --pdk-root $(PDK_ROOT)
+	  --pdk-root $(PDK_ROOT) --registers '$(RESET_X_NETLIST_REGISTERS)'
 	$(call check_simulate,$(CHECKS_BUILD)/reset_x_netlist,reset_x_tb)
 	tclsh scripts/reset_x_check.tcl judge --out $(CHECKS_BUILD)/reset_x_rtl; rtl=$$?; \
 	  tclsh scripts/reset_x_check.tcl judge --out $(CHECKS_BUILD)/reset_x_netlist && test $$rtl -eq 0
@@ -52,9 +72,14 @@ reset-x-check:
 reset-x-check-selftest:
 	$(require_simulator)
 	tclsh scripts/reset_x_check.tcl prepare --design netlist --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/reset_x_fault \
-	  --pdk-root $(PDK_ROOT) --fault $(RESET_X_FAULT)
+	  --pdk-root $(PDK_ROOT) --fault $(RESET_X_FAULT) --registers '$(RESET_X_NETLIST_REGISTERS)'
 	$(call check_simulate,$(CHECKS_BUILD)/reset_x_fault,reset_x_tb)
 	tclsh scripts/reset_x_check.tcl judge --out $(CHECKS_BUILD)/reset_x_fault --expect-fault 1
+	tclsh scripts/reset_x_check.tcl prepare --design netlist --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/reset_x_register \
+	  --pdk-root $(PDK_ROOT) --fault register_reset \
+	  --registers '$(RESET_X_FAULT_REGISTER) $(filter-out $(RESET_X_FAULT_REGISTER),$(RESET_X_NETLIST_REGISTERS))'
+	$(call check_simulate,$(CHECKS_BUILD)/reset_x_register,reset_x_tb)
+	tclsh scripts/reset_x_check.tcl judge --out $(CHECKS_BUILD)/reset_x_register --expect-fault 1
 
 # the buffer macro's own model beside the kit's, each from its own library
 SRAM_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -165,7 +190,7 @@ power-breakdown-selftest:
 
 checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-selftest power-breakdown-selftest \
   spare-cells-selftest \
-  reset-arrivals-selftest base-layers-selftest
+  reset-arrivals-selftest base-layers-selftest clock-skew-selftest crosstalk-selftest
 
 # arrival, spread, buffer chain, recovery and removal of each reset domain on the final layout,
 # with the sign-off's extracted parasitics
@@ -182,7 +207,8 @@ reset_arrivals = scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) --bound $(
 .PHONY: reset-arrivals reset-arrivals-selftest
 reset-arrivals: $(RESET_ARRIVALS_DEF)
 	mkdir -p $(RESET_ARRIVALS_OUT)
-	$(call reset_arrivals,$<,$(RESET_ARRIVALS_OUT)) --spef-dir $(CLOCK_SKEW_PARASITICS) > $(RESET_ARRIVALS_OUT)/log.txt 2>&1; \
+	$(call reset_arrivals,$<,$(RESET_ARRIVALS_OUT)) --spef-dir $(CLOCK_SKEW_PARASITICS) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) \
+	  > $(RESET_ARRIVALS_OUT)/log.txt 2>&1; \
 	  status=$$?; cat $(RESET_ARRIVALS_OUT)/log.txt; exit $$status
 
 # Copies of the final DEF with buffers spliced ahead of one flop's clear pin and with that pin cut
@@ -193,9 +219,11 @@ RESET_ARRIVALS_SPLICE ?= 3
 RESET_ARRIVALS_FAULTS := $(CHECKS_BUILD)/reset_arrivals_faults
 
 # The intact copy under a bound below the load of the core reset's root and under a minimum-delay
-# budget above its least delay, each of which must fail for that domain.
+# budget above its least delay, each of which must fail for that domain, and under a change whose
+# flop clear the layout leaves on its tie, which must fail on that pin.
 RESET_ARRIVALS_FAULT_BOUND ?= 0.2
 RESET_ARRIVALS_FAULT_BUDGET ?= 3.0
+RESET_ARRIVALS_FAULT_SPARE ?= spare_c4r3_sdfrbp_1_0
 
 define reset_arrivals_limit
 	scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) $(2) --def $< --out $(RESET_ARRIVALS_FAULTS)/$(1) \
@@ -226,6 +254,12 @@ reset-arrivals-selftest: $(RESET_ARRIVALS_DEF)
 	$(call reset_arrivals_fault,cut)
 	$(call reset_arrivals_limit,bound,--bound $(RESET_ARRIVALS_FAULT_BOUND) --corners slow,over the bound)
 	$(call reset_arrivals_limit,budget,--min-delay u_core_reset=$(RESET_ARRIVALS_FAULT_BUDGET) --corners fast,under the minimum-delay budget)
+	echo 'move $(RESET_ARRIVALS_FAULT_SPARE)/RESET_B reset_core_1_244/X' > $(RESET_ARRIVALS_FAULTS)/unmade.edits
+	$(call reset_arrivals,$<,$(RESET_ARRIVALS_FAULTS)/unmade) --corners slow --change $(RESET_ARRIVALS_FAULTS)/unmade.edits \
+	  > $(RESET_ARRIVALS_FAULTS)/unmade.log 2>&1 && { echo 'reset-arrivals: self-test fail: the unmade change passed'; exit 1; }; \
+	  grep '^FAIL slow: $(RESET_ARRIVALS_FAULT_SPARE)/RESET_B, which the change connects, is in no reset domain' \
+	  $(RESET_ARRIVALS_FAULTS)/unmade.log || { echo 'reset-arrivals: self-test fail: the unmade change did not fail on its pin'; exit 1; }
+	@echo 'reset-arrivals: self-test pass: the unmade change failed on $(RESET_ARRIVALS_FAULT_SPARE)/RESET_B'
 
 # an ECO layout against its base: every component, and every layer below Metal1 by XOR
 BASE_LAYERS_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def
@@ -283,46 +317,67 @@ base-layers-selftest:
 # spare cells, revision partners, decaps and area of the final layout
 CHECK_SPARES_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 CHECK_SPARES_OUT ?= $(CHECKS_BUILD)/spare_cells
+# the release of each core reset tree node at the fast corner, from make reset-arrivals on the same layout
+CHECK_SPARES_RESET_NODES ?= $(RESET_ARRIVALS_OUT)/func_fast.tsv.nodes
+CHECK_SPARES_RESET_BUDGET := $(patsubst u_core_reset=%,%,$(filter u_core_reset=%,$(RESET_ARRIVALS_MIN_DELAY)))
 spare_cells = scripts/spare_cells --def $(1) --settings flow/config.mk --plan $(FLOW_BUILD)/detail/spares.tsv \
   --kept $(FLOW_BUILD)/finish/spares_kept.tsv --placed $(FLOW_BUILD)/detail/$(FLOW_TOP).def \
   --lef $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   --cdl $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
-  --models $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models/sg13g2_moslv_parm.lib
+  --models $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models/sg13g2_moslv_parm.lib \
+  --reset-nodes $(CHECK_SPARES_RESET_NODES) --reset-budget $(CHECK_SPARES_RESET_BUDGET) --fanout $(RESET_TREE_FANOUT)
 
 .PHONY: spare-cells spare-cells-selftest
 spare-cells: $(CHECK_SPARES_DEF)
 	mkdir -p $(CHECK_SPARES_OUT)
-	$(call spare_cells,$<) --json $(CHECK_SPARES_OUT)/spare_cells.json > $(CHECK_SPARES_OUT)/log.txt 2>&1; \
+	$(call spare_cells,$<) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) --json $(CHECK_SPARES_OUT)/spare_cells.json > $(CHECK_SPARES_OUT)/log.txt 2>&1; \
 	  status=$$?; cat $(CHECK_SPARES_OUT)/log.txt; exit $$status
 
 # Copies of the final DEF with one spare removed, one cluster moved 600 um east and one revision
-# partner removed. Each must fail with its own message, and the copy as it is must pass.
+# partner removed. Each must fail with its own message, and the copy as it is must pass. So must
+# the change with one more line, which names a spare that the layout leaves unused, and a node
+# table that has one load less at a node than the layout.
 CHECK_SPARES_FAULTS := $(CHECKS_BUILD)/spare_cells_faults
 CHECK_SPARES_FAULT_CELL ?= spare_c4r3_nand2_1_0
 CHECK_SPARES_FAULT_CLUSTER ?= c4r3
 CHECK_SPARES_FAULT_PARTNER ?= spare_revision_2_tiehi
+CHECK_SPARES_FAULT_UNUSED ?= spare_c4r3_inv_1_0
+CHECK_SPARES_FAULT_NODE ?= reset_core_2_30
 spare_fault_removed = sed '/^ *- $(CHECK_SPARES_FAULT_CELL) /d'
 spare_fault_moved = python3 -c 'import re, sys; \
   shift = lambda m: m.group(1) + str(int(m.group(2)) + 600000) + m.group(3); \
   sys.stdout.write(re.sub(r"^( *- spare_$(CHECK_SPARES_FAULT_CLUSTER)_\S+ \S+ \+ \w+ \( )(\d+)( )", shift, sys.stdin.read(), flags=re.M))'
 spare_fault_partner = sed '/^ *- $(CHECK_SPARES_FAULT_PARTNER) /d'
 
-# $(1) case, $(2) damage command from the DEF on stdin, $(3) the message it must fail with
-define spare_cells_fault
-	$(2) < $(CHECK_SPARES_DEF) > $(CHECK_SPARES_FAULTS)/$(1).def
-	! cmp -s $(CHECK_SPARES_DEF) $(CHECK_SPARES_FAULTS)/$(1).def || { echo "spare-cells: the $(1) damage did not apply"; exit 1; }
-	if $(call spare_cells,$(CHECK_SPARES_FAULTS)/$(1).def) > $(CHECK_SPARES_FAULTS)/$(1).log 2>&1; then \
+# $(1) case, $(2) the check's command, $(3) the message it must fail with
+define spare_cells_expect_fail
+	if $(2) > $(CHECK_SPARES_FAULTS)/$(1).log 2>&1; then \
 	  echo "spare-cells: self-test fail: the $(1) copy passed"; exit 1; fi
 	grep -q -e '$(3)' $(CHECK_SPARES_FAULTS)/$(1).log && ! grep -q Traceback $(CHECK_SPARES_FAULTS)/$(1).log \
 	  || { tail -5 $(CHECK_SPARES_FAULTS)/$(1).log; echo "spare-cells: self-test fail: the $(1) copy did not fail with '$(3)'"; exit 1; }
 	echo "spare-cells: self-test pass: $(1): $$(grep -m1 -e '$(3)' $(CHECK_SPARES_FAULTS)/$(1).log)"
 endef
 
+# $(1) case, $(2) damage command from the DEF on stdin, $(3) the message it must fail with
+define spare_cells_fault
+	$(2) < $(CHECK_SPARES_DEF) > $(CHECK_SPARES_FAULTS)/$(1).def
+	! cmp -s $(CHECK_SPARES_DEF) $(CHECK_SPARES_FAULTS)/$(1).def || { echo "spare-cells: the $(1) damage did not apply"; exit 1; }
+	$(call spare_cells_expect_fail,$(1),$(call spare_cells,$(CHECK_SPARES_FAULTS)/$(1).def) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)),$(3))
+endef
+
 spare-cells-selftest: $(CHECK_SPARES_DEF)
 	rm -rf $(CHECK_SPARES_FAULTS) && mkdir -p $(CHECK_SPARES_FAULTS)
-	$(call spare_cells,$<) > $(CHECK_SPARES_FAULTS)/intact.log 2>&1 \
+	$(call spare_cells,$<) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) > $(CHECK_SPARES_FAULTS)/intact.log 2>&1 \
 	  || { tail -5 $(CHECK_SPARES_FAULTS)/intact.log; echo "spare-cells: self-test fail: the intact copy failed"; exit 1; }
 	$(call spare_cells_fault,removed,$(spare_fault_removed),^FAIL $(CHECK_SPARES_FAULT_CELL): planned sg13g2_nand2_1, found no instance)
 	$(call spare_cells_fault,moved,$(spare_fault_moved),^FAIL cluster $(CHECK_SPARES_FAULT_CLUSTER): a cell stands)
 	$(call spare_cells_fault,partner,$(spare_fault_partner),^FAIL revision bit 2: no partner tie)
-	echo "spare-cells: self-test pass: 3 damaged copies failed, each with its message"
+	{ $(if $(CHECK_CHANGE),cat $(CHECK_CHANGE);) echo 'move $(CHECK_SPARES_FAULT_UNUSED)/A spare_c4r3_nand2_1_1/Y'; } \
+	  > $(CHECK_SPARES_FAULTS)/unused.edits
+	$(call spare_cells_expect_fail,unused,$(call spare_cells,$<) --change $(CHECK_SPARES_FAULTS)/unused.edits,^FAIL $(CHECK_SPARES_FAULT_UNUSED): the change uses it$(comma) but the layout has it unused)
+	awk -F '\t' -v OFS='\t' '$$2 == "$(CHECK_SPARES_FAULT_NODE)" { $$6 = $$6 - 1 } { print }' $(CHECK_SPARES_RESET_NODES) \
+	  > $(CHECK_SPARES_FAULTS)/nodes.tsv
+	! cmp -s $(CHECK_SPARES_RESET_NODES) $(CHECK_SPARES_FAULTS)/nodes.tsv || { echo "spare-cells: the node damage did not apply"; exit 1; }
+	$(call spare_cells_expect_fail,nodes,$(call spare_cells,$<) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) \
+	  --reset-nodes $(CHECK_SPARES_FAULTS)/nodes.tsv,node $(CHECK_SPARES_FAULT_NODE) has .* loads there and .* in this layout)
+	echo "spare-cells: self-test pass: 3 damaged copies, a change that names an unused spare and a node table of another layout failed, each with its message"
