@@ -167,12 +167,16 @@ metal-eco-source:
 	cp -r rtl tb $(METAL_ECO_SOURCE)
 	if test -r $(ECO_CHANGE).patch; then patch -p1 -d $(METAL_ECO_SOURCE) < $(ECO_CHANGE).patch; fi
 	if test -r $(ECO_CHANGE).bench.patch; then patch -p1 -d $(METAL_ECO_SOURCE) < $(ECO_CHANGE).bench.patch; fi
-	python3 -c "import json, sys; design = json.load(open('design.json')); source = sys.argv[1]; \
+	python3 -c "import json, re, sys; design = json.load(open('design.json')); source = sys.argv[1]; \
 	  local = lambda path: f'{source}/{path}' if path.split('/')[0] in ('rtl', 'tb') else path; \
 	  design['files'] = [local(path) for path in design['files']]; \
 	  design['bench']['files'] = [local(path) for path in design['bench']['files']]; \
 	  design['bench']['inc'] = [local(path) for path in design['bench']['inc']]; \
 	  design['model'] = local(design['model']); \
+	  revision = lambda path, name: (lambda found: int(found[2], 16 if found[1] == 'h' else 10))( \
+	    re.search(name + r\"\s*=\s*\d+'([dh])([0-9a-fA-F]+)\", open(f'{source}/{path}').read())); \
+	  design['bench']['defines'] = {'VCE_BASE_REVISION': str(revision('rtl/vce_pkg.sv', 'BASE_REVISION')), \
+	    'VCE_METAL_REVISION': str(revision('rtl/helena_vce.sv', 'METAL_REVISION'))}; \
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(METAL_ECO_SOURCE) $(METAL_ECO_BUILD)/design.json
 	SYNTH_FILES="$(METAL_ECO_RTL)" $(call synth_run,$(METAL_ECO_BUILD)/synth)
 
