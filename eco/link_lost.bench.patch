@@ -1,9 +1,23 @@
 --- a/tb/helena_vce_tb.sv
 +++ b/tb/helena_vce_tb.sv
-@@ -291,6 +291,26 @@
+@@ -291,6 +291,40 @@
    always @(posedge stop_req)
      stop_rises++;
  
++  // A core reset leaves the offline state only through a link reset, which loads every region's write
++  // pointer, and frames are stored only once the port is active. So nothing leaves on the crossbar after a
++  // core reset until link_up has risen, whatever the pointers held before.
++  logic up_since_reset = 1'b0;
++
++  always @(posedge core_clk) begin
++    if (core_rst_n !== 1'b1)
++      up_since_reset = 1'b0;
++    else if (link_up === 1'b1)
++      up_since_reset = 1'b1;
++    if (judge && core_rst_n === 1'b1 && !up_since_reset && xbar_out_valid === 1'b1)
++      sb.error("a frame left on the crossbar after a core reset before link_up rose");
++  end
++
 +  // losses of sync for STATUS bit 6
 +
 +  // A loss counts only while the port is enabled, not stopped and in sync. link_up shows all three, so a loss
@@ -27,7 +41,7 @@
    function automatic void phase(string what);
      $display("note: cycle %0d, %s", cycle, what);
    endfunction
-@@ -679,6 +699,7 @@
+@@ -679,6 +713,7 @@
  `include "vce_tb_tests.svh"
  `include "vce_tb_cases_directed.svh"
  `include "vce_tb_cases_mutants.svh"
