@@ -8,6 +8,12 @@ CHANGE_OUT = $(SIGNOFF_OUT)/$(FLOW_TOP)_$(CHANGE_NAME)
 CHANGE_CHECKS := $(CHANGE_BUILD)/checks
 TRIAL_BUILD := build/metal_eco/trial_revision
 
+# the own checks on the changed layout: its change file, its parasitics from the sign-off, and the
+# flag register that the four-state check must see known after a core reset
+CHANGE_ON_LAYOUT = CHECK_CHANGE=$(CHANGE).edits CLOCK_SKEW_PARASITICS=$(CHANGE_OUT)/parasitics CHECKS_BUILD=$(CHANGE_CHECKS)
+CHANGE_FLAG_RTL := u_csr.link_lost
+CHANGE_FLAG_NETLIST := spare_c5r3_sdfrbp_1_0.Q
+
 # The base must be release 1.2's layout before a change is made on it: the final DEF of run 22.
 BASE_DIGEST := eco/release_1_2.def.sha256
 base_digest = expected=$$(cut -d' ' -f1 $(BASE_DIGEST)); actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
@@ -62,16 +68,20 @@ signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png
 	signoff run $(CHANGE_CONFIG) $(SIGNOFF_FLAGS) --out $(CHANGE_OUT) -j $(TOOL_THREADS) > $(CHANGE_OUT).log 2>&1; \
 	  signoff_status=$$?; tail -40 $(CHANGE_OUT).log; checks=0; \
 	  $(MAKE) --no-print-directory change-equivalence || checks=1; \
-	  $(MAKE) --no-print-directory clock-skew CLOCK_SKEW_DEF=$(CHANGE_BUILD)/$(FLOW_TOP).def \
-	    CLOCK_SKEW_PARASITICS=$(CHANGE_OUT)/parasitics CLOCK_SKEW_OUT=$(CHANGE_CHECKS)/clock_skew || checks=1; \
-	  $(MAKE) --no-print-directory reset-arrivals RESET_ARRIVALS_DEF=$(CHANGE_BUILD)/$(FLOW_TOP).def \
-	    CLOCK_SKEW_PARASITICS=$(CHANGE_OUT)/parasitics RESET_ARRIVALS_OUT=$(CHANGE_CHECKS)/reset_arrivals || checks=1; \
-	  $(MAKE) --no-print-directory spare-cells CHECK_SPARES_DEF=$(CHANGE_BUILD)/$(FLOW_TOP).def \
-	    CHECK_SPARES_OUT=$(CHANGE_CHECKS)/spare_cells || checks=1; \
+	  $(MAKE) --no-print-directory clock-skew $(CHANGE_ON_LAYOUT) CLOCK_SKEW_DEF=$(CHANGE_BUILD)/$(FLOW_TOP).def \
+	    CLOCK_SKEW_OUT=$(CHANGE_CHECKS)/clock_skew || checks=1; \
+	  $(MAKE) --no-print-directory reset-arrivals $(CHANGE_ON_LAYOUT) RESET_ARRIVALS_DEF=$(CHANGE_BUILD)/$(FLOW_TOP).def \
+	    RESET_ARRIVALS_OUT=$(CHANGE_CHECKS)/reset_arrivals || checks=1; \
+	  $(MAKE) --no-print-directory spare-cells $(CHANGE_ON_LAYOUT) CHECK_SPARES_DEF=$(CHANGE_BUILD)/$(FLOW_TOP).def \
+	    CHECK_SPARES_RESET_NODES=$(CHANGE_CHECKS)/reset_arrivals/func_fast.tsv.nodes || checks=1; \
 	  $(MAKE) --no-print-directory crosstalk || checks=1; \
+	  $(MAKE) --no-print-directory crosstalk $(CHANGE_ON_LAYOUT) CROSSTALK_ODB=$(CHANGE_BUILD)/metal_eco.odb \
+	    CROSSTALK_OUT=$(CHANGE_CHECKS)/crosstalk CROSSTALK_BASE=$(FLOW_BUILD)/crosstalk/crosstalk.tsv || checks=1; \
 	  $(MAKE) --no-print-directory power-breakdown POWER_RUN=$(CHANGE_OUT) POWER_BUILD=$(CHANGE_CHECKS)/power || checks=1; \
-	  $(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(CHANGE_BUILD)/$(FLOW_TOP).v CHECKS_BUILD=$(CHANGE_CHECKS) || checks=1; \
-	  $(MAKE) --no-print-directory reset-x-check CHECK_NETLIST=$(CHANGE_BUILD)/$(FLOW_TOP).v CHECKS_BUILD=$(CHANGE_CHECKS) || checks=1; \
+	  $(MAKE) --no-print-directory scan-shift $(CHANGE_ON_LAYOUT) CHECK_NETLIST=$(CHANGE_BUILD)/$(FLOW_TOP).v || checks=1; \
+	  $(MAKE) --no-print-directory reset-x-check $(CHANGE_ON_LAYOUT) CHECK_NETLIST=$(CHANGE_BUILD)/$(FLOW_TOP).v \
+	    RESET_X_DESIGN=$(CHANGE_BUILD)/design.json RESET_X_RTL_REGISTERS=$(CHANGE_FLAG_RTL) \
+	    RESET_X_NETLIST_REGISTERS=$(CHANGE_FLAG_NETLIST) || checks=1; \
 	  $(MAKE) --no-print-directory check-sram-model || checks=1; \
 	  echo "signoff: command exit $$signoff_status, own checks $$([ $$checks -eq 0 ] && echo passed || echo failed)"; \
 	  test $$signoff_status -eq 0 && test $$checks -eq 0
