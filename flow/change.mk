@@ -29,7 +29,7 @@ base-digest-selftest: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 	mkdir -p build/base_digest
 	sed '0,/^ *- spare_c0r0_nand2_1_0 /{s/\( *- spare_c0r0_nand2_1_0 .* ( \)\([0-9]*\) /\1480 /}' $< > build/base_digest/moved.def
 	! cmp -s $< build/base_digest/moved.def || { echo "base digest: the damage did not apply"; exit 1; }
-	! { $(call base_digest,build/base_digest/moved.def); } > build/base_digest/moved.log 2>&1 \
+	! ( $(call base_digest,build/base_digest/moved.def) ) > build/base_digest/moved.log 2>&1 \
 	  || { cat build/base_digest/moved.log; echo "base digest: self-test fail: a changed DEF passed"; exit 1; }
 	grep "^base digest: FAIL" build/base_digest/moved.log
 
