@@ -8,7 +8,9 @@ DR1 to DR15 come from the first review and rows SR1 to SR4 from the second.
 Rows RC1 and RC2 come from a later review of the clock-domain crossings, PM1
 to PM5 from the protocol models (*Helena-VCE protocol models*, section
 "Findings"), CK1 from the clock tree stage, CR1 to CR8 from the closure of the frozen
-design, and RV1 and RV2 from the review of release 1.1. The last column names the
+design, RV1 to RV5 from the review of release 1.1, DR16 to DR20 from the
+review of the plan of release 1.2.1 (a metal-only change), EC1 from that
+change itself and RV6 to RV9 from the review of release 1.2. The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
 
@@ -409,6 +411,114 @@ script, and a measured figure names its run.
        core root net (0.73 of the supply); repeaters cured it but named a
        reg tree net and doubled the overflow, and were not taken (run 20).
      - crosstalk report of run 22; open
+
+   * - DR16
+     - The stop and restart test's poller reads ``STATUS`` every few cycles,
+       so it clears bit 6 before any fixed read that was to expect it, and a
+       loss of ``rx_clk`` during a stop is never counted. A rule of one set
+       read after each loss cannot hold.
+     - high
+     - The model judges bit 6 on every ``STATUS`` read that ends without
+       ``reg_err``, the poller's included. Each loss that the bench causes is
+       a window of time, certain only while the port is active with no stop
+       requested. A certain loss must show on the first read after its
+       window, or on the next one if the read that met it showed 0, and a
+       read may show 1 only if a loss may have been counted since the last
+       clear.
+     - stop and restart test on the patched RTL and both netlists of the
+       change (run 25)
+   * - DR17
+     - The nearest ``core_clk`` leaf to a cluster is most likely behind a
+       register clock gate, which would clock the flag only on that gate's
+       enable and miss the clearing read. Most reset tree nodes already
+       drive eight loads, the fanout limit.
+     - high
+     - The flag's flop is clocked from a leaf after the root gate with no
+       register gate, and cleared from a core reset node with a free load and
+       its least fast-corner delay within the core budget. The spare cell
+       report lists the nearest such leaf and node for each cluster, and the
+       metal-only stage refuses a gated or full leaf and a full node.
+     - clocks and electrical checks, clock skew and reset arrival reports
+       on the changed layout (run 25); self-test of the metal-only stage
+   * - DR18
+     - The control proof, the base netlist against the patched RTL, fails on
+       the ``REVISION`` bit alone, so it would also fail for a change that
+       left the flag's logic out.
+     - medium
+     - A second control: the trial revision's netlist, which moves only the
+       bit 0 tie, must fail against the patched RTL at ``reg_rdata[6]``.
+     - equivalence runs of the change (run 25)
+   * - DR19
+     - Negative cases (a loss while stopped or disabled, reads after a core
+       reset) read 0 on release 1.2 as well, so they could not fail there
+       first.
+     - medium
+     - Every new case first causes an ordinary loss and reads bit 6 as 1,
+       then makes its own check.
+     - registers run on release 1.2's RTL with the patched bench: all eight
+       cases fail at that first read
+   * - DR20
+     - A reg reset during a ``STATUS`` read: the core completes the read and
+       clears the flag while the master receives no data, so one report of a
+       loss is lost.
+     - medium
+     - The clear is defined at the core's completion of a read without
+       error. The register map says that a read cut short by a reg reset may
+       have cleared the flag, and the bench accepts either value on the next
+       read and requires 0 on the one after.
+     - registers run, case ``link_lost_reg_reset``, a reg reset in each of
+       cycles 0 to 13 of a ``STATUS`` read
+   * - EC1
+     - Software that polls ``STATUS`` cannot tell that the link dropped
+       since its last poll without keeping the ``LOSS_OF_SYNC`` count.
+     - medium
+     - ``STATUS`` bit 6 latches a counted loss of sync until a ``STATUS``
+       read completes without error, made in metal only from spare cells of
+       the release 1.2 layout (metal revision 1, release 1.2.1).
+     - registers run, cases ``link_lost_*``, each failing on release 1.2's
+       RTL with "STATUS bit 6 reads 0 after a loss of sync counted since the
+       last read" and passing on the patched RTL and the change's netlists
+       (run 25)
+   * - RV6
+     - The release run is not robust: a whole sign-off of release 1.2 at the
+       default thread count failed ``equiv`` on the 20 output port registers
+       that the scan stage gives the set-and-clear flop, whose reference
+       registers store the complement. The same check alone passes.
+     - medium
+     - Reproduced (run 24). The sign-off's matching of registers of opposite
+       phase depends on the run, so release 1.2's configuration keeps a
+       pending row whose reason starts with "tool:", and the equivalence
+       tool's proof stands in. Release 1.2.1's reference netlist gives those
+       registers the layout's phase and flop, so its check does not rest on
+       that matching.
+     - run 24; ``equiv`` on the change's configuration (run 25)
+   * - RV7
+     - Mutant 5 of the sign-off's draw (the buffer write pointer never
+       reset) survived one run and was caught in others.
+     - low
+     - It changes no output. After a core reset the port is offline, and the
+       only way out is the link reset, whose first cycle loads every write
+       pointer from its region base with priority over any write, while a
+       word is stored only once the link is up. A bench assertion holds the
+       premise: nothing leaves on the crossbar after a core reset before
+       ``link_up`` rises. The mutant passed 96 runs of the sign-off's build
+       from all zeros, all ones and six random starts.
+     - the bench assertion, seen to fail on a variant that sends with the
+       link reset
+   * - RV8
+     - The trial's configuration copied the modes, ports and crossings of the
+       block's own configuration.
+     - low
+     - Both include one file of modes, macros, ports and crossings.
+     - every configuration (runs 24 and 25)
+   * - RV9
+     - The metal-only stage wrote one nominal SPEF and reported none of the
+       router's collateral.
+     - low
+     - It writes the slow and fast SPEF, times setup and hold on them, and
+       lists every net that the router rerouted beyond the touched ones,
+       with its wire length before and after.
+     - metal-only stage on the change (run 25)
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.

@@ -794,10 +794,38 @@ change touched and one whose wire the detailed router moved. On the same base
 ``make base-layers-selftest`` passed the intact copy and failed the resized
 and the added cell, and ``make metal-eco-selftest`` refused both of its
 changes. The trial is not released, and no output of the stage is
-committed. The trial's configuration copies the modes, macros, ports and
-crossings of ``signoff/helena_vce.toml``, because the sign-off does not let
-one configuration include another that sets other files, so a change to
-those sections must be made in both.
+committed. Every configuration of the block, the trial's and release
+1.2.1's included, takes the modes, macros, ports, inserted scan and crossings
+from one file, ``signoff/helena_vce.common.toml``.
+
+Metal revision 1
+~~~~~~~~~~~~~~~~
+
+Release 1.2.1 is the first change made this way: ``STATUS`` bit 6,
+``link_lost``, a latched loss of sync (*Helena-VCE interface*, section
+"Registers"), with ``REVISION`` reading ``00001201``. ``make signoff``
+rebuilds release 1.2's layout, requires its final DEF to have the digest of
+run 22's (``eco/release_1_2.def.sha256``), makes ``eco/link_lost`` on it and
+signs off the changed layout under ``signoff/helena_vce_link_lost.toml``. The
+hand-off views of release 1.2.1 are built from the changed layout into
+``build/metal_eco/link_lost/views``, with the pins and outline of release
+1.2.
+
+The change uses nine of the layout's cells: the spare flop
+``spare_c5r3_sdfrbp_1_0`` for the flag, clocked from ``core_clk`` leaf
+``clknet_leaf_203__00739_`` after the root gate and cleared from core reset
+node ``reset_core_1_244``, seven spare gates of cluster ``c5r3`` (two
+``nand2_1``, three ``inv_1``, one ``a21o_1``, one ``o21ai_1``) and the
+partner tie of revision bit 0. 500 spare cells are left for the next change,
+18 of them in ``c5r3``, with every other cluster as in release 1.2. The
+leaf and the node each have a free load no longer: the node drives eight
+pins, the kit's fanout limit.
+
+Scan does not cover the change. The flag's flop stands outside the chains,
+like every spare flop, and the scan shift check counts it apart by name, so
+neither the flop, its seven gates nor the new connection of revision bit 0 is
+tested by the chains. The flag is known after a core reset in four-state
+simulation of the netlist.
 
 Views
 -----

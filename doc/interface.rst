@@ -580,7 +580,8 @@ Reset values apply after a core reset. A reg reset changes no register.
      - RO
      -
      - bits 2:0 port state, bit 3 ``link_up``, bit 4 receiver in sync, bit 5
-       class map clear in progress
+       class map clear in progress, bit 6 ``link_lost`` (from metal revision
+       1; reads 0 in the base layout)
    * - ``003``
      - ``FRAME_WORDS``
      - RW
@@ -615,10 +616,11 @@ Reset values apply after a core reset. A reg reset changes no register.
    * - ``009``
      - ``REVISION``
      - RO
-     - ``00001200``
-     - bits 3:0 metal revision, 0 in the base layout and stepped by each
-       metal-only change; bits 15:8 base revision, ``12`` for release 1.2
-       (major revision in bits 15:12, minor in bits 11:8)
+     - ``00001201``
+     - bits 3:0 metal revision, 0 in the base layout (release 1.2,
+       ``00001200``) and stepped by each metal-only change, 1 from release
+       1.2.1; bits 15:8 base revision, ``12`` for release 1.2 (major revision
+       in bits 15:12, minor in bits 11:8)
    * - ``010`` + c
      - ``REGION_BASE[c]``
      - RW
@@ -745,6 +747,17 @@ After a core reset the class map is cleared to zero (every entry not valid)
 in 256 cycles. ``STATUS`` bit 5 is set meanwhile, and class map accesses wait
 for the end of the clear.
 
+``STATUS`` bit 6, ``link_lost``, is present from metal revision 1. It is set
+in every cycle in which ``LOSS_OF_SYNC`` counts, so not while the port is
+stopped or disabled. A read of ``STATUS`` that the core completes without
+error returns the flag and clears it. A loss counted in the cycle of that
+clear leaves the flag set, so that the next read shows it and no loss is
+missed between two reads. A read refused with ``reg_err`` does not clear it,
+and writes to ``STATUS`` stay refused. A core reset clears the flag, while a
+link reset and a reg reset leave it, and it holds while ``core_clk`` is
+stopped. The core completes an access that a reg reset cuts short, so a
+``STATUS`` read cut short may have cleared the flag without returning it.
+
 Slow drain
 ----------
 
@@ -795,7 +808,7 @@ Resets
      - 8 ``reg_clk`` cycles
      - The register handshake restarts, ``reg_ack`` is low. An access in
        flight is lost; the core completes it and waits for the request to
-       fall. Configuration and counters are kept.
+       fall. Configuration, counters and ``STATUS.link_lost`` are kept.
 
 Each reset asserts at once and releases through a two-flop synchronizer on its
 own clock. A register access can be made in the first ``reg_clk`` cycle after

@@ -2026,3 +2026,109 @@ in SIGNOFF PASS, with every group below passed.
 
 The flow's own equivalence check proves the placed netlist, which is written
 before the spares are inserted, so it does not see them.
+
+Release 1.2.1: the loss-of-sync flag in metal
+---------------------------------------------
+
+Release 1.2.1 adds ``STATUS`` bit 6, ``link_lost`` (*Helena-VCE interface*,
+section "Registers"), as a change in metal only on the release 1.2 layout.
+Its RTL and testbench changes are patches in ``eco/`` (``link_lost.patch``
+and ``link_lost.bench.patch``) that ``make`` applies to a copy, so the frozen
+design's RTL, testbench and scripts stay as they are and ``make`` still
+rebuilds the release 1.2 database. The change itself is the change file
+``eco/link_lost.edits``, which the metal-only stage
+(``flow/metal_eco.tcl``) makes on the rebuilt routed database. The build
+fails unless the rebuilt final DEF has the digest of run 22's
+(``eco/release_1_2.def.sha256``).
+
+The flag is one register. It loads ``counter_event[23]``, the registered
+``LOSS_OF_SYNC`` event that increments the counter, or holds, unless the
+access sequence is in its act state with ``at_status`` set and no decode
+error, which is the cycle in which the core completes a ``STATUS`` read. The
+read data's bit 6 takes ``at_status`` and the flag. In gates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Spare
+     - Cell
+     - Function
+   * - ``spare_c5r3_sdfrbp_1_0``
+     - ``sdfrbp_1``
+     - the flag, clocked from ``core_clk`` leaf ``clknet_leaf_203__00739_``
+       (after the root gate, no register clock gate) and cleared from core
+       reset node ``reset_core_1_244``
+   * - ``spare_c5r3_nand2_1_0``
+     - ``nand2_1``
+     - NOT (act state AND NOT ``plan_error``), from the decode's existing
+       nets
+   * - ``spare_c5r3_inv_1_0``
+     - ``inv_1``
+     - act state AND NOT ``plan_error``
+   * - ``spare_c5r3_nand2_1_1``
+     - ``nand2_1``
+     - NOT clear, with ``at_status``
+   * - ``spare_c5r3_a21o_1_0``
+     - ``a21o_1``
+     - next flag: flag AND NOT clear, OR the loss event
+   * - ``spare_c5r3_inv_1_1``
+     - ``inv_1``
+     - NOT ``at_status``
+   * - ``spare_c5r3_inv_1_2``
+     - ``inv_1``
+     - NOT of the OR of read terms that feeds bit 6 of the read mux
+   * - ``spare_c5r3_o21ai_1_1``
+     - ``o21ai_1``
+     - that OR, with ``at_status`` AND flag added, in place of the old net
+   * - ``spare_revision_0_tiehi``
+     - ``tiehi``
+     - takes the loads of revision bit 0, metal revision 1
+
+Cluster ``c5r3`` was chosen from the spare cell report's list of, for each
+cluster, the nearest free ``core_clk`` leaf after the root gate and the
+nearest core reset node with a free load and its least fast-corner delay
+within the core budget of 0.68 ns. It stands beside the register file's
+access decode (``at_status``, the access state and ``plan_error`` lie 30 to
+120 um away), its nearest such leaf is 57.8 um away with 4 loads, and its
+nearest such node, ``reset_core_1_244``, is 200 um away with 7 loads and a
+least fast delay of 0.917 ns. The loss event comes 460 um from the west and
+the read term's net runs through the cluster, both within the electrical
+limits without a ``buf_8``. The flag's flop stays outside the scan chains,
+since its scan pins are tied and the chains are part of the base layers.
+Scan therefore no longer covers the flag's flop, the eight spares of the
+change or the connection of revision bit 0.
+
+The stage's change file names each connection by its kind, and the stage
+checks each kind before it changes anything:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Line
+     - Checks
+   * - ``tap INPUT DRIVER``
+     - a spare input, not a clock, clear or set pin, onto the net of a
+       design output that reaches no port and drives no clock, clear or set
+       pin
+   * - ``drive LOAD OUTPUT``
+     - a design input, not a clock, clear or set pin, onto a spare or tie
+       output
+   * - ``clock CLOCK LEAF``
+     - a spare flop's clock onto a clock tree buffer whose net drives flop
+       clock pins and that leads up to a root gate or clock port with no
+       register clock gate between
+   * - ``clear CLEAR NODE DOMAIN``
+     - a spare flop's clear onto a node of the named reset tree
+   * - ``move LOAD TO``, ``move_loads FROM TO``
+     - as in the trial: a spare or tie input onto any output, the loads of a
+       tie or spare output onto another
+   * - every line
+     - each net that a line loads drives at most 8 pins after the whole
+       change; no instance is added, removed, moved, resized or swapped
+
+The stage destroys the wires of the touched nets only, routes them again
+and lists every other net whose wires the router changed, with its length
+before and after. It writes the slow and fast SPEF and times setup at the
+slow corner and hold at the fast one on them.

@@ -54,11 +54,30 @@ change-equivalence:
 	if $(MAKE) --no-print-directory metal-eco-equivalence ECO_CHANGE=$(CHANGE) METAL_ECO_NETLIST=$(TRIAL_BUILD)/$(FLOW_TOP).v \
 	  METAL_ECO_EQUIVALENCE=$(CHANGE_BUILD)/equivalence_trial > $(CHANGE_BUILD)/equivalence_trial.log 2>&1; then \
 	  echo "change: the trial revision's netlist passed the proof against the patched RTL"; exit 1; fi
+	if grep -qx "equivalence: exit 2" $(CHANGE_BUILD)/equivalence_trial.log; then \
+	  echo "change: the proof on the trial revision's netlist is undecided; the change's bench on that netlist stands in"; \
+	  $(MAKE) --no-print-directory change-trial-bench; exit $$?; fi
 	grep -x "equivalence: exit 1" $(CHANGE_BUILD)/equivalence_trial.log \
-	  || { tail $(CHANGE_BUILD)/equivalence_trial.log; echo "change: the proof on the trial revision's netlist failed undecided"; exit 1; }
+	  || { tail $(CHANGE_BUILD)/equivalence_trial.log; echo "change: the proof on the trial revision's netlist did not end"; exit 1; }
 	python3 -c "import json, sys; why = json.load(open(sys.argv[1]))['why']; print('change: trial revision:', why); \
 	  sys.exit(0 if 'reg_rdata[6]' in why else 1)" $(CHANGE_BUILD)/equivalence_trial/report.json \
 	  || { echo "change: the trial revision's netlist does not differ at reg_rdata[6]"; exit 1; }
+
+# The change's bench on the trial revision's netlists, which read REVISION 00001201 and have no
+# flag: the gate-level runs must fail, with the flag cases' message.
+TRIAL_BENCH := build/metal_eco/trial_bench
+.PHONY: change-trial-bench
+change-trial-bench:
+	rm -rf $(TRIAL_BENCH) && mkdir -p $(TRIAL_BENCH)/synth
+	cp $(CHANGE_BUILD)/design.json $(TRIAL_BENCH)/design.json
+	cp $(TRIAL_BUILD)/synth/$(FLOW_TOP).v $(TRIAL_BENCH)/synth/$(FLOW_TOP).v
+	cp $(TRIAL_BUILD)/$(FLOW_TOP).def $(TRIAL_BUILD)/$(FLOW_TOP).gds $(TRIAL_BENCH)
+	if signoff run signoff/$(FLOW_TOP)_trial.toml -D change=trial_bench --only gatesim --out $(TRIAL_BENCH)/signoff \
+	  -j $(TOOL_THREADS) > $(TRIAL_BENCH)/signoff.log 2>&1; then \
+	  echo "change: the change's bench passed on the trial revision's netlists"; exit 1; fi
+	grep -m3 "STATUS bit 6 reads 0 after a loss of sync" $(TRIAL_BENCH)/signoff.log \
+	  || { tail $(TRIAL_BENCH)/signoff.log; echo "change: the change's bench failed on the trial revision's netlists without the flag's message"; exit 1; }
+	@echo "change: the change's bench fails on the trial revision's netlists at the flag"
 
 signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png
 	$(MAKE) --no-print-directory base-digest-selftest
@@ -91,3 +110,8 @@ signoff-base: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP)
 	mkdir -p $(SIGNOFF_OUT)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_TOP) -j $(TOOL_THREADS) > $(SIGNOFF_OUT)/$(FLOW_TOP).log 2>&1; \
 	  status=$$?; tail -40 $(SIGNOFF_OUT)/$(FLOW_TOP).log; exit $$status
+
+# release 1.2's final netlist against its own RTL, by the equivalence tool
+.PHONY: base-equivalence
+base-equivalence: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
+	$(call eq_check,build/base_equivalence,$(FLOW_BUILD)/finish/$(FLOW_TOP).v,$(FLOW_BUILD)/synth/stages,$(RTL_FILES),$(EQ_LIBS))
