@@ -81,6 +81,7 @@ change-trial-bench:
 
 signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png
 	$(MAKE) --no-print-directory base-digest-selftest
+	$(MAKE) --no-print-directory metal-eco-selftest
 	$(MAKE) --no-print-directory change
 	$(MAKE) --no-print-directory change-views
 	mkdir -p $(SIGNOFF_OUT)
