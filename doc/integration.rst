@@ -752,7 +752,12 @@ Checks
        equal to the base by XOR. The interconnect is the run of the PDK's
        layer table (``sg13g2.lyp``) from Metal1 to TopMetal2, vias and MIM
        included, so Activ, GatPoly, Cont, pSD, nSD, NWell, ThickGateOx and
-       every other front-end and marker layer are compared.
+       every other front-end and marker layer are compared. The log also
+       lists every layer of either GDS that differs from the base by XOR
+       (``masks to remake``), interconnect included, and the layers that
+       are equal, with the shape count and area of each XOR. The list
+       passes or fails nothing, and layers that hold only texts are named
+       and not compared.
    * - ``make metal-eco-equivalence``
      - proves the change's netlist equal to the patched RTL, with the base's
        synthesis as hints
@@ -768,9 +773,10 @@ Checks
        pins, pin order and outline against the base DEF
    * - ``make base-layers-selftest``
      - the base-layer check on the base merged again from its own DEF
-       (must pass) and on two damaged copies, one spare ``sg13g2_inv_1``
-       resized to ``sg13g2_inv_2`` and one buffer added (each must fail,
-       on the component and on Activ)
+       (must pass, with no mask to remake) and on two damaged copies, one
+       spare ``sg13g2_inv_1`` resized to ``sg13g2_inv_2`` and one buffer
+       added (each must fail, on the component and on Activ, and list Activ
+       and Metal1 among the masks to remake)
    * - ``make metal-eco-selftest``
      - the stage on ten changes that it must refuse, each with its own
        error: a logic inverter's input moved onto another inverter's output,

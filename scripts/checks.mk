@@ -261,7 +261,8 @@ reset-arrivals-selftest: $(RESET_ARRIVALS_DEF)
 	  $(RESET_ARRIVALS_FAULTS)/unmade.log || { echo 'reset-arrivals: self-test fail: the unmade change did not fail on its pin'; exit 1; }
 	@echo 'reset-arrivals: self-test pass: the unmade change failed on $(RESET_ARRIVALS_FAULT_SPARE)/RESET_B'
 
-# an ECO layout against its base: every component, and every layer below Metal1 by XOR
+# An ECO layout against its base: every component, and every layer below Metal1 by XOR. Every
+# other layer is compared too and reported as a mask to remake or equal, without a verdict.
 BASE_LAYERS_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 BASE_LAYERS_GDS ?= $(FLOW_BUILD)/gds/$(FLOW_TOP).gds
 BASE_LAYERS_ECO ?= build/metal_eco/trial_revision
@@ -289,7 +290,8 @@ base_layers_buffer = import re, sys; text = open(sys.argv[1]).read(); \
   text = text[:head.start()] + f'COMPONENTS {int(head.group(1)) + 1} ;\n' + line + '\n' + text[head.end():]; \
   open(sys.argv[2], 'w').write(text)
 
-# $(1) case: the check on its copy must fail, on a component and on a front-end layer
+# $(1) case: the check on its copy must fail, on a component and on a front-end layer, and the
+# report must name Activ and Metal1 among the masks to remake
 define base_layers_fault
 	python3 -c "$(base_layers_$(1))" $(BASE_LAYERS_DEF) $(BASE_LAYERS_FAULTS)/$(1).def
 	$(call gds_merge,$(BASE_LAYERS_FAULTS)/$(1).def,$(BASE_LAYERS_FAULTS)/$(1).gds,$(BASE_LAYERS_FAULTS)/$(1).gds.log)
@@ -299,6 +301,8 @@ define base_layers_fault
 	  || { cat $(BASE_LAYERS_FAULTS)/$(1).log; echo "base-layers: self-test fail: the $(1) copy did not fail on its component"; exit 1; }
 	grep -E "^base_layers: GDS Activ.drawing .* XOR [1-9]" $(BASE_LAYERS_FAULTS)/$(1).log \
 	  || { cat $(BASE_LAYERS_FAULTS)/$(1).log; echo "base-layers: self-test fail: the $(1) copy did not fail on Activ"; exit 1; }
+	grep -E "^base_layers: masks to remake: .*Activ.drawing 1/0" $(BASE_LAYERS_FAULTS)/$(1).log | grep "Metal1.drawing 8/0" \
+	  || { cat $(BASE_LAYERS_FAULTS)/$(1).log; echo "base-layers: self-test fail: the $(1) copy's masks to remake lack Activ or Metal1"; exit 1; }
 	! grep -q Traceback $(BASE_LAYERS_FAULTS)/$(1).log
 	echo "base-layers: self-test pass: $(1): $$(tail -1 $(BASE_LAYERS_FAULTS)/$(1).log)"
 endef
@@ -310,6 +314,8 @@ base-layers-selftest:
 	$(call gds_merge,$(BASE_LAYERS_FAULTS)/intact.def,$(BASE_LAYERS_FAULTS)/intact.gds,$(BASE_LAYERS_FAULTS)/intact.gds.log)
 	$(call base_layers,$(BASE_LAYERS_FAULTS)/intact.def,$(BASE_LAYERS_FAULTS)/intact.gds) > $(BASE_LAYERS_FAULTS)/intact.log 2>&1 \
 	  || { cat $(BASE_LAYERS_FAULTS)/intact.log; echo "base-layers: self-test fail: the intact copy failed"; exit 1; }
+	grep -x "base_layers: masks to remake: none" $(BASE_LAYERS_FAULTS)/intact.log \
+	  || { cat $(BASE_LAYERS_FAULTS)/intact.log; echo "base-layers: self-test fail: the intact copy has masks to remake"; exit 1; }
 	$(call base_layers_fault,resize,master sg13g2_inv_1 -> sg13g2_inv_2)
 	$(call base_layers_fault,buffer,base_layers_extra_buffer \(sg13g2_buf_1\) added)
 	echo "base-layers: self-test pass: the intact copy passed and both damaged copies failed"
