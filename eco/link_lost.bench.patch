@@ -396,6 +396,60 @@
 +    link_lost_stopped_disabled();
 +    link_lost_refused_read();
 +  endtask
+--- a/tb/vce_tb_cases_mutants.svh
++++ b/tb/vce_tb_cases_mutants.svh
+@@ -96,6 +96,51 @@
+     drain();
+   endtask
+ 
++  // Region 5 lies across the 4096-word line, so bit 12 of its last word is set, and region 6 begins at the
++  // word after it. Two frames of region 5 leave first, so that its third passes the last word in mid-frame
++  // while region 6 holds four short frames. A wrap that misses the last word writes over them.
++  task automatic wrap_beside_held_region();
++    logic [31:0] value;
++    longint seen;
++    phase("region 5 wrapped across the 4096-word line while region 6 holds frames");
++    link_down_for_config();
++    packed_regions = 0;
++    want_frame_words = 64;
++    for (int c = 0; c < 8; c++) begin
++      want_base[c] = c * 1024;
++      want_credit[c] = 1;
++    end
++    want_base[4] = 4608;
++    want_base[5] = 4032;
++    want_credit[5] = 2;
++    want_base[6] = 4160;
++    want_credit[6] = 4;
++    program_regions();
++    bring_up();
++
++    u_sink.mode = u_sink.READY_ALWAYS;
++    seen = u_sink.frames_seen;
++    u_neighbor.queue_frame(rx_frame(5, 40));
++    u_neighbor.queue_frame(rx_frame(5, 60));
++    wait_frames_seen(seen + 2);
++    u_sink.mode = u_sink.READY_HOLD;
++    for (int i = 0; i < 4; i++)
++      u_neighbor.queue_frame(rx_frame(6, 16));
++    u_neighbor.queue_frame(rx_frame(5, 60));
++    u_neighbor.queue_frame(rx_frame(5, 60));
++    wait_neighbor_idle(3000);
++    wait_cycles(40);
++    reg_read(ADDR_OCCUPANCY + 5, value);
++    if (value !== 32'd2)
++      sb.error($sformatf("OCCUPANCY[5] reads %0d with two frames held past its wrap", value));
++    reg_read(ADDR_OCCUPANCY + 6, value);
++    if (value !== 32'd4)
++      sb.error($sformatf("OCCUPANCY[6] reads %0d with four frames held", value));
++    u_sink.mode = u_sink.READY_ALWAYS;
++    wait_frames_seen(seen + 8);
++    drain();
++  endtask
++
+   // The stop request moves across the handshake of an ID read in 15 ns steps, so that some request reaches
+   // the core just after the stop went pending while the register port still saw the core available. A read
+   // of another register goes first, so that an acknowledge with stale data shows.
 --- a/tb/vce_tb_reg_driver.sv
 +++ b/tb/vce_tb_reg_driver.sv
 @@ -78,6 +78,7 @@
@@ -497,7 +551,15 @@
        default: return 400_000.0;
      endcase
    endfunction
-@@ -1527,6 +1527,7 @@
+@@ -1483,6 +1483,7 @@
+     for (int c = 0; c < 8; c++)
+       if (written[c] < 2 * 4 * 256)
+         sb.error($sformatf("region %0d took only %0d words, short of two wraps", c, written[c]));
++    wrap_beside_held_region();
+     final_checks();
+   endtask
+ 
+@@ -1527,6 +1528,7 @@
      bit loss;
      logic [31:0] losses_before;
      logic [31:0] losses_after;
@@ -505,7 +567,7 @@
      loss = (edges >= 8);
      reg_read(ADDR_LOSS_OF_SYNC, losses_before, 0);
      if (loss) begin
-@@ -1537,6 +1538,8 @@
+@@ -1537,6 +1539,8 @@
      rx_pause_phase = phase_fraction;
      rx_pause_edges = edges;
      wait (rx_pause_edges == 0);
@@ -514,7 +576,7 @@
      wait_cycles(edges + 12);
      if (loss) begin
        if (link_up === 1'b1)
-@@ -1550,6 +1553,9 @@
+@@ -1550,6 +1554,9 @@
      if (losses_after != losses_before + 32'(loss))
        sb.error($sformatf("LOSS_OF_SYNC went from %0d to %0d over a pause of %0d core cycles", losses_before,
                           losses_after, edges));
@@ -524,7 +586,7 @@
      wait_cycles(50);
    endtask
  
-@@ -1949,6 +1955,7 @@
+@@ -1949,6 +1956,7 @@
        sb.error($sformatf("the first access after a core reset returned %08h, reg_err %b", value, err));
      check_reset_values();
      recover_from_core_reset(0);
