@@ -79,15 +79,18 @@ change-trial-bench:
 	  || { tail $(TRIAL_BENCH)/signoff.log; echo "change: the change's bench failed on the trial revision's netlists without the flag's message"; exit 1; }
 	@echo "change: the change's bench fails on the trial revision's netlists at the flag"
 
+# The views and the proofs need no sign-off output, so they run beside the sign-off command.
 signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png
 	$(MAKE) --no-print-directory base-digest-selftest
 	$(MAKE) --no-print-directory metal-eco-selftest
 	$(MAKE) --no-print-directory change
-	$(MAKE) --no-print-directory change-views
 	mkdir -p $(SIGNOFF_OUT)
-	signoff run $(CHANGE_CONFIG) $(SIGNOFF_FLAGS) --out $(CHANGE_OUT) -j $(TOOL_THREADS) > $(CHANGE_OUT).log 2>&1; \
+	$(MAKE) --no-print-directory change-views > $(CHANGE_BUILD)/views.log 2>&1 & views=$$!; \
+	  $(MAKE) --no-print-directory change-equivalence > $(CHANGE_BUILD)/equivalence.log 2>&1 & proofs=$$!; \
+	  signoff run $(CHANGE_CONFIG) $(SIGNOFF_FLAGS) --out $(CHANGE_OUT) -j $(TOOL_THREADS) > $(CHANGE_OUT).log 2>&1; \
 	  signoff_status=$$?; tail -40 $(CHANGE_OUT).log; checks=0; \
-	  $(MAKE) --no-print-directory change-equivalence || checks=1; \
+	  wait $$views || checks=1; grep "^views:" $(CHANGE_BUILD)/views.log; \
+	  wait $$proofs || checks=1; grep -E "^(equivalence|change|metal-eco):" $(CHANGE_BUILD)/equivalence.log; \
 	  $(MAKE) --no-print-directory clock-skew $(CHANGE_ON_LAYOUT) CLOCK_SKEW_DEF=$(CHANGE_BUILD)/$(FLOW_TOP).def \
 	    CLOCK_SKEW_OUT=$(CHANGE_CHECKS)/clock_skew || checks=1; \
 	  $(MAKE) --no-print-directory reset-arrivals $(CHANGE_ON_LAYOUT) RESET_ARRIVALS_DEF=$(CHANGE_BUILD)/$(FLOW_TOP).def \
