@@ -54,14 +54,15 @@ change-equivalence:
 	if $(MAKE) --no-print-directory metal-eco-equivalence ECO_CHANGE=$(CHANGE) METAL_ECO_NETLIST=$(TRIAL_BUILD)/$(FLOW_TOP).v \
 	  METAL_ECO_EQUIVALENCE=$(CHANGE_BUILD)/equivalence_trial > $(CHANGE_BUILD)/equivalence_trial.log 2>&1; then \
 	  echo "change: the trial revision's netlist passed the proof against the patched RTL"; exit 1; fi
-	if grep -qx "equivalence: exit 2" $(CHANGE_BUILD)/equivalence_trial.log; then \
-	  echo "change: the proof on the trial revision's netlist is undecided; the change's bench on that netlist stands in"; \
-	  $(MAKE) --no-print-directory change-trial-bench; exit $$?; fi
-	grep -x "equivalence: exit 1" $(CHANGE_BUILD)/equivalence_trial.log \
-	  || { tail $(CHANGE_BUILD)/equivalence_trial.log; echo "change: the proof on the trial revision's netlist did not end"; exit 1; }
-	python3 -c "import json, sys; why = json.load(open(sys.argv[1]))['why']; print('change: trial revision:', why); \
-	  sys.exit(0 if 'reg_rdata[6]' in why else 1)" $(CHANGE_BUILD)/equivalence_trial/report.json \
-	  || { echo "change: the trial revision's netlist does not differ at reg_rdata[6]"; exit 1; }
+	status=$$(sed -n 's/^equivalence: exit //p' $(CHANGE_BUILD)/equivalence_trial.log); \
+	  case "$$status" in \
+	    1) python3 -c "import json, sys; why = json.load(open(sys.argv[1]))['why']; print('change: trial revision:', why); \
+	         sys.exit(0 if 'reg_rdata[6]' in why else 1)" $(CHANGE_BUILD)/equivalence_trial/report.json \
+	         || { echo "change: the trial revision's netlist does not differ at reg_rdata[6]"; exit 1; } ;; \
+	    2) echo "change: the proof on the trial revision's netlist is undecided; the change's bench on that netlist stands in"; \
+	       $(MAKE) --no-print-directory change-trial-bench ;; \
+	    *) tail $(CHANGE_BUILD)/equivalence_trial.log; echo "change: the proof on the trial revision's netlist did not end"; exit 1 ;; \
+	  esac
 
 # The change's bench on the trial revision's netlists, which read REVISION 00001201 and have no
 # flag: the gate-level runs must fail, with the flag cases' message.
