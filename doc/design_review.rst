@@ -426,7 +426,7 @@ script, and a measured figure names its run.
        read may show 1 only if a loss may have been counted since the last
        clear.
      - stop and restart test on the patched RTL and both netlists of the
-       change (run 25)
+       change (run 27)
    * - DR17
      - The nearest ``core_clk`` leaf to a cluster is most likely behind a
        register clock gate, which would clock the flag only on that gate's
@@ -439,7 +439,7 @@ script, and a measured figure names its run.
        report lists the nearest such leaf and node for each cluster, and the
        metal-only stage refuses a gated or full leaf and a full node.
      - clocks and electrical checks, clock skew and reset arrival reports
-       on the changed layout (run 25); self-test of the metal-only stage
+       on the changed layout (run 27); self-test of the metal-only stage
    * - DR18
      - The control proof, the base netlist against the patched RTL, fails on
        the ``REVISION`` bit alone, so it would also fail for a change that
@@ -447,7 +447,7 @@ script, and a measured figure names its run.
      - medium
      - A second control: the trial revision's netlist, which moves only the
        bit 0 tie, must fail against the patched RTL at ``reg_rdata[6]``.
-     - equivalence runs of the change (run 25)
+     - equivalence runs of the change (run 27)
    * - DR19
      - Negative cases (a loss while stopped or disabled, reads after a core
        reset) read 0 on release 1.2 as well, so they could not fail there
@@ -478,7 +478,7 @@ script, and a measured figure names its run.
      - registers run, cases ``link_lost_*``, each failing on release 1.2's
        RTL with "STATUS bit 6 reads 0 after a loss of sync counted since the
        last read" and passing on the patched RTL and the change's netlists
-       (run 25)
+       (run 27)
    * - RV6
      - The release run is not robust: a whole sign-off of release 1.2 at the
        default thread count failed ``equiv`` on the 20 output port registers
@@ -491,7 +491,7 @@ script, and a measured figure names its run.
        tool's proof stands in. Release 1.2.1's reference netlist gives those
        registers the layout's phase and flop, so its check does not rest on
        that matching.
-     - run 24; ``equiv`` on the change's configuration (run 25)
+     - run 24; ``equiv`` on the change's configuration (run 27)
    * - RV7
      - Mutant 5 of the sign-off's draw (the buffer write pointer never
        reset) survived one run and was caught in others.
@@ -510,7 +510,7 @@ script, and a measured figure names its run.
        block's own configuration.
      - low
      - Both include one file of modes, macros, ports and crossings.
-     - every configuration (runs 24 and 25)
+     - every configuration (runs 24 and 27)
    * - RV9
      - The metal-only stage wrote one nominal SPEF and reported none of the
        router's collateral.
@@ -518,7 +518,7 @@ script, and a measured figure names its run.
      - It writes the slow and fast SPEF, times setup and hold on them, and
        lists every net that the router rerouted beyond the touched ones,
        with its wire length before and after.
-     - metal-only stage on the change (run 25)
+     - metal-only stage on the change (run 27)
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.

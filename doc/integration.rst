@@ -9,7 +9,10 @@ clean checkout, unless another run is named. The sections "Stop handshake",
 "Parasitics" and "Timing models" give release 1.0's figures of runs 12 and
 13, which were not measured again for releases 1.1 and 1.2, and "Views" and
 "Pin order" say what run 22 repeated. The items still open are listed in
-``signoff/pending``.
+``signoff/pending``. Release 1.2.1 changes the layout in metal only, on
+nine cells of release 1.2, and the section "Metal revision 1" gives its
+figures from run 27. The other figures were measured on release 1.2's
+layout.
 
 Outline and keep-out
 --------------------
@@ -826,6 +829,14 @@ partner tie of revision bit 0. 500 spare cells are left for the next change,
 18 of them in ``c5r3``, with every other cluster as in release 1.2. The
 leaf and the node each have a free load no longer: the node drives eight
 pins, the kit's fanout limit.
+
+The masks to remake for metal revision 1 are Metal2, Metal3, Metal4 and
+Metal5 and the vias Via1 to Via4, by XOR of the changed GDS against release
+1.2's (``scripts/base_layers``, run 27). Metal1, TopVia1, TopMetal1 and every
+layer below Metal1 are equal, so the base wafers of release 1.2 serve. The
+router touched 34 nets, the 10 nets that the change makes and the 24 design
+and tie nets that gain or lose a pin, and moved one wire of one other net,
+``net6055``, whose length stayed 54.2 um.
 
 Scan does not cover the change. The flag's flop stands outside the chains,
 like every spare flop, and the scan shift check counts it apart by name, so

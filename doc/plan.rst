@@ -2092,9 +2092,11 @@ within the core budget of 0.68 ns. It stands beside the register file's
 access decode (``at_status``, the access state and ``plan_error`` lie 30 to
 120 um away), its nearest such leaf is 57.8 um away with 4 loads, and its
 nearest such node, ``reset_core_1_244``, is 200 um away with 7 loads and a
-least fast delay of 0.917 ns. The loss event comes 460 um from the west and
-the read term's net runs through the cluster, both within the electrical
-limits without a ``buf_8``. The flag's flop stays outside the scan chains,
+least fast delay of 0.917 ns. The loss event comes about 460 um from the
+west, and the read term's net, which ran 344 um between its gates east of the
+cluster, now goes to the cluster and back, about 380 um each way. Both stay
+within the electrical limits and leave setup slack on their paths, so no
+``buf_8`` is used. The flag's flop stays outside the scan chains,
 since its scan pins are tied and the chains are part of the base layers.
 Scan therefore no longer covers the flag's flop, the eight spares of the
 change or the connection of revision bit 0.
@@ -2132,3 +2134,54 @@ The stage destroys the wires of the touched nets only, routes them again
 and lists every other net whose wires the router changed, with its length
 before and after. It writes the slow and fast SPEF and times setup at the
 slow corner and hold at the fast one on them.
+
+The figures below are from run 27 (``make signoff`` with ``--record`` from a
+clean checkout of ``1dc9e58``, at the default thread count), against release
+1.2's run 22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 22, release 1.2
+     - Run 27, release 1.2.1
+   * - base layout's final DEF
+     - sha256 ``8db7a002...``
+     - the same, rebuilt
+   * - instances added, removed, moved, resized
+     -
+     - none (226,849 as in the base)
+   * - nets touched, nets rerouted beyond them
+     -
+     - 34, 1 (``net6055``, 54.2 um before and after)
+   * - masks to remake
+     -
+     - Metal2 to Metal5, Via1 to Via4
+   * - setup, hold (sign-off, all modes and corners)
+     - +1.054 ns, +0.107 ns
+     - +1.054 ns, +0.107 ns
+   * - the flag's data input, hold at the fast corner
+     -
+     - +0.226 ns (own timing session, sign-off parasitics)
+   * - the flag's clear, recovery and removal (slow, fast)
+     -
+     - recovery 6.142, 7.855 ns; removal 2.316, 0.948 ns
+   * - the flag's clock arrival against the ``core_clk`` mean (slow)
+     -
+     - 1.653 ns, 0.006 ns below the mean, ungated
+   * - ``core_clk`` skew and insertion (slow)
+     - 0.291 ns, 1.818 ns
+     - 0.291 ns, 1.818 ns
+   * - power at the workload
+     - 26.36 mW
+     - 26.36 mW
+   * - static drop, ``VDD`` and ``VSS``
+     - 0.047%, 0.020%
+     - 0.047%, 0.020%
+   * - spare cells left
+     - 508
+     - 500 (18 in ``c5r3``)
+   * - crosstalk estimate, nets named
+     - 1, ``reset_core_root_net`` at 0.73
+     - the same, none newly named

@@ -261,3 +261,39 @@ The record of each run is under ``runs/records``.
      - 41 edges over the adjusted capacity, all with free tracks
      - 0
      - 696,628
+   * - 24 release 1.2 at the default thread count
+     - ``ef32241``
+     - whole sign-off with ``--release`` at ``TOOL_THREADS`` 4 beside another sign-off, SIGNOFF FAIL on ``equiv`` alone, own checks passed
+     - +1.054
+     - 0
+     - +0.107
+     - as run 22
+     - 0
+     - 696,628
+   * - 25 release 1.2.1, first whole run
+     - ``6f12831``
+     - release 1.2 rebuilt from a clean checkout, metal-only change, sign-off of the changed layout stopped after 28 groups passed, own checks failed on the trial control's make rule
+     - +1.054
+     - 0
+     - +0.107
+     - 34 nets touched and 1 more rerouted incrementally
+     - 0
+     - 696,628, as run 22
+   * - 26 release 1.2.1, second whole run
+     - ``bdf6bf6``
+     - release 1.2 rebuilt from a clean checkout, metal-only change and proofs passed, sign-off stopped after 25 groups passed, the skew and reset reports failing to read the configuration
+     - +1.054
+     - 0
+     - +0.107
+     - 34 nets touched and 1 more rerouted incrementally
+     - 0
+     - 696,628, as run 22
+   * - 27 release 1.2.1 sign-off with the record
+     - ``1dc9e58``
+     - release 1.2 rebuilt from a clean checkout, metal-only change, whole sign-off of the changed layout, SIGNOFF PASS, own checks passed
+     - +1.054
+     - 0
+     - +0.107
+     - 34 nets touched and 1 more rerouted incrementally
+     - 0
+     - 696,628, as run 22

@@ -18,3 +18,22 @@ helena_vce,setup_slack_ns,1.05389
 helena_vce,synth_cells,27402
 helena_vce,timed_endpoints,37565
 helena_vce,wire_length_um,2.9609e+06
+helena_vce_link_lost,bench_credit_return_cycles,2
+helena_vce_link_lost,bench_cut_through_cycles,18
+helena_vce_link_lost,bench_cycles,27182
+helena_vce_link_lost,bench_rx_throughput_pct,100
+helena_vce_link_lost,bench_stop_ack_max_cycles,545
+helena_vce_link_lost,bench_tx_throughput_pct,99.99
+helena_vce_link_lost,cell_area_um2,696463
+helena_vce_link_lost,core_area_um2,5.37703e+06
+helena_vce_link_lost,die_area_um2,5.4728e+06
+helena_vce_link_lost,excepted_endpoints,11460
+helena_vce_link_lost,exceptions,16
+helena_vce_link_lost,hold_slack_ns,0.106625
+helena_vce_link_lost,max_delays_ns,9.4
+helena_vce_link_lost,period_ns,9.411
+helena_vce_link_lost,power_mw,26.3619
+helena_vce_link_lost,setup_slack_ns,1.0539
+helena_vce_link_lost,synth_cells,27374
+helena_vce_link_lost,timed_endpoints,37569
+helena_vce_link_lost,wire_length_um,2.96183e+06
