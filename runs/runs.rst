@@ -297,3 +297,12 @@ The record of each run is under ``runs/records``.
      - 34 nets touched and 1 more rerouted incrementally
      - 0
      - 696,628, as run 22
+   * - 28 release 1.2.1 under the release bars
+     - ``cb82ce8``
+     - release 1.2 rebuilt from a clean checkout, metal-only change, whole sign-off of the changed layout with ``--release``, SIGNOFF PASS, own checks passed
+     - +1.054
+     - 0
+     - +0.107
+     - 34 nets touched and 1 more rerouted incrementally
+     - 0
+     - 696,628, as run 22
