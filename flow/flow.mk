@@ -220,45 +220,32 @@ metal-eco-signoff: metal-eco
 
 # Changes that the stage must refuse before it routes, each with its own error: one logic
 # inverter's input moved onto another's output, a pin that the layout does not have, and for each
-# kind of connection a net that it may not take. The cells are those of the release 1.2 layout:
-# a leaf behind a register clock gate, a core_clk leaf and a core reset node that already drive
-# eight pins, a logic gate, a node of the path reset tree and the buffer of port link_up.
+# kind of connection a net that it may not take. Those cells are picked from the base layout by
+# their role: a leaf behind a register clock gate, a core_clk leaf and a core reset node that
+# already drive eight pins, a logic gate, a node of the path reset tree and a port's driver.
 METAL_ECO_FAULTS := build/metal_eco_faults
 metal_eco_logic_load = import re, sys; text = open(sys.argv[1]).read(); \
   names = [name.replace(chr(92), '') for name in re.findall(r'^\s*- (\S+) sg13g2_inv_1 ', text, re.M) if not name.startswith('spare')]; \
   len(names) > 1 or sys.exit('no two inverters'); print(f'move {names[0]}/A {names[1]}/Y')
-METAL_ECO_REFUSAL_logic_load := may move only onto a spare or tie output
-METAL_ECO_REFUSAL_no_pin := has no pin NO_PIN
-METAL_ECO_FAULT_gated_leaf := clock spare_c5r3_sdfrbp_1_0/CLK clkbuf_leaf_0__00822_/X
-METAL_ECO_REFUSAL_gated_leaf := is behind the register clock gate
-METAL_ECO_FAULT_full_leaf := clock spare_c5r3_sdfrbp_1_0/CLK clkbuf_leaf_90__00739_/X
-METAL_ECO_REFUSAL_full_leaf := clknet_leaf_90__00739_ would drive 9 loads, over the fanout limit of 8
-METAL_ECO_FAULT_full_node := clear spare_c5r3_sdfrbp_1_0/RESET_B reset_core_1_1/X core
-METAL_ECO_REFUSAL_full_node := reset_core_1_1_net would drive 9 loads, over the fanout limit of 8
-METAL_ECO_FAULT_logic_reset := clear spare_c5r3_sdfrbp_1_0/RESET_B _23406_/Y core
-METAL_ECO_REFUSAL_logic_reset := _23406_/Y is not a node of the core reset tree
-METAL_ECO_FAULT_other_domain := clear spare_c5r3_sdfrbp_1_0/RESET_B reset_path_1_1/X core
-METAL_ECO_REFUSAL_other_domain := reset_path_1_1/X is not a node of the core reset tree
-METAL_ECO_FAULT_port_net := tap spare_c5r3_nand2_1_0/A output10229/X
-METAL_ECO_REFUSAL_port_net := the net of output10229/X reaches a port
-METAL_ECO_FAULT_clock_net := tap spare_c5r3_nand2_1_0/A clkbuf_leaf_203__00739_/X
-METAL_ECO_REFUSAL_clock_net := is a clock net
-METAL_ECO_FAULT_design_output := drive _36743_/B1 _23406_/Y
-METAL_ECO_REFUSAL_design_output := _36743_/B1 may be driven only by a spare or tie output
 METAL_ECO_CONNECTION_FAULTS := gated_leaf full_leaf full_node logic_reset other_domain port_net clock_net design_output
 
 metal_eco_refused = grep -v "^\#" $(METAL_ECO_FAULTS)/$(1).edits; \
   if $(MAKE) --no-print-directory metal-eco ECO_CHANGE=$(METAL_ECO_FAULTS)/$(1) > $(METAL_ECO_FAULTS)/$(1).log 2>&1; then \
     echo "metal-eco: self-test fail: the $(1) change was made"; exit 1; fi; \
-  grep "^metal_eco: ERROR" $(METAL_ECO_FAULTS)/$(1).log | grep -m1 -F '$(METAL_ECO_REFUSAL_$(1))' \
+  grep "^metal_eco: ERROR" $(METAL_ECO_FAULTS)/$(1).log | grep -m1 -F -f $(METAL_ECO_FAULTS)/$(1).refusal \
     || { tail $(METAL_ECO_FAULTS)/$(1).log; echo "metal-eco: self-test fail: the $(1) change failed without its error"; exit 1; };
 
 .PHONY: metal-eco-selftest
 metal-eco-selftest:
 	rm -rf $(METAL_ECO_FAULTS) && mkdir -p $(METAL_ECO_FAULTS)
 	python3 -c "$(metal_eco_logic_load)" $(METAL_ECO_BASE_DEF) > $(METAL_ECO_FAULTS)/logic_load.edits
+	echo "may move only onto a spare or tie output" > $(METAL_ECO_FAULTS)/logic_load.refusal
 	sed 's|/L_HI$$|/NO_PIN|' eco/trial_revision.edits > $(METAL_ECO_FAULTS)/no_pin.edits
-	$(foreach fault,$(METAL_ECO_CONNECTION_FAULTS),echo '$(METAL_ECO_FAULT_$(fault))' > $(METAL_ECO_FAULTS)/$(fault).edits;)
+	echo "has no pin NO_PIN" > $(METAL_ECO_FAULTS)/no_pin.refusal
+	python3 scripts/metal_eco_faults.py --def $(METAL_ECO_BASE_DEF) --root-gate $(METAL_ECO_CLOCK_ROOTS) \
+	  --fanout $(METAL_ECO_MAX_FANOUT) > $(METAL_ECO_FAULTS)/faults.tsv
+	while IFS=$$'\t' read -r fault edit refusal; do echo "$$edit" > $(METAL_ECO_FAULTS)/$$fault.edits; \
+	  echo "$$refusal" > $(METAL_ECO_FAULTS)/$$fault.refusal; done < $(METAL_ECO_FAULTS)/faults.tsv
 	@$(foreach fault,logic_load no_pin $(METAL_ECO_CONNECTION_FAULTS),$(call metal_eco_refused,$(fault)))
 	@echo "metal-eco: self-test pass: all $(words logic_load no_pin $(METAL_ECO_CONNECTION_FAULTS)) changes were refused, each with its own error"
 
