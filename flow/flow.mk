@@ -59,7 +59,7 @@ $(FLOW_BUILD)/floorplan/inputs.sha: FORCE $(SYNTH_NETLIST)
 
 $(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/floorplan/inputs.sha
 	$(call pnr_run,flow/floorplan.tcl,$(SYNTH_NETLIST),$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
-	grep "^floorplan:" $(@D)/log.txt
+	grep -E "^(floorplan|scan):" $(@D)/log.txt
 
 # power grid
 $(FLOW_BUILD)/pdn/inputs.sha: FORCE $(FLOW_BUILD)/floorplan/floorplan.odb

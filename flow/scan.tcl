@@ -28,65 +28,50 @@ proc driver_of {net} {
   return NULL
 }
 
-# The kit's only flop with a set pin is its set-and-clear scan flop, which synthesis does not map
-# to, so a register that resets to one is stored inverted in a clear flop. An output port
-# register stored so would drive its pin through an inverter. Each such register takes the
-# set-and-clear flop here and stores its own value: the inverter moves ahead of D, Q drives the
-# pin and Q_N keeps the complement for any other loads.
-proc port_register_polarity {} {
-  set db [ord::get_db]
+# Synthesis maps every register that resets to one to the set-and-clear flop storing its own value,
+# so an output port register drives its pin from Q, through buffers at most. One that drives it
+# through an odd number of inverters from Q, or through an even number from Q_N, stores the
+# complement: the scan stage converts nothing and stops the run, naming each such register.
+proc port_register_phase {} {
   set block [ord::get_db_block]
-  set count 0
+  set complemented {}
   foreach bterm [$block getBTerms] {
-    set port_net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $port_net eq "NULL"} {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
       continue
     }
-    set inverter_out [driver_of $port_net]
-    if {$inverter_out eq "NULL" || ![string match sg13g2_inv_* [[[$inverter_out getInst] getMaster] getName]]} {
-      continue
+    set inversions 0
+    while {1} {
+      set driver [driver_of $net]
+      if {$driver eq "NULL" || [$driver getInst] eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_inv_* $master] || [string match sg13g2_buf_* $master]} {
+        incr inversions [string match sg13g2_inv_* $master]
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+          break
+        }
+        continue
+      }
+      if {[[$inst getMaster] isSequential]} {
+        set pin [[$driver getMTerm] getName]
+        if {($pin eq "Q_N") != ($inversions % 2)} {
+          lappend complemented "[$inst getName] ($master) drives [$bterm getName] from $pin through $inversions inverters"
+        }
+      }
+      break
     }
-    set inverter [$inverter_out getInst]
-    set stored [[$inverter findITerm A] getNet]
-    set flop_out [driver_of $stored]
-    if {$flop_out eq "NULL" || [$flop_out getInst] eq "NULL"} {
-      continue
-    }
-    set flop [$flop_out getInst]
-    if {![dict exists $::scan_twins [[$flop getMaster] getName]] || [[$flop_out getMTerm] getName] ne "Q"} {
-      continue
-    }
-    set name [$flop getName]
-    set d [[$flop findITerm D] getNet]
-    set clock [[$flop findITerm CLK] getNet]
-    set reset [[$flop findITerm RESET_B] getNet]
-    if {$reset eq "NULL"} {
-      continue
-    }
-    odb::dbInst_destroy $flop
-    odb::dbInst_destroy $inverter
-
-    set twin [odb::dbInst_create $block [$db findMaster sg13g2_sdfbbp_1] $name]
-    set d_true [odb::dbNet_create $block "${name}__d_true"]
-    set d_inverter [odb::dbInst_create $block [$db findMaster sg13g2_inv_1] "${name}__d_inverter"]
-    [$d_inverter findITerm A] connect $d
-    [$d_inverter findITerm Y] connect $d_true
-    set tie_net [odb::dbNet_create $block "${name}__clear_off"]
-    set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] "${name}__clear_tie"]
-    [$tie findITerm L_HI] connect $tie_net
-    [$twin findITerm D] connect $d_true
-    [$twin findITerm CLK] connect $clock
-    [$twin findITerm SET_B] connect $reset
-    [$twin findITerm RESET_B] connect $tie_net
-    [$twin findITerm Q] connect $port_net
-    if {[llength [$stored getITerms]] || [llength [$stored getBTerms]]} {
-      [$twin findITerm Q_N] connect $stored
-    } else {
-      odb::dbNet_destroy $stored
-    }
-    incr count
   }
-  puts "scan: $count inverted output registers given the set-and-clear flop"
+  if {[llength $complemented]} {
+    foreach line $complemented {
+      puts "scan: ERROR output port register stores the complement: $line"
+    }
+    error "scan: [llength $complemented] output port registers store the complement"
+  }
+  puts "scan: no output port register stores the complement"
 }
 
 # The kit's scan flops have more pins than the plain ones, so each flop is rebuilt
@@ -95,11 +80,14 @@ proc scan_swap {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set scan_en [port_net scan_en]
-  port_register_polarity
+  port_register_phase
   set count 0
   foreach inst [$block getInsts] {
+    # The set-and-clear flop comes from synthesis with its scan pins joined to scan_en and its own
+    # data; its scan data waits for the chains like every other flop's.
     if {[[$inst getMaster] getName] eq "sg13g2_sdfbbp_1"} {
       [$inst findITerm SCE] connect $scan_en
+      [$inst findITerm SCD] disconnect
       continue
     }
     set plain [[$inst getMaster] getName]
