@@ -117,14 +117,15 @@ $(FLOW_BUILD)/finish/$(FLOW_TOP).def: $(FLOW_BUILD)/finish/inputs.sha
 	FLOW_TREE_BUILT=1 $(call pnr_run,flow/finish.tcl,$(FLOW_BUILD)/eco/eco.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
 	grep -E "^(finish|timing):" $(@D)/log.txt
 
-# GDS: the DEF with the kit's cell and SRAM layouts, merged by KLayout
+# GDS: the DEF with the kit's cell and SRAM layouts, merged by KLayout, after the register check
+# (scripts/checks.mk) has passed on the finish stage's netlist
 GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach macro,$(SRAM_MACROS),$(SRAM)/gds/$(macro).gds)
 # $(1) DEF, $(2) GDS written, $(3) log
 gds_merge = klayout -zz -rd lyt=$(PLATFORM)/sg13g2.lyt -rd "lefs=$(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS)" \
   -rd "cells=$(GDS_CELLS)" -rd design_def=$(1) -rd out=$(2) -r flow/gds.py > $(3) 2>&1 || { tail $(3); exit 1; }
 
-$(FLOW_BUILD)/gds/$(FLOW_TOP).gds: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/gds.py
+$(FLOW_BUILD)/gds/$(FLOW_TOP).gds: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/gds.py $(FLOW_BUILD)/finish/register_check.txt
 	mkdir -p $(@D)
 	$(call gds_merge,$<,$(@D)/partial.gds,$(@D)/log.txt)
 	mv $(@D)/partial.gds $@
@@ -168,7 +169,8 @@ metal-eco:
 	$(MAKE) --no-print-directory base-layers BASE_LAYERS_DEF=$(METAL_ECO_BUILD)/base/$(FLOW_TOP).def \
 	  BASE_LAYERS_GDS=$(METAL_ECO_BUILD)/base/$(FLOW_TOP).gds BASE_LAYERS_ECO=$(METAL_ECO_BUILD)
 
-# the patched copy of the RTL and bench, its file list and its synthesis
+# the patched copy of the RTL and bench, its file list and its synthesis, which is the reference
+# netlist of the change: synthesis gives every register the phase that the layout keeps
 metal-eco-source:
 	rm -rf $(METAL_ECO_SOURCE) $(METAL_ECO_BUILD)/synth && mkdir -p $(METAL_ECO_SOURCE) $(METAL_ECO_BUILD)/synth
 	cp -r rtl tb $(METAL_ECO_SOURCE)
@@ -186,10 +188,6 @@ metal-eco-source:
 	    'VCE_METAL_REVISION': str(revision('rtl/helena_vce.sv', 'METAL_REVISION'))}; \
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(METAL_ECO_SOURCE) $(METAL_ECO_BUILD)/design.json
 	SYNTH_FILES="$(METAL_ECO_RTL)" $(call synth_run,$(METAL_ECO_BUILD)/synth)
-	mkdir -p $(METAL_ECO_BUILD)/synth_polarity
-	$(call pnr_run,flow/synth_polarity.tcl,$(METAL_ECO_BUILD)/synth/$(FLOW_TOP).v,$(METAL_ECO_BUILD)/synth_polarity) \
-	  || { tail -20 $(METAL_ECO_BUILD)/synth_polarity/log.txt; exit 1; }
-	grep "^scan:" $(METAL_ECO_BUILD)/synth_polarity/log.txt
 
 # The layout's netlist against the patched RTL. The base's synthesis stages guide the proof,
 # since the change renames no register.
@@ -313,6 +311,35 @@ crosstalk-selftest: $(CROSSTALK_OUT)/crosstalk.tsv
 	! $(call crosstalk_compare,$(CROSSTALK_OUT)/no_column.tsv,$<) > $(CROSSTALK_OUT)/no_column.log 2>&1
 	grep "has no router_move column" $(CROSSTALK_OUT)/no_column.log
 	@echo "crosstalk: self-test pass: every named net was reported new against the copy, and the table without the column failed"
+
+# The scan stage's check of the output port registers on the synthesized netlist, which must pass,
+# and on two copies with one such register turned to store the complement, each of which must fail
+# naming it: a clear flop whose Q drives the pin through an inverter, as synthesis stored such
+# registers up to release 1.2, and a clear flop that drives the pin from Q_N.
+SCAN_PHASE_BUILD := $(FLOW_BUILD)/scan_phase
+SCAN_PHASE_FAULT ?= u_tx.pcs_word[10]$$_DFF_PP1_
+SCAN_PHASE_FAULT_PORT ?= pcs_tx_data[10]
+SCAN_PHASE_MESSAGE_pin := (sg13g2_dfrbpq_1) drives $(SCAN_PHASE_FAULT_PORT) from Q through 1 inverters
+SCAN_PHASE_MESSAGE_q_n := (sg13g2_sdfrbp_1) drives $(SCAN_PHASE_FAULT_PORT) from Q_N through 0 inverters
+
+.PHONY: scan-phase-selftest
+scan-phase-selftest: $(SYNTH_NETLIST)
+	rm -rf $(SCAN_PHASE_BUILD) && mkdir -p $(SCAN_PHASE_BUILD)/intact
+	$(call pnr_run,flow/scan_phase.tcl,$(SYNTH_NETLIST),$(SCAN_PHASE_BUILD)/intact) \
+	  || { tail -5 $(SCAN_PHASE_BUILD)/intact/log.txt; echo "scan-phase: self-test fail: the synthesized netlist failed"; exit 1; }
+	grep "^scan:" $(SCAN_PHASE_BUILD)/intact/log.txt
+	@$(foreach style,pin q_n,$(call scan_phase_fault,$(style)))
+	@echo 'scan-phase: self-test pass: the synthesized netlist passed and both turned copies failed on $(SCAN_PHASE_FAULT)'
+
+define scan_phase_fault
+	mkdir -p $(SCAN_PHASE_BUILD)/$(1); \
+	  scripts/register_turn --netlist $(SYNTH_NETLIST) --register '$(SCAN_PHASE_FAULT)' --style $(1) --out $(SCAN_PHASE_BUILD)/$(1).v \
+	  || exit 1; \
+	  if $(call pnr_run,flow/scan_phase.tcl,$(SCAN_PHASE_BUILD)/$(1).v,$(SCAN_PHASE_BUILD)/$(1)); then \
+	    echo "scan-phase: self-test fail: the $(1) copy passed"; exit 1; fi; \
+	  grep "^scan: ERROR" $(SCAN_PHASE_BUILD)/$(1)/log.txt | grep -F '$(SCAN_PHASE_MESSAGE_$(1))' | grep -F 'pcs_word' \
+	  || { tail -5 $(SCAN_PHASE_BUILD)/$(1)/log.txt; echo "scan-phase: self-test fail: the $(1) copy did not fail on its register"; exit 1; };
+endef
 
 # equivalence of the placed netlist with the RTL
 EQ_LIBS := $(FLOW_SLOW_LIBS)

@@ -387,3 +387,47 @@ spare-cells-selftest: $(CHECK_SPARES_DEF)
 	$(call spare_cells_expect_fail,nodes,$(call spare_cells,$<) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) \
 	  --reset-nodes $(CHECK_SPARES_FAULTS)/nodes.tsv,node $(CHECK_SPARES_FAULT_NODE) has .* loads there and .* in this layout)
 	echo "spare-cells: self-test pass: 3 damaged copies, a change that names an unused spare and a node table of another layout failed, each with its message"
+
+# Every register of the synthesized netlist against the final netlist, by name: the same cell kind
+# apart from the scan twin and the drive strength, the same clear and set connection and loads on
+# the same ones of Q and Q_N. Only the layout's spare flops may be new.
+REGISTER_CHECK_SYNTH ?= $(SYNTH_NETLIST)
+REGISTER_CHECK_FINAL ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).v
+REGISTER_CHECK_OUT ?= $(CHECKS_BUILD)/register_check
+REGISTER_CHECK_ADDED := spare_*
+register_check = scripts/register_check --synth $(1) --final $(2) --liberty $(FLOW_SLOW_LIBS) --added '$(REGISTER_CHECK_ADDED)'
+
+.PHONY: register-check register-check-selftest
+register-check: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
+	mkdir -p $(REGISTER_CHECK_OUT)
+	$(call register_check,$(REGISTER_CHECK_SYNTH),$(REGISTER_CHECK_FINAL)) --report $(REGISTER_CHECK_OUT)/registers.tsv \
+	  > $(REGISTER_CHECK_OUT)/log.txt 2>&1; status=$$?; cat $(REGISTER_CHECK_OUT)/log.txt; exit $$status
+
+# The flow's stop after the finish stage: the GDS is merged only once the check has passed on the
+# finish stage's netlist, and a failed check leaves no result, so that make runs it again.
+$(FLOW_BUILD)/finish/register_check.txt: $(FLOW_BUILD)/finish/$(FLOW_TOP).def $(SYNTH_NETLIST) scripts/register_check
+	$(call register_check,$(SYNTH_NETLIST),$(FLOW_BUILD)/finish/$(FLOW_TOP).v) --report $(@D)/registers.tsv > $@.partial 2>&1; \
+	  status=$$?; grep "^register_check: \(pass\|fail\|ERROR\)" $@.partial; test $$status -eq 0 || { grep FAIL $@.partial | head -20; exit 1; }
+	mv $@.partial $@
+
+# A copy of the final netlist with one output port register turned: the set-and-clear flop storing
+# the value becomes a clear scan flop storing the complement, which drives the pin from Q_N. The
+# check must fail on that register for its cell, its clear and set, and its loads, and pass on the
+# netlist as it is.
+REGISTER_CHECK_FAULT ?= u_tx.pcs_word[10]$$_DFF_PP1_
+REGISTER_CHECK_FAULTS := $(CHECKS_BUILD)/register_check_faults
+register-check-selftest: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
+	rm -rf $(REGISTER_CHECK_FAULTS) && mkdir -p $(REGISTER_CHECK_FAULTS)
+	$(call register_check,$(REGISTER_CHECK_SYNTH),$(REGISTER_CHECK_FINAL)) > $(REGISTER_CHECK_FAULTS)/intact.log 2>&1 \
+	  || { tail -5 $(REGISTER_CHECK_FAULTS)/intact.log; echo "register-check: self-test fail: the intact netlist failed"; exit 1; }
+	scripts/register_turn --netlist $(REGISTER_CHECK_FINAL) --register '$(REGISTER_CHECK_FAULT)' --style q_n \
+	  --out $(REGISTER_CHECK_FAULTS)/turned.v
+	if $(call register_check,$(REGISTER_CHECK_SYNTH),$(REGISTER_CHECK_FAULTS)/turned.v) > $(REGISTER_CHECK_FAULTS)/turned.log 2>&1; then \
+	  echo "register-check: self-test fail: the turned copy passed"; exit 1; fi
+	! grep -q Traceback $(REGISTER_CHECK_FAULTS)/turned.log
+	for what in ": cell sg13g2_sdfbbp_1 in synthesis, sg13g2_sdfrbp_1 in the final netlist" \
+	  ": clear and set RESET_B tied 1, SET_B signal in synthesis, RESET_B signal in the final netlist" \
+	  ": loads on Q in synthesis, on Q_N in the final netlist"; do \
+	  grep -F 'register_check: FAIL $(REGISTER_CHECK_FAULT)'"$$what" $(REGISTER_CHECK_FAULTS)/turned.log \
+	  || { tail -5 $(REGISTER_CHECK_FAULTS)/turned.log; echo "register-check: self-test fail: the turned copy did not fail with '$$what'"; exit 1; }; done
+	@echo 'register-check: self-test pass: the intact netlist passed and the turned copy failed on $(REGISTER_CHECK_FAULT)'
