@@ -1,6 +1,7 @@
-# scan shift and reset checks of a netlist
+# scan shift and reset checks of a netlist, by default the final netlist that the sign-off checks,
+# with the spare cells that the self-tests' fault cases name
 CHECKS_BUILD ?= build/checks
-CHECK_NETLIST ?= $(FLOW_BUILD)/place/$(FLOW_TOP).v
+CHECK_NETLIST ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).v
 # A metal-only change's file (eco/NAME.edits), given with its layout's DEF, netlist and
 # parasitics, names the spares that the change uses. None on the base layout.
 CHECK_CHANGE ?=
