@@ -1552,14 +1552,22 @@ the netlist (``sg13g2_dfrbpq_1`` and ``_2``) for its scan twin
 ``scan_en`` on every scan enable.
 
 The kit's only flop with a set pin is the set-and-clear scan flop
-``sg13g2_sdfbbp_1``, which synthesis does not map to. A register that resets
-to one is therefore stored inverted in a clear flop, with an inverter behind
-it. Where such a register drives an output port, the scan stage gives it
-``sg13g2_sdfbbp_1`` instead: the reset drives ``SET_B``, ``RESET_B`` is tied
-high, the inverter moves ahead of ``D``, ``Q`` drives the port and ``Q_N``
-keeps the complement for any other load. This holds for 20 bits of the PCS
-transmit register, which resets to NOS, so every output port is driven
-straight by its register. The chains are stitched
+``sg13g2_sdfbbp_1``. From release 1.3 synthesis maps every register that
+resets to one to it, storing the register's own value: the reset drives
+``SET_B``, ``RESET_B`` is tied high, and ``SCE`` takes ``scan_en`` and ``SCD``
+the flop's own data, so that it loads ``D`` in functional mode. Among them
+are the 20 bits of the PCS transmit register that reset to NOS, so every
+output port is driven straight by its register. Up to release
+1.2.1 synthesis stored these registers as their complement in clear flops and
+the scan stage turned the 20 output port registers to ``sg13g2_sdfbbp_1``
+under the same name, which the sign-off's ``equiv`` then had to pair across
+phases. The scan stage now turns nothing: it stops, naming the register, where
+an output port register stores the complement (an odd number of inverters
+between ``Q`` and the pin, or the pin on ``Q_N``), and only swaps and
+stitches. After the finish stage the register check (``make register-check``,
+``scripts/register_check.rst``) compares every register of the synthesized
+and the final netlists, and the GDS is merged only once it passes. The chains
+are stitched
 after the first global placement. The flops of each clock are ordered along
 bands 60 um high across the die, in alternating directions, and the order is
 cut into chains of equal length, so that no chain mixes clocks and none needs
