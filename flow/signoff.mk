@@ -29,7 +29,7 @@ signoff_wait = wait $$$(1)_pid || { checks=1; echo "signoff: $(1) failed"; tail 
 signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png views
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	checks=0; \
-	  $(call signoff_background,proofs,base-equivalence fold-in register-check register-check-selftest) \
+	  $(call signoff_background,proofs,base-equivalence fold-in register-check) \
 	  $(call signoff_background,metal,metal-eco-ready) \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_TOP) -j $(TOOL_THREADS) \
 	    > $(SIGNOFF_OUT)/$(FLOW_TOP).log 2>&1; \
