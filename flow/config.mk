@@ -61,6 +61,25 @@ export RESET_TREE_FANOUT := 8
 # router's estimate still had long tree nets that switching neighbours could flip after the ECO.
 export RESET_TREE_BUFFERS := sg13g2_buf_1 0.03 sg13g2_buf_2 0.059 sg13g2_buf_4 0.115 sg13g2_buf_8 0.235 sg13g2_buf_16 0.47
 export RESET_TREE_NDR_LEVELS := 3
+# The delay cells by the same rule; the builder puts them ahead of a root and does not size them.
+export RESET_TREE_DELAY_BOUNDS := sg13g2_dlygate4sd3_1 0.027
+# Each node is sized so that its placement estimate times this factor lies within its bound. The
+# extracted slow load of release 1.2's nodes was up to 1.15 times the builder's estimate, and up
+# to 1.36 times on a few nets that the router took round a detour.
+export RESET_TREE_ESTIMATE_FACTOR := 1.25
+# Room for the next metal change. For each spare cluster with a core_clk flop within 150 um of
+# its centre, the core reset tree keeps a node of its own within 200 um, with two of its fanout
+# free, sized against its bound less two RESET_B pins and two 200 um wires, and releasing no
+# sooner than the domain's minimum-delay budget at the fast corner. The builder takes the flops
+# within 170 um, since later legalization moves them, and puts the node within 150 um.
+export RESET_TREE_RESERVE_DOMAIN := core
+export RESET_TREE_RESERVE_CLOCK := core_clk
+export RESET_TREE_RESERVE_FLOP_DISTANCE := 170
+export RESET_TREE_RESERVE_REACH := 150
+export RESET_TREE_RESERVE_NODE_DISTANCE := 200
+export RESET_TREE_RESERVE_PINS := 2
+export RESET_TREE_RESERVE_WIRE := 200
+export RESET_TREE_RESERVE_MIN_DELAY := 0.68
 # Delay cells ahead of a root, by domain, so that the least reset delay at the fast corner meets
 # the minimum-delay budget of its domain.
 export RESET_TREE_ROOT_DELAY_reg := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1

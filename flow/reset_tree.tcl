@@ -2,6 +2,25 @@ set reset_fanout $::env(RESET_TREE_FANOUT)
 set reset_buffers $::env(RESET_TREE_BUFFERS)
 set reset_bound [lindex $reset_buffers end]
 set reset_wire_cap [expr {[rsz::wire_signal_capacitance [sta::cmd_scene]] * 1e6 / $dbu}]
+set reset_factor $::env(RESET_TREE_ESTIMATE_FACTOR)
+set reset_bounds [dict create {*}$reset_buffers {*}$::env(RESET_TREE_DELAY_BOUNDS)]
+
+# Room for the next metal change: the load of the free pins and their wires that a node kept for
+# a cluster must still drive within its bound, with the clear pin of the kit's slow library that
+# loads most.
+set reset_reserve_tag $::env(RESET_TREE_RESERVE_DOMAIN)
+set reset_reserve_pins $::env(RESET_TREE_RESERVE_PINS)
+set reset_pin_cap 0.0
+set reset_slow_lib [file rootname [file tail [lindex $::env(FLOW_SLOW_LIBS) 0]]]
+foreach lib_pin [get_lib_pins $reset_slow_lib/*/RESET_B] {
+  set reset_pin_cap [expr {max($reset_pin_cap, [get_property $lib_pin capacitance])}]
+}
+if {$reset_pin_cap <= 0} {
+  error "reset_tree: no RESET_B pin in $reset_slow_lib"
+}
+set reset_reserve [expr {$reset_reserve_pins * ($reset_pin_cap + $::env(RESET_TREE_RESERVE_WIRE) * $reset_wire_cap * $dbu)}]
+puts [format "reset_tree: a node kept for a cluster keeps %.4f pF of its bound free: %d RESET_B pins of %.4f pF and %d wires of %s um at %.3g pF/um" \
+  $reset_reserve $reset_reserve_pins $reset_pin_cap $reset_reserve_pins $::env(RESET_TREE_RESERVE_WIRE) [expr {$reset_wire_cap * $dbu}]]
 
 proc reset_master_kind {master} {
   set name [$master getName]
@@ -148,6 +167,137 @@ proc reset_make_buffer {name master x y} {
   return $inst
 }
 
+# The spare clusters' centres, on the grid that the spare cell stage lays over the core: grid
+# points centred on the core, each moved to the nearest point of a row, those on a row first,
+# and none within half a pitch of one taken before.
+proc reset_spare_clusters {} {
+  set block [ord::get_db_block]
+  set pitch [expr {round($::env(SPARE_PITCH) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set core [$block getCoreArea]
+  set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
+  set grid_rows [expr {int(ceil(double([$core dy]) / $pitch))}]
+  set x_origin [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
+  set y_origin [expr {[$core yMin] + ([$core dy] - ($grid_rows - 1) * $pitch) / 2}]
+  set candidates {}
+  for {set j 0} {$j < $grid_rows} {incr j} {
+    for {set i 0} {$i < $columns} {incr i} {
+      set x [expr {$x_origin + $i * $pitch}]
+      set y [expr {$y_origin + $j * $pitch}]
+      set best {}
+      foreach row $rows {
+        lassign $row x0 y0 x1 y1
+        set px [expr {min(max($x, $x0), $x1)}]
+        set py [expr {min(max($y, $y0), $y1 - 1)}]
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $px $py]
+        }
+      }
+      lassign $best moved px py
+      lappend candidates [list $moved "c${i}r${j}" $px $py]
+    }
+  }
+  set clusters {}
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate moved name x y
+    set near 0
+    foreach cluster $clusters {
+      if {abs([lindex $cluster 1] - $x) + abs([lindex $cluster 2] - $y) < $pitch / 2} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      lappend clusters [list $name $x $y]
+    }
+  }
+  return [lsort -index 0 -dictionary $clusters]
+}
+
+# Clusters with a flop of the reserve's clock within the reach of their centre, each with that
+# distance; the others with theirs.
+proc reset_bounded_clusters {clusters clock reach} {
+  set points {}
+  foreach cell [all_registers -clock $clock] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} {
+      continue
+    }
+    lappend points [reset_centre $inst]
+  }
+  if {![llength $points]} {
+    error "reset_tree: no flop of $clock found"
+  }
+  set bounded {}
+  set others {}
+  foreach cluster $clusters {
+    lassign $cluster name cx cy
+    set nearest {}
+    foreach point $points {
+      lassign $point x y
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {![llength $nearest] || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest <= $reach} {
+      lappend bounded [list {*}$cluster $nearest]
+    } else {
+      lappend others [list {*}$cluster $nearest]
+    }
+  }
+  return [list $bounded $others]
+}
+
+# For each bounded cluster, a group of the sinks nearest its centre, at most the fanout less the
+# free pins and within the reach, or the nearest sink alone where none is within it. Returns the
+# groups, each {cluster x y points} with the node's place, and the points left.
+proc reset_reserved_groups {points bounded size reach} {
+  set groups {}
+  foreach cluster $bounded {
+    lassign $cluster name cx cy
+    set ranked [lsort -integer -index 0 [lmap point $points {
+      list [expr {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)}] $point
+    }]]
+    if {![llength $ranked]} {
+      break
+    }
+    set chosen {}
+    foreach pair $ranked {
+      if {[llength $chosen] >= $size || ([lindex $pair 0] > $reach && [llength $chosen])} {
+        break
+      }
+      lappend chosen [lindex $pair 1]
+    }
+    set xs [lmap point $chosen {lindex $point 0}]
+    set ys [lmap point $chosen {lindex $point 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    # the node no farther from the centre than the reach, on the way from the centre to its sinks
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance > $reach} {
+      set x [expr {round($cx + ($x - $cx) * double($reach) / $distance)}]
+      set y [expr {round($cy + ($y - $cy) * double($reach) / $distance)}]
+    }
+    lappend groups [list $name $x $y $chosen]
+    set taken [lmap point $chosen {lindex $point 2}]
+    set left {}
+    foreach point $points {
+      if {[lindex $point 2] ni $taken} {
+        lappend left $point
+      }
+    }
+    set points $left
+  }
+  return [list $groups $points]
+}
+
 # domains: clear and set pins grouped by the cell output behind them
 set reset_roots {}
 set reset_unbuilt 0
@@ -191,8 +341,23 @@ if {![llength $reset_domains]} {
   error "reset_tree: no reset synchronizer found"
 }
 
+# the bounded clusters of the reserve, by the distance of their nearest flop at this placement
+set reset_clusters [reset_spare_clusters]
+lassign [reset_bounded_clusters $reset_clusters $::env(RESET_TREE_RESERVE_CLOCK) \
+  [expr {round($::env(RESET_TREE_RESERVE_FLOP_DISTANCE) * $dbu)}]] reset_bounded reset_unbounded
+set reset_reserve_reach [expr {round($::env(RESET_TREE_RESERVE_REACH) * $dbu)}]
+set reset_reserved [dict create]
+puts [format "reset_tree: %d spare clusters, %d with a %s flop within %s um of their centre" [llength $reset_clusters] \
+  [llength $reset_bounded] $::env(RESET_TREE_RESERVE_CLOCK) $::env(RESET_TREE_RESERVE_FLOP_DISTANCE)]
+foreach cluster $reset_unbounded {
+  lassign $cluster name cx cy distance
+  puts [format "reset_tree: cluster %s at %.1f %.1f: nearest %s flop %.1f um, no node kept" $name \
+    [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $::env(RESET_TREE_RESERVE_CLOCK) [expr {double($distance) / $dbu}]]
+}
+
 set reset_built {}
 set reset_tags {}
+set reset_release_of [dict create]
 foreach domain [lsort -dictionary -index 1 [lmap pair $reset_domains {list [lindex $pair 0] [[lindex $pair 1] getName]}]] {
   lassign $domain root release_name
   regexp {^(.*)\.[^.]+$} $release_name -> synchronizer
@@ -201,6 +366,7 @@ foreach domain [lsort -dictionary -index 1 [lmap pair $reset_domains {list [lind
     append tag _
   }
   lappend reset_tags $tag
+  dict set reset_release_of $tag $release_name
   set root_net [$root getNet]
   set gate [$root getInst]
 
@@ -259,6 +425,22 @@ foreach domain [lsort -dictionary -index 1 [lmap pair $reset_domains {list [lind
     incr level
     set made {}
     set index 0
+    # the first level of the reserve's domain: a node of its own for each bounded cluster, named
+    # after it, with the free pins left out of its fanout
+    if {$level == 1 && $tag eq $reset_reserve_tag} {
+      lassign [reset_reserved_groups $nodes $reset_bounded [expr {$reset_fanout - $reset_reserve_pins}] $reset_reserve_reach] \
+        groups nodes
+      foreach group $groups {
+        lassign $group cluster x y points
+        set buffer [reset_make_buffer reset_${tag}_${level}_$cluster $provisional $x $y]
+        set net [[$buffer findITerm X] getNet]
+        foreach node $points {
+          [lindex $node 2] connect $net
+        }
+        lappend made [list $x $y [$buffer findITerm A] $buffer_cap]
+        dict set reset_reserved $buffer $cluster
+      }
+    }
     foreach group [reset_bisect $nodes $reset_fanout] {
       set xs [lmap node $group {lindex $node 0}]
       set ys [lmap node $group {lindex $node 1}]
@@ -299,22 +481,34 @@ foreach domain [lsort -dictionary -index 1 [lmap pair $reset_domains {list [lind
 }
 detailed_placement
 
-# Each buffer, from the leaves up, is the smallest that drives its net's estimated load within
-# the slew of the settings.
+# What a node's cell must drive within its bound: its net's estimated load times the factor of
+# the settings, since the extracted load comes out above the placement estimate, and for a node
+# kept for a cluster the free pins and their wires too.
+proc reset_need {inst} {
+  set load [get_property [get_nets [[[$inst findITerm X] getNet] getName]] capacitance]
+  set need [expr {$load * $::reset_factor}]
+  if {[dict exists $::reset_reserved $inst]} {
+    set need [expr {$need + $::reset_reserve}]
+  }
+  return [list $load $need]
+}
+
+# Each buffer, from the leaves up, is the smallest whose bound holds what it must drive, and
+# after legalization each one over its bound takes the next size, until none is.
 estimate_parasitics -placement
 dict for {synchronizer built} $reset_built {
   foreach level [lindex $built 1] {
     foreach buffer $level {
-      set load [get_property [get_nets [[[$buffer findITerm X] getNet] getName]] capacitance]
+      lassign [reset_need $buffer] load need
       set chosen ""
       foreach {cell most} $reset_buffers {
-        if {$load <= $most} {
+        if {$need <= $most} {
           set chosen $cell
           break
         }
       }
       if {$chosen eq ""} {
-        error "reset_tree: [$buffer getName] drives [format %.3f $load] pF, over the bound of [lindex $reset_buffers end-1]"
+        error "reset_tree: [$buffer getName] must drive [format %.3f $need] pF, over the bound of [lindex $reset_buffers end-1]"
       }
       if {$chosen ne [[$buffer getMaster] getName]} {
         $buffer swapMaster [[ord::get_db] findMaster $chosen]
@@ -322,14 +516,47 @@ dict for {synchronizer built} $reset_built {
     }
   }
 }
-detailed_placement
+for {set round 1} {1} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set over {}
+  dict for {synchronizer built} $reset_built {
+    lassign $built root_net levels delays
+    foreach inst [concat {*}$levels $delays] {
+      set cell [[$inst getMaster] getName]
+      if {![dict exists $reset_bounds $cell]} {
+        error "reset_tree: [$inst getName] is a $cell, which has no bound in the settings"
+      }
+      lassign [reset_need $inst] load need
+      if {$need > [dict get $reset_bounds $cell]} {
+        lappend over [list $inst $cell $need]
+      }
+    }
+  }
+  if {![llength $over]} {
+    break
+  }
+  if {$round == 5} {
+    lassign [lindex $over 0] inst cell need
+    error "reset_tree: [llength $over] nodes over their bound after $round rounds, [$inst getName] ($cell) must drive [format %.3f $need] pF"
+  }
+  foreach node $over {
+    lassign $node inst cell need
+    set sizes [dict keys [dict create {*}$reset_buffers]]
+    set at [lsearch -exact $sizes $cell]
+    if {$at < 0 || $at == [llength $sizes] - 1} {
+      error "reset_tree: [$inst getName] ($cell) must drive [format %.3f $need] pF after legalization, over its bound"
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $at+1]]
+  }
+  puts "reset_tree: [llength $over] nodes over their bound after legalization take the next size"
+}
 
 # The upper levels take the wider rule, and the tree cells and nets are dont_touch, so that the
 # later repairs can neither rebuild the tree nor string buffers along it.
 if {[$block findNonDefaultRule $::env(FLOW_NDR_NAME)] eq "NULL"} {
   create_ndr -name $::env(FLOW_NDR_NAME) -width $::env(FLOW_NDR_WIDTH) -spacing $::env(FLOW_NDR_SPACING)
 }
-estimate_parasitics -placement
 dict for {synchronizer built} $reset_built {
   lassign $built root_net levels delays sinks gate
   set guarded [list $root_net]
@@ -340,19 +567,18 @@ dict for {synchronizer built} $reset_built {
     assign_ndr -ndr $::env(FLOW_NDR_NAME) -net [$net getName]
   }
 
-  set largest {"" 0.0}
-  foreach inst [concat {*}$levels] {
-    set load [get_property [get_nets [[[$inst findITerm X] getNet] getName]] capacitance]
-    if {$load > [lindex $largest 1]} {
-      set largest [list $inst $load]
+  # the node that comes nearest its bound
+  set largest {"" 0.0 0.0 0.0}
+  foreach inst [concat {*}$levels $delays] {
+    lassign [reset_need $inst] load need
+    set bound [dict get $reset_bounds [[$inst getMaster] getName]]
+    if {$need / $bound > [lindex $largest 3]} {
+      set largest [list $inst $load $bound [expr {$need / $bound}]]
     }
   }
-  lassign $largest node load
-  puts [format "reset_tree: %s: largest node load %.3f pF at %s (%s), bound %.3f pF; %d nets on rule %s" \
-    $synchronizer $load [$node getName] [[$node getMaster] getName] $reset_bound [llength $guarded] $::env(FLOW_NDR_NAME)]
-  if {$load > $reset_bound} {
-    error "reset_tree: [$node getName] drives [format %.3f $load] pF after legalization, over the bound of $reset_bound pF"
-  }
+  lassign $largest node load bound share
+  puts [format "reset_tree: %s: nearest its bound %s (%s), %.3f pF estimated, %.0f%% of its bound of %.3f pF with the factor and any reserve; %d nets on rule %s" \
+    $synchronizer [$node getName] [[$node getMaster] getName] $load [expr {100 * $share}] $bound [llength $guarded] $::env(FLOW_NDR_NAME)]
 
   set_dont_touch [get_nets [$root_net getName]]
   set counts {}
@@ -369,3 +595,42 @@ dict for {synchronizer built} $reset_built {
   puts [format "reset_tree: %s: %d sinks, %d levels, %d buffers (%s), root at %.1f %.1f beside %s" \
     $synchronizer $sinks [llength $levels] $total $cells [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$gate getName]]
 }
+
+# Each node kept for a cluster: its place, loads, size and earliest release at the fast corner,
+# which a flop on its free pins takes, against the minimum-delay budget of its domain.
+if {$reset_reserve_tag ni $reset_tags} {
+  error "reset_tree: no reset domain $reset_reserve_tag for the nodes kept for the clusters"
+}
+set release_clock [get_property [get_pins [dict get $reset_release_of $reset_reserve_tag]/CLK] arrival_max_rise]
+set reach [expr {$::env(RESET_TREE_RESERVE_NODE_DISTANCE) * $dbu}]
+set least {}
+foreach cluster $reset_bounded {
+  lassign $cluster name cx cy flop
+  set node [$block findInst reset_${reset_reserve_tag}_1_$name]
+  if {$node eq "NULL"} {
+    error "reset_tree: no node kept for cluster $name"
+  }
+  lassign [reset_centre $node] x y
+  set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+  set loads [expr {[llength [[[$node findITerm X] getNet] getITerms]] - 1}]
+  lassign [reset_need $node] load need
+  set cell [[$node getMaster] getName]
+  set delay [expr {[get_property [get_pins [$node getName]/X] arrival_min_rise] - $release_clock}]
+  if {![llength $least] || $delay < [lindex $least 1]} {
+    set least [list [$node getName] $delay]
+  }
+  puts [format "reset_tree: cluster %s: nearest %s flop %.1f um; node %s (%s) %.1f um from the centre, %d loads, %.3f pF estimated, %.3f pF with the factor and the reserve, bound %.3f pF, release %.3f ns" \
+    $name $::env(RESET_TREE_RESERVE_CLOCK) [expr {double($flop) / $dbu}] [$node getName] $cell [expr {double($distance) / $dbu}] \
+    $loads $load $need [dict get $reset_bounds $cell] $delay]
+  if {$distance > $reach} {
+    error "reset_tree: [$node getName] stands [format %.1f [expr {double($distance) / $dbu}]] um from the centre of $name, over $::env(RESET_TREE_RESERVE_NODE_DISTANCE) um"
+  }
+  if {$loads > $reset_fanout - $reset_reserve_pins} {
+    error "reset_tree: [$node getName] has $loads loads, over [expr {$reset_fanout - $reset_reserve_pins}]"
+  }
+  if {$delay < $::env(RESET_TREE_RESERVE_MIN_DELAY)} {
+    error "reset_tree: [$node getName] releases [format %.3f $delay] ns after the clock, under the budget of $::env(RESET_TREE_RESERVE_MIN_DELAY) ns"
+  }
+}
+puts [format "reset_tree: %d nodes kept for %d bounded clusters, each with at least %d of its %d loads free, least release %.3f ns at %s (placement estimates, ideal clocks)" \
+  [dict size $reset_reserved] [llength $reset_bounded] $reset_reserve_pins $reset_fanout {*}[lreverse $least]]
