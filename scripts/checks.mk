@@ -197,12 +197,17 @@ checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-sel
 # with the sign-off's extracted parasitics
 RESET_ARRIVALS_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 RESET_ARRIVALS_OUT ?= $(CHECKS_BUILD)/reset_arrivals
-# minimum-delay budgets of the domains at the fast corner, and the largest load of a tree node
-RESET_ARRIVALS_MIN_DELAY ?= u_core_reset=0.68 u_rx_frontend.u_path_reset=0.58 u_rx_frontend.u_rx_reset=0.58 u_reg_reset=0.88
-RESET_ARRIVALS_BOUND ?= $(lastword $(RESET_TREE_BUFFERS))
+# minimum-delay budgets of the domains at the fast corner; each tree node's bound, by its cell,
+# from the tree builder's table; and the reserve of the nodes that the builder keeps for the
+# spare clusters, whose names end in their cluster's
+RESET_ARRIVALS_MIN_DELAY ?= u_core_reset=$(RESET_TREE_RESERVE_MIN_DELAY) u_rx_frontend.u_path_reset=0.58 \
+  u_rx_frontend.u_rx_reset=0.58 u_reg_reset=0.88
+RESET_ARRIVALS_BOUNDS ?= $(RESET_TREE_BUFFERS) $(RESET_TREE_DELAY_BOUNDS)
+RESET_ARRIVALS_RESERVE := --reserve-domain u_$(RESET_TREE_RESERVE_DOMAIN)_reset --reserve-pins $(RESET_TREE_RESERVE_PINS) \
+  --reserve-wire $(RESET_TREE_RESERVE_WIRE)
 RESET_ARRIVALS_ROOT_DELAY := u_reg_reset=$(words $(RESET_TREE_ROOT_DELAY_reg)) \
   u_rx_frontend.u_path_reset=$(words $(RESET_TREE_ROOT_DELAY_path)) u_rx_frontend.u_rx_reset=$(words $(RESET_TREE_ROOT_DELAY_rx))
-reset_arrivals = scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) --bound $(RESET_ARRIVALS_BOUND) \
+reset_arrivals = scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) --bounds $(RESET_ARRIVALS_BOUNDS) $(RESET_ARRIVALS_RESERVE) \
   --min-delay $(RESET_ARRIVALS_MIN_DELAY) --root-delay $(RESET_ARRIVALS_ROOT_DELAY) --def $(1) --out $(2)
 
 .PHONY: reset-arrivals reset-arrivals-selftest
@@ -219,12 +224,23 @@ RESET_ARRIVALS_FAULT_SINK ?= u_buffer.read_select[7]$$_DFF_PP0_
 RESET_ARRIVALS_SPLICE ?= 3
 RESET_ARRIVALS_FAULTS := $(CHECKS_BUILD)/reset_arrivals_faults
 
-# The intact copy under a bound below the load of the core reset's root and under a minimum-delay
-# budget above its least delay, each of which must fail for that domain, and under a change whose
-# flop clear the layout leaves on its tie, which must fail on that pin.
+# The intact copy under a table whose largest buffer's bound lies below the load of the core
+# reset's root and under a minimum-delay budget above its least delay, each of which must fail for
+# that domain, and under a change whose flop clear the layout leaves on its tie, which must fail on
+# that pin.
 RESET_ARRIVALS_FAULT_BOUND ?= 0.2
 RESET_ARRIVALS_FAULT_BUDGET ?= 3.0
 RESET_ARRIVALS_FAULT_SPARE ?= spare_c4r3_sdfrbp_1_0
+RESET_ARRIVALS_FAULT_BOUNDS := $(wordlist 1,$(words $(wordlist 2,99,$(RESET_TREE_BUFFERS))),$(RESET_TREE_BUFFERS)) \
+  $(RESET_ARRIVALS_FAULT_BOUND) $(RESET_TREE_DELAY_BOUNDS)
+
+# A copy of the final DEF with the cell of one node kept for a spare cluster swapped for the
+# smallest buffer of the builder's table, read with the sign-off's extracted parasitics of the
+# layout as the report reads them (the copy moves no wire, so they are the copy's too), must fail
+# on that node at the slow corner, over its cell's bound and short of its reserve, where the layout
+# as it is passes that node.
+RESET_ARRIVALS_FAULT_NODE ?= reset_core_1_c5r3
+RESET_ARRIVALS_FAULT_CELL ?= $(firstword $(RESET_TREE_BUFFERS))
 
 define reset_arrivals_limit
 	scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) $(2) --def $< --out $(RESET_ARRIVALS_FAULTS)/$(1) \
@@ -253,14 +269,32 @@ reset-arrivals-selftest: $(RESET_ARRIVALS_DEF)
 	$(call reset_arrivals_fault,splice)
 	scripts/reset_def_fault --def $< --out $(RESET_ARRIVALS_FAULTS)/cut.def --sink '$(RESET_ARRIVALS_FAULT_SINK)'
 	$(call reset_arrivals_fault,cut)
-	$(call reset_arrivals_limit,bound,--bound $(RESET_ARRIVALS_FAULT_BOUND) --corners slow,over the bound)
+	$(call reset_arrivals_limit,bound,--bounds $(RESET_ARRIVALS_FAULT_BOUNDS) --corners slow,reset_core_root .* over the bound)
 	$(call reset_arrivals_limit,budget,--min-delay u_core_reset=$(RESET_ARRIVALS_FAULT_BUDGET) --corners fast,under the minimum-delay budget)
-	echo 'move $(RESET_ARRIVALS_FAULT_SPARE)/RESET_B reset_core_1_244/X' > $(RESET_ARRIVALS_FAULTS)/unmade.edits
+	echo 'move $(RESET_ARRIVALS_FAULT_SPARE)/RESET_B reset_core_1_$(word 2,$(subst _, ,$(RESET_ARRIVALS_FAULT_SPARE)))/X' \
+	  > $(RESET_ARRIVALS_FAULTS)/unmade.edits
 	$(call reset_arrivals,$<,$(RESET_ARRIVALS_FAULTS)/unmade) --corners slow --change $(RESET_ARRIVALS_FAULTS)/unmade.edits \
 	  > $(RESET_ARRIVALS_FAULTS)/unmade.log 2>&1 && { echo 'reset-arrivals: self-test fail: the unmade change passed'; exit 1; }; \
 	  grep '^FAIL slow: $(RESET_ARRIVALS_FAULT_SPARE)/RESET_B, which the change connects, is in no reset domain' \
 	  $(RESET_ARRIVALS_FAULTS)/unmade.log || { echo 'reset-arrivals: self-test fail: the unmade change did not fail on its pin'; exit 1; }
 	@echo 'reset-arrivals: self-test pass: the unmade change failed on $(RESET_ARRIVALS_FAULT_SPARE)/RESET_B'
+	$(call reset_arrivals,$<,$(RESET_ARRIVALS_FAULTS)/kept) --corners slow --spef-dir $(CLOCK_SKEW_PARASITICS) \
+	  > $(RESET_ARRIVALS_FAULTS)/kept.log 2>&1; \
+	  grep '^slow .* cluster .*: $(RESET_ARRIVALS_FAULT_NODE) ' $(RESET_ARRIVALS_FAULTS)/kept.log \
+	  || { echo 'reset-arrivals: self-test fail: $(RESET_ARRIVALS_FAULT_NODE) is no node kept for a cluster'; exit 1; }; \
+	  ! grep '^FAIL .*$(RESET_ARRIVALS_FAULT_NODE) ' $(RESET_ARRIVALS_FAULTS)/kept.log \
+	  || { echo 'reset-arrivals: self-test fail: the layout as it is fails on $(RESET_ARRIVALS_FAULT_NODE) already'; exit 1; }
+	scripts/reset_def_fault --def $< --out $(RESET_ARRIVALS_FAULTS)/downsized.def --node $(RESET_ARRIVALS_FAULT_NODE) \
+	  --cell $(RESET_ARRIVALS_FAULT_CELL)
+	$(call reset_arrivals,$(RESET_ARRIVALS_FAULTS)/downsized.def,$(RESET_ARRIVALS_FAULTS)/downsized) --corners slow \
+	  --spef-dir $(CLOCK_SKEW_PARASITICS) > $(RESET_ARRIVALS_FAULTS)/downsized.log 2>&1 \
+	  && { echo 'reset-arrivals: self-test fail: the downsized copy passed'; exit 1; }; \
+	  grep '^FAIL slow u_core_reset: tree node $(RESET_ARRIVALS_FAULT_NODE) ($(RESET_ARRIVALS_FAULT_CELL)) drives .* over the bound of its cell' \
+	  $(RESET_ARRIVALS_FAULTS)/downsized.log \
+	  && grep '^FAIL slow u_core_reset: kept node $(RESET_ARRIVALS_FAULT_NODE) ($(RESET_ARRIVALS_FAULT_CELL)) keeps .* under the reserve' \
+	  $(RESET_ARRIVALS_FAULTS)/downsized.log \
+	  || { echo 'reset-arrivals: self-test fail: the downsized copy did not fail on $(RESET_ARRIVALS_FAULT_NODE)'; exit 1; }
+	@echo 'reset-arrivals: self-test pass: the copy with $(RESET_ARRIVALS_FAULT_NODE) downsized to $(RESET_ARRIVALS_FAULT_CELL) failed its bound and its reserve'
 
 # An ECO layout against its base: every component, and every layer below Metal1 by XOR. Every
 # other layer is compared too and reported as a mask to remake or equal, without a verdict.

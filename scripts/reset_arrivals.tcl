@@ -1,7 +1,7 @@
 # Sourced in a timing session with one corner, the layout, its parasitics and the functional
-# constraints loaded; the caller sets arrival_file, fault_file and node_file. Domains and sinks
-# are found by tracing every clear and set pin back through buffers and inverters, as the layout
-# has them.
+# constraints loaded; the caller sets arrival_file, fault_file, node_file and pin_file. Domains
+# and sinks are found by tracing every clear and set pin back through buffers and inverters, as
+# the layout has them.
 
 proc kind_of {master} {
   set name [$master getName]
@@ -188,6 +188,15 @@ proc driver_of_inst {inst} {
   }
   return NULL
 }
+
+# the clear pin of the loaded library that loads most, for the load that a node keeps free
+set pin_cap 0.0
+foreach lib_pin [get_lib_pins */*/RESET_B] {
+  set pin_cap [expr {max($pin_cap, [get_property $lib_pin capacitance])}]
+}
+set pin_out [open $pin_file w]
+puts $pin_out "RESET_B\t[number $pin_cap]"
+close $pin_out
 
 set out [open $arrival_file w]
 set node_out [open $node_file w]
