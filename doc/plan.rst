@@ -993,18 +993,35 @@ pins plus a star of wires from its centre at the placement's wire capacitance,
 is over 0.47 pF, the bound of ``sg13g2_buf_16``, the largest buffer. The
 buffers are grouped again in the same way, level by level, and a level is
 added while the top buffers' load is over that bound, up to one root beside
-the driver. Each buffer is then the smallest ``sg13g2_buf_*`` whose output
-transition stays within 0.2 ns at the slow corner for its estimated load, and
-the stage fails where a node is over the bound of the largest buffer, before
-or after legalization. Delay cells stand between the driver and the root of
-some domains (see below). The nets of the top three levels, the delay cells'
-nets and the driver's net take the routing rule of the trunks
+the driver. Each buffer is then the smallest ``sg13g2_buf_*`` whose bound, the
+load at which its output transition stays within 0.2 ns at the slow corner
+(``RESET_TREE_BUFFERS``), holds its placement estimate times 1.25
+(``RESET_TREE_ESTIMATE_FACTOR``): on release 1.2's layout the extracted slow
+load of the nodes was up to 1.15 times the builder's estimate, and up to 1.36
+times on a few nets that the router took round a detour. After legalization a
+node over its bound takes the next size, and the stage fails where one is
+still over after five rounds. Delay cells stand between the driver and the
+root of some domains (see below). The nets of the top three levels, the delay
+cells' nets and the driver's net take the routing rule of the trunks
 (``RESET_TREE_NDR_LEVELS``). The tree's cells and nets are kept from the later
 repairs, so that no chain can grow on it again. The figures below are from the
 reset arrival report (``scripts/reset_arrivals``) on the final layout of
 release 1.2, run 22 (commit ``1fcb542``), with the sign-off's extracted
 parasitics. Arrival is counted from the synchronizer's clock edge to each
 clear or set pin.
+
+From release 1.3 the core tree keeps room for the next metal change. For each
+spare cluster with a ``core_clk`` flop within 150 um of its centre, its first
+level has a node of its own, ``reset_core_1_<cluster>``, which drives the up
+to six sinks nearest the centre within 150 um (or the nearest sink alone) and
+stands within 150 um of it, so that two of its eight loads are free for a
+spare flop. The builder lays the cluster grid as the spare cell stage does,
+and takes the flops within 170 um, since later legalization moves them. Such a
+node is sized against its bound less two ``RESET_B`` pins (the kit's largest,
+``sg13g2_sdfrbp_1``, at the slow corner) and two 200 um wires at the
+placement's wire capacitance, and the stage fails where one stands over 200 um
+from its cluster's centre or releases before the core budget below at the fast
+corner (``RESET_TREE_RESERVE_*``).
 
 .. list-table::
    :header-rows: 1
@@ -1048,12 +1065,22 @@ domain's slack, which is 6.132 ns for recovery and 1.793 ns for removal at
 the slow corner and 0.773 ns for removal at the fast corner. The largest node
 loads on the extracted layout at the slow corner are 0.294 pF (core root),
 0.189 pF (reg, ``reset_reg_1_3``), 0.074 pF (rx path) and 0.029 pF (rx),
-against the bound of 0.47 pF. Until release 1.1 one node of the core tree
-drove 0.49 pF and took ``sg13g2_buf_16`` regardless. The report
-fails where a sink has no arrival, where a chain is longer than the tree's
-levels plus the domain's delay cells plus two, where a tree node drives more
-than the bound at either corner, and where the least delay at the fast corner
-is under the domain's minimum-delay budget below.
+against the bound of 0.47 pF that the report then held every node to. Until
+release 1.1 one node of the core tree drove 0.49 pF and took ``sg13g2_buf_16``
+regardless. The report fails where a sink has no arrival, where a chain is
+longer than the tree's levels plus the domain's delay cells plus two, where the
+least delay at the fast corner is under the domain's minimum-delay budget
+below, and, from release 1.3, where a tree node's extracted slow load is over
+its own cell's bound in the builder's table (the delay cells' by the same rule,
+``RESET_TREE_DELAY_BOUNDS``). It knows a node kept for a cluster by its name,
+and fails where one has more than six loads, keeps less of its bound free on
+its extracted slow load than the two pins and wires above, or releases under
+the core budget at the fast corner. Its node tables carry each node's slow
+load, bound and what is left of it (``slow_load``, ``bound``, ``reserve``). Its
+self-test swaps the cell of ``reset_core_1_c5r3`` for ``sg13g2_buf_1`` in a
+copy of the final layout, read with the sign-off's extracted parasitics of that
+layout, which the copy shares since it moves no wire, and must fail that node
+on its bound and its reserve.
 
 A flop whose clock is up to one skew later than the synchronizer's passes
 removal at the fast corner when the reset's minimum delay, clock to Q
