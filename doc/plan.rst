@@ -1151,6 +1151,11 @@ final layout (run 22).
      - 0.895 ns
      - 2
 
+From release 1.3 the reg domain has three delay cells. With the nodes sized
+against their own bounds and the estimate factor, its tree is faster, and
+with two cells its least delay at the fast corner was 0.881 ns against its
+budget of 0.88 ns.
+
 Recovery and removal were met on every asynchronously reset flop at every
 corner (run 06, run 16 with the planned trees, run 20, and run 22 with the
 tables above).

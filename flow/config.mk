@@ -81,8 +81,9 @@ export RESET_TREE_RESERVE_PINS := 2
 export RESET_TREE_RESERVE_WIRE := 200
 export RESET_TREE_RESERVE_MIN_DELAY := 0.68
 # Delay cells ahead of a root, by domain, so that the least reset delay at the fast corner meets
-# the minimum-delay budget of its domain.
-export RESET_TREE_ROOT_DELAY_reg := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
+# the minimum-delay budget of its domain. The reg domain has a third since its nodes are sized
+# with the estimate factor: with two its least delay was 0.881 ns against its budget of 0.88 ns.
+export RESET_TREE_ROOT_DELAY_reg := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 export RESET_TREE_ROOT_DELAY_path := sg13g2_dlygate4sd3_1
 export RESET_TREE_ROOT_DELAY_rx := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 
