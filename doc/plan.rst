@@ -1154,7 +1154,8 @@ final layout (run 22).
 From release 1.3 the reg domain has three delay cells. With the nodes sized
 against their own bounds and the estimate factor, its tree is faster, and
 with two cells its least delay at the fast corner was 0.881 ns against its
-budget of 0.88 ns.
+budget of 0.88 ns (the reset arrival report on a layout of commit ``5dc6c0b``
+at four layout threads, with the sign-off's extracted parasitics).
 
 Recovery and removal were met on every asynchronously reset flop at every
 corner (run 06, run 16 with the planned trees, run 20, and run 22 with the
