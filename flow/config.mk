@@ -81,11 +81,13 @@ export RESET_TREE_RESERVE_PINS := 2
 export RESET_TREE_RESERVE_WIRE := 200
 export RESET_TREE_RESERVE_MIN_DELAY := 0.68
 # Delay cells ahead of a root, by domain, so that the least reset delay at the fast corner meets
-# the minimum-delay budget of its domain. The reg domain has a third since its nodes are sized
-# with the estimate factor: with two its least delay was 0.881 ns against its budget of 0.88 ns.
-export RESET_TREE_ROOT_DELAY_reg := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
-export RESET_TREE_ROOT_DELAY_path := sg13g2_dlygate4sd3_1
-export RESET_TREE_ROOT_DELAY_rx := sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
+# the minimum-delay budget of its domain, the first beside the root. The reg domain has a third
+# since its nodes are sized with the estimate factor: with two its least delay was 0.881 ns
+# against its budget of 0.88 ns. A buffer drives each root, because a delay cell has no larger
+# size and a root of sg13g2_buf_16 with its wire took it over its bound.
+export RESET_TREE_ROOT_DELAY_reg := sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
+export RESET_TREE_ROOT_DELAY_path := sg13g2_buf_4 sg13g2_dlygate4sd3_1
+export RESET_TREE_ROOT_DELAY_rx := sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 
 # spare cells, about 2% of the 25,509 logic cells of release 1.1, in clusters on a square grid
 export SPARE_CELLS := 510
