@@ -49,7 +49,13 @@ export SCAN_CORE_CHAINS := 6
 export SCAN_BAND := 60
 
 # placement
-export PLACE_DENSITY := 0.62
+# The target density holds at global placement only: repair, the reset trees, the spares and the
+# clock trees add their cells after it, and at 0.62 the tree-stage layout had 637 of its 1,763
+# occupied 28.8 um windows above 0.62 (90th percentile 0.71). The global route's edges over the
+# adjusted capacity lay in the densest of them, two logic blocks east of the centre, on the gcell
+# columns under the TopMetal1 pins, whose stacked vias leave about two vertical tracks. At 0.55,
+# 0.62 scaled by 0.62/0.71, the 90th percentile at the tree stage is 0.62 again.
+export PLACE_DENSITY := 0.55
 export PLACE_SEED := 1
 export PLACE_PORT_REGISTERS := pcs_tx_* xbar_out_* xbar_in_ready stop_ack link_up reg_ack reg_err reg_rdata*
 export PLACE_PORT_REGISTER_DISTANCE := 120
