@@ -127,6 +127,7 @@ export ROUTE_CONGESTION_ITERATIONS := 100
 export ROUTE_SETUP_MARGIN := 0.05
 export ROUTE_DIODE := sg13g2_antennanp
 export ROUTE_ANTENNA_MARGIN := 10
+export ROUTE_PORT_BUFFER := sg13g2_buf_2
 # The fill cells as wide as a decap or wider are left out, since the widest cell that fits is taken.
 export ROUTE_FILL_CELLS := sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
 

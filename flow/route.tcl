@@ -12,6 +12,30 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -skip_pin_swap
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+
+# Each input port drives its buffer and no logic. A setup repair may take a port's buffer out of
+# the way of a late load and tie that load to the port's net; a buffer beside the port takes such
+# loads back.
+set port_buffer [[ord::get_db] findMaster $::env(ROUTE_PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![$master isSequential] && ![regexp {^sg13g2_(buf|inv|antenna)} [$master getName]]} {
+      lappend loads [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
+    }
+  }
+  if {[llength $loads]} {
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    insert_buffer -buffer_cell [$port_buffer getName] -load_pins $loads -buffer_name port_buffer -net_name port_buffer_net \
+      -location [list [expr {double([$pin xCenter]) / $dbu}] [expr {double([$pin yCenter]) / $dbu}]]
+    puts "route: [$bterm getName] drove [llength $loads] logic pins, now behind a port buffer"
+  }
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
