@@ -95,14 +95,26 @@ export RESET_TREE_ROOT_DELAY_reg := sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_dly
 export RESET_TREE_ROOT_DELAY_path := sg13g2_buf_4 sg13g2_dlygate4sd3_1
 export RESET_TREE_ROOT_DELAY_rx := sg13g2_buf_4 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 
-# spare cells, about 2% of the 25,509 logic cells of release 1.1, in clusters on a square grid
+# spare cells, about 2% of the 25,509 logic cells of release 1.1, in clusters on a square grid.
+# The base kit holds what the metal change of release 1.2.1 took from its cluster (a flop, two
+# nand2, three inv, an a21o and an o21ai), so that any cluster can take a change of that size,
+# with a nor2 and a mux2. An extra kit adds one nand2, nor2, inv, a21o, o21ai and flop, and the
+# xor2 and buf_8, which that change did not need.
 export SPARE_CELLS := 510
 export SPARE_PITCH := 330
 export SPARE_DISTANCE := 340
 export SPARE_CLUSTER_WIDTH := 40
-export SPARE_BASE_KIT := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21o_1 sg13g2_xor2_1 \
+export SPARE_BASE_KIT := sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_inv_1 sg13g2_inv_1 \
+  sg13g2_mux2_1 sg13g2_a21o_1 sg13g2_o21ai_1 sg13g2_sdfrbp_1
+export SPARE_EXTRA_KIT := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_a21o_1 sg13g2_o21ai_1 sg13g2_xor2_1 \
   sg13g2_buf_8 sg13g2_sdfrbp_1
-export SPARE_EXTRA_KIT := sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_o21ai_1 sg13g2_sdfrbp_1
+# Room for a later change on each cluster with a core_clk flop within SPARE_BOUND_REACH um of its
+# point: an ungated core_clk leaf within SPARE_LEAF_REACH and a core reset node within
+# SPARE_NODE_REACH, each with SPARE_FREE_LOADS free loads under the fanout limit (Manhattan, um).
+export SPARE_BOUND_REACH := 150
+export SPARE_LEAF_REACH := 150
+export SPARE_NODE_REACH := 200
+export SPARE_FREE_LOADS := 2
 # The tree builder stopped on a dont_touch flop on another kit. It runs through here, where the
 # spare flops' clock pins are tied.
 export SPARE_FLOP_DONT_TOUCH := 1

@@ -125,10 +125,211 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# Room for a later metal-only change: each spare cluster with a core_clk flop within
+# SPARE_BOUND_REACH of its point (a bounded cluster) gets SPARE_FREE_LOADS placeholder sinks at
+# that point on the net behind the root gate. The tree builder clusters, places and sizes a leaf
+# with them as loads; they are removed after the build, which leaves that leaf, ungated, with as
+# many free loads under the fanout limit. Cluster points and names are those of the spare plan.
+set plan_path [file join [file dirname $::env(FLOW_IN)] spares.tsv]
+if {![file exists $plan_path]} {
+  error "cts: no spare plan $plan_path"
+}
+set cluster_points [dict create]
+set plan_stream [open $plan_path]
+gets $plan_stream
+while {[gets $plan_stream line] >= 0} {
+  lassign [split $line "\t"] name master cluster cluster_x cluster_y role
+  if {$role eq "spare"} {
+    dict set cluster_points $cluster [list $cluster_x $cluster_y]
+  }
+}
+close $plan_stream
+if {![dict size $cluster_points]} {
+  error "cts: $plan_path lists no spare cluster"
+}
+set core_flops {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[[$iterm getMTerm] getName] ne "CLK" || [$master isBlock] || ![$master isSequential]
+      || [string match sg13g2_*lgcp_* [$master getName]] || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  lappend core_flops [centre_of [$inst getBBox]]
+}
+set gated_net [[$root_gate findITerm GCLK] getNet]
+set placeholder_master [[ord::get_db] findMaster sg13g2_sdfrbp_1]
+set placeholders [dict create]
+dict for {cluster point} $cluster_points {
+  lassign $point px py
+  set nearest inf
+  foreach flop $core_flops {
+    lassign $flop fx fy
+    set nearest [expr {min($nearest, abs($fx - $px) + abs($fy - $py))}]
+  }
+  if {$nearest > $::env(SPARE_BOUND_REACH)} {
+    puts [format "cts: cluster %s unbounded, nearest core_clk flop %.1f um" $cluster $nearest]
+    continue
+  }
+  for {set i 0} {$i < $::env(SPARE_FREE_LOADS)} {incr i} {
+    set inst [odb::dbInst_create $block $placeholder_master "cts_placeholder_${cluster}_$i"]
+    $inst setLocation [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm CLK] connect $gated_net
+    dict lappend placeholders $cluster $inst
+  }
+}
+puts "cts: [llength $core_flops] core_clk flops, [dict size $placeholders] of [dict size $cluster_points] spare clusters bounded, $::env(SPARE_FREE_LOADS) placeholder sinks each"
+
 # Clock nets keep the kit's fanout limit of 8, and the port net holds only the root gate and the
 # free-running root.
 set_cts_config -skip_nets [concat core_clk [lsearch -all -inline -not -glob $local_nets core_free*]]
 clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+
+# the placeholders leave, and each bounded cluster's leaf keeps their loads free
+dict for {cluster insts} $placeholders {
+  lassign [dict get $cluster_points $cluster] px py
+  set text {}
+  foreach inst $insts {
+    set net [[$inst findITerm CLK] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    [$inst findITerm CLK] disconnect
+    odb::dbInst_destroy $inst
+    if {$driver eq "NULL"} {
+      error "cts: placeholder of cluster $cluster is on no driven net"
+    }
+    set leaf [$driver getInst]
+    lassign [centre_of [$leaf getBBox]] lx ly
+    set loads [expr {[llength [$net getITerms]] - 1}]
+    lappend text [format "%s %s %.1f um %d loads" [$leaf getName] [[$leaf getMaster] getName] \
+      [expr {abs($lx - $px) + abs($ly - $py)}] $loads]
+  }
+  puts "cts: cluster $cluster: [join [lsort -unique $text] {; }]"
+}
+
+# A leaf buffer that leads up through buffers alone to the root gate is ungated, the kind that the
+# metal-only stage's clock edit takes.
+proc ungated_leaf {inst} {
+  while {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      return 0
+    }
+    set inst [[[$input getNet] getFirstOutput] getInst]
+  }
+  return [expr {$inst eq $::root_gate}]
+}
+proc load_count {net} {
+  return [expr {[llength [$net getITerms]] - 1}]
+}
+# leaf buffers: tree buffers that drive no buffer or gate, with the flops behind them
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [$inst findITerm X] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set flops {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[[$iterm getMTerm] getName] ne "CLK" || [$master isBlock] || ![$master isSequential]
+        || [string match sg13g2_*lgcp_* [$master getName]]} {
+      set leaf 0
+      break
+    }
+    lappend flops [$iterm getInst]
+  }
+  if {$leaf && [ungated_leaf $inst]} {
+    dict set leaves $inst $flops
+  }
+}
+
+# A bounded cluster left with no such leaf within reach, less a margin for legalization, gets one
+# beside its nearest flop on such a leaf whose parent net has room: the flop moves to a sibling of
+# its leaf, of the same cell on the same parent net, so that its arrival stays that of its level.
+set most_loads [expr {$::env(RESET_TREE_FANOUT) - $::env(SPARE_FREE_LOADS)}]
+set reach [expr {$::env(SPARE_LEAF_REACH) - 10.0}]
+set added 0
+dict for {cluster insts} $placeholders {
+  lassign [dict get $cluster_points $cluster] px py
+  set found 0
+  dict for {leaf flops} $leaves {
+    lassign [centre_of [$leaf getBBox]] lx ly
+    if {[llength $flops] <= $most_loads && abs($lx - $px) + abs($ly - $py) <= $reach} {
+      set found 1
+      break
+    }
+  }
+  if {$found} {
+    continue
+  }
+  set best {}
+  set nearest_leaf {}
+  dict for {leaf flops} $leaves {
+    set parent [[$leaf findITerm A] getNet]
+    if {[load_count $parent] >= $::env(RESET_TREE_FANOUT)} {
+      continue
+    }
+    lassign [centre_of [$leaf getBBox]] lx ly
+    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {![llength $nearest_leaf] || $distance < [lindex $nearest_leaf 0]} {
+      set nearest_leaf [list $distance $leaf $lx $ly]
+    }
+    foreach flop $flops {
+      if {[string match spare_* [$flop getName]]} {
+        continue
+      }
+      lassign [centre_of [$flop getBBox]] fx fy
+      set distance [expr {abs($fx - $px) + abs($fy - $py)}]
+      if {![llength $best] || $distance < [lindex $best 0]} {
+        set best [list $distance $leaf $flop $fx $fy]
+      }
+    }
+  }
+  if {![llength $nearest_leaf]} {
+    puts "cts: cluster $cluster: no ungated leaf with room above it, no leaf added"
+    continue
+  }
+  # Beside the nearest flop on such a leaf, which moves to it; where that flop is out of reach, a
+  # leaf with no load goes a quarter of the way from the cluster's point to the nearest such leaf.
+  if {[llength $best] && [lindex $best 0] <= $reach} {
+    lassign $best distance leaf flop fx fy
+    set sx [expr {$fx + 0.25 * ($px - $fx)}]
+    set sy [expr {$fy + 0.25 * ($py - $fy)}]
+  } else {
+    lassign $nearest_leaf distance leaf lx ly
+    set flop ""
+    set sx [expr {$px + 0.25 * ($lx - $px)}]
+    set sy [expr {$py + 0.25 * ($ly - $py)}]
+  }
+  set sibling [odb::dbInst_create $block [$leaf getMaster] "clkbuf_spare_$cluster"]
+  set net [odb::dbNet_create $block "clknet_spare_$cluster"]
+  $net setSigType CLOCK
+  [$sibling findITerm A] connect [[$leaf findITerm A] getNet]
+  [$sibling findITerm X] connect $net
+  if {$flop ne ""} {
+    [$flop findITerm CLK] disconnect
+    [$flop findITerm CLK] connect $net
+    dict set leaves $leaf [lsearch -all -inline -not -exact [dict get $leaves $leaf] $flop]
+  }
+  $sibling setLocation [expr {round($sx * $dbu)}] [expr {round($sy * $dbu)}]
+  $sibling setPlacementStatus PLACED
+  dict set leaves $sibling [expr {$flop eq "" ? {} : [list $flop]}]
+  incr added
+  puts [format "cts: cluster %s: leaf %s (%s) added %s, %.1f um from the point, sibling of %s" $cluster \
+    [$sibling getName] [[$leaf getMaster] getName] [expr {$flop eq "" ? "with no load" : "beside [$flop getName]"}] \
+    [expr {abs($sx - $px) + abs($sy - $py)}] [$leaf getName]]
+}
+puts "cts: [dict size $placeholders] bounded clusters, $added leaves added after the build"
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -129,23 +129,21 @@ proc place_near {inst x y} {
 
 foreach cluster $clusters {
   lassign $cluster name cx cy
+  # each cell numbered from 0 among the cells of its kind in the cluster, base kit first
   set cells {}
-  foreach cell $base_kit {
-    lappend cells $cell 0
-  }
-  for {set kit 1} {$kit <= [dict get $extras $name]} {incr kit} {
-    foreach cell $extra_kit {
-      lappend cells $cell $kit
-    }
+  set numbers [dict create]
+  foreach cell [concat $base_kit [lrepeat [dict get $extras $name] {*}$extra_kit]] {
+    lappend cells $cell [expr {[dict exists $numbers $cell] ? [dict get $numbers $cell] : 0}]
+    dict incr numbers $cell
   }
   set row_y [expr {$cy - ($cy - [$core yMin]) % $row_height}]
   set start_x [expr {$cx - $cluster_width / 2}]
   set x $start_x
   set row_index 0
-  foreach {cell kit} $cells {
+  foreach {cell number} $cells {
     set master [spare_master $cell]
     set short [string range $cell 7 end]
-    set spare [odb::dbInst_create $block $master "spare_${name}_${short}_$kit"]
+    set spare [odb::dbInst_create $block $master "spare_${name}_${short}_$number"]
     set pieces [list $spare]
     foreach mterm [$master getMTerms] {
       if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
@@ -154,8 +152,8 @@ foreach cluster $clusters {
       set pin [$mterm getName]
       set tie_master [expr {$pin eq "RESET_B" ? $tiehi : $tielo}]
       set tie_pin [expr {$pin eq "RESET_B" ? "L_HI" : "L_LO"}]
-      set tie [odb::dbInst_create $block $tie_master "spare_${name}_tie_${short}_${kit}_$pin"]
-      set net [odb::dbNet_create $block "spare_${name}_${short}_${kit}_$pin"]
+      set tie [odb::dbInst_create $block $tie_master "spare_${name}_tie_${short}_${number}_$pin"]
+      set net [odb::dbNet_create $block "spare_${name}_${short}_${number}_$pin"]
       [$tie findITerm $tie_pin] connect $net
       [$spare findITerm $pin] connect $net
       lappend pieces $tie
