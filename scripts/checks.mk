@@ -366,7 +366,9 @@ spare_cells = scripts/spare_cells --def $(1) --settings flow/config.mk --plan $(
   --lef $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   --cdl $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
   --models $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models/sg13g2_moslv_parm.lib \
-  --reset-nodes $(CHECK_SPARES_RESET_NODES) --reset-budget $(CHECK_SPARES_RESET_BUDGET) --fanout $(RESET_TREE_FANOUT)
+  --reset-nodes $(CHECK_SPARES_RESET_NODES) --reset-budget $(CHECK_SPARES_RESET_BUDGET) --fanout $(RESET_TREE_FANOUT) \
+  --free-loads $(SPARE_FREE_LOADS) --bound-reach $(SPARE_BOUND_REACH) --leaf-reach $(SPARE_LEAF_REACH) \
+  --node-reach $(SPARE_NODE_REACH)
 
 .PHONY: spare-cells spare-cells-selftest
 spare-cells: $(CHECK_SPARES_DEF)
@@ -377,13 +379,18 @@ spare-cells: $(CHECK_SPARES_DEF)
 # Copies of the final DEF with one spare removed, one cluster moved 600 um east and one revision
 # partner removed. Each must fail with its own message, and the copy as it is must pass. So must
 # the change with one more line, which names a spare that the layout leaves unused, and a node
-# table that has one load less at a node than the layout.
+# table that has one load less at a node than the layout. Room for a later change: one bounded
+# cluster with every qualifying core_clk leaf within reach filled to the fanout limit (a DEF copy),
+# and the same cluster with every qualifying core reset node within reach made full (a node table
+# copy whose slow loads are raised to their bounds), each failing on that cluster. One leaf or
+# node alone would prove little where a cluster has several in reach.
 CHECK_SPARES_FAULTS := $(CHECKS_BUILD)/spare_cells_faults
 CHECK_SPARES_FAULT_CELL ?= spare_c4r3_nand2_1_0
 CHECK_SPARES_FAULT_CLUSTER ?= c4r3
 CHECK_SPARES_FAULT_PARTNER ?= spare_revision_2_tiehi
 CHECK_SPARES_FAULT_UNUSED ?= spare_c4r3_inv_1_0
 CHECK_SPARES_FAULT_NODE ?= reset_core_2_30
+CHECK_SPARES_ROOM_CLUSTER ?= c5r3
 spare_fault_removed = sed '/^ *- $(CHECK_SPARES_FAULT_CELL) /d'
 spare_fault_moved = python3 -c 'import re, sys; \
   shift = lambda m: m.group(1) + str(int(m.group(2)) + 600000) + m.group(3); \
@@ -408,7 +415,8 @@ endef
 
 spare-cells-selftest: $(CHECK_SPARES_DEF)
 	rm -rf $(CHECK_SPARES_FAULTS) && mkdir -p $(CHECK_SPARES_FAULTS)
-	$(call spare_cells,$<) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) > $(CHECK_SPARES_FAULTS)/intact.log 2>&1 \
+	$(call spare_cells,$<) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) --json $(CHECK_SPARES_FAULTS)/intact.json \
+	  > $(CHECK_SPARES_FAULTS)/intact.log 2>&1 \
 	  || { tail -5 $(CHECK_SPARES_FAULTS)/intact.log; echo "spare-cells: self-test fail: the intact copy failed"; exit 1; }
 	$(call spare_cells_fault,removed,$(spare_fault_removed),^FAIL $(CHECK_SPARES_FAULT_CELL): planned sg13g2_nand2_1, found no instance)
 	$(call spare_cells_fault,moved,$(spare_fault_moved),^FAIL cluster $(CHECK_SPARES_FAULT_CLUSTER): a cell stands)
@@ -421,7 +429,17 @@ spare-cells-selftest: $(CHECK_SPARES_DEF)
 	! cmp -s $(CHECK_SPARES_RESET_NODES) $(CHECK_SPARES_FAULTS)/nodes.tsv || { echo "spare-cells: the node damage did not apply"; exit 1; }
 	$(call spare_cells_expect_fail,nodes,$(call spare_cells,$<) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) \
 	  --reset-nodes $(CHECK_SPARES_FAULTS)/nodes.tsv,node $(CHECK_SPARES_FAULT_NODE) has .* loads there and .* in this layout)
-	echo "spare-cells: self-test pass: 3 damaged copies, a change that names an unused spare and a node table of another layout failed, each with its message"
+	scripts/spare_cells_fault leaves --json $(CHECK_SPARES_FAULTS)/intact.json --cluster $(CHECK_SPARES_ROOM_CLUSTER) \
+	  --source $< --out $(CHECK_SPARES_FAULTS)/full_leaves.def --fanout $(RESET_TREE_FANOUT) > $(CHECK_SPARES_FAULTS)/full_leaves.txt
+	cat $(CHECK_SPARES_FAULTS)/full_leaves.txt
+	$(call spare_cells_expect_fail,full_leaves,$(call spare_cells,$(CHECK_SPARES_FAULTS)/full_leaves.def) \
+	  $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)),^FAIL cluster $(CHECK_SPARES_ROOM_CLUSTER) (bounded.*): no ungated core_clk leaf)
+	scripts/spare_cells_fault nodes --json $(CHECK_SPARES_FAULTS)/intact.json --cluster $(CHECK_SPARES_ROOM_CLUSTER) \
+	  --source $(CHECK_SPARES_RESET_NODES) --out $(CHECK_SPARES_FAULTS)/full_nodes.tsv > $(CHECK_SPARES_FAULTS)/full_nodes.txt
+	cat $(CHECK_SPARES_FAULTS)/full_nodes.txt
+	$(call spare_cells_expect_fail,full_nodes,$(call spare_cells,$<) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) \
+	  --reset-nodes $(CHECK_SPARES_FAULTS)/full_nodes.tsv,^FAIL cluster $(CHECK_SPARES_ROOM_CLUSTER) (bounded.*): no u_core_reset node)
+	echo "spare-cells: self-test pass: 3 damaged copies, a change that names an unused spare, a node table of another layout, and cluster $(CHECK_SPARES_ROOM_CLUSTER) with its leaves and its reset nodes full failed, each with its message"
 
 # Every register of the synthesized netlist against the final netlist, by name: the same cell kind
 # apart from the scan twin and the drive strength, the same clear and set connection and loads on
