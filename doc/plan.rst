@@ -1650,55 +1650,72 @@ Spare mix
 ~~~~~~~~~
 
 The spares are grouped in clusters. Every cluster holds one base kit, and the
-clusters that serve most logic hold extra kits as well.
+clusters that serve most logic hold extra kits as well. From release 1.3 the
+counts follow what the metal-only change of release 1.2.1 (``STATUS`` bit 6)
+took from its cluster ``c5r3``: one flop, two ``nand2_1``, three ``inv_1``, one
+``a21o_1`` and one ``o21ai_1``. That cluster held three extra kits and still
+had only the base kit's one ``a21o_1``, which the change used up, and the 29
+clusters of release 1.2 with the base kit alone had no ``o21ai_1`` and one
+``inv_1``. The
+base kit therefore holds the whole of that change, so that any cluster can take
+a fix of its size, and the cells that it did not need are fewer.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 12 54
+   :widths: 20 9 9 62
 
    * - Cell
      - Base kit
      - Extra kit
-     - Use in a late fix
+     - Use in a late fix, and the reason for the count
    * - ``sg13g2_nand2_1``
+     - 2
      - 1
-     - 1
-     - a qualifying term, a missing condition in a decode
+     - a qualifying term, a missing condition in a decode; the change of
+       release 1.2.1 used two, in its clear term
    * - ``sg13g2_nor2_1``
      - 1
      - 1
-     - the same with active-low terms
+     - the same with active-low terms; unused by that change, one kept for
+       the other polarity
    * - ``sg13g2_inv_1``
+     - 3
      - 1
-     - 1
-     - a wrong polarity, or a NAND or NOR turned into AND or OR
+     - a wrong polarity, or a NAND or NOR turned into AND or OR; that change
+       used three
    * - ``sg13g2_mux2_1``
      - 1
-     - 1
-     - a hold or select term ahead of a register, a bypass
+     -
+     - a hold or select term ahead of a register, a bypass; unused by that
+       change, one a cluster
    * - ``sg13g2_a21o_1``
      - 1
-     -
-     - an extra set or load term (AND-OR)
+     - 1
+     - an extra set or load term (AND-OR); that change used one and its
+       cluster had no other, so each extra kit now adds one
    * - ``sg13g2_o21ai_1``
-     -
      - 1
-     - an extra clear term (OR-AND, inverted)
+     - 1
+     - an extra clear term (OR-AND, inverted); that change used one, from an
+       extra kit, so the base kit now has one
    * - ``sg13g2_xor2_1``
-     - 1
      -
-     - a parity or compare bit, a conditional inversion
+     - 1
+     - a parity or compare bit, a conditional inversion; unused by that
+       change, in the extra kits only
    * - ``sg13g2_buf_8``
-     - 1
      -
-     - a long wire from a spare to a far load
+     - 1
+     - a long wire from a spare to a far load; that change needed none, so
+       in the extra kits only
    * - ``sg13g2_sdfrbp_1``
      - 1
      - 1
-     - a state bit, a pipeline stage or a sticky flag, with asynchronous clear
+     - a state bit, a pipeline stage or a sticky flag, with asynchronous
+       clear; that change used one
    * - cells
+     - 10
      - 8
-     - 6
      -
 
 Most fixes of a state machine need one state bit and a few gates around it,
@@ -1711,7 +1728,8 @@ Count and sharing
 
 The spares are about 2% of the 25,509 logic cells of release 1.1, 510 cells
 (``SPARE_CELLS``), tie cells not counted. Each cluster takes a base kit, and
-the rest, ``(510 - 8 N) / 6`` extra kits for N clusters, rounded down, is
+the rest, ``(510 - 10 N) / 8`` extra kits for N clusters, rounded down (8 kits
+for 44 clusters, 504 spares in all), is
 shared out in proportion to the logic cells of each cluster's tile by the
 largest remainder. A cluster's tile is the part of the standard-cell area that
 lies nearer to it than to any other cluster. Its logic cells are counted on
@@ -1764,6 +1782,51 @@ its clear pin to a node of that domain's reset tree. The distance from each
 cluster to the nearest leaf buffer of ``core_clk``, ``rx_clk`` and ``reg_clk``
 is measured on the layout and given in the results below.
 
+Room for a later change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A spare flop needs a clock leaf and a reset node with free loads near its
+cluster, and the tree builders place leaves and nodes only over sinks: the
+clusters in the pockets east of the keep-out, in the macro channels and at the
+rx end have no ``core_clk`` flop near them. Distances are Manhattan, from the
+cluster's point as the spare plan gives it. A cluster is bounded when a
+``core_clk`` flop (a sink of its tree, gated or not, spares apart) lies within
+150 um of its point (``SPARE_BOUND_REACH``). Each bounded cluster needs an
+ungated ``core_clk`` leaf behind the root gate (a leaf buffer led up to
+``u_clock_ctrl.u_root_gate.u_cell`` by buffers alone, which the metal-only
+stage's ``clock`` edit takes) within 150 um (``SPARE_LEAF_REACH``) with at
+least two free loads under the kit's fanout limit of 8, so at most six loads
+(``SPARE_FREE_LOADS``), and a core reset node within 200 um
+(``SPARE_NODE_REACH``) with two free loads, its extracted slow load plus its
+reserve within its cell's bound and its least fast-corner delay within the core
+budget. The other clusters are listed with their distances.
+
+The clock tree stage gives each bounded cluster two placeholder sinks, flops
+of the spare flop's cell at the cluster's point on the net behind the root
+gate, so that the tree builder clusters, places and sizes a leaf with the load
+that it will carry; they are removed after the build. Where the builder put
+them on a leaf farther than the reach, or on two leaves, the stage adds a leaf
+after the build: a sibling of the leaf of the cluster's nearest flop on an
+ungated leaf, of the same cell on the same parent net where that net has room,
+placed a quarter of the way from that flop to the cluster's point, and the
+flop moves onto it. Where no such flop lies within reach, the sibling goes
+with no load a quarter of the way from the cluster's point to the nearest such
+leaf. The reset node is the reset tree builder's part.
+
+``scripts/spare_cells`` lists for each cluster its distance to the nearest
+``core_clk`` flop and whether it is bounded, its nearest qualifying leaf and
+node with their distances and loads and how many of each lie within reach,
+and, with no bound, the nearest ``reg_clk`` and ``rx_clk`` leaves led from
+their ports by buffers alone and the nearest nodes of the other reset domains
+with free loads. It reads the nodes from the reset arrival report's node table
+by column name (``slow_load``, ``bound`` and ``reserve`` among them) and fails
+where a column is missing. It fails a bounded cluster without its leaf or its
+node. Its self-test takes one bounded cluster (``CHECK_SPARES_ROOM_CLUSTER``)
+and fills every qualifying leaf within its reach to the fanout limit in a DEF
+copy, and raises the slow load of every qualifying node within its reach past
+its bound in a node table copy; each copy must fail on that cluster. Taking one
+leaf or node alone would pass wherever a cluster has several in reach.
+
 The spare flops stand outside the scan chains. A flop with a dead clock in a
 chain would stop the shift at that flop and break every pattern behind it.
 The chains are stitched as in release 1.1, and the spare flops do not enter
@@ -1793,7 +1856,9 @@ Names
 Spares are named ``spare_<cluster>_<cell>_<n>`` and their ties
 ``spare_<cluster>_tie_<cell>_<n>_<pin>``, where ``<cluster>`` is ``c<column>r<row>``
 of the grid point, ``<cell>`` the cell name without the ``sg13g2_`` prefix and
-``<n>`` the kit. The revision partners are ``spare_revision_<b>_tiehi`` (or
+``<n>`` counts the cells of that kind in the cluster from 0, base kit first
+(until release 1.2.1 it was the kit, which held one cell of each kind). The
+revision partners are ``spare_revision_<b>_tiehi`` (or
 ``_tielo`` where the bit's parameter is 1).
 
 Decoupling fill

@@ -382,7 +382,7 @@ spare-cells: $(CHECK_SPARES_DEF)
 # table that has one load less at a node than the layout. Room for a later change: one bounded
 # cluster with every qualifying core_clk leaf within reach filled to the fanout limit (a DEF copy),
 # and the same cluster with every qualifying core reset node within reach made full (a node table
-# copy whose slow loads are raised to their bounds), each failing on that cluster. One leaf or
+# copy whose slow loads are raised past their bounds), each failing on that cluster. One leaf or
 # node alone would prove little where a cluster has several in reach.
 CHECK_SPARES_FAULTS := $(CHECKS_BUILD)/spare_cells_faults
 CHECK_SPARES_FAULT_CELL ?= spare_c4r3_nand2_1_0
@@ -390,7 +390,7 @@ CHECK_SPARES_FAULT_CLUSTER ?= c4r3
 CHECK_SPARES_FAULT_PARTNER ?= spare_revision_2_tiehi
 CHECK_SPARES_FAULT_UNUSED ?= spare_c4r3_inv_1_0
 CHECK_SPARES_FAULT_NODE ?= reset_core_2_30
-CHECK_SPARES_ROOM_CLUSTER ?= c5r3
+CHECK_SPARES_ROOM_CLUSTER ?= c3r2
 spare_fault_removed = sed '/^ *- $(CHECK_SPARES_FAULT_CELL) /d'
 spare_fault_moved = python3 -c 'import re, sys; \
   shift = lambda m: m.group(1) + str(int(m.group(2)) + 600000) + m.group(3); \
