@@ -1804,14 +1804,19 @@ budget. The other clusters are listed with their distances.
 The clock tree stage gives each bounded cluster two placeholder sinks, flops
 of the spare flop's cell at the cluster's point on the net behind the root
 gate, so that the tree builder clusters, places and sizes a leaf with the load
-that it will carry; they are removed after the build. Where the builder put
-them on a leaf farther than the reach, or on two leaves, the stage adds a leaf
-after the build: a sibling of the leaf of the cluster's nearest flop on an
-ungated leaf, of the same cell on the same parent net where that net has room,
-placed a quarter of the way from that flop to the cluster's point, and the
-flop moves onto it. Where no such flop lies within reach, the sibling goes
-with no load a quarter of the way from the cluster's point to the nearest such
-leaf. The reset node is the reset tree builder's part.
+that it will carry; they are removed after the build. The builder often puts
+them on a leaf far from the cluster, beside its branch, or on two leaves. A
+cluster then left without a leaf within reach (less 10 um for legalization) is
+mended after the build. Where a leaf of the tree with room stands at most
+80 um beyond that (``CTS_SPARE_NUDGE``), the leaf moves toward the cluster's
+point until it is 5 um inside, a leaf once only. Otherwise the stage adds a sibling of the leaf
+of the cluster's nearest flop on an ungated leaf, port registers apart, of the
+same cell on the same parent net where that net has room, a quarter of the way
+from that flop to the cluster's point, and the flop moves onto it. Where no
+such flop lies within reach, the sibling goes with no load a quarter of the
+way from the cluster's point to the nearest such leaf. A sibling adds its
+input and a wire to its parent net, which delays that net's other leaves, so
+the move comes first. The reset node is the reset tree builder's part.
 
 ``scripts/spare_cells`` lists for each cluster its distance to the nearest
 ``core_clk`` flop and whether it is bounded, its nearest qualifying leaf and

@@ -132,6 +132,9 @@ export CTS_SETUP_MARGIN := 0.05
 export CTS_HOLD_MARGIN := 0.1
 # clock nets up to this many cells below their port take the wider rule
 export CTS_NDR_LEVELS := 3
+# A leaf with free loads this far beyond the reach of a bounded spare cluster moves toward it (um):
+# a sibling leaf added instead loads its parent net, which delays the other leaves there.
+export CTS_SPARE_NUDGE := 80
 
 # routing
 export ROUTE_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

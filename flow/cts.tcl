@@ -252,12 +252,63 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Registers on the paths of the port budgets, the ports as scripts/clock_arrivals.tcl names them:
+# the first flops from each port through logic. They keep their leaves, since their clock offset
+# from the mean is bounded.
+proc port_flops {} {
+  set found [dict create]
+  foreach {patterns direction} {
+    {pcs_rx_* xbar_out_ready xbar_in_* reg_req reg_we reg_addr* reg_wdata*} forward
+    {pcs_tx_* xbar_out_* xbar_in_ready reg_ack reg_err reg_rdata* stop_ack link_up} backward
+  } {
+    set nets {}
+    foreach bterm [$::block getBTerms] {
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+          lappend nets [$bterm getNet]
+        }
+      }
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {([$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL") || [$master isBlock]} {
+          dict set found $inst 1
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+set port_flops [port_flops]
+puts "cts: [dict size $port_flops] port registers keep their leaves"
+
 # A bounded cluster left with no such leaf within reach, less a margin for legalization, gets one
-# beside its nearest flop on such a leaf whose parent net has room: the flop moves to a sibling of
-# its leaf, of the same cell on the same parent net, so that its arrival stays that of its level.
+# beside its nearest flop (port registers apart) on such a leaf whose parent net has room: the
+# flop moves to a sibling of its leaf, of the same cell on the same parent net, so that its
+# arrival stays that of its level.
 set most_loads [expr {$::env(RESET_TREE_FANOUT) - $::env(SPARE_FREE_LOADS)}]
 set reach [expr {$::env(SPARE_LEAF_REACH) - 10.0}]
 set added 0
+set moved 0
+set moved_leaves [dict create]
 dict for {cluster insts} $placeholders {
   lassign [dict get $cluster_points $cluster] px py
   set found 0
@@ -269,6 +320,31 @@ dict for {cluster insts} $placeholders {
     }
   }
   if {$found} {
+    continue
+  }
+  # A leaf with room that stands at most CTS_SPARE_NUDGE um beyond the reach moves toward the
+  # cluster's point instead, once; the hand-built leaves stay where they are.
+  set near {}
+  dict for {leaf flops} $leaves {
+    if {[llength $flops] > $most_loads || [regexp {^(core_free|macro\d+_)} [$leaf getName]]
+        || [dict exists $moved_leaves $leaf]} {
+      continue
+    }
+    lassign [centre_of [$leaf getBBox]] lx ly
+    set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+    if {![llength $near] || $distance < [lindex $near 0]} {
+      set near [list $distance $leaf $lx $ly]
+    }
+  }
+  if {[llength $near] && [lindex $near 0] <= $reach + $::env(CTS_SPARE_NUDGE)} {
+    lassign $near distance leaf lx ly
+    set share [expr {($distance - ($reach - 5.0)) / $distance}]
+    lassign [$leaf getLocation] x y
+    $leaf setLocation [expr {round($x + $share * ($px - $lx) * $dbu)}] [expr {round($y + $share * ($py - $ly) * $dbu)}]
+    puts [format "cts: cluster %s: leaf %s moved %.1f um toward the point, from %.1f um" $cluster [$leaf getName] \
+      [expr {$share * $distance}] $distance]
+    dict set moved_leaves $leaf 1
+    incr moved
     continue
   }
   set best {}
@@ -284,7 +360,7 @@ dict for {cluster insts} $placeholders {
       set nearest_leaf [list $distance $leaf $lx $ly]
     }
     foreach flop $flops {
-      if {[string match spare_* [$flop getName]]} {
+      if {[string match spare_* [$flop getName]] || [dict exists $port_flops $flop]} {
         continue
       }
       lassign [centre_of [$flop getBBox]] fx fy
@@ -328,7 +404,7 @@ dict for {cluster insts} $placeholders {
     [$sibling getName] [[$leaf getMaster] getName] [expr {$flop eq "" ? "with no load" : "beside [$flop getName]"}] \
     [expr {abs($sx - $px) + abs($sy - $py)}] [$leaf getName]]
 }
-puts "cts: [dict size $placeholders] bounded clusters, $added leaves added after the build"
+puts "cts: [dict size $placeholders] bounded clusters, $moved leaves moved toward one and $added leaves added after the build"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
