@@ -185,9 +185,12 @@ puts "cts: [llength $core_flops] core_clk flops, [dict size $placeholders] of [d
 # Clock nets keep the kit's fanout limit of 8, and the port net holds only the root gate and the
 # free-running root.
 set_cts_config -skip_nets [concat core_clk [lsearch -all -inline -not -glob $local_nets core_free*]]
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+# The tree is built of buffers alone. Left to choose, the tree builder took inverters on one
+# synthesis, and a metal-only change joins a spare flop only to a buffer leaf.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none -buf_list $::env(CTS_BUFFERS)
 
 # the placeholders leave, and each bounded cluster's leaf keeps their loads free
+set drawn_leaves [dict create]
 dict for {cluster insts} $placeholders {
   lassign [dict get $cluster_points $cluster] px py
   set text {}
@@ -200,6 +203,7 @@ dict for {cluster insts} $placeholders {
       error "cts: placeholder of cluster $cluster is on no driven net"
     }
     set leaf [$driver getInst]
+    dict set drawn_leaves $leaf 1
     lassign [centre_of [$leaf getBBox]] lx ly
     set loads [expr {[llength [$net getITerms]] - 1}]
     lappend text [format "%s %s %.1f um %d loads" [$leaf getName] [[$leaf getMaster] getName] \
@@ -299,6 +303,36 @@ proc port_flops {} {
 }
 set port_flops [port_flops]
 puts "cts: [dict size $port_flops] port registers keep their leaves"
+
+# A leaf that placeholders drew away from a port register goes back over its own flops: the
+# register's offset from the mean arrival is bounded, and the tree builder placed that leaf for
+# sinks that are gone (link_up's leaf stood 350 um from it).
+dict for {leaf flops} $leaves {
+  if {![dict exists $drawn_leaves $leaf] || ![llength $flops]} {
+    continue
+  }
+  set ports {}
+  foreach flop $flops {
+    if {[dict exists $port_flops $flop]} {
+      lappend ports [$flop getName]
+    }
+  }
+  if {![llength $ports]} {
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach flop $flops {
+    lassign [centre_of [$flop getBBox]] fx fy
+    set x [expr {$x + $fx / [llength $flops]}]
+    set y [expr {$y + $fy / [llength $flops]}]
+  }
+  lassign [centre_of [$leaf getBBox]] lx ly
+  set master [$leaf getMaster]
+  $leaf setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu) - [$master getHeight] / 2}]
+  puts [format "cts: leaf %s back over its %d flops, %.1f um, for port registers %s" [$leaf getName] [llength $flops] \
+    [expr {abs($x - $lx) + abs($y - $ly)}] [join $ports {, }]]
+}
 
 # A bounded cluster left with no such leaf within reach, less a margin for legalization, gets one
 # beside its nearest flop (port registers apart) on such a leaf whose parent net has room: the

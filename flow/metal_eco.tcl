@@ -166,15 +166,16 @@ proc clock_root {iterm line} {
   eco_error "line $line: [pin_name $iterm] is behind $name ([[$inst getMaster] getName]), which is neither a clock tree buffer nor a clock root"
 }
 
-# A reset tree node is a buffer reset_<domain>_<level>_<n> or the root, and leads up through the
-# domain's buffers to that root.
+# A reset tree node is a buffer reset_<domain>_<level>_<n>, a node kept for a spare cluster
+# (reset_<domain>_1_c<column>r<row>) or the root, and leads up through the domain's buffers to
+# that root.
 proc reset_node {iterm domain line} {
   set inst [$iterm getInst]
   set root reset_${domain}_root
   if {[$::block findInst $root] eq "NULL"} {
     eco_error "line $line: there is no reset tree of domain $domain ($root)"
   }
-  if {![regexp "^reset_${domain}_(\\d+_\\d+|root)\$" [plain_name $inst]] || [[$iterm getMTerm] getName] ne "X"} {
+  if {![regexp "^reset_${domain}_(\\d+_\\d+|\\d+_c\\d+r\\d+|root)\$" [plain_name $inst]] || [[$iterm getMTerm] getName] ne "X"} {
     eco_error "line $line: [pin_name $iterm] is not a node of the $domain reset tree"
   }
   while {[plain_name $inst] ne $root} {
