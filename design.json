@@ -74,6 +74,10 @@
     "inc": [
       "tb"
     ],
+    "defines": {
+      "VCE_BASE_REVISION": "19",
+      "VCE_METAL_REVISION": "0"
+    },
     "data": [],
     "seconds": 8,
     "plusargs": [
