@@ -580,8 +580,8 @@ Reset values apply after a core reset. A reg reset changes no register.
      - RO
      -
      - bits 2:0 port state, bit 3 ``link_up``, bit 4 receiver in sync, bit 5
-       class map clear in progress, bit 6 ``link_lost`` (from metal revision
-       1; reads 0 in the base layout)
+       class map clear in progress, bit 6 ``link_lost`` (from ``REVISION``
+       ``00001201`` and from base revision 13 on; reads 0 in ``00001200``)
    * - ``003``
      - ``FRAME_WORDS``
      - RW
@@ -616,11 +616,12 @@ Reset values apply after a core reset. A reg reset changes no register.
    * - ``009``
      - ``REVISION``
      - RO
-     - ``00001201``
-     - bits 3:0 metal revision, 0 in the base layout (release 1.2,
-       ``00001200``) and stepped by each metal-only change, 1 from release
-       1.2.1; bits 15:8 base revision, ``12`` for release 1.2 (major revision
-       in bits 15:12, minor in bits 11:8)
+     - ``00001300``
+     - bits 3:0 metal revision, 0 in each base layout (release 1.2,
+       ``00001200``; release 1.3, ``00001300``) and stepped by each
+       metal-only change, 1 in release 1.2.1 (``00001201``); bits 15:8 base
+       revision, ``12`` for release 1.2, ``13`` for release 1.3 (major
+       revision in bits 15:12, minor in bits 11:8)
    * - ``010`` + c
      - ``REGION_BASE[c]``
      - RW
@@ -747,7 +748,9 @@ After a core reset the class map is cleared to zero (every entry not valid)
 in 256 cycles. ``STATUS`` bit 5 is set meanwhile, and class map accesses wait
 for the end of the clear.
 
-``STATUS`` bit 6, ``link_lost``, is present from metal revision 1. It is set
+``STATUS`` bit 6, ``link_lost``, is present from ``REVISION`` ``00001201``
+(metal revision 1 on base revision 12) and from base revision 13 on; base
+revision 12 at metal revision 0 reads it as 0. It is set
 in every cycle in which ``LOSS_OF_SYNC`` counts, so not while the port is
 stopped or disabled. A read of ``STATUS`` that the core completes without
 error returns the flag and clears it. A loss counted in the cycle of that
