@@ -3,6 +3,8 @@
 #                sign-off and the floorplan check
 # make signoff   release 1.3: every stage to GDS, the views, the sign-off command, the proofs, the
 #                metal-only stage on the layout, and the own checks with their self-tests
+# make fold-in   the proof that the RTL at release 1.2.1's revision equals release 1.2.1's patched
+#                RTL, built from its release commit, with its two controls
 # make model     the protocol models, outside CI
 # make metal-eco-signoff ECO_CHANGE=eco/NAME
 #                a metal-only change on the routed layout, its proofs and its sign-off
@@ -17,6 +19,9 @@ include flow/flow.mk
 
 # own checks: scan shift and four-state reset
 include scripts/checks.mk
+
+# the fold-in proof of release 1.2.1's change in the RTL, against its release commit
+include flow/fold_in.mk
 
 SIGNOFF_CONFIG := signoff/$(FLOW_TOP).toml
 SIGNOFF_OUT := build/signoff
