@@ -126,6 +126,7 @@ export CTS_ROOT_DEPTH := 400
 export CTS_DRIVER := sg13g2_buf_8
 export CTS_LEAF := sg13g2_buf_8
 export CTS_DELAY := sg13g2_buf_2
+export CTS_BUFFERS := sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_FREE_TOLERANCE := 0.05
 export CTS_MAX_SKEW := 0.15
 export CTS_SETUP_MARGIN := 0.05
