@@ -484,3 +484,35 @@ register-check-selftest: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 	  grep -F 'register_check: FAIL $(REGISTER_CHECK_FAULT)'"$$what" $(REGISTER_CHECK_FAULTS)/turned.log \
 	  || { tail -5 $(REGISTER_CHECK_FAULTS)/turned.log; echo "register-check: self-test fail: the turned copy did not fail with '$$what'"; exit 1; }; done
 	@echo 'register-check: self-test pass: the intact netlist passed and the turned copy failed on $(REGISTER_CHECK_FAULT)'
+
+# Crosstalk glitches on the clock and reset tree nets, by circuit simulation of the extracted
+# layout with the kit's transistor models: every net that the router's estimate names and the
+# most coupled clock and reset tree net of each domain, at the slow and the fast corner, each
+# through its tree to a flop. The RC rules are the kit's own set with a coupling capacitance at
+# every spacing (scripts/glitch_sim.rst says why).
+GLITCH_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def
+GLITCH_CROSSTALK ?= $(CROSSTALK_OUT)/crosstalk.tsv
+GLITCH_OUT ?= $(CHECKS_BUILD)/glitch
+GLITCH_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.nom.magic.rules
+GLITCH_CORNERS ?= slow fast
+# the net of the self-test's bad input
+GLITCH_BAD_NET ?= reset_core_root_net
+GLITCH_KIT := --pdk-root $(PDK_ROOT) --models $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models \
+  --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice --liberty $(firstword $(FLOW_SLOW_LIBS)) \
+  --corners $(GLITCH_CORNERS) --threads $(TOOL_THREADS)
+
+$(GLITCH_OUT)/prepared/slews_fast.tsv: $(GLITCH_DEF) scripts/glitch_sim.tcl scripts/glitch_sim
+	rm -rf $(GLITCH_OUT)/prepared && mkdir -p $(GLITCH_OUT)/prepared
+	scripts/glitch_sim prepare --def $(GLITCH_DEF) --out $(GLITCH_OUT)/prepared --rules $(GLITCH_RULES) \
+	  --sdc $(FLOW_SDC) --slow-libs $(FLOW_SLOW_LIBS) --fast-libs $(FLOW_FAST_LIBS) --threads $(TOOL_THREADS)
+
+.PHONY: glitch glitch-selftest
+glitch: $(GLITCH_OUT)/prepared/slews_fast.tsv $(GLITCH_CROSSTALK)
+	scripts/glitch_sim run --prepared $(GLITCH_OUT)/prepared --out $(GLITCH_OUT)/layout --crosstalk $(GLITCH_CROSSTALK) \
+	  $(GLITCH_KIT) > $(GLITCH_OUT)/layout.log 2>&1; status=$$?; cat $(GLITCH_OUT)/layout.log; exit $$status
+
+# The bad input must flip a flop at every corner, or the simulation is wrong.
+glitch-selftest: $(GLITCH_OUT)/prepared/slews_fast.tsv $(GLITCH_CROSSTALK)
+	scripts/glitch_sim run --prepared $(GLITCH_OUT)/prepared --out $(GLITCH_OUT)/bad_input --crosstalk $(GLITCH_CROSSTALK) \
+	  $(GLITCH_KIT) --bad-input $(GLITCH_BAD_NET) > $(GLITCH_OUT)/bad_input.log 2>&1; status=$$?; \
+	  cat $(GLITCH_OUT)/bad_input.log; exit $$status
