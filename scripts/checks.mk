@@ -495,11 +495,13 @@ GLITCH_CROSSTALK ?= $(CROSSTALK_OUT)/crosstalk.tsv
 GLITCH_OUT ?= $(CHECKS_BUILD)/glitch
 GLITCH_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/ihp-sg13g2.nom.magic.rules
 GLITCH_CORNERS ?= slow fast
-# the net of the self-test's bad input
-GLITCH_BAD_NET ?= reset_core_root_net
+# the nets of the self-test's bad inputs
+GLITCH_BAD_NETS ?= reset_core_root_net clknet_4_11__f_rx_clk
 GLITCH_KIT := --pdk-root $(PDK_ROOT) --models $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models \
   --cells $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/spice/sg13g2_stdcell.spice --liberty $(firstword $(FLOW_SLOW_LIBS)) \
   --corners $(GLITCH_CORNERS) --threads $(TOOL_THREADS)
+glitch_run = scripts/glitch_sim run --prepared $(GLITCH_OUT)/prepared --crosstalk $(GLITCH_CROSSTALK) $(GLITCH_KIT)
+GLITCH_FAULTS := $(GLITCH_OUT)/faults
 
 $(GLITCH_OUT)/prepared/slews_fast.tsv: $(GLITCH_DEF) scripts/glitch_sim.tcl scripts/glitch_sim
 	rm -rf $(GLITCH_OUT)/prepared && mkdir -p $(GLITCH_OUT)/prepared
@@ -508,11 +510,27 @@ $(GLITCH_OUT)/prepared/slews_fast.tsv: $(GLITCH_DEF) scripts/glitch_sim.tcl scri
 
 .PHONY: glitch glitch-selftest
 glitch: $(GLITCH_OUT)/prepared/slews_fast.tsv $(GLITCH_CROSSTALK)
-	scripts/glitch_sim run --prepared $(GLITCH_OUT)/prepared --out $(GLITCH_OUT)/layout --crosstalk $(GLITCH_CROSSTALK) \
-	  $(GLITCH_KIT) > $(GLITCH_OUT)/layout.log 2>&1; status=$$?; cat $(GLITCH_OUT)/layout.log; exit $$status
+	$(glitch_run) --out $(GLITCH_OUT)/layout > $(GLITCH_OUT)/layout.log 2>&1; status=$$?; cat $(GLITCH_OUT)/layout.log; exit $$status
 
-# The bad input must flip a flop at every corner, or the simulation is wrong.
+# The check must fail on each bad input with a flop flipped in every case, or the simulation is
+# wrong: the net that the router names, and a clock net whose flops hold D opposite to Q. It must
+# also fail where the kit's models are missing, and where ngspice cannot load them (a models
+# folder whose corner library is empty, beside a copy of the kit's start-up file).
+glitch_bad_input = if $(glitch_run) --out $(GLITCH_FAULTS)/bad_$(1) --bad-input $(1) > $(GLITCH_FAULTS)/bad_$(1).log 2>&1; then \
+  cat $(GLITCH_FAULTS)/bad_$(1).log; echo "glitch: self-test fail: the bad input $(1) flipped no flop, so the simulation is wrong"; exit 1; fi; \
+  cat $(GLITCH_FAULTS)/bad_$(1).log; grep -q -E "^glitch: fail: a flop flips in ([0-9]+) of \1 cases" $(GLITCH_FAULTS)/bad_$(1).log \
+  || { echo "glitch: self-test fail: the bad input $(1) did not flip a flop in every case"; exit 1; }
+
 glitch-selftest: $(GLITCH_OUT)/prepared/slews_fast.tsv $(GLITCH_CROSSTALK)
-	scripts/glitch_sim run --prepared $(GLITCH_OUT)/prepared --out $(GLITCH_OUT)/bad_input --crosstalk $(GLITCH_CROSSTALK) \
-	  $(GLITCH_KIT) --bad-input $(GLITCH_BAD_NET) > $(GLITCH_OUT)/bad_input.log 2>&1; status=$$?; \
-	  cat $(GLITCH_OUT)/bad_input.log; exit $$status
+	rm -rf $(GLITCH_FAULTS) && mkdir -p $(GLITCH_FAULTS)/empty_models/models
+	$(foreach net,$(GLITCH_BAD_NETS),$(call glitch_bad_input,$(net));)
+	if $(glitch_run) --models $(GLITCH_FAULTS)/no_models --out $(GLITCH_FAULTS)/no_models_run --nets $(firstword $(GLITCH_BAD_NETS)) \
+	  > $(GLITCH_FAULTS)/no_models.log 2>&1; then echo "glitch: self-test fail: the check passed without models"; exit 1; fi
+	grep "^glitch: fail: missing .*cornerMOSlv.lib" $(GLITCH_FAULTS)/no_models.log
+	touch $(GLITCH_FAULTS)/empty_models/models/cornerMOSlv.lib
+	cp $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/.spiceinit $(GLITCH_FAULTS)/empty_models/.spiceinit
+	if $(glitch_run) --models $(GLITCH_FAULTS)/empty_models/models --out $(GLITCH_FAULTS)/empty_models_run \
+	  --nets $(firstword $(GLITCH_BAD_NETS)) --corners slow > $(GLITCH_FAULTS)/empty_models.log 2>&1; then \
+	  echo "glitch: self-test fail: the check passed on empty models"; exit 1; fi
+	grep "^glitch: fail: .*ngspice failed.*section definition mos_ss not found" $(GLITCH_FAULTS)/empty_models.log
+	echo "glitch: self-test pass: each bad input flipped a flop in every case, and the check failed without models and on empty ones"
