@@ -10,7 +10,10 @@ to PM5 from the protocol models (*Helena-VCE protocol models*, section
 "Findings"), CK1 from the clock tree stage, CR1 to CR8 from the closure of the frozen
 design, RV1 to RV5 from the review of release 1.1, DR16 to DR20 from the
 review of the plan of release 1.2.1 (a metal-only change), EC1 from that
-change itself and RV6 to RV9 from the review of release 1.2. The last column names the
+change itself, RV6 to RV9 from the review of release 1.2, DR21 to DR25 from the review of
+the plan of release 1.3, RV10 to RV16 from the findings of releases 1.2 and 1.2.1 that
+release 1.3 fixes in new base layers, and IN1 to IN4 from the integration of release 1.3.
+The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
 
@@ -519,6 +522,159 @@ script, and a measured figure names its run.
        lists every net that the router rerouted beyond the touched ones,
        with its wire length before and after.
      - metal-only stage on the change (run 27)
+
+   * - DR21
+     - A free ``core_clk`` leaf within 150 um of every spare cluster cannot
+       be built: 15 of 44 clusters of run 22 lie 310 to 737 um from any leaf,
+       and leaves stand only over sinks. A fault case that fills one leaf
+       passes wherever a cluster has several leaves in reach.
+     - high
+     - The bound holds for the clusters with a ``core_clk`` flop within
+       150 um of their centre (31 of 44 on the release 1.3 layout); the others
+       are listed with their distances. The fault cases fill every
+       qualifying leaf of one named cluster, and every qualifying reset node.
+     - spare cell report and its two fault cases (cluster ``c3r2``) in
+       ``make signoff`` (runs 29 and 30)
+   * - DR22
+     - A flop hung on ``reset_core_root_net`` judges the wrong receiver, a
+       clock flop holding ``D = Q`` can never fail, a bad input chosen until
+       the flop flips fails by construction, and the fast corner alone misses
+       the weaker holding driver at slow.
+     - high
+     - The glitch simulation follows the net through its extracted buffer
+       path to the flops at the slow and the fast corner, clock flops with
+       ``D`` opposite ``Q``. The bad input is fixed in the script: the driver
+       taken to ``sg13g2_buf_1`` and every coupling capacitance times 20.
+     - ``make glitch`` and ``make glitch-selftest`` (runs 29 and 30)
+   * - DR23
+     - A fold-in control at revision 13 and 0 fails on the ``REVISION`` bits,
+       so it would also fail with wrong flag logic, and a reference built
+       from a patch that the head may drop depends on the head.
+     - medium
+     - The reference is release 1.2.1's patched RTL from its release commit
+       ``cb82ce8``. A second control removes the flag's clear term; the tool
+       leaves it undecided within 900 s, and the bench on that RTL then
+       fails at bit 6.
+     - ``make fold-in``: the proof and its two controls (runs 29 and 30)
+   * - DR24
+     - One loaded ``equiv`` pass proves little, and a scan stage that still
+       converts inverted output registers would turn a register that the
+       synthesis mapping misses, silently.
+     - medium
+     - The scan stage stops on an output register that stores the
+       complement. The register check compares every register's cell kind,
+       clear or set and output pin use between the synthesized and the final
+       netlists, and a turned copy fails it. ``equiv``'s time and unproved
+       points are recorded alone and in a loaded release run.
+     - register check and its self-test, the scan stage's phase self-test,
+       ``equiv`` alone and in run 30
+   * - DR25
+     - Nodes sized from the placement estimate and judged on the extracted
+       slow load keep no real reserve (a ``buf_2`` 32% over its bound in
+       release 1.2.1), and a self-test on release 1.2.1's layout cannot run on
+       the head.
+     - medium
+     - Every node is sized so that its estimate times 1.25 lies within its
+       cell's bound, a kept node against its bound less two ``RESET_B`` pins
+       and two 200 um wires. The report checks that reserve on the extracted
+       load, and its self-test downsizes a kept node in a copy of the head's
+       own layout.
+     - reset arrival report and its self-test (runs 29 and 30)
+   * - RV10
+     - The 20 output port registers that reset to one were stored as the
+       complement by synthesis and turned by the scan stage, so the
+       sign-off's ``equiv`` had to pair registers of opposite phase, which
+       failed in a loaded run (record 24). The same held silently for 126
+       other registers that reset to one.
+     - medium
+     - Synthesis maps every register that resets to one, 146 in all, to the
+       set-and-clear scan flop storing its value. The scan stage only
+       stitches, and the block's own configuration passes ``equiv`` with no
+       reference of its own; the pending row ``helena_vce:equiv`` is gone.
+     - register check, ``equiv`` alone and in run 30
+   * - RV11
+     - Release 1.2.1 left 87 free ``core_clk`` leaves and 19 qualifying core
+       reset nodes for 44 clusters; its flag's node stood 200 um from its
+       cluster.
+     - medium
+     - Two placeholder sinks per bounded cluster during the clock tree build
+       and a core reset node kept per bounded cluster, with two free loads
+       each. The spare kit holds what the change of release 1.2.1 used.
+     - spare cell report (runs 29 and 30)
+   * - RV12
+     - The flag's node ``reset_core_1_244`` (``buf_2``) drove 0.078 pF after
+       the change, over the 0.059 pF of its cell; the report held every node
+       to 0.47 pF.
+     - medium
+     - Each node is judged on its extracted slow load against its own
+       cell's bound.
+     - reset arrival report (runs 29 and 30)
+   * - RV13
+     - The router's estimate names ``reset_core_root_net`` at 0.73 of the
+       supply, an estimate that six attempts of one kind did not cure and
+       that moved by 0.07 between nearly equal layouts.
+     - medium
+     - Judged by circuit simulation with the kit's transistor models
+       through the tree to its flops (DR22). No flop changes state; the
+       pending row ``crosstalk_reset_root`` is closed, and the router's
+       figure stays in the record.
+     - ``make glitch`` (runs 29 and 30)
+   * - RV14
+     - The scan shift self-test failed in its default invocation, and the
+       views self-test was not run in release 1.2.1.
+     - low
+     - The checks default to the final netlist, and both self-tests run in
+       ``make signoff``.
+     - runs 29 and 30
+   * - RV15
+     - The global route's edges over the adjusted capacity grew from 10 to
+       41 in release 1.2.
+     - low
+     - The over-capacity edges lie on gcell columns under the ``TopMetal1``
+       pins' via stacks, where the logic was densest: the repairs, trees and
+       spares took the placement's 0.62 to 0.71 at the 90th percentile. The
+       placement density is 0.55, and an input port that a repair ties to
+       logic gets its buffer back in the route stage.
+     - route and ECO stage logs (runs 29 and 30)
+   * - RV16
+     - The metal-only stage's self-test named cells of the release 1.2
+       layout.
+     - low
+     - The refused changes are picked from the base layout by role, and the
+       trial revision change runs on the new base with its proof, its control
+       and the check of the base layers.
+     - ``make metal-eco-ready`` in ``make signoff`` (runs 29 and 30)
+   * - IN1
+     - On the synthesis that keeps each register's phase the tree builder
+       built the core clock tree of inverters at one thread count, and the
+       metal-only stage's ``clock`` edit takes buffer leaves only.
+     - low
+     - The tree builder is given a list of buffers.
+     - clock tree stage log (runs 29 and 30)
+   * - IN2
+     - The placeholder sinks drew the leaf of the port register ``link_up``
+       350 um from it, +0.284 ns from the mean arrival against the limit of
+       0.25 ns.
+     - medium
+     - A leaf that placeholders drew away from a port register goes back
+       over its own flops.
+     - clock skew report (runs 29 and 30)
+   * - IN3
+     - The reg reset root of ``sg13g2_buf_16`` and its wire took the delay
+       cell ahead of it over its bound (0.028 pF against 0.027), and a delay
+       cell has no larger size.
+     - low
+     - A buffer drives each root behind its delay cells.
+     - reset tree stage, reset arrival report (runs 29 and 30)
+   * - IN4
+     - The metal-only stage's ``clear`` edit refused the nodes kept for spare
+       clusters by their names, and the spare cell report read the node
+       table's reserve column as the free share of the bound.
+     - medium
+     - The ``clear`` edit and the report take the kept nodes'
+       names, and the reserve column holds the reserve that a kept node must
+       leave free.
+     - spare cell report (runs 29 and 30)
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.

@@ -113,6 +113,11 @@ dict for {name fields} $nets {
   if {[$wired getWire] eq "NULL" && [llength [$wired getITerms]] > 1} {
     error "crosstalk: $name has no routed wire"
   }
+  # a leaf kept free for a later change drives nothing yet and has no wire to couple
+  if {[$wired getWire] eq "NULL"} {
+    dict set rows $name [list {*}$fields 0 0.0 [expr {1000.0 * [get_property $net capacitance]}] 0.0 0.0 0.0]
+    continue
+  }
   with_output_to_variable text {report_net_couplings -digits 3 $name}
   if {![regexp {Net \S+: ([0-9.]+) fF, coupled ([0-9.]+), unnamed ([0-9.]+)} $text -> wire coupled unnamed]} {
     error "crosstalk: no coupling figures for $name: [string trim $text]"

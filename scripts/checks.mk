@@ -10,6 +10,8 @@ CHECK_CHANGE ?=
 SCAN_CUT_CHAIN ?= 3
 SCAN_CLOCKED_SPARE ?= spare_c4r3_sdfrbp_1_0
 CHECK_SCAN_UNMADE_SPARE ?= spare_c4r3_sdfrbp_1_1
+# a clock tree leaf of the netlist, which the unmade change names
+CHECK_SCAN_UNMADE_LEAF ?= $(shell grep -m1 -o 'clkbuf_leaf_[0-9A-Za-z_]*' $(CHECK_NETLIST))
 RESET_X_FAULT ?= reg_ack_reset
 # registers that must be known after the core reset, by their names under the top: in the RTL of
 # RESET_X_DESIGN and, as a flop's Q, in the netlist
@@ -54,7 +56,7 @@ scan-shift-selftest:
 	$(call check_simulate,$(CHECKS_BUILD)/scan_shift_spare,scan_shift_tb)
 	! tclsh scripts/scan_shift.tcl judge --out $(CHECKS_BUILD)/scan_shift_spare > $(CHECKS_BUILD)/scan_shift_spare/judge.log
 	grep "^scan_shift: fail: 1 scan flops are on no chain" $(CHECKS_BUILD)/scan_shift_spare/judge.log
-	echo 'move $(CHECK_SCAN_UNMADE_SPARE)/CLK clkbuf_leaf_203__00739_/X' > $(CHECKS_BUILD)/scan_shift_unmade.edits
+	echo 'move $(CHECK_SCAN_UNMADE_SPARE)/CLK $(CHECK_SCAN_UNMADE_LEAF)/X' > $(CHECKS_BUILD)/scan_shift_unmade.edits
 	! tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_unmade --pdk-root $(PDK_ROOT) \
 	  --change $(CHECKS_BUILD)/scan_shift_unmade.edits > $(CHECKS_BUILD)/scan_shift_unmade.log
 	grep "^scan_shift: fail: the change clocks $(CHECK_SCAN_UNMADE_SPARE), whose clock is still on a tie" $(CHECKS_BUILD)/scan_shift_unmade.log
