@@ -3,16 +3,52 @@ Helena-VCE integration
 
 Helena-VCE is delivered as a hard block, one instance for each inter-switch
 port of the chip. The PCS and SerDes of its link lie to the west of the block
-and the crossbar to the east. The figures below are those of run 22, the
-sign-off of release 1.2 (commit ``1fcb542``) that ``make signoff`` ran from a
-clean checkout, unless another run is named. The sections "Stop handshake",
+and the crossbar to the east. The figures below are those of run 29, the
+sign-off of release 1.3 (commit ``ef91b59``) that ``make signoff`` with
+``--record`` ran from a clean checkout, unless another run is named. Older
+runs' figures remain where they were not measured again: "Stop handshake",
 "Parasitics" and "Timing models" give release 1.0's figures of runs 12 and
-13, which were not measured again for releases 1.1 and 1.2, and "Views" and
-"Pin order" say what run 22 repeated. The items still open are listed in
-``signoff/pending``. Release 1.2.1 changes the layout in metal only, on
-nine cells of release 1.2, and the section "Metal revision 1" gives its
-figures from run 27. The other figures were measured on release 1.2's
-layout.
+13, "Pins" gives the distances of the port registers from their pins in the
+placed layout of run 22 (release 1.2), and "Metal revision 1" gives release
+1.2.1's figures of run 27. "Views" and "Pin order" say what run 29 repeated.
+The items still open are listed in ``signoff/pending``.
+
+Release 1.3
+-----------
+
+Release 1.3 is a revision of every mask. For the chip it changes the
+following, and nothing else:
+
+- Function. The block behaves as release 1.2.1: ``STATUS`` bit 6,
+  ``link_lost``, is now part of the RTL (*Helena-VCE interface*, section
+  "Registers"). ``REVISION`` reads ``00001300``, base revision 13 and metal
+  revision 0. Software that tells the flag's presence by ``REVISION`` takes
+  it as present from ``00001201`` and from base revision 13 on.
+- Masks. Every layer is new: the layout was placed and routed again, so no
+  mask of release 1.2 or 1.2.1 serves, and the base wafers of those releases
+  cannot take a metal change of release 1.3.
+- Pins and abstract. The die, outline, keep-out, supply stripes, signal pins
+  and pin order are those of release 1.2. The abstract of run 29 was compared
+  with that of release 1.2.1 (run 28, built from the changed layout with
+  release 1.2's pins and outline): with the antenna lines set aside the two
+  files are equal line for line, so the size, origin, every pin's name,
+  direction, use, layer and shape, and the obstructions are unchanged. The
+  antenna data differ on 184 of the 277 signal pins (98 inputs and 86
+  outputs), since the wires inside the block are new: 22 inputs now carry
+  an antenna diode's area (``ANTENNADIFFAREA``) and 8 no longer do. The chip's
+  antenna check must take the new abstract. The pin order view of run 29
+  equals release 1.2.1's byte for byte, and the constraints of both modes
+  (``helena_vce.func.sdc``, ``helena_vce.shift.sdc``, ``helena_vce.clocks.sdc``
+  and ``helena_vce.io.sdc``) are equal to release 1.2.1's. The timing models
+  and parasitics are new, from the new layout.
+- Room for the next metal change. The layout holds 504 spare cells in 44
+  clusters, none used. Of the 44 clusters, 31 have a ``core_clk`` flop within
+  150 um, and each of those has an ungated ``core_clk`` leaf with at least two
+  free loads within 150 um and a core reset node with two free loads within
+  200 um; 32 core reset nodes are kept for the clusters, named
+  ``reset_core_1_c<column>r<row>``. The 13 other clusters lie 160.6 to 650.4 um
+  from the nearest ``core_clk`` flop. Section "Metal-only changes" gives the
+  figures.
 
 Outline and keep-out
 --------------------
@@ -67,10 +103,11 @@ order is given in section "Pin order".
 
 Each of the 125 functional outputs is driven by a register through buffers
 alone, with no logic after the register, and the register is placed at the
-free site nearest its pin. In the placed layout the farthest of them lies
-13.1 um from its pin on the west edge (``pcs_tx_data[0]``), 109.6 um on the
+free site nearest its pin. In the placed layout of run 22 (release 1.2) the
+farthest of them lies 13.1 um from its pin on the west edge (``pcs_tx_data[0]``), 109.6 um on the
 north edge (``reg_rdata[31]``) and 29.9 um on the east edge
-(``xbar_out_data[0]``). The timing models have no arc from an input to an
+(``xbar_out_data[0]``). These distances were not measured again on the
+layout of release 1.3. The timing models have no arc from an input to an
 output.
 
 Supply
@@ -102,17 +139,18 @@ TopMetal1 pins alone, without straps. For that case there is only the flow's
 estimate at placement, at the fast corner with the analysis's default
 activity, which read 3.32% on ``VDD`` and 2.37% on ``VSS`` in run 05,
 2.09% on ``VDD`` and 3.15% on ``VSS`` in run 13, 2.67% and 3.04% in run 17,
-and 2.03% and 3.31% in run 22. These figures are estimates, and the ``VDD``
-figure of run 05 and the ``VSS`` figures of runs 13, 17 and 22 are over the
-limit of 3%. Where the chip's straps lie elsewhere, ``make power-sources``
+2.03% and 3.31% in run 22, and 2.71% and 2.31% in run 29 (the detail
+stage's log). These figures are estimates, and the ``VDD`` figure of run 05
+and the ``VSS`` figures of runs 13, 17 and 22 are over the limit of 3%. Where the chip's straps lie elsewhere, ``make power-sources``
 with the chip's pitch and offsets and the sign-off's drop analysis give the
 block's drop again. The chip's own drop up
 to the straps adds to the block's and must be budgeted so that the two
 together stay within the chip's limit.
 
 From release 1.2 the free sites of the block hold decoupling cells between
-``VDD`` and ``VSS``: 166,188 ``sg13g2_decap_8`` and 6,959
-``sg13g2_decap_4``, 173,147 in all. Their gate oxide gives at most 8.14 nF,
+``VDD`` and ``VSS``. In release 1.3 they are 165,077 ``sg13g2_decap_8`` and
+8,120 ``sg13g2_decap_4``, 173,197 in all (the spare cell report of run 29;
+173,147 in release 1.2). Their gate oxide gives at most 8.12 nF,
 derived from the kit's transistor sizes and oxide thickness, since the kit's
 Liberty gives no capacitance for them (*Helena-VCE implementation*, section
 "Spare cells and metal-only changes"). Their leakage, 0.134 mW by the typical
@@ -156,9 +194,9 @@ block's sinks are given below, counted from the clock pin driven by an
 arrival is taken midway between its early and late arrival. The skew is the
 latest less the earliest sink, and the insertion is the latest late arrival.
 The last column gives the port register farthest from the mean. Both modes
-have the same arrivals. They were measured in run 22.
+have the same arrivals. They were measured in run 29.
 
-.. list-table:: Clock arrivals inside the block, run 22 (ns)
+.. list-table:: Clock arrivals inside the block, run 29 (ns)
    :header-rows: 1
 
    * - Clock
@@ -171,97 +209,111 @@ have the same arrivals. They were measured in run 22.
      - Port registers from the mean
    * - ``core_clk``
      - slow
-     - 1.441
-     - 1.658
-     - 1.731
-     - 0.291
-     - 1.818
-     - -0.121
+     - 1.445
+     - 1.603
+     - 1.693
+     - 0.248
+     - 1.777
+     - -0.120
    * - ``core_clk``
      - typical
-     - 0.919
-     - 1.055
-     - 1.108
-     - 0.189
-     - 1.164
-     - -0.101
+     - 0.912
+     - 1.020
+     - 1.069
+     - 0.157
+     - 1.123
+     - -0.108
    * - ``core_clk``
      - fast
-     - 0.617
-     - 0.703
-     - 0.740
-     - 0.124
-     - 0.777
-     - -0.083
+     - 0.584
+     - 0.682
+     - 0.723
+     - 0.139
+     - 0.759
+     - -0.099
    * - ``rx_clk``
      - slow
-     - 0.766
-     - 0.778
-     - 0.787
+     - 0.811
+     - 0.820
+     - 0.831
      - 0.021
-     - 0.827
-     - +0.008
+     - 0.873
+     - -0.007
    * - ``rx_clk``
      - typical
-     - 0.490
-     - 0.499
-     - 0.506
-     - 0.017
-     - 0.532
-     - +0.004
+     - 0.513
+     - 0.521
+     - 0.531
+     - 0.018
+     - 0.557
+     - -0.007
    * - ``rx_clk``
      - fast
-     - 0.335
-     - 0.343
-     - 0.350
+     - 0.348
+     - 0.355
+     - 0.363
      - 0.015
-     - 0.367
-     - -0.003
+     - 0.381
+     - -0.006
    * - ``reg_clk``
      - slow
-     - 0.836
-     - 0.852
-     - 0.879
-     - 0.043
-     - 0.922
-     - +0.026
+     - 0.813
+     - 0.865
+     - 0.924
+     - 0.111
+     - 0.970
+     - +0.058
    * - ``reg_clk``
      - typical
-     - 0.531
-     - 0.548
-     - 0.562
-     - 0.031
-     - 0.590
-     - -0.016
+     - 0.534
+     - 0.579
+     - 0.626
+     - 0.092
+     - 0.658
+     - +0.047
    * - ``reg_clk``
      - fast
-     - 0.361
-     - 0.375
-     - 0.381
-     - 0.020
-     - 0.400
-     - -0.014
+     - 0.371
+     - 0.411
+     - 0.450
+     - 0.079
+     - 0.473
+     - +0.040
+
+In release 1.2.1 (run 27) the ``core_clk`` skew and insertion at the slow
+corner were 0.291 and 1.818 ns, and the ``reg_clk`` skew 0.043 ns.
 
 The free-running branch of ``core_clk`` is taken ahead of the root gate for
 the PCS transmit register and the stop control, since they run while the gated
 clock is stopped. It is evened with the branch behind the root gate at its
 root. Behind the root gate, 516 clock gates of up to eight registers each
 (``sg13g2_slgcp_1``) stand beside their registers in the tree, 3,762 of the
-5,255 ``core_clk`` flops behind them, and their branches are balanced against
-the ungated sinks. At the slow corner the gated flops arrive between 1.575 and
-1.728 ns (mean 1.657) and the ungated flops between 1.538 and 1.731 ns (mean
-1.664). From release 1.2, 6 clock gates of the register port serve 45 of the
-91 ``reg_clk`` flops, which arrive between 0.853 and 0.879 ns at the slow
-corner, against 0.836 to 0.850 ns for the ungated ones. ``rx_clk`` has no
-clock gates. The earliest ``core_clk`` sink is the clock pin of a buffer SRAM
-at every corner. The clock of each buffer SRAM leads its capture flops by
-design, by 0.161 to 0.210 ns at the slow corner. Each gate's enable is timed
-by the sign-off as a clock-gating check. Over the 523 gates, the root gate
-included, the least enable setup slack is 2.152 ns at the slow corner and the
-least enable hold slack 0.292 ns at the fast corner (run 22).
-The chip balances its tree against the mean, which is also
-the reference of the port budgets. The timing models carry the insertion as
-their clock tree path arcs, as a function of the transition at the clock pin.
+5,256 ``core_clk`` flops behind them, and their branches are balanced against
+the ungated sinks. At the slow corner the gated flops arrive between 1.488 and
+1.693 ns (mean 1.603) and the ungated flops between 1.478 and 1.685 ns (mean
+1.605). In release 1.3 ``reg_clk`` has no clock gate: synthesis gives no
+gate to the 45 bits of the register port that six gates served in release
+1.2 (its log counts 45 more bits in small sets without a gate, 151 against
+106), so all 91 ``reg_clk`` flops are ungated and arrive between 0.813 and
+0.924 ns at the slow corner.
+``rx_clk`` has no clock gates. The earliest ``core_clk`` sink is the clock
+pin of a buffer SRAM at the slow corner and the port register
+``u_tx.pcs_word[3]`` at the typical and fast corners. The clock of each
+buffer SRAM leads its capture flops by design, by 0.107 to 0.193 ns at the
+slow corner. Each gate's enable is timed by the sign-off as a clock-gating
+check. Over the 517 gates, the root gate included, the least enable setup
+slack is 2.376 ns at the slow corner and the least enable hold slack 0.191 ns
+at the fast corner (run 29). The chip balances its tree against the mean,
+which is also the reference of the port budgets. The timing models carry the
+insertion as their clock tree path arcs, as a function of the transition at
+the clock pin.
+
+For the next metal change the clock tree of release 1.3 keeps, for each
+spare cluster with a ``core_clk`` flop within 150 um, an ungated leaf with
+two free loads within 150 um (section "Metal-only changes"). The tree was
+built with two placeholder loads of the spare flop's cell on each such
+cluster, removed after the build. The arrival of a spare flop on one of these
+leaves has not been measured.
 
 Port budgets
 ------------
@@ -368,16 +420,17 @@ unknown after the three resets were released, on the RTL and on the final
 netlist with the clock gates' latches starting unknown, in run 22.
 
 Recovery and removal are timed by the sign-off at every asynchronously reset
-flop, 5,447 endpoints for recovery and 5,437 for removal in ``func``. The
-table gives the least slack of each mode and corner with its endpoint. The
-ten flops of the five reset synchronizers, reset from the pins or from
-another clock's synchronizer, have recovery within the delay limit of 9.4 ns
-and no removal check, since the constraints do not check hold on those
-paths. In ``shift`` each synchronizer passes its reset pin straight to its
-flops, so removal is not timed in that mode for the same reason. The spare
-flops have their clear pins tied high and no such check.
+flop. The reset arrival report of run 29 finds 5,440 clear and set pins on
+the four reset trees, 5,438 of them with a removal check. The table gives the
+sign-off's least slack of each mode and corner with its endpoint. The ten
+flops of the five reset synchronizers, reset from the pins or from another
+clock's synchronizer, have recovery within the delay limit of 9.4 ns and no
+removal check, since the constraints do not check hold on those paths. In
+``shift`` each synchronizer passes its reset pin straight to its flops, so
+removal is not timed in that mode for the same reason. The spare flops have
+their clear pins tied high and no such check.
 
-.. list-table:: Recovery and removal, run 22 (ns)
+.. list-table:: Recovery and removal, run 29 (ns)
    :header-rows: 1
    :widths: 10 10 40 40
 
@@ -387,23 +440,26 @@ flops have their clear pins tied high and no such check.
      - Removal
    * - ``func``
      - slow
-     - 6.132 at ``u_scheduler.skid[205]``, from the ``core_clk``
+     - 5.929 at ``u_desc_queue.head_desc[178]``, from the ``core_clk``
        synchronizer
-     - 1.793 at ``u_tx.pcs_word[32]``, from the ``core_clk`` synchronizer
+     - 1.711 at ``u_rx_frontend.crc[20]``, from the rx path synchronizer
    * - ``func``
      - fast
-     - 7.814 at ``u_scheduler.next[39]``, from the ``core_clk``
+     - 7.732 at ``u_desc_queue.head_desc[178]``, from the ``core_clk``
        synchronizer
-     - 0.730 at ``u_rx_frontend.activity``, from the ``rx_clk``
-       synchronizer
+     - 0.688 at ``u_rx_frontend.crc[18]``, from the rx path synchronizer
    * - ``shift``
      - slow
-     - 6.022 at ``u_rx_frontend.wr_data[12]``, from ``rx_rst_n``
+     - 5.919 at ``u_reg_port.reg_rdata[13]``, from ``reg_rst_n``
      - not timed
    * - ``shift``
      - fast
-     - 8.031 at ``u_rx_frontend.wr_data[12]``, from ``rx_rst_n``
+     - 7.885 at ``u_reg_port.reg_rdata[13]``, from ``reg_rst_n``
      - not timed
+
+In release 1.2 (run 22) the least slacks in ``func`` were 6.132 ns recovery
+and 1.793 ns removal at the slow corner, and 0.730 ns removal at the fast
+corner.
 
 From release 1.1 each domain's reset reaches its flops through a planned
 buffer tree of at most eight loads a buffer, built from the synchronizer's
@@ -411,9 +467,11 @@ output (*Helena-VCE implementation*, section "Resets"). In release 1.2 the
 trees are split further by load, the upper levels are routed on a wider rule,
 and delay cells stand ahead of the roots of the reg, rx path and rx trees, so
 that each reset's least delay at the fast corner meets the budget that the
-implementation derives from the clock skew.
+implementation derives from the clock skew. In release 1.3 every node is
+sized against its own cell's bound, a buffer drives each root behind its
+delay cells, and the reg tree has three delay cells.
 
-.. list-table:: Reset trees, run 22 (ns)
+.. list-table:: Reset trees, run 29 (ns)
    :header-rows: 1
    :widths: 28 9 9 18 18 18
 
@@ -424,35 +482,46 @@ implementation derives from the clock skew.
      - Largest arrival, spread (fast)
      - Least delay (fast), budget
    * - core (``u_core_reset``)
-     - 5,218
+     - 5,219
      - none
-     - 2.571, 0.431
-     - 1.156, 0.208
-     - 0.790, 0.68
+     - 2.834, 0.362
+     - 1.289, 0.247
+     - 0.882, 0.68
    * - rx path (``u_rx_frontend.u_path_reset``)
      - 173
      - 1
-     - 2.020, 0.055
-     - 0.832, 0.023
-     - 0.696, 0.58
+     - 2.091, 0.153
+     - 0.876, 0.069
+     - 0.693, 0.58
    * - rx (``u_rx_frontend.u_rx_reset``)
      - 4
      - 2
-     - 1.880, 0.002
-     - 0.798, 0.003
-     - 0.683, 0.58
+     - 2.031, 0.003
+     - 0.860, 0.003
+     - 0.739, 0.58
    * - reg (``u_reg_reset``)
      - 44
-     - 2
-     - 2.651, 0.154
-     - 1.098, 0.068
-     - 0.895, 0.88
+     - 3
+     - 3.464, 0.102
+     - 1.501, 0.109
+     - 1.214, 0.88
 
 Arrivals are counted from the synchronizer's clock edge to each clear or set
-pin. The core tree gained a sixth level in release 1.2, which widened its
-spread at the slow corner from 0.214 ns (run 16) to 0.431 ns, well inside
-the recovery and removal slack above. In release 1.0 the core reset passed
-29 buffers in series on its longest branch.
+pin. The core tree has five levels in release 1.3, against six in release
+1.2, and its spread at the slow corner is 0.362 ns (0.431 ns in run 22), well
+inside the recovery and removal slack above. The core sinks include the flag
+``u_csr.link_lost``, which release 1.2.1 built from a spare flop. In release
+1.0 the core reset passed 29 buffers in series on its longest branch.
+
+The reset arrival report holds each tree node to its own cell's bound on its
+extracted slow load. The node nearest its bound is ``reset_core_1_9``
+(``sg13g2_buf_4``), at 0.087 pF, 76% of its bound of 0.115 pF. For the next
+metal change the core tree keeps 32 first-level nodes for the spare clusters,
+``reset_core_1_c<column>r<row>``, each with at most six loads and each
+leaving at least 0.0796 pF of its bound free, the load of two ``RESET_B``
+pins and two 200 um wires; the least free share is 0.095 pF, at
+``reset_core_1_c7r2``, and every one releases 0.880 ns or more after the
+clock edge at the fast corner, against the core budget of 0.68 ns.
 
 Stop handshake
 --------------
@@ -537,18 +606,22 @@ and the reset synchronizers pass their reset inputs in shift. Every other
 clock gate has its test enable on ``scan_en``, so it passes the clock while
 the chains shift and follows its enable in capture. The chains are
 stitched by location, so their order and lengths are those of the delivered
-netlist. Every one of the 6,085 flops of the design is on a chain.
+netlist. Every one of the 6,086 flops of the design is on a chain, the flag
+``u_csr.link_lost`` included. From release 1.3 the 146 registers that reset
+to one, the 20 output port registers among them, are the kit's set-and-clear
+scan flop (``sg13g2_sdfbbp_1``) from synthesis on, storing their own value,
+and shift like the others.
 
-The 70 spare flops (``sg13g2_sdfrbp_1``) stand outside the chains. Their
+The 52 spare flops (``sg13g2_sdfrbp_1``) stand outside the chains. Their
 clock pins are tied low and their scan inputs, scan enables and data inputs
 tied low, so a spare flop in a chain would stop the shift there. Their
 outputs drive nothing, and each holds whatever value it took at power-up.
 
 The project's scan shift simulation (``make scan-shift``) shifted a pattern
 through every chain of the final netlist and compared the bits that came out,
-and counted the spare flops apart. It was run in run 22.
+and counted the spare flops apart. It was run in run 29.
 
-.. list-table:: Scan chains of the final netlist, run 22
+.. list-table:: Scan chains of the final netlist, run 29
    :header-rows: 1
 
    * - Chain
@@ -558,8 +631,8 @@ and counted the spare flops apart. It was run in run 22.
      - Errors and unknowns
    * - 0 to 5
      - ``core_clk``
-     - 876, 876, 876, 876, 876, 875
-     - 512 or 513 each
+     - 876 each
+     - 512 each
      - 0
    * - 6
      - ``rx_clk``
@@ -577,13 +650,15 @@ Revision
 
 Software identifies the block's layout by the read-only register
 ``REVISION`` at address ``009`` (*Helena-VCE interface*, section "Register
-map"). Bits 15:8 hold the base revision, ``12`` for the base layers of
-release 1.2, and bits 3:0 the metal revision, 0 on the layout of release 1.2.
-The other bits read 0, so the block of release 1.2 reads ``00001200``. Each
-metal-only change steps the metal revision, so that a part made with new
-metal masks reads a new value while the base revision stays, up to metal
-revision 15 on these base layers. ``ID`` reads ``56434531`` in every
-revision. A write to ``REVISION`` ends with ``reg_err``.
+map"). Bits 15:8 hold the base revision, ``13`` for the base layers of
+release 1.3, and bits 3:0 the metal revision, 0 on the layout of release 1.3.
+The other bits read 0, so the block of release 1.3 reads ``00001300``.
+Release 1.2 read ``00001200`` and release 1.2.1, metal revision 1 on the
+base layers of release 1.2, ``00001201``. Each metal-only change steps the
+metal revision, so that a part made with new metal masks reads a new value
+while the base revision stays, up to metal revision 15 on these base layers.
+``ID`` reads ``56434531`` in every revision. A write to ``REVISION`` ends
+with ``reg_err``.
 
 Metal-only changes
 ------------------
@@ -591,26 +666,36 @@ Metal-only changes
 From release 1.2 the base layers of the block are meant to stay as they are
 when a fault is fixed, so that only metal masks are made again. A change is
 made from cells that the layout already holds (*Helena-VCE implementation*,
-section "Spare cells and metal-only changes"):
+section "Spare cells and metal-only changes"). On the layout of release 1.3
+these are:
 
-- 508 spare cells in 44 clusters over the standard-cell area, each input
-  tied low (the flops' clear pin high) through its own tie cell in the
-  cluster and each output open. The names are ``spare_<cluster>_<cell>_<n>``
-  for the cells and ``spare_<cluster>_tie_<cell>_<n>_<pin>`` for their ties.
+- 504 spare cells in 44 clusters over the standard-cell area, none of them
+  used, each input tied low (the flops' clear pin high) through its own tie
+  cell in the cluster and each output open. The names are
+  ``spare_<cluster>_<cell>_<n>`` for the cells and
+  ``spare_<cluster>_tie_<cell>_<n>_<pin>`` for their ties, with ``<n>``
+  counting the cells of one kind in the cluster from 0.
 - The four bits of the metal revision field of ``REVISION``, each driven by
   its own tie cell ``u_csr.g_metal_revision[b].u_bit.g_low.u_cell``
   (``sg13g2_tielo``), with a tie of the other value,
-  ``spare_revision_<b>_tiehi``, placed beside it with its output open.
+  ``spare_revision_<b>_tiehi``, placed beside it (1.9 um away) with its
+  output open.
+- For each cluster with a ``core_clk`` flop within 150 um, an ungated
+  ``core_clk`` leaf with at least two free loads within 150 um and a core
+  reset node with two free loads within 200 um (see below).
 
 The clusters stand on a grid of 330 um pitch over the standard-cell area,
 outside the macros, their halos and the keep-out. Grid points that fall on a
 macro are moved into the channels between the north macros, the pocket east
 of the keep-out and the ends of the spine, so that every point of the
-standard-cell area lies within 329.2 um of a cluster, measured along x and y
-(run 22). Every cluster holds a base kit of eight cells, and the 15 clusters
-whose regions hold the most logic hold one to three extra kits of six.
+standard-cell area lies within 329.1 um of a cluster, measured along x and y,
+and no spare stands more than 38.4 um from its cluster's point (run 29).
+Every cluster holds a base kit of ten cells, which holds the whole of the
+change of release 1.2.1, and the 8 clusters whose regions hold the most
+logic hold one extra kit of eight cells each. The 1,168 tie cells of the
+spares and the four revision partners come in addition.
 
-.. list-table:: Spare cells, run 22
+.. list-table:: Spare cells, run 29
    :header-rows: 1
    :widths: 22 12 66
 
@@ -618,41 +703,112 @@ whose regions hold the most logic hold one to three extra kits of six.
      - Count
      - Use in a change
    * - ``sg13g2_nand2_1``
-     - 70
+     - 96
      - a qualifying term, a missing condition in a decode
    * - ``sg13g2_nor2_1``
-     - 70
+     - 52
      - the same with active-low terms
    * - ``sg13g2_inv_1``
-     - 70
+     - 140
      - a wrong polarity, or a NAND or NOR turned into AND or OR
    * - ``sg13g2_mux2_1``
-     - 70
+     - 44
      - a hold or select term ahead of a register, a bypass
    * - ``sg13g2_a21o_1``
-     - 44
+     - 52
      - an extra set or load term
    * - ``sg13g2_o21ai_1``
-     - 26
+     - 52
      - an extra clear term
    * - ``sg13g2_xor2_1``
-     - 44
+     - 8
      - a parity or compare bit, a conditional inversion
    * - ``sg13g2_buf_8``
-     - 44
+     - 8
      - a long wire from a spare to a far load
    * - ``sg13g2_sdfrbp_1``
-     - 70
+     - 52
      - a state bit with asynchronous clear, outside the scan chains
 
 A change that uses a spare flop connects its clock pin to a leaf buffer of
 the wanted clock tree and its clear pin to a node of that domain's reset
-tree. Of the 44 clusters, 26 have a ``core_clk`` leaf within 100 um.
+tree. Release 1.3 keeps room for that in the base layers. A cluster is
+bounded when a ``core_clk`` flop lies within 150 um of its point, Manhattan
+distance; 31 of the 44 clusters are. Each bounded cluster has an ungated
+``core_clk`` leaf behind the root gate with at most six of its eight loads
+taken within 150 um, and a core reset node with at most six loads within
+200 um whose extracted slow load plus the reserve of two ``RESET_B`` pins and
+two 200 um wires stays within its cell's bound and whose release at the fast
+corner is 0.68 ns or later. The layout holds 236 such leaves and 45 such
+nodes, the 32 nodes kept for the clusters (``reset_core_1_c<column>r<row>``)
+among them. The 13 other clusters, in the pocket east of the keep-out, the
+channels between the macros and the two ends of the spine, lie 160.6 to
+650.4 um from the nearest ``core_clk`` flop; a spare flop taken there needs a
+longer wire to a leaf. Release 1.2.1 had left, for its 44 clusters, 87
+``core_clk`` leaves and 19 core reset nodes with one free load and a release
+within the core budget.
+
+The table gives for each cluster its spares, the distance to the nearest
+``core_clk`` flop, the nearest qualifying leaf with the number of such leaves
+within 150 um, and the nearest qualifying core reset node with its loads, as
+the spare cell report of run 29 lists them (distances in um from the
+cluster's point).
+
+   =======  ======  =======  =======  ==========================  =======  ========================
+   Cluster  Spares  Flop um  Bounded  Leaf um, leaves in reach    Node um  Node (loads)
+   =======  ======  =======  =======  ==========================  =======  ========================
+   c0r0         10    650.4  no       686.7, 0                      788.6  reset_core_1_c0r2 (6)
+   c0r1         10    441.6  no       477.9, 0                      579.8  reset_core_1_c0r2 (6)
+   c0r2         10     42.0  yes      135.0, 1                       42.5  reset_core_1_c0r2 (6)
+   c0r3         10    160.6  no       345.2, 0                      150.3  reset_core_1_c0r3 (1)
+   c0r4         10     22.4  yes      15.2, 2                        21.5  reset_core_1_c0r4 (6)
+   c1r0         10    586.7  no       667.3, 0                      626.0  reset_core_1_c1r2 (6)
+   c1r1         10    377.9  no       458.4, 0                      417.1  reset_core_1_c1r2 (6)
+   c1r2         10     38.4  yes      89.5, 1                        48.0  reset_core_1_c1r2 (6)
+   c1r3         10    354.6  no       338.5, 0                      262.5  reset_core_3_1 (4)
+   c1r4         10     24.6  yes      8.5, 3                         26.6  reset_core_1_c1r4 (6)
+   c2r0         10    325.1  no       405.7, 0                      376.4  reset_core_1_c2r1 (6)
+   c2r1         10     25.3  yes      11.4, 2                        22.0  reset_core_1_c2r1 (6)
+   c2r2         10     69.6  yes      30.1, 2                       109.5  reset_core_1_c2r2 (3)
+   c2r3         18    301.5  no       342.0, 0                      348.0  reset_core_1_c3r3 (6)
+   c2r4         10     21.9  yes      12.0, 1                        35.4  reset_core_1_c2r4 (6)
+   c2r5         10    322.7  no       391.2, 0                      391.8  reset_core_1_c2r4 (6)
+   c3r1         10     57.9  yes      11.7, 2                        24.1  reset_core_1_c3r1 (6)
+   c3r2         10     76.9  yes      56.1, 3                        85.5  reset_core_1_c3r2 (6)
+   c3r3         18     35.4  yes      86.0, 7                        18.0  reset_core_1_c3r3 (6)
+   c3r4         10     53.4  yes      124.2, 1                       22.7  reset_core_1_c3r4 (6)
+   c4r0         10    334.5  no       337.3, 0                      314.8  reset_core_1_c4r1 (6)
+   c4r1         10     46.4  yes      11.4, 2                        34.3  reset_core_1_c4r1 (6)
+   c4r2         18     12.4  yes      36.0, 22                       10.1  reset_core_1_c4r2 (6)
+   c4r3         18      9.1  yes      65.0, 10                        3.9  reset_core_1_c4r3 (6)
+   c4r4         10      9.9  yes      17.1, 1                         3.1  reset_core_1_c4r4 (6)
+   c4r5         10     66.4  yes      62.0, 1                        19.5  reset_core_1_c4r5 (6)
+   c5r1         10     37.0  yes      44.5, 3                        29.0  reset_core_1_c5r1 (6)
+   c5r2         18     17.9  yes      85.2, 1                         7.0  reset_core_1_c5r2 (6)
+   c5r3         18     11.6  yes      25.7, 7                        15.7  reset_core_1_c5r3 (6)
+   c5r4         10     10.9  yes      50.0, 1                         6.2  reset_core_1_c5r4 (6)
+   c6r0         10    309.9  no       401.9, 0                      377.8  reset_core_1_c6r1 (6)
+   c6r1         10     28.2  yes      136.0, 1                       20.6  reset_core_1_c6r1 (6)
+   c6r2         18     22.7  yes      137.9, 1                       14.8  reset_core_1_c6r2 (6)
+   c6r3         18      5.8  yes      85.7, 3                         6.6  reset_core_1_c6r3 (6)
+   c6r4         10     27.7  yes      15.8, 1                        10.8  reset_core_1_c6r4 (6)
+   c6r5         10    309.7  no       382.6, 0                      409.2  reset_core_1_c6r4 (6)
+   c7r1         10     25.5  yes      136.5, 1                       25.1  reset_core_1_c7r1 (6)
+   c7r2         10    148.0  yes      136.0, 1                       50.3  reset_core_3_11 (4)
+   c7r3         10      4.6  yes      42.3, 10                       17.3  reset_core_1_c7r3 (6)
+   c7r4         10     27.0  yes      133.2, 1                       26.5  reset_core_1_c7r4 (6)
+   c8r1         10     26.2  yes      134.3, 1                       16.8  reset_core_1_c8r1 (6)
+   c8r2         10     20.9  yes      54.8, 3                        16.8  reset_core_1_c8r2 (6)
+   c8r3         10    174.0  no       277.3, 0                      326.7  reset_core_1_c7r3 (6)
+   c8r4         10     27.2  yes      131.0, 1                       21.5  reset_core_1_c8r4 (6)
+   =======  ======  =======  =======  ==========================  =======  ========================
+
 ``rx_clk`` serves only the west end and ``reg_clk`` only the register port
 under the north macros, so a flop of those domains is best taken from a
-cluster near them. The distance from every cluster to the nearest leaf of
-each clock is given in the implementation's section "Spare cells and
-metal-only changes".
+cluster near them. The spare cell report also lists, with no bound, the
+nearest ``reg_clk`` and ``rx_clk`` leaves and the nearest nodes of the other
+reset domains with a free load for every cluster: ``reg_clk`` leaves lie 35.9
+to 2,714.0 um from the clusters and ``rx_clk`` leaves 24.8 to 2,210.5 um.
 
 A change reconnects pins of these cells and reroutes the nets that it
 touches. It never adds, removes, moves, resizes or swaps an instance, and the
@@ -709,7 +865,8 @@ copied to ``base/`` in that folder, and two files of ``eco/``:
    * - ``clear CLEAR NODE DOMAIN``
      - the clear pin (``RESET_B``) of a spare flop joins the net of node
        ``NODE`` of the reset tree of ``DOMAIN`` (``core``, ``path``, ``reg``
-       or ``rx``). The node must be a buffer ``reset_DOMAIN_LEVEL_N`` or the
+       or ``rx``). The node must be a buffer ``reset_DOMAIN_LEVEL_N``, a node
+       kept for a spare cluster (``reset_DOMAIN_1_c<column>r<row>``) or the
        root, and lead up to ``reset_DOMAIN_root``.
 
 Every net that ``tap``, ``drive``, ``clock`` or ``clear`` loads may drive at
@@ -786,63 +943,57 @@ Checks
        a missing pin, a spare flop's clock on a gated leaf and on a leaf that
        drives eight pins, its clear on a full core reset node, on a logic net
        and on a node of the path reset tree, a spare input tapping a port net
-       and a clock net, and a design load driven from a design output
+       and a clock net, and a design load driven from a design output. From
+       release 1.3 the cells of these changes are picked from the base
+       layout by their role (``scripts/metal_eco_faults.py``), so the
+       self-test runs on any base
+   * - ``make metal-eco-ready``
+     - the self-test above, then the trial change on the release's own
+       layout with ``make metal-eco``, its proof and its control; ``make
+       signoff`` runs it beside the sign-off command
 
-The trial change was first made in run 21, on the layout of the spare cells'
-branch, and was made again on the layout of run 22 with the same edit and
-patch. There the stage touched two nets and left all 226,849
-instances as in the base. The change's netlist was proved equal to the
-patched RTL, the base's netlist failed that proof at ``reg_rdata[0]``, and the
-base-layer check found no difference in the DEF components or on the ten
-layers outside the interconnect that it compares. The sign-off's slack,
-clocks, electrical, LVS, DRC, antenna, routing and ``frozen`` groups passed on
-it, with setup and hold slack of +1.054 and +0.107 ns as on the base. The
-``frozen`` group counts the partner tie as one cell added, since it had no
-connection in the base netlist, and three nets rerouted, the two that the
-change touched and one whose wire the detailed router moved. On the same base
-``make base-layers-selftest`` passed the intact copy and failed the resized
-and the added cell, and ``make metal-eco-selftest`` refused both of its
-changes. The trial is not released, and no output of the stage is
-committed. Every configuration of the block, the trial's and release
-1.2.1's included, takes the modes, macros, ports, inserted scan and crossings
-from one file, ``signoff/helena_vce.common.toml``.
+The trial change was first made in run 21 and made again on the layouts of
+releases 1.2 (run 22) and 1.2.1. In release 1.3 ``make signoff`` makes it on
+the new base through ``make metal-eco-ready``, with the same edit and patch.
+On the layout of release 1.3 (the working build of commit ``ef91b59``, whose
+final DEF has the digest of run 29's) the stage touched two nets, moved the
+wire of one other net, ``u_csr.wrr_weight[6]``, from 50.34 to 52.26 um, and
+left all 228,605 instances as in the base, with no antenna or router
+violation. Its own timing on the change's parasitics gave setup slack of
++1.017 ns at the slow corner and hold slack of +0.082 ns at the fast one. The
+change's netlist was proved equal to the patched RTL, and the base's netlist
+failed that proof at ``reg_rdata[0]``. The base-layer check passed: no DEF
+component differs, and none of the ten layers outside the interconnect that
+it compares. The masks to remake for this change are Metal2, Via1, Via2 and
+Metal3; Metal1, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 and every
+layer below Metal1 are equal to the base by XOR. The metal-only self-test
+refused all ten of its changes on the same base. ``make metal-eco-signoff``,
+the sign-off command under ``signoff/helena_vce_trial.toml``, was not run on
+the layout of release 1.3. The trial is not released, and no output of the
+stage is committed. Every configuration of the block, the trial's included,
+takes the modes, macros, ports, inserted scan and crossings from one file,
+``signoff/helena_vce.common.toml``.
 
 Metal revision 1
 ~~~~~~~~~~~~~~~~
 
-Release 1.2.1 is the first change made this way: ``STATUS`` bit 6,
-``link_lost``, a latched loss of sync (*Helena-VCE interface*, section
-"Registers"), with ``REVISION`` reading ``00001201``. ``make signoff``
-rebuilds release 1.2's layout, requires its final DEF to have the digest of
-run 22's (``eco/release_1_2.def.sha256``), makes ``eco/link_lost`` on it and
-signs off the changed layout under ``signoff/helena_vce_link_lost.toml``. The
-hand-off views of release 1.2.1 are built from the changed layout into
-``build/metal_eco/link_lost/views``, with the pins and outline of release
-1.2.
+Release 1.2.1 was the first change made this way, on the base layers of
+release 1.2: ``STATUS`` bit 6, ``link_lost``, with ``REVISION`` reading
+``00001201``. It used nine cells of release 1.2's layout: the spare flop
+``spare_c5r3_sdfrbp_1_0`` for the flag, on ``core_clk`` leaf
+``clknet_leaf_203__00739_`` and core reset node ``reset_core_1_244``, seven
+spare gates of cluster ``c5r3`` and the partner tie of revision bit 0. Its
+masks to remake were Metal2 to Metal5 and Via1 to Via4 (run 27); Metal1, the
+top metals and every layer below Metal1 were release 1.2's. Scan did not
+cover the flag's flop, its gates or the new connection of revision bit 0.
 
-The change uses nine of the layout's cells: the spare flop
-``spare_c5r3_sdfrbp_1_0`` for the flag, clocked from ``core_clk`` leaf
-``clknet_leaf_203__00739_`` after the root gate and cleared from core reset
-node ``reset_core_1_244``, seven spare gates of cluster ``c5r3`` (two
-``nand2_1``, three ``inv_1``, one ``a21o_1``, one ``o21ai_1``) and the
-partner tie of revision bit 0. 500 spare cells are left for the next change,
-18 of them in ``c5r3``, with every other cluster as in release 1.2. The
-leaf and the node each have a free load no longer: the node drives eight
-pins, the kit's fanout limit.
-
-The masks to remake for metal revision 1 are Metal2, Metal3, Metal4 and
-Metal5 and the vias Via1 to Via4, by XOR of the changed GDS against release
-1.2's (``scripts/base_layers``, run 27). Metal1, TopVia1, TopMetal1 and every
-layer below Metal1 are equal, so the base wafers of release 1.2 serve. The
-router touched 34 nets, the 10 nets that the change makes and the 24 design
-and tie nets that gain or lose a pin, and moved one wire of one other net,
-``net6055``, whose length stayed 54.2 um.
-
-Scan does not cover the change. The flag's flop stands outside the chains,
-like every spare flop, and the scan shift check counts it apart by name, so
-neither the flop, its seven gates nor the new connection of revision bit 0 is
-tested by the chains. The flag is known after a core reset in four-state
-simulation of the netlist.
+Release 1.3 takes the flag into the RTL, so in this release it is an
+ordinary register on a scan chain. The change file, the RTL and bench
+patches and the digest of release 1.2's final DEF that made release 1.2.1
+are no longer on the head, and ``make signoff`` no longer makes that change.
+Release 1.2.1 is rebuilt from its release commit, ``git checkout cb82ce8 &&
+make signoff``, which rebuilds release 1.2's layout, makes the change on it
+and builds the views of release 1.2.1 from the changed layout.
 
 Views
 -----
@@ -851,15 +1002,14 @@ Views
 ``build/views`` and checks them. It is part of ``make signoff`` and redoes the
 views only when the final layout, the constraints, the kit's views or the
 scripts change. ``make views-selftest`` runs the checks on five faulty sets of
-views, each of which must fail. It is not part of ``make signoff`` and was
-not run in runs 13 or 22. No view is committed. In run 22 ``make views``
-rebuilt every view from the release 1.2 layout and its checks passed: the
-models of both modes at the three corners, and the pin order table below
-against the pin order view. The distances of the models from the flat timing
-given in "Timing models" are run 13's; in run 22 the models as the router
-wrote them were kinder than the flat timing by up to 44.3 ps in setup and
-45.0 ps in early clock-to-output at the slow corner before the same
-correction.
+views, each of which must fail; from release 1.3 ``make signoff`` runs it
+with the other self-tests. No view is committed. In run 29 ``make views``
+built every view from the release 1.3 layout and its checks passed: the
+abstract, the models of both modes at the three corners, and the pin order
+table below against the pin order view. The distances of the models from the
+flat timing given in "Timing models" are run 13's; in run 29, after the
+correction described there, no model was kinder than the flat timing at any
+port, mode or corner.
 
 .. list-table::
    :header-rows: 1
