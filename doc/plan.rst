@@ -2296,3 +2296,143 @@ clean checkout of ``1dc9e58``, at the default thread count), against release
    * - crosstalk estimate, nets named
      - 1, ``reset_core_root_net`` at 0.73
      - the same, none newly named
+
+Release 1.3: the fold-in and new base layers
+--------------------------------------------
+
+Release 1.3 is a revision of every mask. It takes the metal change of
+release 1.2.1 into the RTL and fixes in the base layers what releases 1.2 and
+1.2.1 had to leave, with the outline, pins, pin order, macro places and
+limits of release 1.2. The decisions below each name the finding that caused
+them; the rows of the review table (*Helena-VCE design review*, RV10 to RV16,
+DR21 to DR25 and IN1 to IN4) name their tests.
+
+The fold-in
+~~~~~~~~~~~
+
+The RTL carries ``STATUS`` bit 6, ``link_lost``, as release 1.2.1's RTL
+patch had it, and ``REVISION`` reads ``00001300``, base revision 13 and metal
+revision 0; the metal revision keeps its four tie cells and their partners.
+The bench takes in release 1.2.1's bench patch: its eight directed cases, bit
+6 judged on every successful ``STATUS`` read, the stop and restart poller's
+included, and ``REVISION`` expected from the design's revision defines.
+
+``make fold-in`` proves the fold-in with the equivalence tool. The reference
+is release 1.2.1's patched RTL, taken from its release commit ``cb82ce8``
+with its own patch and synthesized once, so that it depends on no file of
+the head. The new RTL with its revision constants at 12 and 1 must prove
+equal to it, and two controls must fail: the new RTL at 13 and 0, which may
+differ only at the ``REVISION`` bits of ``reg_rdata``, and the new RTL at 12
+and 1 without the flag's clear term, which must differ at ``reg_rdata[6]``.
+A control that the tool cannot decide within its budget is run in the bench
+instead, which must fail at bit 6. A control at 13 and 0 alone would also
+fail with wrong flag logic, hence the second (DR23).
+
+Registers in their final phase from synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to release 1.2.1 synthesis stored the registers that reset to one as the
+complement in clear flops, and the scan stage turned the 20 output port
+registers among them into set-and-clear flops under the same name, so the
+sign-off's ``equiv`` had to pair registers of opposite phase; in a loaded
+whole run it reported them different (record 24). Synthesis now maps all 146
+registers that reset to one to ``sg13g2_sdfbbp_1`` storing their own value,
+the scan stage only stitches and stops on an output register that stores the
+complement, and the register check compares every register of the
+synthesized and final netlists after the finish stage (section "Scan",
+*Register check*). The block's own configuration passes ``equiv`` with no
+reference of its own.
+
+Room for the next metal change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.1 found 87 ``core_clk`` leaves and 19 core reset nodes with a
+free load left for 44 clusters; its flag's node stood 200 um from its
+cluster, and the cluster ran out of ``a21o_1``. The base kit now holds that
+whole change (section "Spare mix"), the clock tree stage builds each bounded
+cluster's leaf with two placeholder sinks and mends a cluster left without
+one, and the reset tree builder keeps a core node for each such cluster
+(sections "Room for a later change" and "Resets"). The bound is for the
+clusters with a ``core_clk`` flop within 150 um, since the trees place leaves
+and nodes only over sinks: 15 clusters of run 22 lay over 150 um from any
+leaf (DR21).
+
+On the final layout of release 1.3 the clock tree stage found 31 of the 44
+clusters bounded, moved five leaves toward their clusters (by 24.1 to
+74.8 um) and added two sibling leaves, ``clkbuf_spare_c2r4`` and
+``clkbuf_spare_c6r4``, each beside a macro's capture flops. Four leaves that
+the placeholders had drawn away from port registers went back over their own
+flops, by 7.2 to 15.3 um; on an earlier layout the leaf of ``link_up`` had
+stood 350 um from it, +0.284 ns from the mean arrival (IN2). The reset tree
+builder kept 32 nodes, one more than the bounded clusters, since it takes
+the flops within 170 um (cluster ``c0r3``, whose nearest ``core_clk`` flop
+lies 160.6 um away). The spare cell report found each of the 31 bounded
+clusters with both its leaf and its node, and failed its two fault cases on
+cluster ``c3r2``.
+
+Reset tree nodes within their own bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flag's node ``reset_core_1_244``, a ``buf_2``, drove 0.078 pF at the slow
+corner after the change of release 1.2.1, over the 0.059 pF that the builder
+allows that cell, and the reset arrival report passed it against the largest
+buffer's 0.47 pF. The builder now sizes each node so that its estimate times
+1.25 lies within its own cell's bound, a kept node against its bound less
+the reserve of two ``RESET_B`` pins and two 200 um wires, and the report
+judges each node's extracted slow load against its own cell's bound and each
+kept node's reserve (section "Resets", DR25). Sized so, the reg tree became
+faster: with two delay cells its least delay at the fast corner was 0.881 ns
+against its budget of 0.88 ns, so it has three. The
+reg root of ``sg13g2_buf_16`` with its wire took the delay cell ahead of it
+over that cell's bound (0.028 pF against 0.027 pF); a delay cell has no
+larger size, so a ``sg13g2_buf_4`` now drives each root behind its delay
+cells (IN3).
+
+Crosstalk judged by circuit simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's estimate named ``reset_core_root_net`` at 0.73 of the supply in
+release 1.2, six attempts of one kind did not clear it, and the estimate moved
+by 0.07 between nearly equal layouts (record 20). Whether a glitch resets a flop depends
+on the driver holding the net, the neighbours' slews and alignment and the
+buffers below, which the estimate does not weigh. ``make glitch`` simulates
+each net that the router names and the most coupled clock and reset tree
+nets of each domain with the kit's transistor models, from the extracted net
+with its coupling capacitances through the tree's buffers to the most
+sensitive flop, at the slow and the fast corner, and ``make glitch-selftest``
+must see a flop flip on a bad input fixed in the script (*Crosstalk glitches
+by circuit simulation*, DR22).
+
+Self-tests as given, congestion and the tree buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan shift self-test failed in its default invocation, since its default
+placed netlist held no spares, and the views self-test was not run in
+release 1.2.1. The checks now default to the final netlist, and ``make
+signoff`` runs both self-tests with the others.
+
+Release 1.2 grew the global route's edges over the adjusted capacity from 10
+to 41. They lay on gcell columns under the via stacks of the ``TopMetal1``
+stripes, where the repairs, trees and spares had taken the placement to 0.62
+to 0.71 of the sites at the 90th percentile. The placement's target density
+is 0.55 (0.62 before), and an input port whose net a repair ties to logic
+gets a buffer beside the port again in the route stage, so that every input
+port drives its buffer alone.
+
+The clock tree builder takes buffers only (``CTS_BUFFERS``): with the
+synthesis that keeps each register's phase it built the core tree of
+inverters at one thread count, and the metal-only stage's ``clock`` edit
+takes buffer leaves only (IN1).
+
+The metal-only stage on the new base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The metal-only stage's self-test named cells of release 1.2's layout. Its
+ten refused changes are now picked from the base layout by role
+(``scripts/metal_eco_faults.py``), and ``make metal-eco-ready``, which ``make
+signoff`` runs, makes the trial revision change (``REVISION`` ``00001301``)
+on the new base with its proof, its control and the check of the base
+layers. The ``clear`` edit and the spare cell report take the kept nodes by
+their names, ``reset_core_1_c<column>r<row>`` (IN4). Release 1.2.1's change
+files apply to release 1.2's base only and are no longer on the head; release
+1.2.1 is rebuilt from its release commit ``cb82ce8`` with ``make signoff``.
