@@ -882,6 +882,13 @@ The RTL of release 1.2 synthesizes to 523 gates with the root gate (516 in
 release 1.1): the table above stays that of run 16, and six of the new gates
 serve 45 of the 91 ``reg_clk`` flops in the register port. Their enables meet
 setup by 2.152 ns and hold by 0.292 ns at worst over all gates (run 22).
+The RTL of release 1.3 synthesizes to 517 gates with the root gate, none of
+them on ``reg_clk``: synthesis gave the register port's 45 bits no gate (its
+log counts 151 bits in small sets without a gate, against 106 in release
+1.2), so the 91 ``reg_clk`` flops are ungated and their skew at the slow
+corner is 0.111 ns against 0.043 ns. Why synthesis no longer gates them was
+not traced. Over the 517 gates the enables meet setup by 2.376 ns at the slow
+corner and hold by 0.191 ns at the fast corner (run 29).
 
 rx_clk and reg_clk trees
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1159,7 +1166,14 @@ at four layout threads, with the sign-off's extracted parasitics).
 
 Recovery and removal were met on every asynchronously reset flop at every
 corner (run 06, run 16 with the planned trees, run 20, and run 22 with the
-tables above).
+tables above). On the final layout of release 1.3 (run 29) the reset arrival
+report found every node within its own cell's bound, the nearest
+``reset_core_1_9`` (``sg13g2_buf_4``) at 0.087 pF, 76% of its 0.115 pF; 32
+kept nodes, the least free share 0.095 pF at ``reset_core_1_c7r2`` against
+the reserve of 0.0796 pF and the least fast release 0.880 ns; and least
+delays at the fast corner of 0.882 ns (core), 0.693 ns (rx path), 0.739 ns
+(rx) and 1.214 ns (reg) against the budgets above. Its self-test failed the
+copy with ``reset_core_1_c5r3`` downsized, at 163% of its bound.
 
 Two groups of flops have no reset: the FIFO's storage, and the read data and
 error flag that the core side holds for the register port's acknowledge. Each
@@ -1598,7 +1612,7 @@ phases. The scan stage now turns nothing: it stops, naming the register, where
 an output port register stores the complement (an odd number of inverters
 between ``Q`` and the pin, or the pin on ``Q_N``), and only swaps and
 stitches. After the finish stage the register check (``make register-check``,
-``scripts/register_check.rst``) compares every register of the synthesized
+*Register check*) compares every register of the synthesized
 and the final netlists, and the GDS is merged only once it passes. The chains
 are stitched
 after the first global placement. The flops of each clock are ordered along
@@ -1632,7 +1646,12 @@ input in shift mode.
      - 6,084
 
 The scan shift simulation traced and shifted every chain on the final netlist
-with no error and no unknown value (run 06). Equivalence with the RTL is
+with no error and no unknown value (run 06). On the final netlist of release
+1.3 (run 29) chains 0 to 5 hold 876 flops each, chain 6 739 and chain 7 91,
+6,086 in all with the flag ``u_csr.link_lost``; 146 of them are
+``sg13g2_sdfbbp_1`` from synthesis, and the register check found every
+register with the cell kind, clear or set and output of its synthesized
+netlist. Equivalence with the RTL is
 checked with ``scan_en`` at 0, so the chains themselves are covered only by
 that simulation.
 
@@ -1912,6 +1931,8 @@ Results
 The figures below are from the final layout of release 1.2, run 22 (``make
 signoff`` with ``--record`` from a clean checkout of commit ``1fcb542``), with
 ``scripts/spare_cells`` (``make spare-cells``) and the sign-off's groups.
+Release 1.3's figures are in section "Release 1.3: the fold-in and new base
+layers".
 ``doc/images/helena_vce_spares.png`` marks the clusters and the revision ties
 on that layout (``make spares-picture``).
 
