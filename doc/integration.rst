@@ -8,7 +8,7 @@ sign-off of release 1.3 (commit ``ef91b59``) that ``make signoff`` with
 ``--record`` ran from a clean checkout, unless another run is named. Older
 runs' figures remain where they were not measured again: "Stop handshake",
 "Parasitics" and "Timing models" give release 1.0's figures of runs 12 and
-13, "Pins" gives the distances of the port registers from their pins in the
+13 ("Timing models" also those of run 29's models), "Pins" gives the distances of the port registers from their pins in the
 placed layout of run 22 (release 1.2), and "Metal revision 1" gives release
 1.2.1's figures of run 27. "Views" and "Pin order" say what run 29 repeated.
 The items still open are listed in ``signoff/pending``.
@@ -1161,6 +1161,57 @@ block, which the model gives as a setup arc to the clock.
      - -37.4 to -0.3
      - -32.8 to -0.2
      - -0.7 to -0.1
+
+The views check of run 29 made the same comparison for the models of release
+1.3 against the flat timing of the release 1.3 layout, after the same
+correction. It gave the ranges below.
+
+.. list-table:: Timing models against the flat timing of run 29 (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+     - Late clock-to-output
+     - Early clock-to-output
+   * - ``func``
+     - slow
+     - -1.6 to -0.1
+     - -82.4 to -0.2
+     - -58.3 to -2.3
+     - -0.3 to -0.1
+   * - ``func``
+     - typical
+     - -1.1 to -0.1
+     - -60.2 to -0.2
+     - -49.0 to -1.8
+     - -0.3 to -0.1
+   * - ``func``
+     - fast
+     - -0.6 to -0.2
+     - -43.6 to -0.2
+     - -38.6 to -1.3
+     - -0.3 to -0.1
+   * - ``shift``
+     - slow
+     - -1.6 to -0.1
+     - -82.4 to -0.2
+     - -58.4 to -1.9
+     - -0.3 to -0.1
+   * - ``shift``
+     - typical
+     - -1.1 to -0.1
+     - -60.2 to -0.2
+     - -49.0 to -1.1
+     - -0.3 to -0.1
+   * - ``shift``
+     - fast
+     - -0.6 to -0.2
+     - -43.6 to -0.2
+     - -38.6 to -0.7
+     - -0.3 to -0.1
+
 
 The figures hold at the drivers and loads of the block's constraints. At other
 input transitions and loads the tables are moved by the same amounts, and the
