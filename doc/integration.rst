@@ -34,9 +34,10 @@ following, and nothing else:
   files are equal line for line, so the size, origin, every pin's name,
   direction, use, layer and shape, and the obstructions are unchanged. The
   antenna data differ on 184 of the 277 signal pins (98 inputs and 86
-  outputs), since the wires inside the block are new: 22 inputs now carry
-  an antenna diode's area (``ANTENNADIFFAREA``) and 8 no longer do. The chip's
-  antenna check must take the new abstract. The pin order view of run 29
+  outputs), since the wires inside the block are new: 22 inputs now carry a
+  diffusion area (``ANTENNADIFFAREA``) and 8 no longer do, and the layout
+  holds 24 antenna diodes against 10 in release 1.2. The chip's antenna
+  check must take the new abstract. The pin order view of run 29
   equals release 1.2.1's byte for byte, and the constraints of both modes
   (``helena_vce.func.sdc``, ``helena_vce.shift.sdc``, ``helena_vce.clocks.sdc``
   and ``helena_vce.io.sdc``) are equal to release 1.2.1's. The timing models
