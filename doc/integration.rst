@@ -957,8 +957,7 @@ Checks
 The trial change was first made in run 21 and made again on the layouts of
 releases 1.2 (run 22) and 1.2.1. In release 1.3 ``make signoff`` makes it on
 the new base through ``make metal-eco-ready``, with the same edit and patch.
-On the layout of release 1.3 (the working build of commit ``ef91b59``, whose
-final DEF has the digest of run 29's) the stage touched two nets, moved the
+In run 29 the stage touched two nets, moved the
 wire of one other net, ``u_csr.wrr_weight[6]``, from 50.34 to 52.26 um, and
 left all 228,605 instances as in the base, with no antenna or router
 violation. Its own timing on the change's parasitics gave setup slack of
@@ -969,7 +968,7 @@ component differs, and none of the ten layers outside the interconnect that
 it compares. The masks to remake for this change are Metal2, Via1, Via2 and
 Metal3; Metal1, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 and every
 layer below Metal1 are equal to the base by XOR. The metal-only self-test
-refused all ten of its changes on the same base. ``make metal-eco-signoff``,
+refused all ten of its changes on the same base (run 29). ``make metal-eco-signoff``,
 the sign-off command under ``signoff/helena_vce_trial.toml``, was not run on
 the layout of release 1.3. The trial is not released, and no output of the
 stage is committed. Every configuration of the block, the trial's included,

@@ -2457,3 +2457,191 @@ layers. The ``clear`` edit and the spare cell report take the kept nodes by
 their names, ``reset_core_1_c<column>r<row>`` (IN4). Release 1.2.1's change
 files apply to release 1.2's base only and are no longer on the head; release
 1.2.1 is rebuilt from its release commit ``cb82ce8`` with ``make signoff``.
+
+Results
+~~~~~~~
+
+The figures of release 1.3 are from run 29 (``make signoff`` with
+``--record`` from a clean checkout of commit ``ef91b59``, at the default
+thread count): the sign-off command's groups, the proofs and the metal-only
+stage that ``make signoff`` runs beside it, and the logs of its flow. The
+figures of the project's own checks on the layout (clock skew, reset
+arrivals, spare cells, crosstalk and glitch simulation, scan shift, register
+check) were read from the working build of the same commit, whose final DEF
+has the same sha256 as run 29's (``d113e92e...``). Release 1.2.1's figures are
+from run 27 and release 1.2's from run 22, as the README's table gives them,
+or from run 28, which rebuilt both of their layouts byte for byte, where the
+row names run 28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 22 20 20
+
+   * - Figure
+     - Limit
+     - Release 1.3, run 29
+     - Release 1.2.1, run 27
+     - Release 1.2, run 22
+   * - setup slack, all modes and corners
+     - >= 0
+     - +1.017 ns
+     - +1.054 ns
+     - +1.054 ns
+   * - hold slack, all modes and corners
+     - >= 0
+     - +0.074 ns (fast)
+     - +0.107 ns
+     - +0.107 ns
+   * - clock-gating setup (slow) and hold (fast)
+     - >= 0
+     - 2.376, 0.191 ns, 517 gates, none on ``reg_clk``
+     - 2.153, 0.292 ns, 523 gates
+     - 2.152, 0.292 ns, 523 gates
+   * - recovery (slow, fast) and removal (slow, fast), worst of both modes
+     - >= 0
+     - 5.919, 7.732; 1.711, 0.688 ns
+     - 6.022, 7.814; 1.793, 0.730 ns
+     - 6.022, 7.814; 1.793, 0.730 ns
+   * - core reset: largest arrival and spread (slow), least delay (fast)
+     - budget 0.68 ns
+     - 2.834, 0.362; 0.882 ns
+     - 2.571, 0.431; 0.790 ns (run 28)
+     - 2.571, 0.431; 0.790 ns
+   * - reset tree node nearest its own cell's bound (slow)
+     - the cell's bound
+     - ``reset_core_1_9`` (``buf_4``), 0.087 of 0.115 pF
+     - ``reset_core_1_244`` (``buf_2``), 0.078 of 0.059 pF, over
+     - every node held to 0.47 pF only
+   * - ``core_clk`` skew and insertion (slow), project script
+     - 0.6, 3.0 ns
+     - 0.248, 1.777 ns
+     - 0.291, 1.818 ns
+     - 0.291, 1.818 ns
+   * - ``rx_clk`` skew and insertion (slow)
+     - 0.5, 2.7 ns
+     - 0.021, 0.873 ns
+     - 0.021, 0.827 ns
+     - 0.021, 0.827 ns
+   * - ``reg_clk`` skew (slow)
+     - 0.8 ns
+     - 0.111 ns
+     - 0.043 ns
+     - 0.043 ns
+   * - port registers from the mean clock arrival, every corner
+     - 0.25 ns
+     - 0.120 ns
+     - 0.121 ns
+     - 0.121 ns
+   * - power at the bench workload
+     - <= 28.0 mW
+     - the power group passed (5 of 5 items); run 29 had not written its figure when this table was made
+     - 26.36 mW
+     - 26.36 mW
+   * - static drop per rail, ``VDD`` and ``VSS``, at the chip's straps
+     - 3%
+     - not yet reported by run 29 when this table was made
+     - 0.047%, 0.020%
+     - 0.047%, 0.020%
+   * - DRC, LVS, antennas
+     - none
+     - LVS 12 of 12 items and antennas passed; DRC not yet reported by run 29 when this table was made
+     - none
+     - none
+   * - flow's drop estimate at the ``TopMetal1`` pins alone, ``VDD`` and
+       ``VSS`` (detail stage, fast corner)
+     - estimate
+     - 2.71%, 2.31%
+     - 2.03%, 3.31% (run 28)
+     - 2.03%, 3.31%
+   * - global route edges over the adjusted capacity: route stage, after
+       its repair, ECO stage
+     - 
+     - 26, 25, 24
+     - 38, 42, 41 (run 28, release 1.2's layout)
+     - 38, 42, 41 (run 28)
+   * - placement target density
+     - 
+     - 0.55
+     - 0.62
+     - 0.62
+   * - registers that change phase after synthesis
+     - none
+     - none (register check); 146 set-and-clear flops from synthesis
+     - 20 output port registers, turned by the scan stage
+     - 20, the same
+   * - sign-off ``equiv`` of the block's own configuration, alone
+     - passes, no point unproved
+     - passed, 6 of 6 items in 32 s, no point unproved; no pending row
+     - pending row ``helena_vce:equiv`` (failed in the loaded run 24)
+     - the same row
+   * - fold-in proof against release 1.2.1's patched RTL (``make fold-in``)
+     - proved, both controls fail
+     - equal in 12 s; 13 and 0 differs at ``reg_rdata[0]``; without the
+       clear term undecided within its budget (715 s), and the bench fails
+       at bit 6
+     - 
+     - 
+   * - router's crosstalk estimate on tree nets, of the supply
+     - 
+     - 3 nets: ``reset_reg_1_3_net`` 0.67, ``reset_core_root_net`` 0.66,
+       ``reset_reg_root_net`` 0.64
+     - 1, ``reset_core_root_net`` 0.73
+     - 1, ``reset_core_root_net`` 0.73
+   * - glitch simulation of tree nets, slow and fast corners
+     - every flop keeps its state
+     - 40 cases, 14 nets, every flop keeps its state
+     - not run
+     - not run
+   * - spare cells, largest distance from the standard-cell area
+     - about 2%, 340 um
+     - 504 in 44 clusters, none used, 329.1 um
+     - 500 left, 9 cells used
+     - 508 in 44 clusters, 329.2 um
+   * - bounded clusters with a free leaf within 150 um and a free core
+       reset node within 200 um
+     - every one
+     - 31 of 31 (13 clusters unbounded); 236 leaves and 45 nodes with two
+       free loads, 32 nodes kept
+     - not judged; 87 leaves and 19 nodes with one free load
+     - not judged
+   * - decaps
+     - 
+     - 173,197, 8.12 nF, 0.134 mW
+     - as release 1.2
+     - 173,147, 8.14 nF, 0.134 mW
+   * - standard-cell area, decap and fill apart (spare cell report)
+     - <= 720,480 um2
+     - 696,947 um2
+     - 696,628 um2
+     - 696,628 um2
+   * - logic cells without buffers and ties, synthesized
+     - about 31,000
+     - 25,444
+     - 25,465 (patched RTL)
+     - 25,533
+   * - flops on the scan chains, spare flops apart
+     - every flop
+     - 6,086 (876 on each of chains 0 to 5, 739, 91); 52 spare flops
+     - 6,085; the flag's spare flop off the chains
+     - 6,085; 70 spare flops
+   * - ``REVISION``
+     - 
+     - ``00001300``
+     - ``00001201``
+     - ``00001200``
+   * - masks new against the release before
+     - 
+     - every mask
+     - Metal2 to Metal5, Via1 to Via4
+     - every mask
+   * - trial revision change on the release's own base
+     - base layers kept
+     - base layers kept; masks Metal2, Via1, Via2, Metal3; proved, the
+       base fails at ``reg_rdata[0]``
+     - 
+     - made on run 22's layout
+   * - sign-off verdict, with the project's own checks
+     - SIGNOFF PASS
+     - not yet reported when this table was made
+     - SIGNOFF PASS, 67 minutes
+     - SIGNOFF PASS, 56 minutes
