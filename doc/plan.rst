@@ -2345,9 +2345,12 @@ the head. The new RTL with its revision constants at 12 and 1 must prove
 equal to it, and two controls must fail: the new RTL at 13 and 0, which may
 differ only at the ``REVISION`` bits of ``reg_rdata``, and the new RTL at 12
 and 1 without the flag's clear term, which must differ at ``reg_rdata[6]``.
-A control that the tool cannot decide within its budget is run in the bench
-instead, which must fail at bit 6. A control at 13 and 0 alone would also
-fail with wrong flag logic, hence the second (DR23).
+Where the tool cannot decide the second control within its budget, the
+bench runs on that RTL instead and must fail at bit 6. A control at 13 and 0
+alone would also fail with wrong flag logic, hence the second (DR23). In run
+29 the proof took 12 s, the first control failed at ``reg_rdata[0]``, and the
+second was undecided after 715 s, so the bench ran on it and failed at bit 6
+(``STATUS`` bit 6 read 1 with no loss of sync counted since the last read).
 
 Registers in their final phase from synthesis
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
