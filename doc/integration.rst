@@ -24,9 +24,10 @@ following, and nothing else:
   "Registers"). ``REVISION`` reads ``00001300``, base revision 13 and metal
   revision 0. Software that tells the flag's presence by ``REVISION`` takes
   it as present from ``00001201`` and from base revision 13 on.
-- Masks. Every layer is new: the layout was placed and routed again, so no
-  mask of release 1.2 or 1.2.1 serves, and the base wafers of those releases
-  cannot take a metal change of release 1.3.
+- Masks. Release 1.3 takes a full mask set: the block was placed and routed
+  again, so no mask of release 1.2 or 1.2.1 is reused, and the base wafers of
+  those releases cannot take a metal change of release 1.3. The layers of the
+  two GDS were not compared by XOR.
 - Pins and abstract. The die, outline, keep-out, supply stripes, signal pins
   and pin order are those of release 1.2. The abstract of run 29 was compared
   with that of release 1.2.1 (run 28, built from the changed layout with
