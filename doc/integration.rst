@@ -120,8 +120,8 @@ TopMetal1 stripes 6 um wide over the full height of the core, 77 of ``VDD``
 and 78 of ``VSS``, each net every 37.8 um with ``VDD`` and ``VSS`` 18.9 um
 apart. Those above the keep-out start at its halo. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` are connected to ``VDD`` inside the block. On the workload the
-block draws 26.36 mW, about 22 mA at 1.2 V (26.53 mW in release 1.1 and
-43.8 mW in release 1.0).
+block draws 26.56 mW, about 22 mA at 1.2 V (26.36 mW in releases 1.2 and
+1.2.1, 26.53 mW in release 1.1 and 43.8 mW in release 1.0).
 
 The chip feeds the stripes from horizontal TopMetal2 straps of each net, with
 TopVia2 cuts at every crossing of a stripe of the same net. The sign-off's
@@ -130,9 +130,10 @@ the block at the crossings of straps 400 um apart for each net, ``VDD`` straps
 at 100 um and ``VSS`` straps at 300 um above the die's bottom edge, so that
 the two nets' straps are 200 um apart. That gives 377 feed points on ``VDD``
 and 304 on ``VSS`` (``signoff/helena_vce.power.toml``, written by ``make
-power-sources``). So fed, the drop inside the block is 0.047% (0.56 mV) on
-``VDD`` and 0.020% (0.24 mV) on ``VSS``, against the limit of 3% per rail
-(run 22). In release 1.1 it was 0.027% and 0.017% (run 16).
+power-sources``). So fed, the drop inside the block is 0.039% (0.47 mV) on
+``VDD`` and 0.015% (0.18 mV) on ``VSS``, against the limit of 3% per rail
+(run 29). In release 1.2 it was 0.047% and 0.020% (run 22), and in release
+1.1 0.027% and 0.017% (run 16).
 
 The block needs the chip's straps. The chip must run straps of each net at
 most 400 um apart across the block, each crossing every stripe of its net with

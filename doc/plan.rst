@@ -2537,17 +2537,18 @@ row names run 28.
      - 0.121 ns
    * - power at the bench workload
      - <= 28.0 mW
-     - the power group passed (5 of 5 items); run 29 had not written its figure when this table was made
+     - 26.56 mW
      - 26.36 mW
      - 26.36 mW
    * - static drop per rail, ``VDD`` and ``VSS``, at the chip's straps
      - 3%
-     - not yet reported by run 29 when this table was made
+     - 0.039%, 0.015%
      - 0.047%, 0.020%
      - 0.047%, 0.020%
    * - DRC, LVS, antennas
      - none
-     - LVS 12 of 12 items and antennas passed; DRC not yet reported by run 29 when this table was made
+     - none: 0 markers of the kit's 862 rules (density not checked), LVS
+       12 of 12 items, 0 antenna faults
      - none
      - none
    * - flow's drop estimate at the ``TopMetal1`` pins alone, ``VDD`` and
@@ -2645,6 +2646,7 @@ row names run 28.
      - made on run 22's layout
    * - sign-off verdict, with the project's own checks
      - SIGNOFF PASS
-     - not yet reported when this table was made
+     - SIGNOFF PASS, 30 checks passed, the command in 63 minutes; the
+       own checks after it had not all ended when this table was made
      - SIGNOFF PASS, 67 minutes
      - SIGNOFF PASS, 56 minutes
