@@ -2646,7 +2646,7 @@ row names run 28.
      - made on run 22's layout
    * - sign-off verdict, with the project's own checks
      - SIGNOFF PASS
-     - SIGNOFF PASS, 30 checks passed, the command in 63 minutes; the
+     - SIGNOFF PASS, 30 checks passed, the command in 66 minutes; the
        own checks after it had not all ended when this table was made
      - SIGNOFF PASS, 67 minutes
      - SIGNOFF PASS, 56 minutes
