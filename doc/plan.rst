@@ -2467,11 +2467,13 @@ Results
 The figures of release 1.3 are from run 29 (``make signoff`` with
 ``--record`` from a clean checkout of commit ``ef91b59``, at the default
 thread count): the sign-off command's groups, the proofs and the metal-only
-stage that ``make signoff`` runs beside it, and the logs of its flow. The
-figures of the project's own checks on the layout (clock skew, reset
-arrivals, spare cells, crosstalk and glitch simulation, scan shift, register
-check) were read from the working build of the same commit, whose final DEF
-has the same sha256 as run 29's (``d113e92e...``). Release 1.2.1's figures are
+stage that ``make signoff`` runs beside it, the logs of its flow, and its
+clock skew, reset arrival, spare cell and crosstalk reports. The glitch
+simulation and the scan shift figures were read from the working build of the
+same commit, whose final DEF has the same sha256 as run 29's (``d113e92e...``)
+and whose clock skew, reset arrival, spare cell and crosstalk reports equal
+run 29's (the crosstalk log apart from its tool times); run 29 had not
+finished those two checks when this table was made. Release 1.2.1's figures are
 from run 27 and release 1.2's from run 22, as the README's table gives them,
 or from run 28, which rebuilt both of their layouts byte for byte, where the
 row names run 28.
