@@ -11,7 +11,11 @@ runs' figures remain where they were not measured again: "Stop handshake",
 13 ("Timing models" also those of run 29's models), "Pins" gives the distances of the port registers from their pins in the
 placed layout of run 22 (release 1.2), and "Metal revision 1" gives release
 1.2.1's figures of run 27. "Views" and "Pin order" say what run 29 repeated.
-The items still open are listed in ``signoff/pending``.
+In run 29 the sign-off command ended in SIGNOFF PASS and the project's own
+checks on the layout passed, but ``make signoff`` failed on the power
+breakdown's self-test, after which nine self-tests did not run
+(*Helena-VCE implementation*, section "Release 1.3: the fold-in and new base
+layers"). The items still open are listed in ``signoff/pending``.
 
 Release 1.3
 -----------
@@ -420,7 +424,7 @@ A register access can be made in the first ``reg_clk`` cycle after
 4 ``reg_clk`` cycles may end with ``reg_err``. The project's four-state
 simulation of the resets (``make reset-x-check``) found no control output
 unknown after the three resets were released, on the RTL and on the final
-netlist with the clock gates' latches starting unknown, in run 22.
+netlist with the clock gates' latches starting unknown, in run 29.
 
 Recovery and removal are timed by the sign-off at every asynchronously reset
 flop. The reset arrival report of run 29 finds 5,440 clear and set pins on
@@ -1006,7 +1010,10 @@ Views
 views only when the final layout, the constraints, the kit's views or the
 scripts change. ``make views-selftest`` runs the checks on five faulty sets of
 views, each of which must fail; from release 1.3 ``make signoff`` runs it
-with the other self-tests. No view is committed. In run 29 ``make views``
+with the other self-tests. In run 29 it did not run, since the self-tests
+stopped at an earlier one that failed (the power breakdown's); on the working
+build of the same commit, whose views equal run 29's, it failed all five
+faulty sets. No view is committed. In run 29 ``make views``
 built every view from the release 1.3 layout and its checks passed: the
 abstract, the models of both modes at the three corners, and the pin order
 table below against the pin order view. The distances of the models from the

@@ -2435,6 +2435,19 @@ placed netlist held no spares, and the views self-test was not run in
 release 1.2.1. The checks now default to the final netlist, and ``make
 signoff`` runs both self-tests with the others.
 
+In run 29 ``make signoff`` ended in failure although the sign-off command
+passed and every own check on the layout passed: the power breakdown's
+self-test cuts the power table at 6,000,000 bytes and expects the script to
+stop on a missing instance, but the cut fell inside a line, and the script
+stopped on that unparsed line instead (``line 74767 does not parse``). The
+self-tests of the scan shift, the four-state reset check and the buffer SRAM
+model passed before it. The make call stopped there, so the self-tests of
+the spare cells, the register check, the scan phase, the reset arrivals, the
+base layers, the clock skew, the crosstalk report, the views and the glitch
+simulation did not run in run 29. The views self-test failed all five of its
+faulty sets on the working build of the same commit. This is a fault of the
+self-test's input, not of the layout, and it stays open until a run passes.
+
 Release 1.2 grew the global route's edges over the adjusted capacity from 10
 to 41. They lay on gcell columns under the via stacks of the ``TopMetal1``
 stripes, where the repairs, trees and spares had taken the placement to 0.62
@@ -2467,13 +2480,8 @@ Results
 The figures of release 1.3 are from run 29 (``make signoff`` with
 ``--record`` from a clean checkout of commit ``ef91b59``, at the default
 thread count): the sign-off command's groups, the proofs and the metal-only
-stage that ``make signoff`` runs beside it, the logs of its flow, and its
-clock skew, reset arrival, spare cell and crosstalk reports. The glitch
-simulation and the scan shift figures were read from the working build of the
-same commit, whose final DEF has the same sha256 as run 29's (``d113e92e...``)
-and whose clock skew, reset arrival, spare cell and crosstalk reports equal
-run 29's (the crosstalk log apart from its tool times); run 29 had not
-finished those two checks when this table was made. Release 1.2.1's figures are
+stage that ``make signoff`` runs beside it, the logs of its flow, and the
+project's own checks that it ran on the layout. Release 1.2.1's figures are
 from run 27 and release 1.2's from run 22, as the README's table gives them,
 or from run 28, which rebuilt both of their layouts byte for byte, where the
 row names run 28.
@@ -2648,7 +2656,8 @@ row names run 28.
      - made on run 22's layout
    * - sign-off verdict, with the project's own checks
      - SIGNOFF PASS
-     - SIGNOFF PASS, 30 checks passed, the command in 66 minutes; the
-       own checks after it had not all ended when this table was made
+     - SIGNOFF PASS, 30 checks passed, the command in 66 minutes; own
+       checks on the layout passed, but ``make signoff`` failed on the power
+       breakdown's self-test, and nine self-tests after it did not run
      - SIGNOFF PASS, 67 minutes
      - SIGNOFF PASS, 56 minutes
