@@ -169,7 +169,7 @@ power-breakdown-selftest:
 	$(call power_case,intact)
 	scripts/power_breakdown $(POWER_FAULTS)/intact > $(POWER_FAULTS)/intact.log 2>&1 \
 	  || { tail -5 $(POWER_FAULTS)/intact.log; echo "power-breakdown: self-test fail: the undamaged copy failed"; exit 1; }
-	$(call power_damage,truncated,power/instances.tsv,head -c 6000000)
+	$(call power_damage,truncated,power/instances.tsv,head -n 70000)
 	$(call power_expect_fail,truncated,no row for instance)
 	$(call power_damage,not_a_number,power/instances.tsv,sed '5000s/\t[^\t]*$$/\tnan/')
 	$(call power_expect_fail,not_a_number,line 5000 does not parse)
