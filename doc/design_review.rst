@@ -12,7 +12,7 @@ design, RV1 to RV5 from the review of release 1.1, DR16 to DR20 from the
 review of the plan of release 1.2.1 (a metal-only change), EC1 from that
 change itself, RV6 to RV9 from the review of release 1.2, DR21 to DR25 from the review of
 the plan of release 1.3, RV10 to RV16 from the findings of releases 1.2 and 1.2.1 that
-release 1.3 fixes in new base layers, and IN1 to IN4 from the integration of release 1.3.
+release 1.3 fixes in new base layers, and IN1 to IN5 from the integration of release 1.3.
 The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
@@ -534,7 +534,7 @@ script, and a measured figure names its run.
        are listed with their distances. The fault cases fill every
        qualifying leaf of one named cluster, and every qualifying reset node.
      - spare cell report and its two fault cases (cluster ``c3r2``) in
-       ``make signoff`` (runs 29 and 30)
+       ``make signoff`` (runs 29 to 31)
    * - DR22
      - A flop hung on ``reset_core_root_net`` judges the wrong receiver, a
        clock flop holding ``D = Q`` can never fail, a bad input chosen until
@@ -545,7 +545,7 @@ script, and a measured figure names its run.
        path to the flops at the slow and the fast corner, clock flops with
        ``D`` opposite ``Q``. The bad input is fixed in the script: the driver
        taken to ``sg13g2_buf_1`` and every coupling capacitance times 20.
-     - ``make glitch`` and ``make glitch-selftest`` (runs 29 and 30)
+     - ``make glitch`` and ``make glitch-selftest`` (runs 29 to 31)
    * - DR23
      - A fold-in control at revision 13 and 0 fails on the ``REVISION`` bits,
        so it would also fail with wrong flag logic, and a reference built
@@ -553,9 +553,9 @@ script, and a measured figure names its run.
      - medium
      - The reference is release 1.2.1's patched RTL from its release commit
        ``cb82ce8``. A second control removes the flag's clear term; the tool
-       leaves it undecided within 900 s, and the bench on that RTL then
+       leaves it undecided within its budget (715 s in run 29), and the bench on that RTL then
        fails at bit 6.
-     - ``make fold-in``: the proof and its two controls (runs 29 and 30)
+     - ``make fold-in``: the proof and its two controls (runs 29 to 31)
    * - DR24
      - One loaded ``equiv`` pass proves little, and a scan stage that still
        converts inverted output registers would turn a register that the
@@ -567,7 +567,7 @@ script, and a measured figure names its run.
        netlists, and a turned copy fails it. ``equiv``'s time and unproved
        points are recorded alone and in a loaded release run.
      - register check and its self-test, the scan stage's phase self-test,
-       ``equiv`` alone and in run 30
+       ``equiv`` alone and in run 31
    * - DR25
      - Nodes sized from the placement estimate and judged on the extracted
        slow load keep no real reserve (a ``buf_2`` 32% over its bound in
@@ -579,7 +579,7 @@ script, and a measured figure names its run.
        and two 200 um wires. The report checks that reserve on the extracted
        load, and its self-test downsizes a kept node in a copy of the head's
        own layout.
-     - reset arrival report and its self-test (runs 29 and 30)
+     - reset arrival report and its self-test (runs 29 to 31)
    * - RV10
      - The 20 output port registers that reset to one were stored as the
        complement by synthesis and turned by the scan stage, so the
@@ -591,7 +591,7 @@ script, and a measured figure names its run.
        set-and-clear scan flop storing its value. The scan stage only
        stitches, and the block's own configuration passes ``equiv`` with no
        reference of its own; the pending row ``helena_vce:equiv`` is gone.
-     - register check, ``equiv`` alone and in run 30
+     - register check, ``equiv`` alone and in run 31
    * - RV11
      - Release 1.2.1 left 87 free ``core_clk`` leaves and 19 qualifying core
        reset nodes for 44 clusters; its flag's node stood 200 um from its
@@ -600,7 +600,7 @@ script, and a measured figure names its run.
      - Two placeholder sinks per bounded cluster during the clock tree build
        and a core reset node kept per bounded cluster, with two free loads
        each. The spare kit holds what the change of release 1.2.1 used.
-     - spare cell report (runs 29 and 30)
+     - spare cell report (runs 29 to 31)
    * - RV12
      - The flag's node ``reset_core_1_244`` (``buf_2``) drove 0.078 pF after
        the change, over the 0.059 pF of its cell; the report held every node
@@ -608,7 +608,7 @@ script, and a measured figure names its run.
      - medium
      - Each node is judged on its extracted slow load against its own
        cell's bound.
-     - reset arrival report (runs 29 and 30)
+     - reset arrival report (runs 29 to 31)
    * - RV13
      - The router's estimate names ``reset_core_root_net`` at 0.73 of the
        supply, an estimate that six attempts of one kind did not cure and
@@ -618,14 +618,14 @@ script, and a measured figure names its run.
        through the tree to its flops (DR22). No flop changes state; the
        pending row ``crosstalk_reset_root`` is closed, and the router's
        figure stays in the record.
-     - ``make glitch`` (runs 29 and 30)
+     - ``make glitch`` (runs 29 to 31)
    * - RV14
      - The scan shift self-test failed in its default invocation, and the
        views self-test was not run in release 1.2.1.
      - low
      - The checks default to the final netlist, and both self-tests run in
        ``make signoff``.
-     - runs 29 and 30
+     - self-tests in runs 30 and 31; on run 29's build after the power breakdown self-test was mended (record 29)
    * - RV15
      - The global route's edges over the adjusted capacity grew from 10 to
        41 in release 1.2.
@@ -635,7 +635,7 @@ script, and a measured figure names its run.
        spares took the placement's 0.62 to 0.71 at the 90th percentile. The
        placement density is 0.55, and an input port that a repair ties to
        logic gets its buffer back in the route stage.
-     - route and ECO stage logs (runs 29 and 30)
+     - route and ECO stage logs (runs 29 to 31)
    * - RV16
      - The metal-only stage's self-test named cells of the release 1.2
        layout.
@@ -643,14 +643,14 @@ script, and a measured figure names its run.
      - The refused changes are picked from the base layout by role, and the
        trial revision change runs on the new base with its proof, its control
        and the check of the base layers.
-     - ``make metal-eco-ready`` in ``make signoff`` (runs 29 and 30)
+     - ``make metal-eco-ready`` in ``make signoff`` (runs 29 to 31)
    * - IN1
      - On the synthesis that keeps each register's phase the tree builder
        built the core clock tree of inverters at one thread count, and the
        metal-only stage's ``clock`` edit takes buffer leaves only.
      - low
      - The tree builder is given a list of buffers.
-     - clock tree stage log (runs 29 and 30)
+     - clock tree stage log (runs 29 to 31)
    * - IN2
      - The placeholder sinks drew the leaf of the port register ``link_up``
        350 um from it, +0.284 ns from the mean arrival against the limit of
@@ -658,14 +658,14 @@ script, and a measured figure names its run.
      - medium
      - A leaf that placeholders drew away from a port register goes back
        over its own flops.
-     - clock skew report (runs 29 and 30)
+     - clock skew report (runs 29 to 31)
    * - IN3
      - The reg reset root of ``sg13g2_buf_16`` and its wire took the delay
        cell ahead of it over its bound (0.028 pF against 0.027), and a delay
        cell has no larger size.
      - low
      - A buffer drives each root behind its delay cells.
-     - reset tree stage, reset arrival report (runs 29 and 30)
+     - reset tree stage, reset arrival report (runs 29 to 31)
    * - IN4
      - The metal-only stage's ``clear`` edit refused the nodes kept for spare
        clusters by their names, and the spare cell report read the node
@@ -674,7 +674,15 @@ script, and a measured figure names its run.
      - The ``clear`` edit and the report take the kept nodes'
        names, and the reserve column holds the reserve that a kept node must
        leave free.
-     - spare cell report (runs 29 and 30)
+     - spare cell report (runs 29 to 31)
+   * - IN5
+     - The power breakdown's self-test cut the instance table at a byte count,
+       which fell inside a line on the release 1.3 layout, so the script
+       failed on the parse error and not on the missing rows that the
+       self-test requires (run 29).
+     - low
+     - The cut keeps whole lines.
+     - power breakdown self-test on run 29's build (record 29), runs 30 and 31
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.

@@ -306,3 +306,12 @@ The record of each run is under ``runs/records``.
      - 34 nets touched and 1 more rerouted incrementally
      - 0
      - 696,628, as run 22
+   * - 29 release 1.3 record
+     - ``ef91b59``
+     - whole sign-off with ``--record``, SIGNOFF PASS (30 checks); own checks on the layout passed, the power breakdown's self-test failed on its own cut and nine self-tests did not run
+     - +1.017
+     - 0
+     - +0.074
+     - 24 gcell edges over the adjusted capacity at the ECO stage (41 in run 22)
+     - 0
+     - 696,786
