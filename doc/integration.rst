@@ -15,7 +15,11 @@ In run 29 the sign-off command ended in SIGNOFF PASS and the project's own
 checks on the layout passed, but ``make signoff`` failed on the power
 breakdown's self-test, after which nine self-tests did not run
 (*Helena-VCE implementation*, section "Release 1.3: the fold-in and new base
-layers"). The items still open are listed in ``signoff/pending``.
+layers"). With that self-test mended, runs 30 (``--record``, commit
+``4eeea75``) and 31 (``--release``, the release commit ``6214f78``) rebuilt the
+same layout byte for byte side by side and ended in SIGNOFF PASS with every
+own check and self-test passed. The items still open are listed in
+``signoff/pending``.
 
 Release 1.3
 -----------

@@ -2658,6 +2658,8 @@ row names run 28.
      - SIGNOFF PASS
      - SIGNOFF PASS, 30 checks passed, the command in 66 minutes; own
        checks on the layout passed, but ``make signoff`` failed on the power
-       breakdown's self-test, and nine self-tests after it did not run
+       breakdown's self-test, and nine self-tests after it did not run; with
+       the self-test mended, runs 30 and 31 (``--release``), side by side,
+       SIGNOFF PASS with every own check and self-test passed
      - SIGNOFF PASS, 67 minutes
      - SIGNOFF PASS, 56 minutes

@@ -315,3 +315,21 @@ The record of each run is under ``runs/records``.
      - 24 gcell edges over the adjusted capacity at the ECO stage (41 in run 22)
      - 0
      - 696,786
+   * - 30 release 1.3 final record
+     - ``4eeea75``
+     - whole sign-off with ``--record`` beside run 31, SIGNOFF PASS (30 checks), own checks and every self-test passed, run 29's layout byte for byte
+     - +1.017
+     - 0
+     - +0.074
+     - 24, as run 29
+     - 0
+     - 696,786
+   * - 31 release 1.3 bars
+     - ``6214f78``
+     - whole sign-off with ``--release`` beside run 30, SIGNOFF PASS (31 checks), own checks and every self-test passed, the same layout; ``equiv`` 75 s, none unproved
+     - +1.017
+     - 0
+     - +0.074
+     - 24, as run 29
+     - 0
+     - 696,786
