@@ -3,86 +3,6 @@ file mkdir $out
 
 set_thread_count $env(SYNTH_THREADS)
 
-# The kit's only flop with a set pin is its set-and-clear scan flop, sg13g2_sdfbbp_1, which its
-# library bars. Synthesis maps no cell whose inputs it would leave open, so it reads the cell from a
-# view written here from the kit's Liberty: the same cell without its scan pins SCE and SCD, their
-# arcs and the states that name them, and with D as next state. Read first, this view gives the
-# cell (and, being the kit's own header, the units); under the same polarity every register that
-# resets to one then takes the set-and-clear flop and stores its own value, so that no register
-# changes phase after synthesis. The scan pins are joined in the netlist below.
-set set_clear_flop sg13g2_sdfbbp_1
-
-# the end of the group whose opening brace stands at index $open of $text
-proc group_end {text open} {
-  set depth 0
-  set length [string length $text]
-  for {set i $open} {$i < $length} {incr i} {
-    set c [string index $text $i]
-    if {$c eq "\{"} {
-      incr depth
-    } elseif {$c eq "\}"} {
-      incr depth -1
-      if {$depth == 0} {
-        return $i
-      }
-    }
-  }
-  error "synthesis: unbalanced group in the Liberty text at $open"
-}
-
-# $text with every group that starts with the pattern $head and whose body matches $body removed
-proc drop_groups {text head body} {
-  set start 0
-  while {[regexp -indices -start $start $head $text found]} {
-    set from [lindex $found 0]
-    set open [string first "\{" $text $from]
-    set end [group_end $text $open]
-    if {[regexp $body [string range $text $open $end]]} {
-      set text [string replace $text $from $end]
-      set start $from
-    } else {
-      set start [expr {$end + 1}]
-    }
-  }
-  return $text
-}
-
-proc write_set_clear_view {kit view cell} {
-  set file [open $kit r]
-  set text [read $file]
-  close $file
-  set start [string first "cell ($cell)" $text]
-  if {$start < 0} {
-    error "synthesis: $kit has no cell $cell"
-  }
-  set end [group_end $text [string first "\{" $text $start]]
-  set body [string range $text $start $end]
-  set body [drop_groups $body {pin \((SCE|SCD)\)} {.}]
-  set body [drop_groups $body {test_cell} {.}]
-  # arcs and states of the scan pins or of scan mode go, and functional mode's states lose !SCE
-  foreach group {timing internal_power leakage_power} {
-    set body [drop_groups $body "$group \\(\\)" {related_pin\s*:\s*"(SCE|SCD)"}]
-    set body [drop_groups $body "$group \\(\\)" {when\s*:\s*"(|[^"]*[^!"])SC[ED]}]
-  }
-  set body [regsub -all {\s*[*&]\s*!SC[ED]\M} $body {}]
-  set body [regsub -all {!SC[ED]\s*[*&]\s*} $body {}]
-  set body [regsub {next_state\s*:\s*"\(SCE\*SCD\)\+\(SCE'\*D\)"} $body {next_state : "D"}]
-  set body [regsub {\n\s*dont_use\s*:\s*true\s*;} $body {}]
-  set file [open $view w]
-  puts $file "/* $cell of $kit without its scan pins, written by tools/synth.tcl for synthesis alone */"
-  puts $file "[string range $text 0 [expr {[string first "  cell (" $text] - 1}]]$body\n\}"
-  close $file
-  if {[regexp {SCE|SCD|test_cell|dont_use} $body found]} {
-    error "synthesis: the view of $cell still holds '$found'"
-  }
-  if {[regexp -all {next_state : "D"} $body] != 1} {
-    error "synthesis: the view of $cell has no next state D"
-  }
-}
-
-write_set_clear_view $env(SYNTH_CELL_LIB) $out/set_clear_flop.lib $set_clear_flop
-read_liberty $out/set_clear_flop.lib
-
 # the standard cells give the units, so the macros' Liberty comes last
 read_liberty $env(SYNTH_CELL_LIB)
 foreach lib $env(SYNTH_MACRO_LIBS) {
@@ -95,7 +15,11 @@ foreach lef $env(SYNTH_MACRO_LEFS) {
 }
 
 # cells kept for later steps
-set_dont_use -quiet {sg13g2_IOPad* sg13g2_sdfrbp* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_antennanp}
+# The scan flops come from the scan stage. Cells that the project bars never come in.
+set_dont_use -quiet {sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dlygate* sg13g2_antennanp}
+if {[llength $env(SYNTH_BARRED_CELLS)]} {
+  set_dont_use $env(SYNTH_BARRED_CELLS)
+}
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # registers pair by name with the RTL for the equivalence check
@@ -127,36 +51,77 @@ report_cell_usage > $out/cells.txt
 report_checks -path_count 20 > $out/paths.txt
 write_netlist $out/$env(SYNTH_TOP).v
 
-# Each set-and-clear flop takes scan_en at SCE and its own data at SCD, so that it loads D whatever
-# scan_en holds, and the scan stage stitches it like every other flop. A flop already joined or
-# without a data net stops the run.
-proc join_scan_pins {netlist cell} {
+# The kit has no flop with a set pin that the project may use, so a register that resets to one is a
+# clear flop that stores its complement, and synthesis reads it through an inverter. Where that
+# inverter drives an output port, the port would be driven through logic from its register; each
+# such register becomes the clear flop with Q_N (sg13g2_dfrbp_N for sg13g2_dfrbpq_N), Q_N drives the
+# port's net and the inverter goes, so that every output port register drives its pin from Q or
+# Q_N. The netlist is edited as text; an inverter on a port that such a flop does not drive alone
+# stops the run.
+proc instance_block {text at} {
+  set from [string last "\n  sg13g2_" $text $at]
+  set to [string first "\n  );" $text $at]
+  if {$from < 0 || $to < 0} {
+    error "synthesis: no instance block around offset $at"
+  }
+  return [list $from [expr {$to + 4}]]
+}
+
+set port_register_edits {}
+proc port_registers_to_q_n {netlist} {
   set file [open $netlist r]
   set text [read $file]
   close $file
-  set joined 0
-  set result ""
-  set start 0
-  while {[regexp -indices -start $start "\n  $cell \[^\n\]*\\(\n" $text found]} {
-    set close [string first "\n  );" $text [lindex $found 1]]
-    set pins [string range $text [lindex $found 1] [expr {$close - 1}]]
-    if {[regexp {\.(SCE|SCD)\(} $pins]} {
-      error "synthesis: a $cell already has a scan pin: [string trim [string range $text {*}$found]]"
-    }
-    if {![regexp {\.D\(([^()]+)\)} $pins -> data]} {
-      error "synthesis: a $cell has no data net: [string trim [string range $text {*}$found]]"
-    }
-    append result [string range $text $start [expr {$close - 1}]] ",\n    .SCE(scan_en),\n    .SCD($data)"
-    set start $close
-    incr joined
+  set outputs {}
+  foreach {- range name} [regexp -all -inline {\n\s*output\s+(\[\d+:\d+\]\s*)?([A-Za-z_][A-Za-z0-9_]*)\s*;} $text] {
+    lappend outputs $name
   }
-  append result [string range $text $start end]
+  set inverters {}
+  foreach {block inverter_cell name pins} [regexp -all -inline {\n  (sg13g2_inv_\d+) (\S+) +\(\n([^;]*)\);} $text] {
+    if {![regexp {\.Y\(([^()]*)\)} $pins -> out] || ![regexp {\.A\(([^()]*)\)} $pins -> in]} {
+      error "synthesis: inverter $name has no Y or A"
+    }
+    set out [string trim $out]
+    set in [string trim $in]
+    if {[regexp {^([A-Za-z_][A-Za-z0-9_]*)(\[\d+\])?$} $out -> base] && $base in $outputs} {
+      lappend inverters [list $name $block $in $out $inverter_cell]
+    }
+  }
+  set turned 0
+  foreach inverter $inverters {
+    lassign $inverter name block in out inverter_cell
+    # the net's pins: the register's Q and the inverter's A, and maybe other loads
+    set pins [regexp -all "\\(\\s*[regsub -all {[][\\.$^*+?(){}|]} $in {\\&}]\\s*\\)" $text]
+    set at [string first ".Q($in)" $text]
+    if {$at < 0} {
+      error "synthesis: output $out is driven by inverter $name, whose input $in no register's Q drives"
+    }
+    lassign [instance_block $text $at] from to
+    set flop_block [string range $text $from $to]
+    if {![regexp {^\n  sg13g2_dfrbpq_(\d+) (\S+) } $flop_block -> size flop]} {
+      error "synthesis: output $out is driven by inverter $name from [lindex [split [string trim $flop_block]] 0]"
+    }
+    if {[string first "($out)" [string map [list $block ""] $text]] >= 0 && [regexp -all "\\.\\w+\\($out\\)" $text] > 1} {
+      error "synthesis: output $out has other pins than inverter $name"
+    }
+    set new_block [string map [list "sg13g2_dfrbpq_$size " "sg13g2_dfrbp_$size "] $flop_block]
+    if {$pins == 2} {
+      # the inverter was the register's only load: Q is left open
+      set new_block [string map [list ".Q($in)" ".Q_N($out)"] $new_block]
+    } else {
+      set new_block [regsub {\n  \);$} $new_block ",\n    .Q_N($out)\n  );"]
+    }
+    set text [string map [list $flop_block $new_block $block ""] $text]
+    lappend ::port_register_edits [list $inverter_cell sg13g2_dfrbpq_$size sg13g2_dfrbp_$size]
+    puts "synthesis: $flop drives output $out from Q_N; inverter $name removed"
+    incr turned
+  }
   set file [open $netlist w]
-  puts -nonewline $file $result
+  puts -nonewline $file $text
   close $file
-  return $joined
+  return $turned
 }
-puts "synthesis: [join_scan_pins $out/$env(SYNTH_TOP).v $set_clear_flop] set-and-clear flops take scan_en and their own data at their scan pins"
+puts "synthesis: [port_registers_to_q_n $out/$env(SYNTH_TOP).v] output port registers that reset to one drive their pins from Q_N"
 
 # counts: logic cells leave out buffers and ties
 set count [dict create all 0 logic 0 flops 0 gates 0 macros 0]
@@ -167,7 +132,7 @@ foreach cell [get_cells *] {
   if {[string match sg13g2_* $ref] && ![regexp {^sg13g2_(buf|tie)} $ref]} {
     lappend kinds logic
   }
-  if {[regexp {^sg13g2_(s?dfrbp|sdfbbp)} $ref]} {
+  if {[regexp {^sg13g2_s?dfrbp} $ref]} {
     lappend kinds flops
   }
   if {$ref eq "sg13g2_slgcp_1"} {
@@ -177,6 +142,18 @@ foreach cell [get_cells *] {
     dict incr count $kind
     dict set area $kind [expr {[dict get $area $kind] + [get_property $cell area]}]
   }
+}
+# the netlist's edit of the output port registers, on the design that synthesis holds
+proc lib_area {cell} {
+  return [get_property [lindex [get_lib_cells */$cell] 0] area]
+}
+foreach edit $port_register_edits {
+  lassign $edit inverter old new
+  foreach kind {all logic} {
+    dict incr count $kind -1
+    dict set area $kind [expr {[dict get $area $kind] - [lib_area $inverter] + [lib_area $new] - [lib_area $old]}]
+  }
+  dict set area flops [expr {[dict get $area flops] + [lib_area $new] - [lib_area $old]}]
 }
 set summary [format "cells: %d standard cells of %.0f um2, %d logic cells without buffers and ties of %.0f um2, %d flops of %.0f um2, %d clock gates of %.0f um2, %d macros of %.0f um2" \
   [dict get $count all] [dict get $area all] [dict get $count logic] [dict get $area logic] \
