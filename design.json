@@ -75,7 +75,7 @@
       "tb"
     ],
     "defines": {
-      "VCE_BASE_REVISION": "19",
+      "VCE_BASE_REVISION": "20",
       "VCE_METAL_REVISION": "0"
     },
     "data": [],

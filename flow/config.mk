@@ -14,6 +14,12 @@ export FLOW_NDR_NAME := guarded
 export FLOW_NDR_WIDTH := *2
 export FLOW_NDR_SPACING := *2
 
+# Cells that no netlist of the flow may hold. sg13g2_sdfbbp_1, the set-and-clear scan flop: the
+# kit's standard cell library release notes (revisions 0.1.2 and 0.1.3) call it obsolete and not
+# recommended, its layout not reworked with the other cells and in need of a full redesign, and
+# the kit's Liberty marks it dont_use.
+export FLOW_BARRED_CELLS := sg13g2_sdfbbp_1
+
 # synthesis: registers that share an enable share a clock gate, at most eight of them so that
 # the gate drives them without a tree under the kit's fanout limit of 8
 export SYNTH_CLOCK_GATE := sg13g2_slgcp_1

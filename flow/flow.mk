@@ -28,6 +28,7 @@ export SYNTH_CELL_LEF := $(FLOW_CELL_LEF)
 export SYNTH_MACRO_LEFS := $(FLOW_MACRO_LEFS)
 export SYNTH_SDC := $(FLOW_SDC)
 export SYNTH_SDC_DIR := /opt/signoff
+export SYNTH_BARRED_CELLS := $(FLOW_BARRED_CELLS)
 
 KIT_FILES := $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC)
 settings_of = $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))

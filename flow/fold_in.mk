@@ -12,7 +12,7 @@
 #
 #   make fold-in                  the reference, the proof and both controls; any failure fails it
 #   make fold-in-proof            the new RTL at base revision 12, metal revision 1 must pass
-#   make fold-in-control-revision the new RTL as it is, 13 and 0, must fail naming the REVISION
+#   make fold-in-control-revision the new RTL at the head's revision must fail naming the REVISION
 #                                 bits of reg_rdata that differ, and no other output
 #   make fold-in-control-clear    the new RTL at 12 and 1 without the flag's clear term must fail
 #                                 naming reg_rdata[6] alone; where the tool cannot decide within
@@ -26,8 +26,9 @@ FOLD_IN_REFERENCE := $(FOLD_IN)/reference
 # the reference's revision, and the head's as rtl/ sets it
 FOLD_IN_REFERENCE_BASE := 12
 FOLD_IN_REFERENCE_METAL := 1
-FOLD_IN_HEAD_BASE := 13
-FOLD_IN_HEAD_METAL := 0
+# read from rtl/, so that the proof follows each new base revision (release 1.4 reads 14)
+FOLD_IN_HEAD_BASE := $(shell sed -n "s/^ *localparam logic \[7:0\] *BASE_REVISION = 8'h\([0-9A-Fa-f][0-9A-Fa-f]\);.*/\1/p" rtl/vce_pkg.sv)
+FOLD_IN_HEAD_METAL := $(shell sed -n "s/^ *parameter logic \[3:0\] METAL_REVISION = 4'd\([0-9]*\).*/\1/p" rtl/helena_vce.sv)
 # the flag's clear term in the new RTL, which the second control takes out
 FOLD_IN_CLEAR_TERM := && !status_read
 # The trial configuration reads its design file from build/metal_eco/$change, so the second
@@ -76,7 +77,7 @@ endef
 # flag's clear term
 fold-in-sources:
 	$(call fold_in_source,new_12_1,$(FOLD_IN_REFERENCE_BASE),$(FOLD_IN_REFERENCE_METAL))
-	$(call fold_in_source,new_13_0,$(FOLD_IN_HEAD_BASE),$(FOLD_IN_HEAD_METAL))
+	$(call fold_in_source,new_head,$(FOLD_IN_HEAD_BASE),$(FOLD_IN_HEAD_METAL))
 	$(call fold_in_source,clear_removed,$(FOLD_IN_REFERENCE_BASE),$(FOLD_IN_REFERENCE_METAL))
 	$(call fold_in_rewrite,$(FOLD_IN)/clear_removed/rtl/vce_csr.sv,$(FOLD_IN_CLEAR_TERM),)
 
@@ -117,17 +118,17 @@ fold_in_named = python3 -c "import sys; named = open(sys.argv[1]).read().split('
   sys.exit(0 if named and named != ['none'] and set(named) <= allowed else \
     f'fold-in: FAIL $(1) names {\" \".join(named)}, not only {\" \".join(sorted(allowed))}')" $(FOLD_IN)/$(1)/result.txt '$(2)'
 
-# the REVISION bits in which 13 and 0 differ from 12 and 1
+# the REVISION bits in which the head's revision differs from 12 and 1
 FOLD_IN_REVISION_BITS = $(shell python3 -c "print(' '.join(f'reg_rdata[{bit}]' for bit in range(16) \
   if ((0x$(FOLD_IN_HEAD_BASE) << 8 | 0x$(FOLD_IN_HEAD_METAL)) ^ (0x$(FOLD_IN_REFERENCE_BASE) << 8 | 0x$(FOLD_IN_REFERENCE_METAL))) >> bit & 1))")
 
 # The new RTL as it is must fail, on the REVISION bits alone; a pass or an undecided proof fails it.
 fold-in-control-revision:
-	$(call fold_in_run,new_13_0)
-	grep -qx "exit 1" $(FOLD_IN)/new_13_0/result.txt \
-	  || { echo "fold-in: FAIL the new RTL at revision $(FOLD_IN_HEAD_BASE) $(FOLD_IN_HEAD_METAL) did not fail the proof ($$(grep ^exit $(FOLD_IN)/new_13_0/result.txt))"; exit 1; }
-	$(call fold_in_named,new_13_0,$(FOLD_IN_REVISION_BITS))
-	@echo "fold-in: the new RTL at revision $(FOLD_IN_HEAD_BASE) $(FOLD_IN_HEAD_METAL) fails, naming $$(sed -n 's/^named //p' $(FOLD_IN)/new_13_0/result.txt) of $(FOLD_IN_REVISION_BITS)"
+	$(call fold_in_run,new_head)
+	grep -qx "exit 1" $(FOLD_IN)/new_head/result.txt \
+	  || { echo "fold-in: FAIL the new RTL at revision $(FOLD_IN_HEAD_BASE) $(FOLD_IN_HEAD_METAL) did not fail the proof ($$(grep ^exit $(FOLD_IN)/new_head/result.txt))"; exit 1; }
+	$(call fold_in_named,new_head,$(FOLD_IN_REVISION_BITS))
+	@echo "fold-in: the new RTL at revision $(FOLD_IN_HEAD_BASE) $(FOLD_IN_HEAD_METAL) fails, naming $$(sed -n 's/^named //p' $(FOLD_IN)/new_head/result.txt) of $(FOLD_IN_REVISION_BITS)"
 
 # The new RTL without the flag's clear term must fail at reg_rdata[6] alone. Where the tool cannot
 # decide (exit 2), the bench on that RTL must fail with the flag's message.
@@ -157,6 +158,8 @@ fold-in-clear-bench:
 	echo "bench failed with: $(FOLD_IN_CLEAR_MESSAGE)" >> $(FOLD_IN)/clear_removed/result.txt
 	@echo "fold-in: the bench fails on the RTL without the flag's clear term, at bit 6"
 
+$(if $(filter 1,$(words $(FOLD_IN_HEAD_BASE)) $(words $(FOLD_IN_HEAD_METAL))),,$(error fold-in: the base or metal revision of rtl/ could not be read (base '$(FOLD_IN_HEAD_BASE)', metal '$(FOLD_IN_HEAD_METAL)')))
+
 # the whole fold-in: each step runs whatever the others give, and any failure fails the target
 fold-in:
 	$(MAKE) --no-print-directory fold-in-reference
@@ -165,5 +168,5 @@ fold-in:
 	  $(MAKE) --no-print-directory fold-in-proof || status=1; \
 	  $(MAKE) --no-print-directory fold-in-control-revision || status=1; \
 	  $(MAKE) --no-print-directory fold-in-control-clear || status=1; \
-	  cat $(FOLD_IN)/new_12_1/result.txt $(FOLD_IN)/new_13_0/result.txt $(FOLD_IN)/clear_removed/result.txt; \
+	  cat $(FOLD_IN)/new_12_1/result.txt $(FOLD_IN)/new_head/result.txt $(FOLD_IN)/clear_removed/result.txt; \
 	  echo "fold-in: $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; exit $$status

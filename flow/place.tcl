@@ -13,10 +13,9 @@ proc matches_any {name patterns} {
   return 0
 }
 
-# the register that drives a port, through buffers and pairs of inverters
+# the register that drives a port from Q or Q_N through buffers only
 proc port_register {bterm} {
   set net [$bterm getNet]
-  set inversions 0
   while {$net ne "NULL"} {
     set driver [driver_of $net]
     if {$driver eq "NULL"} {
@@ -25,11 +24,9 @@ proc port_register {bterm} {
     set inst [$driver getInst]
     set master [$inst getMaster]
     if {[$master isSequential]} {
-      return [expr {$inversions % 2 ? "NULL" : $inst}]
+      return [expr {[[$driver getMTerm] getName] in {Q Q_N} ? $inst : "NULL"}]
     }
-    if {[string match sg13g2_inv_* [$master getName]]} {
-      incr inversions
-    } elseif {![string match sg13g2_buf_* [$master getName]]} {
+    if {![string match sg13g2_buf_* [$master getName]]} {
       return NULL
     }
     set net [[$inst findITerm A] getNet]

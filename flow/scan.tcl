@@ -28,50 +28,49 @@ proc driver_of {net} {
   return NULL
 }
 
-# Synthesis maps every register that resets to one to the set-and-clear flop storing its own value,
-# so an output port register drives its pin from Q, through buffers at most. One that drives it
-# through an odd number of inverters from Q, or through an even number from Q_N, stores the
-# complement: the scan stage converts nothing and stops the run, naming each such register.
-proc port_register_phase {} {
+# Every functional output port is driven by a register's Q or Q_N through buffers only, with no
+# inverter or other logic between: synthesis turns each output port register that resets to one
+# into a clear flop that drives its pin from Q_N. The check is structural, so that a netlist with an
+# inverter between a register and its pin fails whichever phase the register stores. The scan
+# outputs are left out; the scan stage stops, naming each port that fails.
+proc port_register_drive {} {
   set block [ord::get_db_block]
-  set complemented {}
+  set faults {}
+  set checked 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [string match scan_out* [$bterm getName]]} {
       continue
     }
-    set inversions 0
+    set path {}
     while {1} {
       set driver [driver_of $net]
       if {$driver eq "NULL" || [$driver getInst] eq "NULL"} {
+        lappend faults "[$bterm getName] has no driving cell"
         break
       }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {[string match sg13g2_inv_* $master] || [string match sg13g2_buf_* $master]} {
-        incr inversions [string match sg13g2_inv_* $master]
+      if {[string match sg13g2_buf_* $master]} {
+        lappend path "[$inst getName] ($master)"
         set net [[$inst findITerm A] getNet]
-        if {$net eq "NULL"} {
-          break
-        }
         continue
       }
-      if {[[$inst getMaster] isSequential]} {
-        set pin [[$driver getMTerm] getName]
-        if {($pin eq "Q_N") != ($inversions % 2)} {
-          lappend complemented "[$inst getName] ($master) drives [$bterm getName] from $pin through $inversions inverters"
-        }
+      if {[[$inst getMaster] isSequential] && [[$driver getMTerm] getName] in {Q Q_N}} {
+        incr checked
+      } else {
+        lappend faults "[$bterm getName] is driven by [$inst getName] ($master) pin [[$driver getMTerm] getName] through [llength $path] buffers"
       }
       break
     }
   }
-  if {[llength $complemented]} {
-    foreach line $complemented {
-      puts "scan: ERROR output port register stores the complement: $line"
+  if {[llength $faults]} {
+    foreach line $faults {
+      puts "scan: ERROR output port not driven from a register's Q or Q_N through buffers only: $line"
     }
-    error "scan: [llength $complemented] output port registers store the complement"
+    error "scan: [llength $faults] output ports are not driven from a register's Q or Q_N through buffers only"
   }
-  puts "scan: no output port register stores the complement"
+  puts "scan: $checked output ports driven from a register's Q or Q_N through buffers only"
 }
 
 # The kit's scan flops have more pins than the plain ones, so each flop is rebuilt
@@ -80,16 +79,9 @@ proc scan_swap {} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set scan_en [port_net scan_en]
-  port_register_phase
+  port_register_drive
   set count 0
   foreach inst [$block getInsts] {
-    # The set-and-clear flop comes from synthesis with its scan pins joined to scan_en and its own
-    # data; its scan data waits for the chains like every other flop's.
-    if {[[$inst getMaster] getName] eq "sg13g2_sdfbbp_1"} {
-      [$inst findITerm SCE] connect $scan_en
-      [$inst findITerm SCD] disconnect
-      continue
-    }
     set plain [[$inst getMaster] getName]
     if {![dict exists $::scan_twins $plain]} {
       continue
