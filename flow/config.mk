@@ -21,9 +21,12 @@ export FLOW_NDR_SPACING := *2
 export FLOW_BARRED_CELLS := sg13g2_sdfbbp_1
 
 # synthesis: registers that share an enable share a clock gate, at most eight of them so that
-# the gate drives them without a tree under the kit's fanout limit of 8
+# the gate drives them without a tree under the kit's fanout limit of 8. At a least set of three
+# bits, synthesis counted the register port's 45 request bits (req_we, req_addr, req_wdata, whose
+# enable takes reg_req) among its small sets and left all of reg_clk ungated, once STATUS bit 6 read
+# a register of its own; at two they take their six gates again.
 export SYNTH_CLOCK_GATE := sg13g2_slgcp_1
-export SYNTH_CLOCK_GATE_MIN_BITS := 3
+export SYNTH_CLOCK_GATE_MIN_BITS := 2
 export SYNTH_CLOCK_GATE_MAX_BITS := 8
 # Registers that load from an SRAM's output keep their enable multiplexers, because behind a gate
 # their clock would come before the macro's, which must lead them by 0 to 0.3 ns. So do the
