@@ -145,6 +145,11 @@ export CTS_NDR_LEVELS := 3
 # A leaf with free loads this far beyond the reach of a bounded spare cluster moves toward it (um):
 # a sibling leaf added instead loads its parent net, which delays the other leaves there.
 export CTS_SPARE_NUDGE := 80
+# Ports of the budgets against the mean clock arrival, test and asynchronous ports left out. The
+# first registers through logic from the inputs and back from the outputs keep their leaves in
+# the tree stage, and the clock check holds them within the offset.
+export CTS_PORT_INPUTS := pcs_rx_* xbar_out_ready xbar_in_* reg_req reg_we reg_addr* reg_wdata*
+export CTS_PORT_OUTPUTS := pcs_tx_* xbar_out_* xbar_in_ready reg_ack reg_err reg_rdata* stop_ack link_up
 
 # routing
 export ROUTE_LAYER_ADJUSTMENTS := Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 
 proc micron {value} {
   return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
@@ -256,52 +257,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Registers on the paths of the port budgets, the ports as scripts/clock_arrivals.tcl names them:
-# the first flops from each port through logic. They keep their leaves, since their clock offset
-# from the mean is bounded.
-proc port_flops {} {
-  set found [dict create]
-  foreach {patterns direction} {
-    {pcs_rx_* xbar_out_ready xbar_in_* reg_req reg_we reg_addr* reg_wdata*} forward
-    {pcs_tx_* xbar_out_* xbar_in_ready reg_ack reg_err reg_rdata* stop_ack link_up} backward
-  } {
-    set nets {}
-    foreach bterm [$::block getBTerms] {
-      foreach pattern $patterns {
-        if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-          lappend nets [$bterm getNet]
-        }
-      }
-    }
-    set seen [dict create]
-    while {[llength $nets]} {
-      set net [lindex $nets end]
-      set nets [lrange $nets 0 end-1]
-      if {[dict exists $seen $net]} {
-        continue
-      }
-      dict set seen $net 1
-      foreach iterm [$net getITerms] {
-        if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {([$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL") || [$master isBlock]} {
-          dict set found $inst 1
-          continue
-        }
-        foreach other [$inst getITerms] {
-          if {($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-            lappend nets [$other getNet]
-          }
-        }
-      }
-    }
-  }
-  return $found
+# Registers on the paths of the port budgets, found as the clock arrival check finds them. They
+# keep their leaves, since their clock offset from the mean is bounded.
+set port_flops [dict merge [port_registers $::env(CTS_PORT_INPUTS) forward] \
+  [port_registers $::env(CTS_PORT_OUTPUTS) backward]]
+if {![dict size $port_flops]} {
+  error "cts: no register on the paths of the ports $::env(CTS_PORT_INPUTS) $::env(CTS_PORT_OUTPUTS)"
 }
-set port_flops [port_flops]
 puts "cts: [dict size $port_flops] port registers keep their leaves"
 
 # A leaf that placeholders drew away from a port register goes back over its own flops: the

@@ -80,7 +80,7 @@ $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha
 
 # repair, detailed placement and timing
 $(FLOW_BUILD)/detail/inputs.sha: FORCE $(FLOW_BUILD)/place/place.odb
-	$(call content_stamp,$(FLOW_BUILD)/place/place.odb flow/setup.tcl flow/detail.tcl flow/reset_tree.tcl flow/spares.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% DETAIL_% RESET_TREE_% SPARE_% LAYOUT_THREADS))
+	$(call content_stamp,$(FLOW_BUILD)/place/place.odb flow/setup.tcl flow/detail.tcl flow/reset_tree.tcl flow/spares.tcl flow/spare_grid.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% DETAIL_% RESET_TREE_% SPARE_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/detail/detail.odb: $(FLOW_BUILD)/detail/inputs.sha
 	$(call pnr_run,flow/detail.tcl,$(FLOW_BUILD)/place/place.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
@@ -88,7 +88,7 @@ $(FLOW_BUILD)/detail/detail.odb: $(FLOW_BUILD)/detail/inputs.sha
 
 # clock trees, then timing repair with the trees built
 $(FLOW_BUILD)/cts/inputs.sha: FORCE $(FLOW_BUILD)/detail/detail.odb
-	$(call content_stamp,$(FLOW_BUILD)/detail/detail.odb flow/setup.tcl flow/cts.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% CTS_% SPARE_BOUND_REACH SPARE_LEAF_REACH SPARE_FREE_LOADS RESET_TREE_FANOUT LAYOUT_THREADS))
+	$(call content_stamp,$(FLOW_BUILD)/detail/detail.odb flow/setup.tcl flow/cts.tcl flow/port_registers.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% CTS_% SPARE_BOUND_REACH SPARE_LEAF_REACH SPARE_FREE_LOADS RESET_TREE_FANOUT LAYOUT_THREADS))
 
 $(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha
 	FLOW_TREE_BUILT=0 $(call pnr_run,flow/cts.tcl,$(FLOW_BUILD)/detail/detail.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }

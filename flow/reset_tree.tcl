@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] spare_grid.tcl]
+
 set reset_fanout $::env(RESET_TREE_FANOUT)
 set reset_buffers $::env(RESET_TREE_BUFFERS)
 set reset_bound [lindex $reset_buffers end]
@@ -167,58 +169,6 @@ proc reset_make_buffer {name master x y} {
   return $inst
 }
 
-# The spare clusters' centres, on the grid that the spare cell stage lays over the core: grid
-# points centred on the core, each moved to the nearest point of a row, those on a row first,
-# and none within half a pitch of one taken before.
-proc reset_spare_clusters {} {
-  set block [ord::get_db_block]
-  set pitch [expr {round($::env(SPARE_PITCH) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-  set rows {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  set core [$block getCoreArea]
-  set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
-  set grid_rows [expr {int(ceil(double([$core dy]) / $pitch))}]
-  set x_origin [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
-  set y_origin [expr {[$core yMin] + ([$core dy] - ($grid_rows - 1) * $pitch) / 2}]
-  set candidates {}
-  for {set j 0} {$j < $grid_rows} {incr j} {
-    for {set i 0} {$i < $columns} {incr i} {
-      set x [expr {$x_origin + $i * $pitch}]
-      set y [expr {$y_origin + $j * $pitch}]
-      set best {}
-      foreach row $rows {
-        lassign $row x0 y0 x1 y1
-        set px [expr {min(max($x, $x0), $x1)}]
-        set py [expr {min(max($y, $y0), $y1 - 1)}]
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-          set best [list $distance $px $py]
-        }
-      }
-      lassign $best moved px py
-      lappend candidates [list $moved "c${i}r${j}" $px $py]
-    }
-  }
-  set clusters {}
-  foreach candidate [lsort -integer -index 0 $candidates] {
-    lassign $candidate moved name x y
-    set near 0
-    foreach cluster $clusters {
-      if {abs([lindex $cluster 1] - $x) + abs([lindex $cluster 2] - $y) < $pitch / 2} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} {
-      lappend clusters [list $name $x $y]
-    }
-  }
-  return [lsort -index 0 -dictionary $clusters]
-}
-
 # Clusters with a flop of the reserve's clock within the reach of their centre, each with that
 # distance; the others with theirs.
 proc reset_bounded_clusters {clusters clock reach} {
@@ -341,8 +291,9 @@ if {![llength $reset_domains]} {
   error "reset_tree: no reset synchronizer found"
 }
 
-# the bounded clusters of the reserve, by the distance of their nearest flop at this placement
-set reset_clusters [reset_spare_clusters]
+# The bounded clusters of the reserve, by the distance of their nearest flop at this placement.
+# The clusters are those that the spare cell stage places later in this stage.
+set reset_clusters [spare_clusters $::env(SPARE_PITCH)]
 lassign [reset_bounded_clusters $reset_clusters $::env(RESET_TREE_RESERVE_CLOCK) \
   [expr {round($::env(RESET_TREE_RESERVE_FLOP_DISTANCE) * $dbu)}]] reset_bounded reset_unbounded
 set reset_reserve_reach [expr {round($::env(RESET_TREE_RESERVE_REACH) * $dbu)}]

@@ -1,5 +1,6 @@
+source [file join [file dirname [info script]] spare_grid.tcl]
+
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set pitch [expr {round($::env(SPARE_PITCH) * $dbu)}]
 set base_kit $::env(SPARE_BASE_KIT)
 set extra_kit $::env(SPARE_EXTRA_KIT)
 
@@ -11,60 +12,9 @@ proc spare_master {name} {
   return $master
 }
 
-# free rows, each one stretch between macros and the keep-out
-set rows {}
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-# nearest point of a row, with its distance along x and y
-proc nearest_row_point {x y} {
-  set best {}
-  foreach row $::rows {
-    lassign $row x0 y0 x1 y1
-    set px [expr {min(max($x, $x0), $x1)}]
-    set py [expr {min(max($y, $y0), $y1 - 1)}]
-    set distance [expr {abs($px - $x) + abs($py - $y)}]
-    if {![llength $best] || $distance < [lindex $best 0]} {
-      set best [list $distance $px $py]
-    }
-  }
-  return $best
-}
-
-# grid points centred on the core, moved off macros, halos and the keep-out
+# cluster points, moved off macros, halos and the keep-out
 set core [$block getCoreArea]
-set columns [expr {int(ceil(double([$core dx]) / $pitch))}]
-set grid_rows [expr {int(ceil(double([$core dy]) / $pitch))}]
-set x_origin [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $pitch) / 2}]
-set y_origin [expr {[$core yMin] + ([$core dy] - ($grid_rows - 1) * $pitch) / 2}]
-set candidates {}
-for {set j 0} {$j < $grid_rows} {incr j} {
-  for {set i 0} {$i < $columns} {incr i} {
-    set x [expr {$x_origin + $i * $pitch}]
-    set y [expr {$y_origin + $j * $pitch}]
-    lassign [nearest_row_point $x $y] moved px py
-    lappend candidates [list $moved "c${i}r${j}" $px $py]
-  }
-}
-
-# Points on free rows come first, so a moved point never displaces one that stood on a row.
-set clusters {}
-foreach candidate [lsort -integer -index 0 $candidates] {
-  lassign $candidate moved name x y
-  set near 0
-  foreach cluster $clusters {
-    if {abs([lindex $cluster 1] - $x) + abs([lindex $cluster 2] - $y) < $pitch / 2} {
-      set near 1
-      break
-    }
-  }
-  if {!$near} {
-    lappend clusters [list $name $x $y]
-  }
-}
-set clusters [lsort -index 0 -dictionary $clusters]
+set clusters [spare_clusters $::env(SPARE_PITCH)]
 
 # logic cells of each cluster's tile
 proc is_logic {master} {

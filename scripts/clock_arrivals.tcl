@@ -1,5 +1,6 @@
 # Sourced in a timing session with one corner, the layout, its parasitics and a mode's constraints
-# loaded; the caller sets arrival_file.
+# loaded; the caller sets arrival_file, and port_inputs and port_outputs to the port patterns of
+# the budgets.
 
 proc arrival_of {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -27,49 +28,17 @@ proc name_of {object} {
   return [get_full_name $object]
 }
 
-# registers on the paths of the port budgets, test and asynchronous ports left out, found by
-# walking the netlist from each port through logic to the first register
-proc cone_registers {patterns direction} {
-  set block [ord::get_db_block]
-  set found {}
-  set seen {}
-  set nets {}
-  foreach bterm [$block getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]] && [$bterm getNet] ne "NULL"} {
-        lappend nets [$bterm getNet]
-      }
-    }
+# registers on the paths of the port budgets, by name
+source [file join [file dirname [info script]] .. flow port_registers.tcl]
+set port_register_names {}
+foreach {patterns direction} [list $port_inputs forward $port_outputs backward] {
+  foreach inst [dict keys [port_registers $patterns $direction]] {
+    dict set port_register_names [plain [$inst getName]] 1
   }
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {[dict exists $seen $net]} {
-      continue
-    }
-    dict set seen $net 1
-    foreach iterm [$net getITerms] {
-      if {$direction eq "forward" ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_flop [$inst getMaster]] || [[$inst getMaster] isBlock]} {
-        dict set found [plain [$inst getName]] 1
-        continue
-      }
-      foreach other [$inst getITerms] {
-        if {($direction eq "forward" ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-          lappend nets [$other getNet]
-        }
-      }
-    }
-  }
-  return $found
 }
-
-set port_registers [dict merge \
-  [cone_registers {pcs_rx_* xbar_out_ready xbar_in_* reg_req reg_we reg_addr* reg_wdata*} forward] \
-  [cone_registers {pcs_tx_* xbar_out_* xbar_in_ready reg_ack reg_err reg_rdata* stop_ack link_up} backward]]
+if {![dict size $port_register_names]} {
+  error "clock_arrivals: no register on the paths of the ports $port_inputs $port_outputs"
+}
 
 # capture flops of each macro, with D from its output straight or through buffers
 set capture_of {}
@@ -161,7 +130,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   } elseif {[dict exists $capture_of $name]} {
     set kind capture
     set owner [dict get $capture_of $name]
-  } elseif {[dict exists $port_registers $name]} {
+  } elseif {[dict exists $port_register_names $name]} {
     set kind port
   } else {
     set kind flop

@@ -1,4 +1,5 @@
 import os
+import re
 import tomllib
 
 
@@ -18,3 +19,18 @@ def load_config(path, root):
             else:
                 config.setdefault(key, value)
     return config
+
+
+def read_settings(path, names):
+    """The named settings of the flow's make settings, as strings; a missing one is an error."""
+    settings = {}
+    with open(path) as file:
+        text = file.read().replace("\\\n", " ")
+    for line in text.splitlines():
+        match = re.match(r"^(?:export\s+)?(\w+)\s*:?=\s*(.*)$", line)
+        if match and match.group(1) in names:
+            settings[match.group(1)] = match.group(2).strip()
+    missing = [name for name in names if name not in settings]
+    if missing:
+        raise ValueError(f"{path} sets no {' '.join(missing)}")
+    return settings
