@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] registers.tcl]
 
 proc micron {value} {
   return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
@@ -32,30 +32,6 @@ foreach iterm [[$clock_port getNet] getITerms] {
 set free_root [insert_buffer -buffer_cell $::env(CTS_DRIVER) -load_pins $free_sinks \
   -location [list [expr {$pin_x + 10.0}] $root_y] -buffer_name core_free_root -net_name core_free]
 puts "cts: [llength $free_sinks] free-running sinks on [get_full_name $free_root]"
-
-# capture flops: D from a macro output, straight or through buffers
-proc capture_flops {macro} {
-  set flops {}
-  set nets {}
-  foreach iterm [$macro getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {[[$load getMTerm] getName] eq "D" && [[$inst getMaster] isSequential]} {
-        lappend flops $inst
-      } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$load isInputSignal]} {
-        lappend nets [[$inst findITerm X] getNet]
-      }
-    }
-  }
-  return [lsort -unique $flops]
-}
 
 # Each macro gets a driver beside its clock pins. It feeds the clock pins directly and the capture
 # flops through one leaf buffer for every eight of them, in order along the pin edge, so that the

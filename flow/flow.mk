@@ -88,7 +88,7 @@ $(FLOW_BUILD)/detail/detail.odb: $(FLOW_BUILD)/detail/inputs.sha
 
 # clock trees, then timing repair with the trees built
 $(FLOW_BUILD)/cts/inputs.sha: FORCE $(FLOW_BUILD)/detail/detail.odb
-	$(call content_stamp,$(FLOW_BUILD)/detail/detail.odb flow/setup.tcl flow/cts.tcl flow/port_registers.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% CTS_% SPARE_BOUND_REACH SPARE_LEAF_REACH SPARE_FREE_LOADS RESET_TREE_FANOUT LAYOUT_THREADS))
+	$(call content_stamp,$(FLOW_BUILD)/detail/detail.odb flow/setup.tcl flow/cts.tcl flow/registers.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% CTS_% SPARE_BOUND_REACH SPARE_LEAF_REACH SPARE_FREE_LOADS RESET_TREE_FANOUT LAYOUT_THREADS))
 
 $(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha
 	FLOW_TREE_BUILT=0 $(call pnr_run,flow/cts.tcl,$(FLOW_BUILD)/detail/detail.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }

@@ -2,6 +2,8 @@
 # loaded; the caller sets arrival_file, and port_inputs and port_outputs to the port patterns of
 # the budgets.
 
+source [file join [file dirname [info script]] .. flow registers.tcl]
+
 proc arrival_of {pin} {
   set vertex [lindex [$pin vertices] 0]
   set times {}
@@ -19,17 +21,11 @@ proc plain {name} {
   return [string map {\\ {}} $name]
 }
 
-# flops of the kit: a clock pin and a Q output
-proc is_flop {master} {
-  return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"}]
-}
-
 proc name_of {object} {
   return [get_full_name $object]
 }
 
 # registers on the paths of the port budgets, by name
-source [file join [file dirname [info script]] .. flow port_registers.tcl]
 set port_register_names {}
 foreach {patterns direction} [list $port_inputs forward $port_outputs backward] {
   foreach inst [dict keys [port_registers $patterns $direction]] {
@@ -40,7 +36,7 @@ if {![dict size $port_register_names]} {
   error "clock_arrivals: no register on the paths of the ports $port_inputs $port_outputs"
 }
 
-# capture flops of each macro, with D from its output straight or through buffers
+# capture flops of each macro
 set capture_of {}
 set macro_names {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -48,23 +44,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     continue
   }
   lappend macro_names [plain [$inst getName]]
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-  }
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    foreach load [$net getITerms] {
-      set flop [$load getInst]
-      if {[[$load getMTerm] getName] eq "D" && [is_flop [$flop getMaster]]} {
-        dict set capture_of [plain [$flop getName]] [plain [$inst getName]]
-      } elseif {[string match sg13g2_buf_* [[$flop getMaster] getName]] && [$load isInputSignal]} {
-        lappend nets [[$flop findITerm X] getNet]
-      }
-    }
+  foreach flop [capture_flops $inst] {
+    dict set capture_of [plain [$flop getName]] [plain [$inst getName]]
   }
 }
 
