@@ -22,3 +22,6 @@ inter-switch port of an avionics Fibre Channel switch, in IHP SG13G2 at
    * - `Helena-VCE integration <integration.html>`_
      - outline, pins, supply, clocks, resets, stop handshake, scan and the
        delivered views for the chip
+   * - `Helena-VCE release notes <release_notes.html>`_
+     - what each release changed, its commit and runs, what stayed open, and
+       the figures of the releases before the latest

@@ -2482,7 +2482,7 @@ The figures of release 1.3 are from run 29 (``make signoff`` with
 thread count): the sign-off command's groups, the proofs and the metal-only
 stage that ``make signoff`` runs beside it, the logs of its flow, and the
 project's own checks that it ran on the layout. Release 1.2.1's figures are
-from run 27 and release 1.2's from run 22, as the README's table gives them,
+from run 27 and release 1.2's from run 22, as the release notes give them,
 or from run 28, which rebuilt both of their layouts byte for byte, where the
 row names run 28.
 
