@@ -313,15 +313,14 @@ crosstalk-selftest: $(CROSSTALK_OUT)/crosstalk.tsv
 	grep "has no router_move column" $(CROSSTALK_OUT)/no_column.log
 	@echo "crosstalk: self-test pass: every named net was reported new against the copy, and the table without the column failed"
 
-# The scan stage's check of the output port registers on the synthesized netlist, which must pass,
-# and on two copies with one such register turned to store the complement, each of which must fail
-# naming it: a clear flop whose Q drives the pin through an inverter, as synthesis stored such
-# registers up to release 1.2, and a clear flop that drives the pin from Q_N.
+# The scan stage's check of the output ports on the synthesized netlist, which must pass, and on
+# two copies with an inverter between one port register and its pin, each of which must fail
+# naming the port: the register moved from Q_N to Q with the inverter after it, and the register's
+# Q_N driving the inverter.
 SCAN_PHASE_BUILD := $(FLOW_BUILD)/scan_phase
 SCAN_PHASE_FAULT ?= u_tx.pcs_word[10]$$_DFF_PP1_
 SCAN_PHASE_FAULT_PORT ?= pcs_tx_data[10]
-SCAN_PHASE_MESSAGE_pin := (sg13g2_dfrbpq_1) drives $(SCAN_PHASE_FAULT_PORT) from Q through 1 inverters
-SCAN_PHASE_MESSAGE_q_n := (sg13g2_sdfrbp_1) drives $(SCAN_PHASE_FAULT_PORT) from Q_N through 0 inverters
+SCAN_PHASE_STYLES := q_to_inverter q_n_inverter
 
 .PHONY: scan-phase-selftest
 scan-phase-selftest: $(SYNTH_NETLIST)
@@ -329,8 +328,8 @@ scan-phase-selftest: $(SYNTH_NETLIST)
 	$(call pnr_run,flow/scan_phase.tcl,$(SYNTH_NETLIST),$(SCAN_PHASE_BUILD)/intact) \
 	  || { tail -5 $(SCAN_PHASE_BUILD)/intact/log.txt; echo "scan-phase: self-test fail: the synthesized netlist failed"; exit 1; }
 	grep "^scan:" $(SCAN_PHASE_BUILD)/intact/log.txt
-	@$(foreach style,pin q_n,$(call scan_phase_fault,$(style)))
-	@echo 'scan-phase: self-test pass: the synthesized netlist passed and both turned copies failed on $(SCAN_PHASE_FAULT)'
+	@$(foreach style,$(SCAN_PHASE_STYLES),$(call scan_phase_fault,$(style)))
+	@echo 'scan-phase: self-test pass: the synthesized netlist passed and both copies with an inverter failed on $(SCAN_PHASE_FAULT_PORT)'
 
 define scan_phase_fault
 	mkdir -p $(SCAN_PHASE_BUILD)/$(1); \
@@ -338,8 +337,10 @@ define scan_phase_fault
 	  || exit 1; \
 	  if $(call pnr_run,flow/scan_phase.tcl,$(SCAN_PHASE_BUILD)/$(1).v,$(SCAN_PHASE_BUILD)/$(1)); then \
 	    echo "scan-phase: self-test fail: the $(1) copy passed"; exit 1; fi; \
-	  grep "^scan: ERROR" $(SCAN_PHASE_BUILD)/$(1)/log.txt | grep -F '$(SCAN_PHASE_MESSAGE_$(1))' | grep -F 'pcs_word' \
-	  || { tail -5 $(SCAN_PHASE_BUILD)/$(1)/log.txt; echo "scan-phase: self-test fail: the $(1) copy did not fail on its register"; exit 1; };
+	  grep "^scan: ERROR output port not driven from a register's Q or Q_N through buffers only" $(SCAN_PHASE_BUILD)/$(1)/log.txt \
+	    | grep -F ': $(SCAN_PHASE_FAULT_PORT) is driven by ' | grep -F '(sg13g2_inv_1)' \
+	  || { tail -5 $(SCAN_PHASE_BUILD)/$(1)/log.txt; echo "scan-phase: self-test fail: the $(1) copy did not fail on $(SCAN_PHASE_FAULT_PORT)"; exit 1; }; \
+	  echo 'scan-phase: self-test pass: the $(1) copy failed on $(SCAN_PHASE_FAULT_PORT)';
 endef
 
 # equivalence of the placed netlist with the RTL
