@@ -365,6 +365,46 @@ ci-early: place
 check-floorplan: place
 	$(call CHECK_FLOORPLAN,$(FLOW_BUILD)/place/$(FLOW_TOP).def)
 
+# Copies of the placed DEF with the port register of CHECK_FLOORPLAN_FAULT_PORT, which drives it
+# from Q_N, behind an inverter and moved 200 um east of its place. Each must fail on that port,
+# and the DEF as it is must pass.
+CHECK_FLOORPLAN_FAULT_PORT ?= pcs_tx_data[10]
+CHECK_FLOORPLAN_FAULTS := $(FLOW_BUILD)/check_floorplan_faults
+check_floorplan_fault = import re, sys; source, port, case, out = sys.argv[1:]; text = open(source).read(); \
+  net = re.search(r'^ *- \S+ \( PIN ' + re.escape(port) + r' \)[^;]*;', text, re.M) or sys.exit(f'no net on port {port}'); \
+  driver = re.search(r'\( (\S+) (Q_N) \)', net.group(0)) or sys.exit(f'the net of {port} has no Q_N on it'); \
+  head = r'^( *- ' + re.escape(driver.group(1)) + r' \S+ (?:\+ SOURCE \w+ )?\+ \w+ \( )(\d+) (\d+)'; \
+  place = re.search(head, text, re.M) or sys.exit(f'{driver.group(1)} is not placed'); \
+  count = lambda section, text: re.sub(r'^' + section + r' (\d+) ;', lambda m: f'{section} {int(m.group(1)) + 1} ;', text, count=1, flags=re.M); \
+  add = lambda section, line, text: re.sub(r'^(' + section + r' \d+ ;\n)', lambda m: m.group(1) + line + chr(10), text, count=1, flags=re.M); \
+  inverter = f'    - floorplan_fault_inverter sg13g2_inv_1 + PLACED ( {place.group(2)} {place.group(3)} ) N ;'; \
+  split = f'    - floorplan_fault_net ( {driver.group(1)} Q_N ) ( floorplan_fault_inverter A ) + USE SIGNAL ;'; \
+  text = text.replace(net.group(0), net.group(0).replace(driver.group(0), '( floorplan_fault_inverter Y )')) if case == 'inverter' else \
+    re.sub(head, lambda m: m.group(1) + str(int(m.group(2)) + 200 * 1000) + ' ' + m.group(3), text, count=1, flags=re.M); \
+  text = add('NETS', split, add('COMPONENTS', inverter, count('NETS', count('COMPONENTS', text)))) if case == 'inverter' else text; \
+  open(out, 'w').write(text); print(f'check-floorplan: {case} copy: {driver.group(1)} on {port}')
+
+# $(1) case, $(2) the message it must fail with
+define check_floorplan_expect_fail
+	python3 -c "$(check_floorplan_fault)" $(FLOW_BUILD)/place/$(FLOW_TOP).def '$(CHECK_FLOORPLAN_FAULT_PORT)' $(1) \
+	  $(CHECK_FLOORPLAN_FAULTS)/$(1).def
+	if $(call CHECK_FLOORPLAN,$(CHECK_FLOORPLAN_FAULTS)/$(1).def) > $(CHECK_FLOORPLAN_FAULTS)/$(1).log 2>&1; then \
+	  echo "check-floorplan: self-test fail: the $(1) copy passed"; exit 1; fi
+	grep -F 'check_floorplan: FAIL $(2)' $(CHECK_FLOORPLAN_FAULTS)/$(1).log && ! grep -q Traceback $(CHECK_FLOORPLAN_FAULTS)/$(1).log \
+	  || { tail -5 $(CHECK_FLOORPLAN_FAULTS)/$(1).log; echo "check-floorplan: self-test fail: the $(1) copy did not fail with '$(2)'"; exit 1; }
+	echo "check-floorplan: self-test pass: the $(1) copy failed on $(CHECK_FLOORPLAN_FAULT_PORT)"
+endef
+
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: place
+	rm -rf $(CHECK_FLOORPLAN_FAULTS) && mkdir -p $(CHECK_FLOORPLAN_FAULTS)
+	$(call CHECK_FLOORPLAN,$(FLOW_BUILD)/place/$(FLOW_TOP).def) > $(CHECK_FLOORPLAN_FAULTS)/intact.log 2>&1 \
+	  || { grep FAIL $(CHECK_FLOORPLAN_FAULTS)/intact.log; echo "check-floorplan: self-test fail: the placed DEF failed"; exit 1; }
+	grep "^check_floorplan: .* output ports driven" $(CHECK_FLOORPLAN_FAULTS)/intact.log
+	$(call check_floorplan_expect_fail,inverter,ports: $(CHECK_FLOORPLAN_FAULT_PORT) has 1 inverters (floorplan_fault_inverter))
+	$(call check_floorplan_expect_fail,moved,ports: register of $(CHECK_FLOORPLAN_FAULT_PORT) is )
+	echo "check-floorplan: self-test pass: the placed DEF passed, and the copies with an inverter after the register of $(CHECK_FLOORPLAN_FAULT_PORT) and with that register moved failed"
+
 # hand-off views: abstract, timing models of each mode and corner, netlist, parasitics,
 # constraints and pin order, from the final layout
 VIEWS_BUILD ?= build/views

@@ -192,7 +192,7 @@ power-breakdown-selftest:
 	echo "power-breakdown: self-test pass: 8 damaged copies failed, each with its message"
 
 checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-selftest power-breakdown-selftest \
-  spare-cells-selftest register-check-selftest scan-phase-selftest \
+  spare-cells-selftest register-check-selftest scan-phase-selftest check-floorplan-selftest \
   reset-arrivals-selftest base-layers-selftest clock-skew-selftest crosstalk-selftest
 
 # arrival, spread, buffer chain, recovery and removal of each reset domain on the final layout,
