@@ -44,6 +44,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# $(1) netlists and DEF files that a stage wrote, $(2) its result: where one of them holds a cell
+# that the settings bar, the stage fails and its result is removed, so that make runs it again
+barred_cells = scripts/barred_cells --settings flow/config.mk $(1) || { rm -f $(2); exit 1; }
+
 # synthesis
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
@@ -53,6 +57,7 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages $@
 	$(call synth_run,$(@D))
 	cat $(@D)/counts.txt
+	$(call barred_cells,$@,$@)
 
 # floorplan, with the scan flops swapped in
 $(FLOW_BUILD)/floorplan/inputs.sha: FORCE $(SYNTH_NETLIST)
@@ -77,6 +82,7 @@ $(FLOW_BUILD)/place/inputs.sha: FORCE $(FLOW_BUILD)/pdn/pdn.odb
 $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha
 	$(call pnr_run,flow/place.tcl,$(FLOW_BUILD)/pdn/pdn.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
 	grep -E "^(scan|place|check):" $(@D)/log.txt
+	$(call barred_cells,$(@D)/$(FLOW_TOP).v $(@D)/$(FLOW_TOP).def,$@)
 
 # repair, detailed placement and timing
 $(FLOW_BUILD)/detail/inputs.sha: FORCE $(FLOW_BUILD)/place/place.odb
@@ -85,6 +91,7 @@ $(FLOW_BUILD)/detail/inputs.sha: FORCE $(FLOW_BUILD)/place/place.odb
 $(FLOW_BUILD)/detail/detail.odb: $(FLOW_BUILD)/detail/inputs.sha
 	$(call pnr_run,flow/detail.tcl,$(FLOW_BUILD)/place/place.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
 	grep -E "^(reset_tree|spares|detail|timing):" $(@D)/log.txt
+	$(call barred_cells,$(@D)/$(FLOW_TOP).v $(@D)/$(FLOW_TOP).def,$@)
 
 # clock trees, then timing repair with the trees built
 $(FLOW_BUILD)/cts/inputs.sha: FORCE $(FLOW_BUILD)/detail/detail.odb
@@ -93,6 +100,7 @@ $(FLOW_BUILD)/cts/inputs.sha: FORCE $(FLOW_BUILD)/detail/detail.odb
 $(FLOW_BUILD)/cts/cts.odb: $(FLOW_BUILD)/cts/inputs.sha
 	FLOW_TREE_BUILT=0 $(call pnr_run,flow/cts.tcl,$(FLOW_BUILD)/detail/detail.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
 	grep -E "^(cts|timing):" $(@D)/log.txt
+	$(call barred_cells,$(@D)/$(FLOW_TOP).v $(@D)/$(FLOW_TOP).def,$@)
 
 # global and detailed routing, with repair, antenna diodes and fill cells
 $(FLOW_BUILD)/route/inputs.sha: FORCE $(FLOW_BUILD)/cts/cts.odb
@@ -101,6 +109,7 @@ $(FLOW_BUILD)/route/inputs.sha: FORCE $(FLOW_BUILD)/cts/cts.odb
 $(FLOW_BUILD)/route/route.odb: $(FLOW_BUILD)/route/inputs.sha
 	FLOW_TREE_BUILT=1 $(call pnr_run,flow/route.tcl,$(FLOW_BUILD)/cts/cts.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
 	grep -E "^(route|timing):" $(@D)/log.txt
+	$(call barred_cells,$(@D)/$(FLOW_TOP).v $(@D)/$(FLOW_TOP).def,$@)
 
 # ECO: the last repairs on the routed database, on extracted wires
 $(FLOW_BUILD)/eco/inputs.sha: FORCE $(FLOW_BUILD)/route/route.odb
@@ -117,6 +126,7 @@ $(FLOW_BUILD)/finish/inputs.sha: FORCE $(FLOW_BUILD)/eco/eco.odb
 $(FLOW_BUILD)/finish/$(FLOW_TOP).def: $(FLOW_BUILD)/finish/inputs.sha
 	FLOW_TREE_BUILT=1 $(call pnr_run,flow/finish.tcl,$(FLOW_BUILD)/eco/eco.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
 	grep -E "^(finish|timing):" $(@D)/log.txt
+	$(call barred_cells,$(@D)/$(FLOW_TOP).v $@,$@)
 
 # GDS: the DEF with the kit's cell and SRAM layouts, merged by KLayout, after the register check
 # (scripts/checks.mk) has passed on the finish stage's netlist
@@ -128,6 +138,7 @@ gds_merge = klayout -zz -rd lyt=$(PLATFORM)/sg13g2.lyt -rd "lefs=$(FLOW_TECH_LEF
 
 $(FLOW_BUILD)/gds/$(FLOW_TOP).gds: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/gds.py $(FLOW_BUILD)/finish/register_check.txt
 	mkdir -p $(@D)
+	$(call barred_cells,$<)
 	$(call gds_merge,$<,$(@D)/partial.gds,$(@D)/log.txt)
 	mv $(@D)/partial.gds $@
 	grep "^gds:" $(@D)/log.txt
@@ -163,6 +174,7 @@ metal-eco:
 	  $(call pnr_run,flow/metal_eco.tcl,$(METAL_ECO_BUILD)/base/eco.odb,$(METAL_ECO_BUILD)) \
 	  || { grep -E "^metal_eco:" $(METAL_ECO_BUILD)/log.txt; tail -20 $(METAL_ECO_BUILD)/log.txt; exit 1; }
 	grep -E "^(metal_eco|timing):" $(METAL_ECO_BUILD)/log.txt
+	$(call barred_cells,$(METAL_ECO_BUILD)/$(FLOW_TOP).v $(METAL_ECO_BUILD)/$(FLOW_TOP).def)
 	$(call gds_merge,$(METAL_ECO_BUILD)/$(FLOW_TOP).def,$(METAL_ECO_BUILD)/partial.gds,$(METAL_ECO_BUILD)/gds.log)
 	mv $(METAL_ECO_BUILD)/partial.gds $(METAL_ECO_BUILD)/$(FLOW_TOP).gds
 	grep "^gds:" $(METAL_ECO_BUILD)/gds.log
@@ -189,6 +201,7 @@ metal-eco-source:
 	    'VCE_METAL_REVISION': str(revision('rtl/helena_vce.sv', 'METAL_REVISION'))}; \
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(METAL_ECO_SOURCE) $(METAL_ECO_BUILD)/design.json
 	SYNTH_FILES="$(METAL_ECO_RTL)" $(call synth_run,$(METAL_ECO_BUILD)/synth)
+	$(call barred_cells,$(METAL_ECO_BUILD)/synth/$(FLOW_TOP).v)
 
 # The layout's netlist against the patched RTL. The base's synthesis stages guide the proof,
 # since the change renames no register.
@@ -226,10 +239,14 @@ METAL_ECO_FAULTS := build/metal_eco_faults
 metal_eco_logic_load = import re, sys; text = open(sys.argv[1]).read(); \
   names = [name.replace(chr(92), '') for name in re.findall(r'^\s*- (\S+) sg13g2_inv_1 ', text, re.M) if not name.startswith('spare')]; \
   len(names) > 1 or sys.exit('no two inverters'); print(f'move {names[0]}/A {names[1]}/Y')
+# The trial revision change under a barred list that names its partner tie's cell must be refused
+# on that tie, since the layout holds no barred cell to try.
+METAL_ECO_FAULT_SETTINGS_barred := FLOW_BARRED_CELLS=sg13g2_tiehi
 METAL_ECO_CONNECTION_FAULTS := gated_leaf full_leaf full_node logic_reset other_domain port_net clock_net design_output
 
 metal_eco_refused = grep -v "^\#" $(METAL_ECO_FAULTS)/$(1).edits; \
-  if $(MAKE) --no-print-directory metal-eco ECO_CHANGE=$(METAL_ECO_FAULTS)/$(1) > $(METAL_ECO_FAULTS)/$(1).log 2>&1; then \
+  if $(MAKE) --no-print-directory metal-eco ECO_CHANGE=$(METAL_ECO_FAULTS)/$(1) $(METAL_ECO_FAULT_SETTINGS_$(1)) \
+    > $(METAL_ECO_FAULTS)/$(1).log 2>&1; then \
     echo "metal-eco: self-test fail: the $(1) change was made"; exit 1; fi; \
   grep "^metal_eco: ERROR" $(METAL_ECO_FAULTS)/$(1).log | grep -m1 -F -f $(METAL_ECO_FAULTS)/$(1).refusal \
     || { tail $(METAL_ECO_FAULTS)/$(1).log; echo "metal-eco: self-test fail: the $(1) change failed without its error"; exit 1; };
@@ -241,12 +258,14 @@ metal-eco-selftest:
 	echo "may move only onto a spare or tie output" > $(METAL_ECO_FAULTS)/logic_load.refusal
 	sed 's|/L_HI$$|/NO_PIN|' eco/trial_revision.edits > $(METAL_ECO_FAULTS)/no_pin.edits
 	echo "has no pin NO_PIN" > $(METAL_ECO_FAULTS)/no_pin.refusal
+	cp eco/trial_revision.edits $(METAL_ECO_FAULTS)/barred.edits
+	echo "spare_revision_0_tiehi is a sg13g2_tiehi, which the flow bars" > $(METAL_ECO_FAULTS)/barred.refusal
 	python3 scripts/metal_eco_faults.py --def $(METAL_ECO_BASE_DEF) --root-gate $(METAL_ECO_CLOCK_ROOTS) \
 	  --fanout $(METAL_ECO_MAX_FANOUT) > $(METAL_ECO_FAULTS)/faults.tsv
 	while IFS=$$'\t' read -r fault edit refusal; do echo "$$edit" > $(METAL_ECO_FAULTS)/$$fault.edits; \
 	  echo "$$refusal" > $(METAL_ECO_FAULTS)/$$fault.refusal; done < $(METAL_ECO_FAULTS)/faults.tsv
-	@$(foreach fault,logic_load no_pin $(METAL_ECO_CONNECTION_FAULTS),$(call metal_eco_refused,$(fault)))
-	@echo "metal-eco: self-test pass: all $(words logic_load no_pin $(METAL_ECO_CONNECTION_FAULTS)) changes were refused, each with its own error"
+	@$(foreach fault,logic_load no_pin barred $(METAL_ECO_CONNECTION_FAULTS),$(call metal_eco_refused,$(fault)))
+	@echo "metal-eco: self-test pass: all $(words logic_load no_pin barred $(METAL_ECO_CONNECTION_FAULTS)) changes were refused, each with its own error"
 
 # layout picture
 $(FLOW_BUILD)/detail/$(FLOW_TOP).png: $(FLOW_BUILD)/detail/detail.odb flow/image.tcl
@@ -517,6 +536,7 @@ $(VIEWS_BUILD)/$(FLOW_TOP)_%.lib: $(VIEWS_SCRATCH)/%/arcs.tsv
 $(VIEWS_BUILD)/$(FLOW_TOP).v: $(VIEWS_SCRATCH)/inputs.sha
 	mkdir -p $(@D)
 	cp $(FINAL).v $@
+	$(call barred_cells,$@,$@)
 
 $(VIEWS_BUILD)/%.sdc: $(VIEWS_SCRATCH)/inputs.sha
 	mkdir -p $(@D)

@@ -53,6 +53,7 @@ fold-in-reference:
 	  > $(FOLD_IN_REFERENCE)/files.txt
 	for file in $$(cat $(FOLD_IN_REFERENCE)/files.txt); do test -r $$file || { echo "fold-in: $$file not found"; exit 1; }; done
 	SYNTH_FILES="$$(cat $(FOLD_IN_REFERENCE)/files.txt)" $(call synth_run,$(FOLD_IN_REFERENCE)/synth)
+	$(call barred_cells,$(FOLD_IN_REFERENCE)/synth/$(FLOW_TOP).v)
 
 # $(1) file, $(2) text, $(3) replacement: the text must stand in the file exactly once
 fold_in_rewrite = python3 -c "import sys; path, old, new = sys.argv[1:4]; text = open(path).read(); \

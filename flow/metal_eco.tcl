@@ -9,8 +9,9 @@ source [file join [file dirname [info script]] setup.tcl]
 #   clock CLOCK LEAF          a spare flop's clock joins the net of clock tree leaf buffer LEAF
 #   clear CLEAR NODE DOMAIN   a spare flop's clear joins node NODE of the reset tree of DOMAIN
 # A change may only rewire the cells of ECO_CELLS (spares, their ties, the revision ties and
-# their partners). A load of another cell may move only onto an output of one of them, and no
-# instance is added, removed, moved, resized or swapped.
+# their partners), and no pin of a cell that FLOW_BARRED_CELLS names. A load of another cell may
+# move only onto an output of one of them, and no instance is added, removed, moved, resized or
+# swapped.
 proc eco_error {message} {
   puts "metal_eco: ERROR $message"
   exit 1
@@ -38,6 +39,9 @@ proc find_pin {text line} {
   }
   if {$inst eq "NULL"} {
     eco_error "line $line: no instance $name"
+  }
+  if {[[$inst getMaster] getName] in $::env(FLOW_BARRED_CELLS)} {
+    eco_error "line $line: $name is a [[$inst getMaster] getName], which the flow bars"
   }
   set iterm [$inst findITerm [string range $text [expr {$slash + 1}] end]]
   if {$iterm eq "NULL"} {

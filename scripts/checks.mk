@@ -192,7 +192,7 @@ power-breakdown-selftest:
 	echo "power-breakdown: self-test pass: 8 damaged copies failed, each with its message"
 
 checks-selftest: scan-shift-selftest reset-x-check-selftest check-sram-model-selftest power-breakdown-selftest \
-  spare-cells-selftest register-check-selftest scan-phase-selftest check-floorplan-selftest \
+  spare-cells-selftest register-check-selftest scan-phase-selftest check-floorplan-selftest barred-cells-selftest \
   reset-arrivals-selftest base-layers-selftest clock-skew-selftest crosstalk-selftest
 
 # arrival, spread, buffer chain, recovery and removal of each reset domain on the final layout,
@@ -486,6 +486,46 @@ register-check-selftest: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 	  grep -F 'register_check: FAIL $(REGISTER_CHECK_FAULT)'"$$what" $(REGISTER_CHECK_FAULTS)/turned.log \
 	  || { tail -5 $(REGISTER_CHECK_FAULTS)/turned.log; echo "register-check: self-test fail: the turned copy did not fail with '$$what'"; exit 1; }; done
 	@echo 'register-check: self-test pass: the intact netlist passed and the turned copy failed on $(REGISTER_CHECK_FAULT)'
+
+# Every netlist and DEF of the flow against the cells that the settings bar, a check that each
+# stage runs on what it writes. The final netlist and DEF must pass, and copies with the port
+# register REGISTER_CHECK_FAULT turned back into the barred flop (the netlist by register_turn,
+# the DEF by its cell name) must fail naming it, as must a copy of the settings whose extra spare
+# kit holds the barred flop.
+BARRED_CELLS_NETLIST ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).v
+BARRED_CELLS_DEF ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).def
+BARRED_CELLS_FAULTS := $(CHECKS_BUILD)/barred_cells_faults
+BARRED_CELLS_FAULT_CELL := $(firstword $(FLOW_BARRED_CELLS))
+barred_cells_def = import re, sys; text = open(sys.argv[1]).read(); \
+  name = re.sub(r'([][])', lambda m: chr(92) + m.group(1), sys.argv[2]); \
+  text, count = re.subn(r'^( *- ' + re.escape(name) + r' )sg13g2_\w+ ', lambda m: m.group(1) + sys.argv[3] + ' ', text, count=1, flags=re.M); \
+  count == 1 or sys.exit(f'no component {sys.argv[2]}'); open(sys.argv[4], 'w').write(text)
+
+# $(1) case, $(2) the check's arguments, $(3) the message it must fail with
+define barred_cells_expect_fail
+	if scripts/barred_cells $(2) > $(BARRED_CELLS_FAULTS)/$(1).log 2>&1; then \
+	  cat $(BARRED_CELLS_FAULTS)/$(1).log; echo "barred-cells: self-test fail: the $(1) copy passed"; exit 1; fi
+	grep -F 'barred_cells: FAIL $(3)' $(BARRED_CELLS_FAULTS)/$(1).log && ! grep -q Traceback $(BARRED_CELLS_FAULTS)/$(1).log \
+	  || { cat $(BARRED_CELLS_FAULTS)/$(1).log; echo "barred-cells: self-test fail: the $(1) copy did not fail with '$(3)'"; exit 1; }
+endef
+
+.PHONY: barred-cells barred-cells-selftest
+barred-cells: $(BARRED_CELLS_DEF)
+	scripts/barred_cells --settings flow/config.mk $(BARRED_CELLS_NETLIST) $(BARRED_CELLS_DEF)
+
+barred-cells-selftest: $(BARRED_CELLS_DEF)
+	rm -rf $(BARRED_CELLS_FAULTS) && mkdir -p $(BARRED_CELLS_FAULTS)
+	scripts/barred_cells --settings flow/config.mk $(BARRED_CELLS_NETLIST) $(BARRED_CELLS_DEF) > $(BARRED_CELLS_FAULTS)/intact.log 2>&1 \
+	  || { cat $(BARRED_CELLS_FAULTS)/intact.log; echo "barred-cells: self-test fail: the final netlist and DEF failed"; exit 1; }
+	tail -1 $(BARRED_CELLS_FAULTS)/intact.log
+	scripts/register_turn --netlist $(BARRED_CELLS_NETLIST) --register '$(REGISTER_CHECK_FAULT)' --style barred \
+	  --out $(BARRED_CELLS_FAULTS)/barred.v
+	$(call barred_cells_expect_fail,netlist,--settings flow/config.mk $(BARRED_CELLS_FAULTS)/barred.v,$(BARRED_CELLS_FAULTS)/barred.v: $(REGISTER_CHECK_FAULT) is a $(BARRED_CELLS_FAULT_CELL))
+	python3 -c "$(barred_cells_def)" $(BARRED_CELLS_DEF) '$(REGISTER_CHECK_FAULT)' $(BARRED_CELLS_FAULT_CELL) $(BARRED_CELLS_FAULTS)/barred.def
+	$(call barred_cells_expect_fail,def,--settings flow/config.mk $(BARRED_CELLS_FAULTS)/barred.def,$(BARRED_CELLS_FAULTS)/barred.def: $(REGISTER_CHECK_FAULT) is a $(BARRED_CELLS_FAULT_CELL))
+	sed 's/^export SPARE_EXTRA_KIT := /&$(BARRED_CELLS_FAULT_CELL) /' flow/config.mk > $(BARRED_CELLS_FAULTS)/config.mk
+	$(call barred_cells_expect_fail,settings,--settings $(BARRED_CELLS_FAULTS)/config.mk,$(BARRED_CELLS_FAULTS)/config.mk: SPARE_EXTRA_KIT names $(BARRED_CELLS_FAULT_CELL))
+	@echo 'barred-cells: self-test pass: the final netlist and DEF passed, and the netlist and DEF with $(REGISTER_CHECK_FAULT) turned into $(BARRED_CELLS_FAULT_CELL) and the settings with it in a spare kit failed'
 
 # Crosstalk glitches on the clock and reset tree nets, by circuit simulation of the extracted
 # layout with the kit's transistor models: every net that the router's estimate names and the
