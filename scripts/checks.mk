@@ -465,27 +465,37 @@ $(FLOW_BUILD)/finish/register_check.txt: $(FLOW_BUILD)/finish/$(FLOW_TOP).def $(
 	  status=$$?; grep "^register_check: \(pass\|fail\|ERROR\)" $@.partial; test $$status -eq 0 || { grep FAIL $@.partial | head -20; exit 1; }
 	mv $@.partial $@
 
-# A copy of the final netlist with one output port register turned: the set-and-clear flop storing
-# the value becomes a clear scan flop storing the complement, which drives the pin from Q_N. The
-# check must fail on that register for its cell, its clear and set, and its loads, and pass on the
-# netlist as it is.
+# Copies of the final netlist with one output port register, which drives its pin from Q_N, turned
+# by scripts/register_turn: moved to Q with an inverter after it, and turned back into the barred
+# set-and-clear scan flop that stores its own value. The check must fail on that register for its
+# loads, and on the barred copy also for its cell and its clear and set, and pass on the netlist
+# as it is.
 REGISTER_CHECK_FAULT ?= u_tx.pcs_word[10]$$_DFF_PP1_
 REGISTER_CHECK_FAULTS := $(CHECKS_BUILD)/register_check_faults
+REGISTER_CHECK_MESSAGES_q_to_inverter := ": loads on Q_N in synthesis, on Q in the final netlist"
+REGISTER_CHECK_MESSAGES_barred := ": cell sg13g2_dfrbp_1 in synthesis, sg13g2_sdfbbp_1 in the final netlist" \
+  ": clear and set RESET_B signal in synthesis, RESET_B tied 1, SET_B signal in the final netlist" \
+  ": loads on Q_N in synthesis, on Q in the final netlist"
+
+# $(1) style of the turned copy
+define register_check_fault
+	scripts/register_turn --netlist $(REGISTER_CHECK_FINAL) --register '$(REGISTER_CHECK_FAULT)' --style $(1) \
+	  --out $(REGISTER_CHECK_FAULTS)/$(1).v
+	if $(call register_check,$(REGISTER_CHECK_SYNTH),$(REGISTER_CHECK_FAULTS)/$(1).v) > $(REGISTER_CHECK_FAULTS)/$(1).log 2>&1; then \
+	  echo "register-check: self-test fail: the $(1) copy passed"; exit 1; fi
+	! grep -q Traceback $(REGISTER_CHECK_FAULTS)/$(1).log
+	for what in $(REGISTER_CHECK_MESSAGES_$(1)); do \
+	  grep -F 'register_check: FAIL $(REGISTER_CHECK_FAULT)'"$$what" $(REGISTER_CHECK_FAULTS)/$(1).log \
+	  || { tail -5 $(REGISTER_CHECK_FAULTS)/$(1).log; echo "register-check: self-test fail: the $(1) copy did not fail with '$$what'"; exit 1; }; done
+endef
+
 register-check-selftest: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 	rm -rf $(REGISTER_CHECK_FAULTS) && mkdir -p $(REGISTER_CHECK_FAULTS)
 	$(call register_check,$(REGISTER_CHECK_SYNTH),$(REGISTER_CHECK_FINAL)) > $(REGISTER_CHECK_FAULTS)/intact.log 2>&1 \
 	  || { tail -5 $(REGISTER_CHECK_FAULTS)/intact.log; echo "register-check: self-test fail: the intact netlist failed"; exit 1; }
-	scripts/register_turn --netlist $(REGISTER_CHECK_FINAL) --register '$(REGISTER_CHECK_FAULT)' --style q_n \
-	  --out $(REGISTER_CHECK_FAULTS)/turned.v
-	if $(call register_check,$(REGISTER_CHECK_SYNTH),$(REGISTER_CHECK_FAULTS)/turned.v) > $(REGISTER_CHECK_FAULTS)/turned.log 2>&1; then \
-	  echo "register-check: self-test fail: the turned copy passed"; exit 1; fi
-	! grep -q Traceback $(REGISTER_CHECK_FAULTS)/turned.log
-	for what in ": cell sg13g2_sdfbbp_1 in synthesis, sg13g2_sdfrbp_1 in the final netlist" \
-	  ": clear and set RESET_B tied 1, SET_B signal in synthesis, RESET_B signal in the final netlist" \
-	  ": loads on Q in synthesis, on Q_N in the final netlist"; do \
-	  grep -F 'register_check: FAIL $(REGISTER_CHECK_FAULT)'"$$what" $(REGISTER_CHECK_FAULTS)/turned.log \
-	  || { tail -5 $(REGISTER_CHECK_FAULTS)/turned.log; echo "register-check: self-test fail: the turned copy did not fail with '$$what'"; exit 1; }; done
-	@echo 'register-check: self-test pass: the intact netlist passed and the turned copy failed on $(REGISTER_CHECK_FAULT)'
+	$(call register_check_fault,q_to_inverter)
+	$(call register_check_fault,barred)
+	@echo 'register-check: self-test pass: the intact netlist passed and the q_to_inverter and barred copies failed on $(REGISTER_CHECK_FAULT)'
 
 # Every netlist and DEF of the flow against the cells that the settings bar, a check that each
 # stage runs on what it writes. The final netlist and DEF must pass, and copies with the port
