@@ -26,7 +26,7 @@ proc port_register {bterm} {
     if {[$master isSequential]} {
       return [expr {[[$driver getMTerm] getName] in {Q Q_N} ? $inst : "NULL"}]
     }
-    if {![string match sg13g2_buf_* [$master getName]]} {
+    if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} {
       return NULL
     }
     set net [[$inst findITerm A] getNet]
@@ -110,8 +110,23 @@ global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 scan_stitch
 global_connect
 
+# The timing-driven placement keeps the buffers of its virtual repair, inverter pairs among them,
+# and an output port must be driven from its register through buffers only: the port registers'
+# output nets are left to the detail stage's port buffers and repair.
+set port_nets {}
+foreach entry $ports {
+  set net [[lindex $entry 1] getNet]
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend port_nets $net
+  }
+}
+
 # the chains' nets join the timing-driven placement
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 
 estimate_parasitics -placement
 report_design_area

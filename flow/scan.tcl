@@ -28,8 +28,8 @@ proc driver_of {net} {
   return NULL
 }
 
-# Every functional output port is driven by a register's Q or Q_N through buffers only, with no
-# inverter or other logic between: synthesis turns each output port register that resets to one
+# Every functional output port is driven by a register's Q or Q_N through buffers only (delay
+# cells from hold repair among them), with no inverter or other logic between: synthesis turns each output port register that resets to one
 # into a clear flop that drives its pin from Q_N. The check is structural, so that a netlist with an
 # inverter between a register and its pin fails whichever phase the register stores. The scan
 # outputs are left out; the scan stage stops, naming each port that fails.
@@ -51,7 +51,7 @@ proc port_register_drive {} {
       }
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      if {[string match sg13g2_buf_* $master]} {
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
         lappend path "[$inst getName] ($master)"
         set net [[$inst findITerm A] getNet]
         continue

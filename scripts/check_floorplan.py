@@ -357,9 +357,7 @@ def main():
     missing = flops - stitched
     check.expect(not missing, f"chains: {len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
 
-    # Output ports: each driven from a register's Q or Q_N through buffers only, the register beside
-    # the pin. The timing-driven placement puts pairs of inverters on a few port nets in place of a
-    # buffer, so a pair passes as a buffer does and a lone inverter fails.
+    # output ports: each driven from a register's Q or Q_N through buffers only, the register beside the pin
     def describe(driver):
         if driver is None:
             return "no cell"
@@ -369,25 +367,22 @@ def main():
 
     farthest = {}
     by_output = {"Q": 0, "Q_N": 0}
-    paired = []
     for pin_name, pin in sorted(design["pins"].items()):
         if pin["direction"] != "OUTPUT" or pin["special"] or pin_name.startswith("scan_out"):
             continue
         driver = drivers.get(net_of.get(("PIN", pin_name)))
         cells = []
-        while driver and driver[0] != "PIN" and re.match(r"sg13g2_(buf|inv)_", master(driver[0])) and len(cells) < 100:
+        while driver and driver[0] != "PIN" and re.match(r"sg13g2_(buf_|inv_|dlygate)", master(driver[0])) and len(cells) < 100:
             cells.append(driver[0])
             driver = drivers.get(net_of.get((driver[0], "A")))
         inverters = [cell for cell in cells if master(cell).startswith("sg13g2_inv_")]
-        registered = driver is not None and driver[0] in flops and driver[1] in by_output and len(inverters) % 2 == 0
+        registered = driver is not None and driver[0] in flops and driver[1] in by_output and not inverters
         check.expect(registered, f"ports: {pin_name} has {len(inverters)} inverters ({', '.join(inverters) or 'none'}) and "
                      f"{len(cells) - len(inverters)} buffers up to {describe(driver)}, "
                      "where a register's Q or Q_N must drive it through buffers only")
         if not registered:
             continue
         by_output[driver[1]] += 1
-        if inverters:
-            paired.append(pin_name)
         register = design["components"][driver[0]]
         distance = (abs(register["x"] - pin["x"]) + abs(register["y"] - pin["y"])) / dbu
         edge = min([("west", pin["x"] - die_x0), ("east", die_x1 - pin["x"]),
@@ -397,7 +392,7 @@ def main():
         limit = float(settings["PLACE_PORT_REGISTER_DISTANCE"])
         check.expect(distance <= limit, f"ports: register of {pin_name} is {distance:.1f} um from its pin, over {limit:.0f} um")
     print(f"check_floorplan: {by_output['Q']} output ports driven from a register's Q and {by_output['Q_N']} from Q_N, "
-          f"through buffers only, {len(paired)} of them through inverter pairs ({', '.join(paired) or 'none'})")
+          "through buffers only")
     for edge, (distance, pin_name) in sorted(farthest.items()):
         print(f"check_floorplan: port registers on the {edge} edge at most {distance:.1f} um from their pins ({pin_name})")
 

@@ -459,10 +459,17 @@ register-check: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 	  > $(REGISTER_CHECK_OUT)/log.txt 2>&1; status=$$?; cat $(REGISTER_CHECK_OUT)/log.txt; exit $$status
 
 # The flow's stop after the finish stage: the GDS is merged only once the check has passed on the
-# finish stage's netlist, and a failed check leaves no result, so that make runs it again.
-$(FLOW_BUILD)/finish/register_check.txt: $(FLOW_BUILD)/finish/$(FLOW_TOP).def $(SYNTH_NETLIST) scripts/register_check
+# finish stage's netlist, and a failed check leaves no result, so that make runs it again. The
+# scan stage's port check runs on that netlist too, since the repairs after it may not put an
+# inverter between a port register and its pin.
+$(FLOW_BUILD)/finish/register_check.txt: $(FLOW_BUILD)/finish/$(FLOW_TOP).def $(SYNTH_NETLIST) scripts/register_check \
+  flow/scan_phase.tcl flow/scan.tcl
 	$(call register_check,$(SYNTH_NETLIST),$(FLOW_BUILD)/finish/$(FLOW_TOP).v) --report $(@D)/registers.tsv > $@.partial 2>&1; \
 	  status=$$?; grep "^register_check: \(pass\|fail\|ERROR\)" $@.partial; test $$status -eq 0 || { grep FAIL $@.partial | head -20; exit 1; }
+	rm -rf $(@D)/port_drive && mkdir -p $(@D)/port_drive
+	$(call pnr_run,flow/scan_phase.tcl,$(FLOW_BUILD)/finish/$(FLOW_TOP).v,$(@D)/port_drive) \
+	  || { grep "^scan" $(@D)/port_drive/log.txt | head -20; tail -3 $(@D)/port_drive/log.txt; exit 1; }
+	grep "^scan:" $(@D)/port_drive/log.txt
 	mv $@.partial $@
 
 # Copies of the final netlist with one output port register, which drives its pin from Q_N, turned
