@@ -12,7 +12,8 @@ design, RV1 to RV5 from the review of release 1.1, DR16 to DR20 from the
 review of the plan of release 1.2.1 (a metal-only change), EC1 from that
 change itself, RV6 to RV9 from the review of release 1.2, DR21 to DR25 from the review of
 the plan of release 1.3, RV10 to RV16 from the findings of releases 1.2 and 1.2.1 that
-release 1.3 fixes in new base layers, and IN1 to IN5 from the integration of release 1.3.
+release 1.3 fixes in new base layers, IN1 to IN5 from the integration of release 1.3, DR31 to
+DR35 from the review of the plan of release 1.4, and RV17 to RV20 from its findings.
 The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
@@ -683,6 +684,88 @@ script, and a measured figure names its run.
      - low
      - The cut keeps whole lines.
      - power breakdown self-test on run 29's build (record 29), runs 30 and 31
+
+   * - DR31
+     - ``u_tx.pcs_word[2]`` resets to one (NOS, ``45BF55BC``, 20 one bits).
+       Stored as the complement and driving ``pcs_tx_data[2]`` from ``Q_N``,
+       it failed the floorplan check, which took an output only from a
+       register's ``Q`` through buffers, 20 times; the sign-off's fault case
+       that runs that check then failed on the clean copy, and the 120 um
+       distance of those registers went unmeasured.
+     - high
+     - The rule takes ``Q`` or ``Q_N`` through buffers only and measures the
+       distance for both; a copy with an inverter between register and pin
+       fails.
+     - floorplan check in CI and its self-test, the sign-off's fault case
+       ``north_macro_mirrored`` (runs 32 to 34)
+   * - DR32
+     - Without the synthesis-only view of the set-and-clear flop, synthesis
+       stores the complement as a clear flop and an inverter
+       (``sg13g2_dfrbpq_1`` has no ``Q_N``), the placement stage stops on
+       "not driven by a register through buffers", and no step turns it into
+       a ``Q_N`` drive.
+     - high
+     - The synthesis step turns each such port register into a clear flop
+       driving the pin from ``Q_N``, removes the inverter and logs the count,
+       before it writes the netlist that later stages take as synthesis.
+     - synthesis log (20 output port registers), CI flow through placement
+   * - DR33
+     - The scan stage's port register check flagged every register that
+       drives its pin from ``Q_N`` and would have stopped the floorplan
+       stage; reworded as "phase differs from synthesis" it would compare the
+       synthesized netlist with itself and could not fail, and its ``q_n``
+       fault copy was exactly the new correct form.
+     - high
+     - A structural check: every functional output from ``Q`` or ``Q_N``
+       through buffers only, with fault copies ``Q`` to inverter to pin and
+       ``Q_N`` to inverter to pin.
+     - scan phase self-test in ``make signoff`` (runs 32 to 34)
+   * - DR34
+     - The register check's and the scan stage's self-tests built their bad
+       copies by turning a register into ``sg13g2_sdfbbp_1``; with none left
+       the turning script would stop on a missing cell and ``make signoff``
+       fail on a self-test.
+     - medium
+     - New bad copies: a port register moved from ``Q_N`` to ``Q`` with an
+       inverter (the register check fails on its loads) and a register
+       turned back into the barred cell (the register check and the barred
+       cell check both fail).
+     - register check and barred cell self-tests in ``make signoff`` (runs 32
+       to 34)
+   * - DR35
+     - The fold-in proof rewrote ``BASE_REVISION = 8'h13;``, which must stand
+       once; at ``8'h14`` the rewrite would fail and ``make signoff`` end with
+       "proofs failed" while the sign-off passed.
+     - medium
+     - The fold-in reads the head's base and metal revision from the RTL and
+       rewrites whatever stands there; its control names the ``REVISION``
+       bits in which 14/0 and 12/1 differ.
+     - ``make fold-in`` in ``make signoff`` (runs 32 to 34)
+   * - RV17
+     - Release 1.3's synthesis gave the register port's 45 request bits
+       (``req_we``, ``req_addr``, ``req_wdata``) no clock gate, so all 91
+       ``reg_clk`` flops ran ungated (517 gates against 523). The trigger is
+       any register read at ``STATUS`` bit 6: with ``link_lost`` read there
+       the synthesis log counts the 45 bits among its small sets (151 bits
+       against 106), with it unread, read at bit 31, or with bit 6 taken from
+       an existing register they keep their six gates. Synthesis gates those
+       bits on their ``reg_req`` term and keeps the rest of the enable
+       (``PORT_CHECK`` and the two synchronized levels) as a multiplexer.
+     - low
+     - The least set that synthesis gates is two bits, not three; the six
+       gates come back with ``reg_req`` as their enable, and one more gate
+       takes the two bits of ``u_tx.eof_code_next``.
+     - synthesis log (SEQ-011: 523 gates for 3,809 bits, 45 keeping a
+       multiplexer), clock skew report (runs 32 to 34)
+   * - RV18
+     - With the output port registers on ``Q_N``, the scan stage joins
+       ``Q`` to the next flop's scan input, and timing repair puts buffers or
+       delay cells on that path; the register check counted them as loads on
+       ``Q`` and failed 20 registers.
+     - low
+     - A buffer or delay cell whose loads are all scan inputs is no
+       functional load.
+     - register check after the finish stage (runs 32 to 34)
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.

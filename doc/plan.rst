@@ -1598,22 +1598,56 @@ the netlist (``sg13g2_dfrbpq_1`` and ``_2``) for its scan twin
 (``sg13g2_sdfrbpq_1`` and ``_2``) after it has placed the macros and pins, with
 ``scan_en`` on every scan enable.
 
-The kit's only flop with a set pin is the set-and-clear scan flop
-``sg13g2_sdfbbp_1``. From release 1.3 synthesis maps every register that
-resets to one to it, storing the register's own value: the reset drives
-``SET_B``, ``RESET_B`` is tied high, and ``SCE`` takes ``scan_en`` and ``SCD``
-the flop's own data, so that it loads ``D`` in functional mode. Among them
-are the 20 bits of the PCS transmit register that reset to NOS, so every
-output port is driven straight by its register. Up to release
-1.2.1 synthesis stored these registers as their complement in clear flops and
-the scan stage turned the 20 output port registers to ``sg13g2_sdfbbp_1``
-under the same name, which the sign-off's ``equiv`` then had to pair across
-phases. The scan stage now turns nothing: it stops, naming the register, where
-an output port register stores the complement (an odd number of inverters
-between ``Q`` and the pin, or the pin on ``Q_N``), and only swaps and
-stitches. After the finish stage the register check (``make register-check``,
-*Register check*) compares every register of the synthesized
-and the final netlists, and the GDS is merged only once it passes. The chains
+The kit's only flop with a set pin, the set-and-clear scan flop
+``sg13g2_sdfbbp_1``, is barred (*IHP SG13G2 standard cell library release
+notes*, revisions 0.1.2 and 0.1.3: obsolete, not recommended, its layout not
+reworked with the other cells; its Liberty marks it ``dont_use``). The flow's
+settings list it in ``FLOW_BARRED_CELLS``, synthesis never maps it, and every
+stage that writes a netlist fails where one holds a barred cell. A register
+that resets to one is therefore a clear flop that stores its complement, from
+synthesis on, so that no register changes phase after synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Register kind
+     - Bits
+     - Built as
+   * - output port register
+     - 20
+     - ``sg13g2_dfrbp_1`` storing the complement, its ``Q_N`` driving the pin
+       through buffers only. Synthesis stores the complement in
+       ``sg13g2_dfrbpq_1`` followed by an inverter, since that cell has no
+       ``Q_N``; the synthesis step turns each such register into
+       ``sg13g2_dfrbp_1``, moves the pin's net to ``Q_N``, removes the
+       inverter and logs the count before it writes the netlist. These are the
+       20 one bits of the PCS transmit word, whose reset value is NOS, so the
+       pin's register stays within its 0.25 ns clock window and its 120 um
+       distance with no gate between.
+   * - internal register
+     - 126
+     - ``sg13g2_dfrbpq_1`` storing the complement; the logic that reads it
+       takes the inversion, as synthesis built it.
+   * - synchronizer stage
+     - 0
+     - none resets to one: every synchronizer and reset synchronizer stage
+       clears to 0.
+   * - scan chain position
+     - 146
+     - each stands in its chain like any other flop. ``SCD`` to ``Q`` does not
+       invert, so the chain shifts the stored value, the complement; an output
+       port register passes its chain on from ``Q`` while ``Q_N`` drives the
+       pin.
+
+The scan stage swaps and stitches and changes no register's phase. It stops
+where a functional output is not driven from a register's ``Q`` or ``Q_N``
+through buffers only, naming the port, and its self-test fails on copies with
+an inverter between ``Q`` and the pin and between ``Q_N`` and the pin. After
+the finish stage the register check (``make register-check``, *Register
+check*) compares every register of the synthesized and the final netlists
+(cell kind, clear or set, the output that drives each functional load), and
+the GDS is merged only once it passes. The chains
 are stitched
 after the first global placement. The flops of each clock are ordered along
 bands 60 um high across the die, in alternating directions, and the order is
@@ -1621,9 +1655,9 @@ cut into chains of equal length, so that no chain mixes clocks and none needs
 a lockup latch. The stages of a synchronizer stay together in one chain, so no
 chain ends on a first stage. Each chain's end passes an ``sg13g2_and2_1`` with
 ``test_mode`` before its ``scan_out`` pin, so ``scan_out`` is 0 in functional
-mode. The root gate, the design's only clock gate, takes its test enable from
-``scan_en`` or ``test_mode``, and each reset synchronizer passes its reset
-input in shift mode.
+mode. The root gate takes its test enable from ``scan_en`` or ``test_mode``,
+every clock gate from synthesis takes ``scan_en``, and each reset synchronizer
+passes its reset input in shift mode.
 
 .. list-table::
    :header-rows: 1
