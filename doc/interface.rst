@@ -616,12 +616,13 @@ Reset values apply after a core reset. A reg reset changes no register.
    * - ``009``
      - ``REVISION``
      - RO
-     - ``00001300``
+     - ``00001400``
      - bits 3:0 metal revision, 0 in each base layout (release 1.2,
-       ``00001200``; release 1.3, ``00001300``) and stepped by each
-       metal-only change, 1 in release 1.2.1 (``00001201``); bits 15:8 base
-       revision, ``12`` for release 1.2, ``13`` for release 1.3 (major
-       revision in bits 15:12, minor in bits 11:8)
+       ``00001200``; release 1.3, ``00001300``; release 1.4, ``00001400``)
+       and stepped by each metal-only change, 1 in release 1.2.1
+       (``00001201``); bits 15:8 base revision, ``12`` for release 1.2,
+       ``13`` for release 1.3, ``14`` for release 1.4 (major revision in bits
+       15:12, minor in bits 11:8)
    * - ``010`` + c
      - ``REGION_BASE[c]``
      - RW
