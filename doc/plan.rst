@@ -1681,11 +1681,11 @@ passes its reset input in shift mode.
 
 The scan shift simulation traced and shifted every chain on the final netlist
 with no error and no unknown value (run 06). On the final netlist of release
-1.3 (run 29) chains 0 to 5 hold 876 flops each, chain 6 739 and chain 7 91,
-6,086 in all with the flag ``u_csr.link_lost``; 146 of them are
-``sg13g2_sdfbbp_1`` from synthesis, and the register check found every
-register with the cell kind, clear or set and output of its synthesized
-netlist. Equivalence with the RTL is
+1.4 (run 32) chains 0 to 5 hold 876 flops each, chain 6 739 and chain 7 91,
+6,086 in all with the flag ``u_csr.link_lost`` and the 146 registers that
+store their complement, and every pattern came out intact; the register check
+found every register with the cell kind, clear or set and output of its
+synthesized netlist. Equivalence with the RTL is
 checked with ``scan_en`` at 0, so the chains themselves are covered only by
 that simulation.
 
@@ -2697,3 +2697,224 @@ row names run 28.
        SIGNOFF PASS with every own check and self-test passed
      - SIGNOFF PASS, 67 minutes
      - SIGNOFF PASS, 56 minutes
+
+Release 1.4: no obsolete cell
+-----------------------------
+
+Release 1.4 is a revision of every mask. It takes the kit's set-and-clear
+scan flop ``sg13g2_sdfbbp_1`` out of the block and gives the register port
+its clock gates back, with the function of release 1.3, ``REVISION`` at
+``00001400`` and the outline, pins, pin order, macro places, grid and limits
+unchanged. The rows DR31 to DR35, RV17 and RV18 of the review table
+(*Helena-VCE design review*) name the tests.
+
+No barred cell
+~~~~~~~~~~~~~~
+
+The kit's standard cell release notes (revisions 0.1.2 and 0.1.3) call
+``sg13g2_sdfbbp_1`` obsolete and not recommended, and its Liberty marks it
+``dont_use``. Releases 1.0 to 1.2.1 used it for the 20 output port registers
+that reset to one, and release 1.3 for all 146 registers that reset to one.
+From release 1.4 the flow's settings list it as a barred cell
+(``FLOW_BARRED_CELLS``): synthesis never maps it, the spare kits and the
+metal-only stage's edits hold none, and synthesis, placement, the detail,
+clock tree, route and finish stages, the GDS merge's input, the metal-only
+stage and the views each fail where a netlist or DEF that they write holds
+one (``scripts/barred_cells``, with a self-test on a netlist and a DEF with
+``u_tx.pcs_word[10]`` turned back into it). Section "Scan" gives how each
+kind of register that resets to one is now built. The scan stage only
+stitches; its port check is structural, and the floorplan check takes an
+output from ``Q`` or ``Q_N`` through buffers only and measures the 120 um
+for both (DR31, DR33). The timing-driven placement had put pairs of
+inverters on ``link_up`` and ``xbar_in_ready``; it now leaves the port
+registers' output nets to the detail stage's port buffers, and the port
+check runs again on the finish stage's netlist before the GDS merge.
+
+The register check compares every register of the synthesized and final
+netlists as before. The scan stage joins an output port register's ``Q`` to
+the next flop's scan input, and timing repair puts buffers or delay cells on
+that path; they are no functional load (RV18). The self-tests of the scan
+stage and the register check build their bad copies from a port register
+moved from ``Q_N`` to ``Q`` behind an inverter, from ``Q_N`` into an inverter,
+and from the register turned back into the barred cell (DR34).
+
+The fold-in proof reads the base and metal revision of the RTL, so that it
+rewrites 14 and 0 to release 1.2.1's 12 and 1 (DR35). In run 32 the new RTL
+proved equal in 11 s, the RTL at 14 and 0 failed at ``reg_rdata[0]`` (one of
+bits 0, 9 and 10 in which the two revisions differ), and the control without
+the flag's clear term was undecided within its budget (779 s), so the bench
+ran on it and failed at bit 6.
+
+The register port's clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's synthesis gave the register port's request registers
+(``req_we``, ``req_addr`` and ``req_wdata``, 45 bits) no clock gate, so every
+``reg_clk`` flop ran ungated. Synthesis of release 1.2.1's RTL gives them six
+gates, whose enable is the ``reg_req`` term of their load condition; the
+rest of the condition (``PORT_CHECK`` and the two synchronized levels) stays
+a multiplexer. The loss follows from any register read at ``STATUS`` bit 6:
+with ``link_lost`` read there, synthesis at a least set of three bits counts
+the 45 bits among its small sets, and with the flag unread, read at bit 31,
+or with bit 6 taken from an existing register, the gates stay. Synthesis
+gives no reason per set in its log. At a least set of two bits
+(``SYNTH_CLOCK_GATE_MIN_BITS``) the same six gates come back, and one more
+gate takes the two bits of ``u_tx.eof_code_next``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4, run 32
+     - Release 1.3, run 29
+   * - clock gates from synthesis (SEQ-011): gates, bits, keeping a
+       multiplexer, bits in small sets
+     - 523, 3,809, 45, 104
+     - 516, 3,762, 0, 151
+   * - clock gates in the layout, ``core_clk`` (root gate included),
+       ``reg_clk``, ``rx_clk``
+     - 518, 6, 0
+     - 517, 0, 0
+   * - ``reg_clk`` skew and insertion (slow)
+     - 0.038, 0.924 ns
+     - 0.111, 0.970 ns
+   * - power at the bench workload
+     - 26.84 mW
+     - 26.56 mW
+   * - flops of the register port and the reg reset, with their gates
+     - 0.29 mW (the "other units" of the power breakdown)
+     - 0.33 mW
+
+The six gates save about 0.04 mW at the workload, since ``reg_clk`` runs at
+40 ns. The total rose by 0.28 mW with the clock tree and its gates (8.79 mW
+against 8.52 mW), whose ``core_clk`` insertion grew from 1.777 to 2.116 ns on
+the new placement; that growth was not traced further. The ``reg_clk``
+registers that stay ungated are the register port's outputs (``reg_rdata``,
+``reg_ack``, ``reg_err``), whose clock must stay within 0.25 ns of the mean
+arrival like every output port register's and whose load condition is built
+of the state and the synchronized levels alone, and the state, ``req_level``
+and the synchronizer and reset synchronizer stages, which load in every
+cycle.
+
+Shared procedures
+~~~~~~~~~~~~~~~~~
+
+The spare cluster grid is computed once (``flow/spare_grid.tcl``), by the
+spare cell stage and the reset tree builder, and the port registers and
+capture flops are traced once (``flow/registers.tcl``), by the clock tree
+stage and the clock arrival script. The port patterns are settings
+(``CTS_PORT_INPUTS``, ``CTS_PORT_OUTPUTS``). On the layout of the head before
+the change the final DEF was the same byte for byte with and without it.
+
+Results
+~~~~~~~
+
+The figures of release 1.4 are from run 32 (``make signoff`` with
+``--record`` from a clean checkout of commit ``ab871b7``, at the default
+thread count); release 1.3's from run 29, as in the section above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - Figure
+     - Limit
+     - Release 1.4, run 32
+     - Release 1.3, run 29
+   * - registers by cell kind in synthesis
+     - no barred cell
+     - 6,065 ``dfrbpq_1``, 1 ``dfrbpq_2``, 20 ``dfrbp_1``
+     - 5,939 ``dfrbpq_1``, 1 ``dfrbpq_2``, 146 ``sdfbbp_1``
+   * - registers that change phase after synthesis
+     - none
+     - none (register check)
+     - none
+   * - setup slack, all modes and corners
+     - >= 0
+     - +1.048 ns
+     - +1.017 ns
+   * - hold slack, all modes and corners
+     - >= 0
+     - +0.118 ns (fast)
+     - +0.074 ns
+   * - clock-gating setup (slow) and hold (fast)
+     - >= 0
+     - 1.925, 0.160 ns, 524 gates
+     - 2.376, 0.191 ns, 517 gates
+   * - recovery (slow, fast) and removal (slow, fast), worst of both modes
+     - >= 0
+     - 5.845, 7.669; 1.800, 0.714 ns
+     - 5.919, 7.732; 1.711, 0.688 ns
+   * - core reset: largest arrival and spread (slow), least delay (fast)
+     - budget 0.68 ns
+     - 2.773, 0.508; 0.879 ns
+     - 2.834, 0.362; 0.882 ns
+   * - ``core_clk`` skew and insertion (slow)
+     - 0.6, 3.0 ns
+     - 0.331, 2.116 ns
+     - 0.248, 1.777 ns
+   * - ``rx_clk`` skew and insertion (slow)
+     - 0.5, 2.7 ns
+     - 0.021, 0.846 ns
+     - 0.021, 0.873 ns
+   * - port registers from the mean clock arrival, every corner
+     - 0.25 ns
+     - 0.138 ns
+     - 0.120 ns
+   * - static drop per rail, ``VDD`` and ``VSS``
+     - 3%
+     - 0.038%, 0.019%
+     - 0.039%, 0.015%
+   * - DRC, LVS, antennas
+     - none
+     - none (862 rules, density not checked)
+     - none
+   * - global route edges over the adjusted capacity: route stage, after
+       its repair, ECO stage
+     - 24 (release 1.3)
+     - 11, 11, 10
+     - 26, 25, 24
+   * - sign-off ``equiv``, alone and in the whole run
+     - no point unproved
+     - 14 s alone, 27 s in the trial's whole run; no point unproved
+     - 21 s alone, 32 s in run 29
+   * - router's crosstalk estimate on tree nets, of the supply
+     - 
+     - 1 net: ``reset_core_root_net`` 0.73
+     - 3 nets, 0.64 to 0.67
+   * - glitch simulation, 40 cases
+     - every flop keeps its state
+     - every flop keeps its state; largest at a flop 0.205 V
+       (``reset_reg_1_3_net``, fast), at a buffer input 0.609 V
+       (``reset_core_root_net``, fast)
+     - every flop keeps its state; 0.46 V at a flop
+   * - spare cells, largest distance from the standard-cell area
+     - about 2%, 340 um
+     - 504 in 44 clusters, 329.1 um
+     - 504 in 44 clusters, 329.1 um
+   * - bounded clusters with a free leaf within 150 um and a free core
+       reset node within 200 um
+     - every one
+     - 31 of 31; 39 leaves and 45 nodes that qualify, 32 nodes kept
+     - 31 of 31; 236 leaves and 45 nodes
+   * - decaps
+     - 
+     - 172,675, 8.10 nF, 0.134 mW
+     - 173,197, 8.12 nF, 0.134 mW
+   * - standard-cell area, decap and fill apart (spare cell report)
+     - <= 720,480 um2
+     - 701,902 um2
+     - 696,947 um2
+   * - logic cells without buffers and ties, synthesized
+     - about 31,000
+     - 25,495
+     - 25,444
+   * - scan chains
+     - every flop
+     - 6,086 flops on 8 chains, 52 spare flops apart
+     - the same
+   * - ``REVISION``
+     - 
+     - ``00001400``
+     - ``00001300``
