@@ -3,23 +3,68 @@ Helena-VCE integration
 
 Helena-VCE is delivered as a hard block, one instance for each inter-switch
 port of the chip. The PCS and SerDes of its link lie to the west of the block
-and the crossbar to the east. The figures below are those of run 29, the
-sign-off of release 1.3 (commit ``ef91b59``) that ``make signoff`` with
-``--record`` ran from a clean checkout, unless another run is named. Older
-runs' figures remain where they were not measured again: "Stop handshake",
-"Parasitics" and "Timing models" give release 1.0's figures of runs 12 and
-13 ("Timing models" also those of run 29's models), "Pins" gives the distances of the port registers from their pins in the
-placed layout of run 22 (release 1.2), and "Metal revision 1" gives release
-1.2.1's figures of run 27. "Views" and "Pin order" say what run 29 repeated.
-In run 29 the sign-off command ended in SIGNOFF PASS and the project's own
-checks on the layout passed, but ``make signoff`` failed on the power
-breakdown's self-test, after which nine self-tests did not run
-(*Helena-VCE implementation*, section "Release 1.3: the fold-in and new base
-layers"). With that self-test mended, runs 30 (``--record``, commit
-``4eeea75``) and 31 (``--release``, the release commit ``6214f78``) rebuilt the
-same layout byte for byte side by side and ended in SIGNOFF PASS with every
-own check and self-test passed. The items still open are listed in
+and the crossbar to the east. The figures below are those of run 32, the
+sign-off of release 1.4 that ``make signoff`` with ``--record`` ran from a
+clean checkout of commit ``ab871b7``, unless another run is named. Figures
+that were not measured again on the layout of release 1.4 are those of older
+runs, and their sections say so: "Stop handshake", "Parasitics" and "Timing
+models" give release 1.0's figures of runs 12 and 13 ("Timing models" also
+those of run 32's models), and "Metal revision 1" gives release 1.2.1's
+figures of run 27. The figures given for release 1.3 are those of run 29, its
+sign-off (commit ``ef91b59``), whose layout runs 30 and 31 rebuilt byte for
+byte. "Views" and "Pin order" say what run 32 repeated. In run 32 the
+sign-off command ended in SIGNOFF PASS, and the project's own checks on the
+layout and all of its self-tests passed. The items still open are listed in
 ``signoff/pending``.
+
+Release 1.4
+-----------
+
+Release 1.4 is a revision of every mask. For the chip it changes the
+following, and nothing else:
+
+- Function. The block behaves as release 1.3. ``REVISION`` reads
+  ``00001400``, base revision 14 and metal revision 0 (section "Revision").
+  Software that tells the presence of ``STATUS`` bit 6, ``link_lost``, by
+  ``REVISION`` takes it as present from base revision 13 on, so release 1.4
+  has it.
+- Masks. Release 1.4 takes a full mask set: the block was placed and routed
+  again, so no mask of release 1.3 is reused, and the base wafers of release
+  1.3 cannot take a metal change of release 1.4. The layers of the two GDS
+  were not compared by XOR.
+- Obsolete cell. No netlist, view, spare cell or GDS of release 1.4 holds the
+  kit's obsolete set-and-clear scan flop ``sg13g2_sdfbbp_1``, which release
+  1.3 used for its 146 registers that reset to one. The flow bars the cell,
+  and every stage that writes a netlist or a DEF fails where one holds it
+  (*Helena-VCE implementation*, section "Scan").
+- Register kinds. Every register that resets to one is a clear flop that
+  stores its complement, from synthesis on. The 20 output port registers
+  among them, the one bits of the PCS transmit word ``u_tx.pcs_word``, are
+  ``sg13g2_dfrbp_1`` after synthesis and its scan twin ``sg13g2_sdfrbp_1``
+  in the layout. They drive ``pcs_tx_data`` and ``pcs_tx_ctrl`` from
+  ``Q_N`` through buffers only and pass their scan chain on from ``Q``. The
+  other 126 are ``sg13g2_sdfrbpq_1`` in the layout. The values at the pins
+  are those of release 1.3 (sections "Pins" and "Scan").
+- Clock gates. The six clock gates of the register port are back on
+  ``reg_clk``, as in release 1.2, and serve 45 of its 91 flops (``req_we``,
+  ``req_addr`` and ``req_wdata``). The block holds 524 clock gates, 518 on
+  ``core_clk`` counting the root gate and 6 on ``reg_clk``, against 517 in
+  release 1.3. ``rx_clk`` has none (section "Clocks").
+- Pins and abstract. The die, outline, keep-out, supply stripes, signal pins
+  and pin order are those of releases 1.2 and 1.3. The abstract of run 32 was
+  compared with that of release 1.3 (run 31, the same layout as run 29). With
+  the antenna lines set aside the two files are equal line for line, so the
+  size, origin, every pin's name, direction, use, layer and shape, and the
+  obstructions are unchanged. The antenna data differ on 184 of the 277
+  signal pins (96 inputs and 88 outputs), since the wires inside the block
+  are new: 6 inputs now carry a diffusion area (``ANTENNADIFFAREA``) and 14
+  no longer do, and the layout holds 16 antenna diodes against 24 in
+  release 1.3. The supply pins carry no antenna data in either file. The
+  chip's antenna check must take the new abstract. The pin order view of run
+  32 equals release 1.3's byte for byte, and so do the constraints of both
+  modes (``helena_vce.func.sdc``, ``helena_vce.shift.sdc``,
+  ``helena_vce.clocks.sdc`` and ``helena_vce.io.sdc``).
+- Timing models and parasitics. They are new, from the new layout.
 
 Release 1.3
 -----------
@@ -113,12 +158,14 @@ order is given in section "Pin order".
 
 Each of the 125 functional outputs is driven by a register through buffers
 alone, with no logic after the register, and the register is placed at the
-free site nearest its pin. In the placed layout of run 22 (release 1.2) the
-farthest of them lies 13.1 um from its pin on the west edge (``pcs_tx_data[0]``), 109.6 um on the
-north edge (``reg_rdata[31]``) and 29.9 um on the east edge
-(``xbar_out_data[0]``). These distances were not measured again on the
-layout of release 1.3. The timing models have no arc from an input to an
-output.
+free site nearest its pin. 105 of them are driven from the register's ``Q``
+and 20, the one bits of the PCS transmit word on ``pcs_tx_data`` and
+``pcs_tx_ctrl``, from its ``Q_N``. In the placed layout of run 32 the
+farthest of them lies 13.1 um from its pin on the west edge
+(``pcs_tx_data[0]``), 109.6 um on the north edge (``reg_rdata[31]``) and
+29.9 um on the east edge (``xbar_out_data[0]``), as in the placed layout of
+run 22 (release 1.2). These distances were not measured on the layout of
+release 1.3. The timing models have no arc from an input to an output.
 
 Supply
 ------
@@ -128,8 +175,9 @@ TopMetal1 stripes 6 um wide over the full height of the core, 77 of ``VDD``
 and 78 of ``VSS``, each net every 37.8 um with ``VDD`` and ``VSS`` 18.9 um
 apart. Those above the keep-out start at its halo. The SRAMs' ``VDD!`` and
 ``VDDARRAY!`` are connected to ``VDD`` inside the block. On the workload the
-block draws 26.56 mW, about 22 mA at 1.2 V (26.36 mW in releases 1.2 and
-1.2.1, 26.53 mW in release 1.1 and 43.8 mW in release 1.0).
+block draws 26.84 mW, about 22 mA at 1.2 V (26.56 mW in release 1.3,
+26.36 mW in releases 1.2 and 1.2.1, 26.53 mW in release 1.1 and 43.8 mW in
+release 1.0).
 
 The chip feeds the stripes from horizontal TopMetal2 straps of each net, with
 TopVia2 cuts at every crossing of a stripe of the same net. The sign-off's
@@ -138,10 +186,10 @@ the block at the crossings of straps 400 um apart for each net, ``VDD`` straps
 at 100 um and ``VSS`` straps at 300 um above the die's bottom edge, so that
 the two nets' straps are 200 um apart. That gives 377 feed points on ``VDD``
 and 304 on ``VSS`` (``signoff/helena_vce.power.toml``, written by ``make
-power-sources``). So fed, the drop inside the block is 0.039% (0.47 mV) on
-``VDD`` and 0.015% (0.18 mV) on ``VSS``, against the limit of 3% per rail
-(run 29). In release 1.2 it was 0.047% and 0.020% (run 22), and in release
-1.1 0.027% and 0.017% (run 16).
+power-sources``). So fed, the drop inside the block is 0.038% (0.45 mV) on
+``VDD`` and 0.019% (0.22 mV) on ``VSS``, against the limit of 3% per rail
+(run 32). In release 1.3 it was 0.039% and 0.015% (run 29), in release 1.2
+0.047% and 0.020% (run 22), and in release 1.1 0.027% and 0.017% (run 16).
 
 The block needs the chip's straps. The chip must run straps of each net at
 most 400 um apart across the block, each crossing every stripe of its net with
@@ -150,21 +198,23 @@ TopMetal1 pins alone, without straps. For that case there is only the flow's
 estimate at placement, at the fast corner with the analysis's default
 activity, which read 3.32% on ``VDD`` and 2.37% on ``VSS`` in run 05,
 2.09% on ``VDD`` and 3.15% on ``VSS`` in run 13, 2.67% and 3.04% in run 17,
-2.03% and 3.31% in run 22, and 2.71% and 2.31% in run 29 (the detail
-stage's log). These figures are estimates, and the ``VDD`` figure of run 05
-and the ``VSS`` figures of runs 13, 17 and 22 are over the limit of 3%. Where the chip's straps lie elsewhere, ``make power-sources``
+2.03% and 3.31% in run 22, 2.71% and 2.31% in run 29, and 2.12% and 3.02%
+in run 32 (the detail stage's log). These figures are estimates, and the
+``VDD`` figure of run 05 and the ``VSS`` figures of runs 13, 17, 22 and 32
+are over the limit of 3%. Where the chip's straps lie elsewhere, ``make power-sources``
 with the chip's pitch and offsets and the sign-off's drop analysis give the
 block's drop again. The chip's own drop up
 to the straps adds to the block's and must be budgeted so that the two
 together stay within the chip's limit.
 
 From release 1.2 the free sites of the block hold decoupling cells between
-``VDD`` and ``VSS``. In release 1.3 they are 165,077 ``sg13g2_decap_8`` and
-8,120 ``sg13g2_decap_4``, 173,197 in all (the spare cell report of run 29;
-173,147 in release 1.2). Their gate oxide gives at most 8.12 nF,
+``VDD`` and ``VSS``. In release 1.4 they are 164,856 ``sg13g2_decap_8`` and
+7,819 ``sg13g2_decap_4``, 172,675 in all (the spare cell report of run 32;
+173,197 in release 1.3 and 173,147 in release 1.2). Their gate oxide gives at
+most 8.10 nF,
 derived from the kit's transistor sizes and oxide thickness, since the kit's
 Liberty gives no capacitance for them (*Helena-VCE implementation*, section
-"Spare cells and metal-only changes"). Their leakage, 0.134 mW by the typical
+"Spare cells and metal-only changes"). Their leakage, 0.1335 mW by the typical
 Liberty, is counted in the power above. The chip may count this capacitance
 in its own decoupling budget. The sign-off's drop analysis is static, so the
 effect of the decaps on the dynamic drop was not judged.
@@ -205,9 +255,9 @@ block's sinks are given below, counted from the clock pin driven by an
 arrival is taken midway between its early and late arrival. The skew is the
 latest less the earliest sink, and the insertion is the latest late arrival.
 The last column gives the port register farthest from the mean. Both modes
-have the same arrivals. They were measured in run 29.
+have the same arrivals. They were measured in run 32.
 
-.. list-table:: Clock arrivals inside the block, run 29 (ns)
+.. list-table:: Clock arrivals inside the block, run 32 (ns)
    :header-rows: 1
 
    * - Clock
@@ -220,106 +270,107 @@ have the same arrivals. They were measured in run 29.
      - Port registers from the mean
    * - ``core_clk``
      - slow
-     - 1.445
-     - 1.603
-     - 1.693
-     - 0.248
-     - 1.777
-     - -0.120
+     - 1.684
+     - 1.877
+     - 2.015
+     - 0.331
+     - 2.116
+     - +0.138
    * - ``core_clk``
      - typical
-     - 0.912
-     - 1.020
-     - 1.069
-     - 0.157
-     - 1.123
+     - 1.059
+     - 1.186
+     - 1.272
+     - 0.213
+     - 1.335
+     - -0.128
+   * - ``core_clk``
+     - fast
+     - 0.680
+     - 0.788
+     - 0.839
+     - 0.159
+     - 0.881
      - -0.108
-   * - ``core_clk``
-     - fast
-     - 0.584
-     - 0.682
-     - 0.723
-     - 0.139
-     - 0.759
-     - -0.099
    * - ``rx_clk``
      - slow
-     - 0.811
-     - 0.820
-     - 0.831
+     - 0.785
+     - 0.794
+     - 0.805
      - 0.021
-     - 0.873
-     - -0.007
+     - 0.846
+     - -0.004
    * - ``rx_clk``
      - typical
-     - 0.513
-     - 0.521
-     - 0.531
-     - 0.018
-     - 0.557
-     - -0.007
+     - 0.503
+     - 0.511
+     - 0.516
+     - 0.013
+     - 0.542
+     - +0.005
    * - ``rx_clk``
      - fast
-     - 0.348
-     - 0.355
-     - 0.363
-     - 0.015
-     - 0.381
-     - -0.006
+     - 0.346
+     - 0.353
+     - 0.358
+     - 0.012
+     - 0.376
+     - +0.006
    * - ``reg_clk``
      - slow
-     - 0.813
-     - 0.865
+     - 0.842
+     - 0.860
+     - 0.880
+     - 0.038
      - 0.924
-     - 0.111
-     - 0.970
-     - +0.058
+     - +0.020
    * - ``reg_clk``
      - typical
-     - 0.534
-     - 0.579
-     - 0.626
-     - 0.092
-     - 0.658
-     - +0.047
+     - 0.558
+     - 0.572
+     - 0.590
+     - 0.032
+     - 0.620
+     - +0.018
    * - ``reg_clk``
      - fast
-     - 0.371
-     - 0.411
-     - 0.450
-     - 0.079
-     - 0.473
-     - +0.040
+     - 0.397
+     - 0.407
+     - 0.422
+     - 0.024
+     - 0.443
+     - +0.015
 
-In release 1.2.1 (run 27) the ``core_clk`` skew and insertion at the slow
-corner were 0.291 and 1.818 ns, and the ``reg_clk`` skew 0.043 ns.
+At the slow corner the ``core_clk`` skew and insertion were 0.248 and
+1.777 ns in release 1.3 (run 29) and 0.291 and 1.818 ns in release 1.2.1
+(run 27), and the ``reg_clk`` skew 0.111 and 0.043 ns.
 
 The free-running branch of ``core_clk`` is taken ahead of the root gate for
 the PCS transmit register and the stop control, since they run while the gated
 clock is stopped. It is evened with the branch behind the root gate at its
-root. Behind the root gate, 516 clock gates of up to eight registers each
-(``sg13g2_slgcp_1``) stand beside their registers in the tree, 3,762 of the
+root. Behind the root gate, 517 clock gates of up to eight registers each
+(``sg13g2_slgcp_1``) stand beside their registers in the tree, 3,764 of the
 5,256 ``core_clk`` flops behind them, and their branches are balanced against
-the ungated sinks. At the slow corner the gated flops arrive between 1.488 and
-1.693 ns (mean 1.603) and the ungated flops between 1.478 and 1.685 ns (mean
-1.605). In release 1.3 ``reg_clk`` has no clock gate: synthesis gives no
-gate to the 45 bits of the register port that six gates served in release
-1.2 (its log counts 45 more bits in small sets without a gate, 151 against
-106), so all 91 ``reg_clk`` flops are ungated and arrive between 0.813 and
-0.924 ns at the slow corner.
-``rx_clk`` has no clock gates. The earliest ``core_clk`` sink is the clock
-pin of a buffer SRAM at the slow corner and the port register
-``u_tx.pcs_word[3]`` at the typical and fast corners. The clock of each
-buffer SRAM leads its capture flops by design, by 0.107 to 0.193 ns at the
-slow corner. Each gate's enable is timed by the sign-off as a clock-gating
-check. Over the 517 gates, the root gate included, the least enable setup
-slack is 2.376 ns at the slow corner and the least enable hold slack 0.191 ns
-at the fast corner (run 29). The chip balances its tree against the mean,
+the ungated sinks. At the slow corner the gated flops arrive between 1.797 and
+1.950 ns (mean 1.878) and the ungated flops between 1.740 and 2.015 ns (mean
+1.877). On ``reg_clk`` six gates of the same cell serve the 45 request bits
+of the register port (``req_we``, ``req_addr`` and ``req_wdata``). At the
+slow corner these 45 flops arrive between 0.851 and 0.880 ns (mean 0.868)
+and the 46 ungated ``reg_clk`` flops between 0.842 and 0.874 ns (mean 0.852).
+In release 1.3 synthesis had given those bits no gate, so all 91 ``reg_clk``
+flops were ungated. ``rx_clk`` has no clock gates. The earliest ``core_clk``
+sink is the clock pin of a buffer SRAM at the slow corner and the port
+register ``u_tx.pcs_word[10]`` at the typical and fast corners. The clock of
+each buffer SRAM leads its capture flops by design, by 0.147 to 0.185 ns at
+the slow corner. Each gate's enable is timed by the sign-off as a
+clock-gating check. Over the 524 gates, the root gate included, the least
+enable setup slack is 1.925 ns at the slow corner and the least enable hold
+slack 0.160 ns at the fast corner (run 32). The chip balances its tree against the mean,
 which is also the reference of the port budgets. The timing models carry the
 insertion as their clock tree path arcs, as a function of the transition at
 the clock pin.
 
-For the next metal change the clock tree of release 1.3 keeps, for each
+For the next metal change the clock tree of release 1.4 keeps, for each
 spare cluster with a ``core_clk`` flop within 150 um, an ungated leaf with
 two free loads within 150 um (section "Metal-only changes"). The tree was
 built with two placeholder loads of the spare flop's cell on each such
@@ -334,7 +385,7 @@ port's clock at the block's registers, at each corner. The constraints
 (``constraints/helena_vce.io.sdc``) take as reference, at each corner, the
 register of the clock whose arrival lies nearest the mean of its registers.
 The mean of the table above, which also counts the SRAM clock pins, lies
-within 1 ps of that mean. The block assumes that each input is driven by an
+within 1 ps of that mean in run 32. The block assumes that each input is driven by an
 ``sg13g2_buf_4`` and that each output drives at most 20 fF, the input of such
 a buffer and about 95 um of wire. The minimum outside delay is 0 on every
 port. The sign-off holds the budgets of the PCS, crossbar and register ports
@@ -428,11 +479,12 @@ A register access can be made in the first ``reg_clk`` cycle after
 4 ``reg_clk`` cycles may end with ``reg_err``. The project's four-state
 simulation of the resets (``make reset-x-check``) found no control output
 unknown after the three resets were released, on the RTL and on the final
-netlist with the clock gates' latches starting unknown, in run 29.
+netlist with the clock gates' latches starting unknown, in run 32.
 
 Recovery and removal are timed by the sign-off at every asynchronously reset
-flop. The reset arrival report of run 29 finds 5,440 clear and set pins on
-the four reset trees, 5,438 of them with a removal check. The table gives the
+flop. The reset arrival report of run 32 finds 5,440 clear pins on the four
+reset trees, 5,438 of them with a removal check. From release 1.4 no flop
+of the block has a set pin. The table gives the
 sign-off's least slack of each mode and corner with its endpoint. The ten
 flops of the five reset synchronizers, reset from the pins or from another
 clock's synchronizer, have recovery within the delay limit of 9.4 ns and no
@@ -441,7 +493,7 @@ removal check, since the constraints do not check hold on those paths. In
 removal is not timed in that mode for the same reason. The spare flops have
 their clear pins tied high and no such check.
 
-.. list-table:: Recovery and removal, run 29 (ns)
+.. list-table:: Recovery and removal, run 32 (ns)
    :header-rows: 1
    :widths: 10 10 40 40
 
@@ -451,26 +503,28 @@ their clear pins tied high and no such check.
      - Removal
    * - ``func``
      - slow
-     - 5.929 at ``u_desc_queue.head_desc[178]``, from the ``core_clk``
+     - 5.845 at ``u_buf_write.write_pointer[55]``, from the ``core_clk``
        synchronizer
-     - 1.711 at ``u_rx_frontend.crc[20]``, from the rx path synchronizer
+     - 1.800 at ``u_rx_fifo.g_rd_sync[1].u_sync.meta``, from the rx path
+       synchronizer
    * - ``func``
      - fast
-     - 7.732 at ``u_desc_queue.head_desc[178]``, from the ``core_clk``
+     - 7.669 at ``u_buf_write.write_pointer[55]``, from the ``core_clk``
        synchronizer
-     - 0.688 at ``u_rx_frontend.crc[18]``, from the rx path synchronizer
+     - 0.714 at ``u_rx_fifo.g_rd_sync[2].u_sync.meta``, from the rx path
+       synchronizer
    * - ``shift``
      - slow
-     - 5.919 at ``u_reg_port.reg_rdata[13]``, from ``reg_rst_n``
+     - 6.186 at ``u_reg_port.reg_rdata[8]``, from ``reg_rst_n``
      - not timed
    * - ``shift``
      - fast
-     - 7.885 at ``u_reg_port.reg_rdata[13]``, from ``reg_rst_n``
+     - 8.028 at ``u_reg_port.reg_rdata[13]``, from ``reg_rst_n``
      - not timed
 
-In release 1.2 (run 22) the least slacks in ``func`` were 6.132 ns recovery
-and 1.793 ns removal at the slow corner, and 0.730 ns removal at the fast
-corner.
+The least slacks in ``func`` were 5.929 ns recovery and 1.711 ns removal at
+the slow corner and 0.688 ns removal at the fast corner in release 1.3 (run
+29), and 6.132, 1.793 and 0.730 ns in release 1.2 (run 22).
 
 From release 1.1 each domain's reset reaches its flops through a planned
 buffer tree of at most eight loads a buffer, built from the synchronizer's
@@ -482,7 +536,7 @@ implementation derives from the clock skew. In release 1.3 every node is
 sized against its own cell's bound, the reg tree has three delay cells, and
 in the three trees with delay cells a buffer drives the root behind them.
 
-.. list-table:: Reset trees, run 29 (ns)
+.. list-table:: Reset trees, run 32 (ns)
    :header-rows: 1
    :widths: 28 9 9 18 18 18
 
@@ -495,44 +549,44 @@ in the three trees with delay cells a buffer drives the root behind them.
    * - core (``u_core_reset``)
      - 5,219
      - none
-     - 2.834, 0.362
-     - 1.289, 0.247
-     - 0.882, 0.68
+     - 2.773, 0.508
+     - 1.327, 0.276
+     - 0.879, 0.68
    * - rx path (``u_rx_frontend.u_path_reset``)
      - 173
      - 1
-     - 2.091, 0.153
-     - 0.876, 0.069
-     - 0.693, 0.58
+     - 2.013, 0.133
+     - 0.840, 0.055
+     - 0.674, 0.58
    * - rx (``u_rx_frontend.u_rx_reset``)
      - 4
      - 2
-     - 2.031, 0.003
-     - 0.860, 0.003
-     - 0.739, 0.58
+     - 2.047, 0.001
+     - 0.864, 0.001
+     - 0.744, 0.58
    * - reg (``u_reg_reset``)
      - 44
      - 3
-     - 3.464, 0.102
-     - 1.501, 0.109
-     - 1.214, 0.88
+     - 3.206, 0.054
+     - 1.371, 0.057
+     - 1.146, 0.88
 
 Arrivals are counted from the synchronizer's clock edge to each clear or set
 pin. The core tree's longest chain from the synchronizer's flop to a clear
-pin is six cells, as in release 1.2, and its spread at the slow corner is
-0.362 ns (0.431 ns in run 22), well inside the recovery and removal slack
-above. The core sinks include the flag
+pin is six cells, as in releases 1.2 and 1.3, and its spread at the slow
+corner is 0.508 ns (0.362 ns in run 29 and 0.431 ns in run 22), well inside
+the recovery and removal slack above. The core sinks include the flag
 ``u_csr.link_lost``, which release 1.2.1 built from a spare flop. In release
 1.0 the core reset passed 29 buffers in series on its longest branch.
 
 The reset arrival report holds each tree node to its own cell's bound on its
-extracted slow load. The node nearest its bound is ``reset_core_1_9``
-(``sg13g2_buf_4``), at 0.087 pF, 76% of its bound of 0.115 pF. For the next
+extracted slow load. The node nearest its bound is ``reset_core_2_31``
+(``sg13g2_buf_4``), at 0.095 pF, 82% of its bound of 0.115 pF. For the next
 metal change the core tree keeps 32 first-level nodes for the spare clusters,
 ``reset_core_1_c<column>r<row>``, each with at most six loads and each
 leaving at least 0.0796 pF of its bound free, the load of two ``RESET_B``
-pins and two 200 um wires; the least free share is 0.095 pF, at
-``reset_core_1_c7r2``, and every one releases 0.880 ns or more after the
+pins and two 200 um wires. The least free share is 0.109 pF, at
+``reset_core_1_c0r3``, and every one releases 0.877 ns or more after the
 clock edge at the fast corner, against the core budget of 0.68 ns.
 
 Stop handshake
@@ -619,10 +673,13 @@ clock gate has its test enable on ``scan_en``, so it passes the clock while
 the chains shift and follows its enable in capture. The chains are
 stitched by location, so their order and lengths are those of the delivered
 netlist. Every one of the 6,086 flops of the design is on a chain, the flag
-``u_csr.link_lost`` included. From release 1.3 the 146 registers that reset
-to one, the 20 output port registers among them, are the kit's set-and-clear
-scan flop (``sg13g2_sdfbbp_1``) from synthesis on, storing their own value,
-and shift like the others.
+``u_csr.link_lost`` included. From release 1.4 the 146 registers that reset
+to one are clear flops that store their complement, from synthesis on, and
+stand in the chains like the others. ``SCD`` to ``Q`` does not invert, so
+each of them shifts its stored value, the complement of the register's
+value. The 20 output port registers among them (``sg13g2_sdfrbp_1``) drive
+their pins from ``Q_N`` and pass the chain on from ``Q``, and the other 126
+are ``sg13g2_sdfrbpq_1`` (*Helena-VCE implementation*, section "Scan").
 
 The 52 spare flops (``sg13g2_sdfrbp_1``) stand outside the chains. Their
 clock pins are tied low and their scan inputs, scan enables and data inputs
@@ -631,9 +688,10 @@ outputs drive nothing, and each holds whatever value it took at power-up.
 
 The project's scan shift simulation (``make scan-shift``) shifted a pattern
 through every chain of the final netlist and compared the bits that came out,
-and counted the spare flops apart. It was run in run 29.
+and counted the spare flops apart. It was run in run 32, with 1,388 shift
+cycles.
 
-.. list-table:: Scan chains of the final netlist, run 29
+.. list-table:: Scan chains of the final netlist, run 32
    :header-rows: 1
 
    * - Chain
@@ -662,11 +720,11 @@ Revision
 
 Software identifies the block's layout by the read-only register
 ``REVISION`` at address ``009`` (*Helena-VCE interface*, section "Register
-map"). Bits 15:8 hold the base revision, ``13`` for the base layers of
-release 1.3, and bits 3:0 the metal revision, 0 on the layout of release 1.3.
-The other bits read 0, so the block of release 1.3 reads ``00001300``.
-Release 1.2 read ``00001200`` and release 1.2.1, metal revision 1 on the
-base layers of release 1.2, ``00001201``. Each metal-only change steps the
+map"). Bits 15:8 hold the base revision, ``14`` for the base layers of
+release 1.4, and bits 3:0 the metal revision, 0 on the layout of release 1.4.
+The other bits read 0, so the block of release 1.4 reads ``00001400``.
+Release 1.3 read ``00001300``, release 1.2 ``00001200`` and release 1.2.1,
+metal revision 1 on the base layers of release 1.2, ``00001201``. Each metal-only change steps the
 metal revision, so that a part made with new metal masks reads a new value
 while the base revision stays, up to metal revision 15 on these base layers.
 ``ID`` reads ``56434531`` in every revision. A write to ``REVISION`` ends
@@ -678,7 +736,7 @@ Metal-only changes
 From release 1.2 the base layers of the block are meant to stay as they are
 when a fault is fixed, so that only metal masks are made again. A change is
 made from cells that the layout already holds (*Helena-VCE implementation*,
-section "Spare cells and metal-only changes"). On the layout of release 1.3
+section "Spare cells and metal-only changes"). On the layout of release 1.4
 these are:
 
 - 504 spare cells in 44 clusters over the standard-cell area, none of them
@@ -701,13 +759,13 @@ outside the macros, their halos and the keep-out. Grid points that fall on a
 macro are moved into the channels between the north macros, the pocket east
 of the keep-out and the ends of the spine, so that every point of the
 standard-cell area lies within 329.1 um of a cluster, measured along x and y,
-and no spare stands more than 38.4 um from its cluster's point (run 29).
+and no spare stands more than 38.4 um from its cluster's point (run 32).
 Every cluster holds a base kit of ten cells, which holds the whole of the
 change of release 1.2.1, and the 8 clusters whose regions hold the most
 logic hold one extra kit of eight cells each. The 1,168 tie cells of the
 spares and the four revision partners come in addition.
 
-.. list-table:: Spare cells, run 29
+.. list-table:: Spare cells, run 32
    :header-rows: 1
    :widths: 22 12 66
 
@@ -744,83 +802,84 @@ spares and the four revision partners come in addition.
 
 A change that uses a spare flop connects its clock pin to a leaf buffer of
 the wanted clock tree and its clear pin to a node of that domain's reset
-tree. Release 1.3 keeps room for that in the base layers. A cluster is
+tree. From release 1.3 the base layers keep room for that. A cluster is
 bounded when a ``core_clk`` flop lies within 150 um of its point, Manhattan
 distance; 31 of the 44 clusters are. Each bounded cluster has an ungated
 ``core_clk`` leaf behind the root gate with at most six of its eight loads
 taken within 150 um, and a core reset node with at most six loads within
 200 um whose extracted slow load plus the reserve of two ``RESET_B`` pins and
 two 200 um wires stays within its cell's bound and whose release at the fast
-corner is 0.68 ns or later. The layout holds 236 such leaves and 45 such
-nodes, the 32 nodes kept for the clusters (``reset_core_1_c<column>r<row>``)
-among them. The 13 other clusters, in the pocket east of the keep-out, the
-channels between the macros and the two ends of the spine, lie 160.6 to
-650.4 um from the nearest ``core_clk`` flop; a spare flop taken there needs a
-longer wire to a leaf. Release 1.2.1 had left, for its 44 clusters, 87
+corner is 0.68 ns or later. The layout holds 39 such leaves (236 in release
+1.3) and 45 such nodes, the 32 nodes kept for the clusters
+(``reset_core_1_c<column>r<row>``) among them. The 13 other clusters, in the
+pocket east of the keep-out, the channels between the macros and the two
+ends of the spine, lie 160.6 to 649.0 um from the nearest ``core_clk`` flop,
+so a spare flop taken there needs a longer wire to a leaf. Release 1.2.1 had
+left, for its 44 clusters, 87
 ``core_clk`` leaves and 19 core reset nodes with one free load and a release
 within the core budget.
 
 The table gives for each cluster its spares, the distance to the nearest
 ``core_clk`` flop, the nearest qualifying leaf with the number of such leaves
 within 150 um, and the nearest qualifying core reset node with its loads, as
-the spare cell report of run 29 lists them (distances in um from the
+the spare cell report of run 32 lists them (distances in um from the
 cluster's point).
 
    =======  ======  =======  =======  ==========================  =======  ========================
    Cluster  Spares  Flop um  Bounded  Leaf um, leaves in reach    Node um  Node (loads)
    =======  ======  =======  =======  ==========================  =======  ========================
-   c0r0         10    650.4  no       686.7, 0                      788.6  reset_core_1_c0r2 (6)
-   c0r1         10    441.6  no       477.9, 0                      579.8  reset_core_1_c0r2 (6)
-   c0r2         10     42.0  yes      135.0, 1                       42.5  reset_core_1_c0r2 (6)
-   c0r3         10    160.6  no       345.2, 0                      150.3  reset_core_1_c0r3 (1)
-   c0r4         10     22.4  yes      15.2, 2                        21.5  reset_core_1_c0r4 (6)
-   c1r0         10    586.7  no       667.3, 0                      626.0  reset_core_1_c1r2 (6)
-   c1r1         10    377.9  no       458.4, 0                      417.1  reset_core_1_c1r2 (6)
-   c1r2         10     38.4  yes      89.5, 1                        48.0  reset_core_1_c1r2 (6)
-   c1r3         10    354.6  no       338.5, 0                      262.5  reset_core_3_1 (4)
-   c1r4         10     24.6  yes      8.5, 3                         26.6  reset_core_1_c1r4 (6)
-   c2r0         10    325.1  no       405.7, 0                      376.4  reset_core_1_c2r1 (6)
-   c2r1         10     25.3  yes      11.4, 2                        22.0  reset_core_1_c2r1 (6)
-   c2r2         10     69.6  yes      30.1, 2                       109.5  reset_core_1_c2r2 (3)
-   c2r3         18    301.5  no       342.0, 0                      348.0  reset_core_1_c3r3 (6)
-   c2r4         10     21.9  yes      12.0, 1                        35.4  reset_core_1_c2r4 (6)
-   c2r5         10    322.7  no       391.2, 0                      391.8  reset_core_1_c2r4 (6)
-   c3r1         10     57.9  yes      11.7, 2                        24.1  reset_core_1_c3r1 (6)
-   c3r2         10     76.9  yes      56.1, 3                        85.5  reset_core_1_c3r2 (6)
-   c3r3         18     35.4  yes      86.0, 7                        18.0  reset_core_1_c3r3 (6)
-   c3r4         10     53.4  yes      124.2, 1                       22.7  reset_core_1_c3r4 (6)
-   c4r0         10    334.5  no       337.3, 0                      314.8  reset_core_1_c4r1 (6)
-   c4r1         10     46.4  yes      11.4, 2                        34.3  reset_core_1_c4r1 (6)
-   c4r2         18     12.4  yes      36.0, 22                       10.1  reset_core_1_c4r2 (6)
-   c4r3         18      9.1  yes      65.0, 10                        3.9  reset_core_1_c4r3 (6)
-   c4r4         10      9.9  yes      17.1, 1                         3.1  reset_core_1_c4r4 (6)
-   c4r5         10     66.4  yes      62.0, 1                        19.5  reset_core_1_c4r5 (6)
-   c5r1         10     37.0  yes      44.5, 3                        29.0  reset_core_1_c5r1 (6)
-   c5r2         18     17.9  yes      85.2, 1                         7.0  reset_core_1_c5r2 (6)
-   c5r3         18     11.6  yes      25.7, 7                        15.7  reset_core_1_c5r3 (6)
-   c5r4         10     10.9  yes      50.0, 1                         6.2  reset_core_1_c5r4 (6)
-   c6r0         10    309.9  no       401.9, 0                      377.8  reset_core_1_c6r1 (6)
-   c6r1         10     28.2  yes      136.0, 1                       20.6  reset_core_1_c6r1 (6)
-   c6r2         18     22.7  yes      137.9, 1                       14.8  reset_core_1_c6r2 (6)
-   c6r3         18      5.8  yes      85.7, 3                         6.6  reset_core_1_c6r3 (6)
-   c6r4         10     27.7  yes      15.8, 1                        10.8  reset_core_1_c6r4 (6)
-   c6r5         10    309.7  no       382.6, 0                      409.2  reset_core_1_c6r4 (6)
-   c7r1         10     25.5  yes      136.5, 1                       25.1  reset_core_1_c7r1 (6)
-   c7r2         10    148.0  yes      136.0, 1                       50.3  reset_core_3_11 (4)
-   c7r3         10      4.6  yes      42.3, 10                       17.3  reset_core_1_c7r3 (6)
-   c7r4         10     27.0  yes      133.2, 1                       26.5  reset_core_1_c7r4 (6)
-   c8r1         10     26.2  yes      134.3, 1                       16.8  reset_core_1_c8r1 (6)
-   c8r2         10     20.9  yes      54.8, 3                        16.8  reset_core_1_c8r2 (6)
-   c8r3         10    174.0  no       277.3, 0                      326.7  reset_core_1_c7r3 (6)
-   c8r4         10     27.2  yes      131.0, 1                       21.5  reset_core_1_c8r4 (6)
+   c0r0         10    649.0  no       693.4, 0                      753.6  reset_core_2_3 (4)
+   c0r1         10    440.1  no       484.5, 0                      544.8  reset_core_2_3 (4)
+   c0r2         10     41.5  yes      135.9, 1                       52.0  reset_core_1_c0r2 (6)
+   c0r3         10    160.6  no       457.2, 0                      150.3  reset_core_1_c0r3 (1)
+   c0r4         10     21.5  yes      135.5, 1                       23.9  reset_core_1_c0r4 (6)
+   c1r0         10    587.7  no       759.3, 0                      628.8  reset_core_1_c1r2 (6)
+   c1r1         10    378.8  no       550.4, 0                      420.0  reset_core_1_c1r2 (6)
+   c1r2         10     43.2  yes      133.5, 1                       50.8  reset_core_1_c1r2 (6)
+   c1r3         10    304.5  no       212.8, 0                      251.6  reset_core_3_1 (4)
+   c1r4         10     24.1  yes      134.9, 1                       33.2  reset_core_1_c1r4 (6)
+   c2r0         10    326.1  no       497.7, 0                      379.3  reset_core_1_c2r1 (6)
+   c2r1         10     24.8  yes      131.0, 1                       19.1  reset_core_1_c2r1 (6)
+   c2r2         10    109.1  yes      112.5, 1                      120.6  reset_core_1_c2r2 (4)
+   c2r3         18    287.1  no       344.4, 0                      330.9  reset_core_1_12 (4)
+   c2r4         10     22.9  yes      14.4, 1                        22.0  reset_core_1_c2r4 (6)
+   c2r5         10    322.7  no       393.6, 0                      376.4  reset_core_1_c2r4 (6)
+   c3r1         10     63.5  yes      141.4, 1                       23.6  reset_core_1_c3r1 (6)
+   c3r2         10      1.8  yes      21.6, 1                        11.6  reset_core_1_c3r2 (6)
+   c3r3         18      3.5  yes      18.8, 2                        14.4  reset_core_1_c3r3 (6)
+   c3r4         10     52.4  yes      40.0, 1                        24.1  reset_core_1_c3r4 (6)
+   c4r0         10    337.1  no       370.4, 0                      320.5  reset_core_1_c4r1 (6)
+   c4r1         10     49.0  yes      40.4, 2                        24.9  reset_core_1_c4r1 (6)
+   c4r2         18     10.8  yes      42.5, 2                         8.7  reset_core_1_c4r2 (6)
+   c4r3         18     20.4  yes      15.5, 1                        16.5  reset_core_1_c4r3 (6)
+   c4r4         10     10.7  yes      90.7, 1                        10.6  reset_core_1_c4r4 (6)
+   c4r5         10     80.3  yes      80.1, 1                        18.5  reset_core_1_c4r5 (6)
+   c5r1         10     42.8  yes      33.6, 1                        77.5  reset_core_1_c5r1 (6)
+   c5r2         18      3.9  yes      50.7, 2                         2.7  reset_core_1_c5r2 (6)
+   c5r3         18     17.1  yes      32.9, 1                        21.3  reset_core_1_c5r3 (6)
+   c5r4         18     15.2  yes      133.6, 1                        7.6  reset_core_1_c5r4 (6)
+   c6r0         10    311.7  no       393.0, 0                      388.9  reset_core_1_c6r1 (6)
+   c6r1         10     29.6  yes      135.5, 1                       24.9  reset_core_1_c6r1 (6)
+   c6r2         10      7.2  yes      102.9, 2                        1.0  reset_core_1_c6r2 (6)
+   c6r3         18     18.9  yes      138.8, 1                       17.9  reset_core_1_c6r3 (6)
+   c6r4         10      7.8  yes      11.1, 1                         8.4  reset_core_1_c6r4 (6)
+   c6r5         10    312.1  no       390.2, 0                      401.0  reset_core_1_c6r4 (6)
+   c7r1         10     27.5  yes      9.9, 1                         26.0  reset_core_1_c7r1 (6)
+   c7r2         10     81.5  yes      133.1, 1                       81.2  reset_core_1_c7r2 (6)
+   c7r3         10      8.0  yes      98.7, 1                        12.0  reset_core_1_c7r3 (6)
+   c7r4         10     26.0  yes      135.8, 1                       30.3  reset_core_1_c7r4 (6)
+   c8r1         10     23.9  yes      11.1, 1                        22.0  reset_core_1_c8r1 (6)
+   c8r2         10     57.9  yes      123.8, 1                       63.0  reset_core_1_c8r2 (6)
+   c8r3         10    176.0  no       345.8, 0                      342.0  reset_core_1_c7r3 (6)
+   c8r4         10     24.9  yes      15.8, 1                        21.0  reset_core_1_c8r4 (6)
    =======  ======  =======  =======  ==========================  =======  ========================
 
 ``rx_clk`` serves only the west end and ``reg_clk`` only the register port
 under the north macros, so a flop of those domains is best taken from a
 cluster near them. The spare cell report also lists, with no bound, the
 nearest ``reg_clk`` and ``rx_clk`` leaves and the nearest nodes of the other
-reset domains with a free load for every cluster: ``reg_clk`` leaves lie 35.9
-to 2,714.0 um from the clusters and ``rx_clk`` leaves 24.8 to 2,210.5 um.
+reset domains with a free load for every cluster: ``reg_clk`` leaves lie 10.5
+to 2,662.4 um from the clusters and ``rx_clk`` leaves 15.3 to 2,196.8 um.
 
 A change reconnects pins of these cells and reroutes the nets that it
 touches. It never adds, removes, moves, resizes or swaps an instance, and the
@@ -950,7 +1009,7 @@ Checks
        added (each must fail, on the component and on Activ, and list Activ
        and Metal1 among the masks to remake)
    * - ``make metal-eco-selftest``
-     - the stage on ten changes that it must refuse, each with its own
+     - the stage on the changes that it must refuse, each with its own
        error: a logic inverter's input moved onto another inverter's output,
        a missing pin, a spare flop's clock on a gated leaf and on a leaf that
        drives eight pins, its clear on a full core reset node, on a logic net
@@ -958,29 +1017,32 @@ Checks
        and a clock net, and a design load driven from a design output. From
        release 1.3 the cells of these changes are picked from the base
        layout by their role (``scripts/metal_eco_faults.py``), so the
-       self-test runs on any base
+       self-test runs on any base. From release 1.4 an eleventh change, the
+       trial change with its partner tie's cell (``sg13g2_tiehi``) on the
+       flow's barred list, must be refused on that tie
    * - ``make metal-eco-ready``
      - the self-test above, then the trial change on the release's own
        layout with ``make metal-eco``, its proof and its control; ``make
        signoff`` runs it beside the sign-off command
 
 The trial change was first made in run 21 and made again on the layouts of
-releases 1.2 (run 22) and 1.2.1. In release 1.3 ``make signoff`` makes it on
-the new base through ``make metal-eco-ready``, with the same edit and patch.
-In run 29 the stage touched two nets, moved the
-wire of one other net, ``u_csr.wrr_weight[6]``, from 50.34 to 52.26 um, and
-left all 228,605 instances as in the base, with no antenna or router
-violation. Its own timing on the change's parasitics gave setup slack of
-+1.017 ns at the slow corner and hold slack of +0.082 ns at the fast one. The
+releases 1.2 (run 22), 1.2.1 and 1.3 (run 29). From release 1.3 ``make
+signoff`` makes it on the release's own base through ``make
+metal-eco-ready``, with the same edit and patch. In run 32 the stage touched
+two nets, moved the wire of no other net, and left all 228,271 instances as
+in the base, with no antenna or router violation. Its own timing on the
+change's parasitics gave setup slack of +0.996 ns at the slow corner and hold
+slack of +0.121 ns at the fast one. The
 change's netlist was proved equal to the patched RTL, and the base's netlist
 failed that proof at ``reg_rdata[0]``. The base-layer check passed: no DEF
 component differs, and none of the ten layers outside the interconnect that
 it compares. The masks to remake for this change are Metal2, Via1, Via2 and
 Metal3; Metal1, Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1 and every
 layer below Metal1 are equal to the base by XOR. The metal-only self-test
-refused all ten of its changes on the same base (run 29). ``make metal-eco-signoff``,
-the sign-off command under ``signoff/helena_vce_trial.toml``, was not run on
-the layout of release 1.3. The trial is not released, and no output of the
+refused all eleven of its changes on the same base (run 32). ``make
+metal-eco-signoff``, the sign-off command under
+``signoff/helena_vce_trial.toml``, was not run on the layouts of releases 1.3
+and 1.4. The trial is not released, and no output of the
 stage is committed. Every configuration of the block, the trial's included,
 takes the modes, macros, ports, inserted scan and crossings from one file,
 ``signoff/helena_vce.common.toml``.
@@ -1014,16 +1076,14 @@ Views
 views only when the final layout, the constraints, the kit's views or the
 scripts change. ``make views-selftest`` runs the checks on five faulty sets of
 views, each of which must fail; from release 1.3 ``make signoff`` runs it
-with the other self-tests. In run 29 it did not run, since the self-tests
-stopped at an earlier one that failed (the power breakdown's); on the working
-build of the same commit, whose views equal run 29's, it failed all five
-faulty sets. No view is committed. In run 29 ``make views``
-built every view from the release 1.3 layout and its checks passed: the
-abstract, the models of both modes at the three corners, and the pin order
-table below against the pin order view. The distances of the models from the
-flat timing given in "Timing models" are run 13's; in run 29, after the
-correction described there, no model was kinder than the flat timing at any
-port, mode or corner.
+with the other self-tests. In run 32 it failed all five faulty sets. No view
+is committed. In run 32 ``make views`` built every view from the release 1.4
+layout and its checks passed: the abstract, the models of both modes at the
+three corners, the pin order table below against the pin order view, and the
+netlist, which holds no barred cell. The distances of the models from the
+flat timing given in "Timing models" are those of runs 13 and 32. In run 32,
+after the correction described there, no model was kinder than the flat
+timing at any port, mode or corner.
 
 .. list-table::
    :header-rows: 1
@@ -1046,7 +1106,8 @@ port, mode or corner.
        kinder
    * - netlist
      - ``helena_vce.v``
-     - a copy of the final netlist, whose ports the other checks take
+     - a copy of the final netlist, whose ports the other checks take, with
+       no barred cell
    * - parasitics
      - ``helena_vce_CORNER.spef``, three files
      - extracted as the sign-off extracts them
@@ -1121,7 +1182,12 @@ therefore moved by the difference measured at its port and transition, plus
 the longer up. ``make views`` fails where a model is still kinder anywhere.
 The router's sessions that write the models read the worst hold at the fast
 corner as 0.125 ns, the sign-off's figure, and the worst setup at the slow
-corner as 0.936 ns, against the sign-off's 0.937 ns.
+corner as 0.936 ns, against the sign-off's 0.937 ns. In run 32 the models as
+the router wrote them were kinder by up to 46.5 ps in setup and 55.9 ps in
+early clock-to-output, and nowhere in hold or late clock-to-output. The
+router's sessions read the worst hold at the fast corner as 0.117 ns and the
+worst setup at the slow corner in ``func`` as 1.041 ns, against the
+sign-off's 0.118 and 1.048 ns.
 
 The table gives how far the delivered models lie from the flat timing of
 run 13, as the smallest and the largest difference at any port. A negative
@@ -1175,11 +1241,11 @@ block, which the model gives as a setup arc to the clock.
      - -32.8 to -0.2
      - -0.7 to -0.1
 
-The views check of run 29 made the same comparison for the models of release
-1.3 against the flat timing of the release 1.3 layout, after the same
+The views check of run 32 made the same comparison for the models of release
+1.4 against the flat timing of the release 1.4 layout, after the same
 correction. It gave the ranges below.
 
-.. list-table:: Timing models against the flat timing of run 29 (ps)
+.. list-table:: Timing models against the flat timing of run 32 (ps)
    :header-rows: 1
 
    * - Mode
@@ -1190,41 +1256,40 @@ correction. It gave the ranges below.
      - Early clock-to-output
    * - ``func``
      - slow
-     - -1.6 to -0.1
-     - -82.4 to -0.2
-     - -58.3 to -2.3
+     - -0.2 to -0.2
+     - -56.6 to -0.6
+     - -56.1 to -4.0
      - -0.3 to -0.1
    * - ``func``
      - typical
-     - -1.1 to -0.1
-     - -60.2 to -0.2
-     - -49.0 to -1.8
+     - -0.2 to -0.2
+     - -45.7 to -1.2
+     - -47.9 to -3.2
      - -0.3 to -0.1
    * - ``func``
      - fast
-     - -0.6 to -0.2
-     - -43.6 to -0.2
-     - -38.6 to -1.3
+     - -0.3 to -0.1
+     - -37.1 to -0.7
+     - -38.2 to -2.4
      - -0.3 to -0.1
    * - ``shift``
      - slow
-     - -1.6 to -0.1
-     - -82.4 to -0.2
-     - -58.4 to -1.9
+     - -0.3 to -0.1
+     - -56.6 to -0.6
+     - -56.1 to -2.2
      - -0.3 to -0.1
    * - ``shift``
      - typical
-     - -1.1 to -0.1
-     - -60.2 to -0.2
-     - -49.0 to -1.1
+     - -0.3 to -0.1
+     - -45.7 to -1.2
+     - -47.9 to -1.3
      - -0.3 to -0.1
    * - ``shift``
      - fast
-     - -0.6 to -0.2
-     - -43.6 to -0.2
-     - -38.6 to -0.7
      - -0.3 to -0.1
-
+     - -37.1 to -0.7
+     - -38.2 to -1.0
+     - -0.3 to -0.1
 
 The figures hold at the drivers and loads of the block's constraints. At other
 input transitions and loads the tables are moved by the same amounts, and the
@@ -1235,7 +1300,8 @@ Pin order
 
 The table below is generated by ``make pin-order`` from the pin order view of
 the layout of run 13, and ``make views`` fails when the two differ. The views
-of run 22 (release 1.2) and run 29 (release 1.3) are equal to it. Positions are the centres of the pins.
+of run 22 (release 1.2), run 29 (release 1.3) and run 32 (release 1.4) are
+equal to it. Positions are the centres of the pins.
 
 .. pin order table, written by make pin-order from build/views/helena_vce.pins.tsv
 
