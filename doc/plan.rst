@@ -2877,7 +2877,7 @@ thread count); release 1.3's from run 29, as in the section above.
      - 26, 25, 24
    * - sign-off ``equiv``, alone and in the whole run
      - no point unproved
-     - 14 s alone, 27 s in the trial's whole run; no point unproved
+     - 14 s alone on the same layout, 25 s in run 32; no point unproved
      - 21 s alone, 32 s in run 29
    * - router's crosstalk estimate on tree nets, of the supply
      - 

@@ -24,7 +24,11 @@ synthesis on, leave a free clock leaf and reset node beside every spare
 cluster that has logic near it, hold each reset tree node to its own cell's
 bound, judge crosstalk on the clock and reset trees by circuit simulation and
 take the global route's overflow from 41 to 24 edges, with the outline, pins,
-pin order, macro places and limits of release 1.2.
+pin order, macro places and limits of release 1.2. Release 1.4 is the next
+revision of every mask: the kit's obsolete set-and-clear flop is out of every
+netlist, registers that reset to one store their complement from synthesis on,
+and the register port's clock gates are back, with the function, outline,
+pins, pin order, macro places and limits of release 1.3.
 
 Results of earlier releases
 ---------------------------
@@ -234,9 +238,53 @@ runs 17 and 18 at 7), and release 1.0 figures from run 13 (commit ``da262f5``,
 Release 1.4
 -----------
 
-Release 1.4 is being built. What it changes is given in the README. Its
-commit, its record and release runs and the items that stay open are entered
-here when those runs have ended.
+Release 1.4 is a revision of every mask with the function of release 1.3,
+``REVISION`` at ``00001400`` and the outline, pins, pin order, macro places,
+grid and limits of release 1.3. Its design, scripts and constraints are those
+of commit ``ab871b7``, and its figures those of run 32, ``make signoff`` with
+``--record`` from a clean checkout of that commit at the default thread
+count; the README's table gives them beside release 1.3's.
+
+- No obsolete cell. The kit's set-and-clear scan flop ``sg13g2_sdfbbp_1`` is
+  barred by the flow's settings and is in no netlist, view or spare kit; each
+  stage that writes a netlist or DEF fails on one. The 146 registers that
+  reset to one are clear flops that store their complement from synthesis
+  on; the 20 output port registers among them, the PCS transmit word, drive
+  their pins from ``Q_N`` through buffers only, and synthesis logs the count.
+  No register changes phase after synthesis (register check), and the
+  sign-off's ``equiv`` passed with no point unproved in 14 s alone and in
+  25 s within run 32.
+- Checks. The scan stage's port check is structural and also runs on the
+  finish stage's netlist, the floorplan check takes ``Q`` or ``Q_N`` through
+  buffers only, the register check's and the scan stage's self-tests build
+  their bad copies without the barred cell, and the fold-in proof reads the
+  head's revision from the RTL (*Helena-VCE design review*, DR31 to DR35).
+- Clock gates. The register port's request registers have their six gates
+  again (524 gates, against 517), and the ``reg_clk`` skew is 0.038 ns. The
+  cause of the loss and the fix are in *Helena-VCE implementation*, section
+  "Release 1.4: no obsolete cell" (RV17).
+- Shared procedures. The spare cluster grid and the tracing of port
+  registers and capture flops are each computed once for the stages and
+  checks that use them.
+- README. The README holds the current and the previous release; the
+  earlier releases' columns and sections are on this page.
+
+Open in release 1.4: ``density``, the only row of ``signoff/pending`` (no
+metal fill on the block). Weaknesses noticed and left: the ``core_clk`` tree
+of the new placement is longer than release 1.3's (insertion 2.116 against
+1.777 ns, skew 0.331 against 0.248 ns), and the power 0.28 mW higher
+(26.84 mW), cause not traced; 39 ungated ``core_clk`` leaves qualify for the
+spare clusters, against 236 in release 1.3, one or more for each bounded
+cluster; the flow's drop estimate at the ``TopMetal1`` pins alone reads 3.02%
+on ``VSS``, so the block needs the chip's straps as before; the router's
+estimate names ``reset_core_root_net`` at 0.73 of the supply, and the glitch
+simulation's largest glitch at a buffer input is 0.609 V on that net at the
+fast corner, with no flop flipped; survivors of the mutant draws, the
+sign-off's own draw 107 (control), the draw of seed 1 five, of seed 2 five,
+of seed 3 four, are listed in record 32 and were given no new test; the
+control of the fold-in proof without the flag's clear term stays undecided
+and its bench stands in; ``make metal-eco-signoff`` was not run on the new
+base.
 
 Release 1.3
 -----------

@@ -333,3 +333,12 @@ The record of each run is under ``runs/records``.
      - 24, as run 29
      - 0
      - 696,786
+   * - 32 release 1.4 record
+     - ``ab871b7``
+     - whole sign-off with ``--record``, SIGNOFF PASS (30 checks), own checks and every self-test passed; ``equiv`` 25 s, none unproved (14 s alone)
+     - +1.048
+     - 0
+     - +0.118
+     - 10 gcell edges over the adjusted capacity at the ECO stage (24 in run 29)
+     - 0
+     - 701,632

@@ -5,19 +5,19 @@ helena_vce,bench_cycles,27182
 helena_vce,bench_rx_throughput_pct,100
 helena_vce,bench_stop_ack_max_cycles,545
 helena_vce,bench_tx_throughput_pct,99.99
-helena_vce,cell_area_um2,696786
+helena_vce,cell_area_um2,701632
 helena_vce,core_area_um2,5.37703e+06
 helena_vce,die_area_um2,5.4728e+06
 helena_vce,excepted_endpoints,11460
 helena_vce,exceptions,16
-helena_vce,hold_slack_ns,0.073803
+helena_vce,hold_slack_ns,0.118375
 helena_vce,max_delays_ns,9.4
 helena_vce,period_ns,9.411
-helena_vce,power_mw,26.5626
-helena_vce,setup_slack_ns,1.01653
-helena_vce,synth_cells,27290
-helena_vce,timed_endpoints,37559
-helena_vce,wire_length_um,2.93012e+06
+helena_vce,power_mw,26.8406
+helena_vce,setup_slack_ns,1.04831
+helena_vce,synth_cells,27366
+helena_vce,timed_endpoints,37573
+helena_vce,wire_length_um,2.9392e+06
 helena_vce_link_lost,bench_credit_return_cycles,2
 helena_vce_link_lost,bench_cut_through_cycles,18
 helena_vce_link_lost,bench_cycles,27182
