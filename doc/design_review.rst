@@ -767,5 +767,25 @@ script, and a measured figure names its run.
        functional load.
      - register check after the finish stage (runs 32 to 34)
 
+   * - RV19
+     - The timing-driven placement kept inverter pairs of its virtual repair
+       between the registers of ``link_up`` and ``xbar_in_ready`` and their
+       pins, so those outputs were driven through inverters, against the rule
+       of buffers only; the placement stage and the floorplan check passed a
+       pair as a buffer.
+     - medium
+     - The placement leaves the port registers' output nets alone, the
+       floorplan check takes no inverter, and the scan stage's port check runs
+       on the finish stage's netlist before the GDS merge.
+     - floorplan check in CI, port check after the finish stage (runs 32 to
+       34)
+   * - RV20
+     - On the finish stage's netlist the port check failed 35 outputs whose
+       path passes delay cells that hold repair put there.
+     - low
+     - A delay cell counts as a buffer in the port checks, since it neither
+       inverts nor adds logic.
+     - port check after the finish stage (runs 32 to 34)
+
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.

@@ -14,8 +14,10 @@ figures of run 27. The figures given for release 1.3 are those of run 29, its
 sign-off (commit ``ef91b59``), whose layout runs 30 and 31 rebuilt byte for
 byte. "Views" and "Pin order" say what run 32 repeated. In run 32 the
 sign-off command ended in SIGNOFF PASS, and the project's own checks on the
-layout and all of its self-tests passed. The items still open are listed in
-``signoff/pending``.
+layout and all of its self-tests passed. Runs 33 (``--release``) and 34
+(``--record``) of the release commit ``6413f95``, side by side, rebuilt the
+same layout byte for byte and ended the same way. The items still open are
+listed in ``signoff/pending``.
 
 Release 1.4
 -----------

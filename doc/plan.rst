@@ -2705,7 +2705,7 @@ Release 1.4 is a revision of every mask. It takes the kit's set-and-clear
 scan flop ``sg13g2_sdfbbp_1`` out of the block and gives the register port
 its clock gates back, with the function of release 1.3, ``REVISION`` at
 ``00001400`` and the outline, pins, pin order, macro places, grid and limits
-unchanged. The rows DR31 to DR35, RV17 and RV18 of the review table
+unchanged. The rows DR31 to DR35 and RV17 to RV20 of the review table
 (*Helena-VCE design review*) name the tests.
 
 No barred cell
@@ -2918,3 +2918,9 @@ thread count); release 1.3's from run 29, as in the section above.
      - 
      - ``00001400``
      - ``00001300``
+   * - sign-off verdict, with the project's own checks
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks, own checks and every self-test passed, 81
+       minutes; runs 33 (``--release``, 31 checks) and 34, side by side on
+       the release commit ``6413f95``, the same
+     - SIGNOFF PASS; runs 30 and 31 the same

@@ -238,12 +238,18 @@ runs 17 and 18 at 7), and release 1.0 figures from run 13 (commit ``da262f5``,
 Release 1.4
 -----------
 
-Release 1.4 is a revision of every mask with the function of release 1.3,
+Release 1.4 is commit ``6413f95``, the commit of runs 33 and 34. It is a
+revision of every mask with the function of release 1.3,
 ``REVISION`` at ``00001400`` and the outline, pins, pin order, macro places,
 grid and limits of release 1.3. Its design, scripts and constraints are those
 of commit ``ab871b7``, and its figures those of run 32, ``make signoff`` with
 ``--record`` from a clean checkout of that commit at the default thread
-count; the README's table gives them beside release 1.3's.
+count; the README's table gives them beside release 1.3's. Run 33
+(``--release``) and run 34 (``--record``), from clean checkouts of the release
+commit at the same count and side by side, rebuilt run 32's layout byte for
+byte and ended in SIGNOFF PASS with the project's own checks and every
+self-test passed; under the release bars the record of run 32's figures
+passed, and ``equiv`` took 48 s there with no point unproved.
 
 - No obsolete cell. The kit's set-and-clear scan flop ``sg13g2_sdfbbp_1`` is
   barred by the flow's settings and is in no netlist, view or spare kit; each

@@ -342,3 +342,21 @@ The record of each run is under ``runs/records``.
      - 10 gcell edges over the adjusted capacity at the ECO stage (24 in run 29)
      - 0
      - 701,632
+   * - 33 release 1.4 bars
+     - ``6413f95``
+     - whole sign-off with ``--release`` beside run 34, SIGNOFF PASS (31 checks), own checks and every self-test passed, run 32's layout byte for byte; ``equiv`` 48 s, none unproved
+     - +1.048
+     - 0
+     - +0.118
+     - 10, as run 32
+     - 0
+     - 701,632
+   * - 34 release 1.4 record beside the release run
+     - ``6413f95``
+     - whole sign-off with ``--record`` beside run 33, SIGNOFF PASS (30 checks), own checks and every self-test passed, the same layout; ``equiv`` 27 s, none unproved
+     - +1.048
+     - 0
+     - +0.118
+     - 10, as run 32
+     - 0
+     - 701,632
