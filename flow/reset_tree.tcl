@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] spare_grid.tcl]
+source [file join [file dirname [info script]] trace.tcl]
 
 set reset_fanout $::env(RESET_TREE_FANOUT)
 set reset_buffers $::env(RESET_TREE_BUFFERS)
@@ -24,95 +25,8 @@ set reset_reserve [expr {$reset_reserve_pins * ($reset_pin_cap + $::env(RESET_TR
 puts [format "reset_tree: a node kept for a cluster keeps %.4f pF of its bound free: %d RESET_B pins of %.4f pF and %d wires of %s um at %.3g pF/um" \
   $reset_reserve $reset_reserve_pins $reset_pin_cap $reset_reserve_pins $::env(RESET_TREE_RESERVE_WIRE) [expr {$reset_wire_cap * $dbu}]]
 
-proc reset_master_kind {master} {
-  set name [$master getName]
-  if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
-    return buffer
-  }
-  if {[string match sg13g2_inv_* $name]} {
-    return inverter
-  }
-  return other
-}
-
-proc reset_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc reset_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# the cell output behind a net, through buffers, with the number of inversions
-proc reset_source {net} {
-  set inversions 0
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver [reset_driver $net]
-    if {$driver eq "NULL"} {
-      return [list NULL $inversions]
-    }
-    set kind [reset_master_kind [[$driver getInst] getMaster]]
-    if {$kind eq "other"} {
-      return [list $driver $inversions]
-    }
-    if {$kind eq "inverter"} {
-      incr inversions
-    }
-    set net [[reset_input [$driver getInst]] getNet]
-  }
-  return [list NULL $inversions]
-}
-
 proc reset_is_sink {iterm} {
   return [expr {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] in {RESET_B SET_B}}]
-}
-
-proc reset_flop_behind {iterm} {
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return NULL
-  }
-  lassign [reset_source [$iterm getNet]] driver inversions
-  if {$driver eq "NULL" || $inversions || ![[[$driver getInst] getMaster] isSequential]} {
-    return NULL
-  }
-  return [$driver getInst]
-}
-
-# A synchronizer's output: a gate with an input from a release flop, whose D comes from a
-# first flop whose D is tied high.
-proc reset_synchronizer {root} {
-  set gate [$root getInst]
-  if {[[$gate getMaster] isSequential]} {
-    return NULL
-  }
-  foreach iterm [$gate getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set release [reset_flop_behind $iterm]
-    if {$release eq "NULL"} {
-      continue
-    }
-    set first [reset_flop_behind [$release findITerm D]]
-    if {$first eq "NULL"} {
-      continue
-    }
-    set tie [lindex [reset_source [[$first findITerm D] getNet]] 0]
-    if {$tie ne "NULL" && [string match sg13g2_tiehi* [[[$tie getInst] getMaster] getName]]} {
-      return $release
-    }
-  }
-  return NULL
 }
 
 # Load of a group of points {x y item pin_cap} as a star of wires from its centre, which is never
@@ -257,8 +171,8 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[reset_is_sink $iterm] && [$iterm getNet] ne "NULL"} {
-      lassign [reset_source [$iterm getNet]] root inversions
-      if {$root ne "NULL"} {
+      lassign [reset_source [$iterm getNet]] root stages inversions
+      if {$root ni {NULL PORT}} {
         dict lappend reset_roots $root [list $iterm $inversions]
       } else {
         incr reset_unbuilt
@@ -270,8 +184,8 @@ foreach inst [$block getInsts] {
 set reset_domains {}
 set reset_tied 0
 dict for {root sinks} $reset_roots {
-  set release [reset_synchronizer $root]
-  if {$release eq "NULL"} {
+  set release [lindex [reset_synchronizer $root] 0]
+  if {$release eq ""} {
     if {[string match sg13g2_tie* [[[$root getInst] getMaster] getName]]} {
       incr reset_tied [llength $sinks]
     } else {

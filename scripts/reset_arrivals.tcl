@@ -3,104 +3,7 @@
 # and sinks are found by tracing every clear and set pin back through buffers and inverters, as
 # the layout has them.
 
-proc kind_of {master} {
-  set name [$master getName]
-  if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
-    return buffer
-  }
-  if {[string match sg13g2_inv_* $name]} {
-    return inverter
-  }
-  return other
-}
-
-# registers of the kit: a clock pin and a Q output
-proc is_register {master} {
-  return [expr {[$master findMTerm CLK] ne "NULL" && [$master findMTerm Q] ne "NULL"}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc input_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# {driver stages inversions}: the cell output behind a net, a port (PORT) or nothing (NULL)
-proc trace_back {net} {
-  set stages 0
-  set inversions 0
-  while {1} {
-    if {[llength [$net getBTerms]]} {
-      return [list PORT $stages $inversions]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return [list NULL $stages $inversions]
-    }
-    set kind [kind_of [[$driver getInst] getMaster]]
-    if {$kind eq "other"} {
-      return [list $driver $stages $inversions]
-    }
-    incr stages
-    if {$kind eq "inverter"} {
-      incr inversions
-    }
-    set net [[input_of [$driver getInst]] getNet]
-    if {$net eq "NULL"} {
-      return [list NULL $stages $inversions]
-    }
-  }
-}
-
-proc flop_behind {iterm} {
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return {}
-  }
-  lassign [trace_back [$iterm getNet]] driver stages inversions
-  if {$driver in {NULL PORT} || $inversions % 2 || ![is_register [[$driver getInst] getMaster]]} {
-    return {}
-  }
-  return [list [$driver getInst] $stages]
-}
-
-# {release flop, buffers ahead of the root} of a synchronizer's output: a gate with an input
-# from a release flop, whose D comes from a first flop whose D is tied high
-proc synchronizer_of {root} {
-  set gate [$root getInst]
-  if {[is_register [$gate getMaster]]} {
-    return {}
-  }
-  foreach iterm [$gate getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set release [flop_behind $iterm]
-    if {![llength $release]} {
-      continue
-    }
-    set first [flop_behind [[lindex $release 0] findITerm D]]
-    if {![llength $first]} {
-      continue
-    }
-    set tie [lindex [trace_back [[[lindex $first 0] findITerm D] getNet]] 0]
-    if {$tie ni {NULL PORT} && [string match sg13g2_tiehi* [[[$tie getInst] getMaster] getName]]} {
-      return $release
-    }
-  }
-  return {}
-}
+source [file join [file dirname [info script]] .. flow trace.tcl]
 
 proc pin_of {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -136,7 +39,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       puts $faults "[plain [$inst getName]]/$name is on no net"
       continue
     }
-    lassign [trace_back $net] root stages inversions
+    lassign [reset_source $net] root stages inversions
     if {$root eq "NULL"} {
       puts $faults "[plain [$inst getName]]/$name has no driver"
       continue
@@ -158,7 +61,7 @@ proc tree_nodes {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {[kind_of [$inst getMaster]] eq "other"} {
+      if {[reset_master_kind [$inst getMaster]] eq "other"} {
         continue
       }
       set output [driver_of_inst $inst]
@@ -206,7 +109,7 @@ set others 0
 dict for {root sinks} $roots {
   set release {}
   if {$root ne "PORT"} {
-    set release [synchronizer_of $root]
+    set release [reset_synchronizer $root]
   }
   if {![llength $release]} {
     incr others [llength $sinks]
