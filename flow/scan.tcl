@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] trace.tcl]
+
 # scan twin of each flop of the kit
 set scan_twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
@@ -17,15 +19,6 @@ proc port_net {name} {
     $bterm connect $net
   }
   return $net
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
 }
 
 # Every functional output port is driven by a register's Q or Q_N through buffers only (delay
@@ -123,30 +116,6 @@ proc scan_swap {} {
 }
 
 
-# the port that clocks a pin, traced back through buffers, inverters and clock gates
-proc clock_source {iterm} {
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match sg13g2_*gcp_* $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
 proc is_scan_flop {inst} {
   return [string match sg13g2_sdf?bp* [[$inst getMaster] getName]]
 }
@@ -226,7 +195,7 @@ proc scan_stitch {} {
   set domain [dict create]
   foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} {
-      set clock [clock_source [$inst findITerm CLK]]
+      set clock [lindex [clock_path [[$inst findITerm CLK] getNet]] 0]
       if {![dict exists $chains_of $clock]} {
         error "scan: [$inst getName] is clocked from '$clock'"
       }

@@ -93,3 +93,29 @@ proc reset_synchronizer {root} {
   }
   return {}
 }
+
+# {port gates}: the clock port behind a net through buffers, inverters and clock gates ("" where
+# another cell or no driver ends the path), with the gates passed, nearest first
+proc clock_path {net} {
+  set gates {}
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [list [$bterm getName] $gates]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*gcp_* $master]} {
+      lappend gates $inst
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list "" $gates]
+}

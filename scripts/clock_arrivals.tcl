@@ -3,6 +3,7 @@
 # the budgets.
 
 source [file join [file dirname [info script]] .. flow registers.tcl]
+source [file join [file dirname [info script]] .. flow trace.tcl]
 
 proc arrival_of {pin} {
   set vertex [lindex [$pin vertices] 0]
@@ -52,23 +53,12 @@ foreach inst [[ord::get_db_block] getInsts] {
 # the clock gate of synthesis ahead of a clock pin, through buffers and inverters; the root gate
 # comes from the RTL and gates every core register, so it is passed
 proc gate_of {pin} {
-  set net [[sta::sta_to_db_pin $pin] getNet]
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
+  foreach gate [lindex [clock_path [[sta::sta_to_db_pin $pin] getNet]] 1] {
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} {
       return ""
     }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {$master eq "sg13g2_slgcp_1" && ![string match *u_root_gate* [$inst getName]]} {
-      return [plain [$inst getName]]
-    }
-    if {$master eq "sg13g2_slgcp_1"} {
-      set net [[$inst findITerm CLK] getNet]
-    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-      set net [[$inst findITerm A] getNet]
-    } else {
-      return ""
+    if {![string match *u_root_gate* [$gate getName]]} {
+      return [plain [$gate getName]]
     }
   }
   return ""
