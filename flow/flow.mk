@@ -61,7 +61,7 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha
 
 # floorplan, with the scan flops swapped in
 $(FLOW_BUILD)/floorplan/inputs.sha: FORCE $(SYNTH_NETLIST)
-	$(call content_stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% FLOORPLAN_% LAYOUT_THREADS))
+	$(call content_stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/trace.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% FLOORPLAN_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/floorplan/inputs.sha
 	$(call pnr_run,flow/floorplan.tcl,$(SYNTH_NETLIST),$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
@@ -77,7 +77,7 @@ $(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/pdn/inputs.sha
 
 # global placement and scan chains
 $(FLOW_BUILD)/place/inputs.sha: FORCE $(FLOW_BUILD)/pdn/pdn.odb
-	$(call content_stamp,$(FLOW_BUILD)/pdn/pdn.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/checks.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% PLACE_% SCAN_% LAYOUT_THREADS))
+	$(call content_stamp,$(FLOW_BUILD)/pdn/pdn.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/trace.tcl flow/checks.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% PLACE_% SCAN_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha
 	$(call pnr_run,flow/place.tcl,$(FLOW_BUILD)/pdn/pdn.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
@@ -86,7 +86,7 @@ $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha
 
 # repair, detailed placement and timing
 $(FLOW_BUILD)/detail/inputs.sha: FORCE $(FLOW_BUILD)/place/place.odb
-	$(call content_stamp,$(FLOW_BUILD)/place/place.odb flow/setup.tcl flow/detail.tcl flow/reset_tree.tcl flow/spares.tcl flow/spare_grid.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% DETAIL_% RESET_TREE_% SPARE_% LAYOUT_THREADS))
+	$(call content_stamp,$(FLOW_BUILD)/place/place.odb flow/setup.tcl flow/detail.tcl flow/reset_tree.tcl flow/trace.tcl flow/spares.tcl flow/spare_grid.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% DETAIL_% RESET_TREE_% SPARE_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/detail/detail.odb: $(FLOW_BUILD)/detail/inputs.sha
 	$(call pnr_run,flow/detail.tcl,$(FLOW_BUILD)/place/place.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }

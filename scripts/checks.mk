@@ -463,7 +463,7 @@ register-check: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
 # scan stage's port check runs on that netlist too, since the repairs after it may not put an
 # inverter between a port register and its pin.
 $(FLOW_BUILD)/finish/register_check.txt: $(FLOW_BUILD)/finish/$(FLOW_TOP).def $(SYNTH_NETLIST) scripts/register_check \
-  flow/scan_phase.tcl flow/scan.tcl
+  flow/scan_phase.tcl flow/scan.tcl flow/trace.tcl
 	$(call register_check,$(SYNTH_NETLIST),$(FLOW_BUILD)/finish/$(FLOW_TOP).v) --report $(@D)/registers.tsv > $@.partial 2>&1; \
 	  status=$$?; grep "^register_check: \(pass\|fail\|ERROR\)" $@.partial; test $$status -eq 0 || { grep FAIL $@.partial | head -20; exit 1; }
 	rm -rf $(@D)/port_drive && mkdir -p $(@D)/port_drive
