@@ -4,6 +4,8 @@ import os
 import re
 import sys
 
+from flow_settings import read_settings
+
 SIDES = {
     "west": ["pcs_rx_data", "pcs_rx_ctrl", "pcs_tx_data", "pcs_tx_ctrl", "rx_clk"],
     "east": ["xbar_"],
@@ -21,15 +23,6 @@ CLOCK_THROUGH = {"sg13g2_slgcp_1": ("CLK", "GCLK"), "sg13g2_lgcp_1": ("CLK", "GC
 
 def unescape(name):
     return name.replace("\\", "")
-
-
-def read_settings(path):
-    settings = {}
-    for line in open(path):
-        match = re.match(r"export\s+(\w+)\s*:?=\s*(.*)", line)
-        if match:
-            settings[match.group(1)] = match.group(2).strip()
-    return settings
 
 
 def read_lef(paths):
