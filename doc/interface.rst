@@ -8,6 +8,13 @@ the crossbar, and sends frames from the crossbar to the link within the
 neighbor's credit for each channel. This page gives everything that is seen at
 the ports and registers. Cycle counts are core cycles unless stated otherwise.
 
+The block is built as two levels with the same ports, clocks, modes, resets
+and limits. ``helena_vce`` stores the buffer in eight two-port macros of 1024
+words of 32 bits. ``helena_vce_sp`` stores it in four single-port macros of
+1024 entries of 64 bits, for a chip with less room for the port. The two read
+different ``ID`` values, and the few places where they differ are stated
+where they apply and collected under Levels.
+
 Ports
 -----
 
@@ -325,7 +332,10 @@ channel is the low-priority channel is never redirected.
 Channel c stores frames in its region: ``REGION_CREDIT[c] x FRAME_WORDS`` words
 from word ``REGION_BASE[c]`` of the buffer, wrapping to the base at the end.
 The low-priority region is ``(REGION_CREDIT + LP_CONFIG.reserve) x
-FRAME_WORDS`` words. Frames are packed at their own length and read in order.
+FRAME_WORDS`` words. On ``helena_vce_sp`` each region starts on a multiple
+of 8 words and its end is rounded up to the next multiple of 8, so a region
+holds up to 7 words more than its frame buffers need, and its credit is the
+same as on ``helena_vce``. Frames are packed at their own length and read in order.
 A region has a free frame buffer while its frames, queued, open and being read,
 number fewer than its credit; redirected frames count against the reserve
 instead, and at most ``LP_CONFIG.reserve`` of them can be held.
@@ -568,8 +578,10 @@ Reset values apply after a core reset. A reg reset changes no register.
    * - ``000``
      - ``ID``
      - RO
-     - ``56434531``
-     - block identifier
+     - ``56434531``,
+       ``56435331``
+     - block identifier: ``56434531`` on ``helena_vce``, ``56435331`` on
+       ``helena_vce_sp``
    * - ``001``
      - ``CONTROL``
      - RW
@@ -580,8 +592,8 @@ Reset values apply after a core reset. A reg reset changes no register.
      - RO
      -
      - bits 2:0 port state, bit 3 ``link_up``, bit 4 receiver in sync, bit 5
-       class map clear in progress, bit 6 ``link_lost`` (from ``REVISION``
-       ``00001201`` and from base revision 13 on; reads 0 in ``00001200``)
+       class map clear in progress, bit 6 ``link_lost`` (see Levels for the
+       revisions that have it)
    * - ``003``
      - ``FRAME_WORDS``
      - RW
@@ -622,7 +634,8 @@ Reset values apply after a core reset. A reg reset changes no register.
        and stepped by each metal-only change, 1 in release 1.2.1
        (``00001201``); bits 15:8 base revision, ``12`` for release 1.2,
        ``13`` for release 1.3, ``14`` for release 1.4 (major revision in bits
-       15:12, minor in bits 11:8)
+       15:12, minor in bits 11:8). ``helena_vce_sp`` counts its own revisions
+       from base revision ``10`` (``00001000``)
    * - ``010`` + c
      - ``REGION_BASE[c]``
      - RW
@@ -740,7 +753,9 @@ Counters are 32 bits and wrap. A write sets a counter. Writes to
 refused while ``CONTROL.enable`` is set, and so is a write that would make a
 region pass word 8191, make ``FRAME_WORDS`` fall outside 7 to 535, set a ``REGION_CREDIT`` or
 ``TX_CREDIT`` above 32, or make the low-priority channel's credit and
-reserve together exceed 32. Regions must not
+reserve together exceed 32. On ``helena_vce_sp`` a write of a ``REGION_BASE``
+that is not a multiple of 8 is refused as well, and a region ends at the
+rounded end for the word 8191 rule. Regions must not
 overlap; the block does not check that. Software changes a region only with
 ``CONTROL.enable`` clear and every ``OCCUPANCY`` at zero, because frames still
 held would be read with the new layout.
@@ -749,9 +764,7 @@ After a core reset the class map is cleared to zero (every entry not valid)
 in 256 cycles. ``STATUS`` bit 5 is set meanwhile, and class map accesses wait
 for the end of the clear.
 
-``STATUS`` bit 6, ``link_lost``, is present from ``REVISION`` ``00001201``
-(metal revision 1 on base revision 12) and from base revision 13 on; base
-revision 12 at metal revision 0 reads it as 0. It is set
+``STATUS`` bit 6, ``link_lost``, is present where Levels says. It is set
 in every cycle in which ``LOSS_OF_SYNC`` counts, so not while the port is
 stopped or disabled. A read of ``STATUS`` that the core completes without
 error returns the flag and clears it. A loss counted in the cycle of that
@@ -867,6 +880,36 @@ Simultaneous requests
    * - stop and a core reset
      - the core reset wins: ``stop_ack`` is low during the reset, and after it
        a stop still requested is granted again
+
+Levels
+------
+
+Software tells the levels apart by ``ID`` and keys every feature on ``ID``
+first and ``REVISION`` second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Feature
+     - ``helena_vce`` (``ID`` ``56434531``)
+     - ``helena_vce_sp`` (``ID`` ``56435331``)
+   * - ``REVISION`` of the first base layout
+     - ``00001200``
+     - ``00001000``
+   * - ``STATUS`` bit 6 ``link_lost``
+     - from ``00001201`` (metal revision 1 on base revision 12) and from base
+       revision 13 on; reads 0 in ``00001200``
+     - from its first revision, ``00001000``
+   * - ``REGION_BASE`` alignment
+     - any word
+     - a multiple of 8 words; another value is refused
+   * - region end
+     - base plus ``REGION_CREDIT x FRAME_WORDS``
+     - the same, rounded up to a multiple of 8 words
+
+Throughput and the bounds on cut-through, credit return and the stop are the same
+on both levels.
 
 Test mode
 ---------
