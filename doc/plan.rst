@@ -2789,13 +2789,207 @@ gate takes the two bits of ``u_tx.eof_code_next``.
 The six gates save about 0.04 mW at the workload, since ``reg_clk`` runs at
 40 ns. The total rose by 0.28 mW with the clock tree and its gates (8.79 mW
 against 8.52 mW), whose ``core_clk`` insertion grew from 1.777 to 2.116 ns on
-the new placement; that growth was not traced further. The ``reg_clk``
+the new placement (section "The core_clk tree of release 1.4"). The ``reg_clk``
 registers that stay ungated are the register port's outputs (``reg_rdata``,
 ``reg_ack``, ``reg_err``), whose clock must stay within 0.25 ns of the mean
 arrival like every output port register's and whose load condition is built
 of the state and the synchronized levels alone, and the state, ``req_level``
 and the synchronizer and reset synchronizer stages, which load in every
 cycle.
+
+The core_clk tree of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's ``core_clk`` tree is later than release 1.3's at every sink, not
+at a few. Its mean arrival at the slow corner is 0.274 ns later, by about the
+same amount in every part of the die, and the tree builder built it over the
+same 5,337 sinks with one more cell between the pin and most flops, fewer
+buffers and fuller leaves. The figures below are from the tree builder's log,
+the clock skew script's arrivals at the slow corner and the spare cell report
+of runs 29 and 32, and from a walk of each final layout's tree. The arrivals
+by level are from that walk, on the finish stage's extraction and without
+the sign-off's derates. The clock tree's power rose with 5.8% more wire and
+more loaded leaves, but the share of each was not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4, run 32
+     - Release 1.3, run 29
+   * - ``core_clk`` mean arrival, skew and insertion (slow)
+     - 1.877, 0.331, 2.116 ns
+     - 1.603, 0.248, 1.777 ns
+   * - tree builder: buffers, leaf buffers, levels, wire
+     - 890, 794, 9, 163,688 um
+     - 934, 865, 7, 154,756 um
+   * - tree builder's latency, earliest to latest sink
+     - 1.691 to 1.905 ns
+     - 1.469 to 1.730 ns
+   * - clock tree and its gates at the bench workload
+     - 8.79 mW
+     - 8.52 mW
+   * - cells from the pin to most flops
+     - 8 (4,954 of 5,275 sinks)
+     - 7 (5,124)
+   * - root gate's output wire, and the mean arrival at its output
+     - 65 um, 0.623 ns
+     - 10 um, 0.563 ns
+   * - buffers at the fourth cell below the pin, with their mean wire
+     - 4, 1,400 um
+     - 14, 550 um
+   * - mean arrival at the output of the cells that drive the flops
+     - 1.942 ns (eighth cell)
+     - 1.672 ns (seventh cell)
+   * - ungated leaves behind the root gate: all, at most six loads, eight
+       loads
+     - 205, 39, 149
+     - 279, 236, 34
+   * - leaves in reach of the 31 bounded clusters, and clusters with one
+     - 36, 26
+     - 97, 16
+   * - leaves moved and added by the tree stage for the clusters
+     - 10, 7
+     - 5, 2
+   * - latest leaf
+     - ``clkbuf_leaf_175__00739_``, 4 flops over 117 x 420 um, 2.116 ns
+     - the leaf under the gate of ``u_csr.wrr_weight``, 8 flops over 61 x
+       64 um, 1.777 ns
+
+The tree builder chooses its topology from the places of the sinks, and
+release 1.4 placed them differently. The tree stage's settings are release
+1.3's, and its script differs only in the shared tracing procedures, with
+which it gives run 29's tree stage again byte for byte. The placement
+density (0.55) and seed (1) are unchanged. The new netlist (clear flops in
+place of the barred cell, the ``Q_N`` port registers, seven new gates, six of
+them on ``reg_clk``) and the port register nets left alone in
+the timing-driven placement each move the global placement. The placement,
+detail and tree stages were run again at two threads from the power grid
+database of each run, at seed 1 and at other seeds. At seed 1 they gave the
+tree stage's layout of run 29 and of run 32 again, byte for byte, so each
+row below differs from its run in the setting named alone. The figures are
+the tree builder's latency and the ungated leaves behind the root gate with
+at most six loads, counted as the spare cell report counts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 20 16
+
+   * - Placement
+     - Seed
+     - Levels
+     - Builder latency
+     - Qualifying leaves
+   * - release 1.3's netlist, run 29's database
+     - 1
+     - 7
+     - 1.469 to 1.730 ns
+     - 236
+   * -
+     - 2
+     - 9
+     - 1.572 to 1.830 ns
+     - 174
+   * -
+     - 3
+     - 9
+     - 1.587 to 1.826 ns
+     - 226
+   * -
+     - 4
+     - 9
+     - 1.519 to 1.752 ns
+     - 265
+   * -
+     - 5
+     - 8
+     - 1.491 to 1.727 ns
+     - 124
+   * - release 1.4's netlist, run 32's database
+     - 1
+     - 9
+     - 1.691 to 1.905 ns
+     - 39
+   * -
+     - 2
+     - 8
+     - 1.575 to 1.810 ns
+     - 256
+   * -
+     - 3
+     - 9
+     - 1.461 to 1.774 ns
+     - 75
+   * -
+     - 5
+     - 7
+     - 1.481 to 1.745 ns
+     - 228
+   * -
+     - 6
+     - 7
+     - 1.472 to 1.696 ns
+     - 224
+   * - release 1.4's netlist, port register nets not held in placement
+     - 1
+     - 8
+     - 1.640 to 1.850 ns
+     - 197
+
+At seed 4 on release 1.4's netlist the reset tree builder stopped
+(``reset_core_3_1`` over the bound of ``sg13g2_buf_16``), so that seed has no
+tree. Over the other seeds the latest sink lies between 1.727 and 1.830 ns on
+release 1.3's netlist and between 1.696 and 1.905 ns on release 1.4's, and the
+qualifying leaves number 124 to 265 and 39 to 256. Run 32's placement gives
+the latest tree and the fewest qualifying leaves of the eleven. The growth is
+the tree builder's answer to that one placement, not the effect of one change
+of release 1.4. Release 1.3's netlist at seeds 2 and 3 gives trees 0.1 ns
+later than run 29's, and release 1.4's at seeds 5 and 6 trees as early as run
+29's. With the port register nets not held in the timing-driven placement,
+release 1.4's tree comes 0.055 ns earlier and keeps 197 qualifying leaves, a
+move within the spread of the seeds. The shares of the new gates and the
+``Q_N`` registers were not isolated, since that needs a new synthesis. The
+reruns stop at the tree stage, so no insertion or skew after routing was
+measured for them. The clock gate that the least set of two bits adds on
+``core_clk`` (``u_tx.eof_code_next``) drives its two flops directly and is not
+among the latest sinks. The hold buffers are not a cause, because the tree
+builder's latency had grown before any hold repair. Runs 32 and 29 insert 590
+and 499 of them (85, 52 and 453 against 76, 82 and 341 in the tree, route and
+ECO stages).
+
+One leaf adds the tail. The tree builder put the placeholders of clusters
+``c4r4`` and ``c4r5`` on ``clkbuf_leaf_175__00739_`` (``sg13g2_buf_16``) with
+four flops, the port register ``link_up`` at the north edge and three of the
+buffer's read registers 420 um south of it. The tree stage moved the leaf 99.4
+um back over its flops for ``link_up``, then 55.0 um toward ``c4r4``, and
+added a sibling with no load on its parent for ``c4r5``. It is the latest leaf
+of the die. Without its four flops run 32's skew is 0.266 ns and its insertion
+2.048 ns. The lost leaves are those that the tree builder had left with free
+loads. In run 29 it left most ungated leaves at four to six loads and built 14
+for placeholders alone. In run 32 it filled 149 of 205 to eight, and the
+placeholders of 22 of the 31 bounded clusters landed on leaves more than 100
+um from their point (14 in run 29). Every bounded cluster is still served, 26
+of them by a single leaf, and the tree stage moved or added the leaf of 17
+clusters (7 in run 29). The leaves of 11 clusters stand 131.0 to 141.4 um from
+their point, just inside the reach of 150 um.
+
+The derivative's ``core_clk`` tree is planned with this in mind. Its
+insertion, skew and leaf counts from one placement are one sample of a
+spread of about 0.2 ns at the tree stage, and the qualifying leaves are not
+a margin, so the plan budgets from the latest of release 1.4's figures
+(2.116 ns against the limit of 3.0 ns, 0.331 ns against 0.6 ns) and takes
+the room for a later change from the tree stage's placeholders and mends
+alone. The mends land beside buffer capture flops. Six of run 32's seven
+sibling leaves hang on a macro driver's net, each taking one capture flop
+off its leaf. Each of the derivative's four macros has two drivers beside
+``A_CLK`` on one parent, with 64 capture flops along its 763 um pin edge, and
+every pin edge faces the spine beside the spine's bounded clusters. Each
+driver therefore keeps one load of the fanout limit of 8 free for a sibling,
+and the macro's lead of 0 to 0.3 ns over its capture flops, the latest leaf
+and the skew are measured again after the mends, since a moved leaf that
+also carries a port register can set the insertion, as ``link_up``'s did in
+run 32.
 
 Shared procedures
 ~~~~~~~~~~~~~~~~~
