@@ -2808,8 +2808,8 @@ buffers and fuller leaves. The figures below are from the tree builder's log,
 the clock skew script's arrivals at the slow corner and the spare cell report
 of runs 29 and 32, and from a walk of each final layout's tree. The arrivals
 by level are from that walk, on the finish stage's extraction and without
-the sign-off's derates. The clock tree's power rose with 5.8% more wire and
-more loaded leaves, but the share of each was not measured.
+the sign-off's derates. The clock tree's power rose by 0.27 mW with 5.8% more
+wire and 44 fewer buffers. The share of the wire was not measured.
 
 .. list-table::
    :header-rows: 1
