@@ -34,8 +34,9 @@ include flow/signoff.mk
 .PHONY: ci bench-check model revision-defines revision-defines-selftest
 
 # The bench expects REVISION from the defines VCE_BASE_REVISION and VCE_METAL_REVISION of a design
-# file, since a netlist keeps no parameter. They must equal the RTL's BASE_REVISION and
-# METAL_REVISION, read from the design file's own RTL, each found exactly once.
+# file, since a netlist keeps no parameter. They must equal BASE_REVISION and METAL_REVISION of the
+# design file's own top, read from the file of its file list named after the top, each found there
+# exactly once.
 REVISION_DESIGN ?= design.json
 revision_defines = import json, re, sys; design = json.load(open(sys.argv[1])); defines = design['bench'].get('defines', {}); \
   once = lambda found, what: found[0] if len(found) == 1 else sys.exit(f'revision defines: FAIL {what} {len(found)} times'); \
@@ -44,7 +45,7 @@ revision_defines = import json, re, sys; design = json.load(open(sys.argv[1])); 
     *once(re.findall(name + r'\s*=\s*\d+\x27([dh])([0-9a-fA-F]+)', open(path).read()), f'{name} is set in {path}')); \
   judged = [(str(defines.get(define)) == str(constant(name, source(module))), \
     f'{define} is {defines.get(define)}, {source(module)} sets {name} to {constant(name, source(module))}') \
-    for define, name, module in [('VCE_BASE_REVISION', 'BASE_REVISION', 'vce_pkg.sv'), ('VCE_METAL_REVISION', 'METAL_REVISION', 'helena_vce.sv')]]; \
+    for define, name, module in [('VCE_BASE_REVISION', 'BASE_REVISION', design['top'] + '.sv'), ('VCE_METAL_REVISION', 'METAL_REVISION', design['top'] + '.sv')]]; \
   wrong = [text for equal, text in judged if not equal]; \
   print('revision defines: ' + ('FAIL ' + '; '.join(wrong) if wrong else '; '.join(text for equal, text in judged))); sys.exit(1 if wrong else 0)
 

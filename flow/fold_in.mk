@@ -26,8 +26,9 @@ FOLD_IN_REFERENCE := $(FOLD_IN)/reference
 # the reference's revision, and the head's as rtl/ sets it
 FOLD_IN_REFERENCE_BASE := 12
 FOLD_IN_REFERENCE_METAL := 1
-# read from rtl/, so that the proof follows each new base revision (release 1.4 reads 14)
-FOLD_IN_HEAD_BASE := $(shell sed -n "s/^ *localparam logic \[7:0\] *BASE_REVISION = 8'h\([0-9A-Fa-f][0-9A-Fa-f]\);.*/\1/p" rtl/vce_pkg.sv)
+# read from helena_vce's top in rtl/, so that the proof follows each new base revision (release 1.4
+# reads 14)
+FOLD_IN_HEAD_BASE := $(shell sed -n "s/^ *parameter logic \[7:0\] BASE_REVISION = 8'h\([0-9A-Fa-f][0-9A-Fa-f]\)\b.*/\1/p" rtl/helena_vce.sv)
 FOLD_IN_HEAD_METAL := $(shell sed -n "s/^ *parameter logic \[3:0\] METAL_REVISION = 4'd\([0-9]*\).*/\1/p" rtl/helena_vce.sv)
 # the flag's clear term in the new RTL, which the second control takes out
 FOLD_IN_CLEAR_TERM := && !status_read
@@ -65,7 +66,7 @@ fold_in_rewrite = python3 -c "import sys; path, old, new = sys.argv[1:4]; text =
 define fold_in_source
 	rm -rf $(FOLD_IN)/$(1) && mkdir -p $(FOLD_IN)/$(1)
 	cp -r rtl $(FOLD_IN)/$(1)/rtl
-	$(if $(filter-out $(FOLD_IN_HEAD_BASE),$(2)),$(call fold_in_rewrite,$(FOLD_IN)/$(1)/rtl/vce_pkg.sv,BASE_REVISION = 8'"'"'h$(FOLD_IN_HEAD_BASE);,BASE_REVISION = 8'"'"'h$(2);))
+	$(if $(filter-out $(FOLD_IN_HEAD_BASE),$(2)),$(call fold_in_rewrite,$(FOLD_IN)/$(1)/rtl/helena_vce.sv,BASE_REVISION = 8'"'"'h$(FOLD_IN_HEAD_BASE),BASE_REVISION = 8'"'"'h$(2)))
 	$(if $(filter-out $(FOLD_IN_HEAD_METAL),$(3)),$(call fold_in_rewrite,$(FOLD_IN)/$(1)/rtl/helena_vce.sv,METAL_REVISION = 4'"'"'d$(FOLD_IN_HEAD_METAL),METAL_REVISION = 4'"'"'d$(3)))
 	python3 -c "import json, sys; design = json.load(open('design.json')); \
 	  design['files'] = [sys.argv[1] + '/' + path for path in design['files']]; \

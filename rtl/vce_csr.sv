@@ -2,6 +2,8 @@ module vce_csr
   import vce_pkg::*;
 #(
   parameter int SD_ENTRIES = 32,
+  parameter logic [31:0] BLOCK_ID = '0,
+  parameter logic [7:0] BASE_REVISION = '0,
   parameter logic [3:0] METAL_REVISION = 4'd0
 ) (
   input  logic             clk,

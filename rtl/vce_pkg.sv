@@ -56,9 +56,6 @@ package vce_pkg;
   localparam logic [31:0] CRC_INIT    = 32'hFFFFFFFF;
   localparam logic [31:0] CRC_RESIDUE = 32'hDEBB20E3;
 
-  localparam logic [31:0] BLOCK_ID = 32'h56434531;
-  localparam logic [7:0]  BASE_REVISION = 8'h14;
-
   localparam int FRAME_WORDS_MIN = 7;
   localparam int FRAME_WORDS_MAX = 535;
   localparam int BUFFER_WORDS    = 8192;
