@@ -1,4 +1,6 @@
-module vce_buf_write (
+module vce_buf_write #(
+  parameter bit SINGLE_PORT = 1'b0
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             link_reset,
@@ -27,6 +29,8 @@ module vce_buf_write (
   output logic [7:0]       buf_write_en,
   output logic [9:0]       buf_write_addr,
   output logic [31:0]      buf_write_data,
+  output logic [31:0]      buf_write_held,
+  output logic [1:0]       buf_write_mask,
 
   output logic             open_valid,
   output logic [2:0]       open_channel,
@@ -62,6 +66,10 @@ module vce_buf_write (
   logic [12:0] product_base;
   logic [13:0] product;
 
+  // The single-port buffer rotates its entries over four macros, so each region ends on a
+  // multiple of 8 words and a frame that wraps keeps the rotation.
+  localparam logic [12:0] REGION_ROUND = SINGLE_PORT ? 13'd7 : 13'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       size_channel    <= '0;
@@ -83,7 +91,7 @@ module vce_buf_write (
       product         <= 14'(size_buffers * size_words);
       product_base    <= size_base;
       end_channel     <= product_channel;
-      region_last[end_channel] <= 13'({1'b0, product_base} + product - 14'd1);
+      region_last[end_channel] <= 13'({1'b0, product_base} + product - 14'd1) | REGION_ROUND;
     end
   end
 
@@ -110,6 +118,10 @@ module vce_buf_write (
   assign word_write  = wr_word && (wr_first || open_valid);
   assign close_write = wr_close && open_valid;
 
+  // macro and row of a write
+  logic [7:0] write_select;
+  logic [9:0] write_row;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
@@ -124,7 +136,7 @@ module vce_buf_write (
       desc_write    <= 1'b0;
       ev_rx_frame   <= '0;
     end else begin
-      buf_write_en <= word_write ? (8'd1 << word_address[12:10]) : 8'd0;
+      buf_write_en <= write_select;
       desc_write   <= close_write;
       ev_rx_frame  <= close_write ? (8'd1 << open_vc) : 8'd0;
       if (word_write && wr_first) begin
@@ -156,7 +168,7 @@ module vce_buf_write (
     end else begin
       buf_write_data <= wr_data;
       if (word_write) begin
-        buf_write_addr <= word_address[9:0];
+        buf_write_addr <= write_row;
         next_pointer   <= address_next;
         if (wr_first) begin
           open_channel  <= wr_channel;
@@ -175,6 +187,49 @@ module vce_buf_write (
         close_eof_code <= wr_eof_code;
       end
     end
+  end
+
+  // An even word waits in the holding register and is written with its odd partner as one entry.
+  // A frame that starts on an odd word writes it alone, and one that closes with its even word
+  // held writes that word alone, each under the bit mask of its half.
+  if (SINGLE_PORT) begin : g_entry
+    logic [3:0]  hold_select;
+    logic [31:0] hold_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_select    <= '0;
+        buf_write_mask <= '0;
+      end else if (link_reset) begin
+        hold_select    <= '0;
+        buf_write_mask <= '0;
+      end else begin
+        buf_write_mask <= {word_write, hold_select != 4'd0};
+        if (word_write) begin
+          hold_select <= word_address[0] ? 4'd0 : (4'd1 << word_address[2:1]);
+        end else if (close_write) begin
+          hold_select <= 4'd0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold_data <= '0;
+      end else if (word_write && !word_address[0]) begin
+        hold_data <= wr_data;
+      end
+    end
+
+    assign write_select   = (word_write && word_address[0]) ? (8'd1 << word_address[2:1])
+                          : (close_write ? {4'd0, hold_select} : 8'd0);
+    assign write_row      = word_address[12:3];
+    assign buf_write_held = hold_data;
+  end else begin : g_word
+    assign write_select   = word_write ? (8'd1 << word_address[12:10]) : 8'd0;
+    assign write_row      = word_address[9:0];
+    assign buf_write_held = '0;
+    assign buf_write_mask = '0;
   end
 
   // frames held in each region

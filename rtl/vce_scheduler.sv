@@ -1,6 +1,8 @@
 module vce_scheduler
   import vce_pkg::*;
-(
+#(
+  parameter bit SINGLE_PORT = 1'b0
+) (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             link_reset,
@@ -31,7 +33,10 @@ module vce_scheduler
 
   output logic [7:0]       buf_read_en,
   output logic [9:0]       buf_read_addr,
+  output logic             buf_read_half,
   input  logic [31:0]      buf_read_data,
+  input  logic [31:0]      buf_read_second,
+  input  logic             buf_read_wait,
 
   output logic             frame_done,
   output logic [2:0]       frame_done_channel,
@@ -59,8 +64,12 @@ module vce_scheduler
 );
 
   // words issued and not yet accepted, at most the read latency plus one
-  localparam int PATH_LIMIT = 5;
-  localparam int SKID_DEPTH = 4;
+  // A single-port read returns an entry of two words and may wait a cycle for a write, so its
+  // reader runs two words further ahead into a skid buffer two words deeper.
+  localparam int PATH_LIMIT = SINGLE_PORT ? 7 : 5;
+  localparam int SKID_DEPTH = SINGLE_PORT ? 6 : 4;
+  localparam int SKID_BITS  = SINGLE_PORT ? 3 : 2;
+  localparam bit SKID_WRAP  = SINGLE_PORT;
 
   typedef struct packed {
     logic       sof;
@@ -112,8 +121,8 @@ module vce_scheduler
   side_t       s2_side;
   side_t       s3_side;
   word_t [SKID_DEPTH-1:0] skid;
-  logic [1:0]  skid_head;
-  logic [1:0]  skid_tail;
+  logic [SKID_BITS-1:0] skid_head;
+  logic [SKID_BITS-1:0] skid_tail;
   logic [2:0]  skid_count;
   logic        out_valid;
   word_t       out_word;
@@ -121,8 +130,10 @@ module vce_scheduler
   logic        abort_pending;
   logic [2:0]  path_words;
   logic        space;
+  logic        space_pair;
 
-  assign space = (path_words < 3'(PATH_LIMIT));
+  assign space      = (path_words < 3'(PATH_LIMIT));
+  assign space_pair = (path_words < 3'(PATH_LIMIT - 1));
 
   // reader and the frame chosen next
   logic        busy;
@@ -268,9 +279,32 @@ module vce_scheduler
 
   assign head_pop = (start && !next.from_open) ? next_onehot_q : 8'd0;
 
-  assign start      = next_valid && !busy && !stop_pending && !abort_pending && space;
+  // A single-port issue takes the whole entry of an even word unless that word ends the frame. A
+  // frame starting on an odd word takes that word alone, and its later issues are all even. The
+  // reader of an open frame leaves its newest word, so that the close can still mark the last
+  // issue with the end of frame. Where that newest word is the odd one, the even word is read
+  // alone and the odd one is kept from the same read for the next issue, which reads nothing.
+  logic start_pair;
+  logic next_pair;
+  logic next_kept;
+  logic issue_pair;
+  logic issue_kept;
+  logic issue_pair_last;
+  logic issue_end;
+
+  assign start_pair      = SINGLE_PORT && !start_pointer[0] && !(next_frame.closed && (next_frame.length == 10'd1));
+  assign next_pair       = SINGLE_PORT && !cur_next[0] && !issue_last && (cur.closed || (open_words >= cur_index + 10'd3));
+  assign next_kept       = SINGLE_PORT && cur_next[0];
+  assign issue_pair      = start ? start_pair : next_pair;
+  assign issue_kept      = !start && next_kept;
+  assign issue_pair_last = cur.closed && (cur_index_next + 10'd1 == cur.length);
+  assign issue_end       = issue_last || (next_pair && issue_pair_last);
+
+  assign start      = next_valid && !busy && !stop_pending && !abort_pending && (start_pair ? space_pair : space)
+                    && !buf_read_wait;
   assign issue_last = cur.closed && (cur_index_next == cur.length);
-  assign issue_next = busy && space && (cur.closed || (open_words >= (cur_index + 10'd2)));
+  assign issue_next = busy && (next_pair ? space_pair : space) && (cur.closed || (open_words >= (cur_index + 10'd2)))
+                    && !buf_read_wait;
   assign issue      = start || issue_next;
 
   assign start_pointer = next.from_open ? next.open_start : read_pointer[next.channel];
@@ -279,16 +313,25 @@ module vce_scheduler
   logic [12:0] start_following;
   logic [12:0] cur_following;
 
-  assign start_following = (start_pointer == next_frame.last) ? next_frame.base : start_pointer + 13'd1;
-  assign cur_following   = (cur_next == cur.last) ? cur.base : cur_next + 13'd1;
+  logic [12:0] start_following_word;
+  logic [12:0] cur_following_word;
+  logic [12:0] start_following_pair;
+  logic [12:0] cur_following_pair;
+
+  assign start_following_word = (start_pointer == next_frame.last) ? next_frame.base : start_pointer + 13'd1;
+  assign cur_following_word   = (cur_next == cur.last) ? cur.base : cur_next + 13'd1;
+  assign start_following_pair = (start_pointer[12:1] == next_frame.last[12:1]) ? next_frame.base : start_pointer + 13'd2;
+  assign cur_following_pair   = (cur_next[12:1] == cur.last[12:1]) ? cur.base : cur_next + 13'd2;
+  assign start_following      = start_pair ? start_following_pair : start_following_word;
+  assign cur_following        = next_pair ? cur_following_pair : cur_following_word;
   assign issue_pointer   = start ? start_pointer : cur_next;
   assign issue_following = start ? start_following : cur_following;
 
   always_comb begin
     if (start) begin
       issue_side.sof      = 1'b1;
-      issue_side.eof      = next_frame.closed && (next_frame.length == 10'd1);
-      issue_side.aborted  = next_frame.closed && (next_frame.length == 10'd1) && next_frame.bad;
+      issue_side.eof      = next_frame.closed && (next_frame.length == (start_pair ? 10'd2 : 10'd1));
+      issue_side.aborted  = next_frame.closed && (next_frame.length == (start_pair ? 10'd2 : 10'd1)) && next_frame.bad;
       issue_side.lp       = next_frame.lp;
       issue_side.redirect = next_frame.redirect;
       issue_side.eof_code = next_frame.eof_code;
@@ -297,8 +340,8 @@ module vce_scheduler
       issue_side.sof_code = next_frame.sof_code;
     end else begin
       issue_side.sof      = 1'b0;
-      issue_side.eof      = issue_last;
-      issue_side.aborted  = issue_last && cur.bad;
+      issue_side.eof      = issue_end;
+      issue_side.aborted  = issue_end && cur.bad;
       issue_side.lp       = cur.lp;
       issue_side.redirect = cur.redirect;
       issue_side.eof_code = cur.eof_code;
@@ -307,6 +350,13 @@ module vce_scheduler
       issue_side.sof_code = cur.sof_code;
     end
   end
+
+  // macro and row of the read
+  logic [7:0] issue_macro;
+  logic [9:0] issue_row;
+
+  assign issue_macro = SINGLE_PORT ? (8'd1 << issue_pointer[2:1]) : (8'd1 << issue_pointer[12:10]);
+  assign issue_row   = SINGLE_PORT ? issue_pointer[12:3] : issue_pointer[9:0];
 
   // close of a frame taken while open
   logic close_cur;
@@ -390,8 +440,8 @@ module vce_scheduler
       frame_done   <= 1'b0;
       ret_read     <= '0;
     end else begin
-      buf_read_en <= issue ? (8'd1 << issue_pointer[12:10]) : 8'd0;
-      s1_valid    <= issue;
+      buf_read_en <= buf_read_wait ? buf_read_en : ((issue && !issue_kept) ? issue_macro : 8'd0);
+      s1_valid    <= buf_read_wait ? s1_valid : issue;
       frame_done  <= issue && issue_side.eof;
       ret_read    <= (issue && issue_side.eof) ? (8'd1 << issue_side.vc) : 8'd0;
       if (issue && issue_side.eof) begin
@@ -399,7 +449,7 @@ module vce_scheduler
       end
       if (start) begin
         busy <= !issue_side.eof;
-      end else if (issue_next && issue_last) begin
+      end else if (issue_next && issue_end) begin
         busy <= 1'b0;
       end
     end
@@ -418,7 +468,7 @@ module vce_scheduler
       frame_done_redirect <= 1'b0;
     end else begin
       if (issue) begin
-        buf_read_addr <= issue_pointer[9:0];
+        buf_read_addr <= issue_row;
         s1_side       <= issue_side;
         cur_next      <= issue_following;
       end
@@ -429,8 +479,8 @@ module vce_scheduler
 
       if (start) begin
         cur            <= next_frame;
-        cur_index      <= 10'd1;
-        cur_index_next <= 10'd2;
+        cur_index      <= start_pair ? 10'd2 : 10'd1;
+        cur_index_next <= start_pair ? 10'd3 : 10'd2;
         if (close_next) begin
           cur.open     <= 1'b0;
           cur.closed   <= 1'b1;
@@ -440,8 +490,8 @@ module vce_scheduler
         end
       end else begin
         if (issue_next) begin
-          cur_index      <= cur_index_next;
-          cur_index_next <= cur_index_next + 10'd1;
+          cur_index      <= next_pair ? cur_index_next + 10'd1 : cur_index_next;
+          cur_index_next <= cur_index_next + (next_pair ? 10'd2 : 10'd1);
         end
         if (close_cur) begin
           cur.open     <= 1'b0;
@@ -465,11 +515,62 @@ module vce_scheduler
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
     end else begin
-      s2_valid <= s1_valid;
+      s2_valid <= s1_valid && !buf_read_wait;
       s3_valid <= s2_valid;
       s2_side  <= s1_side;
       s3_side  <= s2_side;
     end
+  end
+
+  // entry flags and half beside the read latency stages, and the second word kept from a read
+  logic        arrive_pair;
+  logic [31:0] arrive_data;
+
+  if (SINGLE_PORT) begin : g_entry
+    logic        s1_pair;
+    logic        s2_pair;
+    logic        s3_pair;
+    logic        s1_kept;
+    logic        s2_kept;
+    logic        s3_kept;
+    logic [31:0] kept_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        buf_read_half <= 1'b0;
+        s1_pair       <= 1'b0;
+        s2_pair       <= 1'b0;
+        s3_pair       <= 1'b0;
+        s1_kept       <= 1'b0;
+        s2_kept       <= 1'b0;
+        s3_kept       <= 1'b0;
+      end else begin
+        if (issue) begin
+          buf_read_half <= issue_pointer[0];
+          s1_pair       <= issue_pair;
+          s1_kept       <= issue_kept;
+        end
+        s2_pair <= s1_pair;
+        s3_pair <= s2_pair;
+        s2_kept <= s1_kept;
+        s3_kept <= s2_kept;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        kept_word <= '0;
+      end else if (s3_valid && !s3_kept) begin
+        kept_word <= buf_read_second;
+      end
+    end
+
+    assign arrive_pair = s3_pair;
+    assign arrive_data = s3_kept ? kept_word : buf_read_data;
+  end else begin : g_word
+    assign buf_read_half = 1'b0;
+    assign arrive_pair   = 1'b0;
+    assign arrive_data   = buf_read_data;
   end
 
   // destination of the frame being read, for the slow-drain count
@@ -494,21 +595,52 @@ module vce_scheduler
 
   // skid buffer and crossbar output register
   word_t arrive_word;
+  word_t second_word;
   word_t skid_word;
   word_t abort_word;
   word_t load_word;
+  side_t first_side;
+  side_t second_side;
   logic  arrive;
+  logic  arrive_second;
   logic  out_free;
   logic  accept;
   logic  load;
   logic  push;
+  logic  push_second;
   logic  pop;
+  logic  direct;
+  logic  start_hold;
 
-  assign arrive_word = '{data: buf_read_data, side: s3_side};
-  assign skid_word   = skid[skid_head];
-  assign arrive      = s3_valid && !link_reset;
-  assign out_free    = !out_valid || xbar_out_ready;
-  assign accept      = out_valid && xbar_out_ready;
+  // the second word of an entry carries the end of the pair
+  always_comb begin
+    first_side         = s3_side;
+    first_side.eof     = s3_side.eof && !arrive_pair;
+    first_side.aborted = s3_side.aborted && !arrive_pair;
+    second_side        = s3_side;
+    second_side.sof    = 1'b0;
+  end
+
+  assign arrive_word   = '{data: arrive_data, side: first_side};
+  assign second_word   = '{data: buf_read_second, side: second_side};
+  assign arrive        = s3_valid && !link_reset;
+  assign arrive_second = arrive && arrive_pair;
+  assign out_free      = !out_valid || xbar_out_ready;
+  assign accept        = out_valid && xbar_out_ready;
+
+  // a ring of six is read through a mux that no pointer value leaves undefined
+  if (SKID_WRAP) begin : g_skid_read
+    always_comb begin
+      skid_word = skid[0];
+      for (int i = 1; i < SKID_DEPTH; i++) begin
+        if (skid_head == SKID_BITS'(i)) begin
+          skid_word = skid[i];
+        end
+      end
+    end
+  end else begin : g_skid_index
+    assign skid_word = skid[skid_head];
+  end
 
   always_comb begin
     abort_word               = out_word;
@@ -519,10 +651,29 @@ module vce_scheduler
     abort_word.side.eof_code = EOF_A;
   end
 
-  assign pop       = !link_reset && !abort_pending && out_free && (skid_count != 3'd0);
-  assign push      = arrive && !(out_free && (skid_count == 3'd0));
-  assign load      = !link_reset && !abort_pending && out_free && ((skid_count != 3'd0) || arrive);
-  assign load_word = (skid_count != 3'd0) ? skid_word : arrive_word;
+  // The lone first word of a frame that starts on an odd word waits a cycle in the skid buffer
+  // when the entry read behind it waited, so that the frame leaves without a gap.
+  assign start_hold  = SINGLE_PORT && arrive && s3_side.sof && !s3_side.eof && !arrive_pair && !s2_valid;
+
+  assign direct      = out_free && (skid_count == 3'd0) && !start_hold;
+  assign pop         = !link_reset && !abort_pending && out_free && (skid_count != 3'd0);
+  assign push        = arrive && !direct;
+  assign push_second = arrive_second;
+  assign load        = !link_reset && !abort_pending && out_free && ((skid_count != 3'd0) || (arrive && !start_hold));
+  assign load_word   = (skid_count != 3'd0) ? skid_word : arrive_word;
+
+  // ring positions, the single-port skid buffer wrapping at six
+  logic [SKID_BITS-1:0] head_one;
+  logic [SKID_BITS-1:0] tail_one;
+  logic [SKID_BITS-1:0] tail_two;
+  logic [SKID_BITS-1:0] tail_after;
+  logic [SKID_BITS-1:0] second_slot;
+
+  assign head_one    = (SKID_WRAP && (skid_head == SKID_BITS'(SKID_DEPTH - 1))) ? '0 : skid_head + SKID_BITS'(1);
+  assign tail_one    = (SKID_WRAP && (skid_tail == SKID_BITS'(SKID_DEPTH - 1))) ? '0 : skid_tail + SKID_BITS'(1);
+  assign tail_two    = (SKID_WRAP && (tail_one == SKID_BITS'(SKID_DEPTH - 1))) ? '0 : tail_one + SKID_BITS'(1);
+  assign tail_after  = (push_second && push) ? tail_two : tail_one;
+  assign second_slot = push ? tail_one : skid_tail;
 
   // words in the read path and the output register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -531,7 +682,8 @@ module vce_scheduler
     end else if (link_reset) begin
       path_words <= {2'd0, out_valid && !xbar_out_ready};
     end else begin
-      path_words <= path_words + {2'd0, issue || (abort_pending && out_free)} - {2'd0, accept};
+      path_words <= path_words + {2'd0, issue || (abort_pending && out_free)} + {2'd0, issue && issue_pair}
+                  - {2'd0, accept};
     end
   end
 
@@ -569,13 +721,16 @@ module vce_scheduler
         if (arrive) begin
           skid[skid_tail] <= arrive_word;
         end
-        if (push) begin
-          skid_tail <= skid_tail + 2'd1;
+        if (push_second) begin
+          skid[second_slot] <= second_word;
+        end
+        if (push || push_second) begin
+          skid_tail <= tail_after;
         end
         if (pop) begin
-          skid_head <= skid_head + 2'd1;
+          skid_head <= head_one;
         end
-        skid_count <= skid_count + {2'd0, push} - {2'd0, pop};
+        skid_count <= skid_count + {2'd0, push} + {2'd0, push_second} - {2'd0, pop};
         if (load) begin
           out_valid <= 1'b1;
           out_word  <= load_word;
@@ -627,7 +782,7 @@ module vce_scheduler
       sd_insert_did     <= '0;
       sd_insert_channel <= '0;
     end else begin
-      out_new   <= out_free && !link_reset && (abort_pending || (skid_count != 3'd0) || arrive);
+      out_new   <= out_free && !link_reset && (abort_pending || (skid_count != 3'd0) || (arrive && !start_hold));
       sd_insert <= 1'b0;
       if (frame_start) begin
         frame_lp          <= out_word.side.lp;

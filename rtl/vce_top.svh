@@ -165,6 +165,8 @@
   logic [7:0]       buf_write_en;
   logic [9:0]       buf_write_addr;
   logic [31:0]      buf_write_data;
+  logic [31:0]      buf_write_held;
+  logic [1:0]       buf_write_mask;
   logic [2:0]       open_channel;
   logic [2:0]       open_vc;
   logic [7:0]       open_route;
@@ -186,6 +188,9 @@
   logic [7:0]       buf_read_en;
   logic [9:0]       buf_read_addr;
   logic [31:0]      buf_read_data;
+  logic [31:0]      buf_read_second;
+  logic             buf_read_half;
+  logic             buf_read_wait;
   logic             sd_insert;
   logic [23:0]      sd_insert_did;
   logic [2:0]       sd_insert_channel;
@@ -366,7 +371,9 @@
     .ev_sd_full         (ev_sd_full)
   );
 
-  vce_buf_write u_buf_write (
+  vce_buf_write #(
+    .SINGLE_PORT (BUFFER_SINGLE_PORT)
+  ) u_buf_write (
     .clk                 (core_gclk),
     .rst_n               (core_rst_sync_n),
     .link_reset          (link_reset),
@@ -392,6 +399,8 @@
     .buf_write_en        (buf_write_en),
     .buf_write_addr      (buf_write_addr),
     .buf_write_data      (buf_write_data),
+    .buf_write_held      (buf_write_held),
+    .buf_write_mask      (buf_write_mask),
     .open_valid          (open_valid),
     .open_channel        (open_channel),
     .open_vc             (open_vc),
@@ -409,15 +418,22 @@
     .ev_rx_frame         (ev_rx_frame)
   );
 
-  vce_buffer u_buffer (
-    .clk            (core_gclk),
-    .rst_n          (core_rst_sync_n),
-    .buf_write_en   (buf_write_en),
-    .buf_write_addr (buf_write_addr),
-    .buf_write_data (buf_write_data),
-    .buf_read_en    (buf_read_en),
-    .buf_read_addr  (buf_read_addr),
-    .buf_read_data  (buf_read_data)
+  vce_buffer #(
+    .SINGLE_PORT (BUFFER_SINGLE_PORT)
+  ) u_buffer (
+    .clk             (core_gclk),
+    .rst_n           (core_rst_sync_n),
+    .buf_write_en    (buf_write_en),
+    .buf_write_addr  (buf_write_addr),
+    .buf_write_data  (buf_write_data),
+    .buf_write_held  (buf_write_held),
+    .buf_write_mask  (buf_write_mask),
+    .buf_read_en     (buf_read_en),
+    .buf_read_addr   (buf_read_addr),
+    .buf_read_half   (buf_read_half),
+    .buf_read_data   (buf_read_data),
+    .buf_read_second (buf_read_second),
+    .buf_read_wait   (buf_read_wait)
   );
 
   vce_desc_queue u_desc_queue (
@@ -435,7 +451,9 @@
   );
 
   // scheduler and crossbar output
-  vce_scheduler u_scheduler (
+  vce_scheduler #(
+    .SINGLE_PORT (BUFFER_SINGLE_PORT)
+  ) u_scheduler (
     .clk                 (core_gclk),
     .rst_n               (core_rst_sync_n),
     .link_reset          (link_reset),
@@ -462,7 +480,10 @@
     .fence_open          (fence_open),
     .buf_read_en         (buf_read_en),
     .buf_read_addr       (buf_read_addr),
+    .buf_read_half       (buf_read_half),
     .buf_read_data       (buf_read_data),
+    .buf_read_second     (buf_read_second),
+    .buf_read_wait       (buf_read_wait),
     .frame_done          (frame_done),
     .frame_done_channel  (frame_done_channel),
     .frame_done_redirect (frame_done_redirect),
