@@ -2,6 +2,7 @@ module vce_csr
   import vce_pkg::*;
 #(
   parameter int SD_ENTRIES = 32,
+  parameter bit SINGLE_PORT = 1'b0,
   parameter logic [31:0] BLOCK_ID = '0,
   parameter logic [7:0] BASE_REVISION = '0,
   parameter logic [3:0] METAL_REVISION = 4'd0
@@ -311,6 +312,12 @@ module vce_csr
       end
     end
     if (at_tx_credit && (access_wdata[5:0] > 6'(CREDIT_MAX))) begin
+      refuse_now = 1'b1;
+    end
+    // The single-port buffer keeps its entry rotation only in regions that start on a multiple of
+    // 8 words. Their ends are rounded up to one, which passes word 8191 only where the end itself
+    // does, so the end check is the same.
+    if (SINGLE_PORT && at_region_base && (access_wdata[2:0] != 3'd0)) begin
       refuse_now = 1'b1;
     end
   end
