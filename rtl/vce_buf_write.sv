@@ -121,6 +121,9 @@ module vce_buf_write #(
   // macro and row of a write
   logic [7:0] write_select;
   logic [9:0] write_row;
+  logic       write_deferred;
+  logic       flush;
+  logic [9:0] flush_row;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,9 +169,13 @@ module vce_buf_write #(
       close_bad      <= 1'b0;
       close_eof_code <= '0;
     end else begin
-      buf_write_data <= wr_data;
+      if (!write_deferred) begin
+        buf_write_data <= wr_data;
+      end
       if (word_write) begin
-        buf_write_addr <= write_row;
+        if (!write_deferred) begin
+          buf_write_addr <= write_row;
+        end
         next_pointer   <= address_next;
         if (wr_first) begin
           open_channel  <= wr_channel;
@@ -186,27 +193,44 @@ module vce_buf_write #(
         close_bad      <= wr_bad;
         close_eof_code <= wr_eof_code;
       end
+      if (flush) begin
+        buf_write_addr <= flush_row;
+      end
     end
   end
 
   // An even word waits in the holding register and is written with its odd partner as one entry.
   // A frame that starts on an odd word writes it alone, and one that closes with its even word
   // held writes that word alone, each under the bit mask of its half.
+  // A frame closed by the next frame's SOF can have its held word written in the cycle before that
+  // next frame's first word. Where that word is odd and in the same macro, its write waits a cycle,
+  // so that no macro is written in two cycles in a row and a read never waits twice.
   if (SINGLE_PORT) begin : g_entry
     logic [3:0]  hold_select;
+    logic [9:0]  hold_row;
     logic [31:0] hold_data;
+    logic [3:0]  defer_select;
+    logic        defer_now;
+    logic [3:0]  word_macro;
+
+    assign word_macro = 4'd1 << word_address[2:1];
+    assign defer_now  = word_write && word_address[0] && (hold_select == 4'd0)
+                     && ((buf_write_en[3:0] & word_macro) != 4'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         hold_select    <= '0;
+        defer_select   <= '0;
         buf_write_mask <= '0;
       end else if (link_reset) begin
         hold_select    <= '0;
+        defer_select   <= '0;
         buf_write_mask <= '0;
       end else begin
-        buf_write_mask <= {word_write, hold_select != 4'd0};
+        defer_select   <= defer_now ? word_macro : 4'd0;
+        buf_write_mask <= write_deferred ? 2'b10 : {word_write, hold_select != 4'd0};
         if (word_write) begin
-          hold_select <= word_address[0] ? 4'd0 : (4'd1 << word_address[2:1]);
+          hold_select <= word_address[0] ? 4'd0 : word_macro;
         end else if (close_write) begin
           hold_select <= 4'd0;
         end
@@ -215,19 +239,28 @@ module vce_buf_write #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        hold_row  <= '0;
         hold_data <= '0;
       end else if (word_write && !word_address[0]) begin
+        hold_row  <= write_row;
         hold_data <= wr_data;
       end
     end
 
-    assign write_select   = (word_write && word_address[0]) ? (8'd1 << word_address[2:1])
-                          : (close_write ? {4'd0, hold_select} : 8'd0);
+    assign write_deferred = defer_select != 4'd0;
+    assign write_select   = write_deferred ? {4'd0, defer_select}
+                          : ((word_write && word_address[0] && !defer_now) ? {4'd0, word_macro}
+                          : (close_write ? {4'd0, hold_select} : 8'd0));
     assign write_row      = word_address[12:3];
+    assign flush          = close_write && (hold_select != 4'd0);
+    assign flush_row      = hold_row;
     assign buf_write_held = hold_data;
   end else begin : g_word
     assign write_select   = word_write ? (8'd1 << word_address[12:10]) : 8'd0;
     assign write_row      = word_address[9:0];
+    assign write_deferred = 1'b0;
+    assign flush          = 1'b0;
+    assign flush_row      = '0;
     assign buf_write_held = '0;
     assign buf_write_mask = '0;
   end
