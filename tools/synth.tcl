@@ -77,12 +77,14 @@ proc port_registers_to_q_n {netlist} {
     lappend outputs $name
   }
   set inverters {}
+  set inverter_input [dict create]
   foreach {block inverter_cell name pins} [regexp -all -inline {\n  (sg13g2_inv_\d+) (\S+) +\(\n([^;]*)\);} $text] {
     if {![regexp {\.Y\(([^()]*)\)} $pins -> out] || ![regexp {\.A\(([^()]*)\)} $pins -> in]} {
       error "synthesis: inverter $name has no Y or A"
     }
     set out [string trim $out]
     set in [string trim $in]
+    dict set inverter_input $out $in
     if {[regexp {^([A-Za-z_][A-Za-z0-9_]*)(\[\d+\])?$} $out -> base] && $base in $outputs} {
       lappend inverters [list $name $block $in $out $inverter_cell]
     }
@@ -93,6 +95,14 @@ proc port_registers_to_q_n {netlist} {
     # the net's pins: the register's Q and the inverter's A, and maybe other loads
     set pins [regexp -all "\\(\\s*[regsub -all {[][\\.$^*+?(){}|]} $in {\\&}]\\s*\\)" $text]
     set at [string first ".Q($in)" $text]
+    # Two inverters in a row from a register's Q are a buffer, which the port may keep.
+    if {$at < 0 && [dict exists $inverter_input $in]} {
+      set source [dict get $inverter_input $in]
+      if {[regexp "\\.Q\\(\\s*[regsub -all {[][\\.$^*+?(){}|]} $source {\\&}]\\s*\\)" $text]} {
+        puts "synthesis: output $out is driven from $source through an inverter pair, kept as a buffer"
+        continue
+      }
+    }
     if {$at < 0} {
       error "synthesis: output $out is driven by inverter $name, whose input $in no register's Q drives"
     }
