@@ -291,14 +291,14 @@ module vce_scheduler
   logic issue_kept;
   logic issue_pair_last;
   logic issue_end;
+  logic pair_stored;
 
   assign start_pair      = SINGLE_PORT && !start_pointer[0] && !(next_frame.closed && (next_frame.length == 10'd1));
-  assign next_pair       = SINGLE_PORT && !cur_next[0] && !issue_last && (cur.closed || (open_words >= cur_index + 10'd3));
-  assign next_kept       = SINGLE_PORT && cur_next[0];
-  assign issue_pair      = start ? start_pair : next_pair;
-  assign issue_kept      = !start && next_kept;
-  assign issue_pair_last = cur.closed && (cur_index_next + 10'd1 == cur.length);
-  assign issue_end       = issue_last || (next_pair && issue_pair_last);
+  assign next_pair  = SINGLE_PORT && !cur_next[0] && !issue_last && (cur.closed || pair_stored);
+  assign next_kept  = SINGLE_PORT && cur_next[0];
+  assign issue_pair = start ? start_pair : next_pair;
+  assign issue_kept = !start && next_kept;
+  assign issue_end  = issue_last || (next_pair && issue_pair_last);
 
   assign start      = next_valid && !busy && !stop_pending && !abort_pending && (start_pair ? space_pair : space)
                     && !buf_read_wait;
@@ -527,6 +527,7 @@ module vce_scheduler
   logic [31:0] arrive_data;
 
   if (SINGLE_PORT) begin : g_entry
+    logic [9:0]  cur_index_after;
     logic        s1_pair;
     logic        s2_pair;
     logic        s3_pair;
@@ -565,12 +566,27 @@ module vce_scheduler
       end
     end
 
-    assign arrive_pair = s3_pair;
+    // the index two words on, so that the pair tests need no adder
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cur_index_after <= 10'd2;
+      end else if (start) begin
+        cur_index_after <= start_pair ? 10'd4 : 10'd3;
+      end else if (issue_next) begin
+        cur_index_after <= cur_index_after + (next_pair ? 10'd2 : 10'd1);
+      end
+    end
+
+    assign pair_stored     = open_words > cur_index_after;
+    assign issue_pair_last = cur.closed && (cur_index_after == cur.length);
+    assign arrive_pair     = s3_pair;
     assign arrive_data = s3_kept ? kept_word : buf_read_data;
   end else begin : g_word
-    assign buf_read_half = 1'b0;
-    assign arrive_pair   = 1'b0;
-    assign arrive_data   = buf_read_data;
+    assign pair_stored     = 1'b0;
+    assign issue_pair_last = 1'b0;
+    assign buf_read_half   = 1'b0;
+    assign arrive_pair     = 1'b0;
+    assign arrive_data     = buf_read_data;
   end
 
   // destination of the frame being read, for the slow-drain count
@@ -663,17 +679,20 @@ module vce_scheduler
   assign load_word   = (skid_count != 3'd0) ? skid_word : arrive_word;
 
   // ring positions, the single-port skid buffer wrapping at six
+  // An entry's two words always go to the tail and the slot after it, so that the slots' write
+  // enables do not wait for xbar_out_ready. Where the first word goes straight to the output, its
+  // slot is passed over.
   logic [SKID_BITS-1:0] head_one;
   logic [SKID_BITS-1:0] tail_one;
   logic [SKID_BITS-1:0] tail_two;
   logic [SKID_BITS-1:0] tail_after;
-  logic [SKID_BITS-1:0] second_slot;
+  logic                 pass_over;
 
-  assign head_one    = (SKID_WRAP && (skid_head == SKID_BITS'(SKID_DEPTH - 1))) ? '0 : skid_head + SKID_BITS'(1);
-  assign tail_one    = (SKID_WRAP && (skid_tail == SKID_BITS'(SKID_DEPTH - 1))) ? '0 : skid_tail + SKID_BITS'(1);
-  assign tail_two    = (SKID_WRAP && (tail_one == SKID_BITS'(SKID_DEPTH - 1))) ? '0 : tail_one + SKID_BITS'(1);
-  assign tail_after  = (push_second && push) ? tail_two : tail_one;
-  assign second_slot = push ? tail_one : skid_tail;
+  assign head_one   = (SKID_WRAP && (skid_head == SKID_BITS'(SKID_DEPTH - 1))) ? '0 : skid_head + SKID_BITS'(1);
+  assign tail_one   = (SKID_WRAP && (skid_tail == SKID_BITS'(SKID_DEPTH - 1))) ? '0 : skid_tail + SKID_BITS'(1);
+  assign tail_two   = (SKID_WRAP && (tail_one == SKID_BITS'(SKID_DEPTH - 1))) ? '0 : tail_one + SKID_BITS'(1);
+  assign tail_after = push_second ? tail_two : tail_one;
+  assign pass_over  = push_second && !push;
 
   // words in the read path and the output register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -722,12 +741,12 @@ module vce_scheduler
           skid[skid_tail] <= arrive_word;
         end
         if (push_second) begin
-          skid[second_slot] <= second_word;
+          skid[tail_one] <= second_word;
         end
         if (push || push_second) begin
           skid_tail <= tail_after;
         end
-        if (pop) begin
+        if (pop || pass_over) begin
           skid_head <= head_one;
         end
         skid_count <= skid_count + {2'd0, push} + {2'd0, push_second} - {2'd0, pop};
