@@ -70,7 +70,7 @@ define fold_in_source
 	$(if $(filter-out $(FOLD_IN_HEAD_METAL),$(3)),$(call fold_in_rewrite,$(FOLD_IN)/$(1)/rtl/helena_vce.sv,METAL_REVISION = 4'"'"'d$(FOLD_IN_HEAD_METAL),METAL_REVISION = 4'"'"'d$(3)))
 	python3 -c "import json, sys; design = json.load(open('design.json')); \
 	  design['files'] = [sys.argv[1] + '/' + path for path in design['files']]; \
-	  design['bench']['defines'] = {'VCE_BASE_REVISION': str(int(sys.argv[2], 16)), 'VCE_METAL_REVISION': str(int(sys.argv[3], 16))}; \
+	  design['bench']['defines'].update({'VCE_BASE_REVISION': str(int(sys.argv[2], 16)), 'VCE_METAL_REVISION': str(int(sys.argv[3], 16))}); \
 	  json.dump(design, open(sys.argv[4], 'w'), indent=2)" $(FOLD_IN)/$(1) $(2) $(3) $(FOLD_IN)/$(1)/design.json
 	python3 -c "$(revision_defines)" $(FOLD_IN)/$(1)/design.json
 endef
