@@ -3118,3 +3118,153 @@ thread count); release 1.3's from run 29, as in the section above.
        minutes; runs 33 (``--release``, 31 checks) and 34, side by side on
        the release commit ``6413f95``, the same
      - SIGNOFF PASS; runs 30 and 31 the same
+
+Derivative helena_vce_sp
+------------------------
+
+``helena_vce_sp`` is a second level for a chip with less room for the port.
+It has the function, ports, clocks, modes, resets and limits of
+``helena_vce`` and stores the same 8,192-word buffer in four single-port
+macros ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (784.48 x 336.46 um) in place of
+the eight two-port 1024x32 macros, half their area. Both levels are built from
+one RTL. ``rtl/helena_vce.sv`` and ``rtl/helena_vce_sp.sv`` each declare their
+top with its own buffer organization (``BUFFER_SINGLE_PORT``), ``ID``, base
+and metal revision, and take the port list and body from ``rtl/vce_top.svh``,
+so that every instance and register has the same name on both levels. The
+units take the organization as the parameter ``SINGLE_PORT`` and keep the
+two-port logic at module scope, so ``helena_vce``'s synthesized netlist is
+the same byte for byte as release 1.4's. The single-port macros stand one
+generate scope lower, at ``u_buffer.g_single_port.g_macro[k].u_sram.u_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``helena_vce``
+     - ``helena_vce_sp``
+   * - ``ID``, first ``REVISION``
+     - ``56434531``, ``00001200``
+     - ``56435331``, ``00001000``
+   * - buffer macros
+     - 8 x 1024 x 32, two-port
+     - 4 x 1024 x 64, single-port
+   * - macro area, all ten or six SRAMs
+     - 2,237,732 um2
+     - 1,180,178 um2
+   * - capture flops
+     - 8 x 32
+     - 4 x 64
+   * - reader's path limit, skid buffer
+     - 5 words, 4 words
+     - 7 words, 6 words
+
+Address map and regions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A buffer word ``w[12:0]`` is half ``w[0]`` of entry ``w[12:1]``, and the entry
+lies in macro ``w[2:1]`` at row ``w[12:3]``, so consecutive entries rotate
+over the four macros and a frame written at one word a cycle takes each macro
+for one cycle in eight. Regions, frame packing, descriptors and credits stay
+in words. Each region starts on a multiple of 8 words and its end is rounded
+up to the next one, ``(base + size - 1) | 7``, so that a frame that wraps keeps
+the rotation (review row DR26). The register port refuses a ``REGION_BASE``
+off the rule. The check that a region ends by word 8191 needs no change,
+because a rounded end passes word 8191 exactly where the unrounded one does.
+
+Writer
+~~~~~~
+
+The writer holds an even word for one cycle in ``u_buf_write.g_entry.hold_data``
+and writes it with its odd partner as one entry, the held word in bits 31:0
+and the odd word in bits 63:32. A half entry is written alone, with the bit
+mask, only where a frame starts on an odd word or ends on an even one: the
+held word of the last entry is written at the frame's close. Writing each
+word alone with the mask would cost 156.8 pJ a word where whole entries cost
+101.4 pJ (DR28, estimate below). No macro is written in two cycles in a row.
+Where a frame closed by the next frame's SOF leaves its held word to be
+written in the same cycle as that next frame's odd first word, and both fall
+in one macro, the first word's write waits one cycle with its data and row
+held (``u_buf_write.g_entry.defer_select``).
+
+Reader
+~~~~~~
+
+A read returns a whole entry. The reader issues a pair of words in one read
+when the word after the pair is already stored or the frame is closed, and
+keeps the second word for its next issue, which makes no macro access. At
+the writer's heels it reads the even word alone and keeps the odd one from
+the same read. The reader stays one word behind the writer, as on
+``helena_vce``, so that the close can still mark the last word. An odd word
+is written in the cycle in which the writer counts it, so every word that
+the reader may take is already in a macro, and no bypass from the holding
+register is needed: the hold adds no cut-through latency.
+
+A macro takes one access a cycle and the write goes first: the macro's
+enable is the OR of the write and read selects, its row the write's row when
+it writes. A read that meets a write in its macro raises ``buf_read_wait``,
+the AND of the writer's and the reader's registered macro selects, and the
+scheduler holds that read's select, row, half and first stage for the next
+cycle. This is a path of one cycle, not a multicycle path. Since no macro is
+written in two cycles in a row, a read waits at most one cycle (a bench
+assertion). The reader's path limit is 7 words and its skid buffer 6, two
+words more than on ``helena_vce``, so the reader runs two words ahead of the
+crossbar before a wait, not after it (DR27). A frame that starts on an odd
+word has a lone first word, and where the entry read behind it waits, that
+word stays one cycle in the skid buffer, so the frame leaves without a gap.
+
+Each macro's 64-bit output is captured by 64 flops without an enable
+(``u_buffer.capture_data[k]``) along its pin edge. The next cycle's 4:1 mux
+takes the macro that was read (``u_buffer.read_select``) and the half that
+was asked for (``u_buffer.g_single_port.read_half_select``). A macro's
+output after a write changes too, and the select never takes it.
+
+Cut-through and credit return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cut-through takes 18 cycles on both levels, and 19 with a late synchronizer
+resolution, within the limit of 20, at every start position and wrap of a
+region of credit 4 (the bench's latency run). Credit return is counted from
+the read of the entry that holds the frame's last word. Where the last word
+is the kept second word of an entry, that read comes one issue earlier, so
+the bench measures 4 cycles on ``helena_vce_sp`` against 2 on ``helena_vce``,
+within the limit of 6.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The typical Liberty views give these energies for each access at the clock
+pin (``internal_power`` of ``A_CLK``, pJ):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - write
+     - read
+     - per word carried
+   * - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 58.92
+     - 48.27
+     - 107.19
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, whole entries
+     - 110.92
+     - 91.83
+     - 101.38
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, each word alone
+     - 110.92
+     - 91.83
+     - 156.84
+
+In run 32 the eight buffer macros took 1.809 mW at the bench workload, which
+at 107.19 pJ a word is 16.9 million words a second, written and read. At
+101.38 pJ a word the four single-port macros take about 1.71 mW, 0.10 mW
+less. Words written alone would cost 2.65 mW, 0.94 mW more, which is why
+entries are written whole; the plan review's figure of about 5 mW for that
+case took the buffer at full rate rather than at the bench workload. The
+holding register, the 64-bit write bus with its mask and the larger skid
+buffer add 193 flops in synthesis (6,279 against 6,086), about 0.4 mW at run
+32's mean of 2.0 uW a flop. The estimate of ``helena_vce_sp`` is therefore
+about 27.1 mW against ``helena_vce``'s 26.84 mW, under the goal of 28.0 mW,
+before its clock tree, which the sign-off measures.
