@@ -1,8 +1,12 @@
-# make ci        what CI runs: lock, design, bench, coverage and mutant checks, the buffer
-#                SRAM model check, the flow through global placement, equivalence, early
-#                sign-off and the floorplan check
-# make signoff   release 1.3: every stage to GDS, the views, the sign-off command, the proofs, the
-#                metal-only stage on the layout, and the own checks with their self-tests
+# make ci        what CI runs: the SRAM model checks, and for each level the lock, design,
+#                bench, coverage and mutant checks, the flow through global placement,
+#                equivalence, early sign-off and the floorplan check
+# make signoff   for each level: every stage to GDS, the views, the sign-off command, the proofs
+#                and the own checks with their self-tests; for helena_vce also release 1.4's
+#                final DEF, the fold-in proof and the metal-only stage on the layout
+#                (LEVELS=helena_vce or LEVELS=helena_vce_sp for one level)
+# make TARGET LEVEL=helena_vce_sp
+#                a stage or check of the derivative; helena_vce without LEVEL
 # make fold-in   the proof that the RTL at release 1.2.1's revision equals release 1.2.1's patched
 #                RTL, built from its release commit, with its two controls
 # make model     the protocol models, outside CI
@@ -21,22 +25,28 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # the fold-in proof of release 1.2.1's change in the RTL, against its release commit
+ifeq ($(LEVEL),helena_vce)
 include flow/fold_in.mk
+else
+.PHONY: fold-in
+fold-in:
+	@echo "fold-in: a proof of helena_vce alone, not $(LEVEL)"; exit 1
+endif
 
 SIGNOFF_CONFIG := signoff/$(FLOW_TOP).toml
-SIGNOFF_OUT := build/signoff
+SIGNOFF_OUT := $(LEVEL_BUILD)/signoff
 # --record or --release for the whole run of make signoff
 SIGNOFF_FLAGS ?=
 
 # the whole sign-off
 include flow/signoff.mk
 
-.PHONY: ci bench-check model revision-defines revision-defines-selftest
+.PHONY: ci ci-level bench-check model revision-defines revision-defines-selftest
 
 # The bench expects REVISION from the defines VCE_BASE_REVISION and VCE_METAL_REVISION of a design
 # file, since a netlist keeps no parameter. They must equal the RTL's BASE_REVISION and
 # METAL_REVISION, read from the design file's own RTL, each found exactly once.
-REVISION_DESIGN ?= design.json
+REVISION_DESIGN ?= $(LEVEL_DESIGN)
 revision_defines = import json, re, sys; design = json.load(open(sys.argv[1])); defines = design['bench'].get('defines', {}); \
   once = lambda found, what: found[0] if len(found) == 1 else sys.exit(f'revision defines: FAIL {what} {len(found)} times'); \
   source = lambda module: once([path for path in design['files'] if path.split('/')[-1] == module], f'{module} is in the file list of {sys.argv[1]}'); \
@@ -53,14 +63,14 @@ revision-defines:
 
 # a copy of the design file with the base revision's define one step off must fail
 revision-defines-selftest:
-	mkdir -p build/revision_defines
+	mkdir -p $(LEVEL_BUILD)/revision_defines
 	python3 -c "import json, sys; design = json.load(open(sys.argv[1])); defines = design['bench']['defines']; \
 	  defines['VCE_BASE_REVISION'] = str(int(defines['VCE_BASE_REVISION']) - 1); \
-	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(REVISION_DESIGN) build/revision_defines/design.json
-	if python3 -c "$(revision_defines)" build/revision_defines/design.json > build/revision_defines/log.txt 2>&1; then \
-	  cat build/revision_defines/log.txt; echo "revision defines: self-test fail: a wrong base revision passed"; exit 1; fi
-	grep "^revision defines: FAIL VCE_BASE_REVISION is " build/revision_defines/log.txt \
-	  || { cat build/revision_defines/log.txt; echo "revision defines: self-test fail: no message on the wrong base revision"; exit 1; }
+	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(REVISION_DESIGN) $(LEVEL_BUILD)/revision_defines/design.json
+	if python3 -c "$(revision_defines)" $(LEVEL_BUILD)/revision_defines/design.json > $(LEVEL_BUILD)/revision_defines/log.txt 2>&1; then \
+	  cat $(LEVEL_BUILD)/revision_defines/log.txt; echo "revision defines: self-test fail: a wrong base revision passed"; exit 1; fi
+	grep "^revision defines: FAIL VCE_BASE_REVISION is " $(LEVEL_BUILD)/revision_defines/log.txt \
+	  || { cat $(LEVEL_BUILD)/revision_defines/log.txt; echo "revision defines: self-test fail: no message on the wrong base revision"; exit 1; }
 	@echo "revision defines: self-test pass: a design file with the base revision one step off failed"
 
 # lock, sources, bench, coverage and mutants, after the revision defines
@@ -69,7 +79,19 @@ bench-check: revision-defines revision-defines-selftest
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/bench \
 	  -j $(TOOL_THREADS) > $(SIGNOFF_OUT)/bench.log 2>&1; status=$$?; tail -15 $(SIGNOFF_OUT)/bench.log; exit $$status
 
-ci: bench-check check-sram-model ci-flow ci-equivalence ci-early check-floorplan
+# The levels of make ci and make signoff, in turn. Each level goes on after a failure of the other,
+# and the target fails at the end.
+LEVELS ?= $(ALL_LEVELS)
+$(foreach level,$(LEVELS),$(if $(filter $(level),$(ALL_LEVELS)),,$(error LEVELS names $(level), not one of $(ALL_LEVELS))))
+levels_each = failed=""; for level in $(LEVELS); do \
+  $(MAKE) --no-print-directory LEVEL=$$level $(1) || failed="$$failed $$level"; done; \
+  test -z "$$failed" || { echo "$(2): failed on$$failed"; exit 1; }; echo "$(2): passed on $(LEVELS)"
+
+# Within a level the bench runs beside the flow, and each part goes on after another fails.
+ci: check-sram-model
+	$(call levels_each,-k -j 2 --output-sync=target ci-level,ci)
+
+ci-level: bench-check ci-flow ci-equivalence ci-early check-floorplan
 
 # protocol models
 model:

@@ -1,5 +1,19 @@
 # setup
-export FLOW_TOP := helena_vce
+# The level that the flow and the checks build: helena_vce, whose settings are those of this file,
+# or helena_vce_sp, whose own file (read at the end) sets what differs from them.
+ALL_LEVELS := helena_vce helena_vce_sp
+LEVEL ?= helena_vce
+$(if $(and $(filter 1,$(words $(LEVEL))),$(filter $(LEVEL),$(ALL_LEVELS))),,$(error LEVEL is $(LEVEL), not one of $(ALL_LEVELS)))
+export FLOW_TOP := $(LEVEL)
+LEVEL_DESIGN := design.json
+LEVEL_BUILD := build
+# the checks that read the settings as a file read this one
+LEVEL_SETTINGS := flow/config.mk
+# the notes with the pin order table of the level's views
+LEVEL_PIN_DOC := doc/integration.rst
+SRAM_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SDC_FILES := $(wildcard constraints/helena_vce.*.sdc)
+
 # The placer, tree builder and router give another layout at another thread count, so every
 # stage that changes the layout runs at this one.
 export LAYOUT_THREADS := 6
@@ -178,3 +192,8 @@ POWER_CHIP_OFFSETS := --offset VDD 100 --offset VSS 300
 
 # metal-only changes: the only cells whose connections a change may rewire
 export ECO_CELLS := spare_* u_csr.g_metal_revision*.u_bit.g_*.u_cell
+
+# the derivative's own settings
+ifneq ($(LEVEL),helena_vce)
+include flow/$(LEVEL).mk
+endif

@@ -1,13 +1,12 @@
-FLOW_BUILD ?= build/flow
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_BUILD ?= $(LEVEL_BUILD)/flow
+$(if $(wildcard $(LEVEL_DESIGN)),,$(error $(LEVEL_DESIGN), the design file of $(LEVEL), not found))
+RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LEVEL_DESIGN))
 
 # the kit's cells as the sign-off reads them, and its SRAMs
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-SRAM_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
-SDC_FILES := $(wildcard constraints/*.sdc)
 
 export FLOW_TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
 export FLOW_CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
@@ -16,7 +15,7 @@ export FLOW_SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM)/lib/$(macro)_slow_1p08V_125C.lib)
 export FLOW_FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(SRAM_MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
-export FLOW_SDC := constraints/helena_vce.func.sdc
+export FLOW_SDC := constraints/$(FLOW_TOP).func.sdc
 export FLOW_RC := $(PLATFORM)/setRC.tcl
 
 export SYNTH_TOP := $(FLOW_TOP)
@@ -33,6 +32,17 @@ export SYNTH_BARRED_CELLS := $(FLOW_BARRED_CELLS)
 KIT_FILES := $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) $(FLOW_SLOW_LIBS) $(FLOW_FAST_LIBS) $(FLOW_RC)
 settings_of = $(foreach name,$(sort $(filter $(1),$(.VARIABLES))),$(name)=$($(name)))
 
+# The checks that read the settings as a file read, on a level other than helena_vce, one that
+# holds every setting of flow/config.mk and of the level's file with the value that the level
+# gives it. It is rewritten only when a value changes.
+ifneq ($(LEVEL_SETTINGS),flow/config.mk)
+level_setting_names := $(sort $(shell sed -n 's/^\(export \)\{0,1\}\([A-Za-z_][A-Za-z0-9_]*\) *[:?]\{0,1\}=.*/\2/p' \
+  flow/config.mk flow/$(LEVEL).mk))
+level_settings_written := $(shell mkdir -p $(dir $(LEVEL_SETTINGS)) \
+  && printf '%s\n' $(foreach name,$(level_setting_names),'export $(name) := $($(name))') > $(LEVEL_SETTINGS).new \
+  && if cmp -s $(LEVEL_SETTINGS).new $(LEVEL_SETTINGS); then rm $(LEVEL_SETTINGS).new; else mv $(LEVEL_SETTINGS).new $(LEVEL_SETTINGS); fi)
+endif
+
 # Each stage depends on a stamp of its inputs' content and settings, which is rewritten only
 # when that changes, so a stage is redone after a change and never for a newer date alone.
 define content_stamp
@@ -46,7 +56,7 @@ FORCE:
 
 # $(1) netlists and DEF files that a stage wrote, $(2) its result: where one of them holds a cell
 # that the settings bar, the stage fails and its result is removed, so that make runs it again
-barred_cells = scripts/barred_cells --settings flow/config.mk $(1) || { rm -f $(2); exit 1; }
+barred_cells = scripts/barred_cells --settings $(LEVEL_SETTINGS) $(1) || { rm -f $(2); exit 1; }
 
 # synthesis
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
@@ -142,6 +152,9 @@ $(FLOW_BUILD)/gds/$(FLOW_TOP).gds: $(FLOW_BUILD)/finish/$(FLOW_TOP).def flow/gds
 	$(call gds_merge,$<,$(@D)/partial.gds,$(@D)/log.txt)
 	mv $(@D)/partial.gds $@
 	grep "^gds:" $(@D)/log.txt
+
+# The metal-only stage serves the released layout of helena_vce alone.
+ifeq ($(LEVEL),helena_vce)
 
 # Metal-only change on the released routed database, in a folder of its own: ECO_CHANGE=eco/NAME
 # takes the connections of eco/NAME.edits into the layout, and eco/NAME.patch (RTL) and
@@ -266,6 +279,13 @@ metal-eco-selftest:
 	  echo "$$refusal" > $(METAL_ECO_FAULTS)/$$fault.refusal; done < $(METAL_ECO_FAULTS)/faults.tsv
 	@$(foreach fault,logic_load no_pin barred $(METAL_ECO_CONNECTION_FAULTS),$(call metal_eco_refused,$(fault)))
 	@echo "metal-eco: self-test pass: all $(words logic_load no_pin barred $(METAL_ECO_CONNECTION_FAULTS)) changes were refused, each with its own error"
+else
+METAL_ECO_TARGETS := metal-eco metal-eco-source metal-eco-equivalence metal-eco-equivalence-control metal-eco-signoff \
+  metal-eco-selftest
+.PHONY: $(METAL_ECO_TARGETS)
+$(METAL_ECO_TARGETS):
+	@echo "$@: the metal-only stage serves helena_vce alone, not $(LEVEL)"; exit 1
+endif
 
 # layout picture
 $(FLOW_BUILD)/detail/$(FLOW_TOP).png: $(FLOW_BUILD)/detail/detail.odb flow/image.tcl
@@ -372,7 +392,7 @@ $(FLOW_BUILD)/equivalence/passed: $(FLOW_BUILD)/equivalence/inputs.sha
 	touch $@
 
 # CI: the flow through global placement with its checks, equivalence, early sign-off and the floorplan targets
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(1) --netlist $(SYNTH_NETLIST) --settings flow/config.mk \
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --def $(1) --netlist $(SYNTH_NETLIST) --settings $(LEVEL_SETTINGS) \
   --lef $(FLOW_TECH_LEF) $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS)
 
 .PHONY: ci-flow ci-equivalence ci-early check-floorplan
@@ -426,8 +446,8 @@ check-floorplan-selftest: place
 
 # hand-off views: abstract, timing models of each mode and corner, netlist, parasitics,
 # constraints and pin order, from the final layout
-VIEWS_BUILD ?= build/views
-VIEWS_SCRATCH ?= build/views_scratch
+VIEWS_BUILD ?= $(LEVEL_BUILD)/views
+VIEWS_SCRATCH ?= $(LEVEL_BUILD)/views_scratch
 VIEWS_MODES := func shift
 VIEWS_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEWS_LIBS_slow_1p08V_125C := $(FLOW_SLOW_LIBS)
@@ -574,7 +594,7 @@ views_check = status=0; \
 
 .PHONY: views views-selftest pin-order
 views: $(VIEWS_FILES) $(VIEWS_PORTS) $(foreach model,$(VIEWS_MODELS),$(VIEWS_SCRATCH)/$(model)/reference.tsv)
-	$(call views_check,$(VIEWS_BUILD),$(VIEWS_SCRATCH)/check.log,doc/integration.rst)
+	$(call views_check,$(VIEWS_BUILD),$(VIEWS_SCRATCH)/check.log,$(LEVEL_PIN_DOC))
 
 # The checks on faulty views, each of which must fail: the router's abstract as written, a fast
 # model that carries the slow corner's values, a model that has lost a port, the router's timing
@@ -584,28 +604,28 @@ views-selftest: views
 	rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)/abstract $(VIEWS_FAULTS)/corners $(VIEWS_FAULTS)/port $(VIEWS_FAULTS)/unmoved
 	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/abstract
 	cp $(VIEWS_SCRATCH)/abstract/abstract.lef $(VIEWS_FAULTS)/abstract/$(FLOW_TOP).lef
-	! { $(call views_check,$(VIEWS_FAULTS)/abstract,$(VIEWS_FAULTS)/abstract.log,doc/integration.rst); }
+	! { $(call views_check,$(VIEWS_FAULTS)/abstract,$(VIEWS_FAULTS)/abstract.log,$(LEVEL_PIN_DOC)); }
 	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/corners
 	sed 's/$(FLOW_TOP)_func_slow_1p08V_125C/$(FLOW_TOP)_func_fast_1p32V_m40C/' $(VIEWS_BUILD)/$(FLOW_TOP)_func_slow_1p08V_125C.lib \
 	  > $(VIEWS_FAULTS)/corners/$(FLOW_TOP)_func_fast_1p32V_m40C.lib
-	! { $(call views_check,$(VIEWS_FAULTS)/corners,$(VIEWS_FAULTS)/corners.log,doc/integration.rst); }
+	! { $(call views_check,$(VIEWS_FAULTS)/corners,$(VIEWS_FAULTS)/corners.log,$(LEVEL_PIN_DOC)); }
 	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/port
 	sed -i 's/pin("link_up")/pin("link_down")/' $(VIEWS_FAULTS)/port/$(FLOW_TOP)_shift_typ_1p20V_25C.lib
-	! { $(call views_check,$(VIEWS_FAULTS)/port,$(VIEWS_FAULTS)/port.log,doc/integration.rst); }
+	! { $(call views_check,$(VIEWS_FAULTS)/port,$(VIEWS_FAULTS)/port.log,$(LEVEL_PIN_DOC)); }
 	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/unmoved
 	for model in $(VIEWS_MODELS); do cp $(VIEWS_SCRATCH)/$$model/$(FLOW_TOP).lib $(VIEWS_FAULTS)/unmoved/$(FLOW_TOP)_$$model.lib; done
-	! { $(call views_check,$(VIEWS_FAULTS)/unmoved,$(VIEWS_FAULTS)/unmoved.log,doc/integration.rst); }
+	! { $(call views_check,$(VIEWS_FAULTS)/unmoved,$(VIEWS_FAULTS)/unmoved.log,$(LEVEL_PIN_DOC)); }
 	grep -q "FAIL .*the model is kinder than the flat timing" $(VIEWS_FAULTS)/unmoved.log
 	mkdir -p $(VIEWS_FAULTS)/notes
 	cp $(filter-out %.spef,$(VIEWS_FILES)) $(VIEWS_FAULTS)/notes
-	grep -v '^``scan_in\[6\]`` ' doc/integration.rst > $(VIEWS_FAULTS)/notes/integration.rst
-	! { $(call views_check,$(VIEWS_FAULTS)/notes,$(VIEWS_FAULTS)/notes.log,$(VIEWS_FAULTS)/notes/integration.rst); }
+	grep -v '^``scan_in\[6\]`` ' $(LEVEL_PIN_DOC) > $(VIEWS_FAULTS)/notes/$(notdir $(LEVEL_PIN_DOC))
+	! { $(call views_check,$(VIEWS_FAULTS)/notes,$(VIEWS_FAULTS)/notes.log,$(VIEWS_FAULTS)/notes/$(notdir $(LEVEL_PIN_DOC))); }
 	grep -q "FAIL the pin order table" $(VIEWS_FAULTS)/notes.log
 	@echo "views: each faulty set of views failed its checks"
 
 # the pin order table of the integration notes, written from the pin order view
 pin-order: $(VIEWS_BUILD)/$(FLOW_TOP).pins.tsv
-	VIEWS_PINS=$< VIEWS_DOC=doc/integration.rst tclsh flow/views_pin_doc.tcl
+	VIEWS_PINS=$< VIEWS_DOC=$(LEVEL_PIN_DOC) tclsh flow/views_pin_doc.tcl
 
 # The router's timing models and their figures stay for views-selftest and the notes.
 .SECONDARY: $(foreach model,$(VIEWS_MODELS),$(VIEWS_SCRATCH)/$(model)/$(FLOW_TOP).lib $(VIEWS_SCRATCH)/$(model)/arcs.tsv)
@@ -618,17 +638,19 @@ CLOCK_SKEW_OUT ?= $(FLOW_BUILD)/clock_skew
 .PHONY: clock-skew
 clock-skew: $(CLOCK_SKEW_DEF)
 	mkdir -p $(CLOCK_SKEW_OUT)
-	scripts/clock_skew --def $< --spef-dir $(CLOCK_SKEW_PARASITICS) --out $(CLOCK_SKEW_OUT) --threads $(TOOL_THREADS) \
-	  $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) > $(CLOCK_SKEW_OUT).log 2>&1; status=$$?; cat $(CLOCK_SKEW_OUT).log; exit $$status
+	scripts/clock_skew --def $< --spef-dir $(CLOCK_SKEW_PARASITICS) --config $(SIGNOFF_CONFIG) --settings $(LEVEL_SETTINGS) \
+	  --out $(CLOCK_SKEW_OUT) --threads $(TOOL_THREADS) $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE)) > $(CLOCK_SKEW_OUT).log 2>&1; status=$$?; cat $(CLOCK_SKEW_OUT).log; exit $$status
 
 # A change that clocks a spare flop whose clock the layout leaves on its tie must fail on that
 # flop, at the fast corner alone.
 CLOCK_SKEW_FAULT_SPARE ?= spare_c4r3_sdfrbp_1_0
+CLOCK_SKEW_FAULT_LEAF ?= clkbuf_leaf_203__00739_
 .PHONY: clock-skew-selftest
 clock-skew-selftest: $(CLOCK_SKEW_DEF)
 	mkdir -p $(CLOCK_SKEW_OUT)_fault
-	echo 'move $(CLOCK_SKEW_FAULT_SPARE)/CLK clkbuf_leaf_203__00739_/X' > $(CLOCK_SKEW_OUT)_fault/unmade.edits
-	if scripts/clock_skew --def $< --spef-dir $(CLOCK_SKEW_PARASITICS) --out $(CLOCK_SKEW_OUT)_fault --corners fast \
+	echo 'move $(CLOCK_SKEW_FAULT_SPARE)/CLK $(CLOCK_SKEW_FAULT_LEAF)/X' > $(CLOCK_SKEW_OUT)_fault/unmade.edits
+	if scripts/clock_skew --def $< --spef-dir $(CLOCK_SKEW_PARASITICS) --config $(SIGNOFF_CONFIG) --settings $(LEVEL_SETTINGS) \
+	  --out $(CLOCK_SKEW_OUT)_fault --corners fast \
 	  --threads $(TOOL_THREADS) --change $(CLOCK_SKEW_OUT)_fault/unmade.edits > $(CLOCK_SKEW_OUT)_fault.log 2>&1; then \
 	  echo "clock-skew: self-test fail: the unmade change passed"; exit 1; fi
 	grep "^FAIL .*$(CLOCK_SKEW_FAULT_SPARE)/CLK, which the change clocks, has no clock arrival" $(CLOCK_SKEW_OUT)_fault.log \

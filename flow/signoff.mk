@@ -1,13 +1,27 @@
-# The whole sign-off of the block: the layout and its views, the sign-off command, and beside it
-# the proofs and the metal-only stage on the new base; then the own checks and their self-tests
-# on the layout. Each step runs whatever the others give, and any failure fails the target.
+# The whole sign-off of a level: the layout and its views, the sign-off command, and beside it the
+# proofs and, on helena_vce, the metal-only stage on the new base; then the own checks and their
+# self-tests on the layout. Each step runs whatever the others give, so one run reports every
+# failing class, and any failure fails the target.
 
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/steps
+
+# helena_vce's final DEF is release 1.4's byte for byte (run 32); the derivative has no release yet
+RELEASE_DEF_SHA256_helena_vce := 561fb463ec349a05da812f01ea3bd0aaeec7701a5bef38b06f5adc7634102590
+
+.PHONY: release-def
+release-def:
+	test -n "$(RELEASE_DEF_SHA256_$(LEVEL))" || { echo "release-def: $(LEVEL) has no released DEF"; exit 1; }
+	test -r $(FLOW_BUILD)/finish/$(FLOW_TOP).def || { echo "release-def: FAIL $(FLOW_BUILD)/finish/$(FLOW_TOP).def not found"; exit 1; }
+	digest=$$(sha256sum < $(FLOW_BUILD)/finish/$(FLOW_TOP).def | cut -d ' ' -f 1); \
+	  echo "release-def: $(FLOW_BUILD)/finish/$(FLOW_TOP).def sha256 $$digest"; \
+	  test "$$digest" = "$(RELEASE_DEF_SHA256_$(LEVEL))" \
+	  || { echo "release-def: FAIL the final DEF differs from the released one, $(RELEASE_DEF_SHA256_$(LEVEL))"; exit 1; }
+	@echo "release-def: pass: the final DEF equals the released one"
 
 # the final netlist against the RTL, by the equivalence tool
 .PHONY: base-equivalence
 base-equivalence: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
-	$(call eq_check,build/base_equivalence,$(FLOW_BUILD)/finish/$(FLOW_TOP).v,$(FLOW_BUILD)/synth/stages,$(RTL_FILES),$(EQ_LIBS))
+	$(call eq_check,$(LEVEL_BUILD)/base_equivalence,$(FLOW_BUILD)/finish/$(FLOW_TOP).v,$(FLOW_BUILD)/synth/stages,$(RTL_FILES),$(EQ_LIBS))
 
 # The metal-only stage stays ready on the new base: it refuses every faulty change, and the trial
 # revision change (bit 0 of the metal revision moved to its partner tie) keeps the base layers,
@@ -19,30 +33,45 @@ metal-eco-ready:
 	$(MAKE) --no-print-directory metal-eco-equivalence ECO_CHANGE=eco/trial_revision
 	$(MAKE) --no-print-directory metal-eco-equivalence-control ECO_CHANGE=eco/trial_revision
 
+# The steps of each level. The released DEF, the fold-in proof and the metal-only stage are
+# helena_vce's alone.
+released_level := $(filter helena_vce,$(LEVEL))
+SIGNOFF_PROOFS := base-equivalence register-check $(if $(released_level),fold-in)
+SIGNOFF_CHECKS := clock-skew reset-arrivals spare-cells crosstalk glitch scan-shift reset-x-check check-sram-model \
+  barred-cells check-floorplan
+
 # $(1) step, run in the background with its log in the steps folder; its process id in $(1)_pid
 signoff_background = $(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 & $(1)_pid=$$!;
 # $(1) step: wait for it and show its result lines
 signoff_wait = wait $$$(1)_pid || { checks=1; echo "signoff: $(1) failed"; tail -5 $(SIGNOFF_LOGS)/$(1).log; }; \
   grep -E "^(equivalence|fold-in|register_check|metal-eco|metal_eco|base_layers|views):" $(SIGNOFF_LOGS)/$(1).log | tail -30;
 
-.PHONY: signoff
-signoff: $(FLOW_BUILD)/gds/$(FLOW_TOP).gds $(FLOW_BUILD)/finish/$(FLOW_TOP).png views
+.PHONY: signoff signoff-level
+signoff:
+	$(call levels_each,signoff-level,signoff)
+
+# The layout is made with -k, so that a failure of the views leaves the GDS to the sign-off.
+signoff-level:
 	rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
 	checks=0; \
-	  $(call signoff_background,proofs,base-equivalence fold-in register-check) \
-	  $(call signoff_background,metal,metal-eco-ready) \
+	  $(MAKE) --no-print-directory -k gds routed-image views > $(SIGNOFF_LOGS)/layout.log 2>&1 \
+	    || { checks=1; echo "signoff: the layout or its views failed"; grep -E "^make.*Error|ERROR|FAIL" $(SIGNOFF_LOGS)/layout.log | tail -10; }; \
+	  grep -E "^(gds|views):" $(SIGNOFF_LOGS)/layout.log | tail -5; \
+	  $(if $(released_level),$(MAKE) --no-print-directory release-def || { checks=1; echo "signoff: release-def failed"; };) \
+	  $(call signoff_background,proofs,-k $(SIGNOFF_PROOFS)) \
+	  $(if $(released_level),$(call signoff_background,metal,metal-eco-ready)) \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_TOP) -j $(TOOL_THREADS) \
 	    > $(SIGNOFF_OUT)/$(FLOW_TOP).log 2>&1; \
 	  signoff_status=$$?; tail -40 $(SIGNOFF_OUT)/$(FLOW_TOP).log; \
-	  for check in clock-skew reset-arrivals spare-cells crosstalk glitch scan-shift reset-x-check check-sram-model; do \
+	  for check in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FLOW_BUILD)/finish/$(FLOW_TOP).v || { checks=1; echo "signoff: $$check failed"; }; \
 	  done; \
 	  $(MAKE) --no-print-directory power-breakdown POWER_RUN=$(SIGNOFF_OUT)/$(FLOW_TOP) || { checks=1; echo "signoff: power-breakdown failed"; }; \
-	  $(MAKE) --no-print-directory checks-selftest views-selftest glitch-selftest POWER_RUN=$(SIGNOFF_OUT)/$(FLOW_TOP) \
+	  $(MAKE) --no-print-directory -k checks-selftest views-selftest glitch-selftest POWER_RUN=$(SIGNOFF_OUT)/$(FLOW_TOP) \
 	    CHECK_NETLIST=$(FLOW_BUILD)/finish/$(FLOW_TOP).v > $(SIGNOFF_LOGS)/selftests.log 2>&1 \
 	    || { checks=1; echo "signoff: a self-test failed"; tail -20 $(SIGNOFF_LOGS)/selftests.log; }; \
 	  grep -E "self-test (pass|fail)|each faulty set" $(SIGNOFF_LOGS)/selftests.log; \
 	  $(call signoff_wait,proofs) \
-	  $(call signoff_wait,metal) \
-	  echo "signoff: command exit $$signoff_status, own checks $$([ $$checks -eq 0 ] && echo passed || echo failed)"; \
+	  $(if $(released_level),$(call signoff_wait,metal)) \
+	  echo "signoff: $(LEVEL): command exit $$signoff_status, own checks $$([ $$checks -eq 0 ] && echo passed || echo failed)"; \
 	  test $$signoff_status -eq 0 && test $$checks -eq 0

@@ -1,6 +1,6 @@
 # scan shift and reset checks of a netlist, by default the final netlist that the sign-off checks,
 # with the spare cells that the self-tests' fault cases name
-CHECKS_BUILD ?= build/checks
+CHECKS_BUILD ?= $(LEVEL_BUILD)/checks
 CHECK_NETLIST ?= $(FLOW_BUILD)/finish/$(FLOW_TOP).v
 # A metal-only change's file (eco/NAME.edits), given with its layout's DEF, netlist and
 # parasitics, names the spares that the change uses. None on the base layout.
@@ -15,7 +15,7 @@ CHECK_SCAN_UNMADE_LEAF ?= $(shell grep -m1 -o 'clkbuf_leaf_[0-9A-Za-z_]*' $(CHEC
 RESET_X_FAULT ?= reg_ack_reset
 # registers that must be known after the core reset, by their names under the top: in the RTL of
 # RESET_X_DESIGN and, as a flop's Q, in the netlist
-RESET_X_DESIGN ?= design.json
+RESET_X_DESIGN ?= $(LEVEL_DESIGN)
 RESET_X_RTL_REGISTERS ?=
 RESET_X_NETLIST_REGISTERS ?=
 # A spare flop of the base is never clocked nor reset, so it stays unknown like a named register
@@ -40,33 +40,33 @@ scan_change = $(if $(CHECK_CHANGE),--change $(CHECK_CHANGE))
 
 scan-shift:
 	$(require_simulator)
-	tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift --pdk-root $(PDK_ROOT) \
+	tclsh scripts/scan_shift.tcl prepare --top $(FLOW_TOP) --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift --pdk-root $(PDK_ROOT) \
 	  $(scan_change)
 	$(call check_simulate,$(CHECKS_BUILD)/scan_shift,scan_shift_tb)
 	tclsh scripts/scan_shift.tcl judge --out $(CHECKS_BUILD)/scan_shift
 
 scan-shift-selftest:
 	$(require_simulator)
-	tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_cut --pdk-root $(PDK_ROOT) \
+	tclsh scripts/scan_shift.tcl prepare --top $(FLOW_TOP) --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_cut --pdk-root $(PDK_ROOT) \
 	  --cut-chain $(SCAN_CUT_CHAIN) $(scan_change)
 	$(call check_simulate,$(CHECKS_BUILD)/scan_shift_cut,scan_shift_tb)
 	tclsh scripts/scan_shift.tcl judge --out $(CHECKS_BUILD)/scan_shift_cut --expect-cut 1
-	tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_spare --pdk-root $(PDK_ROOT) \
+	tclsh scripts/scan_shift.tcl prepare --top $(FLOW_TOP) --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_spare --pdk-root $(PDK_ROOT) \
 	  --clock-spare $(SCAN_CLOCKED_SPARE) $(scan_change)
 	$(call check_simulate,$(CHECKS_BUILD)/scan_shift_spare,scan_shift_tb)
 	! tclsh scripts/scan_shift.tcl judge --out $(CHECKS_BUILD)/scan_shift_spare > $(CHECKS_BUILD)/scan_shift_spare/judge.log
 	grep "^scan_shift: fail: 1 scan flops are on no chain" $(CHECKS_BUILD)/scan_shift_spare/judge.log
 	echo 'move $(CHECK_SCAN_UNMADE_SPARE)/CLK $(CHECK_SCAN_UNMADE_LEAF)/X' > $(CHECKS_BUILD)/scan_shift_unmade.edits
-	! tclsh scripts/scan_shift.tcl prepare --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_unmade --pdk-root $(PDK_ROOT) \
+	! tclsh scripts/scan_shift.tcl prepare --top $(FLOW_TOP) --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/scan_shift_unmade --pdk-root $(PDK_ROOT) \
 	  --change $(CHECKS_BUILD)/scan_shift_unmade.edits > $(CHECKS_BUILD)/scan_shift_unmade.log
 	grep "^scan_shift: fail: the change clocks $(CHECK_SCAN_UNMADE_SPARE), whose clock is still on a tie" $(CHECKS_BUILD)/scan_shift_unmade.log
 
 reset-x-check:
 	$(require_simulator)
-	tclsh scripts/reset_x_check.tcl prepare --design rtl --design-list $(RESET_X_DESIGN) --out $(CHECKS_BUILD)/reset_x_rtl \
+	tclsh scripts/reset_x_check.tcl prepare --top $(FLOW_TOP) --design rtl --design-list $(RESET_X_DESIGN) --out $(CHECKS_BUILD)/reset_x_rtl \
 	  --pdk-root $(PDK_ROOT) --registers '$(RESET_X_RTL_REGISTERS)'
 	$(call check_simulate,$(CHECKS_BUILD)/reset_x_rtl,reset_x_tb)
-	tclsh scripts/reset_x_check.tcl prepare --design netlist --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/reset_x_netlist \
+	tclsh scripts/reset_x_check.tcl prepare --top $(FLOW_TOP) --design netlist --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/reset_x_netlist \
 	  --pdk-root $(PDK_ROOT) --registers '$(RESET_X_NETLIST_REGISTERS)'
 	$(call check_simulate,$(CHECKS_BUILD)/reset_x_netlist,reset_x_tb)
 	tclsh scripts/reset_x_check.tcl judge --out $(CHECKS_BUILD)/reset_x_rtl; rtl=$$?; \
@@ -74,11 +74,11 @@ reset-x-check:
 
 reset-x-check-selftest:
 	$(require_simulator)
-	tclsh scripts/reset_x_check.tcl prepare --design netlist --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/reset_x_fault \
+	tclsh scripts/reset_x_check.tcl prepare --top $(FLOW_TOP) --design netlist --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/reset_x_fault \
 	  --pdk-root $(PDK_ROOT) --fault $(RESET_X_FAULT) --registers '$(RESET_X_NETLIST_REGISTERS)'
 	$(call check_simulate,$(CHECKS_BUILD)/reset_x_fault,reset_x_tb)
 	tclsh scripts/reset_x_check.tcl judge --out $(CHECKS_BUILD)/reset_x_fault --expect-fault 1
-	tclsh scripts/reset_x_check.tcl prepare --design netlist --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/reset_x_register \
+	tclsh scripts/reset_x_check.tcl prepare --top $(FLOW_TOP) --design netlist --netlist $(CHECK_NETLIST) --out $(CHECKS_BUILD)/reset_x_register \
 	  --pdk-root $(PDK_ROOT) --fault register_reset \
 	  --registers '$(RESET_X_FAULT_REGISTER) $(filter-out $(RESET_X_FAULT_REGISTER),$(RESET_X_NETLIST_REGISTERS))'
 	$(call check_simulate,$(CHECKS_BUILD)/reset_x_register,reset_x_tb)
@@ -128,9 +128,9 @@ check-sram-model-selftest:
 	$(call sram_model_fault,dropped_write)
 
 # power by group and unit of a sign-off run, against another run with POWER_BEFORE
-POWER_RUN ?= build/signoff/helena_vce
+POWER_RUN ?= $(SIGNOFF_OUT)/$(FLOW_TOP)
 POWER_BEFORE ?=
-POWER_BUILD ?= build/power
+POWER_BUILD ?= $(LEVEL_BUILD)/power
 POWER_FAULTS := $(POWER_BUILD)/faults
 
 power-breakdown:
@@ -209,7 +209,7 @@ RESET_ARRIVALS_RESERVE := --reserve-domain u_$(RESET_TREE_RESERVE_DOMAIN)_reset 
   --reserve-wire $(RESET_TREE_RESERVE_WIRE)
 RESET_ARRIVALS_ROOT_DELAY := u_reg_reset=$(words $(RESET_TREE_ROOT_DELAY_reg)) \
   u_rx_frontend.u_path_reset=$(words $(RESET_TREE_ROOT_DELAY_path)) u_rx_frontend.u_rx_reset=$(words $(RESET_TREE_ROOT_DELAY_rx))
-reset_arrivals = scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) --bounds $(RESET_ARRIVALS_BOUNDS) $(RESET_ARRIVALS_RESERVE) \
+reset_arrivals = scripts/reset_arrivals --config $(SIGNOFF_CONFIG) --fanout $(RESET_TREE_FANOUT) --bounds $(RESET_ARRIVALS_BOUNDS) $(RESET_ARRIVALS_RESERVE) \
   --min-delay $(RESET_ARRIVALS_MIN_DELAY) --root-delay $(RESET_ARRIVALS_ROOT_DELAY) --def $(1) --out $(2)
 
 .PHONY: reset-arrivals reset-arrivals-selftest
@@ -245,7 +245,7 @@ RESET_ARRIVALS_FAULT_NODE ?= reset_core_1_c5r3
 RESET_ARRIVALS_FAULT_CELL ?= $(firstword $(RESET_TREE_BUFFERS))
 
 define reset_arrivals_limit
-	scripts/reset_arrivals --fanout $(RESET_TREE_FANOUT) $(2) --def $< --out $(RESET_ARRIVALS_FAULTS)/$(1) \
+	scripts/reset_arrivals --config $(SIGNOFF_CONFIG) --fanout $(RESET_TREE_FANOUT) $(2) --def $< --out $(RESET_ARRIVALS_FAULTS)/$(1) \
 	  > $(RESET_ARRIVALS_FAULTS)/$(1).log 2>&1 && { echo 'reset-arrivals: self-test fail: the $(1) case passed'; exit 1; }; \
 	  grep '^FAIL .*u_core_reset.*$(3)' $(RESET_ARRIVALS_FAULTS)/$(1).log \
 	  || { echo 'reset-arrivals: self-test fail: the $(1) case did not fail $(3)'; exit 1; }
@@ -363,7 +363,7 @@ CHECK_SPARES_OUT ?= $(CHECKS_BUILD)/spare_cells
 # the release of each core reset tree node at the fast corner, from make reset-arrivals on the same layout
 CHECK_SPARES_RESET_NODES ?= $(RESET_ARRIVALS_OUT)/func_fast.tsv.nodes
 CHECK_SPARES_RESET_BUDGET := $(patsubst u_core_reset=%,%,$(filter u_core_reset=%,$(RESET_ARRIVALS_MIN_DELAY)))
-spare_cells = scripts/spare_cells --def $(1) --settings flow/config.mk --plan $(FLOW_BUILD)/detail/spares.tsv \
+spare_cells = scripts/spare_cells --def $(1) --settings $(LEVEL_SETTINGS) --plan $(FLOW_BUILD)/detail/spares.tsv \
   --kept $(FLOW_BUILD)/finish/spares_kept.tsv --placed $(FLOW_BUILD)/detail/$(FLOW_TOP).def \
   --lef $(FLOW_CELL_LEF) $(FLOW_MACRO_LEFS) --liberty $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   --cdl $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
@@ -528,19 +528,19 @@ endef
 
 .PHONY: barred-cells barred-cells-selftest
 barred-cells: $(BARRED_CELLS_DEF)
-	scripts/barred_cells --settings flow/config.mk $(BARRED_CELLS_NETLIST) $(BARRED_CELLS_DEF)
+	scripts/barred_cells --settings $(LEVEL_SETTINGS) $(BARRED_CELLS_NETLIST) $(BARRED_CELLS_DEF)
 
 barred-cells-selftest: $(BARRED_CELLS_DEF)
 	rm -rf $(BARRED_CELLS_FAULTS) && mkdir -p $(BARRED_CELLS_FAULTS)
-	scripts/barred_cells --settings flow/config.mk $(BARRED_CELLS_NETLIST) $(BARRED_CELLS_DEF) > $(BARRED_CELLS_FAULTS)/intact.log 2>&1 \
+	scripts/barred_cells --settings $(LEVEL_SETTINGS) $(BARRED_CELLS_NETLIST) $(BARRED_CELLS_DEF) > $(BARRED_CELLS_FAULTS)/intact.log 2>&1 \
 	  || { cat $(BARRED_CELLS_FAULTS)/intact.log; echo "barred-cells: self-test fail: the final netlist and DEF failed"; exit 1; }
 	tail -1 $(BARRED_CELLS_FAULTS)/intact.log
 	scripts/register_turn --netlist $(BARRED_CELLS_NETLIST) --register '$(REGISTER_CHECK_FAULT)' --style barred \
 	  --out $(BARRED_CELLS_FAULTS)/barred.v
-	$(call barred_cells_expect_fail,netlist,--settings flow/config.mk $(BARRED_CELLS_FAULTS)/barred.v,$(BARRED_CELLS_FAULTS)/barred.v: $(REGISTER_CHECK_FAULT) is a $(BARRED_CELLS_FAULT_CELL))
+	$(call barred_cells_expect_fail,netlist,--settings $(LEVEL_SETTINGS) $(BARRED_CELLS_FAULTS)/barred.v,$(BARRED_CELLS_FAULTS)/barred.v: $(REGISTER_CHECK_FAULT) is a $(BARRED_CELLS_FAULT_CELL))
 	python3 -c "$(barred_cells_def)" $(BARRED_CELLS_DEF) '$(REGISTER_CHECK_FAULT)' $(BARRED_CELLS_FAULT_CELL) $(BARRED_CELLS_FAULTS)/barred.def
-	$(call barred_cells_expect_fail,def,--settings flow/config.mk $(BARRED_CELLS_FAULTS)/barred.def,$(BARRED_CELLS_FAULTS)/barred.def: $(REGISTER_CHECK_FAULT) is a $(BARRED_CELLS_FAULT_CELL))
-	sed 's/^export SPARE_EXTRA_KIT := /&$(BARRED_CELLS_FAULT_CELL) /' flow/config.mk > $(BARRED_CELLS_FAULTS)/config.mk
+	$(call barred_cells_expect_fail,def,--settings $(LEVEL_SETTINGS) $(BARRED_CELLS_FAULTS)/barred.def,$(BARRED_CELLS_FAULTS)/barred.def: $(REGISTER_CHECK_FAULT) is a $(BARRED_CELLS_FAULT_CELL))
+	sed 's/^export SPARE_EXTRA_KIT := /&$(BARRED_CELLS_FAULT_CELL) /' $(LEVEL_SETTINGS) > $(BARRED_CELLS_FAULTS)/config.mk
 	$(call barred_cells_expect_fail,settings,--settings $(BARRED_CELLS_FAULTS)/config.mk,$(BARRED_CELLS_FAULTS)/config.mk: SPARE_EXTRA_KIT names $(BARRED_CELLS_FAULT_CELL))
 	@echo 'barred-cells: self-test pass: the final netlist and DEF passed, and the netlist and DEF with $(REGISTER_CHECK_FAULT) turned into $(BARRED_CELLS_FAULT_CELL) and the settings with it in a spare kit failed'
 

@@ -19,7 +19,7 @@ proc design_files {path} {
 proc reset_prepare {arguments} {
   global project_root
   set settings [options $arguments [dict create design netlist netlist "" out "" pdk-root [pdk_root] fault "" \
-    design-list design.json registers ""]]
+    design-list design.json top helena_vce registers ""]]
   set out [dict get $settings out]
   file mkdir $out
   foreach stale [glob -nocomplain -directory $out *] {
@@ -103,7 +103,8 @@ proc reset_prepare {arguments} {
   write_lines $out/reset_x_registers.sv $lines
 
   set files [kit_models [dict get $settings pdk-root] $macros]
-  lappend files $out/reset_x_registers.sv [file join $project_root tests reset_x_tb.sv] {*}$design
+  lappend files "+define+VCE_TOP=[dict get $settings top]" $out/reset_x_registers.sv \
+    [file join $project_root tests reset_x_tb.sv] {*}$design
   write_lines $out/files.f $files
   write_lines $out/case.txt $notes
 }

@@ -278,7 +278,8 @@ proc apart_text {spares clocked} {
 
 proc shift_prepare {arguments} {
   global chain_clocks compare_window script_folder
-  set settings [options $arguments [dict create netlist "" out "" pdk-root [pdk_root] cut-chain "" clock-spare "" change ""]]
+  set settings [options $arguments [dict create netlist "" out "" pdk-root [pdk_root] top helena_vce cut-chain "" clock-spare "" \
+    change ""]]
   set netlist [dict get $settings netlist]
   set out [dict get $settings out]
   file mkdir $out
@@ -375,7 +376,8 @@ proc shift_prepare {arguments} {
 
   set macros [lsort -unique [lmap instance [netlist::instances RM_IHPSG13_*] {netlist::cell $instance}]]
   set files [kit_models [dict get $settings pdk-root] $macros]
-  lappend files $out/scan_shift_setup.sv [file join [file dirname $script_folder] tests scan_shift_tb.sv] $simulated
+  lappend files "+define+VCE_TOP=[dict get $settings top]" $out/scan_shift_setup.sv \
+    [file join [file dirname $script_folder] tests scan_shift_tb.sv] $simulated
   write_lines $out/files.f $files
   puts "scan_shift: $scan_flops scan flops, $chained on the chains, [apart_text $spares $clocked], $cycles shift cycles"
 }

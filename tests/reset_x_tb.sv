@@ -61,7 +61,8 @@ module reset_x_tb;
   logic [7:0]  scan_in = 8'd0;
   logic [7:0]  scan_out;
 
-  helena_vce dut (.*);
+  // the level's top, which the check names by VCE_TOP
+  `VCE_TOP dut (.*);
 
   // functional clocks
   initial begin

@@ -55,7 +55,8 @@ module scan_shift_tb;
   logic [7:0]  scan_in = 8'bx;
   logic [7:0]  scan_out;
 
-  helena_vce dut (.*);
+  // the level's top, which the check names by VCE_TOP
+  `VCE_TOP dut (.*);
 
   // shift clocks at 25 MHz, at unrelated phases
   always #(HALF_PERIOD) core_clk = ~core_clk;

@@ -1,0 +1,18 @@
+# Settings of helena_vce_sp where they differ from helena_vce's in flow/config.mk, which reads this
+# file last.
+
+# setup
+LEVEL_DESIGN := design_sp.json
+LEVEL_BUILD := build/sp
+FLOW_BUILD := $(LEVEL_BUILD)/flow
+LEVEL_SETTINGS := $(LEVEL_BUILD)/settings.mk
+LEVEL_PIN_DOC := doc/integration_sp.rst
+SRAM_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+# the level's constraints source helena_vce's
+SDC_FILES := $(wildcard constraints/helena_vce.*.sdc) $(wildcard constraints/helena_vce_sp.*.sdc)
+
+# floorplan
+# The plan's outline estimate (core about 2.30 x 1.43 mm at 1.6:1) until the derivative's own
+# synthesis gives the area that sets it.
+export FLOORPLAN_ROWS := 378
+export FLOORPLAN_SITES := 4788
