@@ -1,4 +1,5 @@
-include = ["signoff/helena_vce.limits.toml", "signoff/helena_vce.power.toml", "signoff/helena_vce.common.toml"]
+include = ["signoff/helena_vce.limits.toml", "signoff/helena_vce.power.toml", "signoff/helena_vce.level.toml",
+  "signoff/helena_vce.common.toml"]
 name = "helena_vce_trial"
 design = "build/metal_eco/$change/design.json"
 
