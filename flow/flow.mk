@@ -1,6 +1,8 @@
 FLOW_BUILD ?= $(LEVEL_BUILD)/flow
 $(if $(wildcard $(LEVEL_DESIGN)),,$(error $(LEVEL_DESIGN), the design file of $(LEVEL), not found))
 RTL_FILES ?= $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(LEVEL_DESIGN))
+# the headers beside the RTL files, which the tops include
+RTL_HEADERS = $(sort $(wildcard $(addsuffix *.svh,$(sort $(dir $(RTL_FILES))))))
 
 # the kit's cells as the sign-off reads them, and its SRAMs
 PDK_ROOT ?= /opt/pdk
@@ -61,7 +63,7 @@ barred_cells = scripts/barred_cells --settings $(LEVEL_SETTINGS) $(1) || { rm -f
 # synthesis
 SYNTH_NETLIST := $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 $(FLOW_BUILD)/synth/inputs.sha: FORCE
-	$(call content_stamp,$(RTL_FILES) $(SYNTH_SCRIPT) $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(RTL_FILES) $(call settings_of,SYNTH_%))
+	$(call content_stamp,$(RTL_FILES) $(RTL_HEADERS) $(SYNTH_SCRIPT) $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(RTL_FILES) $(call settings_of,SYNTH_%))
 
 $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages $@
@@ -385,7 +387,7 @@ endef
 # equivalence of the placed netlist with the RTL
 EQ_LIBS := $(FLOW_SLOW_LIBS)
 $(FLOW_BUILD)/equivalence/inputs.sha: FORCE $(FLOW_BUILD)/place/place.odb
-	$(call content_stamp,$(FLOW_BUILD)/place/$(FLOW_TOP).v $(RTL_FILES) $(EQ_LIBS) tools/tools.mk,$(RTL_FILES) $(call settings_of,EQ_%))
+	$(call content_stamp,$(FLOW_BUILD)/place/$(FLOW_TOP).v $(RTL_FILES) $(RTL_HEADERS) $(EQ_LIBS) tools/tools.mk,$(RTL_FILES) $(call settings_of,EQ_%))
 
 $(FLOW_BUILD)/equivalence/passed: $(FLOW_BUILD)/equivalence/inputs.sha
 	$(call eq_check,$(FLOW_BUILD)/equivalence/run,$(FLOW_BUILD)/place/$(FLOW_TOP).v,$(FLOW_BUILD)/synth/stages,$(RTL_FILES),$(EQ_LIBS))
