@@ -40,8 +40,14 @@ SIGNOFF_PROOFS := base-equivalence register-check $(if $(released_level),fold-in
 SIGNOFF_CHECKS := clock-skew reset-arrivals spare-cells crosstalk glitch scan-shift reset-x-check check-sram-model \
   barred-cells check-floorplan
 
+# The steps after the layout take it as it is, so that a stage that failed there is not run again
+# by each of them, nor beside the sign-off command.
+SIGNOFF_LAYOUT := $(SYNTH_NETLIST) $(foreach stage,floorplan pdn place detail cts route eco,$(FLOW_BUILD)/$(stage)/$(stage).odb) \
+  $(FLOW_BUILD)/finish/$(FLOW_TOP).def $(FLOW_BUILD)/gds/$(FLOW_TOP).gds
+signoff_as_made := $(addprefix -o ,$(SIGNOFF_LAYOUT))
+
 # $(1) step, run in the background with its log in the steps folder; its process id in $(1)_pid
-signoff_background = $(MAKE) --no-print-directory $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 & $(1)_pid=$$!;
+signoff_background = $(MAKE) --no-print-directory $(signoff_as_made) $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 & $(1)_pid=$$!;
 # $(1) step: wait for it and show its result lines
 signoff_wait = wait $$$(1)_pid || { checks=1; echo "signoff: $(1) failed"; tail -5 $(SIGNOFF_LOGS)/$(1).log; }; \
   grep -E "^(equivalence|fold-in|register_check|metal-eco|metal_eco|base_layers|views):" $(SIGNOFF_LOGS)/$(1).log | tail -30;
@@ -57,17 +63,17 @@ signoff-level:
 	  $(MAKE) --no-print-directory -k gds routed-image views > $(SIGNOFF_LOGS)/layout.log 2>&1 \
 	    || { checks=1; echo "signoff: the layout or its views failed"; grep -E "^make.*Error|ERROR|FAIL" $(SIGNOFF_LOGS)/layout.log | tail -10; }; \
 	  grep -E "^(gds|views):" $(SIGNOFF_LOGS)/layout.log | tail -5; \
-	  $(if $(released_level),$(MAKE) --no-print-directory release-def || { checks=1; echo "signoff: release-def failed"; };) \
+	  $(if $(released_level),$(MAKE) --no-print-directory $(signoff_as_made) release-def || { checks=1; echo "signoff: release-def failed"; };) \
 	  $(call signoff_background,proofs,-k $(SIGNOFF_PROOFS)) \
 	  $(if $(released_level),$(call signoff_background,metal,metal-eco-ready)) \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_TOP) -j $(TOOL_THREADS) \
 	    > $(SIGNOFF_OUT)/$(FLOW_TOP).log 2>&1; \
 	  signoff_status=$$?; tail -40 $(SIGNOFF_OUT)/$(FLOW_TOP).log; \
 	  for check in $(SIGNOFF_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(FLOW_BUILD)/finish/$(FLOW_TOP).v || { checks=1; echo "signoff: $$check failed"; }; \
+	    $(MAKE) --no-print-directory $(signoff_as_made) $$check CHECK_NETLIST=$(FLOW_BUILD)/finish/$(FLOW_TOP).v || { checks=1; echo "signoff: $$check failed"; }; \
 	  done; \
-	  $(MAKE) --no-print-directory power-breakdown POWER_RUN=$(SIGNOFF_OUT)/$(FLOW_TOP) || { checks=1; echo "signoff: power-breakdown failed"; }; \
-	  $(MAKE) --no-print-directory -k checks-selftest views-selftest glitch-selftest POWER_RUN=$(SIGNOFF_OUT)/$(FLOW_TOP) \
+	  $(MAKE) --no-print-directory $(signoff_as_made) power-breakdown POWER_RUN=$(SIGNOFF_OUT)/$(FLOW_TOP) || { checks=1; echo "signoff: power-breakdown failed"; }; \
+	  $(MAKE) --no-print-directory $(signoff_as_made) -k checks-selftest views-selftest glitch-selftest POWER_RUN=$(SIGNOFF_OUT)/$(FLOW_TOP) \
 	    CHECK_NETLIST=$(FLOW_BUILD)/finish/$(FLOW_TOP).v > $(SIGNOFF_LOGS)/selftests.log 2>&1 \
 	    || { checks=1; echo "signoff: a self-test failed"; tail -20 $(SIGNOFF_LOGS)/selftests.log; }; \
 	  grep -E "self-test (pass|fail)|each faulty set" $(SIGNOFF_LOGS)/selftests.log; \
