@@ -1,11 +1,11 @@
 --- a/rtl/helena_vce.sv
 +++ b/rtl/helena_vce.sv
-@@ -2,7 +2,7 @@
-   import vce_pkg::*;
- #(
-   parameter int SD_ENTRIES = 24,
+@@ -5,7 +5,7 @@
+   parameter bit BUFFER_SINGLE_PORT = 1'b0,
+   parameter logic [31:0] BLOCK_ID = 32'h56434531,
+   parameter logic [7:0] BASE_REVISION = 8'h14,
 -  parameter logic [3:0] METAL_REVISION = 4'd0
 +  parameter logic [3:0] METAL_REVISION = 4'd1
  ) (
-   input  logic        core_clk,
-   input  logic        rx_clk,
+ `include "vce_top.svh"
+ endmodule

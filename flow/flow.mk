@@ -212,8 +212,8 @@ metal-eco-source:
 	  design['model'] = local(design['model']); \
 	  revision = lambda path, name: (lambda found: int(found[2], 16 if found[1] == 'h' else 10))( \
 	    re.search(name + r\"\s*=\s*\d+'([dh])([0-9a-fA-F]+)\", open(f'{source}/{path}').read())); \
-	  design['bench']['defines'] = {'VCE_BASE_REVISION': str(revision('rtl/vce_pkg.sv', 'BASE_REVISION')), \
-	    'VCE_METAL_REVISION': str(revision('rtl/helena_vce.sv', 'METAL_REVISION'))}; \
+	  design['bench'].setdefault('defines', {}).update({'VCE_BASE_REVISION': str(revision('rtl/helena_vce.sv', 'BASE_REVISION')), \
+	    'VCE_METAL_REVISION': str(revision('rtl/helena_vce.sv', 'METAL_REVISION'))}); \
 	  json.dump(design, open(sys.argv[2], 'w'), indent=2)" $(METAL_ECO_SOURCE) $(METAL_ECO_BUILD)/design.json
 	SYNTH_FILES="$(METAL_ECO_RTL)" $(call synth_run,$(METAL_ECO_BUILD)/synth)
 	$(call barred_cells,$(METAL_ECO_BUILD)/synth/$(FLOW_TOP).v)
