@@ -84,13 +84,17 @@ reset-x-check-selftest:
 	$(call check_simulate,$(CHECKS_BUILD)/reset_x_register,reset_x_tb)
 	tclsh scripts/reset_x_check.tcl judge --out $(CHECKS_BUILD)/reset_x_register --expect-fault 1
 
-# the buffer macro's own model beside the kit's, each from its own library
+# the buffer macros' own models beside the kit's, each from its own library
 SRAM_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SRAM_KIT_FILES := $(SRAM_KIT_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  $(SRAM_KIT_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
+  $(SRAM_KIT_MODELS)/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+  $(SRAM_KIT_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_KIT_MODELS)/RM_IHPSG13_1P_1024x64_c2_bm_bist.v
 SRAM_OWN_MODEL := tb/model/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv
+SRAM_OWN_MODEL_1P := tb/model/RM_IHPSG13_1P_1024x64_c2_bm_bist.sv
+SRAM_OWN_MODELS := $(SRAM_OWN_MODEL) $(SRAM_OWN_MODEL_1P)
 
-# $(1) folder, $(2) own model
+# $(1) folder, $(2) own models
 define sram_model_files
 	rm -rf $(1) && mkdir -p $(1)
 	for file in $(SRAM_KIT_FILES); do test -r $$file || { echo "check-sram-model: kit model $$file not found"; exit 1; }; done
@@ -98,34 +102,45 @@ define sram_model_files
 	  -work kit $(SRAM_KIT_FILES) -work own $(2) > $(1)/files.f
 endef
 
+# the two-port macro, then the single-port one
 check-sram-model:
 	$(require_simulator)
-	$(call sram_model_files,$(CHECKS_BUILD)/sram_model,$(SRAM_OWN_MODEL))
+	$(call sram_model_files,$(CHECKS_BUILD)/sram_model,$(SRAM_OWN_MODELS))
 	$(call check_simulate,$(CHECKS_BUILD)/sram_model,sram_model_config)
 	grep "^sram model:" $(CHECKS_BUILD)/sram_model/sim.log
+	$(call sram_model_files,$(CHECKS_BUILD)/sram_model_1p,$(SRAM_OWN_MODELS))
+	$(call check_simulate,$(CHECKS_BUILD)/sram_model_1p,sram_model_1p_config)
+	grep "^sram model 1p:" $(CHECKS_BUILD)/sram_model_1p/sim.log
 	grep -q "^sram model: pass" $(CHECKS_BUILD)/sram_model/sim.log
+	grep -q "^sram model 1p: pass" $(CHECKS_BUILD)/sram_model_1p/sim.log
 
-# fault cases: a copy of the own model with its read data one cycle late, or with the port A
-# writes to address 3 dropped
+# fault cases: copies of the two-port model with its read data one cycle late, or with the port A writes
+# to address 3 dropped, and of the single-port model with its bit mask ignored, or returning the old entry
+# on a write with a read
 sram_fault_late_read := s/assign B_DOUT = b_out;/logic [31:0] b_late; always @(posedge b_clock) b_late <= b_out; assign B_DOUT = b_late;/
 sram_fault_dropped_write := s/memory\[a_address\] <= a_word;/if (a_address != 3) memory[a_address] <= a_word;/
+sram_fault_mask_ignored := s/a_word = (memory\[a_address\] & ~a_mask) | (a_data & a_mask);/a_word = a_data;/
+sram_fault_old_entry := s/a_out <= a_word;/a_out <= memory[a_address];/
 
+# $(1) fault case, $(2) the own model that it damages, $(3) bench configuration, $(4) the bench's messages
 define sram_model_fault
-	$(call sram_model_files,$(CHECKS_BUILD)/sram_model_$(1),$(CHECKS_BUILD)/sram_model_$(1)/model.sv)
-	sed '$(sram_fault_$(1))' $(SRAM_OWN_MODEL) > $(CHECKS_BUILD)/sram_model_$(1)/model.sv
-	! cmp -s $(SRAM_OWN_MODEL) $(CHECKS_BUILD)/sram_model_$(1)/model.sv || { echo "check-sram-model: the $(1) fault did not apply"; exit 1; }
-	if $(call sim_run,$(CHECKS_BUILD)/sram_model_$(1)/files.f,sram_model_config,$(CHECKS_BUILD)/sram_model_$(1)/sim.log); then \
+	$(call sram_model_files,$(CHECKS_BUILD)/sram_model_$(1),$(subst $(2),$(CHECKS_BUILD)/sram_model_$(1)/model.sv,$(SRAM_OWN_MODELS)))
+	sed '$(sram_fault_$(1))' $(2) > $(CHECKS_BUILD)/sram_model_$(1)/model.sv
+	! cmp -s $(2) $(CHECKS_BUILD)/sram_model_$(1)/model.sv || { echo "check-sram-model: the $(1) fault did not apply"; exit 1; }
+	if $(call sim_run,$(CHECKS_BUILD)/sram_model_$(1)/files.f,$(3),$(CHECKS_BUILD)/sram_model_$(1)/sim.log); then \
 	  echo "check-sram-model: self-test fail: the $(1) model passed"; exit 1; fi
-	grep -E "^sram model: [0-9]+ mismatches" $(CHECKS_BUILD)/sram_model_$(1)/sim.log
-	grep -q -E "sram model: fail: [1-9][0-9]* mismatches" $(CHECKS_BUILD)/sram_model_$(1)/sim.log \
+	grep -E "^$(4): [0-9]+ mismatches" $(CHECKS_BUILD)/sram_model_$(1)/sim.log
+	grep -q -E "$(4): fail: [1-9][0-9]* mismatches" $(CHECKS_BUILD)/sram_model_$(1)/sim.log \
 	  || { echo "check-sram-model: self-test fail: the $(1) model was not found unequal"; exit 1; }
 	echo "check-sram-model: self-test pass: the $(1) model was found unequal"
 endef
 
 check-sram-model-selftest:
 	$(require_simulator)
-	$(call sram_model_fault,late_read)
-	$(call sram_model_fault,dropped_write)
+	$(call sram_model_fault,late_read,$(SRAM_OWN_MODEL),sram_model_config,sram model)
+	$(call sram_model_fault,dropped_write,$(SRAM_OWN_MODEL),sram_model_config,sram model)
+	$(call sram_model_fault,mask_ignored,$(SRAM_OWN_MODEL_1P),sram_model_1p_config,sram model 1p)
+	$(call sram_model_fault,old_entry,$(SRAM_OWN_MODEL_1P),sram_model_1p_config,sram model 1p)
 
 # power by group and unit of a sign-off run, against another run with POWER_BEFORE
 POWER_RUN ?= build/signoff/helena_vce
