@@ -75,6 +75,8 @@
       "tb"
     ],
     "defines": {
+      "VCE_TOP": "helena_vce",
+      "VCE_ID": "1447249201",
       "VCE_BASE_REVISION": "20",
       "VCE_METAL_REVISION": "0"
     },
