@@ -43,6 +43,19 @@ puts [format "floorplan: die %.2f x %.2f um (%.3f:1), core %.2f x %.2f um = %.0f
 puts [format "floorplan: starting utilization without the keep-out %.1f%%, target %s%%" \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keepout_in_core)}] $::env(FLOORPLAN_UTILIZATION)]
 
+# the outline that this netlist gives at the target, for the next freeze
+set aspect $::env(FLOORPLAN_ASPECT)
+set wanted_core [expr {($cell_area + $macro_area) / ($::env(FLOORPLAN_UTILIZATION) / 100.0) + $keepout_in_core}]
+set a $aspect
+set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
+set c [expr {4.0 * $margin * $margin - $wanted_core}]
+set wanted_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set wanted_rows [expr {int(ceil(($wanted_height - 2 * $margin) / $row_height))}]
+set wanted_die_height [expr {$wanted_rows * $row_height + 2 * $margin}]
+set wanted_sites [expr {int(round(($aspect * $wanted_die_height - 2 * $margin) / $site_width))}]
+puts [format "floorplan: at %s%% this netlist gives %d rows and %d sites, a die of %.2f x %.2f um" \
+  $::env(FLOORPLAN_UTILIZATION) $wanted_rows $wanted_sites [expr {$wanted_sites * $site_width + 2 * $margin}] $wanted_die_height]
+
 initialize_floorplan -site $::env(FLOW_SITE) -rows $rows -sites $sites -core_space $margin
 set die [$block getDieArea]
 set die_left [expr {double([$die xMin]) / $dbu}]
@@ -76,13 +89,6 @@ proc macros_of {pattern} {
   return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
 
-set banks [macros_of RM_IHPSG13_2P_1024x32_c2_bm_bist]
-set descriptors [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist]
-set class_maps [macros_of RM_IHPSG13_1P_256x16_c2_bm_bist]
-if {[llength $banks] != 8 || [llength $descriptors] != 1 || [llength $class_maps] != 1} {
-  error "floorplan: expected 8 buffer macros, 1 descriptor and 1 class map SRAM, found [llength $banks], [llength $descriptors], [llength $class_maps]"
-}
-
 # lower left corner on the manufacturing grid, in microns
 set grid [$tech getManufacturingGrid]
 proc place_block {inst x y orient} {
@@ -102,90 +108,10 @@ set core_left [expr {$die_left + $margin}]
 set core_right [expr {$die_left + $die_width - $margin}]
 set core_bottom [expr {$die_bottom + $margin}]
 set core_top [expr {$die_bottom + $die_height - $margin}]
-set bank_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]
-set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
 set macro_halo $::env(FLOORPLAN_MACRO_HALO)
-
-# north row N1 to N4, pins south, flush with the core's top, west and east edges
-set north_gap [expr {($core_width - 4 * $bank_width) / 3.0}]
-if {$north_gap < 2 * $macro_halo} {
-  error "floorplan: the core is too narrow for the north row ($north_gap um gaps)"
-}
-set north_y [expr {$core_top - $bank_height}]
-for {set i 0} {$i < 4} {incr i} {
-  set column($i) [expr {$core_left + $i * ($bank_width + $north_gap)}]
-}
-set column(3) [expr {$core_right - $bank_width}]
-for {set i 0} {$i < 4} {incr i} {
-  place_block [lindex $banks $i] $column($i) $north_y R0
-}
-
-# south row, pins north; S1 joins it east of the keep-out when the core is wide enough
 set keepout_edge [expr {$keepout + $keepout_halo}]
 set keepout_right [expr {$die_left + $keepout_edge}]
 set keepout_top [expr {$die_bottom + $keepout_edge}]
-set south_gap [expr {($core_right - $keepout_right - 4 * $bank_width) / 3.0}]
-if {$south_gap >= 2 * $macro_halo} {
-  puts "floorplan: S1 in the south row east of the keep-out"
-  for {set i 0} {$i < 4} {incr i} {
-    set x [expr {$keepout_right + $i * ($bank_width + $south_gap)}]
-    if {$i == 3} {
-      set x [expr {$core_right - $bank_width}]
-    }
-    place_block [lindex $banks [expr {4 + $i}]] $x $core_bottom MX
-  }
-  set s1_top [expr {$core_bottom + $bank_height}]
-} else {
-  puts "floorplan: S1 raised above the keep-out"
-  place_block [lindex $banks 4] $core_left $keepout_top MX
-  for {set i 1} {$i < 4} {incr i} {
-    place_block [lindex $banks [expr {4 + $i}]] $column($i) $core_bottom MX
-  }
-  set s1_top [expr {$keepout_top + $bank_height}]
-}
-set south_top [expr {$core_bottom + $bank_height}]
-
-# spine: descriptor SRAM at the centre and class map at the west, both with pins north
-set spine_channel $::env(FLOORPLAN_SPINE_CHANNEL)
-set descriptor [lindex $descriptors 0]
-set descriptor_width [expr {double([[$descriptor getMaster] getWidth]) / $dbu}]
-set y [expr {ceil(($south_top + $spine_channel - $core_bottom) / $row_height) * $row_height + $core_bottom}]
-place_block $descriptor [expr {$die_left + ($die_width - $descriptor_width) / 2.0}] $y MX
-
-set class_map [lindex $class_maps 0]
-set class_map_width [expr {double([[$class_map getMaster] getWidth]) / $dbu}]
-set y [expr {ceil(($s1_top + $spine_channel - $core_bottom) / $row_height) * $row_height + $core_bottom}]
-place_block $class_map [expr {$core_left + ($bank_width - $class_map_width) / 2.0}] $y MX
-
-# halos
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-# keep-out with its halo: no rows, no cells, no wires
-set keepout_x [expr {round($keepout_right * $dbu)}]
-set keepout_y [expr {round($keepout_top * $dbu)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMin] >= $keepout_y || [$box xMin] >= $keepout_x} {
-    continue
-  }
-  set name [$row getName]
-  set row_site [$row getSite]
-  set orient [$row getOrient]
-  lassign [$row getOrigin] x y
-  set pitch [$row getSpacing]
-  set skip [expr {int(ceil(double($keepout_x - $x) / $pitch))}]
-  set count [expr {[$row getSiteCount] - $skip}]
-  odb::dbRow_destroy $row
-  if {$count > 0} {
-    odb::dbRow_create $block $name $row_site [expr {$x + $skip * $pitch}] $y $orient HORIZONTAL $count $pitch
-  }
-}
-odb::dbBlockage_create $block [$die xMin] [$die yMin] $keepout_x $keepout_y
-foreach layer [$tech getLayers] {
-  if {[$layer getType] eq "ROUTING"} {
-    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] $keepout_x $keepout_y
-  }
-}
 
 # pins: the listed ports of an edge, spread evenly in the order given, low to high
 proc ports_like {pattern} {
@@ -223,35 +149,39 @@ proc place_edge_pins {edge from to layers patterns} {
 set placed_pins {}
 set horizontal $::env(FLOW_PIN_LAYER_HORIZONTAL)
 set vertical $::env(FLOW_PIN_LAYERS_VERTICAL)
-set spine_bottom [expr {$s1_top + $macro_halo}]
-set spine_top [expr {$north_y - $macro_halo}]
 
-# west, south to north: pcs transmit, rx_clk, pcs receive
-place_edge_pins west $spine_bottom $spine_top $horizontal \
-  {pcs_tx_data* pcs_tx_ctrl* rx_clk pcs_rx_ctrl* pcs_rx_data*}
+# macros and pins of the level
+source [file join [file dirname [info script]] $::env(FLOW_TOP).floorplan.tcl]
 
-# east, south to north: crossbar output, crossbar input
-place_edge_pins east [expr {$south_top + $macro_halo}] $spine_top $horizontal \
-  {xbar_out_valid xbar_out_ready xbar_out_sof xbar_out_eof xbar_out_abort xbar_out_vc* xbar_out_route*
-   xbar_out_sof_code* xbar_out_eof_code* xbar_out_data*
-   xbar_in_valid xbar_in_ready xbar_in_sof xbar_in_eof xbar_in_abort xbar_in_vc* xbar_in_sof_code*
-   xbar_in_eof_code* xbar_in_data*}
+# halos
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# north, west to east, in the gaps between N1 to N4
-for {set i 0} {$i < 3} {incr i} {
-  set gap_from($i) [expr {$column($i) + $bank_width}]
-  set gap_to($i) [expr {$column([expr {$i + 1}])}]
+# keep-out with its halo: no rows, no cells, no wires
+set keepout_x [expr {round($keepout_right * $dbu)}]
+set keepout_y [expr {round($keepout_top * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $keepout_y || [$box xMin] >= $keepout_x} {
+    continue
+  }
+  set name [$row getName]
+  set row_site [$row getSite]
+  set orient [$row getOrient]
+  lassign [$row getOrigin] x y
+  set pitch [$row getSpacing]
+  set skip [expr {int(ceil(double($keepout_x - $x) / $pitch))}]
+  set count [expr {[$row getSiteCount] - $skip}]
+  odb::dbRow_destroy $row
+  if {$count > 0} {
+    odb::dbRow_create $block $name $row_site [expr {$x + $skip * $pitch}] $y $orient HORIZONTAL $count $pitch
+  }
 }
-set centre [expr {$die_left + $die_width / 2.0}]
-place_edge_pins north $gap_from(0) $gap_to(0) $vertical \
-  {rx_rst_n test_mode scan_en scan_in* scan_out*}
-place_edge_pins north $gap_from(1) [expr {$centre - 1.0}] $vertical \
-  {reg_clk reg_rst_n reg_req reg_we reg_ack reg_err reg_addr*}
-place_edge_pins north [expr {$centre - 1.0}] [expr {$centre + 1.0}] $vertical {core_clk}
-place_edge_pins north [expr {$centre + 1.0}] $gap_to(1) $vertical \
-  {core_rst_n stop_req stop_ack link_up}
-place_edge_pins north $gap_from(2) $gap_to(2) $vertical \
-  {reg_wdata* reg_rdata*}
+odb::dbBlockage_create $block [$die xMin] [$die yMin] $keepout_x $keepout_y
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] $keepout_x $keepout_y
+  }
+}
 
 set unplaced [lmap bterm [$block getBTerms] {
   expr {[$bterm getName] in $placed_pins ? [continue] : [$bterm getName]}

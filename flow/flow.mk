@@ -61,7 +61,7 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha
 
 # floorplan, with the scan flops swapped in
 $(FLOW_BUILD)/floorplan/inputs.sha: FORCE $(SYNTH_NETLIST)
-	$(call content_stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/trace.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% FLOORPLAN_% LAYOUT_THREADS))
+	$(call content_stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/$(FLOW_TOP).floorplan.tcl flow/scan.tcl flow/trace.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% FLOORPLAN_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/floorplan/inputs.sha
 	$(call pnr_run,flow/floorplan.tcl,$(SYNTH_NETLIST),$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
