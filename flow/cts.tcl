@@ -68,7 +68,8 @@ foreach macro [$block getInsts] {
   }
   set flops [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
 
-  set loads [lmap iterm $clock_pins {pin_of $iterm}]
+  set pins [lmap iterm $clock_pins {pin_of $iterm}]
+  set leaves {}
   for {set i 0} {$i < [llength $flops]} {incr i 8} {
     set group [lrange $flops $i [expr {$i + 7}]]
     set x 0.0
@@ -81,11 +82,29 @@ foreach macro [$block getInsts] {
     set leaf [insert_buffer -buffer_cell $::env(CTS_LEAF) -location [list $x $y] \
       -load_pins [lmap flop $group {pin_of [$flop findITerm CLK]}] \
       -buffer_name macro${index}_capture -net_name macro${index}_capture]
-    lappend loads [get_pins -of_objects $leaf -filter "direction == input"]
+    lappend leaves [get_pins -of_objects $leaf -filter "direction == input"]
   }
-  set driver [insert_buffer -buffer_cell $::env(CTS_DRIVER) -load_pins $loads \
-    -location [centre_of [[lindex $clock_pins 0] getBBox]] -buffer_name macro${index}_clock -net_name macro${index}_clock]
-  puts "cts: [$macro getName]: driver [get_full_name $driver], [llength $clock_pins] clock pins, [llength $flops] capture flops on leaves, $gated behind clock gates"
+  lassign [centre_of [[lindex $clock_pins 0] getBBox]] clock_x clock_y
+  if {[llength $pins] + [llength $leaves] <= $::env(RESET_TREE_FANOUT)} {
+    set driver [insert_buffer -buffer_cell $::env(CTS_DRIVER) -load_pins [concat $pins $leaves] \
+      -location [list $clock_x $clock_y] -buffer_name macro${index}_clock -net_name macro${index}_clock]
+    puts "cts: [$macro getName]: driver [get_full_name $driver], [llength $clock_pins] clock pins, [llength $flops] capture flops on leaves, $gated behind clock gates"
+    incr index
+    continue
+  }
+
+  # Over the fanout limit, two drivers beside the clock pin share one parent, so that the macro's
+  # clock still comes one leaf ahead of its flops. The west driver takes the clock pins and the
+  # west leaves up to half the loads, the east driver the other leaves.
+  set split [expr {([llength $pins] + [llength $leaves] + 1) / 2 - [llength $pins]}]
+  set west [insert_buffer -buffer_cell $::env(CTS_DRIVER) -load_pins [concat $pins [lrange $leaves 0 [expr {$split - 1}]]] \
+    -location [list [expr {$clock_x - 5.0}] $clock_y] -buffer_name macro${index}_clock_west -net_name macro${index}_clock_west]
+  set east [insert_buffer -buffer_cell $::env(CTS_DRIVER) -load_pins [lrange $leaves $split end] \
+    -location [list [expr {$clock_x + 5.0}] $clock_y] -buffer_name macro${index}_clock_east -net_name macro${index}_clock_east]
+  set driver [insert_buffer -buffer_cell $::env(CTS_DRIVER) \
+    -load_pins [lmap buffer [list $west $east] {get_pins -of_objects $buffer -filter "direction == input"}] \
+    -location [list $clock_x $clock_y] -buffer_name macro${index}_clock -net_name macro${index}_clock]
+  puts "cts: [$macro getName]: drivers [get_full_name $west] and [get_full_name $east] on [get_full_name $driver], [llength $clock_pins] clock pins, [llength $flops] capture flops on leaves, $gated behind clock gates"
   incr index
 }
 
