@@ -44,6 +44,33 @@ proc reset_load {points} {
   return $load
 }
 
+# Load of a net from its driver, the first point, as a rectilinear spanning tree, for a driver
+# that stands apart from its loads.
+proc reset_span_load {points} {
+  set inside [lrange $points 0 0]
+  set outside [lrange $points 1 end]
+  set load 0.0
+  while {[llength $outside]} {
+    set best {}
+    set index 0
+    foreach point $outside {
+      foreach other $inside {
+        set distance [expr {abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1])}]
+        if {![llength $best] || $distance < [lindex $best 0]} {
+          set best [list $distance $index]
+        }
+      }
+      incr index
+    }
+    lassign $best distance index
+    set point [lindex $outside $index]
+    set load [expr {$load + [lindex $point 3] + $distance * $::reset_wire_cap}]
+    lappend inside $point
+    set outside [lreplace $outside $index $index]
+  }
+  return $load
+}
+
 # groups of at most $size points and at most the bound's load, by recursive bisection across the
 # wider side
 proc reset_bisect {points size} {
@@ -284,9 +311,13 @@ foreach domain [lsort -dictionary -index 1 [lmap pair $reset_domains {list [lind
     lappend nodes [list {*}[reset_centre [$iterm getInst]] $iterm [get_property $port capacitance]]
   }
   set buffer_cap [get_property [lindex [get_lib_pins */[lindex $reset_buffers end-1]/A] 0] capacitance]
+  # The root stands beside the synchronizer, which can lie far from the top level's nodes (at
+  # the north pins of a small die), so that level also holds the root's wire within the bound.
+  set root_point [list {*}[reset_centre $gate] {} 0.0]
   set levels {}
   set level 0
-  while {[llength $nodes] > $reset_fanout || [reset_load $nodes] > $reset_bound} {
+  while {[llength $nodes] > $reset_fanout || [reset_load $nodes] > $reset_bound
+         || [reset_span_load [concat [list $root_point] $nodes]] > $reset_bound} {
     incr level
     set made {}
     set index 0
