@@ -45,6 +45,13 @@ export FLOORPLAN_KEEPOUT := 300
 export FLOORPLAN_KEEPOUT_HALO := 20
 export FLOORPLAN_MACRO_HALO := 10
 export FLOORPLAN_SPINE_CHANNEL := 100
+# Buffer macros by row, and the spine's descriptor SRAM and class map. The south row's first macro
+# is raised above the keep-out when the core is too narrow for all four east of it.
+export FLOORPLAN_BUFFER_MACRO := RM_IHPSG13_2P_1024x32_c2_bm_bist
+export FLOORPLAN_NORTH_MACROS := 4
+export FLOORPLAN_SOUTH_MACROS := 4
+export FLOORPLAN_SOUTH_FLUSH := 3
+export FLOORPLAN_SPINE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
 # power grid
 export PDN_RAIL_WIDTH := 0.44

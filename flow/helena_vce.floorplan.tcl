@@ -1,8 +1,10 @@
-set banks [macros_of RM_IHPSG13_2P_1024x32_c2_bm_bist]
-set descriptors [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist]
-set class_maps [macros_of RM_IHPSG13_1P_256x16_c2_bm_bist]
-if {[llength $banks] != 8 || [llength $descriptors] != 1 || [llength $class_maps] != 1} {
-  error "floorplan: expected 8 buffer macros, 1 descriptor and 1 class map SRAM, found [llength $banks], [llength $descriptors], [llength $class_maps]"
+set banks [macros_of $::env(FLOORPLAN_BUFFER_MACRO)]
+lassign $::env(FLOORPLAN_SPINE_MACROS) descriptor_master class_map_master
+set descriptors [macros_of $descriptor_master]
+set class_maps [macros_of $class_map_master]
+set bank_count [expr {$::env(FLOORPLAN_NORTH_MACROS) + $::env(FLOORPLAN_SOUTH_MACROS)}]
+if {[llength $banks] != $bank_count || [llength $descriptors] != 1 || [llength $class_maps] != 1} {
+  error "floorplan: expected $bank_count buffer macros, 1 descriptor and 1 class map SRAM, found [llength $banks], [llength $descriptors], [llength $class_maps]"
 }
 
 set bank_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]

@@ -15,8 +15,6 @@ SIDES = {
 WEST_ORDER = ["pcs_tx_data", "pcs_tx_ctrl", "rx_clk", "pcs_rx_ctrl", "pcs_rx_data"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 CHAIN_CLOCKS = ["core_clk"] * 6 + ["rx_clk", "reg_clk"]
-BUFFER_MACRO = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-SPINE_MACROS = ["RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"]
 
 CLOCK_THROUGH = {"sg13g2_slgcp_1": ("CLK", "GCLK"), "sg13g2_lgcp_1": ("CLK", "GCLK")}
 
@@ -130,15 +128,25 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--netlist", required=True, help="synthesized netlist, for the starting utilization")
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--lef", nargs="+", default=[
+    parser.add_argument("--lef", nargs="+", help="the kit's and the macros' LEF, by default those that the settings name")
+    args = parser.parse_args()
+
+    try:
+        settings = read_settings(args.settings, ("FLOORPLAN_BUFFER_MACRO", "FLOORPLAN_SPINE_MACROS", "FLOORPLAN_NORTH_MACROS",
+                                                 "FLOORPLAN_SOUTH_MACROS", "FLOORPLAN_SOUTH_FLUSH"))
+    except (OSError, ValueError) as error:
+        sys.exit(f"check_floorplan: FAIL {error}")
+    buffer_macro = settings["FLOORPLAN_BUFFER_MACRO"]
+    spine_macros = settings["FLOORPLAN_SPINE_MACROS"].split()
+    north_count = int(settings["FLOORPLAN_NORTH_MACROS"])
+    south_count = int(settings["FLOORPLAN_SOUTH_MACROS"])
+    south_flush = int(settings["FLOORPLAN_SOUTH_FLUSH"])
+    lefs = args.lef or [
         f"{os.environ.get('FLOW_HOME', '')}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
         f"{os.environ.get('FLOW_HOME', '')}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"] + [
         f"{os.environ.get('PDK_ROOT', '')}/ihp-sg13g2/libs.ref/sg13g2_sram/lef/{name}.lef"
-        for name in [BUFFER_MACRO] + SPINE_MACROS])
-    args = parser.parse_args()
-
-    settings = read_settings(args.settings)
-    sizes, outputs = read_lef(args.lef)
+        for name in [buffer_macro] + spine_macros]
+    sizes, outputs = read_lef(lefs)
     design = read_def(args.def_file)
     dbu = design["dbu"]
     die_x0, die_y0, die_x1, die_y1 = design["die"]
@@ -153,7 +161,7 @@ def main():
     check.expect(all(abs(a - b) < 1 for a, b in zip(row_box, core)),
                  f"outline: rows span {[v / dbu for v in row_box]}, not the core {[v / dbu for v in core]}")
     aspect = (die_x1 - die_x0) / (die_y1 - die_y0)
-    site_width, row_height = read_site(args.lef, settings["FLOW_SITE"])
+    site_width, row_height = read_site(lefs, settings["FLOW_SITE"])
     frozen = (int(settings["FLOORPLAN_SITES"]) * site_width + 2 * margin / dbu,
               int(settings["FLOORPLAN_ROWS"]) * row_height + 2 * margin / dbu)
     die_size = ((die_x1 - die_x0) / dbu, (die_y1 - die_y0) / dbu)
@@ -198,25 +206,38 @@ def main():
         check.expect(not (row[0] < keepout_box[2] and row[1] < keepout_box[3]),
                      f"keep-out: a row starts in it at {row[0] / dbu} {row[1] / dbu}")
 
-    # macros
-    banks = sorted((c["y"], c["x"], c["orient"], n) for n, c in design["components"].items() if c["master"] == BUFFER_MACRO)
-    check.expect(len(banks) == 8, f"macros: {len(banks)} buffer macros")
-    bank_width, bank_height = [v * dbu for v in sizes[BUFFER_MACRO]]
+    # Buffer macros: the north row in R0 (pins south) flush with the north core edge from its west
+    # to its east end, with equal gaps; the south row in MX (pins north), flush with the south core
+    # edge or above the keep-out. The spine's macros lie between the rows with pins north.
+    banks = sorted((c["y"], c["x"], c["orient"], n) for n, c in design["components"].items() if c["master"] == buffer_macro)
+    check.expect(len(banks) == north_count + south_count, f"macros: {len(banks)} buffer macros")
+    bank_width, bank_height = [v * dbu for v in sizes[buffer_macro]]
     north = [b for b in banks if abs(b[0] + bank_height - core[3]) < 1]
-    check.expect(len(north) == 4, f"macros: {len(north)} buffer macros flush with the north core edge")
+    check.expect(len(north) == north_count, f"macros: {len(north)} buffer macros flush with the north core edge")
     check.expect(all(b[2] == "N" for b in north), "macros: a north row macro is not R0")
     north_x = sorted(b[1] for b in north)
     gaps = [north_x[i + 1] - north_x[i] - bank_width for i in range(len(north_x) - 1)]
-    check.expect(len(gaps) == 3 and max(gaps) - min(gaps) <= 10, f"macros: north row gaps {[g / dbu for g in gaps]}")
+    check.expect(len(gaps) == north_count - 1 and (not gaps or max(gaps) - min(gaps) <= 10),
+                 f"macros: north row gaps {[g / dbu for g in gaps]}")
+    if north_x:
+        check.expect(abs(north_x[0] - core[0]) < 1 and abs(north_x[-1] + bank_width - core[2]) < 1,
+                     "macros: the north row does not reach both ends of the core")
     south = [b for b in banks if b not in north]
     check.expect(all(b[2] == "FS" for b in south), "macros: a south row macro is not MX")
-    check.expect(sum(abs(b[0] - core[1]) < 1 for b in south) >= 3, "macros: fewer than three flush with the south core edge")
+    flush = sum(abs(b[0] - core[1]) < 1 for b in south)
+    check.expect(flush >= south_flush, f"macros: {flush} flush with the south core edge, fewer than {south_flush}")
     for b in south:
         if abs(b[0] - core[1]) >= 1:
             check.expect(b[0] >= keepout_box[3], f"macros: {b[3]} neither flush south nor clear of the keep-out")
-    for master in SPINE_MACROS:
+    south_top = max((b[0] + bank_height for b in south if abs(b[0] - core[1]) < 1), default=core[1])
+    north_bottom = min((b[0] for b in north), default=core[3])
+    for master in spine_macros:
         found = [c for c in design["components"].values() if c["master"] == master]
         check.expect(len(found) == 1 and found[0]["orient"] == "FS", f"macros: {master} is not placed once with pins north")
+        if len(found) == 1:
+            height = sizes[master][1] * dbu
+            check.expect(found[0]["y"] >= south_top and found[0]["y"] + height <= north_bottom,
+                         f"macros: {master} is not in the spine between the rows")
     for name, component in design["components"].items():
         if component["master"].startswith("RM_IHPSG13"):
             check.expect(component["status"] == "FIXED", f"macros: {name} is {component['status']}")
@@ -250,6 +271,10 @@ def main():
     clock = design["pins"].get("core_clk")
     if clock and clock["x"] is not None:
         check.expect(abs(clock["x"] - (die_x0 + die_x1) / 2) < 5 * dbu, "pins: core_clk is not at the north centre")
+    for name, pin in design["pins"].items():
+        if pin["x"] is not None and not pin["special"] and side(pin) == "north":
+            check.expect(not any(x < pin["x"] < x + bank_width for x in north_x),
+                         f"pins: {name} lies over a north row macro, not in a gap")
 
     # routing layers and supply layers
     low, high = settings["FLOW_SIGNAL_LAYERS"].split("-")
