@@ -44,33 +44,6 @@ proc reset_load {points} {
   return $load
 }
 
-# Load of a net from its driver, the first point, as a rectilinear spanning tree, for a driver
-# that stands apart from its loads.
-proc reset_span_load {points} {
-  set inside [lrange $points 0 0]
-  set outside [lrange $points 1 end]
-  set load 0.0
-  while {[llength $outside]} {
-    set best {}
-    set index 0
-    foreach point $outside {
-      foreach other $inside {
-        set distance [expr {abs([lindex $point 0] - [lindex $other 0]) + abs([lindex $point 1] - [lindex $other 1])}]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-          set best [list $distance $index]
-        }
-      }
-      incr index
-    }
-    lassign $best distance index
-    set point [lindex $outside $index]
-    set load [expr {$load + [lindex $point 3] + $distance * $::reset_wire_cap}]
-    lappend inside $point
-    set outside [lreplace $outside $index $index]
-  }
-  return $load
-}
-
 # groups of at most $size points and at most the bound's load, by recursive bisection across the
 # wider side
 proc reset_bisect {points size} {
@@ -311,13 +284,9 @@ foreach domain [lsort -dictionary -index 1 [lmap pair $reset_domains {list [lind
     lappend nodes [list {*}[reset_centre [$iterm getInst]] $iterm [get_property $port capacitance]]
   }
   set buffer_cap [get_property [lindex [get_lib_pins */[lindex $reset_buffers end-1]/A] 0] capacitance]
-  # The root stands beside the synchronizer, which can lie far from the top level's nodes (at
-  # the north pins of a small die), so that level also holds the root's wire within the bound.
-  set root_point [list {*}[reset_centre $gate] {} 0.0]
   set levels {}
   set level 0
-  while {[llength $nodes] > $reset_fanout || [reset_load $nodes] > $reset_bound
-         || [reset_span_load [concat [list $root_point] $nodes]] > $reset_bound} {
+  while {[llength $nodes] > $reset_fanout || [reset_load $nodes] > $reset_bound} {
     incr level
     set made {}
     set index 0
@@ -389,13 +358,54 @@ proc reset_need {inst} {
   return [list $load $need]
 }
 
+# A root stands beside its synchronizer, which can lie far from the top level's nodes (at the
+# north pins of a small die). A root that must drive more than the largest buffer's bound, once
+# its loads are sized, gets a node of its own at the centre of its loads, which takes them over.
+proc reset_top_node {root} {
+  set net [[$root findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set xs [lmap iterm $loads {lindex [reset_centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $loads {lindex [reset_centre [$iterm getInst]] 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set node [reset_make_buffer [regsub {_root$} [$root getName] _top] [$root getMaster] $x $y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [[$node findITerm X] getNet]
+  }
+  [$node findITerm A] connect $net
+  estimate_parasitics -placement
+  return $node
+}
+
 # Each buffer, from the leaves up, is the smallest whose bound holds what it must drive, and
 # after legalization each one over its bound takes the next size, until none is.
 estimate_parasitics -placement
 dict for {synchronizer built} $reset_built {
-  foreach level [lindex $built 1] {
+  set levels [lindex $built 1]
+  set root [lindex $levels end 0]
+  foreach level $levels {
     foreach buffer $level {
       lassign [reset_need $buffer] load need
+      if {$buffer eq $root && $need > $reset_bound} {
+        set node [reset_top_node $root]
+        lassign [reset_need $node] node_load node_need
+        foreach {cell most} $reset_buffers {
+          if {$node_need <= $most} {
+            $node swapMaster [[ord::get_db] findMaster $cell]
+            break
+          }
+        }
+        dict set reset_built $synchronizer [lreplace $built 1 1 [linsert $levels end-1 [list $node]]]
+        puts [format "reset_tree: %s: the root must drive %.3f pF with the factor, over %.3f pF, so %s (%s) takes its loads" \
+          $synchronizer $need $reset_bound [$node getName] [[$node getMaster] getName]]
+        lassign [reset_need $root] load need
+      }
       set chosen ""
       foreach {cell most} $reset_buffers {
         if {$need <= $most} {
