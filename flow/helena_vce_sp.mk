@@ -16,3 +16,13 @@ SDC_FILES := $(wildcard constraints/helena_vce.*.sdc) $(wildcard constraints/hel
 # synthesis gives the area that sets it.
 export FLOORPLAN_ROWS := 378
 export FLOORPLAN_SITES := 4788
+export FLOORPLAN_BUFFER_MACRO := RM_IHPSG13_1P_1024x64_c2_bm_bist
+export FLOORPLAN_NORTH_MACROS := 2
+export FLOORPLAN_SOUTH_MACROS := 2
+export FLOORPLAN_SOUTH_FLUSH := 2
+
+# reset trees
+# The smaller die gives the core reset tree less wire than helena_vce's, and its least delay at the
+# fast corner was 0.628 ns at placement against the budget of 0.68 ns, so the core root takes a
+# delay cell ahead of it too.
+export RESET_TREE_ROOT_DELAY_core := sg13g2_buf_4 sg13g2_dlygate4sd3_1
