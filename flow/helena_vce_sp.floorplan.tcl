@@ -29,8 +29,10 @@ place_block [lindex $banks 2] $keepout_right $core_bottom MX
 place_block [lindex $banks 3] $south_east $core_bottom MX
 set south_top [expr {$core_bottom + $bank_height}]
 
-# spine: descriptor SRAM at the centre beside the scheduler, class map at the west beside the
-# classifier, both with pins north
+# Spine: the descriptor SRAM at the centre beside the scheduler, and the class map beside the
+# classifier, a channel west of the descriptor SRAM and halfway up the spine, both with pins north.
+# Low at the west end, as on helena_vce, the class map read missed by 8 ps at placement, since the
+# classifier is placed between the receive FIFO and the writer, about 400 um from it.
 set spine_channel $::env(FLOORPLAN_SPINE_CHANNEL)
 set spine_y [expr {ceil(($south_top + $spine_channel - $core_bottom) / $row_height) * $row_height + $core_bottom}]
 set descriptor [lindex $descriptors 0]
@@ -39,7 +41,9 @@ place_block $descriptor [expr {$die_left + ($die_width - $descriptor_width) / 2.
 
 set class_map [lindex $class_maps 0]
 set class_map_width [expr {double([[$class_map getMaster] getWidth]) / $dbu}]
-place_block $class_map [expr {$core_left + ($bank_width - $class_map_width) / 2.0}] $spine_y MX
+set class_map_height [expr {double([[$class_map getMaster] getHeight]) / $dbu}]
+set middle [expr {ceil((($south_top + $north_y - $class_map_height) / 2.0 - $core_bottom) / $row_height) * $row_height + $core_bottom}]
+place_block $class_map [expr {$die_left + ($die_width - $descriptor_width) / 2.0 - $spine_channel - $class_map_width}] $middle MX
 
 set spine_bottom [expr {$south_top + $macro_halo}]
 set spine_top [expr {$north_y - $macro_halo}]
