@@ -589,7 +589,8 @@ views_check = status=0; \
   done; \
   $(foreach model,$(VIEWS_MODELS),$(call views_arcs,$(1)/$(FLOW_TOP)_$(model).lib,$(model),$(basename $(2))_$(model).tsv,1) \
     >> $(2) 2>&1 || status=1;) \
-  VIEWS_PINS=$(1)/$(FLOW_TOP).pins.tsv VIEWS_DOC=$(3) VIEWS_DOC_CHECK=1 tclsh flow/views_pin_doc.tcl >> $(2) 2>&1 || status=1; \
+  VIEWS_PINS=$(1)/$(FLOW_TOP).pins.tsv VIEWS_PIN_VIEW=$(VIEWS_BUILD)/$(FLOW_TOP).pins.tsv VIEWS_DOC=$(3) VIEWS_DOC_CHECK=1 \
+  tclsh flow/views_pin_doc.tcl >> $(2) 2>&1 || status=1; \
   grep "^views:" $(2); test $$status -eq 0
 
 .PHONY: views views-selftest pin-order
@@ -625,7 +626,7 @@ views-selftest: views
 
 # the pin order table of the integration notes, written from the pin order view
 pin-order: $(VIEWS_BUILD)/$(FLOW_TOP).pins.tsv
-	VIEWS_PINS=$< VIEWS_DOC=$(LEVEL_PIN_DOC) tclsh flow/views_pin_doc.tcl
+	VIEWS_PINS=$< VIEWS_PIN_VIEW=$< VIEWS_DOC=$(LEVEL_PIN_DOC) tclsh flow/views_pin_doc.tcl
 
 # The router's timing models and their figures stay for views-selftest and the notes.
 .SECONDARY: $(foreach model,$(VIEWS_MODELS),$(VIEWS_SCRATCH)/$(model)/$(FLOW_TOP).lib $(VIEWS_SCRATCH)/$(model)/arcs.tsv)

@@ -1,5 +1,5 @@
 # comment lines around the table in the notes
-set begin ".. pin order table, written by make pin-order from build/views/helena_vce.pins.tsv"
+set begin ".. pin order table, written by make pin-order from $::env(VIEWS_PIN_VIEW)"
 set end ".. end of the pin order table"
 
 set file [open $::env(VIEWS_PINS)]
