@@ -12,10 +12,11 @@ SRAM_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist 
 SDC_FILES := $(wildcard constraints/helena_vce.*.sdc) $(wildcard constraints/helena_vce_sp.*.sdc)
 
 # floorplan
-# The plan's outline estimate (core about 2.30 x 1.43 mm at 1.6:1) until the derivative's own
-# synthesis gives the area that sets it.
-export FLOORPLAN_ROWS := 378
-export FLOORPLAN_SITES := 4788
+# Outline from the derivative's first synthesis with its single-port buffer: 527,896 um2 of
+# standard cells and 1,180,178 um2 of macros at 53% of the core less the keep-out give a die
+# height of 1453.9 um, 380 rows, and at 1.6:1 a die of 2330.24 x 1456.40 um on whole sites.
+export FLOORPLAN_ROWS := 380
+export FLOORPLAN_SITES := 4813
 export FLOORPLAN_BUFFER_MACRO := RM_IHPSG13_1P_1024x64_c2_bm_bist
 export FLOORPLAN_NORTH_MACROS := 2
 export FLOORPLAN_SOUTH_MACROS := 2
