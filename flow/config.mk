@@ -89,6 +89,8 @@ export PLACE_DENSITY := 0.55
 export PLACE_SEED := 1
 export PLACE_PORT_REGISTERS := pcs_tx_* xbar_out_* xbar_in_ready stop_ack link_up reg_ack reg_err reg_rdata*
 export PLACE_PORT_REGISTER_DISTANCE := 120
+# capture flops of the buffer macros placed along their pin edges by the place stage (1) or by the placer (0)
+export PLACE_CAPTURE_FLOPS := 0
 
 # reset trees
 export RESET_TREE_FANOUT := 8

@@ -22,6 +22,9 @@ export FLOORPLAN_NORTH_MACROS := 2
 export FLOORPLAN_SOUTH_MACROS := 2
 export FLOORPLAN_SOUTH_FLUSH := 2
 
+# placement
+export PLACE_CAPTURE_FLOPS := 1
+
 # reset trees
 # The smaller die gives the core reset tree less wire than helena_vce's, and its least delay at the
 # fast corner was 0.628 ns at placement against the budget of 0.68 ns, so the core root takes a

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] registers.tcl]
 
 # Output registers stand beside their pins, at the free sites nearest each pin, so that the
 # port's wire is short and the long wire lies ahead of the register, inside the cycle. The rows
@@ -34,28 +35,12 @@ proc port_register {bterm} {
   return NULL
 }
 
+# a cell at the free place of least distance from a point, over every row, held there
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set taken [dict create]
-set ports {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] eq "OUTPUT" && [matches_any [$bterm getName] $::env(PLACE_PORT_REGISTERS)]} {
-    lappend ports [list [$bterm getName] $bterm]
-  }
-}
-
-set placed 0
-foreach entry [lsort -dictionary -index 0 $ports] {
-  set bterm [lindex $entry 1]
-  set register [port_register $bterm]
-  if {$register eq "NULL"} {
-    error "place: [$bterm getName] is not driven by a register through buffers"
-  }
-  set width [[$register getMaster] getWidth]
-  set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set pin_x [$pin xCenter]
-  set pin_y [$pin yCenter]
-
-  # the free place of least distance, over every row
+proc place_beside {inst pin_x pin_y} {
+  global block taken site_width
+  set width [[$inst getMaster] getWidth]
   set best {}
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -94,16 +79,67 @@ foreach entry [lsort -dictionary -index 0 $ports] {
     }
   }
   if {![llength $best]} {
-    error "place: no free site for the register of [$bterm getName]"
+    error "place: no free site for [$inst getName]"
   }
   lassign $best cost row x
   dict lappend taken $row [list $x [expr {$x + $width}]]
-  $register setOrient [$row getOrient]
-  $register setLocation $x [[$row getBBox] yMin]
-  $register setPlacementStatus FIRM
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+}
+
+set ports {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [matches_any [$bterm getName] $::env(PLACE_PORT_REGISTERS)]} {
+    lappend ports [list [$bterm getName] $bterm]
+  }
+}
+
+set placed 0
+foreach entry [lsort -dictionary -index 0 $ports] {
+  set bterm [lindex $entry 1]
+  set register [port_register $bterm]
+  if {$register eq "NULL"} {
+    error "place: [$bterm getName] is not driven by a register through buffers"
+  }
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  place_beside $register [$pin xCenter] [$pin yCenter]
   incr placed
 }
 puts "place: $placed output registers beside their pins"
+
+# Where the settings ask for it, the capture flops of each buffer macro stand along its pin edge,
+# each at the free site nearest the output pin that it loads, so that the macro's read, which
+# takes most of the cycle, ends in a short wire and the capture leaves lie in a line. Left to the
+# placer, one capture flop of the derivative stood 702 um from its pin, and the timing-driven
+# placement put inverter pairs on the output nets. helena_vce's placement keeps its capture flops
+# within 30 um of their pins by itself, and its layout stays as released.
+if {$::env(PLACE_CAPTURE_FLOPS)} {
+  set captured 0
+  foreach macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $::env(FLOORPLAN_BUFFER_MACRO)} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$macro getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pins [list [[$iterm getMTerm] getName] $iterm]
+      }
+    }
+    foreach entry [lsort -dictionary -index 0 $pins] {
+      set iterm [lindex $entry 1]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      foreach load [[$iterm getNet] getITerms] {
+        set flop [$load getInst]
+        if {[[$load getMTerm] getName] eq "D" && [is_flop [$flop getMaster]]} {
+          place_beside $flop $pin_x $pin_y
+          incr captured
+        }
+      }
+    }
+  }
+  puts "place: $captured capture flops along their macros' pin edges"
+}
 
 # a first placement gives the chains their order
 global_placement -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
