@@ -1,7 +1,4 @@
-# The supply feed points of the drop analysis join the includes as signoff/helena_vce_sp.power.toml
-# once the derivative has a routed layout to write them from (make power-sources
-# LEVEL=helena_vce_sp). Until then the drop is taken with the grid fed over all its top straps.
-include = ["signoff/helena_vce_sp.limits.toml", "signoff/helena_vce.common.toml"]
+include = ["signoff/helena_vce_sp.limits.toml", "signoff/helena_vce_sp.power.toml", "signoff/helena_vce.common.toml"]
 design = "design_sp.json"
 
 [files]
