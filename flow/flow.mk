@@ -436,6 +436,25 @@ define check_floorplan_expect_fail
 	echo "check-floorplan: self-test pass: the $(1) copy failed on $(CHECK_FLOORPLAN_FAULT_PORT)"
 endef
 
+# Copies with one object of the floorplan moved, $(1) case, $(2) pin or component, $(3) its name,
+# $(4) and $(5) its new x and y in um (- keeps one), $(6) the message it must fail with: a north
+# pin over a north row macro, and the descriptor SRAM below the spine.
+check_floorplan_move = import re, sys; source, kind, name, x, y, out = sys.argv[1:]; text = open(source).read(); \
+  units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1)); \
+  head = r'^( *- ' + re.escape(name) + (r' \+ NET [^;]*?\+ (?:FIXED|PLACED) \( ' if kind == 'pin' else r' \S+ (?:\+ SOURCE \w+ )?\+ \w+ \( ') + r')(-?\d+) (-?\d+)'; \
+  place = re.search(head, text, re.M) or sys.exit(f'{name} is not placed'); \
+  value = lambda new, old: old if new == '-' else str(round(float(new) * units)); \
+  text = text[:place.start(2)] + value(x, place.group(2)) + ' ' + value(y, place.group(3)) + text[place.end(3):]; \
+  open(out, 'w').write(text); print(f'check-floorplan: {kind} {name} moved to {x} {y}')
+define check_floorplan_move_fail
+	python3 -c "$(check_floorplan_move)" $(FLOW_BUILD)/place/$(FLOW_TOP).def $(2) '$(3)' $(4) $(5) $(CHECK_FLOORPLAN_FAULTS)/$(1).def
+	if $(call CHECK_FLOORPLAN,$(CHECK_FLOORPLAN_FAULTS)/$(1).def) > $(CHECK_FLOORPLAN_FAULTS)/$(1).log 2>&1; then \
+	  echo "check-floorplan: self-test fail: the $(1) copy passed"; exit 1; fi
+	grep -F 'check_floorplan: FAIL $(6)' $(CHECK_FLOORPLAN_FAULTS)/$(1).log && ! grep -q Traceback $(CHECK_FLOORPLAN_FAULTS)/$(1).log \
+	  || { tail -5 $(CHECK_FLOORPLAN_FAULTS)/$(1).log; echo "check-floorplan: self-test fail: the $(1) copy did not fail with '$(6)'"; exit 1; }
+	echo "check-floorplan: self-test pass: the $(1) copy failed"
+endef
+
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest: place
 	rm -rf $(CHECK_FLOORPLAN_FAULTS) && mkdir -p $(CHECK_FLOORPLAN_FAULTS)
@@ -444,7 +463,9 @@ check-floorplan-selftest: place
 	grep "^check_floorplan: .* output ports driven" $(CHECK_FLOORPLAN_FAULTS)/intact.log
 	$(call check_floorplan_expect_fail,inverter,ports: $(CHECK_FLOORPLAN_FAULT_PORT) has 1 inverters (floorplan_fault_inverter))
 	$(call check_floorplan_expect_fail,moved,ports: register of $(CHECK_FLOORPLAN_FAULT_PORT) is )
-	echo "check-floorplan: self-test pass: the placed DEF passed, and the copies with an inverter after the register of $(CHECK_FLOORPLAN_FAULT_PORT) and with that register moved failed"
+	$(call check_floorplan_move_fail,pin_over_macro,pin,reg_wdata[0],200,-,pins: reg_wdata[0] lies over a north row macro)
+	$(call check_floorplan_move_fail,below_spine,component,u_desc_queue.u_sram.u_macro,-,20,macros: $(word 1,$(FLOORPLAN_SPINE_MACROS)) is not in the spine)
+	echo "check-floorplan: self-test pass: the placed DEF passed, and the copies with an inverter after the register of $(CHECK_FLOORPLAN_FAULT_PORT), with that register moved, with a north pin over a macro and with the descriptor SRAM below the spine failed"
 
 # hand-off views: abstract, timing models of each mode and corner, netlist, parasitics,
 # constraints and pin order, from the final layout
