@@ -73,7 +73,7 @@ $(SYNTH_NETLIST): $(FLOW_BUILD)/synth/inputs.sha
 
 # floorplan, with the scan flops swapped in
 $(FLOW_BUILD)/floorplan/inputs.sha: FORCE $(SYNTH_NETLIST)
-	$(call content_stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% FLOORPLAN_% LAYOUT_THREADS))
+	$(call content_stamp,$(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/$(FLOW_TOP).floorplan.tcl flow/scan.tcl flow/trace.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% FLOORPLAN_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/floorplan/floorplan.odb: $(FLOW_BUILD)/floorplan/inputs.sha
 	$(call pnr_run,flow/floorplan.tcl,$(SYNTH_NETLIST),$(@D)) || { tail -20 $(@D)/log.txt; exit 1; }
@@ -89,7 +89,7 @@ $(FLOW_BUILD)/pdn/pdn.odb: $(FLOW_BUILD)/pdn/inputs.sha
 
 # global placement and scan chains
 $(FLOW_BUILD)/place/inputs.sha: FORCE $(FLOW_BUILD)/pdn/pdn.odb
-	$(call content_stamp,$(FLOW_BUILD)/pdn/pdn.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/checks.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% PLACE_% SCAN_% LAYOUT_THREADS))
+	$(call content_stamp,$(FLOW_BUILD)/pdn/pdn.odb flow/setup.tcl flow/place.tcl flow/scan.tcl flow/trace.tcl flow/registers.tcl flow/checks.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% PLACE_% SCAN_% FLOORPLAN_BUFFER_MACRO LAYOUT_THREADS))
 
 $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha
 	$(call pnr_run,flow/place.tcl,$(FLOW_BUILD)/pdn/pdn.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
@@ -98,7 +98,7 @@ $(FLOW_BUILD)/place/place.odb: $(FLOW_BUILD)/place/inputs.sha
 
 # repair, detailed placement and timing
 $(FLOW_BUILD)/detail/inputs.sha: FORCE $(FLOW_BUILD)/place/place.odb
-	$(call content_stamp,$(FLOW_BUILD)/place/place.odb flow/setup.tcl flow/detail.tcl flow/reset_tree.tcl flow/spares.tcl flow/spare_grid.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% DETAIL_% RESET_TREE_% SPARE_% LAYOUT_THREADS))
+	$(call content_stamp,$(FLOW_BUILD)/place/place.odb flow/setup.tcl flow/detail.tcl flow/reset_tree.tcl flow/trace.tcl flow/spares.tcl flow/spare_grid.tcl $(SDC_FILES) $(KIT_FILES) tools/tools.mk,$(call settings_of,FLOW_% DETAIL_% RESET_TREE_% SPARE_% LAYOUT_THREADS))
 
 $(FLOW_BUILD)/detail/detail.odb: $(FLOW_BUILD)/detail/inputs.sha
 	$(call pnr_run,flow/detail.tcl,$(FLOW_BUILD)/place/place.odb,$(@D)) || { tail -30 $(@D)/log.txt; exit 1; }
@@ -436,6 +436,25 @@ define check_floorplan_expect_fail
 	echo "check-floorplan: self-test pass: the $(1) copy failed on $(CHECK_FLOORPLAN_FAULT_PORT)"
 endef
 
+# Copies with one object of the floorplan moved, $(1) case, $(2) pin or component, $(3) its name,
+# $(4) and $(5) its new x and y in um (- keeps one), $(6) the message it must fail with: a north
+# pin over a north row macro, and the descriptor SRAM below the spine.
+check_floorplan_move = import re, sys; source, kind, name, x, y, out = sys.argv[1:]; text = open(source).read(); \
+  units = int(re.search(r'UNITS DISTANCE MICRONS (\d+)', text).group(1)); \
+  head = r'^( *- ' + re.escape(name) + (r' \+ NET [^;]*?\+ (?:FIXED|PLACED) \( ' if kind == 'pin' else r' \S+ (?:\+ SOURCE \w+ )?\+ \w+ \( ') + r')(-?\d+) (-?\d+)'; \
+  place = re.search(head, text, re.M) or sys.exit(f'{name} is not placed'); \
+  value = lambda new, old: old if new == '-' else str(round(float(new) * units)); \
+  text = text[:place.start(2)] + value(x, place.group(2)) + ' ' + value(y, place.group(3)) + text[place.end(3):]; \
+  open(out, 'w').write(text); print(f'check-floorplan: {kind} {name} moved to {x} {y}')
+define check_floorplan_move_fail
+	python3 -c "$(check_floorplan_move)" $(FLOW_BUILD)/place/$(FLOW_TOP).def $(2) '$(3)' $(4) $(5) $(CHECK_FLOORPLAN_FAULTS)/$(1).def
+	if $(call CHECK_FLOORPLAN,$(CHECK_FLOORPLAN_FAULTS)/$(1).def) > $(CHECK_FLOORPLAN_FAULTS)/$(1).log 2>&1; then \
+	  echo "check-floorplan: self-test fail: the $(1) copy passed"; exit 1; fi
+	grep -F 'check_floorplan: FAIL $(6)' $(CHECK_FLOORPLAN_FAULTS)/$(1).log && ! grep -q Traceback $(CHECK_FLOORPLAN_FAULTS)/$(1).log \
+	  || { tail -5 $(CHECK_FLOORPLAN_FAULTS)/$(1).log; echo "check-floorplan: self-test fail: the $(1) copy did not fail with '$(6)'"; exit 1; }
+	echo "check-floorplan: self-test pass: the $(1) copy failed"
+endef
+
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest: place
 	rm -rf $(CHECK_FLOORPLAN_FAULTS) && mkdir -p $(CHECK_FLOORPLAN_FAULTS)
@@ -444,7 +463,9 @@ check-floorplan-selftest: place
 	grep "^check_floorplan: .* output ports driven" $(CHECK_FLOORPLAN_FAULTS)/intact.log
 	$(call check_floorplan_expect_fail,inverter,ports: $(CHECK_FLOORPLAN_FAULT_PORT) has 1 inverters (floorplan_fault_inverter))
 	$(call check_floorplan_expect_fail,moved,ports: register of $(CHECK_FLOORPLAN_FAULT_PORT) is )
-	echo "check-floorplan: self-test pass: the placed DEF passed, and the copies with an inverter after the register of $(CHECK_FLOORPLAN_FAULT_PORT) and with that register moved failed"
+	$(call check_floorplan_move_fail,pin_over_macro,pin,reg_wdata[0],200,-,pins: reg_wdata[0] lies over a north row macro)
+	$(call check_floorplan_move_fail,below_spine,component,u_desc_queue.u_sram.u_macro,-,20,macros: $(word 1,$(FLOORPLAN_SPINE_MACROS)) is not in the spine)
+	echo "check-floorplan: self-test pass: the placed DEF passed, and the copies with an inverter after the register of $(CHECK_FLOORPLAN_FAULT_PORT), with that register moved, with a north pin over a macro and with the descriptor SRAM below the spine failed"
 
 # hand-off views: abstract, timing models of each mode and corner, netlist, parasitics,
 # constraints and pin order, from the final layout
@@ -591,7 +612,8 @@ views_check = status=0; \
   done; \
   $(foreach model,$(VIEWS_MODELS),$(call views_arcs,$(1)/$(FLOW_TOP)_$(model).lib,$(model),$(basename $(2))_$(model).tsv,1) \
     >> $(2) 2>&1 || status=1;) \
-  VIEWS_PINS=$(1)/$(FLOW_TOP).pins.tsv VIEWS_DOC=$(3) VIEWS_DOC_CHECK=1 tclsh flow/views_pin_doc.tcl >> $(2) 2>&1 || status=1; \
+  VIEWS_PINS=$(1)/$(FLOW_TOP).pins.tsv VIEWS_PIN_VIEW=$(VIEWS_BUILD)/$(FLOW_TOP).pins.tsv VIEWS_DOC=$(3) VIEWS_DOC_CHECK=1 \
+  tclsh flow/views_pin_doc.tcl >> $(2) 2>&1 || status=1; \
   grep "^views:" $(2); test $$status -eq 0
 
 .PHONY: views views-selftest pin-order
@@ -627,7 +649,7 @@ views-selftest: views
 
 # the pin order table of the integration notes, written from the pin order view
 pin-order: $(VIEWS_BUILD)/$(FLOW_TOP).pins.tsv
-	VIEWS_PINS=$< VIEWS_DOC=$(LEVEL_PIN_DOC) tclsh flow/views_pin_doc.tcl
+	VIEWS_PINS=$< VIEWS_PIN_VIEW=$< VIEWS_DOC=$(LEVEL_PIN_DOC) tclsh flow/views_pin_doc.tcl
 
 # The router's timing models and their figures stay for views-selftest and the notes.
 .SECONDARY: $(foreach model,$(VIEWS_MODELS),$(VIEWS_SCRATCH)/$(model)/$(FLOW_TOP).lib $(VIEWS_SCRATCH)/$(model)/arcs.tsv)
