@@ -30,3 +30,8 @@ export PLACE_CAPTURE_FLOPS := 1
 # fast corner was 0.628 ns at placement against the budget of 0.68 ns, so the core root takes a
 # delay cell ahead of it too.
 export RESET_TREE_ROOT_DELAY_core := sg13g2_buf_4 sg13g2_dlygate4sd3_1
+
+# Fault cases of the checks' self-tests that name what the derivative lacks: its buffer has four
+# read selects, and its core clock leaves take other names.
+RESET_ARRIVALS_FAULT_SINK = u_buffer.read_select[3]$$_DFF_PP0_
+CLOCK_SKEW_FAULT_LEAF = $(CHECK_SCAN_UNMADE_LEAF)
