@@ -1,5 +1,19 @@
 # setup
-export FLOW_TOP := helena_vce
+# The level that the flow and the checks build: helena_vce, whose settings are those of this file,
+# or helena_vce_sp, whose own file (read at the end) sets what differs from them.
+ALL_LEVELS := helena_vce helena_vce_sp
+LEVEL ?= helena_vce
+$(if $(and $(filter 1,$(words $(LEVEL))),$(filter $(LEVEL),$(ALL_LEVELS))),,$(error LEVEL is $(LEVEL), not one of $(ALL_LEVELS)))
+export FLOW_TOP := $(LEVEL)
+LEVEL_DESIGN := design.json
+LEVEL_BUILD := build
+# the checks that read the settings as a file read this one
+LEVEL_SETTINGS := flow/config.mk
+# the notes with the pin order table of the level's views
+LEVEL_PIN_DOC := doc/integration.rst
+SRAM_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+SDC_FILES := $(wildcard constraints/helena_vce.*.sdc)
+
 # The placer, tree builder and router give another layout at another thread count, so every
 # stage that changes the layout runs at this one.
 export LAYOUT_THREADS := 6
@@ -45,6 +59,13 @@ export FLOORPLAN_KEEPOUT := 300
 export FLOORPLAN_KEEPOUT_HALO := 20
 export FLOORPLAN_MACRO_HALO := 10
 export FLOORPLAN_SPINE_CHANNEL := 100
+# Buffer macros by row, and the spine's descriptor SRAM and class map. The south row's first macro
+# is raised above the keep-out when the core is too narrow for all four east of it.
+export FLOORPLAN_BUFFER_MACRO := RM_IHPSG13_2P_1024x32_c2_bm_bist
+export FLOORPLAN_NORTH_MACROS := 4
+export FLOORPLAN_SOUTH_MACROS := 4
+export FLOORPLAN_SOUTH_FLUSH := 3
+export FLOORPLAN_SPINE_MACROS := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
 
 # power grid
 export PDN_RAIL_WIDTH := 0.44
@@ -68,6 +89,8 @@ export PLACE_DENSITY := 0.55
 export PLACE_SEED := 1
 export PLACE_PORT_REGISTERS := pcs_tx_* xbar_out_* xbar_in_ready stop_ack link_up reg_ack reg_err reg_rdata*
 export PLACE_PORT_REGISTER_DISTANCE := 120
+# capture flops of the buffer macros placed along their pin edges by the place stage (1) or by the placer (0)
+export PLACE_CAPTURE_FLOPS := 0
 
 # reset trees
 export RESET_TREE_FANOUT := 8
@@ -178,3 +201,8 @@ POWER_CHIP_OFFSETS := --offset VDD 100 --offset VSS 300
 
 # metal-only changes: the only cells whose connections a change may rewire
 export ECO_CELLS := spare_* u_csr.g_metal_revision*.u_bit.g_*.u_cell
+
+# the derivative's own settings
+ifneq ($(LEVEL),helena_vce)
+include flow/$(LEVEL).mk
+endif
