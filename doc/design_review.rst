@@ -13,7 +13,8 @@ review of the plan of release 1.2.1 (a metal-only change), EC1 from that
 change itself, RV6 to RV9 from the review of release 1.2, DR21 to DR25 from the review of
 the plan of release 1.3, RV10 to RV16 from the findings of releases 1.2 and 1.2.1 that
 release 1.3 fixes in new base layers, IN1 to IN5 from the integration of release 1.3, DR31 to
-DR35 from the review of the plan of release 1.4, and RV17 to RV20 from its findings.
+DR35 from the review of the plan of release 1.4, RV17 to RV20 from its findings, and RV21 to
+RV34 from the survivors of release 1.4's three seeded mutant draws.
 The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
@@ -786,6 +787,176 @@ script, and a measured figure names its run.
      - A delay cell counts as a buffer in the port checks, since it neither
        inverts nor adds logic.
      - port check after the finish stage (runs 32 to 34)
+
+   * - RV21
+     - The first seeded draw left survivor 7 alive: bit 0 of the second
+       fence stage's channel (``u_slow_drain.fence_channel``, bit 3 of 9)
+       cleared in the cycle of a link reset. No run placed a link reset on
+       a slow-drain entry.
+     - low
+     - It changes no output. The same link reset clears the stage's step, a
+       stage's channel is read only with its step, and in the next cycle
+       the stage takes the first stage's channel before a step can reach
+       it. A case holds the premise that no fence outlives a link reset. It
+       writes a link reset at 18 delays across an entry, three of them in
+       the cycle in which the second stage holds the entry's step, and a
+       frame on the low-priority channel must then leave at once. The case
+       fails on a copy of the RTL whose link reset keeps the fence counts.
+     - slow_drain run, case ``fence_across_link_reset``; first draw
+       (run 35)
+   * - RV22
+     - Survivor 13 of the first draw writes storage slot 6 of the receive
+       FIFO while the FIFO is full.
+     - low
+     - It changes no output, because the FIFO never fills. The core reads
+       one entry in every cycle and the front end writes at most one in an
+       ``rx_clk`` cycle, so the write side counted at most 5 of the 16
+       entries in use in every run. A check in every run bounds the fill
+       from the pins: one entry for each received word that can make one,
+       one read in each core cycle. It reached 1 and may reach 2, which
+       keeps the write side at 8 or fewer. It fails with ``rx_clk`` 2%
+       fast.
+     - the FIFO bound in every run; first draw (run 35)
+   * - RV23
+     - Survivor 17 of the first draw leaves bit 1 of the read pointer's
+       copy in ``rx_clk`` (``u_rx_fifo.g_rd_sync[1].u_sync.q``) without
+       its reset.
+     - low
+     - It changes no output. The flop takes its synchronizer's first flop,
+       held at 0, at the first ``rx_clk`` edge of the write side's reset,
+       which ends only two edges after its input rises, and the pointer
+       copy feeds only the full flag, which the FIFO never needs (RV22).
+     - the FIFO bound in every run; first draw (run 35)
+   * - RV24
+     - Survivor 27 of the first draw leaves the ``SD_THRESHOLD`` decode
+       flag (``u_csr.at_sd_threshold``) without its reset. No run placed a
+       core reset on an ``SD_THRESHOLD`` access.
+     - low
+     - It changes no output. Every access loads the decode in the cycle in
+       which the core takes it, and only the access sequence that starts in
+       the next cycle reads it, while a core reset returns that sequence to
+       idle. A case lands a core reset in each of 24 cycles of an
+       ``SD_THRESHOLD`` write and requires the next write, of ``SD_AGE``, to
+       leave ``SD_THRESHOLD`` at its reset value. It fails on a copy whose
+       flag holds from the interrupted access until an access completes.
+     - resets run, case ``decode_across_core_reset``; first draw (run 35)
+   * - RV25
+     - Survivor 91 of the first draw sets ``u_tx.discard`` on an underrun
+       whether or not a crossbar frame is in transfer.
+     - low
+     - It changes no output. An underrun needs the store empty before the
+       link frame's EOF, and the crossbar frame's last word stays in the
+       store until it is sent, so an underrun happens only while that frame
+       is in transfer. A check in every run holds the premise at the pins:
+       a link frame whose crossbar frame ended before the cycle that chose
+       the link word carries every word of it. It fails on a copy whose
+       store drops the last word of each frame.
+     - the underrun check in every run; first draw (run 35)
+   * - RV26
+     - Survivor 11 of the second draw leaves the stop state
+       (``u_clock_ctrl.state``) without its reset.
+     - low
+     - It changes no output. The state takes its next state on the
+       free-running clock during a core reset, with the stop synchronizer
+       held at 0, and is back in ``STOP_RUN`` within five cycles, while
+       every flop that reads it is in the same reset. A check in every run
+       holds each core reset to its minimum of 34 ``core_clk`` cycles and
+       fails with resets of 32.
+     - the reset length check in every run; second draw (run 35)
+   * - RV27
+     - Survivor 14 of the second draw holds bit 2 of the read pointer's
+       copy in ``rx_clk`` (``u_rx_fifo.g_rd_sync[2].u_sync.meta``) at 0.
+     - low
+     - It changes no output. It raises the full flag only with 9 or more
+       entries in use as the write side counts them, and the write side
+       counts 8 at most while the FIFO bound holds (RV22).
+     - the FIFO bound in every run; second draw (run 35)
+   * - RV28
+     - Survivor 18 of the second draw enables the class map's read during
+       its writes, so the acknowledge of a class map write returns the
+       written entry in ``reg_rdata`` where the RTL returns the entry last
+       read.
+     - low
+     - None in the bench. The register port defines ``reg_rdata`` for a
+       read only (*Helena-VCE interface*, "Register port"), so no case
+       written from the specification can fail on it. The classifier takes
+       the macro's output only in the cycle after its own read, before a
+       write can land. The survivor stays until the specification defines
+       ``reg_rdata`` for a write.
+     - open; second draw (run 35)
+   * - RV29
+     - Survivor 99 of the second draw leaves the scheduler's first read
+       stage flag (``u_scheduler.s1_valid``) without its reset.
+     - low
+     - It changes no output. The flag takes the issue term, which is 0
+       while the core is in reset, at the first edge of the gated clock,
+       which runs during a core reset because the root gate's enable resets
+       to 1. The reset length check holds the reset to its 34 cycles.
+     - the reset length check in every run; second draw (run 35)
+   * - RV30
+     - Survivor 100 of the second draw returns the register sequence from
+       its wait for the class map to the request state, so each class map
+       access is made two or three times.
+     - low
+     - It changes no output. Each repeat takes the access fields as they
+       stand and runs within three core cycles of the acknowledge, while
+       the fields of a new access reach the core only after the request
+       level has fallen and risen again through two ``core_clk``
+       synchronizers. A case meets a class map write with a stop in 15 ns
+       steps just after a class map read, so that in some trials the core
+       takes the write's fields and refuses it, and the entry must keep its
+       value. It fails on a copy that repeats every class map access 64
+       cycles later.
+     - registers run, case ``cmap_write_after_read_at_stop``; second draw
+       (run 35)
+   * - RV31
+     - Survivor 5 of the third draw loads ``req_addr`` of the register port
+       in every state while the acknowledge is low, not only when the
+       request is checked.
+     - low
+     - It changes no output. The master holds the request fields from the
+       rise of ``reg_req`` to the rise of ``reg_ack``, and the core copies
+       them once, when its synchronized request rises, so the extra loads
+       write the same values. A check in every run holds the master to the
+       handshake and fails with a master that changes ``reg_wdata`` a cycle
+       into its request.
+     - the request field check in every run; third draw (run 35)
+   * - RV32
+     - Survivor 6 of the third draw saturates the owed credit returns of a
+       channel at 59 instead of 63.
+     - low
+     - It changes no output. Only 64 returns owed on one channel reach the
+       saturation, and each return is a frame received with that channel's
+       tag since the last link reset, of which a neighbor holds at most
+       ``TX_CREDIT``, 32 at most. A check in every run bounds the returns
+       owed from the pins (SOFs received less VC_RDY sent, 20 at most) and
+       fails when 40 empty frames beyond the credit arrive during a long
+       transmit frame.
+     - the owed return bound in every run; third draw (run 35)
+   * - RV33
+     - Survivor 7 of the third draw writes storage slot 5 of the receive
+       FIFO in every ``rx_clk`` cycle in which the write pointer rests on
+       it.
+     - low
+     - It changes no output. The read side takes a slot only after the
+       synchronized write pointer has passed it, and after a write side
+       reset its one read before the hold takes a slot below the old
+       pointer, while the write pointer has returned to 0. A case cuts a
+       frame with an rx reset at 20 word positions, so that the last read
+       before the hold meets every slot, and each word that leaves must be
+       the one received. It fails at slot 0 on a copy that writes every
+       slot without the write enable.
+     - errors run, case ``rx_reset_across_fifo``, and the FIFO bound; third
+       draw (run 35)
+   * - RV34
+     - Survivor 24 of the third draw leaves the slow-drain table's pending
+       insertion (``u_slow_drain.insert_pending``) without its reset.
+     - low
+     - It changes no output. The comparator is idle during a core reset, so
+       it takes a pending insertion at the first edge of the gated clock and
+       clears it, while the entries it would write are held in reset. The
+       reset length check holds the reset to its 34 cycles.
+     - the reset length check in every run; third draw (run 35)
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.
