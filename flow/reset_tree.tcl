@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] spare_grid.tcl]
+source [file join [file dirname [info script]] trace.tcl]
 
 set reset_fanout $::env(RESET_TREE_FANOUT)
 set reset_buffers $::env(RESET_TREE_BUFFERS)
@@ -24,95 +25,8 @@ set reset_reserve [expr {$reset_reserve_pins * ($reset_pin_cap + $::env(RESET_TR
 puts [format "reset_tree: a node kept for a cluster keeps %.4f pF of its bound free: %d RESET_B pins of %.4f pF and %d wires of %s um at %.3g pF/um" \
   $reset_reserve $reset_reserve_pins $reset_pin_cap $reset_reserve_pins $::env(RESET_TREE_RESERVE_WIRE) [expr {$reset_wire_cap * $dbu}]]
 
-proc reset_master_kind {master} {
-  set name [$master getName]
-  if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name]} {
-    return buffer
-  }
-  if {[string match sg13g2_inv_* $name]} {
-    return inverter
-  }
-  return other
-}
-
-proc reset_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc reset_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# the cell output behind a net, through buffers, with the number of inversions
-proc reset_source {net} {
-  set inversions 0
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set driver [reset_driver $net]
-    if {$driver eq "NULL"} {
-      return [list NULL $inversions]
-    }
-    set kind [reset_master_kind [[$driver getInst] getMaster]]
-    if {$kind eq "other"} {
-      return [list $driver $inversions]
-    }
-    if {$kind eq "inverter"} {
-      incr inversions
-    }
-    set net [[reset_input [$driver getInst]] getNet]
-  }
-  return [list NULL $inversions]
-}
-
 proc reset_is_sink {iterm} {
   return [expr {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] in {RESET_B SET_B}}]
-}
-
-proc reset_flop_behind {iterm} {
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    return NULL
-  }
-  lassign [reset_source [$iterm getNet]] driver inversions
-  if {$driver eq "NULL" || $inversions || ![[[$driver getInst] getMaster] isSequential]} {
-    return NULL
-  }
-  return [$driver getInst]
-}
-
-# A synchronizer's output: a gate with an input from a release flop, whose D comes from a
-# first flop whose D is tied high.
-proc reset_synchronizer {root} {
-  set gate [$root getInst]
-  if {[[$gate getMaster] isSequential]} {
-    return NULL
-  }
-  foreach iterm [$gate getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set release [reset_flop_behind $iterm]
-    if {$release eq "NULL"} {
-      continue
-    }
-    set first [reset_flop_behind [$release findITerm D]]
-    if {$first eq "NULL"} {
-      continue
-    }
-    set tie [lindex [reset_source [[$first findITerm D] getNet]] 0]
-    if {$tie ne "NULL" && [string match sg13g2_tiehi* [[[$tie getInst] getMaster] getName]]} {
-      return $release
-    }
-  }
-  return NULL
 }
 
 # Load of a group of points {x y item pin_cap} as a star of wires from its centre, which is never
@@ -257,8 +171,8 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[reset_is_sink $iterm] && [$iterm getNet] ne "NULL"} {
-      lassign [reset_source [$iterm getNet]] root inversions
-      if {$root ne "NULL"} {
+      lassign [reset_source [$iterm getNet]] root stages inversions
+      if {$root ni {NULL PORT}} {
         dict lappend reset_roots $root [list $iterm $inversions]
       } else {
         incr reset_unbuilt
@@ -270,8 +184,8 @@ foreach inst [$block getInsts] {
 set reset_domains {}
 set reset_tied 0
 dict for {root sinks} $reset_roots {
-  set release [reset_synchronizer $root]
-  if {$release eq "NULL"} {
+  set release [lindex [reset_synchronizer $root] 0]
+  if {$release eq ""} {
     if {[string match sg13g2_tie* [[[$root getInst] getMaster] getName]]} {
       incr reset_tied [llength $sinks]
     } else {
@@ -444,13 +358,54 @@ proc reset_need {inst} {
   return [list $load $need]
 }
 
+# A root stands beside its synchronizer, which can lie far from the top level's nodes (at the
+# north pins of a small die). A root that must drive more than the largest buffer's bound, once
+# its loads are sized, gets a node of its own at the centre of its loads, which takes them over.
+proc reset_top_node {root} {
+  set net [[$root findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set xs [lmap iterm $loads {lindex [reset_centre [$iterm getInst]] 0}]
+  set ys [lmap iterm $loads {lindex [reset_centre [$iterm getInst]] 1}]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set node [reset_make_buffer [regsub {_root$} [$root getName] _top] [$root getMaster] $x $y]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect [[$node findITerm X] getNet]
+  }
+  [$node findITerm A] connect $net
+  estimate_parasitics -placement
+  return $node
+}
+
 # Each buffer, from the leaves up, is the smallest whose bound holds what it must drive, and
 # after legalization each one over its bound takes the next size, until none is.
 estimate_parasitics -placement
 dict for {synchronizer built} $reset_built {
-  foreach level [lindex $built 1] {
+  set levels [lindex $built 1]
+  set root [lindex $levels end 0]
+  foreach level $levels {
     foreach buffer $level {
       lassign [reset_need $buffer] load need
+      if {$buffer eq $root && $need > $reset_bound} {
+        set node [reset_top_node $root]
+        lassign [reset_need $node] node_load node_need
+        foreach {cell most} $reset_buffers {
+          if {$node_need <= $most} {
+            $node swapMaster [[ord::get_db] findMaster $cell]
+            break
+          }
+        }
+        dict set reset_built $synchronizer [lreplace $built 1 1 [linsert $levels end-1 [list $node]]]
+        puts [format "reset_tree: %s: the root must drive %.3f pF with the factor, over %.3f pF, so %s (%s) takes its loads" \
+          $synchronizer $need $reset_bound [$node getName] [[$node getMaster] getName]]
+        lassign [reset_need $root] load need
+      }
       set chosen ""
       foreach {cell most} $reset_buffers {
         if {$need <= $most} {
