@@ -14,7 +14,8 @@ change itself, RV6 to RV9 from the review of release 1.2, DR21 to DR25 from the 
 the plan of release 1.3, RV10 to RV16 from the findings of releases 1.2 and 1.2.1 that
 release 1.3 fixes in new base layers, IN1 to IN5 from the integration of release 1.3, DR31 to
 DR35 from the review of the plan of release 1.4, RV17 to RV20 from its findings, and RV21 to
-RV34 from the survivors of release 1.4's three seeded mutant draws.
+RV35 from the survivors of release 1.4's three seeded mutant draws and of the draws of
+``helena_vce_sp``.
 The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
@@ -957,6 +958,19 @@ script, and a measured figure names its run.
        clears it, while the entries it would write are held in reset. The
        reset length check holds the reset to its 34 cycles.
      - the reset length check in every run; third draw (run 35)
+   * - RV35
+     - The draws of ``helena_vce_sp`` leave the same mutants of the shared
+       modules alive, numbered apart: 107 of its own draw (RV2), 7, 13, 16
+       and 91 of the first, 10, 14, 19, 99 and 104 of the second, and 5, 6,
+       7 and 23 of the third.
+     - low
+     - The premises are those of RV2 and RV21 to RV34, since the modules
+       and their mutated lines are the same on both levels (the receive
+       FIFO's slots 6 and 5 included). The bench is the same on both
+       levels, and its checks and cases pass on ``helena_vce_sp``. Survivor
+       19 of its second draw stays open as RV28.
+     - the checks of RV21 to RV34 on ``helena_vce_sp``; its four draws
+       (run 35)
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.
