@@ -900,9 +900,9 @@ script, and a measured figure names its run.
        access is made two or three times.
      - low
      - It changes no output. Each repeat takes the access fields as they
-       stand and runs within three core cycles of the acknowledge, while
-       the fields of a new access reach the core only after the request
-       level has fallen and risen again through two ``core_clk``
+       stand and runs within three core cycles of the core's acknowledge,
+       while the fields of a new access reach the core only after the
+       request level has fallen and risen again through two ``core_clk``
        synchronizers. A case meets a class map write with a stop in 15 ns
        steps just after a class map read, so that in some trials the core
        takes the write's fields and refuses it, and the entry must keep its
@@ -912,8 +912,8 @@ script, and a measured figure names its run.
        (run 35)
    * - RV31
      - Survivor 5 of the third draw loads ``req_addr`` of the register port
-       in every state while the acknowledge is low, not only when the
-       request is checked.
+       in every state while the synchronized acknowledge is low and the
+       core available, not only when the request is checked.
      - low
      - It changes no output. The master holds the request fields from the
        rise of ``reg_req`` to the rise of ``reg_ack``, and the core copies
