@@ -2789,13 +2789,207 @@ gate takes the two bits of ``u_tx.eof_code_next``.
 The six gates save about 0.04 mW at the workload, since ``reg_clk`` runs at
 40 ns. The total rose by 0.28 mW with the clock tree and its gates (8.79 mW
 against 8.52 mW), whose ``core_clk`` insertion grew from 1.777 to 2.116 ns on
-the new placement; that growth was not traced further. The ``reg_clk``
+the new placement (section "The core_clk tree of release 1.4"). The ``reg_clk``
 registers that stay ungated are the register port's outputs (``reg_rdata``,
 ``reg_ack``, ``reg_err``), whose clock must stay within 0.25 ns of the mean
 arrival like every output port register's and whose load condition is built
 of the state and the synchronized levels alone, and the state, ``req_level``
 and the synchronizer and reset synchronizer stages, which load in every
 cycle.
+
+The core_clk tree of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's ``core_clk`` tree is later than release 1.3's at every sink, not
+at a few. Its mean arrival at the slow corner is 0.274 ns later, by about the
+same amount in every part of the die, and the tree builder built it over the
+same 5,337 sinks with one more cell between the pin and most flops, fewer
+buffers and fuller leaves. The figures below are from the tree builder's log,
+the clock skew script's arrivals at the slow corner and the spare cell report
+of runs 29 and 32, and from a walk of each final layout's tree. The arrivals
+by level are from that walk, on the finish stage's extraction and without
+the sign-off's derates. The clock tree's power rose by 0.27 mW with 5.8% more
+wire and 44 fewer buffers. The share of the wire was not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4, run 32
+     - Release 1.3, run 29
+   * - ``core_clk`` mean arrival, skew and insertion (slow)
+     - 1.877, 0.331, 2.116 ns
+     - 1.603, 0.248, 1.777 ns
+   * - tree builder: buffers, leaf buffers, levels, wire
+     - 890, 794, 9, 163,688 um
+     - 934, 865, 7, 154,756 um
+   * - tree builder's latency, earliest to latest sink
+     - 1.691 to 1.905 ns
+     - 1.469 to 1.730 ns
+   * - clock tree and its gates at the bench workload
+     - 8.79 mW
+     - 8.52 mW
+   * - cells from the pin to most flops
+     - 8 (4,954 of 5,275 sinks)
+     - 7 (5,124)
+   * - root gate's output wire, and the mean arrival at its output
+     - 65 um, 0.623 ns
+     - 10 um, 0.563 ns
+   * - buffers at the fourth cell below the pin, with their mean wire
+     - 4, 1,400 um
+     - 14, 550 um
+   * - mean arrival at the output of the cells that drive the flops
+     - 1.942 ns (eighth cell)
+     - 1.672 ns (seventh cell)
+   * - ungated leaves behind the root gate: all, at most six loads, eight
+       loads
+     - 205, 39, 149
+     - 279, 236, 34
+   * - leaves in reach of the 31 bounded clusters, and clusters with one
+     - 36, 26
+     - 97, 16
+   * - leaves moved and added by the tree stage for the clusters
+     - 10, 7
+     - 5, 2
+   * - latest leaf
+     - ``clkbuf_leaf_175__00739_``, 4 flops over 117 x 420 um, 2.116 ns
+     - the leaf under the gate of ``u_csr.wrr_weight``, 8 flops over 61 x
+       64 um, 1.777 ns
+
+The tree builder chooses its topology from the places of the sinks, and
+release 1.4 placed them differently. The tree stage's settings are release
+1.3's, and its script differs only in the shared tracing procedures, with
+which it gives run 29's tree stage again byte for byte. The placement
+density (0.55) and seed (1) are unchanged. The new netlist (clear flops in
+place of the barred cell, the ``Q_N`` port registers, seven new gates, six of
+them on ``reg_clk``) and the port register nets left alone in
+the timing-driven placement each move the global placement. The placement,
+detail and tree stages were run again at two threads from the power grid
+database of each run, at seed 1 and at other seeds. At seed 1 they gave the
+tree stage's layout of run 29 and of run 32 again, byte for byte, so each
+row below differs from its run in the setting named alone. The figures are
+the tree builder's latency and the ungated leaves behind the root gate with
+at most six loads, counted as the spare cell report counts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 20 16
+
+   * - Placement
+     - Seed
+     - Levels
+     - Builder latency
+     - Qualifying leaves
+   * - release 1.3's netlist, run 29's database
+     - 1
+     - 7
+     - 1.469 to 1.730 ns
+     - 236
+   * -
+     - 2
+     - 9
+     - 1.572 to 1.830 ns
+     - 174
+   * -
+     - 3
+     - 9
+     - 1.587 to 1.826 ns
+     - 226
+   * -
+     - 4
+     - 9
+     - 1.519 to 1.752 ns
+     - 265
+   * -
+     - 5
+     - 8
+     - 1.491 to 1.727 ns
+     - 124
+   * - release 1.4's netlist, run 32's database
+     - 1
+     - 9
+     - 1.691 to 1.905 ns
+     - 39
+   * -
+     - 2
+     - 8
+     - 1.575 to 1.810 ns
+     - 256
+   * -
+     - 3
+     - 9
+     - 1.461 to 1.774 ns
+     - 75
+   * -
+     - 5
+     - 7
+     - 1.481 to 1.745 ns
+     - 228
+   * -
+     - 6
+     - 7
+     - 1.472 to 1.696 ns
+     - 224
+   * - release 1.4's netlist, port register nets not held in placement
+     - 1
+     - 8
+     - 1.640 to 1.850 ns
+     - 197
+
+At seed 4 on release 1.4's netlist the reset tree builder stopped
+(``reset_core_3_1`` over the bound of ``sg13g2_buf_16``), so that seed has no
+tree. Over the other seeds the latest sink lies between 1.727 and 1.830 ns on
+release 1.3's netlist and between 1.696 and 1.905 ns on release 1.4's, and the
+qualifying leaves number 124 to 265 and 39 to 256. Run 32's placement gives
+the latest tree and the fewest qualifying leaves of the eleven. The growth is
+the tree builder's answer to that one placement, not the effect of one change
+of release 1.4. Release 1.3's netlist at seeds 2 and 3 gives trees 0.1 ns
+later than run 29's, and release 1.4's at seeds 5 and 6 trees as early as run
+29's. With the port register nets not held in the timing-driven placement,
+release 1.4's tree comes 0.055 ns earlier and keeps 197 qualifying leaves, a
+move within the spread of the seeds. The shares of the new gates and the
+``Q_N`` registers were not isolated, since that needs a new synthesis. The
+reruns stop at the tree stage, so no insertion or skew after routing was
+measured for them. The clock gate that the least set of two bits adds on
+``core_clk`` (``u_tx.eof_code_next``) drives its two flops directly and is not
+among the latest sinks. The hold buffers are not a cause, because the tree
+builder's latency had grown before any hold repair. Runs 32 and 29 insert 590
+and 499 of them (85, 52 and 453 against 76, 82 and 341 in the tree, route and
+ECO stages).
+
+One leaf adds the tail. The tree builder put the placeholders of clusters
+``c4r4`` and ``c4r5`` on ``clkbuf_leaf_175__00739_`` (``sg13g2_buf_16``) with
+four flops, the port register ``link_up`` at the north edge and three of the
+buffer's read registers 420 um south of it. The tree stage moved the leaf 99.4
+um back over its flops for ``link_up``, then 55.0 um toward ``c4r4``, and
+added a sibling with no load on its parent for ``c4r5``. It is the latest leaf
+of the die. Without its four flops run 32's skew is 0.266 ns and its insertion
+2.048 ns. The lost leaves are those that the tree builder had left with free
+loads. In run 29 it left most ungated leaves at four to six loads and built 14
+for placeholders alone. In run 32 it filled 149 of 205 to eight, and the
+placeholders of 22 of the 31 bounded clusters landed on leaves more than 100
+um from their point (14 in run 29). Every bounded cluster is still served, 26
+of them by a single leaf, and the tree stage moved or added the leaf of 17
+clusters (7 in run 29). The leaves of 11 clusters stand 131.0 to 141.4 um from
+their point, just inside the reach of 150 um.
+
+The derivative's ``core_clk`` tree is planned with this in mind. Its
+insertion, skew and leaf counts from one placement are one sample of a
+spread of about 0.2 ns at the tree stage, and the qualifying leaves are not
+a margin, so the plan budgets from the latest of release 1.4's figures
+(2.116 ns against the limit of 3.0 ns, 0.331 ns against 0.6 ns) and takes
+the room for a later change from the tree stage's placeholders and mends
+alone. The mends land beside buffer capture flops. Six of run 32's seven
+sibling leaves hang on a macro driver's net, each taking one capture flop
+off its leaf. Each of the derivative's four macros has two drivers beside
+``A_CLK`` on one parent, with 64 capture flops along its 763 um pin edge, and
+every pin edge faces the spine beside the spine's bounded clusters. Each
+driver therefore keeps one load of the fanout limit of 8 free for a sibling,
+and the macro's lead of 0 to 0.3 ns over its capture flops, the latest leaf
+and the skew are measured again after the mends, since a moved leaf that
+also carries a port register can set the insertion, as ``link_up``'s did in
+run 32.
 
 Shared procedures
 ~~~~~~~~~~~~~~~~~
@@ -2924,3 +3118,153 @@ thread count); release 1.3's from run 29, as in the section above.
        minutes; runs 33 (``--release``, 31 checks) and 34, side by side on
        the release commit ``6413f95``, the same
      - SIGNOFF PASS; runs 30 and 31 the same
+
+Derivative helena_vce_sp
+------------------------
+
+``helena_vce_sp`` is a second level for a chip with less room for the port.
+It has the function, ports, clocks, modes, resets and limits of
+``helena_vce`` and stores the same 8,192-word buffer in four single-port
+macros ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (784.48 x 336.46 um) in place of
+the eight two-port 1024x32 macros, half their area. Both levels are built from
+one RTL. ``rtl/helena_vce.sv`` and ``rtl/helena_vce_sp.sv`` each declare their
+top with its own buffer organization (``BUFFER_SINGLE_PORT``), ``ID``, base
+and metal revision, and take the port list and body from ``rtl/vce_top.svh``,
+so that every instance and register has the same name on both levels. The
+units take the organization as the parameter ``SINGLE_PORT`` and keep the
+two-port logic at module scope, so ``helena_vce``'s synthesized netlist is
+the same byte for byte as release 1.4's. The single-port macros stand one
+generate scope lower, at ``u_buffer.g_single_port.g_macro[k].u_sram.u_macro``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``helena_vce``
+     - ``helena_vce_sp``
+   * - ``ID``, first ``REVISION``
+     - ``56434531``, ``00001200``
+     - ``56435331``, ``00001000``
+   * - buffer macros
+     - 8 x 1024 x 32, two-port
+     - 4 x 1024 x 64, single-port
+   * - macro area, all ten or six SRAMs
+     - 2,237,732 um2
+     - 1,180,178 um2
+   * - capture flops
+     - 8 x 32
+     - 4 x 64
+   * - reader's path limit, skid buffer
+     - 5 words, 4 words
+     - 7 words, 6 words
+
+Address map and regions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A buffer word ``w[12:0]`` is half ``w[0]`` of entry ``w[12:1]``, and the entry
+lies in macro ``w[2:1]`` at row ``w[12:3]``, so consecutive entries rotate
+over the four macros and a frame written at one word a cycle takes each macro
+for one cycle in eight. Regions, frame packing, descriptors and credits stay
+in words. Each region starts on a multiple of 8 words and its end is rounded
+up to the next one, ``(base + size - 1) | 7``, so that a frame that wraps keeps
+the rotation (review row DR26). The register port refuses a ``REGION_BASE``
+off the rule. The check that a region ends by word 8191 needs no change,
+because a rounded end passes word 8191 exactly where the unrounded one does.
+
+Writer
+~~~~~~
+
+The writer holds an even word for one cycle in ``u_buf_write.g_entry.hold_data``
+and writes it with its odd partner as one entry, the held word in bits 31:0
+and the odd word in bits 63:32. A half entry is written alone, with the bit
+mask, only where a frame starts on an odd word or ends on an even one: the
+held word of the last entry is written at the frame's close. Writing each
+word alone with the mask would cost 156.8 pJ a word where whole entries cost
+101.4 pJ (DR28, estimate below). No macro is written in two cycles in a row.
+Where a frame closed by the next frame's SOF leaves its held word to be
+written in the same cycle as that next frame's odd first word, and both fall
+in one macro, the first word's write waits one cycle with its data and row
+held (``u_buf_write.g_entry.defer_select``).
+
+Reader
+~~~~~~
+
+A read returns a whole entry. The reader issues a pair of words in one read
+when the word after the pair is already stored or the frame is closed, and
+keeps the second word for its next issue, which makes no macro access. At
+the writer's heels it reads the even word alone and keeps the odd one from
+the same read. The reader stays one word behind the writer, as on
+``helena_vce``, so that the close can still mark the last word. An odd word
+is written in the cycle in which the writer counts it, so every word that
+the reader may take is already in a macro, and no bypass from the holding
+register is needed: the hold adds no cut-through latency.
+
+A macro takes one access a cycle and the write goes first: the macro's
+enable is the OR of the write and read selects, its row the write's row when
+it writes. A read that meets a write in its macro raises ``buf_read_wait``,
+the AND of the writer's and the reader's registered macro selects, and the
+scheduler holds that read's select, row, half and first stage for the next
+cycle. This is a path of one cycle, not a multicycle path. Since no macro is
+written in two cycles in a row, a read waits at most one cycle (a bench
+assertion). The reader's path limit is 7 words and its skid buffer 6, two
+words more than on ``helena_vce``, so the reader runs two words ahead of the
+crossbar before a wait, not after it (DR27). A frame that starts on an odd
+word has a lone first word, and where the entry read behind it waits, that
+word stays one cycle in the skid buffer, so the frame leaves without a gap.
+
+Each macro's 64-bit output is captured by 64 flops without an enable
+(``u_buffer.capture_data[k]``) along its pin edge. The next cycle's 4:1 mux
+takes the macro that was read (``u_buffer.read_select``) and the half that
+was asked for (``u_buffer.g_single_port.read_half_select``). A macro's
+output after a write changes too, and the select never takes it.
+
+Cut-through and credit return
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cut-through takes 18 cycles on both levels, and 19 with a late synchronizer
+resolution, within the limit of 20, at every start position and wrap of a
+region of credit 4 (the bench's latency run). Credit return is counted from
+the read of the entry that holds the frame's last word. Where the last word
+is the kept second word of an entry, that read comes one issue earlier, so
+the bench measures 4 cycles on ``helena_vce_sp`` against 2 on ``helena_vce``,
+within the limit of 6.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The typical Liberty views give these energies for each access at the clock
+pin (``internal_power`` of ``A_CLK``, pJ):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - write
+     - read
+     - per word carried
+   * - ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+     - 58.92
+     - 48.27
+     - 107.19
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, whole entries
+     - 110.92
+     - 91.83
+     - 101.38
+   * - ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, each word alone
+     - 110.92
+     - 91.83
+     - 156.84
+
+In run 32 the eight buffer macros took 1.809 mW at the bench workload, which
+at 107.19 pJ a word is 16.9 million words a second, written and read. At
+101.38 pJ a word the four single-port macros take about 1.71 mW, 0.10 mW
+less. Words written alone would cost 2.65 mW, 0.94 mW more, which is why
+entries are written whole; the plan review's figure of about 5 mW for that
+case took the buffer at full rate rather than at the bench workload. The
+holding register, the 64-bit write bus with its mask and the larger skid
+buffer add 193 flops in synthesis (6,279 against 6,086), about 0.4 mW at run
+32's mean of 2.0 uW a flop. The estimate of ``helena_vce_sp`` is therefore
+about 27.1 mW against ``helena_vce``'s 26.84 mW, under the goal of 28.0 mW,
+before its clock tree, which the sign-off measures.
