@@ -360,7 +360,8 @@ proc reset_need {inst} {
 
 # A root stands beside its synchronizer, which can lie far from the top level's nodes (at the
 # north pins of a small die). A root that must drive more than the largest buffer's bound, once
-# its loads are sized, gets a node of its own at the centre of its loads, which takes them over.
+# its loads are sized, gets a node of its own at the centre of its loads, which takes them over
+# and then gives half of them to a sibling as below.
 proc reset_top_node {root} {
   set net [[$root findITerm X] getNet]
   set loads {}
@@ -383,28 +384,85 @@ proc reset_top_node {root} {
   return $node
 }
 
+# A node below the root that must drive more than the largest buffer's bound once its loads are
+# sized gives the half of its loads across its wider side to a sibling on its parent's net, where
+# that net has a pin free under the fanout limit. The grouping holds the star estimate within the
+# bound, and the sizing the routed estimate times the factor, which a group can pass and fail.
+proc reset_split_node {node} {
+  set parent [[$node findITerm A] getNet]
+  if {[llength [$parent getITerms]] - 1 >= $::reset_fanout} {
+    return NULL
+  }
+  set points {}
+  foreach iterm [[[$node findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend points [list {*}[reset_centre [$iterm getInst]] $iterm]
+    }
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  set halves [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  set centres {}
+  foreach group $halves {
+    set gx [lmap point $group {lindex $point 0}]
+    set gy [lmap point $group {lindex $point 1}]
+    lappend centres [list [expr {([tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gx]) / 2}] \
+      [expr {([tcl::mathfunc::min {*}$gy] + [tcl::mathfunc::max {*}$gy]) / 2}]]
+  }
+  set master [$node getMaster]
+  set sibling [reset_make_buffer [$node getName]_split $master {*}[lindex $centres 1]]
+  foreach point [lindex $halves 1] {
+    [lindex $point 2] disconnect
+    [lindex $point 2] connect [[$sibling findITerm X] getNet]
+  }
+  [$sibling findITerm A] connect $parent
+  lassign [lindex $centres 0] x y
+  $node setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  estimate_parasitics -placement
+  return $sibling
+}
+
 # Each buffer, from the leaves up, is the smallest whose bound holds what it must drive, and
 # after legalization each one over its bound takes the next size, until none is.
 estimate_parasitics -placement
 dict for {synchronizer built} $reset_built {
   set levels [lindex $built 1]
   set root [lindex $levels end 0]
+  set depth -1
   foreach level $levels {
+    incr depth
     foreach buffer $level {
       lassign [reset_need $buffer] load need
+      set added {}
       if {$buffer eq $root && $need > $reset_bound} {
-        set node [reset_top_node $root]
-        lassign [reset_need $node] node_load node_need
+        set top [reset_top_node $root]
+        set added [list $top [reset_split_node $top]]
+        set levels [linsert $levels end-1 $added]
+      } elseif {$need > $reset_bound} {
+        set sibling [reset_split_node $buffer]
+        if {$sibling ne "NULL"} {
+          set added [list $sibling]
+          lset levels $depth [concat [lindex $levels $depth] $added]
+        }
+      }
+      foreach node $added {
+        lassign [reset_need $node] added_load added_need
         foreach {cell most} $reset_buffers {
-          if {$node_need <= $most} {
+          if {$added_need <= $most} {
             $node swapMaster [[ord::get_db] findMaster $cell]
             break
           }
         }
-        dict set reset_built $synchronizer [lreplace $built 1 1 [linsert $levels end-1 [list $node]]]
-        puts [format "reset_tree: %s: the root must drive %.3f pF with the factor, over %.3f pF, so %s (%s) takes its loads" \
-          $synchronizer $need $reset_bound [$node getName] [[$node getMaster] getName]]
-        lassign [reset_need $root] load need
+      }
+      if {[llength $added]} {
+        dict set reset_built $synchronizer [lreplace $built 1 1 $levels]
+        puts [format "reset_tree: %s: %s must drive %.3f pF with the factor, over %.3f pF; relieved by %s" \
+          $synchronizer [$buffer getName] $need $reset_bound \
+          [join [lmap node $added {format "%s (%s)" [$node getName] [[$node getMaster] getName]}] " and "]]
+        lassign [reset_need $buffer] load need
       }
       set chosen ""
       foreach {cell most} $reset_buffers {
