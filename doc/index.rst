@@ -3,7 +3,8 @@ Helena-VCE
 
 Helena-VCE is the virtual-channel buffer and credit engine of one
 inter-switch port of an avionics Fibre Channel switch, in IHP SG13G2 at
-106.25 MHz. Its reference documents are these.
+106.25 MHz, built as the levels ``helena_vce`` and ``helena_vce_sp``. Its reference
+documents are these.
 
 .. list-table::
    :header-rows: 1
@@ -22,6 +23,9 @@ inter-switch port of an avionics Fibre Channel switch, in IHP SG13G2 at
    * - `Helena-VCE integration <integration.html>`_
      - outline, pins, supply, clocks, resets, stop handshake, scan and the
        delivered views for the chip
+   * - `Helena-VCE single-port integration <integration_sp.html>`_
+     - outline, pin edges and pin order of ``helena_vce_sp``, where it differs
+       from ``helena_vce``
    * - `Helena-VCE release notes <release_notes.html>`_
      - what each release changed, its commit and runs, what stayed open, and
        the figures of the releases before the latest
