@@ -33,10 +33,12 @@ command = "python3 scripts/check_floorplan.py --def build/sp/flow/place/helena_v
 says = "a north row macro is not R0"
 needs = ["build/sp/flow/place/helena_vce_sp.def", "build/sp/flow/synth/helena_vce_sp.v", "build/sp/settings.mk"]
 
-# the capture leaf buffers of one buffer macro weakened, so that its clock leads its capture flops too far
+# the capture leaf buffers of one buffer macro and its east driver, which feeds only capture leaves,
+# weakened, so that its clock leads its capture flops too far. The leaves alone took the lead to
+# 0.309 ns, too close to the bound of 0.3 ns to fail on every layout.
 [[fault]]
 name = "capture_clock_late"
-build = '''python3 -c "import re; p = 'build/sp/flow/finish/helena_vce_sp.def'; t = open(p).read(); open(p, 'w').write(re.sub(r'(- macro0_capture\d+) sg13g2_buf_8 ', r'\1 sg13g2_buf_1 ', t))"'''
+build = '''python3 -c "import re; p = 'build/sp/flow/finish/helena_vce_sp.def'; t = open(p).read(); open(p, 'w').write(re.sub(r'(- macro0_(capture|clock_east)\d+) sg13g2_buf_8 ', r'\1 sg13g2_buf_1 ', t))"'''
 command = "scripts/clock_skew --def build/sp/flow/finish/helena_vce_sp.def --out build/sp/faults/clock_skew --corners slow --config signoff/helena_vce_sp.toml --settings build/sp/settings.mk"
 says = "clock leads its capture flops"
 needs = ["build/sp/flow/finish/helena_vce_sp.def", "build/sp/settings.mk"]
@@ -45,3 +47,10 @@ needs = ["build/sp/flow/finish/helena_vce_sp.def", "build/sp/settings.mk"]
 [[goal]]
 figure = "power_mw"
 max = 28.0
+
+# outline at RTL freeze: 2330.24 x 1456.40 um from 53% starting utilization of the single-port
+# synthesis (run 37)
+[[goal]]
+figure = "die_area_um2"
+min = 3393000
+max = 3394600
