@@ -119,8 +119,22 @@ module sram_model_tb;
     end
   endfunction
 
+  // the time of the last write of either port
+  real written_ns = -1.0e9;
+
+  function automatic void expect_write(access_t access);
+    if (access.enable === 1'b1 && access.write === 1'b1)
+      written_ns = $realtime;
+  endfunction
+
   // the two ports of one edge may be noted in either order
   function automatic void check_notes(int cycle);
+    if (last_write_ns.size() != 1 || last_write_ns[0] != written_ns) begin
+      note_errors++;
+      if (note_errors <= SHOWN)
+        $display("sram model: cycle %0d: last write noted at %0.3f ns, made at %0.3f ns", cycle,
+                 (last_write_ns.size() > 0) ? last_write_ns[0] : -1.0, written_ns);
+    end
     if (read_ns.size() != expected_port.size()) begin
       note_errors++;
       if (note_errors <= SHOWN)
@@ -225,13 +239,17 @@ module sram_model_tb;
       #2;
       A_CLK = a_clock_pulse;
       A_BIST_CLK = a_bist_pulse;
-      if (a_edge)
+      if (a_edge) begin
         expect_read(a, 0);
+        expect_write(a);
+      end
       if (!b_late) begin
         B_CLK = b_clock_pulse;
         B_BIST_CLK = b_bist_pulse;
-        if (b_edge)
+        if (b_edge) begin
           expect_read(b, 1);
+          expect_write(b);
+        end
       end
       #1;
       compare("after the first edge", cycle);
@@ -240,8 +258,10 @@ module sram_model_tb;
       if (b_late) begin
         B_CLK = b_clock_pulse;
         B_BIST_CLK = b_bist_pulse;
-        if (b_edge)
+        if (b_edge) begin
           expect_read(b, 1);
+          expect_write(b);
+        end
       end
       #1;
       compare("after the second edge", cycle);
@@ -334,6 +354,7 @@ module sram_model_1p_tb;
   int pairs_made = 0;
   int notes_checked = 0;
   int note_errors = 0;
+  real written_ns = -1.0e9;
 
   // most accesses fall in eight rows; masks are whole, random, empty, one bit or one half of the entry
   function automatic access_t random_access();
@@ -371,8 +392,8 @@ module sram_model_1p_tb;
     end
   endfunction
 
-  // A read of the own model is noted once with its time and address. A write at the edge after a write is
-  // noted as a pair, and no other write is.
+  // A read of the own model is noted once with its time and address, and a write with its time. A write at the
+  // edge after a write is noted as a pair, and no other write is.
   function automatic void check_notes(int cycle, access_t access, bit read_made, bit pair_made, real edge_ns);
     bit bad;
     bad = 0;
@@ -383,6 +404,8 @@ module sram_model_1p_tb;
       if (read_ns[0] != edge_ns || read_instance[0] != 0 || read_port[0] != 0 || read_address[0] != int'(access.address))
         bad = 1;
     end
+    if (last_write_ns.size() != 1 || last_write_ns[0] != written_ns)
+      bad = 1;
     if (pair_ns.size() != int'(pair_made))
       bad = 1;
     else if (pair_made) begin
@@ -446,6 +469,8 @@ module sram_model_1p_tb;
       A_CLK = clock_pulse;
       A_BIST_CLK = bist_pulse;
       edge_ns = $realtime;
+      if (wrote)
+        written_ns = edge_ns;
       #1;
       compare("after the edge", cycle);
       check_notes(cycle, a, edge_made && a.enable && a.read, wrote && wrote_before, edge_ns);
