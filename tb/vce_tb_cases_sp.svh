@@ -15,6 +15,23 @@
     vce_sram_read_pkg::clear_pairs();
   end
 
+  // After a core reset a frame is stored only in the active state, after the link reset that loads every
+  // region's write pointer, so no buffer macro is written from the release of the reset until link_up rises.
+  // The write pointers' own reset value is therefore never used.
+  real core_release_ns = -1.0;
+
+  always @(posedge core_rst_n)
+    core_release_ns = $realtime;
+
+  always @(posedge link_up) begin
+    if (judge && core_release_ns >= 0.0)
+      foreach (vce_sram_read_pkg::last_write_ns[k])
+        if (vce_sram_read_pkg::last_write_ns[k] >= core_release_ns)
+          sb.error($sformatf("%s was written at %0.3f ns, after the core reset ended at %0.3f ns and before link_up rose",
+                             vce_sram_read_pkg::instance_path[k], vce_sram_read_pkg::last_write_ns[k], core_release_ns));
+    core_release_ns = -1.0;
+  end
+
   // latency at a wrap (DR26)
 
   // The SOF goes onto the pins 3 ps before a core edge and rx_clk then steps 6 ps later, so that the FIFO's
@@ -291,4 +308,24 @@
     if (status[6] !== present)
       sb.error($sformatf("STATUS reads %08h after a loss of sync on ID %08h, REVISION %08h", status, id, revision));
     case_end("identity");
+  endtask
+
+  // frames cut by a SOF of their own channel (single-port writer)
+
+  // Each frame is cut by the SOF of the next frame on its own channel after 2 to 11 stored words, so that its
+  // last word is held in half the trials and the next frame's first word then falls in the same entry.
+  task automatic cut_into_own_channel_case();
+    case_begin("cut_into_own_channel");
+    for (int words = 2; words <= 11; words++) begin
+      vce_frame chain[$];
+      longint start;
+      start = cycle;
+      while (!(u_neighbor.idle() && u_neighbor.credit_full()) && cycle - start < 2000)
+        @(posedge core_clk);
+      queue_cut_chain('{words % 3, words % 3}, words, chain);
+      wait_neighbor_idle();
+      check_chain(chain, $sformatf("cut after %0d words by a frame of its own channel", words));
+    end
+    drain();
+    case_end("cut_into_own_channel");
   endtask
