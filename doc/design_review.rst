@@ -15,7 +15,8 @@ the plan of release 1.3, RV10 to RV16 from the findings of releases 1.2 and 1.2.
 release 1.3 fixes in new base layers, IN1 to IN5 from the integration of release 1.3, DR31 to
 DR35 from the review of the plan of release 1.4, RV17 to RV20 from its findings, and RV21 to
 RV35 from the survivors of release 1.4's three seeded mutant draws and of the draws of
-``helena_vce_sp``.
+``helena_vce_sp``, DR26 to DR30 from the review of the plan of the single-port level
+``helena_vce_sp``, and SP1 to SP8 from its first full pass.
 The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
@@ -971,6 +972,154 @@ script, and a measured figure names its run.
        19 of its second draw stays open as RV28.
      - the checks of RV21 to RV34 on ``helena_vce_sp``; its four draws
        (run 35)
+
+   * - DR26
+     - A frame that starts just before its region wraps broke the four-macro
+       rotation of ``helena_vce_sp``: with a frame buffer of 535 words and a
+       credit of 4 (region 0 to 2139), words 2138, 2139, 0, 1, 2, 3 land in
+       macros 1, 1, 0, 0, 1, 1, so the first read meets two writes and the
+       first word leaves at cycle 21 with a late synchronizer resolution.
+       Credits 3, 4, 11 and 12 give a two-cycle wait, and the latency run used
+       regions of credit 1, which never wrap this way.
+     - high
+     - Each region starts on a multiple of 8 words and its end is rounded up
+       to one, at most 7 words a region with the same credit; a write of a
+       base off the rule is refused.
+     - the latency run's case of a region of credit 4 at every start position
+       of the rotation at its wrap, with a late synchronizer resolution, on the
+       RTL and both netlists of both levels (19 cycles; run 37)
+   * - DR27
+     - "A read waits at most two cycles and the burst refills the skid buffer"
+       failed: a wrap at credit 6 put four consecutive writes in macro 0, and a
+       read that had waited once stayed one step behind the writer for the
+       rest of its frame, at exactly one entry per two cycles, so the lost
+       words were never refilled.
+     - medium
+     - Aligned regions and entry writes bound the wait at one cycle; the skid
+       buffer keeps the reader two words ahead before a wait.
+     - the regions run's frames of every length back to back over wrapping
+       regions, with no gap inside a crossbar frame (99.99%), and the bench's
+       check that no buffer macro is written in two cycles in a row, the
+       premise of a read waiting one cycle at most (run 37)
+   * - DR28
+     - Writing each word alone as a masked 64-bit write costs 110.92 pJ against
+       58.92 pJ a word on the two-port macro (typical Liberty); with one read
+       per two words the derivative would spend about 49.6 pJ more per word
+       carried.
+     - medium
+     - The writer holds an even word one cycle and writes whole entries
+       (101.4 pJ a word with the reads), the reader takes a held word from the
+       holding register, and a half entry is written with the mask only at
+       frame ends. The implementation page derives the power estimate.
+     - the power estimate of the implementation page (section "Power
+       estimate") and the sign-off's power at the bench workload on
+       ``helena_vce_sp`` (run 37)
+   * - DR29
+     - One ``sg13g2_buf_8`` driver for the macro clock pin plus one leaf per
+       eight capture flops gives 1 + 64/8 = 9 loads on the single-port macro,
+       over the fanout limit of 8; an added stage on the flop side pushes the
+       clock lead toward its 0.3 ns bound over capture flops spread along
+       763 um.
+     - medium
+     - Two drivers beside ``A_CLK`` on one parent; the lead of 0 to 0.3 ns is
+       measured again.
+     - the sign-off's electrical check and the clock skew script's lead of each
+       macro over its capture flops on ``helena_vce_sp`` (run 37), and the
+       fault case ``capture_clock_late``
+   * - DR30
+     - The register map told software that ``STATUS`` bit 6 is present from
+       ``00001201`` and from base revision 13; the derivative has the bit but
+       reads base revision 10, so software that follows the rule would ignore
+       its flag.
+     - medium
+     - The register map keys every feature on ``ID`` as well as
+       ``REVISION`` (*Helena-VCE interface*, section "Levels"); bit 6 is
+       present on the derivative from its first revision.
+     - the registers run's checks of ``ID``, ``REVISION`` and ``STATUS`` bit 6
+       on both levels (runs 36 and 37)
+   * - SP1
+     - The plan had the reader take a word that is still held from the
+       writer's holding register. The reader stays one word behind the writer
+       so that the close can still mark the last word, and the writer writes
+       an entry in the cycle in which it counts the odd word, so every word
+       that the reader may take is already in a macro.
+     - low
+     - No bypass is built, and the hold adds no cut-through latency (18
+       cycles, 19 with a late resolution, as on ``helena_vce``).
+     - the latency run on both levels (runs 36 and 37)
+   * - SP2
+     - A frame closed by the next frame's SOF leaves its held even word to be
+       written at the close, in the same cycle as that next frame's odd first
+       word; where both fall in one macro, that macro would be written twice,
+       or in two cycles in a row, and a read could wait twice.
+     - medium
+     - The first word's write waits one cycle with its data and row held.
+     - open: the bench does not reach this case. The errors run's frames cut
+       by the SOF of a frame on their own channel after 2 to 11 words close
+       their frame a cycle earlier, and an RTL copy without the wait passes
+       every run, so the case seems to need a SOF at the writer without the
+       close before it, which the front end may never give. Until that is
+       proved or reached, the wait stays, covered only by the bench's check
+       that no macro is written in two cycles in a row
+   * - SP3
+     - The single-port macros stand in a generate scope of their own
+       (``u_buffer.g_single_port.g_macro[k]``), since keeping the two-port
+       macros at module scope is what leaves ``helena_vce``'s netlist as it
+       was; the plan named one path for both levels.
+     - low
+     - The layout scripts and the bench find the buffer macros by their cell
+       and by the ``g_macro`` index, not by the full path.
+     - ``helena_vce``'s synthesized netlist equal to release 1.4's and its
+       final DEF digest (run 36)
+   * - SP4
+     - On the smaller die the core reset root, sized with the estimate
+       factor, had to drive 0.536 pF, over the largest buffer's bound, and
+       some nodes were over it once their loads took their sizes; the least
+       core reset delay at the fast corner was 0.628 ns at placement against
+       the domain's budget of 0.68 ns.
+     - medium
+     - The reset tree builder gives a root or node over the bound a node of
+       its own or a sibling on its parent's net, and the core root of
+       ``helena_vce_sp`` takes a delay cell ahead of it. ``helena_vce``'s
+       trees and final DEF are unchanged.
+     - the reset arrival report on ``helena_vce_sp`` (run 37) and the final DEF
+       digest of ``helena_vce`` (run 36)
+   * - SP5
+     - With the class map low at the west of the spine, its read to the
+       classifier missed by 8 ps at placement.
+     - low
+     - The class map stands halfway up the spine, one channel west of the
+       descriptor SRAM.
+     - placed and sign-off timing of ``helena_vce_sp`` (run 37)
+   * - SP6
+     - The fault case that weakens one macro's capture leaves took the
+       derivative's lead to 0.309 ns against the bound of 0.3 ns, too close to
+       fail on every layout.
+     - low
+     - The fault also weakens that macro's east clock driver, which feeds only
+       capture leaves: 0.599 ns.
+     - the fault case ``capture_clock_late`` (run 37)
+   * - SP7
+     - The plan review put the cost of writing each word alone at about 5 mW
+       at the bench workload; the buffer carries about 16.9 million words a
+       second there (run 32's macro power at the two-port energies), so the
+       cost is 0.94 mW, and the entry writes save 0.10 mW against
+       ``helena_vce``'s macros.
+     - low
+     - The estimate of the implementation page takes the workload's word
+       rate.
+     - the sign-off's power on ``helena_vce_sp`` (run 37)
+   * - SP8
+     - After the top split, the stamps of synthesis and equivalence did not
+       hash ``rtl/vce_top.svh``, which no file list names, the metal-only
+       stage's trial patch no longer applied, and the design file of the
+       derivative named ``helena_vce``'s constraints.
+     - medium
+     - The stamps hash the headers beside the RTL, the trial patch is made
+       against the split top, and the design file names the derivative's
+       constraints.
+     - ``make metal-eco-ready`` and the early sign-off in ``make signoff``
+       (runs 36 and 37)
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.
