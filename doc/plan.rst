@@ -3268,3 +3268,61 @@ buffer add 193 flops in synthesis (6,279 against 6,086), about 0.4 mW at run
 32's mean of 2.0 uW a flop. The estimate of ``helena_vce_sp`` is therefore
 about 27.1 mW against ``helena_vce``'s 26.84 mW, under the goal of 28.0 mW,
 before its clock tree, which the sign-off measures.
+
+One flow for two levels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The make variable ``LEVEL`` (``helena_vce`` or ``helena_vce_sp``) picks the
+level of every flow stage and check. ``flow/config.mk`` holds
+``helena_vce``'s settings and the shared ones, and reads
+``flow/helena_vce_sp.mk`` last for the derivative, which overrides only what
+differs: the design file, the build folder ``build/sp/``, the SRAM list, the
+outline in rows and sites, the buffer macro and its rows, the capture flops'
+placement and a delay cell ahead of the core reset root. Each level's macros
+and pins stand in a floorplan file of its own (``flow/helena_vce.floorplan.tcl``,
+``flow/helena_vce_sp.floorplan.tcl``), which ``flow/floorplan.tcl`` sources by
+the level's top. The derivative's constraint files source ``helena_vce``'s,
+because no constraint names a buffer macro. ``make ci`` and ``make signoff``
+run both levels, and ``LEVELS`` picks one. The reset driver and clock gate
+tracing are each one procedure in ``flow/trace.tcl``, which the reset tree
+builder, the scan stage and the reset and clock arrival scripts source, and
+the spare cell and floorplan checks read the settings through
+``scripts/flow_settings.py``. None of this changes ``helena_vce``'s final DEF,
+whose sha256 ``make signoff`` compares with release 1.4's
+(``561fb463...``).
+
+Floorplan and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the same rule as ``helena_vce``'s (section "Outline")
+with ``A_macros`` = 4 x 784.48 x 336.46 + 702.83 x 136.97 + 236.80 x 118.78 =
+1,180,178 um2. The north row holds two buffer macros in R0, flush with the
+north core edge at its west and east ends, and the north pins use the 715 um
+gap between them with ``core_clk`` at its centre. The south row holds two
+buffer macros in MX, flush with the south core edge, the first at the
+keep-out's halo and the second at the east end. Every buffer pin edge faces
+the spine between the rows. The descriptor SRAM stands at the centre of the
+spine, and the class map a channel west of it, halfway up the spine (review
+row SP5). The PCS pins are on the west edge and the crossbar pins on the east,
+along the spine, in the order of ``helena_vce`` (*Helena-VCE single-port
+integration*). The grid, its feed point rule and the routing layers are
+those of ``helena_vce``.
+
+The place stage puts each macro's 64 capture flops along its pin edge
+(``PLACE_CAPTURE_FLOPS``), which ``helena_vce`` leaves off so that its
+released layout stays as it is.
+
+Clock trees
+~~~~~~~~~~~
+
+A single-port macro has one clock pin and 64 capture flops, so one driver
+and a leaf per eight flops would load the driver with nine pins (DR29). The
+tree stage gives such a macro two drivers beside ``A_CLK`` on one parent: the
+west one drives the clock pin and the west capture leaves, the east one the
+others. A macro within the limit, as on ``helena_vce``, keeps its one driver.
+The trees follow ``helena_vce``'s rules and budgets. The core_clk tree of
+release 1.4 (section "The core_clk tree of release 1.4") showed that one
+placement's insertion, skew and free leaves are a sample from a spread of
+about 0.2 ns, so the derivative's tree is judged against the limits with that
+margin, and room for a later change is taken from the spare clusters' kept
+sinks, not from leaves that happen to be partly filled.
