@@ -169,7 +169,7 @@ module vce_buf_write #(
       close_bad      <= 1'b0;
       close_eof_code <= '0;
     end else begin
-      if (!write_deferred) begin
+      if (!write_deferred && (!SINGLE_PORT || (word_write && word_address[0]))) begin
         buf_write_data <= wr_data;
       end
       if (word_write) begin
@@ -214,6 +214,22 @@ module vce_buf_write #(
     logic [3:0]  word_macro;
 
     assign word_macro = 4'd1 << word_address[2:1];
+
+    // The mask pins draw power at every edge, macro enabled or not, so the mask rests at both
+    // halves and leaves them only for a half entry.
+    logic [1:0] mask_next;
+
+    always_comb begin
+      if (write_deferred) begin
+        mask_next = 2'b10;
+      end else if (word_write && word_address[0] && !defer_now) begin
+        mask_next = {1'b1, hold_select != 4'd0};
+      end else if (close_write && (hold_select != 4'd0)) begin
+        mask_next = 2'b01;
+      end else begin
+        mask_next = 2'b11;
+      end
+    end
     assign defer_now  = word_write && word_address[0] && (hold_select == 4'd0)
                      && ((buf_write_en[3:0] & word_macro) != 4'd0);
 
@@ -228,7 +244,7 @@ module vce_buf_write #(
         buf_write_mask <= '0;
       end else begin
         defer_select   <= defer_now ? word_macro : 4'd0;
-        buf_write_mask <= write_deferred ? 2'b10 : {word_write, hold_select != 4'd0};
+        buf_write_mask <= mask_next;
         if (word_write) begin
           hold_select <= word_address[0] ? 4'd0 : word_macro;
         end else if (close_write) begin
