@@ -68,6 +68,7 @@ proc instance_block {text at} {
 }
 
 set port_register_edits {}
+set port_buffer_edits {}
 proc port_registers_to_q_n {netlist} {
   set file [open $netlist r]
   set text [read $file]
@@ -95,11 +96,29 @@ proc port_registers_to_q_n {netlist} {
     # the net's pins: the register's Q and the inverter's A, and maybe other loads
     set pins [regexp -all "\\(\\s*[regsub -all {[][\\.$^*+?(){}|]} $in {\\&}]\\s*\\)" $text]
     set at [string first ".Q($in)" $text]
-    # Two inverters in a row from a register's Q are a buffer, which the port may keep.
+    # Two inverters in a row from a register's Q are a buffer: the port's inverter becomes one from
+    # Q, since the port checks take buffers only, and the first inverter goes where it drove
+    # nothing else.
     if {$at < 0 && [dict exists $inverter_input $in]} {
       set source [dict get $inverter_input $in]
       if {[regexp "\\.Q\\(\\s*[regsub -all {[][\\.$^*+?(){}|]} $source {\\&}]\\s*\\)" $text]} {
-        puts "synthesis: output $out is driven from $source through an inverter pair, kept as a buffer"
+        regexp {\.A\(([^()]*)\)} $block -> in_text
+        # an escaped name ends at white space
+        if {[string index $source 0] eq "\\"} {
+          append source " "
+        }
+        set buffer_block [string map [list "$inverter_cell $name " "sg13g2_buf_1 $name " ".Y(" ".X(" ".A($in_text)" ".A($source)"] $block]
+        set text [string map [list $block $buffer_block] $text]
+        lappend ::port_buffer_edits [list $inverter_cell sg13g2_buf_1]
+        if {$pins == 2} {
+          regexp -indices "\\.Y\\(\\s*[regsub -all {[][\\.$^*+?(){}|]} $in {\\&}]\\s*\\)" $text first
+          lassign [instance_block $text [lindex $first 0]] from to
+          set first_block [string range $text $from $to]
+          regexp {^\n  (sg13g2_inv_\d+) } $first_block -> first_cell
+          set text [string map [list $first_block ""] $text]
+          lappend ::port_buffer_edits [list $first_cell {}]
+        }
+        puts "synthesis: output $out is driven from $source through an inverter pair, now a buffer"
         continue
       }
     }
@@ -164,6 +183,17 @@ foreach edit $port_register_edits {
     dict set area $kind [expr {[dict get $area $kind] - [lib_area $inverter] + [lib_area $new] - [lib_area $old]}]
   }
   dict set area flops [expr {[dict get $area flops] + [lib_area $new] - [lib_area $old]}]
+}
+foreach edit $port_buffer_edits {
+  lassign $edit inverter buffer
+  dict incr count logic -1
+  dict set area logic [expr {[dict get $area logic] - [lib_area $inverter]}]
+  if {$buffer eq ""} {
+    dict incr count all -1
+    dict set area all [expr {[dict get $area all] - [lib_area $inverter]}]
+  } else {
+    dict set area all [expr {[dict get $area all] - [lib_area $inverter] + [lib_area $buffer]}]
+  }
 }
 set summary [format "cells: %d standard cells of %.0f um2, %d logic cells without buffers and ties of %.0f um2, %d flops of %.0f um2, %d clock gates of %.0f um2, %d macros of %.0f um2" \
   [dict get $count all] [dict get $area all] [dict get $count logic] [dict get $area logic] \
