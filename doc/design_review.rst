@@ -16,7 +16,7 @@ release 1.3 fixes in new base layers, IN1 to IN5 from the integration of release
 DR35 from the review of the plan of release 1.4, RV17 to RV20 from its findings, and RV21 to
 RV35 from the survivors of release 1.4's three seeded mutant draws and of the draws of
 ``helena_vce_sp``, DR26 to DR30 from the review of the plan of the single-port level
-``helena_vce_sp``, and SP1 to SP8 from its first full pass.
+``helena_vce_sp``, and SP1 to SP9 from its first full pass.
 The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
@@ -1120,6 +1120,18 @@ script, and a measured figure names its run.
        constraints.
      - ``make metal-eco-ready`` and the early sign-off in ``make signoff``
        (runs 36 and 37)
+   * - SP9
+     - The power estimate counted the macros' accesses only. The mask and
+       data pins of the single-port macro draw power at every edge, enabled or
+       not, and the writer set the mask from each cycle's write and loaded
+       the write data every cycle, so the 32 lower mask bits of all four
+       macros toggled in about three cycles of four: 29.92 mW at the bench
+       workload against the goal of 28.0 mW (run 37).
+     - high
+     - The mask rests at both halves and leaves them only for a half entry,
+       and the write data register loads only the odd word that is written.
+     - the sign-off's power on the same flow, 27.37 mW (commit ``797c549``),
+       and run 38
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.

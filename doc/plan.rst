@@ -3269,6 +3269,19 @@ buffer add 193 flops in synthesis (6,279 against 6,086), about 0.4 mW at run
 about 27.1 mW against ``helena_vce``'s 26.84 mW, under the goal of 28.0 mW,
 before its clock tree, which the sign-off measures.
 
+The estimate missed the inputs that switch without an access. Each mask and
+data pin of the single-port macro draws 0.23 pJ on a rising and 0.10 pJ on a
+falling edge whether the macro is enabled or not (typical Liberty), and the
+write bus reaches all four macros. In the first full pass (run 37) the writer
+set the mask from the cycle's write, so the lower half's 32 mask bits toggled
+in about three cycles of four, and the write data register loaded every
+cycle: the four macros took 4.50 mW, against 1.82 mW for the eight two-port
+macros, and the level 29.92 mW, over the goal. The mask now rests at both
+halves and leaves them only for a half entry, and the write data register
+loads only the odd word that is written (review row SP9). The same flow then
+gave 27.37 mW (the sign-off's power check alone on the layout of commit
+``797c549``).
+
 One flow for two levels
 ~~~~~~~~~~~~~~~~~~~~~~~
 
