@@ -222,7 +222,7 @@ RESET_ARRIVALS_MIN_DELAY ?= u_core_reset=$(RESET_TREE_RESERVE_MIN_DELAY) u_rx_fr
 RESET_ARRIVALS_BOUNDS ?= $(RESET_TREE_BUFFERS) $(RESET_TREE_DELAY_BOUNDS)
 RESET_ARRIVALS_RESERVE := --reserve-domain u_$(RESET_TREE_RESERVE_DOMAIN)_reset --reserve-pins $(RESET_TREE_RESERVE_PINS) \
   --reserve-wire $(RESET_TREE_RESERVE_WIRE)
-RESET_ARRIVALS_ROOT_DELAY := u_reg_reset=$(words $(RESET_TREE_ROOT_DELAY_reg)) \
+RESET_ARRIVALS_ROOT_DELAY := u_core_reset=$(words $(RESET_TREE_ROOT_DELAY_core)) u_reg_reset=$(words $(RESET_TREE_ROOT_DELAY_reg)) \
   u_rx_frontend.u_path_reset=$(words $(RESET_TREE_ROOT_DELAY_path)) u_rx_frontend.u_rx_reset=$(words $(RESET_TREE_ROOT_DELAY_rx))
 reset_arrivals = scripts/reset_arrivals --config $(SIGNOFF_CONFIG) --fanout $(RESET_TREE_FANOUT) --bounds $(RESET_ARRIVALS_BOUNDS) $(RESET_ARRIVALS_RESERVE) \
   --min-delay $(RESET_ARRIVALS_MIN_DELAY) --root-delay $(RESET_ARRIVALS_ROOT_DELAY) --def $(1) --out $(2)
