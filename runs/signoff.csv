@@ -2,9 +2,12 @@ name,figure,value
 helena_vce,bench_credit_return_cycles,2
 helena_vce,bench_cut_through_cycles,18
 helena_vce,bench_cycles,27182
+helena_vce,bench_every_length_throughput_pct,99.99
 helena_vce,bench_rx_throughput_pct,100
 helena_vce,bench_stop_ack_max_cycles,545
 helena_vce,bench_tx_throughput_pct,99.99
+helena_vce,bench_wrap_credit_return_cycles,2
+helena_vce,bench_wrap_cut_through_cycles,19
 helena_vce,cell_area_um2,701632
 helena_vce,core_area_um2,5.37703e+06
 helena_vce,die_area_um2,5.4728e+06
