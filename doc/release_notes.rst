@@ -420,6 +420,42 @@ its pins and the pin order are equal; the reset tree builder computes the
 spare cluster grid again in its own code, the same way as the spare cell
 stage.
 
+Release 1.3's figures are from run 29, ``make signoff`` with ``--record`` from a
+clean checkout of commit ``ef91b59``, the final design.
+
+.. csv-table::
+   :header: Target, Limit, "Release 1.3, run 29"
+   :widths: 40 20 40
+
+   "setup slack, both modes, slow corner with 5% OCV and uncertainty", >= 0, +1.017 ns
+   "hold slack, both modes, every corner", >= 0, +0.074 ns
+   "clock-gating setup and hold of every gate's enable, slow and fast corners", >= 0, "setup 2.376 ns (slow), hold 0.191 ns (fast), 517 gates"
+   "recovery and removal on every asynchronously reset flop, slow and fast corners", >= 0, "the reset arrival report's worst: recovery 5.929 ns (slow), 7.732 ns (fast); removal 1.923 ns (slow), 0.761 ns (fast)"
+   "core reset, largest arrival after the synchronizer's edge and spread, slow corner", planned tree, "2.834 ns, 0.362 ns (6 cells in the longest chain)"
+   "``core_clk`` skew and insertion, slow corner, every sink, gated and ungated", "0.6 ns, 3.0 ns", "0.248 ns, 1.777 ns"
+   ``rx_clk`` skew and insertion, "0.5 ns, 2.7 ns", "0.021 ns, 0.873 ns"
+   ``reg_clk`` skew, 0.8 ns, 0.111 ns (no register clock gate on ``reg_clk``)
+   "port registers from the mean clock arrival, every corner", 0.25 ns, 0.120 ns
+   "output port registers beside their pins (west, east, north edge)", 120 um, "13.1, 29.9, 109.6 um"
+   power at the bench workload, 28.0 mW, 26.56 mW
+   "static IR drop per rail, at the workload's power", 3%, "0.039% ``VDD``, 0.015% ``VSS``"
+   "DRC, LVS, router markers, antennas", none, none
+   receive and transmit throughput, >= 99.5%, "100.00%, 99.99%"
+   "cut-through, SOF at the pins to the first crossbar word", <= 20 cycles, 18 cycles
+   "credit return, last buffer read to VC_RDY, transmit idle", <= 6 cycles, 2 cycles
+   stop acknowledge, <= 557 cycles, "545 cycles, on the RTL and both netlists"
+   standard-cell area of the routed layout, "<= 720,480 um2", "696,786 um2 with 504 spare cells; decaps and fill apart"
+   logic cells without buffers and ties, "about 31,000 (31,337 in 1.0)", "25,444 synthesized"
+   "die, frozen at RTL freeze", "5,472,000 to 5,473,600 um2", "2959.04 x 1849.52 um (5,472,800 um2), as in every release"
+   coverage of lines and branches, 90%, "99.1%, 97.9%"
+   mutants caught of 30 over all modules and 20 in control logic, "26, 14", "29 and 19 in the sign-off's own draw; 27 and 19, 27 and 18, 26 and 20 in the three draws"
+   "spare cells, largest distance from the standard-cell area to a cluster", "about 2% of logic cells, 340 um", "504 in 44 clusters (1.98%), 329.1 um"
+   decap cells in the free sites, , "173,197, 8.12 nF, 0.134 mW of leakage"
+   "metal revision, each bit a tie cell with a partner of the other value", 4 bits, "4 bits, ``REVISION`` reads ``00001300``"
+   crosstalk on clock and reset tree nets: flops that a glitch flips by circuit simulation, none, "none of the flops in 40 cases; the router's estimate names 3 nets at 0.64 to 0.67 of the supply (the core and reg reset roots, a reg node)"
+   "global route edges over the adjusted capacity, at the ECO stage", none set, 24
+   "spare clusters with a ``core_clk`` flop within 150 um, each with a free ungated ``core_clk`` leaf within 150 um and a core reset node within 200 um", every one, 31 of 31; 236 such leaves and 45 such nodes in the layout
+
 Release 1.2.1
 -------------
 
