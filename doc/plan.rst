@@ -3339,3 +3339,43 @@ placement's insertion, skew and free leaves are a sample from a spread of
 about 0.2 ns, so the derivative's tree is judged against the limits with that
 margin, and room for a later change is taken from the spare clusters' kept
 sinks, not from leaves that happen to be partly filled.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL is frozen at commit ``7afdd1b``, after the first full
+pass (run 37) and the one change that it called for, the writer's mask and
+data register (review row SP9). A later change to ``rtl/`` needs a reason
+from a report, a review or a failing test. The outline follows from the
+frozen RTL's synthesis by the rule of section "Outline":
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - ``helena_vce_sp``, run 38
+   * - standard-cell area after synthesis, ``A_cells``
+     - 530,487 um2 (28,545 cells, 6,279 flops, 556 clock gates)
+   * - standard-cell area in the floorplan, scan flops swapped in
+     - 530,674 um2
+   * - standard-cell area after global placement and its repair
+     - 650,327 um2
+   * - macro area, ``A_macros``
+     - 1,180,178 um2
+   * - ``A_core`` from the formula
+     - (530,487 + 1,180,178) / 0.53 + 84,100 = 3,311,770 um2
+   * - die height from the formula
+     - 1,455.0 um, core rounded up to 380 rows of 3.78 um
+   * - outline at 1.6:1 on the site and row grid
+     - die 2330.24 x 1456.40 um (3,393,762 um2), core 2310.24 x 1436.40 um,
+       380 rows of 4,813 sites
+   * - starting utilization without the keep-out
+     - 52.9%
+
+The outline is the one that the first synthesis of the single-port RTL gave
+(527,896 um2), since both round to the same rows and sites. It is fixed in the
+derivative's settings (``FLOORPLAN_ROWS``, ``FLOORPLAN_SITES``), and its die
+area, 3,393,000 to 3,394,600 um2, is a goal of the derivative's sign-off
+configuration. The floorplan stage still prints the outline that the netlist
+it is given would take at 53%.
