@@ -48,8 +48,8 @@ needs = ["build/sp/flow/finish/helena_vce_sp.def", "build/sp/settings.mk"]
 figure = "power_mw"
 max = 28.0
 
-# outline at RTL freeze: 2330.24 x 1456.40 um from 53% starting utilization of the single-port
-# synthesis (run 37)
+# outline at RTL freeze: 2330.24 x 1456.40 um from 53% starting utilization of the frozen RTL's
+# synthesis (run 38)
 [[goal]]
 figure = "die_area_um2"
 min = 3393000
