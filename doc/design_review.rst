@@ -14,7 +14,7 @@ change itself, RV6 to RV9 from the review of release 1.2, DR21 to DR25 from the 
 the plan of release 1.3, RV10 to RV16 from the findings of releases 1.2 and 1.2.1 that
 release 1.3 fixes in new base layers, IN1 to IN5 from the integration of release 1.3, DR31 to
 DR35 from the review of the plan of release 1.4, RV17 to RV20 from its findings, and RV21 to
-RV35 from the survivors of release 1.4's three seeded mutant draws and of the draws of
+RV36 from the survivors of release 1.4's three seeded mutant draws and of the draws of
 ``helena_vce_sp``, DR26 to DR30 from the review of the plan of the single-port level
 ``helena_vce_sp``, and SP1 to SP9 from its first full pass.
 The last column names the
@@ -972,6 +972,20 @@ script, and a measured figure names its run.
        19 of its second draw stays open as RV28.
      - the checks of RV21 to RV34 on ``helena_vce_sp``; its four draws
        (run 35)
+   * - RV36
+     - Survivor 5 of the sign-off's own draw on ``helena_vce_sp`` leaves the
+       writer's pointers (``u_buf_write.write_pointer``) without their
+       reset. It changes no output: a link reset loads each pointer from
+       ``REGION_BASE`` in its first cycle, and a pointer is read only at a
+       frame's first word, which the writer takes only with the port active,
+       after a link reset.
+     - low
+     - The bench checks at the macro pins, in every run, that no buffer
+       macro is written between the end of a core reset and the rise of
+       ``link_up``; an RTL copy whose writer writes in the first cycle after
+       the reset fails it.
+     - the pin check in every bench run of both levels (runs 37 and 38; the
+       sign-off's draw of run 38 lists the survivor)
 
    * - DR26
      - A frame that starts just before its region wraps broke the four-macro
