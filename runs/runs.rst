@@ -360,3 +360,39 @@ The record of each run is under ``runs/records``.
      - 10, as run 32
      - 0
      - 701,632
+   * - 35 surviving mutants
+     - ``a5a3579``
+     - the three seeded mutant draws of release 1.4 on ``helena_vce`` and the four draws of ``helena_vce_sp``, before and after the premise checks; no survivor killed, 13 premises held by bench checks, survivor 18 open
+     - not timed
+     -
+     -
+     -
+     -
+     -
+   * - 36 helena_vce with two levels
+     - ``3ee2d3b``
+     - whole sign-off of ``helena_vce``, final DEF equal to release 1.4's (sha256 ``561fb463``), every own check passed; SIGNOFF FAIL on the record of three new bench figures alone
+     - +1.048
+     - 0
+     - +0.118
+     - 10, as run 32
+     - 0
+     - 701,632
+   * - 37 helena_vce_sp first full pass
+     - ``3ee2d3b``
+     - whole sign-off of the derivative, GDS; SIGNOFF FAIL on power (29.92 mW against 28.0), own checks: reset arrivals and glitch simulation failed
+     - +1.193
+     - 0
+     - +0.110
+     -
+     - 0
+     - 708,350
+   * - 38 helena_vce_sp frozen RTL
+     - ``fee9785``
+     - whole sign-off with ``--record``, SIGNOFF PASS (30 checks), power 27.37 mW; own checks passed but the glitch simulation, which stopped on a time step (passed 44 cases by hand after the retry change)
+     - +1.179
+     - 0
+     - +0.110
+     - 14 at route
+     - 0
+     - 712,160

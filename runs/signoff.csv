@@ -40,3 +40,25 @@ helena_vce_link_lost,setup_slack_ns,1.0539
 helena_vce_link_lost,synth_cells,27374
 helena_vce_link_lost,timed_endpoints,37569
 helena_vce_link_lost,wire_length_um,2.96183e+06
+helena_vce_sp,bench_credit_return_cycles,4
+helena_vce_sp,bench_cut_through_cycles,18
+helena_vce_sp,bench_cycles,27182
+helena_vce_sp,bench_every_length_throughput_pct,99.99
+helena_vce_sp,bench_rx_throughput_pct,100
+helena_vce_sp,bench_stop_ack_max_cycles,545
+helena_vce_sp,bench_tx_throughput_pct,99.99
+helena_vce_sp,bench_wrap_credit_return_cycles,4
+helena_vce_sp,bench_wrap_cut_through_cycles,19
+helena_vce_sp,cell_area_um2,712159
+helena_vce_sp,core_area_um2,3.31843e+06
+helena_vce_sp,die_area_um2,3.39376e+06
+helena_vce_sp,excepted_endpoints,11846
+helena_vce_sp,exceptions,16
+helena_vce_sp,hold_slack_ns,0.109792
+helena_vce_sp,max_delays_ns,9.4
+helena_vce_sp,period_ns,9.411
+helena_vce_sp,power_mw,27.3714
+helena_vce_sp,setup_slack_ns,1.17921
+helena_vce_sp,synth_cells,28545
+helena_vce_sp,timed_endpoints,38979
+helena_vce_sp,wire_length_um,2.88772e+06

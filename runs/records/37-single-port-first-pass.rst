@@ -150,5 +150,5 @@ Figures
      - 
      - 1 net (``reset_core_4_2_net``) at 0.63 of the supply
 
-The layout picture ``doc/images/helena_vce_sp.png`` is of this layout's
-routed design before the writer's mask change; run 38 is the pass after it.
+Run 38 is the pass after the writer's mask change, and the layout picture
+``doc/images/helena_vce_sp.png`` is of its layout.
