@@ -42,7 +42,14 @@ half the step and keeps both logs (commit ``fe912d2``). Run by hand on run
    glitch: reset_core_4_2_net fast high: ngspice stopped on a time step at 0.02 ns, run again at 0.01 ns
    glitch: pass: every flop keeps its state in 44 cases
 
-That script was copied into run 38's checkout for the hand run while the
+After the run, ``make glitch glitch-selftest LEVEL=helena_vce_sp`` on run 38's
+build, with its checkout moved to ``4699cf0`` (scripts and documents only
+since ``fee9785``, so no stage of the layout was redone), passed in 8 minutes::
+
+   glitch: pass: every flop keeps its state in 44 cases
+   glitch: self-test pass: each bad input flipped a flop in every case, and the check failed without models and on empty ones
+
+The script was copied into run 38's checkout for the hand run while the
 run's own checks went on, and taken out again a minute later; the glitch
 self-test's first bad input (``reset_core_root_net``) started in that
 minute and ran with it. The rest of run 38's checks ran with the committed
