@@ -396,3 +396,12 @@ The record of each run is under ``runs/records``.
      - 14 at route
      - 0
      - 712,160
+   * - 39 helena_vce at the head
+     - ``2ee118f``
+     - whole sign-off of ``helena_vce`` with both levels in the tree, SIGNOFF PASS (31 checks, record included), every own check and self-test passed, final DEF equal to release 1.4's
+     - +1.048
+     - 0
+     - +0.118
+     - 10, as run 32
+     - 0
+     - 701,632
