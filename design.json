@@ -77,7 +77,7 @@
     "defines": {
       "VCE_TOP": "helena_vce",
       "VCE_ID": "1447249201",
-      "VCE_BASE_REVISION": "20",
+      "VCE_BASE_REVISION": "21",
       "VCE_METAL_REVISION": "0"
     },
     "data": [],

@@ -14,7 +14,6 @@ module vce_classifier
   input  logic        stop_pending,
   input  logic [9:0]  cfg_frame_words,
   input  logic [2:0]  cfg_lp_channel,
-  input  logic        cfg_sd_enable,
 
   input  logic        cmap_req,
   input  logic        cmap_we,
@@ -64,33 +63,38 @@ module vce_classifier
     FRAME_DISCARD
   } frame_state_t;
 
-  // fifo entry register, with a cut entry made on the rise of rx_lost
+  // fifo entry register, with a cut entry made on the rise of rx_lost and after a data word that
+  // carries a cut, which the fifo follows with a cycle without an entry
   logic        a_valid;
   logic [2:0]  a_type;
   logic [31:0] a_data;
   logic        lost_seen;
   logic        lost_pending;
   logic        lost_rise;
+  logic        cut_owed;
   logic        inject;
   logic        fifo_keep;
 
   assign lost_rise = rx_lost && !lost_seen;
-  assign inject    = (lost_rise || lost_pending) && !fifo_valid;
-  assign fifo_keep = fifo_valid && (fifo_type inside {ENTRY_DATA, ENTRY_SOF, ENTRY_EOF, ENTRY_CUT, ENTRY_STRAY});
+  assign inject    = (lost_rise || lost_pending || cut_owed) && !fifo_valid;
+  assign fifo_keep = fifo_valid && (fifo_type inside {ENTRY_DATA, ENTRY_SOF, ENTRY_EOF, ENTRY_CUT, ENTRY_STRAY,
+                                                      ENTRY_CUT_DATA});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_seen    <= 1'b0;
       lost_pending <= 1'b0;
+      cut_owed     <= 1'b0;
       a_valid      <= 1'b0;
       a_type       <= '0;
       a_data       <= '0;
     end else begin
       lost_seen    <= rx_lost;
       lost_pending <= (lost_rise || lost_pending) && fifo_valid;
+      cut_owed     <= fifo_valid && (fifo_type == ENTRY_CUT_DATA);
       a_valid      <= fifo_keep || inject;
-      a_type       <= fifo_keep ? fifo_type : ENTRY_CUT;
-      a_data       <= fifo_data;
+      a_type       <= !fifo_keep ? ENTRY_CUT : ((fifo_type == ENTRY_CUT_DATA) ? ENTRY_DATA : fifo_type);
+      a_data       <= {fifo_data[31:1], fifo_data[0] && fifo_keep};
     end
   end
 
@@ -226,7 +230,7 @@ module vce_classifier
 
   // terms for each possible class channel, so that only a select follows the class map output
   for (genvar c = 0; c < 8; c++) begin : g_channel
-    assign channel_redirect[c] = sd_hit && cfg_sd_enable && (cfg_lp_channel != 3'(c));
+    assign channel_redirect[c] = sd_hit && (cfg_lp_channel != 3'(c));
     assign channel_full[c]     = channel_redirect[c] ? reserve_full : region_full[c];
   end
 
@@ -254,6 +258,7 @@ module vce_classifier
   logic       short_frame;
   logic       crc_bad;
   logic       eof_bad;
+  logic       word_lost;
 
   logic [7:0] return_channel;
   logic       drop_return;
@@ -263,6 +268,7 @@ module vce_classifier
   assign short_frame    = (words < 10'd7);
   assign crc_bad     = !b_data[2];
   assign eof_bad     = (b_data[1:0] == EOF_NI) || (b_data[1:0] == EOF_A);
+  assign word_lost   = b_data[3];
 
   always_comb begin
     state_next      = state;
@@ -339,15 +345,17 @@ module vce_classifier
             do_format = 1'b1;
           end else if (state == FRAME_STORE) begin
             do_close        = 1'b1;
-            do_bad          = short_frame || crc_bad || eof_bad;
-            do_eof_code     = b_data[1:0];
-            do_close_format = short_frame || (!crc_bad && eof_bad);
-            do_crc          = !short_frame && crc_bad;
+            do_bad          = short_frame || word_lost || crc_bad || eof_bad;
+            do_eof_code     = word_lost ? EOF_A : b_data[1:0];
+            do_close_format = short_frame || word_lost || (!crc_bad && eof_bad);
+            do_crc          = !short_frame && !word_lost && crc_bad;
           end
           state_next = FRAME_IDLE;
         end
 
+        // bit 0 marks entries lost at a full fifo, which count also outside a frame
         ENTRY_CUT: begin
+          do_format = b_data[0];
           if (state == FRAME_WAIT) begin
             do_return = 1'b1;
             do_format = 1'b1;

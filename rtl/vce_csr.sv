@@ -79,6 +79,7 @@ module vce_csr
 
   side_state_t side_state;
   logic        req_sync;
+  logic        withdrawn;
   logic        access_go;
   logic        access_we;
   logic [11:0] access_addr;
@@ -94,8 +95,9 @@ module vce_csr
     .q     (req_sync)
   );
 
-  // an access that arrives while a stop is pending or the clock is stopped is refused here,
-  // without reaching the gated registers
+  // An access that arrives while a stop is pending or the clock is stopped is refused here,
+  // without reaching the gated registers. An access whose request falls before it is done was cut
+  // short by a reg reset: it completes unanswered, so that the port's next request is taken as new.
   always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       side_state   <= SIDE_IDLE;
@@ -104,10 +106,12 @@ module vce_csr
       access_addr  <= 12'd0;
       access_wdata <= 32'd0;
       ack_level    <= 1'b0;
+      withdrawn    <= 1'b0;
     end else begin
       access_go <= 1'b0;
       case (side_state)
         SIDE_IDLE: begin
+          withdrawn <= 1'b0;
           if (req_sync) begin
             access_we    <= req_we;
             access_addr  <= req_addr;
@@ -122,9 +126,12 @@ module vce_csr
           end
         end
         SIDE_EXEC: begin
+          if (!req_sync) begin
+            withdrawn <= 1'b1;
+          end
           if (access_done) begin
-            ack_level  <= 1'b1;
-            side_state <= SIDE_ACK;
+            ack_level  <= !withdrawn && req_sync;
+            side_state <= (withdrawn || !req_sync) ? SIDE_IDLE : SIDE_ACK;
           end
         end
         default: begin

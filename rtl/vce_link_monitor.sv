@@ -27,7 +27,7 @@ module vce_link_monitor
   output logic        rx_in_sync,
 
   output logic        credit_valid,
-  output logic [2:0]  credit_channel,
+  output logic [7:0][3:0] credit_count,
 
   output logic        ev_loss_of_sync
 );
@@ -124,6 +124,7 @@ module vce_link_monitor
   logic got_lrr;
   logic got_nos;
   logic got_ols;
+  logic got_lost;
 
   assign seq_valid = fifo_valid && (fifo_type == ENTRY_SEQ);
   assign got_idle  = seq_valid && (fifo_data[2:0] == SEQ_IDLE);
@@ -131,6 +132,7 @@ module vce_link_monitor
   assign got_lrr   = seq_valid && (fifo_data[2:0] == SEQ_LRR);
   assign got_nos   = seq_valid && (fifo_data[2:0] == SEQ_NOS);
   assign got_ols   = seq_valid && (fifo_data[2:0] == SEQ_OLS);
+  assign got_lost  = fifo_valid && (fifo_type == ENTRY_CUT) && fifo_data[0];
 
   // port state, first matching row of the transition table
   port_state_t state;
@@ -154,7 +156,7 @@ module vce_link_monitor
       state_next = PORT_LR_TRANSMIT;
     end else if (!offline_or_failure && got_lr && (state != PORT_LR_RECEIVE)) begin
       state_next = PORT_LR_RECEIVE;
-    end else if ((state == PORT_ACTIVE) && (cfg_link_reset || tag_fail)) begin
+    end else if ((state == PORT_ACTIVE) && (cfg_link_reset || tag_fail || got_lost)) begin
       state_next = PORT_LR_TRANSMIT;
     end else if (got_lrr && ((state == PORT_LR_TRANSMIT) || (state == PORT_LR_RECEIVE))) begin
       state_next = PORT_LRR_RECEIVE;
@@ -169,13 +171,15 @@ module vce_link_monitor
       link_up        <= 1'b0;
       link_reset     <= 1'b0;
       credit_valid   <= 1'b0;
-      credit_channel <= 3'd0;
+      credit_count   <= '0;
     end else begin
       state          <= state_next;
       link_up        <= state_next == PORT_ACTIVE;
       link_reset     <= (state_next != state) && ((state_next == PORT_LR_TRANSMIT) || (state_next == PORT_LR_RECEIVE));
       credit_valid   <= fifo_valid && (fifo_type == ENTRY_VC_RDY) && (state == PORT_ACTIVE);
-      credit_channel <= fifo_data[2:0];
+      if (fifo_valid && (fifo_type == ENTRY_VC_RDY)) begin
+        credit_count <= fifo_data;
+      end
     end
   end
 

@@ -2,13 +2,14 @@ package vce_pkg;
 
   // fifo entry types
   typedef enum logic [2:0] {
-    ENTRY_DATA   = 3'd0,
-    ENTRY_SOF    = 3'd1,
-    ENTRY_EOF    = 3'd2,
-    ENTRY_CUT    = 3'd3,
-    ENTRY_VC_RDY = 3'd4,
-    ENTRY_SEQ    = 3'd5,
-    ENTRY_STRAY  = 3'd6
+    ENTRY_DATA     = 3'd0,
+    ENTRY_SOF      = 3'd1,
+    ENTRY_EOF      = 3'd2,
+    ENTRY_CUT      = 3'd3,
+    ENTRY_VC_RDY   = 3'd4,
+    ENTRY_SEQ      = 3'd5,
+    ENTRY_STRAY    = 3'd6,
+    ENTRY_CUT_DATA = 3'd7
   } entry_type_t;
 
   localparam int ENTRY_WIDTH = 35;

@@ -198,6 +198,8 @@ module vce_rx_frontend
       recognized_valid_next = 1'b1;
       recognized_next       = SEQ_IDLE;
       seq_report            = !(recognized_valid && (recognized == SEQ_IDLE));
+    end else if (is_vc_rdy) begin
+      recognized_valid_next = recognized_valid && (recognized == SEQ_IDLE);
     end else if (is_sequence) begin
       candidate_valid_next = 1'b1;
       candidate_next       = word_seq;
@@ -251,8 +253,6 @@ module vce_rx_frontend
     end else if (is_vc_rdy) begin
       cut             = frame_open;
       frame_open_next = 1'b0;
-      entry_valid     = 1'b1;
-      entry           = {ENTRY_VC_RDY, 29'd0, byte2[2:0]};
     end else if (is_idle || is_sequence) begin
       cut             = frame_open;
       frame_open_next = 1'b0;
@@ -266,12 +266,24 @@ module vce_rx_frontend
     end
   end
 
+  // VC_RDY run
+  // VC_RDY received in a row make one entry, with a count for each channel, written when the run
+  // ends or a count would pass 15. With IDLE kept recognized across them, a gap of six ordered
+  // sets then leaves the FIFO at least two words without an entry.
+  logic            run_valid;
+  logic [7:0][3:0] run_count;
+  logic            run_flush;
+  logic [34:0]     run_entry;
+
+  assign run_flush = run_valid && (!is_vc_rdy || (run_count[byte2[2:0]] == 4'd15));
+  assign run_entry = {ENTRY_VC_RDY, run_count};
+
   // entry queue
-  // A cut writes two entries for one word, so the second waits in the pending register until a
-  // word without an entry. A second cut while it waits finds the pending entry in the frame being
-  // cut: a data word is dropped (the frame is bad anyway), and a start of frame carries the cut as
-  // a flag (bit 7) in its own entry, so the frame still returns its credit and a run of cuts never
-  // needs more than one entry a word.
+  // A word can give two entries, a cut or the VC_RDY run and then its own, so the second waits in
+  // the pending register until a word without an entry. A cut while it waits finds the pending
+  // entry in the frame being cut. A data word then carries the cut in its own entry, so the frame
+  // keeps its last word, and a start of frame carries it as a flag (bit 7), so the frame still
+  // returns its credit.
   logic        pending_valid;
   logic [34:0] pending;
   logic        pending_is_sof;
@@ -287,12 +299,13 @@ module vce_rx_frontend
   logic        word_cut;
 
   assign cut_entry   = {ENTRY_CUT, 32'd0};
-  assign pending_cut = pending_is_sof ? {pending[34:8], 1'b1, pending[6:0]} : cut_entry;
+  assign pending_cut = pending_is_sof ? {pending[34:8], 1'b1, pending[6:0]}
+                     : ((pending[34:32] == ENTRY_DATA) ? {ENTRY_CUT_DATA, pending[31:0]} : cut_entry);
 
   assign word_cut     = in_valid && cut;
-  assign first_valid  = in_valid && (cut || entry_valid);
-  assign second_valid = word_cut && entry_valid;
-  assign first_entry  = cut ? cut_entry : entry;
+  assign first_valid  = in_valid && (cut || run_flush || entry_valid);
+  assign second_valid = in_valid && (cut || run_flush) && entry_valid;
+  assign first_entry  = cut ? cut_entry : (run_flush ? run_entry : entry);
 
   always_comb begin
     write_next         = 1'b0;
@@ -332,6 +345,8 @@ module vce_rx_frontend
       recognized       <= SEQ_IDLE;
       frame_open       <= 1'b0;
       crc              <= CRC_INIT;
+      run_valid        <= 1'b0;
+      run_count        <= '0;
       pending_valid    <= 1'b0;
       pending          <= '0;
       pending_is_sof   <= 1'b0;
@@ -339,6 +354,19 @@ module vce_rx_frontend
       wr_data          <= '0;
     end else begin
       if (in_valid) begin
+        if (is_vc_rdy) begin
+          run_valid <= 1'b1;
+          for (int c = 0; c < 8; c++) begin
+            if (byte2[2:0] == 3'(c)) begin
+              run_count[c] <= run_flush ? 4'd1 : run_count[c] + 4'd1;
+            end else if (run_flush) begin
+              run_count[c] <= 4'd0;
+            end
+          end
+        end else begin
+          run_valid <= 1'b0;
+          run_count <= '0;
+        end
         candidate_valid  <= candidate_valid_next;
         candidate        <= candidate_next;
         repeat_count     <= repeat_count_next;

@@ -79,7 +79,7 @@
   logic             rx_lost;
   logic             rx_in_sync;
   logic             credit_valid;
-  logic [2:0]       credit_channel;
+  logic [7:0][3:0]  credit_count;
   logic             ev_loss_of_sync;
 
   // transmit
@@ -289,7 +289,7 @@
     .rx_lost         (rx_lost),
     .rx_in_sync      (rx_in_sync),
     .credit_valid    (credit_valid),
-    .credit_channel  (credit_channel),
+    .credit_count    (credit_count),
     .ev_loss_of_sync (ev_loss_of_sync)
   );
 
@@ -306,7 +306,6 @@
     .stop_pending     (stop_pending),
     .cfg_frame_words  (cfg_frame_words),
     .cfg_lp_channel   (cfg_lp_channel),
-    .cfg_sd_enable    (cfg_sd_enable),
     .cmap_req         (cmap_req),
     .cmap_we          (cmap_we),
     .cmap_addr        (cmap_addr),
@@ -527,7 +526,7 @@
     .stop_pending     (stop_pending),
     .force_ols        (force_ols),
     .credit_valid     (credit_valid),
-    .credit_channel   (credit_channel),
+    .credit_count     (credit_count),
     .ret_drop         (ret_drop),
     .ret_read         (ret_read),
     .cfg_tx_credit    (cfg_tx_credit),

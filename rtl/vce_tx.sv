@@ -22,7 +22,7 @@ module vce_tx
   input  logic            force_ols,
 
   input  logic            credit_valid,
-  input  logic [2:0]      credit_channel,
+  input  logic [7:0][3:0] credit_count,
   input  logic [7:0]      ret_drop,
   input  logic [7:0]      ret_read,
   input  logic [7:0][5:0] cfg_tx_credit,
@@ -267,14 +267,16 @@ module vce_tx
 
   // credit and owed counters, the link reset reload taking priority
   for (genvar c = 0; c < 8; c++) begin : g_channel
-    logic       credit_up;
+    logic [3:0] credit_up;
     logic       credit_down;
+    logic [6:0] credit_sum;
     logic [1:0] owed_add;
     logic       owed_sub;
     logic [6:0] owed_sum;
 
-    assign credit_up   = credit_valid && (credit_channel == c);
+    assign credit_up   = credit_valid ? credit_count[c] : 4'd0;
     assign credit_down = sof_accept && (xbar_in_vc == c);
+    assign credit_sum  = {1'b0, credit[c]} + {3'd0, credit_up} - {6'd0, credit_down};
     assign owed_add    = {1'b0, ret_drop[c]} + {1'b0, ret_read[c]};
     assign owed_sub    = send_vc_rdy && (owed_channel == c);
     assign owed_sum    = {1'b0, owed[c]} + {5'd0, owed_add} - {6'd0, owed_sub};
@@ -287,11 +289,7 @@ module vce_tx
         credit[c] <= cfg_tx_credit[c];
         owed[c]   <= 6'd0;
       end else begin
-        if (credit_up && !credit_down && (credit[c] != 6'd63)) begin
-          credit[c] <= credit[c] + 6'd1;
-        end else if (credit_down && !credit_up) begin
-          credit[c] <= credit[c] - 6'd1;
-        end
+        credit[c] <= credit_sum[6] ? 6'd63 : credit_sum[5:0];
         owed[c] <= owed_sum[6] ? 6'd63 : owed_sum[5:0];
       end
     end
