@@ -246,8 +246,9 @@ that does not have this form fails the tag check.
 
 Primitive sequences are recognized after three consecutive equal ordered sets,
 and stay recognized until a different word is received. IDLE is recognized
-after one. Only a change of the recognized sequence or signal is passed to the
-core, and each VC_RDY is passed on its own.
+after one, and a VC_RDY does not end its recognition. Only a change of the
+recognized sequence or signal is passed to the core. VC_RDY received in a row
+are passed together, up to 15 on one channel.
 
 Frames
 ------
@@ -274,16 +275,26 @@ A received frame is marked bad, and leaves on the crossbar with
   are kept and the rest are discarded up to the EOF (``RX_FORMAT_ERRORS``);
 - it is cut short by a SOF, an ordered set other than an EOF, an unknown word,
   a loss of sync, an rx reset or a link reset (``RX_FORMAT_ERRORS``; a link
-  reset discards the frame instead).
+  reset discards the frame instead);
+- it lost a stored word at a full receive FIFO (``RX_FORMAT_ERRORS``).
 
 A frame with several of these faults is counted once. A frame that is cut
-short, or cut at ``FRAME_WORDS``, is a format error and ends with EOFa. Any
+short, cut at ``FRAME_WORDS`` or short of a lost word is a format error and
+ends with EOFa. Any
 other bad frame is a format error when it has fewer than 7 stored words, else
 a CRC error when its CRC fails, else a format error. A
 SOF followed by an EOF or a cut with no stored word between them stores
 nothing, returns its credit on the tag's channel and counts in
 ``RX_FORMAT_ERRORS``. A data word, an unknown word or an EOF outside a frame
 is discarded and counted in ``RX_FORMAT_ERRORS``.
+
+The receive FIFO loses no word at any offset of ``rx_clk`` within its tolerance
+on a link whose frames are separated by at least six ordered sets, as this
+block sends them. Where it fills all the same, a stored word that finds fewer
+than two of its 16 entries free is dropped and its frame is marked bad. Any
+other word that finds it full is lost: the open received frame is closed as
+bad, ``RX_FORMAT_ERRORS`` counts once, and in the active state a link reset
+follows, which reloads every credit.
 
 A frame is dropped before its first word is stored when one of the rules
 below holds, in this order. A dropped frame returns its credit on the tag's
@@ -323,8 +334,8 @@ are stored and read back but unused. The class channel is the credit channel:
 the neighbor charged the frame to it, the frame leaves on the crossbar with it
 as ``xbar_out_vc``, and its credit returns on it.
 
-When the slow-drain table holds a valid entry equal to the frame's full D_ID
-and ``SD_CONTROL.enable`` is set, the frame is stored in the low-priority
+When the slow-drain table holds a valid entry equal to the frame's full D_ID,
+the frame is stored in the low-priority
 channel (``LP_CONFIG.channel``) and counts against that channel's redirect
 reserve; otherwise it is stored in its class channel. A frame whose class
 channel is the low-priority channel is never redirected.
@@ -475,7 +486,8 @@ Port states and link reset
      - LR received
      - LR receive
    * - active
-     - ``CONTROL.link_reset`` written 1, or a SOF tag check fails
+     - ``CONTROL.link_reset`` written 1, a SOF tag check fails, or a word
+       other than a stored word is lost at a full receive FIFO
      - LR transmit
    * - LR transmit, LR receive
      - LRR received
@@ -555,7 +567,8 @@ The block raises ``reg_ack`` with ``reg_err`` and, for a read, ``reg_rdata``.
 The master lowers ``reg_req``, and the block lowers ``reg_ack`` after it. An
 access takes at most 12 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``.
 A class map access made during the clear after a core reset also waits for
-the end of the clear, up to 256 core cycles more. ``reg_addr`` is a word
+the end of the clear, up to 256 core cycles more, and so does the first access
+after a reg reset that cut such an access short. ``reg_addr`` is a word
 address. ``reg_err`` is set, and nothing is changed,
 for an address that the map does not hold, a write to a read-only register, a
 write that the map refuses, and any access while the core is in reset, the
@@ -619,7 +632,7 @@ Reset values apply after a core reset. A reg reset changes no register.
      - ``SD_CONTROL``
      - RW
      - 1
-     - bit 0 enable
+     - bit 0 enable of new entries
    * - ``008``
      - ``WRR_WEIGHT``
      - RW
@@ -628,13 +641,13 @@ Reset values apply after a core reset. A reg reset changes no register.
    * - ``009``
      - ``REVISION``
      - RO
-     - ``00001400``
+     - ``00001500``
      - bits 3:0 metal revision, 0 in each base layout (release 1.2,
-       ``00001200``; release 1.3, ``00001300``; release 1.4, ``00001400``)
-       and stepped by each metal-only change, 1 in release 1.2.1
-       (``00001201``); bits 15:8 base revision, ``12`` for release 1.2,
-       ``13`` for release 1.3, ``14`` for release 1.4 (major revision in bits
-       15:12, minor in bits 11:8). ``helena_vce_sp`` counts its own revisions
+       ``00001200``; release 1.3, ``00001300``; release 1.4, ``00001400``;
+       base revision 15, ``00001500``) and stepped by each metal-only change,
+       1 in release 1.2.1 (``00001201``); bits 15:8 base revision, ``12`` for
+       release 1.2, ``13`` for release 1.3, ``14`` for release 1.4, ``15``
+       after it (major revision in bits 15:12, minor in bits 11:8). ``helena_vce_sp`` counts its own revisions
        from base revision ``10`` (``00001000``)
    * - ``010`` + c
      - ``REGION_BASE[c]``
@@ -782,7 +795,9 @@ The scheduler times the frame that it is offering to the crossbar, counting
 the cycles in which ``xbar_out_valid`` is high and ``xbar_out_ready`` low.
 When the count reaches ``SD_THRESHOLD``, the frame's D_ID is entered in the
 table, unless the frame is from the low-priority channel or
-``SD_CONTROL.enable`` is clear. ``SD_THRESHOLD`` of 0 enters nothing. If the
+``SD_CONTROL.enable`` is clear. The enable gates only new entries: an entry
+already held redirects its destination's frames until it is removed, so a
+change of the enable never reorders them. ``SD_THRESHOLD`` of 0 enters nothing. If the
 table already holds that D_ID, the entry gets a new life and nothing else
 changes. A full table refuses a new D_ID and counts ``SD_FULL``. The table
 holds ``SD_ENTRIES`` destinations.
@@ -824,8 +839,9 @@ Resets
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles
      - The register handshake restarts, ``reg_ack`` is low. An access in
-       flight is lost; the core completes it and waits for the request to
-       fall. Configuration, counters and ``STATUS.link_lost`` are kept.
+       flight is lost. The core completes it without a reply, and a new
+       request waits until it is done. Configuration, counters and
+       ``STATUS.link_lost`` are kept.
 
 Each reset asserts at once and releases through a two-flop synchronizer on its
 own clock. A register access can be made in the first ``reg_clk`` cycle after
@@ -848,7 +864,7 @@ Simultaneous requests
    * - register write to a counter and its increment
      - the counter takes the written value plus the increment
    * - VC_RDY received and a SOF accepted on one channel
-     - the credit is unchanged
+     - both apply, so one VC_RDY leaves the credit unchanged
    * - link reset reload and a VC_RDY or SOF on one channel
      - the reload wins and the other is lost
    * - slow-drain insertion and a lookup of the same D_ID
