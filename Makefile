@@ -2,13 +2,10 @@
 #                bench, coverage and mutant checks, the flow through global placement,
 #                equivalence, early sign-off and the floorplan check
 # make signoff   for each level: every stage to GDS, the views, the sign-off command, the proofs
-#                and the own checks with their self-tests; for helena_vce also release 1.4's
-#                final DEF, the fold-in proof and the metal-only stage on the layout
-#                (LEVELS=helena_vce or LEVELS=helena_vce_sp for one level)
+#                and the own checks with their self-tests; for helena_vce also the metal-only
+#                stage on the layout (LEVELS=helena_vce or LEVELS=helena_vce_sp for one level)
 # make TARGET LEVEL=helena_vce_sp
 #                a stage or check of the derivative; helena_vce without LEVEL
-# make fold-in   the proof that the RTL at release 1.2.1's revision equals release 1.2.1's patched
-#                RTL, built from its release commit, with its two controls
 # make model     the protocol models, outside CI
 # make metal-eco-signoff ECO_CHANGE=eco/NAME
 #                a metal-only change on the routed layout, its proofs and its sign-off
@@ -23,15 +20,6 @@ include flow/flow.mk
 
 # own checks: scan shift and four-state reset
 include scripts/checks.mk
-
-# the fold-in proof of release 1.2.1's change in the RTL, against its release commit
-ifeq ($(LEVEL),helena_vce)
-include flow/fold_in.mk
-else
-.PHONY: fold-in
-fold-in:
-	@echo "fold-in: a proof of helena_vce alone, not $(LEVEL)"; exit 1
-endif
 
 SIGNOFF_CONFIG := signoff/$(FLOW_TOP).toml
 SIGNOFF_OUT := $(LEVEL_BUILD)/signoff

@@ -1391,7 +1391,10 @@ Each crossing goes through a wrapper and is bounded by
      - ``reg_req``, with address and write data held
      - The address and data are stable from the rise of ``reg_req`` until the
        acknowledge, and the core samples them only after the request has
-       passed its synchronizer.
+       passed its synchronizer. A request that falls while the core executes
+       was cut short by a reg reset. The core completes that access without
+       raising the acknowledge, so a new request is taken only when the core
+       is idle again.
    * - core to reg
      - acknowledge, core available, read data held
      - The read data are held until ``reg_req`` falls and are sampled only
@@ -1589,6 +1592,42 @@ steady window of 14,000 cycles, the frame words carried against the words that
 a full-rate link carries with minimum gaps and the primitives that the reverse
 direction needs. It measured 100.00% received and 99.99% transmitted, against
 the sign-off goals of at least 99.5%.
+
+Receive FIFO
+~~~~~~~~~~~~
+
+The front end writes at most one FIFO entry for each received word, and the
+read side takes one entry in each core cycle. With ``rx_clk`` 200 ppm faster
+than ``core_clk``, the most that the tolerances allow, the FIFO gains one
+entry in 5,000 words, so it must meet a word without an entry about once in
+5,000 words. Such words are a repeated IDLE, a VC_RDY within a run and a
+primitive sequence before its recognition or after it.
+
+A frame and its gap give at least two. The gap holds at least six ordered sets.
+VC_RDY received in a row make one entry with a 4-bit count for each channel,
+and a VC_RDY leaves IDLE recognized, so only the first IDLE after the EOF and
+the first VC_RDY of each run make entries. In six ordered sets, at most three
+runs of VC_RDY and one IDLE make entries. A gap of about 40 owed VC_RDY and one
+IDLE makes three or four. The longest frame and its gap take 543 words, so the
+FIFO drains at each gap long before it could gain an entry, and it stays within
+the synchronizer's depth.
+
+A word can give two entries: a cut and the word's own entry, or the end of a
+VC_RDY run and the word's own entry. The second waits in a pending register
+until a word without an entry. A cut that finds the frame's last data word
+still pending writes it with the cut as one entry of type 7, and the FIFO read
+side leaves the next cycle free, in which the classifier closes the frame. A
+SOF still pending takes the cut as a flag.
+
+Where the FIFO fills all the same, the write side decides on the occupancy it
+sees, with the read pointer a synchronizer behind. A data word that finds fewer
+than two entries free is dropped and sets a flag, which the frame's EOF carries
+(bit 3), so the classifier closes the frame bad with EOFa and a format error.
+Dropping data words leaves the last entry to the other words, so these are
+lost only on a link far outside its rules. The first entry written after such
+a loss is replaced by a cut with bit 0 set. The classifier counts it
+as a format error, and the port monitor starts a link reset in the active
+state, which reloads the credits that a lost VC_RDY or SOF would have held.
 
 Scan
 ----

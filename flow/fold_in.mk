@@ -1,3 +1,6 @@
+# Outside the build from base revision 15 on, whose RTL differs from release 1.2.1's beyond the flag;
+# it runs from a checkout of commit 0ceb388.
+#
 # The fold-in proof: release 1.2.1's STATUS bit 6, made in metal alone, now stands in the RTL.
 #
 # The reference is release 1.2.1's patched RTL, built from its release commit with its own patch

@@ -5,19 +5,6 @@
 
 SIGNOFF_LOGS := $(SIGNOFF_OUT)/steps
 
-# helena_vce's final DEF is release 1.4's byte for byte (run 32); the derivative has no release yet
-RELEASE_DEF_SHA256_helena_vce := 561fb463ec349a05da812f01ea3bd0aaeec7701a5bef38b06f5adc7634102590
-
-.PHONY: release-def
-release-def:
-	test -n "$(RELEASE_DEF_SHA256_$(LEVEL))" || { echo "release-def: $(LEVEL) has no released DEF"; exit 1; }
-	test -r $(FLOW_BUILD)/finish/$(FLOW_TOP).def || { echo "release-def: FAIL $(FLOW_BUILD)/finish/$(FLOW_TOP).def not found"; exit 1; }
-	digest=$$(sha256sum < $(FLOW_BUILD)/finish/$(FLOW_TOP).def | cut -d ' ' -f 1); \
-	  echo "release-def: $(FLOW_BUILD)/finish/$(FLOW_TOP).def sha256 $$digest"; \
-	  test "$$digest" = "$(RELEASE_DEF_SHA256_$(LEVEL))" \
-	  || { echo "release-def: FAIL the final DEF differs from the released one, $(RELEASE_DEF_SHA256_$(LEVEL))"; exit 1; }
-	@echo "release-def: pass: the final DEF equals the released one"
-
 # the final netlist against the RTL, by the equivalence tool
 .PHONY: base-equivalence
 base-equivalence: $(FLOW_BUILD)/finish/$(FLOW_TOP).def
@@ -33,10 +20,9 @@ metal-eco-ready:
 	$(MAKE) --no-print-directory metal-eco-equivalence ECO_CHANGE=eco/trial_revision
 	$(MAKE) --no-print-directory metal-eco-equivalence-control ECO_CHANGE=eco/trial_revision
 
-# The steps of each level. The released DEF, the fold-in proof and the metal-only stage are
-# helena_vce's alone.
+# The steps of each level. The metal-only stage is helena_vce's alone.
 released_level := $(filter helena_vce,$(LEVEL))
-SIGNOFF_PROOFS := base-equivalence register-check $(if $(released_level),fold-in)
+SIGNOFF_PROOFS := base-equivalence register-check
 SIGNOFF_CHECKS := clock-skew reset-arrivals spare-cells crosstalk glitch scan-shift reset-x-check check-sram-model \
   barred-cells check-floorplan
 
@@ -50,7 +36,7 @@ signoff_as_made := $(addprefix -o ,$(SIGNOFF_LAYOUT))
 signoff_background = $(MAKE) --no-print-directory $(signoff_as_made) $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 & $(1)_pid=$$!;
 # $(1) step: wait for it and show its result lines
 signoff_wait = wait $$$(1)_pid || { checks=1; echo "signoff: $(1) failed"; tail -5 $(SIGNOFF_LOGS)/$(1).log; }; \
-  grep -E "^(equivalence|fold-in|register_check|metal-eco|metal_eco|base_layers|views):" $(SIGNOFF_LOGS)/$(1).log | tail -30;
+  grep -E "^(equivalence|register_check|metal-eco|metal_eco|base_layers|views):" $(SIGNOFF_LOGS)/$(1).log | tail -30;
 
 .PHONY: signoff signoff-level
 signoff:
@@ -63,7 +49,6 @@ signoff-level:
 	  $(MAKE) --no-print-directory -k gds routed-image views > $(SIGNOFF_LOGS)/layout.log 2>&1 \
 	    || { checks=1; echo "signoff: the layout or its views failed"; grep -E "^make.*Error|ERROR|FAIL" $(SIGNOFF_LOGS)/layout.log | tail -10; }; \
 	  grep -E "^(gds|views):" $(SIGNOFF_LOGS)/layout.log | tail -5; \
-	  $(if $(released_level),$(MAKE) --no-print-directory $(signoff_as_made) release-def || { checks=1; echo "signoff: release-def failed"; };) \
 	  $(call signoff_background,proofs,-k $(SIGNOFF_PROOFS)) \
 	  $(if $(released_level),$(call signoff_background,metal,metal-eco-ready)) \
 	  signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(FLOW_TOP) -j $(TOOL_THREADS) \
