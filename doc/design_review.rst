@@ -186,9 +186,9 @@ script, and a measured figure names its run.
        cut-through reader could run dry with ``rx_clk`` 100 ppm slow.
      - high
      - The crossbar may pause for up to three cycles in all within a frame.
-       Transmit holds four words before it sends the SOF and ends a longer
-       underrun with EOFa. The cut-through reader starts only with three words
-       stored.
+       Transmit stores four words, sends the SOF once three words or the
+       whole frame are stored, and ends a longer underrun with EOFa. The
+       cut-through reader starts only with three words stored.
      - transmit, ppm
    * - SR3
      - A frame redirected to the low-priority channel left on the crossbar

@@ -178,8 +178,9 @@ The ordered sets are:
      - end of frame, invalid
 
 Bytes are in hexadecimal. The block sends byte 1 of an EOF as ``95`` and
-EOFni as ``8A``; the PCS sets the running-disparity form. A VC_RDY whose bytes
-2 and 3 differ or exceed 7 is an unknown word.
+EOFni as ``8A``; the PCS sets the running-disparity form. An ordered set that
+matches no row is an unknown word, and so is a VC_RDY whose bytes 2 and 3
+differ or exceed 7.
 
 .. list-table:: SOF and EOF codes
    :header-rows: 1
@@ -273,9 +274,10 @@ A received frame is marked bad, and leaves on the crossbar with
 - it has fewer than 7 stored words (``RX_FORMAT_ERRORS``);
 - it has more than ``FRAME_WORDS`` stored words. The first ``FRAME_WORDS``
   are kept and the rest are discarded up to the EOF (``RX_FORMAT_ERRORS``);
-- it is cut short by a SOF, an ordered set other than an EOF, an unknown word,
-  a loss of sync, an rx reset or a link reset (``RX_FORMAT_ERRORS``; a link
-  reset discards the frame instead);
+- it is cut short by a SOF (which starts the next frame), an ordered set
+  other than an EOF, an unknown word, a loss of sync, an rx reset or a link
+  reset (``RX_FORMAT_ERRORS``; a link reset discards the frame and the rest of
+  its words, and counts neither);
 - it lost a stored word at a full receive FIFO (``RX_FORMAT_ERRORS``).
 
 A frame with several of these faults is counted once. A frame that is cut
@@ -365,11 +367,14 @@ While ``xbar_out_valid`` is high and ``xbar_out_ready`` low, every
 ``xbar_out_vc``, ``xbar_out_route`` and ``xbar_out_sof_code`` are valid with
 ``xbar_out_sof``. The stored words are sent, CRC word included.
 
-The scheduler chooses among the channels whose head frame can start, by
-weighted round robin. A channel that is granted sends up to ``WRR_WEIGHT[c]``
-frames (0 counts as 1) in a row while it has frames, before the grant moves on
-to the next channel in increasing order. The low-priority channel can be
-granted only when no fence is open (see Slow drain).
+The scheduler chooses the next frame once the current one has started, by
+weighted round robin among the channels whose head frame can start at that
+time. A channel that is granted sends up to ``WRR_WEIGHT[c]`` frames (0 counts
+as 1) in a row while it has frames, before the grant moves on to the next
+channel in increasing order. After a start from a channel that may still send
+in a row, the choice waits up to 3 cycles for that channel's next head.
+The low-priority channel can be granted only when no fence is open (see Slow
+drain).
 
 A frame can start before its EOF is received (cut-through) once three of its
 words are stored. Its reader then follows the stored words, so
@@ -380,9 +385,9 @@ second one, or a received frame that is cut short, lowers ``xbar_out_valid``
 until the writer is ahead again, and a frame cut short then ends with
 ``xbar_out_abort``.
 
-``xbar_out_abort`` is set on the last word of a frame that was marked bad, and
-on a word that ends a frame early when a link reset discards it. The data of
-that word is then 0. ``xbar_out_eof_code`` carries the received EOF code, and
+``xbar_out_abort`` is set on the last stored word of a frame that was marked
+bad, and on an extra word of data 0 that ends a frame early when a link reset
+discards it. ``xbar_out_eof_code`` carries the received EOF code, and
 EOFa for a frame cut short.
 
 Crossbar input and transmit
@@ -399,9 +404,11 @@ cycle that accepts the SOF, so two frames can never take one last credit.
 Transmit keeps ``xbar_in_ready`` high within a frame. Between frames
 ``xbar_in_ready`` is low in the first cycle that a SOF is offered and rises in
 the next one only if the SOF's channel has credit, so at least one cycle
-without a transfer separates two frames. It holds four words
-before it sends the SOF on the link, so ``xbar_in_valid`` may be low for up to
-three cycles in all within one frame. If its store empties within a frame,
+without a transfer separates two frames. Only a SOF is accepted between
+frames, and the crossbar must offer one first, also after a core reset that
+cut its frame short. Transmit sends the SOF on the link once three words of the
+frame, or the whole frame, are stored, so ``xbar_in_valid`` may be low for up
+to three cycles in all within one frame. If its store empties within a frame,
 transmit ends the link frame with EOFa, counts ``TX_UNDERRUNS``, and accepts
 and discards the rest of that crossbar frame.
 
@@ -499,7 +506,9 @@ Port states and link reset
 While ``CONTROL.enable`` is clear the link hold is asserted, as during a stop,
 and ``LOSS_OF_SYNC`` does not count. Once it is set again the port stays
 offline, sending OLS, until the hold is released by the loss of sync rule, so
-it never takes a reply to an LR that it sent before it went offline.
+it never takes a reply to an LR that it sent before it went offline. The link
+hold clears the recognized sequence, and a sequence that the neighbor sends
+across the hold is received again after it.
 
 Because only a change of the recognized sequence reaches the core, OLS in LR
 receive starts a new exchange. A neighbor that goes offline and comes back
@@ -511,8 +520,9 @@ the crossbar output ends with ``xbar_out_abort``, the open received frame and
 every queued frame are discarded, the owed returns are cleared, and every
 transmit credit is reloaded. Credit is used, and ``link_up`` is high, only in
 the active state. Outside it, transmit finishes the frame in progress, then
-sends the state's ordered set, and keeps ``xbar_in_ready`` low between frames.
-Received frames are dropped.
+sends the state's ordered set (a frame that it has taken but not yet begun on
+the link may follow the state's first ordered sets), and keeps
+``xbar_in_ready`` low between frames. Received frames are dropped.
 
 Loss of sync
 ------------
@@ -521,7 +531,8 @@ The rx domain inverts an activity toggle every second ``rx_clk`` cycle. The
 core declares loss of sync after 8 cycles without a change of the synchronized
 toggle. At the pins, ``rx_clk`` held still across 8 or more core clock edges
 loses sync and across 7 or fewer never does, give or take the cycle of the
-synchronizer. On loss of sync ``link_up`` falls, the open received frame is closed as bad, the count
+synchronizer. On loss of sync ``link_up`` falls, the open received frame keeps
+only the words that had left the receive FIFO and is closed as bad, the count
 ``LOSS_OF_SYNC`` rises, and the link hold keeps the rx frame path and the
 FIFO's write side in reset. The hold is released when the toggle has changed
 in each of 16 consecutive windows of 4 cycles, the rx domain is out of reset,
@@ -540,7 +551,11 @@ Stop and restart
 
 #. The stop is pending. The scheduler starts no frame, transmit lowers
    ``xbar_in_ready`` at the next frame boundary, received frames whose SOF
-   arrives are dropped, and new register accesses end with ``reg_err``.
+   arrives are dropped, and new register accesses end with ``reg_err``. A
+   frame that the scheduler started before the stop was pending, up to 3
+   cycles after ``stop_req`` rises, still leaves on the crossbar, behind at
+   most the last four words of the frame in transfer, or six on
+   ``helena_vce_sp``.
 #. The stop is granted when the crossbar output has no frame in transfer and
    no word waiting, transmit is between frames with its store empty, no
    received frame is open, and no register access is in progress in the core.
@@ -551,9 +566,9 @@ Stop and restart
    switches to OLS, the gated core clock stops and ``stop_ack`` rises.
 
 When ``stop_req`` falls, the clock restarts and ``stop_ack`` falls. The port
-comes back through the loss of sync rule and runs the link reset exchange,
-which discards the frames left in the buffer. With the crossbar accepting and
-offering at full rate, ``stop_ack`` rises at most 557 cycles (the longest
+comes back through the loss of sync rule and runs the link reset exchange.
+Frames left in the buffer may leave on the crossbar until its link reset
+discards the rest. With the crossbar accepting and offering at full rate, ``stop_ack`` rises at most 557 cycles (the longest
 frame of 537 words plus 20) after ``stop_req``. A ``stop_req`` pulse shorter
 than 3 cycles may be missed. ``stop_req`` must stay high until ``stop_ack``
 rises.
@@ -604,9 +619,9 @@ Reset values apply after a core reset. A reg reset changes no register.
      - ``STATUS``
      - RO
      -
-     - bits 2:0 port state, bit 3 ``link_up``, bit 4 receiver in sync, bit 5
-       class map clear in progress, bit 6 ``link_lost`` (see Levels for the
-       revisions that have it)
+     - bits 2:0 port state, bit 3 ``link_up``, bit 4 receiver in sync (the
+       link hold released), bit 5 class map clear in progress, bit 6
+       ``link_lost`` (see Levels for the revisions that have it)
    * - ``003``
      - ``FRAME_WORDS``
      - RW
@@ -673,7 +688,7 @@ Reset values apply after a core reset. A reg reset changes no register.
      - ``RX_FRAMES[c]``
      - RW
      - 0
-     - frames stored with credit channel c
+     - frames stored with credit channel c, counted at their end
    * - ``038`` + c
      - ``TX_FRAMES[c]``
      - RW
@@ -761,7 +776,9 @@ Reset values apply after a core reset. A reg reset changes no register.
      - 0
      - bits 15:0, the class map entry of domain d
 
-Counters are 32 bits and wrap. A write sets a counter. Writes to
+Counters are 32 bits and wrap. Bits outside the fields are ignored on a write
+and read as 0, and the range rules apply to the fields (a ``REGION_CREDIT``
+write of ``00000042`` sets 2). A write sets a counter. Writes to
 ``FRAME_WORDS``, ``LP_CONFIG``, ``REGION_BASE`` and ``REGION_CREDIT`` are
 refused while ``CONTROL.enable`` is set, and so is a write that would make a
 region pass word 8191, make ``FRAME_WORDS`` fall outside 7 to 535, set a ``REGION_CREDIT`` or
@@ -793,8 +810,9 @@ Slow drain
 
 The scheduler times the frame that it is offering to the crossbar, counting
 the cycles in which ``xbar_out_valid`` is high and ``xbar_out_ready`` low.
-When the count reaches ``SD_THRESHOLD``, the frame's D_ID is entered in the
-table, unless the frame is from the low-priority channel or
+When the count reaches ``SD_THRESHOLD`` (a threshold written below the count
+of the frame offered applies from the next frame), the frame's D_ID is entered
+in the table, unless the frame is from the low-priority channel or
 ``SD_CONTROL.enable`` is clear. The enable gates only new entries: an entry
 already held redirects its destination's frames until it is removed, so a
 change of the enable never reorders them. ``SD_THRESHOLD`` of 0 enters nothing. If the
@@ -848,6 +866,8 @@ own clock. A register access can be made in the first ``reg_clk`` cycle after
 ``reg_rst_n`` rises. After ``core_rst_n`` rises, the availability of the core
 reaches the register port through its synchronizer, so a request raised in the
 first 4 ``reg_clk`` cycles may end with ``reg_err``; later ones are served. A
+request raised in the ``reg_clk`` cycle in which ``core_rst_n`` rises may also
+be served, while one raised earlier in the reset ends with ``reg_err``. A
 reset shorter than its minimum is not supported.
 
 Simultaneous requests
@@ -923,6 +943,10 @@ first and ``REVISION`` second.
    * - region end
      - base plus ``REGION_CREDIT x FRAME_WORDS``
      - the same, rounded up to a multiple of 8 words
+   * - words of the frame in transfer ahead of a frame started before a stop
+       is pending
+     - at most 4
+     - at most 6
 
 Throughput and the bounds on cut-through, credit return and the stop are the same
 on both levels.
