@@ -167,21 +167,19 @@ module vce_link_monitor
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state          <= PORT_OFFLINE;
-      link_up        <= 1'b0;
-      link_reset     <= 1'b0;
-      credit_valid   <= 1'b0;
-      credit_count   <= '0;
+      state      <= PORT_OFFLINE;
+      link_up    <= 1'b0;
+      link_reset <= 1'b0;
     end else begin
-      state          <= state_next;
-      link_up        <= state_next == PORT_ACTIVE;
-      link_reset     <= (state_next != state) && ((state_next == PORT_LR_TRANSMIT) || (state_next == PORT_LR_RECEIVE));
-      credit_valid   <= fifo_valid && (fifo_type == ENTRY_VC_RDY) && (state == PORT_ACTIVE);
-      if (fifo_valid && (fifo_type == ENTRY_VC_RDY)) begin
-        credit_count <= fifo_data;
-      end
+      state      <= state_next;
+      link_up    <= state_next == PORT_ACTIVE;
+      link_reset <= (state_next != state) && ((state_next == PORT_LR_TRANSMIT) || (state_next == PORT_LR_RECEIVE));
     end
   end
+
+  // a VC_RDY entry adds its counts to the credits in the cycle that it leaves the fifo
+  assign credit_valid = fifo_valid && (fifo_type == ENTRY_VC_RDY) && (state == PORT_ACTIVE);
+  assign credit_count = fifo_data;
 
   assign port_state  = state;
   assign link_active = link_up;

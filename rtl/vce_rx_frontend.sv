@@ -253,6 +253,8 @@ module vce_rx_frontend
     end else if (is_vc_rdy) begin
       cut             = frame_open;
       frame_open_next = 1'b0;
+      entry_valid     = 1'b1;
+      entry           = {ENTRY_VC_RDY, run_step};
     end else if (is_idle || is_sequence) begin
       cut             = frame_open;
       frame_open_next = 1'b0;
@@ -266,24 +268,14 @@ module vce_rx_frontend
     end
   end
 
-  // VC_RDY run
-  // VC_RDY received in a row make one entry, with a count for each channel, written when the run
-  // ends or a count would pass 15. With IDLE kept recognized across them, a gap of six ordered
-  // sets then leaves the FIFO at least two words without an entry.
-  logic            run_valid;
-  logic [7:0][3:0] run_count;
-  logic            run_flush;
-  logic [34:0]     run_entry;
-
-  assign run_flush = run_valid && (!is_vc_rdy || (run_count[byte2[2:0]] == 4'd15));
-  assign run_entry = {ENTRY_VC_RDY, run_count};
-
   // entry queue
-  // A word can give two entries, a cut or the VC_RDY run and then its own, so the second waits in
-  // the pending register until a word without an entry. A cut while it waits finds the pending
-  // entry in the frame being cut. A data word then carries the cut in its own entry, so the frame
-  // keeps its last word, and a start of frame carries it as a flag (bit 7), so the frame still
-  // returns its credit.
+  // A cut gives a word two entries, so the second waits in the pending register until a word
+  // without an entry. A cut while it waits finds the pending entry in the frame being cut. A data
+  // word then carries the cut in its own entry, so the frame keeps its last word, and a start of
+  // frame carries it as a flag (bit 7), so the frame still returns its credit.
+  // VC_RDY received in a row make one entry, with a 4-bit count for each channel, which grows in
+  // the pending register and is written when the run ends or a count would pass 15. With IDLE kept
+  // recognized across them, a gap of six ordered sets leaves the FIFO two words without an entry.
   logic        pending_valid;
   logic [34:0] pending;
   logic        pending_is_sof;
@@ -297,25 +289,33 @@ module vce_rx_frontend
   logic        first_valid;
   logic        second_valid;
   logic        word_cut;
+  logic        run_grow;
+  logic [31:0] run_step;
 
   assign cut_entry   = {ENTRY_CUT, 32'd0};
   assign pending_cut = pending_is_sof ? {pending[34:8], 1'b1, pending[6:0]}
                      : ((pending[34:32] == ENTRY_DATA) ? {ENTRY_CUT_DATA, pending[31:0]} : cut_entry);
 
   assign word_cut     = in_valid && cut;
-  assign first_valid  = in_valid && (cut || run_flush || entry_valid);
-  assign second_valid = in_valid && (cut || run_flush) && entry_valid;
-  assign first_entry  = cut ? cut_entry : (run_flush ? run_entry : entry);
+  assign first_valid  = in_valid && (cut || entry_valid);
+  assign second_valid = word_cut && entry_valid;
+  assign first_entry  = cut ? cut_entry : entry;
+  assign run_step     = 32'd1 << {byte2[2:0], 2'b00};
+  assign run_grow     = in_valid && is_vc_rdy && pending_valid && (pending[34:32] == ENTRY_VC_RDY)
+                     && (pending[{byte2[2:0], 2'b00} +: 4] != 4'd15);
 
   always_comb begin
     write_next         = 1'b0;
     write_data_next    = pending;
     pending_valid_next = 1'b0;
     pending_next       = pending;
-    if (!pending_valid) begin
-      write_next      = first_valid;
+    if (run_grow) begin
+      pending_valid_next = 1'b1;
+      pending_next       = {ENTRY_VC_RDY, pending[31:0] + run_step};
+    end else if (!pending_valid) begin
+      write_next      = first_valid && !(is_vc_rdy && !cut);
       write_data_next = first_entry;
-      if (second_valid) begin
+      if (second_valid || (in_valid && is_vc_rdy && !cut)) begin
         pending_valid_next = 1'b1;
         pending_next       = entry;
       end
@@ -345,8 +345,6 @@ module vce_rx_frontend
       recognized       <= SEQ_IDLE;
       frame_open       <= 1'b0;
       crc              <= CRC_INIT;
-      run_valid        <= 1'b0;
-      run_count        <= '0;
       pending_valid    <= 1'b0;
       pending          <= '0;
       pending_is_sof   <= 1'b0;
@@ -354,19 +352,6 @@ module vce_rx_frontend
       wr_data          <= '0;
     end else begin
       if (in_valid) begin
-        if (is_vc_rdy) begin
-          run_valid <= 1'b1;
-          for (int c = 0; c < 8; c++) begin
-            if (byte2[2:0] == 3'(c)) begin
-              run_count[c] <= run_flush ? 4'd1 : run_count[c] + 4'd1;
-            end else if (run_flush) begin
-              run_count[c] <= 4'd0;
-            end
-          end
-        end else begin
-          run_valid <= 1'b0;
-          run_count <= '0;
-        end
         candidate_valid  <= candidate_valid_next;
         candidate        <= candidate_next;
         repeat_count     <= repeat_count_next;
