@@ -16,7 +16,9 @@ release 1.3 fixes in new base layers, IN1 to IN5 from the integration of release
 DR35 from the review of the plan of release 1.4, RV17 to RV20 from its findings, and RV21 to
 RV36 from the survivors of release 1.4's three seeded mutant draws and of the draws of
 ``helena_vce_sp``, DR26 to DR30 from the review of the plan of the single-port level
-``helena_vce_sp``, and SP1 to SP9 from its first full pass.
+``helena_vce_sp``, SP1 to SP9 from its first full pass, and RV37 to RV41 from the
+receive, slow-drain and register port faults that base revision 15 repairs on both
+levels.
 The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
@@ -286,8 +288,9 @@ script, and a measured figure names its run.
      - The waiting SOF is written with the cut as a flag in its own FIFO
        entry, and the classifier returns its credit on the tag's channel
        and counts a format error. Each word still makes at most one FIFO
-       write. A data word waiting when a second cut arrives is still
-       dropped, so such a frame leaves one word short before its abort.
+       write. A data word waiting when a second cut arrives takes the cut in
+       its own entry, so the frame keeps that word and ends on it with its
+       abort (RV38).
      - errors run, case ``cuts_in_a_row`` (two and three cuts in a row on
        different channels, link busy), failing on the frozen RTL
    * - CR2
@@ -1146,6 +1149,71 @@ script, and a measured figure names its run.
        and the write data register loads only the odd word that is written.
      - the sign-off's power on the same flow, 27.37 mW (commit ``797c549``),
        and run 38
+
+   * - RV37
+     - With ``rx_clk`` 100 ppm faster than ``core_clk`` and gaps of about 40
+       owed VC_RDY and one IDLE, every word of the gap took a FIFO entry, the
+       FIFO filled after about 105,000 cycles, and the write side dropped a
+       data word without a trace: the frame left good and one word short. A
+       dropped VC_RDY or delimiter would have lost a credit or merged two
+       frames.
+     - high
+     - VC_RDY received in a row make one entry with a count for each channel,
+       and a VC_RDY leaves IDLE recognized, so each gap of six ordered sets
+       leaves two words without an entry. Where the FIFO fills all the same, a
+       data word that finds fewer than two entries free is dropped and its
+       frame closes bad (EOFa, ``RX_FORMAT_ERRORS``); any other lost word is
+       marked by a cut that counts a format error and starts a link reset in
+       the active state.
+     - ppm run, cases "rx_clk 100 ppm fast with returns filling every gap"
+       (230 frames) and the same at 200 ppm (120 frames), "gaps of fewer than
+       six ordered sets, rx_clk 5000 ppm fast", "unknown words filling the
+       FIFO" and "runs of VC_RDY on one channel"
+   * - RV38
+     - Frame A cut by IDLE or NOS, six or more VC_RDY, then frame B cut by
+       IDLE: the front end's pending register stayed one entry behind through
+       the gap, and the cut of B replaced B's last data word, still pending,
+       so B left one word short, and a frame of one word never left.
+     - medium
+     - A cut that finds a data word pending writes it with the cut as one
+       entry (type 7). The FIFO leaves the next cycle without an entry, in
+       which the classifier closes the frame after storing the word.
+     - errors run, case "two cut frames with returns between them" (B of 1
+       to 60 words, cut by IDLE or NOS)
+   * - RV39
+     - A destination entered in the slow-drain table, then ``SD_CONTROL``
+       written between two of its frames: the frame stored on its class
+       channel and the one redirected could pass each other, in either
+       order of the change, because the lookup redirected only while the
+       enable was set and no fence covered the change.
+     - high
+     - The lookup redirects every frame of a valid entry whatever the enable
+       says; the enable gates insertions alone.
+     - slow_drain run, case "slow-drain order across SD_CONTROL.enable"
+       (both orders)
+   * - RV40
+     - A reg reset during a class map access that waited for the clear after
+       a core reset: the port raised the next request while the core still
+       executed the lost access, and the core answered it with the lost
+       access's result, so an ``ID`` read returned 0 and a write did not
+       land (7 of 16 timings).
+     - high
+     - The core drops the reply of an access whose request fell before it
+       was done and goes idle, so the new request is executed and answered
+       with its own result.
+     - resets run, cases "reg reset during a class map access waiting for
+       the clear" and "reg reset as the request crosses to the core"
+   * - RV41
+     - The first form of the VC_RDY runs kept them in a register of their
+       own on ``rx_clk`` and the counts in a register of the port monitor:
+       65 flops more, and 28.10 mW on ``helena_vce_sp`` at the bench
+       workload against the goal of 28.0 mW (sign-off power check on the
+       layout of commit ``28a0e93``).
+     - medium
+     - A run grows in the front end's pending register, which a run never
+       shares with another entry, and the credits take the counts as the
+       entry leaves the FIFO.
+     - the sign-off's power on ``helena_vce_sp``
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.
