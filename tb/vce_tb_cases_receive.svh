@@ -1,0 +1,198 @@
+  // receive FIFO at the clock offsets and link rules of the specification
+
+  task automatic read_counter(int addr, output logic [31:0] value);
+    reg_read(addr, value, 0);
+  endtask
+
+  // The neighbor sends frames of 535 stored words back to back while the crossbar offers 7-word frames on
+  // every channel, so that it owes some 40 returns at each of its gaps and sends them there with no IDLE
+  // after them. rx_clk runs faster than core_clk by the given offset, for long enough that a receiver that
+  // makes an entry of every word of such a gap fills its FIFO. Every word must reach the crossbar and no
+  // counter of a fault may move.
+  task automatic overrun_case(real ppm, int frames);
+    int counters[$];
+    logic [31:0] start_value[$];
+    logic [31:0] value;
+    longint first;
+    longint start;
+    int aborted;
+    string what;
+    what = $sformatf("rx_clk %0.0f ppm fast with returns filling every gap", ppm);
+    case_begin(what);
+    counters = '{ADDR_RX_CRC_ERRORS, ADDR_RX_FORMAT_ERRORS, ADDR_DROP_UNMAPPED, ADDR_DROP_MISMATCH,
+                 ADDR_DROP_RESERVE, ADDR_DROP_OVERRUN, ADDR_DROP_INACTIVE, ADDR_LOSS_OF_SYNC, ADDR_LINK_RESETS,
+                 ADDR_XBAR_ABORTS, ADDR_TX_UNDERRUNS};
+    foreach (counters[i]) begin
+      read_counter(counters[i], value);
+      start_value.push_back(value);
+    end
+    aborted = sb.frames_aborted;
+    rx_min_length = LONGEST_FRAME;
+    rx_max_length = LONGEST_FRAME;
+    rx_queue_depth = 2;
+    tx_min_length = 7;
+    tx_max_length = 7;
+    tx_queue_depth = 4;
+    u_neighbor.return_delay = 1;
+    rx_period_ns = core_period_ns * (1.0 - ppm * 1.0e-6);
+    first = u_neighbor.sent_frames;
+    start = cycle;
+    rx_traffic_on = 1;
+    tx_traffic_on = 1;
+    while (u_neighbor.sent_frames < first + frames && cycle - start < frames * 700)
+      @(posedge core_clk);
+    if (u_neighbor.sent_frames < first + frames)
+      sb.error($sformatf("%s: %0d of %0d frames sent in %0d cycles", what, u_neighbor.sent_frames - first, frames,
+                         cycle - start));
+    rx_traffic_on = 0;
+    tx_traffic_on = 0;
+    drain();
+    $display("note: %s: %0d frames in %0d cycles", what, u_neighbor.sent_frames - first, cycle - start);
+    rx_period_ns = 9.410;
+    u_neighbor.return_delay = 10;
+    foreach (counters[i]) begin
+      read_counter(counters[i], value);
+      if (value !== start_value[i])
+        sb.error($sformatf("%s: counter %03h moved from %0d to %0d", what, counters[i], start_value[i], value));
+    end
+    if (sb.frames_aborted != aborted)
+      sb.error($sformatf("%s: %0d frames left with xbar_out_abort", what, sb.frames_aborted - aborted));
+    check_credit_now();
+    case_end(what);
+  endtask
+
+  // The neighbor's frames follow each other with no ordered set between them but the two or three returns
+  // that it owes for the crossbar's frames of 200 words on one channel, and rx_clk runs 5000 ppm fast, so the
+  // FIFO fills. A frame that lost a word must leave bad with EOFa and count once in RX_FORMAT_ERRORS. A VC_RDY
+  // or delimiter that finds the FIFO full must start a link reset, so with no link reset every frame leaves,
+  // none merged into another, and the credits agree at both ends.
+  task automatic overrun_outside_rules_case();
+    logic [31:0] format_before;
+    logic [31:0] crc_before;
+    logic [31:0] resets_before;
+    logic [31:0] value;
+    longint first;
+    longint seen;
+    longint start;
+    int aborted;
+    int frames;
+    string what;
+    what = "gaps of fewer than six ordered sets, rx_clk 5000 ppm fast";
+    case_begin(what);
+    read_counter(ADDR_RX_FORMAT_ERRORS, format_before);
+    read_counter(ADDR_RX_CRC_ERRORS, crc_before);
+    read_counter(ADDR_LINK_RESETS, resets_before);
+    fifo_bound_on = 0;
+    sb.disturb(what, 0);
+    sb.widen(ADDR_LINK_RESETS, 2);
+    aborted = sb.frames_aborted;
+    seen = u_sink.frames_seen;
+    frames = 14;
+    rx_min_length = LONGEST_FRAME;
+    rx_max_length = LONGEST_FRAME;
+    rx_queue_depth = 2;
+    rx_may_lose = 1;
+    tx_min_length = 200;
+    tx_max_length = 200;
+    tx_queue_depth = 1;
+    tx_channel_mask = 8'h04;
+    u_neighbor.min_gap = 0;
+    rx_period_ns = core_period_ns * (1.0 - 5000.0e-6);
+    first = u_neighbor.sent_frames;
+    start = cycle;
+    rx_traffic_on = 1;
+    tx_traffic_on = 1;
+    while (u_neighbor.sent_frames < first + frames && cycle - start < frames * 700)
+      @(posedge core_clk);
+    rx_traffic_on = 0;
+    tx_traffic_on = 0;
+    drain();
+    frames = int'(u_neighbor.sent_frames - first);
+    rx_may_lose = 0;
+    tx_channel_mask = 8'hFF;
+    u_neighbor.min_gap = 6;
+    rx_period_ns = 9.410;
+    wait_link();
+    sb.settle();
+    fifo_bound_again();
+
+    aborted = sb.frames_aborted - aborted;
+    read_counter(ADDR_LINK_RESETS, value);
+    if (value == resets_before) begin
+      if (u_sink.frames_seen - seen != frames)
+        sb.error($sformatf("%s: %0d frames sent and %0d left on the crossbar with no link reset", what, frames,
+                           u_sink.frames_seen - seen));
+      read_counter(ADDR_RX_FORMAT_ERRORS, value);
+      if (value - format_before != aborted)
+        sb.error($sformatf("%s: RX_FORMAT_ERRORS rose by %0d for %0d frames that lost words", what,
+                           value - format_before, aborted));
+      check_credit_now();
+    end
+    else
+      $display("note: %s: a link reset followed", what);
+    read_counter(ADDR_RX_CRC_ERRORS, value);
+    if (value !== crc_before)
+      sb.error($sformatf("%s: RX_CRC_ERRORS rose by %0d", what, value - crc_before));
+    if (aborted == 0)
+      sb.error($sformatf("%s: no frame of %0d lost a word, or none that did was marked bad", what, frames));
+    $display("note: %s: %0d frames, %0d left bad", what, frames, aborted);
+    case_end(what);
+  endtask
+
+  // A run of unknown words outside frames with rx_clk 5% fast fills the FIFO with words that are no data of a
+  // frame. The first one lost must count in RX_FORMAT_ERRORS and start a link reset.
+  task automatic unknown_run_case();
+    logic [31:0] format_before;
+    logic [31:0] resets_before;
+    logic [31:0] value;
+    logic [31:0] data[$];
+    logic [3:0] ctrl[$];
+    vce_frame f;
+    int words;
+    string what;
+    what = "unknown words filling the FIFO";
+    case_begin(what);
+    words = 600;
+    read_counter(ADDR_RX_FORMAT_ERRORS, format_before);
+    read_counter(ADDR_LINK_RESETS, resets_before);
+    fifo_bound_on = 0;
+    sb.disturb(what, 0);
+    sb.widen(ADDR_LINK_RESETS, 2);
+    sb.widen(ADDR_RX_FORMAT_ERRORS, words);
+    for (int i = 0; i < words; i++) begin
+      data.push_back($urandom());
+      ctrl.push_back(4'b0100);
+    end
+    f = new();
+    f.build_raw(data, ctrl);
+    rx_period_ns = core_period_ns * 0.95;
+    u_neighbor.queue_frame(f);
+    wait_neighbor_idle();
+    rx_period_ns = 9.410;
+    wait_link();
+    sb.settle();
+    drain();
+    fifo_bound_again();
+    read_counter(ADDR_LINK_RESETS, value);
+    if (value == resets_before)
+      sb.error($sformatf("%s: no link reset followed", what));
+    read_counter(ADDR_RX_FORMAT_ERRORS, value);
+    if (value - format_before < 1 || value - format_before > words)
+      sb.error($sformatf("%s: RX_FORMAT_ERRORS rose by %0d for %0d unknown words", what, value - format_before,
+                         words));
+    case_end(what);
+  endtask
+
+  task automatic overrun_cases();
+    for (int c = 0; c < 8; c++)
+      reg_write(ADDR_TX_CREDIT + c, 32'd32);
+    sb.disturb("link reset written", 0);
+    sb.count(ADDR_LINK_RESETS, 1);
+    reg_write(ADDR_CONTROL, 32'h3);
+    wait_link();
+    sb.settle();
+    overrun_case(100.0, 230);
+    overrun_case(200.0, 120);
+    overrun_outside_rules_case();
+    unknown_run_case();
+  endtask
