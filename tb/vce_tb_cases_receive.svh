@@ -183,6 +183,50 @@
     case_end(what);
   endtask
 
+  // Twenty returns owed on one channel go out as one run of VC_RDY, more than one pass of 15 takes, and
+  // must all count. Then 40 VC_RDY that the neighbor does not owe raise the credit to its limit of 63, and a
+  // link reset loads it again.
+  task automatic vc_rdy_run_case();
+    logic [31:0] data[$];
+    logic [3:0] ctrl[$];
+    logic [31:0] value;
+    longint start;
+    vce_frame f;
+    case_begin("runs of VC_RDY on one channel");
+    u_neighbor.hold_returns = 1;
+    for (int i = 0; i < 20; i++)
+      u_source.queue.push_back(tx_frame(3, 4));
+    start = cycle;
+    while (u_neighbor.return_due.size() < 20 && cycle - start < 3000)
+      @(posedge core_clk);
+    if (u_neighbor.return_due.size() < 20)
+      sb.error($sformatf("runs of VC_RDY: the block sent %0d of 20 frames", u_neighbor.return_due.size()));
+    u_neighbor.hold_returns = 0;
+    wait_link_quiet("runs of VC_RDY");
+    check_credit_now();
+
+    for (int i = 0; i < 40; i++) begin
+      data.push_back(vc_rdy_word(5));
+      ctrl.push_back(4'b0001);
+    end
+    f = new();
+    f.build_raw(data, ctrl);
+    u_neighbor.queue_frame(f);
+    wait_neighbor_idle();
+    wait_cycles(40);
+    read_counter(ADDR_TX_CREDIT_NOW + 5, value);
+    if (value !== 32'd63)
+      sb.error($sformatf("runs of VC_RDY: TX_CREDIT_NOW[5] reads %0d after 40 VC_RDY over a credit of 32, expected 63",
+                         value));
+    sb.disturb("link reset written", 0);
+    sb.count(ADDR_LINK_RESETS, 1);
+    reg_write(ADDR_CONTROL, 32'h3);
+    wait_link();
+    sb.settle();
+    check_credit_now();
+    case_end("runs of VC_RDY on one channel");
+  endtask
+
   task automatic overrun_cases();
     for (int c = 0; c < 8; c++)
       reg_write(ADDR_TX_CREDIT + c, 32'd32);
@@ -195,4 +239,5 @@
     overrun_case(200.0, 120);
     overrun_outside_rules_case();
     unknown_run_case();
+    vc_rdy_run_case();
   endtask
