@@ -15,6 +15,8 @@
     logic [31:0] value;
     longint first;
     longint start;
+    longint gaps;
+    longint returns;
     int aborted;
     string what;
     what = $sformatf("rx_clk %0.0f ppm fast with returns filling every gap", ppm);
@@ -39,15 +41,28 @@
     start = cycle;
     rx_traffic_on = 1;
     tx_traffic_on = 1;
+
+    // gaps from the second frame on, the first following the idle link
+    while (u_neighbor.sent_frames < first + 2 && cycle - start < 2000)
+      @(posedge core_clk);
+    gaps = sof_count;
+    returns = sof_vc_rdy_total;
+    sof_others_most = 0;
     while (u_neighbor.sent_frames < first + frames && cycle - start < frames * 700)
       @(posedge core_clk);
     if (u_neighbor.sent_frames < first + frames)
       sb.error($sformatf("%s: %0d of %0d frames sent in %0d cycles", what, u_neighbor.sent_frames - first, frames,
                          cycle - start));
+    gaps = sof_count - gaps;
+    returns = sof_vc_rdy_total - returns;
+    if (returns < 30 * gaps || sof_others_most > 1)
+      sb.error($sformatf("%s: %0d VC_RDY in %0d gaps, and up to %0d other ordered sets in one", what, returns, gaps,
+                         sof_others_most));
     rx_traffic_on = 0;
     tx_traffic_on = 0;
     drain();
-    $display("note: %s: %0d frames in %0d cycles", what, u_neighbor.sent_frames - first, cycle - start);
+    $display("note: %s: %0d frames in %0d cycles, %0.1f VC_RDY a gap", what, u_neighbor.sent_frames - first,
+             cycle - start, real'(returns) / gaps);
     rx_period_ns = 9.410;
     u_neighbor.return_delay = 10;
     foreach (counters[i]) begin
