@@ -813,15 +813,17 @@ script, and a measured figure names its run.
      - Survivor 13 of the first draw writes storage slot 6 of the receive
        FIFO while the FIFO is full.
      - low
-     - It changes no output, because the FIFO never fills. The core reads
-       one entry in every cycle and the front end writes at most one in an
-       ``rx_clk`` cycle, so the write side counted at most 5 of the 16
-       entries in use in every run. A check in every run bounds the fill
-       from the pins: one entry for each received word that can make one,
-       one read in each core cycle. It reached 1 and may reach 2, which
-       keeps the write side at 8 or fewer. It fails with ``rx_clk`` 2%
-       fast.
-     - the FIFO bound in every run; first draw (run 35)
+     - It changes no output on a link that keeps the link rules, on which
+       the FIFO never fills. The core reads one entry in every cycle and the
+       front end writes at most one in an ``rx_clk`` cycle, so the write side
+       counted at most 5 of the 16 entries in use. A check bounds the fill
+       from the pins: one entry for each received word that can make one (a
+       run of VC_RDY as one), one read in each core cycle. It reached 1 and
+       may reach 2, which keeps the write side at 8 or fewer. It fails with
+       ``rx_clk`` 2% fast. The two ppm cases that fill the FIFO on purpose
+       (RV37) switch it off, and the survivor was not drawn again on base
+       revision 15's RTL.
+     - the FIFO bound in every run but those two cases; first draw (run 35)
    * - RV23
      - Survivor 17 of the first draw leaves bit 1 of the read pointer's
        copy in ``rx_clk`` (``u_rx_fifo.g_rd_sync[1].u_sync.q``) without
@@ -830,8 +832,9 @@ script, and a measured figure names its run.
      - It changes no output. The flop takes its synchronizer's first flop,
        held at 0, at the first ``rx_clk`` edge of the write side's reset,
        which ends only two edges after its input rises, and the pointer
-       copy feeds only the full flag, which the FIFO never needs (RV22).
-     - the FIFO bound in every run; first draw (run 35)
+       copy feeds only the full flag, which the FIFO never needs on a link
+       that keeps the link rules (RV22).
+     - the FIFO bound (RV22); first draw (run 35)
    * - RV24
      - Survivor 27 of the first draw leaves the ``SD_THRESHOLD`` decode
        flag (``u_csr.at_sd_threshold``) without its reset. No run placed a
@@ -875,7 +878,7 @@ script, and a measured figure names its run.
      - It changes no output. It raises the full flag only with 9 or more
        entries in use as the write side counts them, and the write side
        counts 8 at most while the FIFO bound holds (RV22).
-     - the FIFO bound in every run; second draw (run 35)
+     - the FIFO bound (RV22); second draw (run 35)
    * - RV28
      - Survivor 18 of the second draw enables the class map's read during
        its writes, so the acknowledge of a class map write returns the
