@@ -198,6 +198,87 @@
     case_end(what);
   endtask
 
+  // rx_clk runs 16 times as fast as core_clk while the neighbor sends 20 unknown words outside frames and
+  // the IDLE after them. The pointers take two core cycles to cross, so no read frees an entry before the
+  // 17th word arrives: 16 words are stored, and words 17 to 20 and the IDLE that ends them are lost as one,
+  // with nothing written in between. RX_FORMAT_ERRORS must rise by 17 (16 words and the loss) and LINK_RESETS
+  // by 1, and nothing may reach the crossbar. LR must leave within LOSS_LR_CYCLES of the burst: 17 entries read
+  // one a cycle, the write pointer's crossing and the cycles of the port state and the transmit register.
+  localparam int LOSS_LR_CYCLES = 24;
+
+  task automatic burst_loss_case();
+    logic [31:0] format_before;
+    logic [31:0] resets_before;
+    logic [31:0] value;
+    logic [31:0] data[$];
+    logic [3:0] ctrl[$];
+    longint seen;
+    longint burst_end;
+    longint lr_cycle;
+    int aborted;
+    int words;
+    int stored;
+    vce_frame f;
+    string what;
+    what = "a burst of unknown words at rx_clk 16 times core_clk";
+    case_begin(what);
+    words = 20;
+    stored = 16;
+    wait_cycles(60);
+    read_counter(ADDR_RX_FORMAT_ERRORS, format_before);
+    read_counter(ADDR_LINK_RESETS, resets_before);
+    seen = u_sink.frames_seen;
+    aborted = sb.frames_aborted;
+    fifo_bound_on = 0;
+    sb.disturb(what, 0);
+    sb.count(ADDR_LINK_RESETS, 1);
+    for (int i = 0; i <= stored; i++)
+      sb.count(ADDR_RX_FORMAT_ERRORS, 1);
+    for (int i = 0; i < words; i++) begin
+      data.push_back($urandom());
+      ctrl.push_back(4'b0100);
+    end
+    f = new();
+    f.build_raw(data, ctrl);
+
+    // the fast clock covers the words, the first IDLE after them and the front end's three stages
+    rx_period_ns = core_period_ns / 16.0;
+    u_neighbor.queue_frame(f);
+    @(posedge rx_clk);
+    while (!u_neighbor.idle())
+      @(posedge rx_clk);
+    repeat (8) @(posedge rx_clk);
+    rx_period_ns = 9.410;
+    burst_end = cycle;
+
+    lr_cycle = -1;
+    while (lr_cycle < 0 && cycle - burst_end < 200) begin
+      @(posedge core_clk);
+      if (pcs_tx_data === lr_word() && pcs_tx_ctrl === 4'b0001)
+        lr_cycle = cycle;
+    end
+    if (lr_cycle < 0)
+      sb.error($sformatf("%s: no LR left within 200 cycles of the burst", what));
+    else if (lr_cycle - burst_end > LOSS_LR_CYCLES)
+      sb.error($sformatf("%s: LR left %0d cycles after the burst, more than %0d", what, lr_cycle - burst_end,
+                         LOSS_LR_CYCLES));
+    else
+      $display("note: %s: LR left %0d cycles after the burst", what, lr_cycle - burst_end);
+    wait_link();
+    sb.settle();
+    fifo_bound_again();
+
+    read_counter(ADDR_RX_FORMAT_ERRORS, value);
+    if (value - format_before != stored + 1)
+      sb.error($sformatf("%s: RX_FORMAT_ERRORS rose by %0d, expected %0d", what, value - format_before, stored + 1));
+    read_counter(ADDR_LINK_RESETS, value);
+    if (value - resets_before != 1)
+      sb.error($sformatf("%s: LINK_RESETS rose by %0d, expected 1", what, value - resets_before));
+    if (u_sink.frames_seen != seen || sb.frames_aborted != aborted)
+      sb.error($sformatf("%s: %0d frames left on the crossbar", what, u_sink.frames_seen - seen));
+    case_end(what);
+  endtask
+
   // Twenty returns owed on one channel go out as one run of VC_RDY, more than one pass of 15 takes, and
   // must all count. Then 40 VC_RDY that the neighbor does not owe raise the credit to its limit of 63, and a
   // link reset loads it again.
@@ -254,5 +335,6 @@
     overrun_case(200.0, 120);
     overrun_outside_rules_case();
     unknown_run_case();
+    burst_loss_case();
     vc_rdy_run_case();
   endtask
