@@ -16,9 +16,10 @@ release 1.3 fixes in new base layers, IN1 to IN5 from the integration of release
 DR35 from the review of the plan of release 1.4, RV17 to RV20 from its findings, and RV21 to
 RV36 from the survivors of release 1.4's three seeded mutant draws and of the draws of
 ``helena_vce_sp``, DR26 to DR30 from the review of the plan of the single-port level
-``helena_vce_sp``, SP1 to SP9 from its first full pass, and RV37 to RV41 from the
+``helena_vce_sp``, SP1 to SP9 from its first full pass, RV37 to RV41 from the
 receive, slow-drain and register port faults that base revision 15 repairs on both
-levels.
+levels, and RV42 and RV43 from the survivors of the sign-off's own mutant draw on
+base revision 15.
 The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
@@ -1171,7 +1172,8 @@ script, and a measured figure names its run.
      - ppm run, cases "rx_clk 100 ppm fast with returns filling every gap"
        (230 frames) and the same at 200 ppm (120 frames), "gaps of fewer than
        six ordered sets, rx_clk 5000 ppm fast", "unknown words filling the
-       FIFO" and "runs of VC_RDY on one channel"
+       FIFO", "a burst of unknown words at rx_clk 16 times core_clk" and "runs
+       of VC_RDY on one channel"
    * - RV38
      - Frame A cut by IDLE or NOS, six or more VC_RDY, then frame B cut by
        IDLE: the front end's pending register stayed one entry behind through
@@ -1217,6 +1219,36 @@ script, and a measured figure names its run.
        shares with another entry, and the credits take the counts as the
        entry leaves the FIFO.
      - the sign-off's power on ``helena_vce_sp``
+
+   * - RV42
+     - Survivor 12 of the sign-off's draw on ``helena_vce`` (13 on
+       ``helena_vce_sp``) holds ``u_rx_fifo.word_lost`` at 0 as the
+       condition of the marked cut in the write entry's logic.
+     - low
+     - None found. In the netlist that the mutant check builds, the mutant
+       changes only bit 3 of the marked cut that reports a lost word, which
+       then takes the offered entry's bit 3. No unit reads bit 3 of a cut:
+       the classifier reads it of an EOF (the loss of a stored word) and of
+       a SOF, and counts a cut by bit 0, which the port monitor also reads.
+       The twelve runs gave the same logs with and without the mutant, but
+       the check's proof did not decide within its limit.
+     - ppm run, case "a burst of unknown words at rx_clk 16 times core_clk",
+       which fails on a copy of the RTL without the marked cut
+   * - RV43
+     - Survivor 14 of the sign-off's draw on ``helena_vce_sp`` leaves the
+       first flop of the write pointer's bit 4 synchronizer on
+       ``core_clk`` (``u_rx_fifo.g_wr_sync[4].u_sync.meta``) without its
+       reset.
+     - low
+     - It changes no output. A core reset holds the FIFO's write side in
+       reset with its pointer at 0 while ``core_clk`` runs, so the flop takes
+       0 at the first edge of any reset that spans an edge. A stale 1 could
+       last one cycle after a reset shorter than a cycle, which the
+       specification does not support, and in that cycle the read side is
+       held and only the flag that both pointers are zero reads it, which
+       the release of the hold needs 16 windows later. The same mutant was
+       proved equivalent on ``helena_vce``.
+     - the reset length check in every run (RV26)
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.

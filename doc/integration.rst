@@ -19,6 +19,35 @@ layout and all of its self-tests passed. Runs 33 (``--release``) and 34
 same layout byte for byte and ended the same way. The items still open are
 listed in ``signoff/pending``.
 
+Base revision 15
+----------------
+
+The head is base revision 15 of ``helena_vce`` (``REVISION`` ``00001500``),
+laid out again on both levels and signed off by ``make signoff`` in run 42
+(``helena_vce``) and run 43 (``helena_vce_sp``). It is not a release. For the
+chip it changes the following against release 1.4, as *Helena-VCE interface*
+states:
+
+- Receive. VC_RDY received in a row reach the core together, and the receiver
+  loses no word at any offset of ``rx_clk`` within its tolerance on a link
+  that keeps six ordered sets between frames. Where the receive FIFO fills
+  all the same, a frame that loses a stored word leaves marked bad, and any
+  other lost word starts a link reset in the active state.
+- Cut frames. A frame cut short keeps every stored word and ends on the last
+  one with ``xbar_out_abort``.
+- Slow drain. ``SD_CONTROL.enable`` gates new entries only. Entries already
+  held keep redirecting until they are removed.
+- Register port. After a reg reset the first access waits for the core to
+  complete the access that the reset cut short, up to 256 core cycles more
+  where that access waited for the class map clear.
+- Masks. Both levels were placed and routed again, so no mask of release 1.4
+  is reused. The die, outline, keep-out, supply stripes, signal pins and pin
+  order are unchanged, and the pin order tables of these notes equal the
+  views of runs 42 and 43.
+
+The figures of the other sections are those of release 1.4 unless they name
+run 42 or 43.
+
 Release 1.4
 -----------
 

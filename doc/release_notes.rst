@@ -244,7 +244,7 @@ revision of every mask with the function of release 1.3,
 grid and limits of release 1.3. Its design, scripts and constraints are those
 of commit ``ab871b7``, and its figures those of run 32, ``make signoff`` with
 ``--record`` from a clean checkout of that commit at the default thread
-count; the README's table gives them beside release 1.3's. Run 33
+count, in the table below. Run 33
 (``--release``) and run 34 (``--record``), from clean checkouts of the release
 commit at the same count and side by side, rebuilt run 32's layout byte for
 byte and ended in SIGNOFF PASS with the project's own checks and every
@@ -274,6 +274,39 @@ passed, and ``equiv`` took 48 s there with no point unproved.
   checks that use them.
 - README. The README holds the current and the previous release; the
   earlier releases' columns and sections are on this page.
+
+.. csv-table:: Release 1.4 figures, run 32
+   :header: Target, Limit, "``helena_vce`` release 1.4, run 32"
+   :widths: 34 16 50
+
+   "setup slack, both modes, slow corner with 5% OCV and uncertainty", >= 0, +1.048 ns
+   "hold slack, both modes, every corner", >= 0, +0.118 ns
+   "clock-gating setup and hold of every gate's enable, slow and fast corners", >= 0, "setup 1.925 ns (slow), hold 0.160 ns (fast), 524 gates"
+   "recovery and removal on every asynchronously reset flop, slow and fast corners", >= 0, "the reset arrival report's worst: recovery 5.845 ns (slow), 7.669 ns (fast); removal 1.800 ns (slow), 0.714 ns (fast)"
+   "core reset, largest arrival after the synchronizer's edge and spread, slow corner", planned tree, "2.773 ns, 0.508 ns (6 cells in the longest chain)"
+   "``core_clk`` skew and insertion, slow corner, every sink, gated and ungated", "0.6 ns, 3.0 ns", "0.331 ns, 2.116 ns"
+   ``rx_clk`` skew and insertion, "0.5 ns, 2.7 ns", "0.021 ns, 0.846 ns"
+   ``reg_clk`` skew, 0.8 ns, 0.038 ns (six register clock gates on ``reg_clk``)
+   "port registers from the mean clock arrival, every corner", 0.25 ns, 0.138 ns
+   "output port registers beside their pins (west, east, north edge)", 120 um, "13.1, 29.9, 109.6 um"
+   power at the bench workload, 28.0 mW, 26.84 mW
+   "static IR drop per rail, at the workload's power", 3%, "0.038% ``VDD``, 0.019% ``VSS``"
+   "DRC, LVS, router markers, antennas", none, none
+   receive and transmit throughput, >= 99.5%, "100.00%, 99.99%"
+   "cut-through, SOF at the pins to the first crossbar word", <= 20 cycles, 18 cycles
+   "credit return, last buffer read to VC_RDY, transmit idle", <= 6 cycles, 2 cycles
+   stop acknowledge, <= 557 cycles, "545 cycles, on the RTL and both netlists"
+   standard-cell area of the routed layout, "<= 720,480 um2", "701,632 um2 with 504 spare cells; decaps and fill apart"
+   logic cells without buffers and ties, "about 31,000 (31,337 in 1.0)", "25,495 synthesized"
+   "die, frozen at RTL freeze", "5,472,000 to 5,473,600 um2", "2959.04 x 1849.52 um (5,472,800 um2), as in every release"
+   coverage of lines and branches, 90%, "99.1%, 97.9%"
+   mutants caught of 30 over all modules and 20 in control logic, "26, 14", "30 and 19 in the sign-off's own draw; 26 and 19, 27 and 18, 26 and 20 in the three draws"
+   "spare cells, largest distance from the standard-cell area to a cluster", "about 2% of logic cells, 340 um", "504 in 44 clusters (1.98%), 329.1 um"
+   decap cells in the free sites, , "172,675, 8.10 nF, 0.134 mW of leakage"
+   "metal revision, each bit a tie cell with a partner of the other value", 4 bits, "4 bits, ``REVISION`` reads ``00001400``"
+   crosstalk on clock and reset tree nets: flops that a glitch flips by circuit simulation, none, none of the flops in 40 cases; the router's estimate names 1 net at 0.73 of the supply (the core reset root)
+   "global route edges over the adjusted capacity, at the ECO stage", none set, 10
+   "spare clusters with a ``core_clk`` flop within 150 um, each with a free ungated ``core_clk`` leaf within 150 um and a core reset node within 200 um", every one, 31 of 31; 39 such leaves and 45 such nodes in the layout
 
 Open in release 1.4: ``density``, the only row of ``signoff/pending`` (no
 metal fill on the block). Weaknesses noticed and left: the ``core_clk`` tree
