@@ -265,7 +265,7 @@ register.
    * - Requests in one cycle
      - Outcome
    * - VC_RDY received and a SOF accepted on one channel
-     - the credit is unchanged (specification)
+     - both apply, so the credit is unchanged (specification)
    * - link reset reload and a VC_RDY or SOF on one channel
      - the reload wins and the other is lost (specification)
    * - two credit returns on one channel
@@ -279,7 +279,10 @@ The model takes ``ret_read`` one cycle after the last word's read address is pre
 and ``ret_drop`` in the cycle that the frame arrives, with at most one arrival
 and one read a cycle. A one-word crossbar frame is allowed, since a received
 frame with fewer than 7 stored words is forwarded to the crossbar marked bad.
-The exchange after a link reset takes more than one cycle. VC_RDY selection
+The model receives one VC_RDY in a cycle. From base revision 15 the receive
+path passes a run of VC_RDY as one entry whose counts add to the credits in one
+cycle, and the model covers only runs of one. The exchange after a link reset
+takes more than one cycle. VC_RDY selection
 takes the lowest owed channel in a free slot, and the PCS transmit register
 holds the selected VC_RDY for one cycle.
 
