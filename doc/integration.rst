@@ -40,6 +40,9 @@ states:
 - Register port. After a reg reset the first access waits for the core to
   complete the access that the reset cut short, up to 256 core cycles more
   where that access waited for the class map clear.
+- Clock gates. Synthesis left ``helena_vce``'s register port without its six
+  gates on ``reg_clk``: 518 gates, all on ``core_clk`` with the root gate.
+  ``helena_vce_sp`` has 555, six of them on ``reg_clk``.
 - Masks. Both levels were placed and routed again, so no mask of release 1.4
   is reused. The die, outline, keep-out, supply stripes, signal pins and pin
   order are unchanged, and the pin order tables of these notes equal the

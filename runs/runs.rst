@@ -405,3 +405,39 @@ The record of each run is under ``runs/records``.
      - 10, as run 32
      - 0
      - 701,632
+   * - 40 helena_vce base revision 15, trial
+     - ``b4f3614``
+     - GDS and views; the sign-off command passed 9 checks, then the run was stopped for a bench change
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 41 helena_vce_sp base revision 15, trial
+     - ``b4f3614``
+     - GDS and views; the sign-off command passed 8 checks, then the run was stopped for a bench change
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 42 helena_vce base revision 15
+     - ``21a9093``
+     - whole sign-off with ``--record``, SIGNOFF PASS (30 checks), every own check, proof and self-test passed
+     - +0.708
+     - 0
+     - +0.122
+     - 21 at ECO
+     - 0
+     - 708,051
+   * - 43 helena_vce_sp base revision 15
+     - ``21a9093``
+     - whole sign-off with ``--record``, SIGNOFF PASS (30 checks), every own check, proof and self-test passed
+     - +0.780
+     - 0
+     - +0.120
+     - 17 at ECO
+     - 0
+     - 716,898
