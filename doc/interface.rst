@@ -656,13 +656,13 @@ Reset values apply after a core reset. A reg reset changes no register.
    * - ``009``
      - ``REVISION``
      - RO
-     - ``00001500``
+     - ``00001600``
      - bits 3:0 metal revision, 0 in each base layout (release 1.2,
        ``00001200``; release 1.3, ``00001300``; release 1.4, ``00001400``;
-       base revision 15, ``00001500``) and stepped by each metal-only change,
-       1 in release 1.2.1 (``00001201``); bits 15:8 base revision, ``12`` for
-       release 1.2, ``13`` for release 1.3, ``14`` for release 1.4, ``15``
-       after it (major revision in bits 15:12, minor in bits 11:8). ``helena_vce_sp`` counts its own revisions
+       base revisions 15 and 16, ``00001500`` and ``00001600``) and stepped by
+       each metal-only change, 1 in release 1.2.1 (``00001201``); bits 15:8
+       base revision, ``12`` for release 1.2, ``13`` for release 1.3, ``14``
+       for release 1.4, ``15`` and ``16`` after it (major revision in bits 15:12, minor in bits 11:8). ``helena_vce_sp`` counts its own revisions
        from base revision ``10`` (``00001000``)
    * - ``010`` + c
      - ``REGION_BASE[c]``

@@ -185,9 +185,10 @@ module vce_slow_drain #(
     end
   end
 
-  // life in units of 64 cycles. An entry holds the unit in which it expires and is compared in
-  // its own cycle of each unit, and the result is applied in the next cycle. The expiry sum is a
-  // cycle old, which can shorten a life by one unit at most.
+  // life in units of 64 cycles. An entry holds the unit in which it expires, the unit of its
+  // write plus SD_AGE, and is compared in its own cycle of each unit; the result is applied in
+  // the next cycle. The expiry sum is registered from the next cycle's unit, so in every cycle it
+  // holds the current unit plus SD_AGE.
   logic [5:0]  age_slot;
   logic [15:0] age_unit;
   logic [15:0] age_expiry;
@@ -216,7 +217,7 @@ module vce_slow_drain #(
       check_hit   <= 1'b0;
       life_expiry <= '0;
     end else begin
-      life_expiry <= age_unit + cfg_sd_age;
+      life_expiry <= age_unit + cfg_sd_age + {15'd0, age_slot == 6'd63};
       age_slot   <= age_slot + 6'd1;
       if (age_slot == 6'd63) begin
         age_unit <= age_unit + 16'd1;
