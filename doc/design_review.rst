@@ -18,8 +18,9 @@ RV36 from the survivors of release 1.4's three seeded mutant draws and of the dr
 ``helena_vce_sp``, DR26 to DR30 from the review of the plan of the single-port level
 ``helena_vce_sp``, SP1 to SP9 from its first full pass, RV37 to RV41 from the
 receive, slow-drain and register port faults that base revision 15 repairs on both
-levels, and RV42 and RV43 from the survivors of the sign-off's own mutant draw on
-base revision 15.
+levels, RV42 and RV43 from the survivors of the sign-off's own mutant draw on
+base revision 15, and RV44 from the slow-drain ageing fault that base revision
+16 repairs on both levels.
 The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
@@ -1249,6 +1250,19 @@ script, and a measured figure names its run.
        the release of the hold needs 16 windows later. The same mutant was
        proved equivalent on ``helena_vce``.
      - the reset length check in every run (RV26)
+   * - RV44
+     - ``SD_AGE`` 1 and a destination entered in ``SD_ENTRY[0]`` in the
+       first cycle of an ageing unit: the entry stayed valid, redirecting
+       its destination, until the unit count wrapped after 65,536 units,
+       because the expiry written was a cycle old and equal to the current
+       unit, and the first slot is compared in that cycle against its old
+       expiry. A renewal took the same path.
+     - high
+     - The expiry register adds the unit step of the next cycle, so an
+       entry's expiry is the unit of its write plus ``SD_AGE`` in every
+       cycle, in any slot and at any table size.
+     - sd_table run, case ``table_age_one_sweep`` (entries and renewals at
+       64 offsets, in ``SD_ENTRY[0]`` and ``SD_ENTRY[1]``)
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.

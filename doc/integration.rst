@@ -19,14 +19,14 @@ layout and all of its self-tests passed. Runs 33 (``--release``) and 34
 same layout byte for byte and ended the same way. The items still open are
 listed in ``signoff/pending``.
 
-Base revision 15
+Base revision 16
 ----------------
 
-The head is base revision 15 of ``helena_vce`` (``REVISION`` ``00001500``),
-laid out again on both levels and signed off by ``make signoff`` in run 42
-(``helena_vce``) and run 43 (``helena_vce_sp``). It is not a release. For the
-chip it changes the following against release 1.4, as *Helena-VCE interface*
-states:
+The head is base revision 16 of ``helena_vce`` (``REVISION`` ``00001600``),
+laid out again on both levels and signed off by ``make signoff`` in run 44
+(``helena_vce``) and run 45 (``helena_vce_sp``). Neither it nor base revision
+15 (``00001500``) is a release. For the chip they change the following against
+release 1.4, as *Helena-VCE interface* states:
 
 - Receive. VC_RDY received in a row reach the core together, and the receiver
   loses no word at any offset of ``rx_clk`` within its tolerance on a link
@@ -36,7 +36,12 @@ states:
 - Cut frames. A frame cut short keeps every stored word and ends on the last
   one with ``xbar_out_abort``.
 - Slow drain. ``SD_CONTROL.enable`` gates new entries only. Entries already
-  held keep redirecting until they are removed.
+  held keep redirecting until they are removed. Every life, new or renewed,
+  runs out within its stated bounds at every ``SD_AGE``. In release 1.4 an
+  entry given a life of one unit in the first cycle of an ageing unit, in the
+  table's first slot, was held until the unit count wrapped (65,536 units,
+  about 39 ms), and its destination's frames were redirected meanwhile
+  (base revision 16).
 - Register port. After a reg reset the first access waits for the core to
   complete the access that the reset cut short, up to 256 core cycles more
   where that access waited for the class map clear.
@@ -46,10 +51,10 @@ states:
 - Masks. Both levels were placed and routed again, so no mask of release 1.4
   is reused. The die, outline, keep-out, supply stripes, signal pins and pin
   order are unchanged, and the pin order tables of these notes equal the
-  views of runs 42 and 43.
+  views of runs 44 and 45.
 
 The figures of the other sections are those of release 1.4 unless they name
-run 42 or 43.
+run 44 or 45.
 
 Release 1.4
 -----------
