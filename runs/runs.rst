@@ -441,3 +441,21 @@ The record of each run is under ``runs/records``.
      - 17 at ECO
      - 0
      - 716,898
+   * - 44 helena_vce base revision 16
+     - ``eb18393``
+     - whole sign-off with ``--record``, SIGNOFF PASS (30 checks), every own check and proof passed; the glitch self-test's clock-net bad input flipped flops in 3 of 4 cases, below its bar of every case
+     - +0.623
+     - 0
+     - +0.105
+     - 27 at ECO
+     - 0
+     - 706,357
+   * - 45 helena_vce_sp base revision 16
+     - ``eb18393``
+     - whole sign-off with ``--record``, SIGNOFF PASS (30 checks), every own check, proof and self-test passed
+     - +0.771
+     - 0
+     - +0.113
+     - 17 at ECO
+     - 0
+     - 715,637
