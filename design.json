@@ -77,7 +77,7 @@
     "defines": {
       "VCE_TOP": "helena_vce",
       "VCE_ID": "1447249201",
-      "VCE_BASE_REVISION": "22",
+      "VCE_BASE_REVISION": "23",
       "VCE_METAL_REVISION": "0"
     },
     "data": [],

@@ -656,13 +656,14 @@ Reset values apply after a core reset. A reg reset changes no register.
    * - ``009``
      - ``REVISION``
      - RO
-     - ``00001600``
+     - ``00001700``
      - bits 3:0 metal revision, 0 in each base layout (release 1.2,
        ``00001200``; release 1.3, ``00001300``; release 1.4, ``00001400``;
-       base revisions 15 and 16, ``00001500`` and ``00001600``) and stepped by
-       each metal-only change, 1 in release 1.2.1 (``00001201``); bits 15:8
-       base revision, ``12`` for release 1.2, ``13`` for release 1.3, ``14``
-       for release 1.4, ``15`` and ``16`` after it (major revision in bits 15:12, minor in bits 11:8). ``helena_vce_sp`` counts its own revisions
+       base revisions 15 to 17, ``00001500``, ``00001600`` and ``00001700``)
+       and stepped by each metal-only change, 1 in release 1.2.1
+       (``00001201``); bits 15:8 base revision, ``12`` for release 1.2,
+       ``13`` for release 1.3, ``14`` for release 1.4, ``15`` to ``17`` after
+       it (major revision in bits 15:12, minor in bits 11:8). ``helena_vce_sp`` counts its own revisions
        from base revision ``10`` (``00001000``)
    * - ``010`` + c
      - ``REGION_BASE[c]``
@@ -824,7 +825,9 @@ An entry is given a life of ``SD_AGE`` units when entered. It is removed when
 its life has run out and none of its frames is queued on the low-priority
 channel. A life runs out between ``(SD_AGE - 1) x 64`` and ``(SD_AGE + 1) x
 64`` cycles after the entry was entered or renewed, and counts only while the
-gated core clock runs, so a stop does not age an entry. ``SD_ENTRY[i]`` shows
+gated core clock runs, so a stop does not age an entry. An entry entered or
+renewed in the cycle in which a new ``SD_AGE`` reaches the core gets the
+life of the old value or of the new one, within that value's bounds. ``SD_ENTRY[i]`` shows
 the frames of an entry still queued there; a frame stops counting when its
 last word is read for the crossbar.
 

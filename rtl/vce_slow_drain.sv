@@ -187,13 +187,15 @@ module vce_slow_drain #(
 
   // life in units of 64 cycles. An entry holds the unit in which it expires, the unit of its
   // write plus SD_AGE, and is compared in its own cycle of each unit; the result is applied in
-  // the next cycle. The expiry sum is registered from the next cycle's unit, so in every cycle it
-  // holds the current unit plus SD_AGE.
+  // the next cycle. A life is written from two registers loaded in the same cycle from the same
+  // SD_AGE: the expiry sum, taken with the next cycle's unit so that it holds the current unit
+  // plus SD_AGE, and the flag of a life of 0 units, which is over when written.
   logic [5:0]  age_slot;
   logic [15:0] age_unit;
   logic [15:0] age_expiry;
   logic        age_valid;
   logic [15:0] life_expiry;
+  logic        life_over;
   logic [5:0]  check_slot;
   logic        check_hit;
 
@@ -215,9 +217,13 @@ module vce_slow_drain #(
       age_unit   <= '0;
       check_slot  <= '0;
       check_hit   <= 1'b0;
+      // a life of 0 units; no life is written in the first cycle after a core reset, since an
+      // entry follows a stall count of at least one cycle
       life_expiry <= '0;
+      life_over   <= 1'b1;
     end else begin
       life_expiry <= age_unit + cfg_sd_age + {15'd0, age_slot == 6'd63};
+      life_over   <= (cfg_sd_age == 16'd0);
       age_slot   <= age_slot + 6'd1;
       if (age_slot == 6'd63) begin
         age_unit <= age_unit + 16'd1;
@@ -268,7 +274,7 @@ module vce_slow_drain #(
 
         if (write_life) begin
           entry_expiry[k]  <= life_expiry;
-          entry_expired[k] <= (cfg_sd_age == 16'd0);
+          entry_expired[k] <= life_over;
         end else if (expire) begin
           entry_expired[k] <= 1'b1;
         end
