@@ -19,8 +19,8 @@ RV36 from the survivors of release 1.4's three seeded mutant draws and of the dr
 ``helena_vce_sp``, SP1 to SP9 from its first full pass, RV37 to RV41 from the
 receive, slow-drain and register port faults that base revision 15 repairs on both
 levels, RV42 and RV43 from the survivors of the sign-off's own mutant draw on
-base revision 15, and RV44 from the slow-drain ageing fault that base revision
-16 repairs on both levels.
+base revision 15, and RV44 and RV45 from the slow-drain ageing faults that base
+revisions 16 and 17 repair on both levels.
 The last column names the
 bench run, the model variant, the sign-off check or the project's clock skew
 script, and a measured figure names its run.
@@ -1263,6 +1263,20 @@ script, and a measured figure names its run.
        cycle, in any slot and at any table size.
      - sd_table run, case ``table_age_one_sweep`` (entries and renewals at
        64 offsets, in ``SD_ENTRY[0]`` and ``SD_ENTRY[1]``)
+   * - RV45
+     - ``SD_AGE`` written from 0 to 1, reaching the core in the cycle in
+       which a destination is entered in ``SD_ENTRY[0]``: the entry stayed
+       valid until the unit count wrapped, because its expiry took the old
+       ``SD_AGE`` and so the current unit, whose compare of the slot had
+       passed, while the flag of a life already over took the new value and
+       was clear. A renewal took the same path.
+     - high
+     - The flag is a register loaded beside the expiry from the same
+       ``SD_AGE``, so a life written as ``SD_AGE`` changes is that of the
+       old value or of the new one, within its bounds.
+     - sd_table run, case ``table_age_change_sweep`` (entries and renewals,
+       the write swept across the register crossing in steps under a cycle,
+       in ``SD_ENTRY[0]`` and behind a filler)
 
 Findings of later work that changes the architecture are added to this table
 with new ids, in the same form.

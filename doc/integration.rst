@@ -22,10 +22,10 @@ listed in ``signoff/pending``.
 Base revision 16
 ----------------
 
-The head is base revision 16 of ``helena_vce`` (``REVISION`` ``00001600``),
-laid out again on both levels and signed off by ``make signoff`` in run 44
-(``helena_vce``) and run 45 (``helena_vce_sp``). Neither it nor base revision
-15 (``00001500``) is a release. For the chip they change the following against
+The head is base revision 17 of ``helena_vce`` (``REVISION`` ``00001700``),
+laid out again on both levels and signed off by ``make signoff`` in run 46
+(``helena_vce``) and run 47 (``helena_vce_sp``). Neither it nor base revisions
+15 and 16 (``00001500``, ``00001600``) is a release. For the chip they change the following against
 release 1.4, as *Helena-VCE interface* states:
 
 - Receive. VC_RDY received in a row reach the core together, and the receiver
@@ -37,24 +37,26 @@ release 1.4, as *Helena-VCE interface* states:
   one with ``xbar_out_abort``.
 - Slow drain. ``SD_CONTROL.enable`` gates new entries only. Entries already
   held keep redirecting until they are removed. Every life, new or renewed,
-  runs out within its stated bounds at every ``SD_AGE``. In release 1.4 an
-  entry given a life of one unit in the first cycle of an ageing unit, in the
-  table's first slot, was held until the unit count wrapped (65,536 units,
-  about 39 ms), and its destination's frames were redirected meanwhile
-  (base revision 16).
+  runs out within the stated bounds of ``SD_AGE``, also a life written in the
+  cycle in which a new ``SD_AGE`` reaches the core, which gets the old value
+  or the new one. In release 1.4 an entry given a life of one unit in the
+  first cycle of an ageing unit in the table's first slot, or one made as
+  ``SD_AGE`` changed from 0, was held until the unit count wrapped (65,536
+  units, about 39 ms), and its destination's frames were redirected
+  meanwhile.
 - Register port. After a reg reset the first access waits for the core to
   complete the access that the reset cut short, up to 256 core cycles more
   where that access waited for the class map clear.
-- Clock gates. Synthesis left ``helena_vce``'s register port without its six
-  gates on ``reg_clk``: 518 gates, all on ``core_clk`` with the root gate.
-  ``helena_vce_sp`` has 555, six of them on ``reg_clk``.
+- Clock gates. Synthesis left the register port without its six gates on
+  ``reg_clk`` on both levels: ``helena_vce`` has 517 gates and
+  ``helena_vce_sp`` 550, all on ``core_clk`` with the root gate.
 - Masks. Both levels were placed and routed again, so no mask of release 1.4
   is reused. The die, outline, keep-out, supply stripes, signal pins and pin
   order are unchanged, and the pin order tables of these notes equal the
-  views of runs 44 and 45.
+  views of runs 46 and 47.
 
 The figures of the other sections are those of release 1.4 unless they name
-run 44 or 45.
+run 46 or 47.
 
 Release 1.4
 -----------
