@@ -459,3 +459,21 @@ The record of each run is under ``runs/records``.
      - 17 at ECO
      - 0
      - 715,637
+   * - 46 helena_vce base revision 17
+     - ``1b04f41``
+     - whole sign-off with ``--record``, SIGNOFF PASS (30 checks), every own check, proof and self-test passed
+     - +0.590
+     - 0
+     - +0.112
+     - 12 at ECO
+     - 0
+     - 706,408
+   * - 47 helena_vce_sp base revision 17
+     - ``1b04f41``
+     - whole sign-off with ``--record``, SIGNOFF PASS (30 checks), every own check, proof and self-test passed
+     - +0.597
+     - 0
+     - +0.123
+     - 79 at ECO
+     - 0
+     - 718,653

@@ -8,19 +8,19 @@ helena_vce,bench_stop_ack_max_cycles,545
 helena_vce,bench_tx_throughput_pct,99.99
 helena_vce,bench_wrap_credit_return_cycles,2
 helena_vce,bench_wrap_cut_through_cycles,19
-helena_vce,cell_area_um2,706357
+helena_vce,cell_area_um2,706408
 helena_vce,core_area_um2,5.37703e+06
 helena_vce,die_area_um2,5.4728e+06
-helena_vce,excepted_endpoints,11460
+helena_vce,excepted_endpoints,11462
 helena_vce,exceptions,16
-helena_vce,hold_slack_ns,0.104583
+helena_vce,hold_slack_ns,0.112296
 helena_vce,max_delays_ns,9.4
 helena_vce,period_ns,9.411
-helena_vce,power_mw,26.848
-helena_vce,setup_slack_ns,0.623301
-helena_vce,synth_cells,27666
-helena_vce,timed_endpoints,37561
-helena_vce,wire_length_um,2.93836e+06
+helena_vce,power_mw,26.7455
+helena_vce,setup_slack_ns,0.589631
+helena_vce,synth_cells,28273
+helena_vce,timed_endpoints,37565
+helena_vce,wire_length_um,2.87757e+06
 helena_vce_link_lost,bench_credit_return_cycles,2
 helena_vce_link_lost,bench_cut_through_cycles,18
 helena_vce_link_lost,bench_cycles,27182
@@ -49,16 +49,16 @@ helena_vce_sp,bench_stop_ack_max_cycles,545
 helena_vce_sp,bench_tx_throughput_pct,99.99
 helena_vce_sp,bench_wrap_credit_return_cycles,4
 helena_vce_sp,bench_wrap_cut_through_cycles,19
-helena_vce_sp,cell_area_um2,715637
+helena_vce_sp,cell_area_um2,718653
 helena_vce_sp,core_area_um2,3.31843e+06
 helena_vce_sp,die_area_um2,3.39376e+06
-helena_vce_sp,excepted_endpoints,11846
+helena_vce_sp,excepted_endpoints,11848
 helena_vce_sp,exceptions,16
-helena_vce_sp,hold_slack_ns,0.112788
+helena_vce_sp,hold_slack_ns,0.122918
 helena_vce_sp,max_delays_ns,9.4
 helena_vce_sp,period_ns,9.411
-helena_vce_sp,power_mw,27.8213
-helena_vce_sp,setup_slack_ns,0.771429
-helena_vce_sp,synth_cells,28696
-helena_vce_sp,timed_endpoints,38977
-helena_vce_sp,wire_length_um,2.79307e+06
+helena_vce_sp,power_mw,27.5196
+helena_vce_sp,setup_slack_ns,0.596912
+helena_vce_sp,synth_cells,28739
+helena_vce_sp,timed_endpoints,38973
+helena_vce_sp,wire_length_um,2.88476e+06
